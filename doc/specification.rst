@@ -1,0 +1,663 @@
+SDIGW specification
+===================
+
+SDIGW receives one 2160p30 4:2:2 10-bit ST 2110-20 stream from a 10GbE MAC and plays it out as four 1080p30
+HD-SDI links in two-sample interleave (2SI), locked to the chip's PTP-derived video reference. It is one flat
+level, ``sdigw``, in sky130hd, with about 38,000 standard cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. Two instances sit on the edge chip, one per 10GbE port.
+
+The ports and registers are tabulated in the interface description (doc/interface.rst). This document gives
+the behaviour behind them, the sizes and the margins. Standards are cited by title and section: SMPTE ST 2110-20
+(Uncompressed Active Video), SMPTE ST 2110-21 (Traffic Shaping and Delivery Timing), SMPTE ST 292-1
+(1.5 Gb/s Signal/Data Serial Interface), SMPTE ST 274 (1920 x 1080 Image Sample Structure) and SMPTE ST 425-5
+(Image Format and Ancillary Data Mapping for the Quad Link 3 Gb/s Serial Interface, two-sample interleave).
+
+
+Data flow
+---------
+
+A packet enters on the west edge at one 128-bit beat per clk_net cycle. The parser checks its headers and
+classifies it, the tracker judges its sequence number, and the realigner packs its pixel groups into 320-bit
+rows of 16 pixels, which the slice buffer writes on clk_net. The play-out reads the buffer on clk_vid4 at raster
+times set by the video reference, splits each read into four links, and four framers and link muxes drive the
+east edge.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - ingress
+     - ``sdigw_ingress``
+     - clk_net
+     - capture flops for ``rx_*``, registered ``rx_ready``, start-against-ready check
+   * - parser
+     - ``sdigw_parser``, ``sdigw_filter``
+     - clk_net
+     - Ethernet, optional 802.1Q tag, IPv4 with header checksum, UDP, RTP, payload header and up to three
+       sample-row data headers (SRD), four stream filters, configuration port
+   * - config
+     - ``sdigw_config``, ``sdigw_reply_queue``
+     - clk_net
+     - register file, counters, configuration commands, reply queue and status stream
+   * - tracker
+     - ``sdigw_tracker``
+     - clk_net
+     - ``TRACKER_ENTRIES`` in-flight packet entries, late, duplicate and lost flags, window restart
+   * - realigner
+     - ``sdigw_realigner``
+     - clk_net
+     - payload byte alignment, packing of pixel groups into rows with byte masks
+   * - slice buffer
+     - ``sdigw_slice_write``, ``sdigw_sram_bank``
+     - clk_net write, clk_vid4 read
+     - read-position replica, write window, slot clearing, per-row arrival state, ten banks
+   * - play-out
+     - ``sdigw_playout``
+     - clk_vid4
+     - raster, genlock, read scheduler, 2SI split, read-position count
+   * - framers
+     - ``sdigw_framer`` (4)
+     - clk_vid2
+     - EAV and SAV, line number, CRC-18 per channel, blanking, two words a cycle
+   * - link muxes
+     - ``sdigw_link_mux`` (4)
+     - clk_vid
+     - 2:1 word mux, 0 to 3 word phase delay, output registers
+   * - crossings
+     - ``sdigw_config_crossing``, ``sdigw_frame_crossing``, ``sdigw_position_crossing``
+     - both
+     - four-phase handshakes and the Gray-coded read position
+   * - clocking
+     - ``sdigw_clocking`` and the cell wrappers
+     - all
+     - divider, generated-clock buffers, scan clock muxes, reset synchronizers
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Sinks
+   * - clk_net
+     - port ``clk_net``, west
+     - 12.800
+     - 0.384
+     - ingress, parser, config, tracker, realigner, slice buffer write side, SRAM port 0
+   * - clk_vid
+     - port ``clk_vid``, east
+     - 13.468
+     - 0.404
+     - reference capture, link muxes, divider
+   * - clk_vid2
+     - divider, output of ``u_clocking.u_vid2_buffer``
+     - 26.936
+     - 0.808
+     - framers
+   * - clk_vid4
+     - divider, output of ``u_clocking.u_vid4_buffer``
+     - 53.872
+     - 1.616
+     - play-out, video side of the crossings, SRAM port 1
+   * - scan_clk
+     - port ``scan_clk``, south
+     - 40.000
+     - 1.200
+     - every scan flop in shift mode
+
+Hold uncertainty is 0.050 ns on every clock. clk_net and the video clocks are asynchronous to each other.
+
+Divider
+~~~~~~~
+
+The divider is two plain flops clocked by the clk_vid port buffer, ahead of the clk_vid scan mux. ``div2``
+toggles on every clk_vid edge and ``div4`` toggles on every clk_vid edge at which ``div2`` is 1, so both rise
+together on every second rising edge of ``div2``. Each flop drives a clock buffer wrapper, and the generated
+clocks clk_vid2 and clk_vid4 are defined on the buffer outputs. Both flops have a synchronous clear from the
+clk_vid reset synchronizer, and are held at 0 while ``scan_mode`` is 1.
+
+The divider phase is the count ``{div4, div2}`` seen at a clk_vid edge. A clk_vid4 rising edge follows the
+clk_vid edge at which the phase is 3. The phase at the clk_vid edge that captures ``ref_frame_sync`` is recorded
+for the link muxes (see Link mux).
+
+Every path among the three video clocks is timed single-cycle at the edge relation that the generated clocks
+give. No multicycle path is used: data that moves from a faster to a slower video clock is held in its register
+for the slower clock's whole cycle, and data that moves from a slower to a faster clock is sampled with an
+enable taken from the divider phase, and the enable's register and the data register are timed normally.
+
+Modes
+~~~~~
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_net, clk_vid, clk_vid2, clk_vid4
+   * - shift
+     - 1
+     - 1
+     - scan_clk at all four roots, divider held
+
+A clock mux wrapper at each of the four roots selects ``scan_clk`` while ``scan_mode`` is 1.
+
+Resets
+~~~~~~
+
+``rst_net_n`` resets the clk_net domain and ``rst_vid_n`` the three video domains. Each is asserted
+asynchronously and released through a two-flop synchronizer. The video release is taken through the clk_vid
+synchronizer and then re-timed on clk_vid4 and clk_vid2, so every video domain leaves reset on the same clk_vid4
+edge. While ``scan_mode`` is 1 the reset synchronizer wrapper passes its reset pin straight through.
+
+.. list-table:: Reset of one side alone
+   :header-rows: 1
+
+   * - Reset
+     - During the reset
+     - After the reset
+   * - ``rst_net_n``
+     - ``rx_ready``, ``st_valid`` and ``st_last`` are 0, every ``rx_*`` beat is ignored. Play-out goes on from
+       the buffer, so the links show the rows still held there.
+     - ``rx_ready`` rises on the first clk_net edge after the synchronizer releases. Registers and counters hold
+       their reset values, and the video side keeps the settings it loaded before (see Configuration crossing).
+       Rows are accepted from the first frame-start message after the release.
+   * - ``rst_vid_n``
+     - ``sdi0_word`` to ``sdi3_word`` are 0. The write side accepts no rows from the first clk_net edge after
+       ``rst_vid_n`` falls, because a net-domain flop is cleared asynchronously by it. Configuration packets and
+       counters work as usual.
+     - The net side sends every video setting again. Play-out stays in re-locking until the settings are loaded,
+       and restarts at the next ``ref_frame_sync``.
+
+No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset
+ends is handled as in any other cycle.
+
+
+Ingress
+-------
+
+``rx_data[127:120]`` is the first byte of a beat on the wire. ``rx_empty`` counts the unused bytes at the end of
+an ``rx_eop`` beat, which are the low bytes of ``rx_data``. ``rx_error`` is read on the ``rx_eop`` beat. Every
+``rx_*`` input is captured in a flop placed at its pin.
+
+A beat is taken in every cycle in which ``rx_valid`` is 1. The block never stalls a started packet, so each
+stage on clk_net takes one beat per cycle. ``rx_ready`` is a registered output. The MAC may present an ``rx_sop``
+beat in cycle t only if ``rx_ready`` was 1 in cycle t-2. A packet that starts against this rule is dropped whole
+and counted (``COUNT_READY_VIOLATION``). ``rx_ready`` is 0 only during the net reset and while the reply queue
+rule below holds it low.
+
+A beat with ``rx_valid`` 1 and no packet open, and not an ``rx_sop`` beat, is ignored and counted as a
+malformed packet. An ``rx_sop`` beat inside an open packet closes the open packet as errored and starts a new one.
+
+
+Parser
+------
+
+Header fields are big-endian. Byte offsets below count from the first byte of the packet, with the tag-free
+layout. An 802.1Q tag (ethertype 0x8100) moves every later field by 4 bytes.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Header
+     - Bytes
+     - Check
+   * - Ethernet
+     - 0 to 13
+     - ethertype 0x0800, after at most one 802.1Q tag
+   * - IPv4
+     - 14 to 33
+     - version 4, IHL 5, header checksum correct, no fragment (MF 0, offset 0), protocol 17, total length no
+       larger than the bytes received after the Ethernet header
+   * - UDP
+     - 34 to 41
+     - length equal to IPv4 total length less 20. The UDP checksum is not checked.
+   * - RTP
+     - 42 to 53
+     - version 2, no padding, no extension, CSRC count 0. Sequence number, timestamp and SSRC are extracted.
+   * - Payload header
+     - 54 to 55
+     - extended sequence number, the high 16 bits of the 32-bit sequence number
+   * - SRD headers
+     - 56 onwards, 6 bytes each
+     - length (16 bits), field bit and row number (15 bits), continuation bit and offset (15 bits). At most
+       three SRDs. The row number is the UHD line L (0 to 2159). The offset is an even pixel number below 3840,
+       the length a multiple of 5 bytes, and the SRD must end within its line. The SRD lengths together must not
+       exceed the payload bytes received.
+
+A packet that fails a check is dropped and counted as malformed (``COUNT_MALFORMED``). A packet that ends with
+``rx_error`` is counted as errored. Rows are written as they complete and the tracker judges a packet from its
+headers, so an errored packet's rows written before its end stay in the buffer and its sequence number stays in
+the tracker's window.
+
+Classification takes the first match in this order:
+
+1. Configuration: UDP destination port equal to ``CONFIG_PORT``. Handled by the config unit.
+2. Stream filters 0 to 3 in order. Filter n matches when ``FILTER_CONTROL[n].enable`` is 1, the destination
+   address equals ``FILTER_DESTINATION_ADDRESS[n]``, the UDP destination port equals
+   ``FILTER_DESTINATION_PORT[n]``, the source address equals ``FILTER_SOURCE_ADDRESS[n]`` unless that register is
+   0, and the RTP payload type equals ``FILTER_CONTROL[n].payload_type`` unless its check bit is 0.
+3. None: dropped and counted (``COUNT_UNMATCHED``).
+
+A packet that matches the filter selected by ``CONTROL.active_filter`` is played. A packet that matches another
+filter is counted in that filter's match counter and dropped, so a controller can watch up to three standby
+sources. The active filter in force changes at a frame-start message (see Slice buffer), so a switch made by a
+register write takes effect at a frame boundary. A redundant copy of the stream on the same port is not
+supported, because two copies need 10.7 Gb/s.
+
+The parser delays the beat stream by a fixed number of cycles so that the packet descriptor (class, filter,
+sequence number, timestamp, SSRC and SRD table) is complete when the first payload beat leaves it.
+
+
+Configuration
+-------------
+
+Configuration commands arrive in UDP packets to ``CONFIG_PORT`` (reset value 8464, 0x2110). The UDP payload is
+a sequence of 32-bit big-endian words:
+
+.. list-table:: Configuration packet
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - ``0x5344`` in bits 31:16, tag in bits 15:0
+   * - 1 + 2i
+     - command i: operation in bits 31:24, count in bits 23:16, register address in bits 15:0
+   * - 2 + 2i
+     - command i: write data
+
+Operation 0x01 writes the data word to the address. Operation 0x02 reads ``count`` registers (1 to 16, 0 reads
+one) from the address upwards in steps of 4. Other operations are ignored and set the malformed flag. Commands
+execute in order as their words arrive, so a later write to the same register wins, and a read after a write in
+one packet returns the new value. A packet that ends with ``rx_error`` has still executed the commands that
+arrived before its end. A trailing partial command is ignored and sets the malformed flag.
+
+The reply is the read data in order, then one status word with ``st_last`` 1:
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31:24
+     - ``0xA5``
+   * - 23:19
+     - 0
+   * - 18
+     - errored: the packet ended with ``rx_error``
+   * - 17
+     - malformed: bad magic, unknown operation or trailing bytes
+   * - 16
+     - truncated: more than 16 read words were asked for, and those past 16 are left out
+   * - 15:0
+     - tag
+
+A reply therefore has at most 17 words, the largest reply. The reply queue holds 48 words and sends one word per
+clk_net cycle on ``st_data`` whenever it is not empty. The status stream has no back-pressure. When a packet is
+classified as configuration, 17 words are reserved for its reply, and the reservation is returned word by word
+as the reply is written and whole at its end. ``rx_ready`` is 1 only while the free space less the words still
+reserved is at least 34, two largest replies. That covers a configuration packet in flight when ``rx_ready``
+falls plus one that the MAC may start in the two beats after it falls.
+
+Counters are 32 bits, saturate at their largest value, and are cleared by a write of any value. When an
+increment and a clear fall in the same cycle the counter becomes 1. A read in the same cycle as an increment
+returns the value before the increment.
+
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The video settings (``GENLOCK``) cross to clk_vid4 in held registers with a four-phase request and acknowledge.
+The net side keeps a pending flag, set by any write to a video setting and whenever it sees the video side out of
+reset without loaded settings. When the request and acknowledge are both 0 and the flag is set, the net side
+copies the registers into the holding register, clears the flag and raises the request. The video side loads the
+holding register on a rising request only, then raises its acknowledge. The net side drops the request on the
+acknowledge, and the video side drops the acknowledge when the request falls.
+
+After a video reset the video side's loaded flag is 0, which the net side sees through a synchronizer and answers
+by sending the settings again. Play-out stays in re-locking until the flag is 1. A net reset clears the request
+and the pending flag but sends nothing, so the video side keeps the values loaded before the net reset. The
+controller rewrites the video settings after a net reset if it wants the net-side readback to match.
+
+
+Tracker
+-------
+
+The tracker holds the last ``TRACKER_ENTRIES`` (16 by default, 8 to 24 allowed) extended sequence numbers of the
+active stream as a window ending at the highest sequence number seen, H. For a packet with sequence number s, let
+d = s - H modulo 2^32, read as a signed number.
+
+.. list-table:: Sequence window
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - 0 < d < 1024
+     - H becomes s. Every number that leaves the window without having arrived is counted as lost.
+   * - -TRACKER_ENTRIES < d <= 0, entry not yet received
+     - entry marked received (a reordered packet)
+   * - -TRACKER_ENTRIES < d <= 0, entry received
+     - duplicate: counted and dropped
+   * - -1024 < d <= -TRACKER_ENTRIES
+     - late: counted, and its rows go on to the buffer window
+   * - d >= 1024 or d <= -1024
+     - far: counted as late, and remembered as a restart candidate
+
+The window restarts at s, with no losses counted, at the first packet of the active stream after reset, after a
+change of the active filter, and after a change of SSRC. It also restarts when a packet is far and its sequence
+number is one more than that of the restart candidate before it. Each restart is counted
+(``COUNT_WINDOW_RESTART``). Sequence numbers are compared modulo 2^32, so the wrap from 0xFFFFFFFF to 0 is an
+ordinary step.
+
+Each entry holds the sequence number, a received flag, the RTP timestamp and the first and last rows the packet
+carried. The tracker also keeps the largest reorder distance seen (``REORDER_DEPTH``). Packets of the active
+stream arrive at least 4 beats apart (the minimum Ethernet frame), and the tracker reads an entry, compares it
+and writes it back within 3 cycles, so two packets are never in its pipeline together and no bypass is needed.
+
+
+Realigner
+---------
+
+The payload after the last SRD header holds each SRD's data in order. A pixel group (pgroup) is 5 bytes and
+carries two pixels as Cb, Y0, Cr, Y1 in 10-bit fields, most significant bit first. A row is 16 pixels, eight
+pgroups or 40 bytes, and a UHD line is 240 rows. Pixel offset x of line L is in row j = x / 16 at byte
+5 * ((x mod 16) / 2) of the row.
+
+The realigner shifts the payload bytes into place and issues row writes of (line L, row j, 40-byte data, 40-bit
+byte mask). A row is issued when it is complete or when its SRD ends, and a partial row at an SRD edge carries
+only its own bytes in the mask. Pgroup edges fall on byte edges, so no read-modify-write is needed. Row writes
+pass through a queue of 4 rows to the slice buffer, which takes one row per cycle that the slot clearing does not
+use. Packets that the tracker marks duplicate, and packets that are not of the active stream, issue no rows.
+
+
+Slice buffer
+------------
+
+Banks and slots
+~~~~~~~~~~~~~~~
+
+The buffer is ten banks of 512 x 32 bits, 512 slots of one 320-bit row. Lines follow each other in one ring:
+row j of line L of frame F is held at slot ``(240 * (2160 * F + L) + j) mod 512``, which is
+``(256 * (F mod 2) + 240 * L + j) mod 512``. The frame parity is kept by the play-out and sent with each
+frame-start message.
+
+Row bytes 4b to 4b+3 of an even line are held in bank b, and the halves are swapped in odd lines: pixels 0 to 7
+(bytes 0 to 19) of an odd line are in banks 5 to 9 and pixels 8 to 15 in banks 0 to 4. Byte 4b of a bank word is
+bits 31:24, under ``wmask0[3]``. Each play-out cycle then reads 8 pixels of line 2k from one bank group and 8
+pixels of line 2k+1 from the other, each group at its own address.
+
+Read position
+~~~~~~~~~~~~~
+
+The play-out counts a read step every two clk_vid4 cycles over the whole raster, blanking included, 275 steps a
+sub-image line. During active lines step j reads row j of both UHD lines of the pair. The step count P crosses to
+clk_net as a 4-bit Gray code through a two-flop synchronizer. The net side keeps its own 20-bit copy of P, adding
+the difference between successive synchronized values, so the copy never jumps even though the Gray code wraps.
+Steps are 8.4 clk_net cycles apart, so one step at most is in flight.
+
+At each ``ref_frame_sync`` the play-out sends a frame-start message by four-phase handshake: the step count at
+line 1, sample 0 of the current frame (frame base), the frame's RTP timestamp (``ref_media_time`` at the sync),
+the frame parity and the active filter acknowledgement. The net side's position in the frame is
+p = P - frame base. p runs from 0 to 309,374 (1125 lines of 275 steps). The write side accepts rows only while
+the video side is out of reset, a frame-start message has arrived since then, and p is below 309,375.
+
+Window and guard
+~~~~~~~~~~~~~~~~
+
+Row j of line L is read at step ``T(L, j) = 275 * (41 + L / 2) + j`` of its frame (integer division). The slot's
+previous occupant, 512 rows earlier in the ring, is read at ``T - D`` with
+
+* D = 307 for j >= 32 (line L-2, row j-32),
+* D = 342 for j < 32 and L even (line L-3, row j+208),
+* D = 67 for j < 32 and L odd.
+
+For lines 0 to 2 the previous occupant belongs to the previous frame and was read earlier than ``T - D``, so the
+rule is conservative there.
+
+A row may be written when p >= T - D + 1 + G and p <= T - G, with the guard G = 4 steps. The guard covers the
+synchronizer lag (at most 3 clk_net cycles), the copy's update (1 cycle) and the latency from the window decision
+to the SRAM write (at most 3 cycles). The sum, 7 clk_net cycles, is under one step (8.4 cycles), and one more
+step covers the two clk_vid4 cycles over which a step's reads are spread. The guard of 4 steps keeps a margin of
+two steps, and is more than the 3 rows the plan asks for. A port 0 write therefore never meets a port 1 read of
+the same address. Rows below the window are dropped and counted as late (``COUNT_ROW_LATE``), rows above it as
+early (``COUNT_ROW_EARLY``). Rows that arrive while the write side has no position are counted as early.
+
+Slot clearing
+~~~~~~~~~~~~~
+
+The write side clears slots to black (Y 0x040, C 0x200) in ring order, in cycles that no row write uses. A slot
+is cleared once p >= T - D + 1 + G for the row that will occupy it, and a row may be written only when its slot
+has been cleared in this pass. The lower edge of the window is therefore the clearing pointer. At each frame-start
+message the pointer moves to line 0, row 0 of the frame. Clearing takes one cycle a row and rows open one a step,
+so the pointer stays at the window's edge.
+
+A per-slot arrival flag is cleared with the slot and set by a row write. When the clearing pointer reaches a slot
+whose previous occupant was opened in this run and never written, that row is counted as lost
+(``COUNT_ROW_LOST``). It played as black.
+
+Arrival window
+~~~~~~~~~~~~~~
+
+A ST 2110-21 gapped sender spreads the 240 rows of a UHD line over its active time, 120 steps of the 137.5-step
+UHD line period, so row j of line L arrives near ``A(L, j) = a + 137.5 * (90 + L) + 0.5 * j`` steps after line 1
+of the play-out frame, where a is the offset that the genlock sets. The window needs
+``A <= T - G`` and ``A >= T - D + 1 + G`` for every row. The first binds on odd lines at row 0 and gives
+a <= -1237.5 - G. The second binds on even lines at row 239 and gives a >= G - 1286.5. With G = 4 the arrival
+offset a may lie between -1282.5 and -1241.5 steps, a window of 41 steps (4.4 us). The genlock offset that
+centres it puts a at -1262 steps, so packets may arrive up to 20 steps (2.2 us) early or late against the
+schedule. A sender spread linearly over the whole frame drifts by 1.33 ms a frame and is not supported.
+
+
+Play-out
+--------
+
+The play-out counts the sub-image raster of ST 274, 2200 samples by 1125 lines, in clk_vid4 cycles of four
+samples, 550 cycles a line. Cycle 0 holds samples 0 to 3, the first active samples. Lines 42 to 1121 are active.
+Sub-image line k (raster line 42 + k) plays UHD lines 2k and 2k+1. In active cycle c (0 to 479) of an active line
+the play-out reads row c / 2 of both lines: pixels 0 to 7 when c is even and 8 to 15 when c is odd.
+
+Of the 8 pixels read from line 2k, p0 p1 p4 p5 go to link 1 (``sdi0_word``) and p2 p3 p6 p7 to link 2
+(``sdi1_word``). Line 2k+1 feeds link 3 (``sdi2_word``) and link 4 (``sdi3_word``) the same way. A pgroup
+(Cb, Y0, Cr, Y1) becomes the two words (Y0, Cb) and (Y1, Cr), with Y in bits 19:10 and C in bits 9:0.
+
+Genlock
+~~~~~~~
+
+``ref_frame_sync`` is a one-cycle pulse on clk_vid. At each sync the raster is loaded with the genlock position
+from ``GENLOCK`` (line 1 to 1125 and cycle 0 to 549). If the raster was already at that position the play-out
+stays locked. Otherwise it jumps, counts a re-lock and sends a new frame-start message. ``ref_media_time`` at the
+sync is the RTP timestamp of the frame that the raster is in after the load. The genlock line must lie in
+vertical blanking (1 to 41), so that the sync's timestamp and frame parity are in force before the first active
+read of the frame. A bench can start play-out at line 41 to reach active video within one line.
+
+After a video reset the raster stands still until the settings are loaded and the first sync has arrived. Until
+then the play-out issues no reads and the SDI words stay 0. From the first sync on, the raster runs without a
+break, and between syncs it wraps from line 1125 to line 1 by itself.
+
+Latency
+~~~~~~~
+
+From the clk_vid4 edge that issues a read to the link pins takes at most 8 clk_vid4 cycles, the word phase delay
+included. The stage count is given in the interface description and the bench measures it.
+
+
+Framer
+------
+
+Each framer takes four words of its link per clk_vid4 cycle and sends two per clk_vid2 cycle. It follows the
+ST 292-1 line of 2200 words: active words 0 to 1919, EAV at 1920 to 1923, line number at 1924 and 1925, CRC at
+1926 and 1927, blanking from 1928 to 2195, and SAV at 2196 to 2199. Both channels (Y in bits 19:10, C in bits
+9:0) carry their own timing reference, line number and CRC.
+
+* Timing reference: 0x3FF, 0x000, 0x000, XYZ, with XYZ = {1, F, V, H, P3, P2, P1, P0, 0, 0}, F = 0,
+  V = 1 in lines 1 to 41 and 1122 to 1125, H = 1 in EAV, P3 = V xor H, P2 = F xor H, P1 = F xor V,
+  P0 = F xor V xor H.
+* Line number: LN0 = {not L[6], L[6:0], 0, 0}, LN1 = {1, 0, 0, 0, L[10:7], 0, 0}.
+* CRC: CRC-18 with polynomial x^18 + x^5 + x^4 + 1, each 10-bit word least significant bit first, starting from
+  0 at active word 0 and covering every word up to and including LN1. In the reflected form each bit b gives
+  ``crc = (crc >> 1) xor (0x23000 if (crc xor b) & 1)``. CR0 = {not c[8], c[8:0]}, CR1 = {not c[17], c[17:9]}.
+* Blanking: Y 0x040, C 0x200, also over the active words of vertical blanking lines.
+
+Link mux
+--------
+
+Each link mux sends the framer's word 0 then word 1 at clk_vid, through a delay of 0 to 3 words and an output
+register at the pin. The clk_vid phase of ``ref_frame_sync`` against the divider is measured at each sync, and
+the delay is set from it so that the first EAV word of a frame leaves a fixed number of clk_vid cycles after the
+sync, whatever the divider phase. The delay changes only at a sync, in vertical blanking.
+
+
+Crossings
+---------
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - read step count
+     - clk_vid4 to clk_net
+     - 4-bit Gray count stepping by one, two-flop synchronizer
+   * - frame-start message
+     - clk_vid4 to clk_net
+     - held registers, four-phase request and acknowledge
+   * - video settings
+     - clk_net to clk_vid4
+     - held registers, four-phase request and acknowledge
+   * - video loaded flag
+     - clk_vid4 to clk_net
+     - two-flop synchronizer
+   * - video reset
+     - ``rst_vid_n`` to clk_net
+     - asynchronous clear of a net flop, released through a two-flop synchronizer
+   * - buffer data
+     - SRAM port 0 to port 1
+     - the SRAM itself, ordered by the window
+   * - ``scan_mode``, ``scan_en``
+     - static
+     - held in each mode
+
+
+Floorplan
+---------
+
+The starting utilization is the standard-cell area after synthesis plus the macro area, over the core. The
+macro area is 10 x 683.1 x 416.54 um = 2.845 mm2. With about 0.45 mm2 of cells, 46% gives a core of about
+7.16 mm2, 3,390 by 2,120 um at 1.6:1 with the long side from west to east. The flow recomputes the core from the
+synthesized area.
+
+The macros stay R0 or MX, so their met4 supply bars stay vertical and every met5 strap crosses them. They stand in
+three rows (3, 4 and 3 from north to south) and four columns 60 um apart, aligned to the east. The north and
+south rows are R0 and the middle row MX. The north and middle rows face their write pins into one write strip,
+the middle and south rows face their read pins into one read strip, the north row reads into a top strip and the
+south row writes from a bottom strip.
+
+The west region holds the ingress, parser, config, tracker and realigner, with the capture and ``rx_ready`` flops
+within 50 um of their pins. The east region holds the framers and link muxes, with their output registers within
+50 um of the east pins.
+
+
+Unit interfaces
+---------------
+
+Every clk_net unit has the ports ``clk`` and ``rst_n`` (the synchronized net reset). Signals below are named as
+the module ports.
+
+Ingress to parser
+~~~~~~~~~~~~~~~~~
+
+``beat_valid``, ``beat_data[127:0]``, ``beat_sop``, ``beat_eop``, ``beat_empty[3:0]``, ``beat_error``: the
+captured beat one cycle after the pins, with packets that started against ``rx_ready`` removed. The ingress takes
+``ready_allow`` from the config unit and drives ``rx_ready`` from it through one flop.
+
+Parser outputs
+~~~~~~~~~~~~~~
+
+The descriptor is a one-cycle ``desc_valid`` with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``desc_class[2:0]``
+     - 0 active stream, 1 standby stream, 2 unmatched, 3 configuration, 4 malformed
+   * - ``desc_filter[1:0]``
+     - matching filter for classes 0 and 1
+   * - ``desc_sequence[31:0]``
+     - extended sequence number (payload header high half, RTP low half)
+   * - ``desc_timestamp[31:0]``, ``desc_ssrc[31:0]``
+     - RTP fields
+   * - ``desc_srd_count[1:0]``
+     - number of SRDs, 1 to 3
+   * - ``desc_srd_line[35:0]``, ``desc_srd_offset[35:0]``, ``desc_srd_length[47:0]``
+     - SRD k in bits 12k+11:12k (line, offset) and 16k+15:16k (length)
+
+``desc_valid`` comes once per packet, no later than 8 cycles after the packet's ``rx_sop`` beat was captured, and
+for a packet shorter than its headers at its end with class 4. The payload follows as beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``pay_valid``, ``pay_data[127:0]``
+     - payload beat, byte 0 in bits 127:120
+   * - ``pay_first``, ``pay_start[3:0]``
+     - first payload beat, and the index of its first payload byte
+   * - ``pay_last``, ``pay_end[4:0]``
+     - last beat, and the number of bytes from index 0 that hold packet data in it (1 to 16)
+   * - ``pay_error``
+     - on the last beat: the packet ended with ``rx_error``
+
+For classes 0 and 1 the payload starts after the last SRD header. For class 3 it is the UDP payload. Classes 2
+and 4 give no payload beats. ``pay_first`` comes no earlier than 4 cycles after ``desc_valid``, which leaves the
+tracker its 3 cycles. Count events leave as one-cycle pulses: ``event_packet``, ``event_errored``,
+``event_malformed``, ``event_unmatched``, ``event_config``, ``event_filter[3:0]``.
+
+Tracker
+~~~~~~~
+
+Inputs are the descriptor and ``filter_switch`` (a pulse when the active filter in force changes). Within 3
+cycles of ``desc_valid`` for class 0 the tracker gives ``verdict_valid`` with ``verdict_drop`` (duplicate). Events:
+``event_sequence_late``, ``event_sequence_duplicate``, ``event_sequence_lost``, ``event_window_restart``, and the
+register value ``reorder_depth[7:0]`` with its clear ``reorder_depth_clear``. More than one number can leave the
+window in one step, so ``event_sequence_lost`` is a count, ``lost_count[4:0]``, added in one cycle.
+
+Realigner to slice buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``row_valid``, ``row_line[11:0]``, ``row_index[7:0]``, ``row_mask[39:0]`` (bit 39 is row byte 0),
+``row_data[319:0]`` (row byte 0 in bits 319:312), ``row_timestamp[31:0]``. At most one row per cycle. The slice
+write side queues 4 rows.
+
+Slice buffer write side
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Inputs: the row stream, ``position_gray[3:0]`` (already synchronized), the frame-start message (``frame_valid``
+pulse, ``frame_base[19:0]``, ``frame_timestamp[31:0]``, ``frame_parity``), ``video_alive`` (the net flop cleared
+by the video reset), ``control_active_filter[1:0]``. Outputs: ``active_filter[1:0]`` in force,
+``filter_switch``, ``position_valid``, port 0 of the banks (``write_enable``, ``write_address[8:0]``,
+``write_mask[39:0]``, ``write_data[319:0]`` in bank order: bank b in bits 32b+31:32b and mask 4b+3:4b), and the
+events ``event_row_late``, ``event_row_early``, ``event_row_lost``.
+
+Config unit
+~~~~~~~~~~~
+
+Inputs: the descriptor, the payload beats, every event above, the status bits. Outputs: ``config_port``,
+``control_active_filter``, the filter registers, ``genlock_value[26:0]`` with ``genlock_write`` (a pulse on each
+write to ``GENLOCK``), ``ready_allow``, ``st_data``, ``st_valid``, ``st_last``.
