@@ -410,9 +410,16 @@ Steps are 8.4 clk_net cycles apart, so one step at most is in flight.
 
 At each ``ref_frame_sync`` the play-out sends a frame-start message by four-phase handshake: the step count at
 line 1, sample 0 of the current frame (frame base), the frame's RTP timestamp (``ref_media_time`` at the sync),
-the frame parity and the active filter acknowledgement. The net side's position in the frame is
-p = P - frame base. p runs from 0 to 309,374 (1125 lines of 275 steps). The write side accepts rows only while
-the video side is out of reset, a frame-start message has arrived since then, and p is below 309,375.
+and the frame parity. The net side's position in the frame is p = P - frame base, modulo 2^20. p runs from 0 to
+309,374 (1125 lines of 275 steps). The write side accepts rows only while the video side is out of reset, a
+frame-start message has arrived since then, and p has stayed below 309,375. Once p reaches 309,375 the position
+stays invalid until the next message, so a missing sync stops writes instead of letting p wrap. At each message
+the net side also puts ``CONTROL.active_filter`` in force, which is how a filter switch waits for a frame boundary.
+
+While the raster runs, P steps on entering every even raster cycle, so step j of a line covers cycles 2j and
+2j+1. Before the first sync P steps every second clk_vid4 cycle. A raster load may shorten one step to a single
+cycle, which the net side follows like any other step. The frame base is P less the loaded position
+``275 * (line - 1) + cycle / 2``.
 
 Window and guard
 ~~~~~~~~~~~~~~~~
