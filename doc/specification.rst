@@ -119,19 +119,48 @@ Divider
 ~~~~~~~
 
 The divider is two plain flops clocked by the clk_vid port buffer, ahead of the clk_vid scan mux. ``div2``
-toggles on every clk_vid edge and ``div4`` toggles on every clk_vid edge at which ``div2`` is 1, so both rise
-together on every second rising edge of ``div2``. Each flop drives a clock buffer wrapper, and the generated
-clocks clk_vid2 and clk_vid4 are defined on the buffer outputs. Both flops have a synchronous clear from the
-clk_vid reset synchronizer, and are held at 0 while ``scan_mode`` is 1.
+toggles on every clk_vid edge and ``div4`` toggles on the clk_vid edges at which ``div2`` rises, so both rise
+on the same clk_vid edge and every clk_vid4 rising edge is also a clk_vid2 rising edge. Each flop drives a clock
+buffer wrapper, and the generated clocks clk_vid2 and clk_vid4 are defined on the buffer outputs. Both flops are
+cleared synchronously while the clk_vid reset synchronizer holds its output low, and are held at 0 while
+``scan_mode`` is 1. They are not scan flops.
 
-The divider phase is the count ``{div4, div2}`` seen at a clk_vid edge. A clk_vid4 rising edge follows the
-clk_vid edge at which the phase is 3. The phase at the clk_vid edge that captures ``ref_frame_sync`` is recorded
-for the link muxes (see Link mux).
+The divider phase is the count ``{div4, div2}``, which counts down. It is 3 in the clk_vid cycle that starts at
+a clk_vid4 edge, then 2, 1 and 0, and the clk_vid edge that ends the cycle with phase 0 is the next clk_vid4 edge.
+Logic never reads the divider flops. It reads ``divider_phase``, a copy of the count in two flops on the clk_vid
+tree that leave reset on the same edge as the divider and are held at 0 with it while ``scan_mode`` is 1, so no
+data path starts at the early divider clock. The phase in the cycle after the clk_vid edge that captures ``ref_frame_sync`` is recorded for the link
+muxes (see Link mux).
 
 Every path among the three video clocks is timed single-cycle at the edge relation that the generated clocks
 give. No multicycle path is used: data that moves from a faster to a slower video clock is held in its register
 for the slower clock's whole cycle, and data that moves from a slower to a faster clock is sampled with an
 enable taken from the divider phase, and the enable's register and the data register are timed normally.
+
+In a simulation without delays, of the RTL or of a netlist, the divided clocks rise a delta after the clk_vid
+flops have taken their new values. A clk_vid2 or clk_vid4 flop would then see a clk_vid signal that changes on its
+own edge one cycle early, unlike the silicon. Every clk_vid signal that a clk_vid2 or clk_vid4 flop samples
+therefore changes only on clk_vid edges that are not edges of that clock:
+
+.. list-table:: clk_vid signals sampled by the divided clocks
+   :header-rows: 1
+
+   * - Signal
+     - Changes on
+     - Sampled by
+   * - ``first_half``
+     - clk_vid edges between clk_vid2 edges. It is 1 before the clk_vid2 edge midway in a clk_vid4 cycle and 0
+       before the one that coincides with a clk_vid4 edge.
+     - framers
+   * - ``sync_held``
+     - the clk_vid edge midway between two clk_vid4 edges (phase 2 before it)
+     - play-out
+   * - ``vid_release_n``
+     - a clk_vid edge one cycle before the first clk_vid4 edge
+     - reset flops of clk_vid2 and clk_vid4
+
+Paths from the divided clocks to clk_vid, and between clk_vid2 and clk_vid4, behave alike in simulation and
+silicon and need no such rule.
 
 Modes
 ~~~~~
@@ -158,9 +187,14 @@ Resets
 ~~~~~~
 
 ``rst_net_n`` resets the clk_net domain and ``rst_vid_n`` the three video domains. Each is asserted
-asynchronously and released through a two-flop synchronizer. The video release is taken through the clk_vid
-synchronizer and then re-timed on clk_vid4 and clk_vid2, so every video domain leaves reset on the same clk_vid4
-edge. While ``scan_mode`` is 1 the reset synchronizer wrapper passes its reset pin straight through.
+asynchronously and released through a two-flop synchronizer, on clk_net and on clk_vid (``vid_release_n``). The
+divider starts on the clk_vid edge after ``vid_release_n`` rises, and that edge is the first clk_vid4 edge. One
+flop on each video clock (clk_vid, clk_vid2 and clk_vid4), cleared by ``vid_release_n``, takes the release on that
+same edge, so every video domain leaves reset on the first clk_vid4 edge. While ``scan_mode`` is 1 each reset
+synchronizer wrapper passes its reset pin straight through.
+
+``video_alive`` is a pair of clk_net flops cleared asynchronously by ``rst_vid_n`` and released through both,
+two clk_net edges after ``rst_vid_n`` rises.
 
 .. list-table:: Reset of one side alone
    :header-rows: 1
@@ -178,8 +212,8 @@ edge. While ``scan_mode`` is 1 the reset synchronizer wrapper passes its reset p
      - ``sdi0_word`` to ``sdi3_word`` are 0. The write side accepts no rows from the first clk_net edge after
        ``rst_vid_n`` falls, because a net-domain flop is cleared asynchronously by it. Configuration packets and
        counters work as usual.
-     - The net side sends every video setting again. Play-out stays in re-locking until the settings are loaded,
-       and restarts at the next ``ref_frame_sync``.
+     - The net side sends every video setting again. P stays at 0 and play-out stays in re-locking until the
+       settings are loaded, and play-out restarts at the next ``ref_frame_sync``.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset
 ends is handled as in any other cycle.
@@ -242,6 +276,25 @@ A packet that fails a check is dropped and counted as malformed (``COUNT_MALFORM
 headers, so an errored packet's rows written before its end stay in the buffer and its sequence number stays in
 the tracker's window.
 
+The RTP, payload header and SRD checks apply only to a packet that matches a stream filter. A configuration
+packet carries commands after its UDP header, and a packet that matches no filter is counted as unmatched
+whatever its payload. A packet must reach the RTP payload type (byte 43) to be classified, and a stream packet
+must reach the end of its last SRD header. A shorter packet is malformed. The UDP length must also be at least 8.
+
+Two checks need the whole packet. The SRD lengths are checked against the payload that the UDP length leaves
+after the SRD headers, and the IPv4 total length against the bytes received when the packet ends. Together they
+give the SRD rule in the table. The second check comes after the descriptor has left, so a packet that ends short
+of its total length is counted as malformed instead of in its class counter, and the rows and commands that came
+before its end stay, as for an errored packet.
+
+Each packet gives its count events 5 cycles after its last beat enters the parser: ``event_packet``, one of
+``event_malformed``, ``event_unmatched``, ``event_config`` and ``event_filter[n]``, and ``event_errored`` if it
+ended with ``rx_error``. A beat outside a packet gives ``event_malformed`` alone, 5 cycles after it. A packet cut
+short by an ``rx_sop`` beat is counted as errored and malformed 4 cycles after that beat, so its events never meet
+those of a one-beat packet that the same beat starts. It gets no descriptor if it was cut short before the beat
+that completes its headers, and if its payload had started, the payload ends with a beat that carries no data
+(``pay_last`` 1, ``pay_end`` 0, ``pay_error`` 1).
+
 Classification takes the first match in this order:
 
 1. Configuration: UDP destination port equal to ``CONFIG_PORT``. Handled by the config unit.
@@ -257,8 +310,39 @@ sources. The active filter in force changes at a frame-start message (see Slice 
 register write takes effect at a frame boundary. A redundant copy of the stream on the same port is not
 supported, because two copies need 10.7 Gb/s.
 
-The parser delays the beat stream by a fixed number of cycles so that the packet descriptor (class, filter,
-sequence number, timestamp, SSRC and SRD table) is complete when the first payload beat leaves it.
+The descriptor (class, filter, sequence number, timestamp, SSRC and SRD table) is decided on the beat that
+completes the headers a packet needs, and ``desc_valid`` leaves 4 cycles after that beat enters the parser. The
+first payload byte always lies in that beat:
+
+.. list-table:: Beat that completes the headers
+   :header-rows: 1
+
+   * - Packet
+     - Headers end at byte
+     - First payload byte (beat, lane) untagged
+     - Tagged
+   * - configuration
+     - 41
+     - 42 (2, 10)
+     - 46 (2, 14)
+   * - stream, one SRD
+     - 61
+     - 62 (3, 14)
+     - 66 (4, 2)
+   * - stream, two SRDs
+     - 67
+     - 68 (4, 4)
+     - 72 (4, 8)
+   * - stream, three SRDs
+     - 73
+     - 74 (4, 10)
+     - 78 (4, 14)
+
+The parser therefore decides on beat 2 for a configuration packet, on beat 3 for an untagged packet whose first
+SRD has no continuation, on beat 4 for any other packet, and on the last beat of a packet that ends sooner. The
+beat stream is delayed by 8 cycles, so ``pay_first`` comes exactly 4 cycles after ``desc_valid``. With back to
+back beats ``desc_valid`` comes at most 8 cycles after the ``rx_sop`` beat reaches the parser. The checksum is
+summed in carry-save form in the first of the 4 cycles, and the filters and field compares are registered there.
 
 
 Configuration
@@ -280,10 +364,17 @@ a sequence of 32-bit big-endian words:
      - command i: write data
 
 Operation 0x01 writes the data word to the address. Operation 0x02 reads ``count`` registers (1 to 16, 0 reads
-one) from the address upwards in steps of 4. Other operations are ignored and set the malformed flag. Commands
-execute in order as their words arrive, so a later write to the same register wins, and a read after a write in
-one packet returns the new value. A packet that ends with ``rx_error`` has still executed the commands that
-arrived before its end. A trailing partial command is ignored and sets the malformed flag.
+one) from the address upwards in steps of 4. Address bits 1:0 are ignored. Other operations are ignored and set
+the malformed flag. Commands execute in order as their words arrive, so a later write to the same register wins,
+and a read after a write in one packet returns the new value, while a read before a write returns the old one.
+A packet that ends with ``rx_error`` has still executed the commands that arrived before its end. A trailing
+partial command is ignored and sets the malformed flag, and a packet whose word 0 is wrong executes no command.
+Words past the UDP length (Ethernet padding) are not read.
+
+A beat carries up to two commands, and both execute in its cycle. A packet holds at most one read, whose words
+are all taken in one cycle at its place in the command order. A second read command is left out and sets the
+truncated flag. This keeps up with the beat rate without a command buffer: a read that took one word per cycle
+would hold back the commands behind it.
 
 The reply is the read data in order, then one status word with ``st_last`` 1:
 
@@ -301,20 +392,28 @@ The reply is the read data in order, then one status word with ``st_last`` 1:
    * - 17
      - malformed: bad magic, unknown operation or trailing bytes
    * - 16
-     - truncated: more than 16 read words were asked for, and those past 16 are left out
+     - truncated: more than 16 read words were asked for, or a second read, and the words past 16 or of the
+       second read are left out
    * - 15:0
      - tag
 
-A reply therefore has at most 17 words, the largest reply. The reply queue holds 48 words and sends one word per
-clk_net cycle on ``st_data`` whenever it is not empty. The status stream has no back-pressure. When a packet is
-classified as configuration, 17 words are reserved for its reply, and the reservation is returned word by word
-as the reply is written and whole at its end. ``rx_ready`` is 1 only while the free space less the words still
-reserved is at least 34, two largest replies. That covers a configuration packet in flight when ``rx_ready``
-falls plus one that the MAC may start in the two beats after it falls.
+A reply therefore has at most 17 words, the largest reply. The reply queue holds three replies, each of up to 16
+read words (48 words in all, kept by register bank so that a read is taken in one cycle) and its status word. It
+sends one word per clk_net cycle on ``st_data`` whenever it holds one. The status stream has no back-pressure. A
+reply is reserved when a packet is classified as configuration and freed when its status word has been sent.
+``rx_ready`` is 1 only while the queue holds no reply and none is reserved.
+
+The reservation is seen late. A packet's ``rx_sop`` beat reaches the parser one cycle after the pins, the parser
+classifies a configuration packet 6 cycles later, the reservation reaches ``rx_ready`` in 2 more cycles, and the
+MAC may still start a packet 2 cycles after ``rx_ready`` falls. A start at the pins is thus allowed on the queue
+state of 4 cycles before it, and the packet is reserved 7 cycles after it, so every packet that starts within a
+span of 11 cycles can be reserved after the queue was last seen empty. Three packets of the shortest length (4
+beats) fit in that span and a fourth does not, so three replies never overflow. A word count with 17 words
+reserved per packet and ``rx_ready`` held to at least 34 free words covers two such packets, not three.
 
 Counters are 32 bits, saturate at their largest value, and are cleared by a write of any value. When an
-increment and a clear fall in the same cycle the counter becomes 1. A read in the same cycle as an increment
-returns the value before the increment.
+increment and a clear fall in the same cycle the counter becomes 1 (``COUNT_SEQUENCE_LOST`` becomes the lost
+count). A read in the same cycle as an increment returns the value before the increment.
 
 
 Configuration crossing
@@ -346,7 +445,7 @@ d = s - H modulo 2^32, read as a signed number.
    * - Case
      - Outcome
    * - 0 < d < 1024
-     - H becomes s. Every number that leaves the window without having arrived is counted as lost.
+     - H becomes s. Every expected number that leaves the window without having arrived is counted as lost.
    * - -TRACKER_ENTRIES < d <= 0, entry not yet received
      - entry marked received (a reordered packet)
    * - -TRACKER_ENTRIES < d <= 0, entry received
@@ -362,10 +461,27 @@ number is one more than that of the restart candidate before it. Each restart is
 (``COUNT_WINDOW_RESTART``). Sequence numbers are compared modulo 2^32, so the wrap from 0xFFFFFFFF to 0 is an
 ordinary step.
 
-Each entry holds the sequence number, a received flag, the RTP timestamp and the first and last rows the packet
-carried. The tracker also keeps the largest reorder distance seen (``REORDER_DEPTH``). Packets of the active
-stream arrive at least 4 beats apart (the minimum Ethernet frame), and the tracker reads an entry, compares it
-and writes it back within 3 cycles, so two packets are never in its pipeline together and no bypass is needed.
+A change of the active filter is seen per packet, as a ``desc_filter`` that differs from the filter of the
+window, so a packet still in flight when the filter changes is judged by the filter it matched. These rules
+complete the table:
+
+* The numbers below s at a restart are not expected. They are never counted as lost, and one that arrives
+  later is taken as reordered. A restart by the candidate also marks the candidate (s - 1) as received.
+* Only the packet just before can be the candidate. A packet of the active stream that is not far clears it.
+* Every far packet is counted as late, the one that restarts the window by the candidate included. A packet
+  that restarts the window for a new SSRC or filter, or as the first after reset, is counted only as a restart.
+* An advance of more than ``TRACKER_ENTRIES`` passes over numbers that fall below the new window at once. They
+  are not counted, so one packet adds at most ``TRACKER_ENTRIES`` lost numbers (``lost_count[4:0]``).
+* ``REORDER_DEPTH`` holds the largest -d of a reordered packet. A clear in the same cycle as a reordered packet
+  leaves that packet's -d.
+
+Each entry is a received flag and stands for the number at its distance from H, so the window is a row of flags
+that shifts by d at an advance and needs no stored sequence numbers. No rule reads a packet's timestamp or rows,
+so the entries hold neither. Packets of the active stream arrive at least 4 beats apart (the minimum Ethernet
+frame), and the tracker reads an entry, compares it and writes it back within 3 cycles, so two packets are never
+in its pipeline together and no bypass is needed. The stages are the captured descriptor, d with the source
+compares, and the judgement. The verdict and the late, duplicate and restart events leave exactly 3 cycles after
+``desc_valid``, and the lost count one cycle later, so that its population count has a cycle of its own.
 
 
 Realigner
@@ -379,8 +495,26 @@ pgroups or 40 bytes, and a UHD line is 240 rows. Pixel offset x of line L is in 
 The realigner shifts the payload bytes into place and issues row writes of (line L, row j, 40-byte data, 40-bit
 byte mask). A row is issued when it is complete or when its SRD ends, and a partial row at an SRD edge carries
 only its own bytes in the mask. Pgroup edges fall on byte edges, so no read-modify-write is needed. Row writes
-pass through a queue of 4 rows to the slice buffer, which takes one row per cycle that the slot clearing does not
-use. Packets that the tracker marks duplicate, and packets that are not of the active stream, issue no rows.
+go to the slice buffer's write queue of 4 rows (see Slot clearing). Packets that the tracker marks duplicate, and
+packets that are not of the active stream, issue no rows.
+
+The realigner keeps the descriptors of up to four packets of classes 0, 1 and 3, from ``desc_valid`` to their
+last payload beat, and a queue of five payload beats. A class 0 descriptor waits for its verdict before it joins
+them, which needs the next descriptor to come no sooner than the verdict, 3 cycles later. The parser's timing
+gives that.
+
+In each cycle the realigner takes the bytes of one SRD from one beat, rotates them into place and merges them into
+the open row. The stages are the segment (SRD and byte range), the row position, and the merge. A beat that holds
+the end of one SRD and the start of the next takes a cycle for each, at most two extra cycles in a packet. When
+the last bytes of an SRD complete a row and spill into the next, the spill goes to a 16-byte carry register and
+leaves as a row of its own in the next cycle that has no other row, so rows can leave out of order. A second
+spill while the carry is still taken stays in the open row and costs one cycle. A packet thus takes at most four
+cycles more than its payload beats, and never more than its header beats (3 for one untagged SRD, 4 otherwise),
+so the beat queue cannot overflow whatever the SRD layout.
+
+Bytes after the last SRD are ignored. A packet that ends before its SRDs do issues its open row with its last
+beat. A packet that ends with ``pay_error`` discards the bytes of its last beat and its open row, and the rows
+issued before stay. A payload beat outside a packet is dropped.
 
 
 Slice buffer
@@ -406,7 +540,8 @@ The play-out counts a read step every two clk_vid4 cycles over the whole raster,
 sub-image line. During active lines step j reads row j of both UHD lines of the pair. The step count P crosses to
 clk_net as a 4-bit Gray code through a two-flop synchronizer. The net side keeps its own 20-bit copy of P, adding
 the difference between successive synchronized values, so the copy never jumps even though the Gray code wraps.
-Steps are 8.4 clk_net cycles apart, so one step at most is in flight.
+Steps are 8.4 clk_net cycles apart, so one step at most is in flight. While ``video_alive`` is 0 the copy follows
+the synchronized value, and at each frame-start message it is rebuilt from ``frame_position`` (see Crossings).
 
 At each ``ref_frame_sync`` the play-out sends a frame-start message by four-phase handshake: the step count at
 line 1, sample 0 of the current frame (frame base), the frame's RTP timestamp (``ref_media_time`` at the sync),
@@ -420,6 +555,11 @@ While the raster runs, P steps on entering every even raster cycle, so step j of
 2j+1. Before the first sync P steps every second clk_vid4 cycle. A raster load may shorten one step to a single
 cycle, which the net side follows like any other step. The frame base is P less the loaded position
 ``275 * (line - 1) + cycle / 2``.
+
+The write side keeps p as a line pair k and a step s within it (p = 275 k + s), so every window bound is a pair
+and no multiplication is needed. At a message it forms p from the copy and the frame base in the next cycle,
+divides it by 275 over 12 more cycles and then adds the steps seen meanwhile. During these 14 cycles
+``position_valid`` is 0, rows wait in the write queue and the clearing pointer holds.
 
 Window and guard
 ~~~~~~~~~~~~~~~~
@@ -435,12 +575,16 @@ For lines 0 to 2 the previous occupant belongs to the previous frame and was rea
 rule is conservative there.
 
 A row may be written when p >= T - D + 1 + G and p <= T - G, with the guard G = 4 steps. The guard covers the
-synchronizer lag (at most 3 clk_net cycles), the copy's update (1 cycle) and the latency from the window decision
-to the SRAM write (at most 3 cycles). The sum, 7 clk_net cycles, is under one step (8.4 cycles), and one more
+synchronizer lag (at most 3 clk_net cycles), the copy's update (2 cycles, as the step difference and p are both
+registered) and the latency from the window decision to the SRAM write (2 cycles, the port 0 registers and the
+macro's own). The sum, 7 clk_net cycles, is under one step (8.4 cycles), and one more
 step covers the two clk_vid4 cycles over which a step's reads are spread. The guard of 4 steps keeps a margin of
 two steps, and is more than the 3 rows the plan asks for. A port 0 write therefore never meets a port 1 read of
 the same address. Rows below the window are dropped and counted as late (``COUNT_ROW_LATE``), rows above it as
 early (``COUNT_ROW_EARLY``). Rows that arrive while the write side has no position are counted as early.
+
+A row whose timestamp differs from the frame's is late if older and early if newer, modulo 2^32, whatever its
+position. Rows still in the write queue at a frame-start message belong to the frame that ends and become late.
 
 Slot clearing
 ~~~~~~~~~~~~~
@@ -451,9 +595,21 @@ has been cleared in this pass. The lower edge of the window is therefore the cle
 message the pointer moves to line 0, row 0 of the frame. Clearing takes one cycle a row and rows open one a step,
 so the pointer stays at the window's edge.
 
+The pointer holds the lower edge of the row under it as a line pair and step, stepped along the ring by +1, and
+at row 32 by +36 in even lines and -239 in odd ones. That edge is not monotonic in ring order. Rows 32 to 239 of an
+odd line are due up to 239 steps before row 31 but are cleared after it. The arrival window below allows for
+that, by 2 steps at its early end.
+After a message the pointer catches up on the rows already due, one a cycle. With the genlock line in 1 to 41 at
+most 512 rows are due, so a catch-up never passes one slot twice.
+
+Row writes take the port first. A row whose slot is due (p >= T - D + 1 + G) but not yet cleared waits at the
+head of the write queue while the pointer clears, so the clear then has the cycle. A row is early when its slot is
+not due, and a row that finds the queue full is dropped and counted as early.
+
 A per-slot arrival flag is cleared with the slot and set by a row write. When the clearing pointer reaches a slot
 whose previous occupant was opened in this run and never written, that row is counted as lost
-(``COUNT_ROW_LOST``). It played as black.
+(``COUNT_ROW_LOST``). It played as black. Every flag is set while the video side is in reset and after a net
+reset, so a run starts at a reset of either side.
 
 Arrival window
 ~~~~~~~~~~~~~~
@@ -480,6 +636,19 @@ Of the 8 pixels read from line 2k, p0 p1 p4 p5 go to link 1 (``sdi0_word``) and 
 (``sdi1_word``). Line 2k+1 feeds link 3 (``sdi2_word``) and link 4 (``sdi3_word``) the same way. A pgroup
 (Cb, Y0, Cr, Y1) becomes the two words (Y0, Cb) and (Y1, Cr), with Y in bits 19:10 and C in bits 9:0.
 
+The raster ends a line at a cycle of 549 or more and a frame at a line of 1125 or more, so a genlock position out
+of range wraps at the next line end. Reads are issued only while the raster runs, in cycles 0 to 479 of lines 42
+to 1121. With the frame parity f, row j of line 2k is read at slot ``(256 * f + 480 * k + j) mod 512`` and row j
+of line 2k+1 at that slot plus 240. In even cycles banks 0 to 4 take the line 2k address and banks 5 to 9 the
+line 2k+1 address, and in odd cycles the other way round. The frame parity toggles at every raster load, locked
+or not, because each sync starts the next frame of the ring. A frame that the raster enters by wrapping, with no
+sync, keeps the parity, and the write side accepts nothing then.
+
+P stays at 0 after a video reset until the settings are loaded. The net side follows the Gray count while
+``video_alive`` is 0, and the settings reach the video side only after ``video_alive`` has risen, so both sides
+start from the same count. P then steps every second cycle until the first sync, as the slice buffer section
+states.
+
 Genlock
 ~~~~~~~
 
@@ -490,6 +659,14 @@ sync is the RTP timestamp of the frame that the raster is in after the load. The
 vertical blanking (1 to 41), so that the sync's timestamp and frame parity are in force before the first active
 read of the frame. A bench can start play-out at line 41 to reach active video within one line.
 
+The sync and ``ref_media_time`` are captured at the pins on clk_vid. The captured sync is moved into
+``sync_held`` on the next clk_vid edge midway between two clk_vid4 edges, and the play-out loads the raster on
+the clk_vid4 edge after that, 3 to 6 clk_vid cycles after the edge that captured the sync as the divider phase
+falls. The raster counts as locked when its next position without the load equals the genlock position. Every
+load, locked or not, sends a frame-start message, whose re-lock flag is 1 when the raster moved. The first load
+after a reset always moves it. The message's frame base is taken in the cycle after the load, from P and the
+raster as they stand then.
+
 After a video reset the raster stands still until the settings are loaded and the first sync has arrived. Until
 then the play-out issues no reads and the SDI words stay 0. From the first sync on, the raster runs without a
 break, and between syncs it wraps from line 1125 to line 1 by itself.
@@ -498,7 +675,40 @@ Latency
 ~~~~~~~
 
 From the clk_vid4 edge that issues a read to the link pins takes at most 8 clk_vid4 cycles, the word phase delay
-included. The stage count is given in the interface description and the bench measures it.
+included. The read is issued at the edge on which the SRAM registers its address, and the stages after it are:
+
+.. list-table:: Play-out stages
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Register
+   * - raster
+     - clk_vid4
+     - cycle, line, P and its Gray code
+   * - address
+     - clk_vid4
+     - both bank group addresses, read enable, word timing
+   * - SRAM read
+     - clk_vid4
+     - the macro's address register (read issue), data after the falling edge
+   * - link words
+     - clk_vid4
+     - two-sample interleave split of ``dout1``, taken on the next rising edge
+   * - framer pair
+     - clk_vid2
+     - word pair with timing reference, line number or blanking
+   * - framer output
+     - clk_vid2
+     - word pair with CRC
+   * - link mux
+     - clk_vid
+     - 0 to 3 word delay d, then the pin register
+
+The first word of a read reaches the pins 9 + d clk_vid cycles after the issue edge and its last word 12 + d, so
+a read is out within 15 clk_vid cycles, under 4 clk_vid4 cycles. With the load latency and the word delay, the
+word at sample 4 x (genlock cycle) of the genlock line is on the link pins from the 23rd clk_vid edge after the
+edge that captures ``ref_frame_sync``, whatever the divider phase.
 
 
 Framer
@@ -518,13 +728,29 @@ ST 292-1 line of 2200 words: active words 0 to 1919, EAV at 1920 to 1923, line n
   ``crc = (crc >> 1) xor (0x23000 if (crc xor b) & 1)``. CR0 = {not c[8], c[8:0]}, CR1 = {not c[17], c[17:9]}.
 * Blanking: Y 0x040, C 0x200, also over the active words of vertical blanking lines.
 
+The SAV at words 2196 to 2199 of line L carries the V bit of line L, as the rule above gives, although the
+active words of line L + 1 follow it.
+
+Each framer has two clk_vid2 stages. The first selects words 0 and 1 of the play-out's cycle at the clk_vid2 edge
+where ``first_half`` is 1 and words 2 and 3 at the next, or puts the timing reference, line number or blanking
+in their place. The second updates the CRC of both channels over the pair, two words a cycle, and inserts CR0
+and CR1 in the second half of cycle 481. The framer sends 0 while the play-out is stopped. In the line where the
+raster starts after a reset, the CRC covers only the words sent since the start. After a re-lock within a line
+it runs on from the words of the raster before the jump.
+
 Link mux
 --------
 
 Each link mux sends the framer's word 0 then word 1 at clk_vid, through a delay of 0 to 3 words and an output
 register at the pin. The clk_vid phase of ``ref_frame_sync`` against the divider is measured at each sync, and
 the delay is set from it so that the first EAV word of a frame leaves a fixed number of clk_vid cycles after the
-sync, whatever the divider phase. The delay changes only at a sync, in vertical blanking.
+sync, whatever the divider phase.
+
+The raster loads 3 to 6 clk_vid cycles after the sync, and the delay makes up the difference to 6. With s the
+divider phase in the cycle after the sync's capture edge, the delay is (1 - s) mod 4 words. It changes with the
+first word of the loaded raster, which the play-out marks, so the words before the load leave as they were. At the
+change up to 3 words are repeated or dropped. When the raster stays locked the phase is the same at every sync and
+the delay does not change.
 
 
 Crossings
@@ -538,16 +764,16 @@ Crossings
      - Scheme
    * - read step count
      - clk_vid4 to clk_net
-     - 4-bit Gray count stepping by one, two-flop synchronizer
+     - 4-bit Gray count stepping by one, registered from the next count, two-flop synchronizer
    * - frame-start message
      - clk_vid4 to clk_net
-     - held registers, four-phase request and acknowledge
+     - held registers, four-phase request and acknowledge, net registers loaded on the rising request
    * - video settings
      - clk_net to clk_vid4
-     - held registers, four-phase request and acknowledge
+     - held registers, four-phase request and acknowledge, video registers loaded on the rising request
    * - video loaded flag
      - clk_vid4 to clk_net
-     - two-flop synchronizer
+     - two-flop synchronizer, reset to 1
    * - video reset
      - ``rst_vid_n`` to clk_net
      - asynchronous clear of a net flop, released through a two-flop synchronizer
@@ -557,6 +783,24 @@ Crossings
    * - ``scan_mode``, ``scan_en``
      - static
      - held in each mode
+
+Each handshake has its request and acknowledge through two-flop synchronizers (``sdigw_sync``), and the receiving
+side loads the held registers only on the rising edge of its synchronized request, so the data has been stable for
+two clocks of the receiver.
+
+The video settings carry the genlock line (``GENLOCK`` bits 26:16) and cycle (bits 9:0). The net side sends when
+the handshake is idle (request and synchronized acknowledge both 0) and either its pending flag is set or it sees
+``video_alive`` 1 with the synchronized loaded flag 0. The flag synchronizer resets to 1, so a net reset alone
+sends nothing, and the holding register has no reset, so a request cut short by a net reset still carries the
+value that was being sent.
+
+The frame-start message carries the frame base, the timestamp, the frame parity, the re-lock flag and
+``frame_position``, the value of P when the message was sent. A message that finds the previous one still in
+flight waits, and is merged with any later one into a single message with the latest values and a re-lock flag
+that is the OR of both. The net side gives ``frame_valid`` for one cycle with its registers loaded. With
+``frame_position`` the net side can rebuild its copy of P as ``frame_position + ((copy - frame_position) mod
+16)``, which is exact while fewer than 16 steps pass between the send and ``frame_valid``. A net reset clears the
+copy, so without that rebuild the copy would no longer match the frame base.
 
 
 Floorplan
@@ -589,7 +833,16 @@ Ingress to parser
 
 ``beat_valid``, ``beat_data[127:0]``, ``beat_sop``, ``beat_eop``, ``beat_empty[3:0]``, ``beat_error``: the
 captured beat one cycle after the pins, with packets that started against ``rx_ready`` removed. The ingress takes
-``ready_allow`` from the config unit and drives ``rx_ready`` from it through one flop.
+``ready_allow`` from the config unit and drives ``rx_ready`` from it through one flop. It gives
+``event_ready_violation``, a one-cycle pulse on the ``rx_sop`` beat of each packet that it drops.
+
+Parser inputs
+~~~~~~~~~~~~~
+
+The beats above, ``config_port[15:0]``, the filter registers and ``active_filter[1:0]`` (the active filter in
+force, from the slice buffer write side). Filter n is in bits 16n+15:16n of ``filter_control[63:0]`` (bits 15:0 of
+``FILTER_CONTROL[n]``) and ``filter_destination_port[63:0]``, and in bits 32n+31:32n of
+``filter_destination_address[127:0]`` and ``filter_source_address[127:0]``.
 
 Parser outputs
 ~~~~~~~~~~~~~~
@@ -613,9 +866,14 @@ The descriptor is a one-cycle ``desc_valid`` with:
      - number of SRDs, 1 to 3
    * - ``desc_srd_line[35:0]``, ``desc_srd_offset[35:0]``, ``desc_srd_length[47:0]``
      - SRD k in bits 12k+11:12k (line, offset) and 16k+15:16k (length)
+   * - ``desc_length[15:0]``
+     - UDP payload bytes, the UDP length less 8
 
-``desc_valid`` comes once per packet, no later than 8 cycles after the packet's ``rx_sop`` beat was captured, and
-for a packet shorter than its headers at its end with class 4. The payload follows as beats:
+Fields that a class does not use, and SRDs past ``desc_srd_count``, are undefined. ``desc_valid`` comes once per
+packet, 4 cycles after the beat that completes its headers (see Parser), which is no later than 8 cycles after
+the packet's ``rx_sop`` beat was captured when beats come back to back. A packet shorter than its headers gets it
+at its end with class 4, and a packet cut short by an ``rx_sop`` beat before that beat gets none. The payload
+follows as beats:
 
 .. list-table::
    :header-rows: 1
@@ -627,20 +885,24 @@ for a packet shorter than its headers at its end with class 4. The payload follo
    * - ``pay_first``, ``pay_start[3:0]``
      - first payload beat, and the index of its first payload byte
    * - ``pay_last``, ``pay_end[4:0]``
-     - last beat, and the number of bytes from index 0 that hold packet data in it (1 to 16)
+     - last beat, and the number of bytes from index 0 that hold packet data in it (1 to 16, or 0 on the beat
+       that closes a packet cut short by an ``rx_sop`` beat)
    * - ``pay_error``
-     - on the last beat: the packet ended with ``rx_error``
+     - on the last beat: the packet ended with ``rx_error`` or was cut short
 
-For classes 0 and 1 the payload starts after the last SRD header. For class 3 it is the UDP payload. Classes 2
-and 4 give no payload beats. ``pay_first`` comes no earlier than 4 cycles after ``desc_valid``, which leaves the
-tracker its 3 cycles. Count events leave as one-cycle pulses: ``event_packet``, ``event_errored``,
-``event_malformed``, ``event_unmatched``, ``event_config``, ``event_filter[3:0]``.
+For classes 0 and 1 the payload starts after the last SRD header. For class 3 it is the UDP payload, which may
+be followed by Ethernet padding up to the packet's end. Classes 2 and 4 give no payload beats. ``pay_first`` comes
+exactly 4 cycles after ``desc_valid``, which leaves the tracker its 3 cycles. A packet's descriptor can arrive
+before the previous packet's payload has ended, and up to one cycle before that payload's first beat, so a unit
+that uses both keeps the descriptors of two packets. Count events leave as one-cycle pulses: ``event_packet``,
+``event_errored``, ``event_malformed``, ``event_unmatched``, ``event_config``, ``event_filter[3:0]``.
 
 Tracker
 ~~~~~~~
 
-Inputs are the descriptor and ``filter_switch`` (a pulse when the active filter in force changes). Within 3
-cycles of ``desc_valid`` for class 0 the tracker gives ``verdict_valid`` with ``verdict_drop`` (duplicate). Events:
+Inputs are ``desc_valid``, ``desc_class``, ``desc_filter``, ``desc_sequence``, ``desc_ssrc`` and
+``reorder_depth_clear``. Exactly 3 cycles after ``desc_valid`` for class 0 the tracker gives ``verdict_valid``
+with ``verdict_drop`` (duplicate). Events:
 ``event_sequence_late``, ``event_sequence_duplicate``, ``event_sequence_lost``, ``event_window_restart``, and the
 register value ``reorder_depth[7:0]`` with its clear ``reorder_depth_clear``. More than one number can leave the
 window in one step, so ``event_sequence_lost`` is a count, ``lost_count[4:0]``, added in one cycle.
@@ -649,22 +911,31 @@ Realigner to slice buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``row_valid``, ``row_line[11:0]``, ``row_index[7:0]``, ``row_mask[39:0]`` (bit 39 is row byte 0),
-``row_data[319:0]`` (row byte 0 in bits 319:312), ``row_timestamp[31:0]``. At most one row per cycle. The slice
-write side queues 4 rows.
+``row_data[319:0]`` (row byte 0 in bits 319:312), ``row_timestamp[31:0]``. At most one row per cycle, and rows
+of one packet can leave out of order (see Realigner). Bytes outside ``row_mask`` are undefined. The realigner takes
+the descriptor, the tracker's verdict and the payload beats. The slice write side queues 4 rows.
 
 Slice buffer write side
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Inputs: the row stream, ``position_gray[3:0]`` (already synchronized), the frame-start message (``frame_valid``
-pulse, ``frame_base[19:0]``, ``frame_timestamp[31:0]``, ``frame_parity``), ``video_alive`` (the net flop cleared
-by the video reset), ``control_active_filter[1:0]``. Outputs: ``active_filter[1:0]`` in force,
-``filter_switch``, ``position_valid``, port 0 of the banks (``write_enable``, ``write_address[8:0]``,
-``write_mask[39:0]``, ``write_data[319:0]`` in bank order: bank b in bits 32b+31:32b and mask 4b+3:4b), and the
-events ``event_row_late``, ``event_row_early``, ``event_row_lost``.
+pulse, ``frame_base[19:0]``, ``frame_timestamp[31:0]``, ``frame_parity``, ``frame_position[19:0]``),
+``video_alive`` (the net flop cleared by the video reset), ``control_active_filter[1:0]``. Outputs:
+``active_filter[1:0]`` in force, ``position_valid``, port 0 of the banks (``write_enable``,
+``write_address[8:0]``, ``write_mask[39:0]``, ``write_data[319:0]`` in bank order: bank b in bits 32b+31:32b and
+mask 4b+3:4b), and the events ``event_row_late``, ``event_row_early``, ``event_row_lost``. The port 0 outputs are
+registers, and a clear writes the whole row. ``position_valid`` is 0 from a message until its position has
+settled (14 cycles).
 
 Config unit
 ~~~~~~~~~~~
 
-Inputs: the descriptor, the payload beats, every event above, the status bits. Outputs: ``config_port``,
-``control_active_filter``, the filter registers, ``genlock_value[26:0]`` with ``genlock_write`` (a pulse on each
-write to ``GENLOCK``), ``ready_allow``, ``st_data``, ``st_valid``, ``st_last``.
+Inputs: ``desc_valid``, ``desc_class``, ``desc_length``, the payload beats, every event above with
+``lost_count`` and ``reorder_depth``, ``frame_valid`` with ``frame_relock``, and the status bits
+``video_alive``, ``video_loaded`` (the synchronized loaded flag), ``position_valid`` and ``active_filter[1:0]``.
+The frame-start message carries ``frame_relock``, 1 when the sync that sent it moved the raster, so
+``COUNT_FRAMES`` counts ``frame_valid`` and ``COUNT_RELOCK`` counts it with ``frame_relock``. Outputs:
+``config_port``, ``control_active_filter``, the filter registers in the parser's layout, ``genlock_value[26:0]``
+(bits 26:0 of ``GENLOCK``) with ``genlock_write`` (a pulse on each write to ``GENLOCK``, in the cycle the new value
+appears), ``reorder_depth_clear`` (a pulse on each write to ``REORDER_DEPTH``), ``ready_allow``, ``st_data``,
+``st_valid``, ``st_last``.

@@ -1,0 +1,397 @@
+// Write side of the slice buffer: read position, window, slot clearing and port 0 of the banks.
+module sdigw_slice_write (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         row_valid,
+  input  logic [11:0]  row_line,
+  input  logic [7:0]   row_index,
+  input  logic [39:0]  row_mask,
+  input  logic [319:0] row_data,
+  input  logic [31:0]  row_timestamp,
+  input  logic [3:0]   position_gray,
+  input  logic         frame_valid,
+  input  logic [19:0]  frame_base,
+  input  logic [31:0]  frame_timestamp,
+  input  logic         frame_parity,
+  input  logic [19:0]  frame_position,
+  input  logic         video_alive,
+  input  logic [1:0]   control_active_filter,
+  output logic [1:0]   active_filter,
+  output logic         position_valid,
+  output logic         write_enable,
+  output logic [8:0]   write_address,
+  output logic [39:0]  write_mask,
+  output logic [319:0] write_data,
+  output logic         event_row_late,
+  output logic         event_row_early,
+  output logic         event_row_lost
+);
+
+  localparam logic [11:0] FRAME_PAIRS = 12'd1125;                // 309,375 steps of 275
+  localparam logic [8:0]  PAIR_STEPS = 9'd275;
+  localparam logic [11:0] LAST_LINE = 12'd2159;
+  localparam logic [7:0]  LAST_ROW = 8'd239;
+  // black pixel groups (Cb 0x200, Y 0x040, Cr 0x200, Y 0x040) in bank order, bank 0 in bits 31:0
+  localparam logic [319:0] BLACK = {2{160'h04080040_08004080_00408004_40800408_80040800}};
+  localparam int SLOTS = 3;                                     // behind the head register, four rows in all
+
+  typedef struct packed {
+    logic [319:0] data;          // bank order
+    logic [39:0]  mask;
+    logic [8:0]   slot;          // frame parity not yet applied
+    logic [11:0]  line;
+    logic [7:0]   row;
+    logic [11:0]  late_pair;     // T - G as line pair and step
+    logic [8:0]   late_step;
+    logic [11:0]  open_pair;     // T - D + 1 + G as line pair and step
+    logic [8:0]   open_step;
+    logic         same_frame;
+    logic         newer;
+  } entry_t;
+
+  // READ POSITION COPY
+  logic [3:0]  step_now;
+  logic [3:0]  step_seen;
+  logic [3:0]  step_delta;       // steps since the last cycle
+  logic [19:0] step_count;
+
+  assign step_now[3] = position_gray[3];
+  assign step_now[2] = ^position_gray[3:2];
+  assign step_now[1] = ^position_gray[3:1];
+  assign step_now[0] = ^position_gray[3:0];
+
+  // Each message carries P as it was sent. The copy is rebuilt from it with the steps seen since, fewer than 16,
+  // so it also holds after a net reset alone.
+  logic [4:0] steps_since;
+
+  assign steps_since = 5'(step_count[3:0] - frame_position[3:0]) + 5'(step_delta);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_seen <= '0;
+      step_delta <= '0;
+      step_count <= '0;
+    end else begin
+      step_seen <= step_now;
+      step_delta <= video_alive ? step_now - step_seen : 4'd0;
+      if (!video_alive) begin
+        step_count <= 20'(step_seen);
+      end else if (frame_valid) begin
+        step_count <= frame_position + 20'(steps_since);
+      end else begin
+        step_count <= step_count + 20'(step_delta);
+      end
+    end
+  end
+
+  // FRAME-START MESSAGE
+  logic        message;
+  logic [31:0] current_timestamp;
+  logic        current_parity;
+
+  assign message = frame_valid && video_alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_timestamp <= '0;
+      current_parity <= 1'b0;
+      active_filter <= '0;
+    end else if (message) begin
+      current_timestamp <= frame_timestamp;
+      current_parity <= frame_parity;
+      active_filter <= control_active_filter;
+    end
+  end
+
+  // POSITION IN THE FRAME
+  // The position is kept as line pair and step, so the window bounds need no multiplication. The message's
+  // position is found in the cycle after the message and divided by 275 in twelve more, and steps seen meanwhile
+  // are added when the division ends.
+  logic        locating;
+  logic        dividing;
+  logic        loading;
+  logic [3:0]  divide_left;
+  logic [19:0] remainder;
+  logic [19:0] divisor;
+  logic [11:0] quotient;
+  logic [5:0]  pending;
+  logic [20:0] trial;
+  logic        settling;
+
+  assign trial = {1'b0, remainder} - {1'b0, divisor};
+  assign settling = locating || dividing || loading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locating <= 1'b0;
+      dividing <= 1'b0;
+      loading <= 1'b0;
+      divide_left <= '0;
+      pending <= '0;
+    end else if (!video_alive) begin
+      locating <= 1'b0;
+      dividing <= 1'b0;
+      loading <= 1'b0;
+    end else if (message) begin
+      locating <= 1'b1;
+      dividing <= 1'b0;
+      loading <= 1'b0;
+      divide_left <= 4'd11;
+    end else begin
+      if (dividing) begin
+        divide_left <= divide_left - 4'd1;
+      end
+      locating <= 1'b0;
+      dividing <= locating || (dividing && divide_left != 4'd0);
+      loading <= dividing && divide_left == 4'd0;
+      pending <= locating ? 6'(step_delta) : pending + 6'(step_delta);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message) begin
+      remainder <= frame_base;
+      divisor <= 20'(PAIR_STEPS) << 11;
+    end else if (locating) begin
+      remainder <= step_count - remainder;
+    end else if (dividing) begin
+      remainder <= trial[20] ? remainder : trial[19:0];
+      divisor <= divisor >> 1;
+      quotient <= {quotient[10:0], !trial[20]};
+    end
+  end
+
+  logic [11:0] pair;
+  logic [8:0]  pair_step;
+  logic        valid;
+  logic [11:0] pair_base;
+  logic [9:0]  step_sum;
+  logic        step_wrap;
+  logic [11:0] pair_next;
+  logic [8:0]  step_next;
+  logic        frame_end;
+
+  assign pair_base = loading ? quotient : pair;
+  assign step_sum = loading ? 10'(remainder) + 10'(pending) + 10'(step_delta) : 10'(pair_step) + 10'(step_delta);
+  assign step_wrap = step_sum >= 10'(PAIR_STEPS);
+  assign step_next = step_wrap ? 9'(step_sum - 10'(PAIR_STEPS)) : step_sum[8:0];
+  assign pair_next = pair_base + 12'(step_wrap);
+  assign frame_end = pair_base >= FRAME_PAIRS || (pair_base == FRAME_PAIRS - 12'd1 && step_wrap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair <= '0;
+      pair_step <= '0;
+      valid <= 1'b0;
+    end else begin
+      pair <= pair_next;
+      pair_step <= step_next;
+      if (!video_alive || message) begin
+        valid <= 1'b0;
+      end else if (loading) begin
+        valid <= !frame_end;
+      end else if (frame_end) begin
+        valid <= 1'b0;
+      end
+    end
+  end
+
+  assign position_valid = valid;
+
+  // CLEARING POINTER
+  // clear_pair and clear_step hold T - D + 1 + G of the row under the pointer, kept by increments along the ring.
+  logic [11:0] clear_line;
+  logic [7:0]  clear_row;
+  logic [8:0]  clear_slot;
+  logic [11:0] clear_pair;
+  logic [8:0]  clear_step;
+  logic        clear_ready;
+  logic        clear_now;
+  logic        write_now;
+
+  assign clear_ready = valid && clear_line <= LAST_LINE
+                       && (pair > clear_pair || (pair == clear_pair && pair_step >= clear_step));
+  assign clear_now = clear_ready && !write_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_line <= '0;
+      clear_row <= '0;
+      clear_slot <= '0;
+      clear_pair <= '0;
+      clear_step <= '0;
+    end else if (message) begin
+      clear_line <= '0;
+      clear_row <= '0;
+      clear_slot <= {frame_parity, 8'd0};
+      clear_pair <= 12'd39;
+      clear_step <= 9'd213;
+    end else if (clear_now) begin
+      clear_row <= clear_row == LAST_ROW ? 8'd0 : clear_row + 8'd1;
+      clear_line <= clear_row == LAST_ROW ? clear_line + 12'd1 : clear_line;
+      clear_slot <= clear_slot + 9'd1;
+      clear_step <= clear_row == 8'd31 ? 9'd5 : clear_step + 9'd1;
+      clear_pair <= clear_row == 8'd31 && !clear_line[0] ? clear_pair + 12'd1 : clear_pair;
+    end
+  end
+
+  // ROW ENTRY
+  entry_t      entry;
+  logic [31:0] age;
+
+  assign age = row_timestamp - current_timestamp;
+
+  always_comb begin
+    for (int b = 0; b < 10; b++) begin
+      entry.data[32*b +: 32] = row_line[0] ? row_data[319 - 32*((b + 5) % 10) -: 32] : row_data[319 - 32*b -: 32];
+      entry.mask[4*b +: 4] = row_line[0] ? row_mask[39 - 4*((b + 5) % 10) -: 4] : row_mask[39 - 4*b -: 4];
+    end
+    entry.slot = {row_line[0], 8'd0} - {row_line[4:0], 4'd0} + 9'(row_index);
+    entry.line = row_line;
+    entry.row = row_index;
+    entry.late_pair = 12'd41 + 12'(row_line[11:1]) - 12'(row_index < 8'd4);
+    entry.late_step = row_index < 8'd4 ? 9'(row_index) + 9'd271 : 9'(row_index) - 9'd4;
+    entry.open_pair = 12'd40 + 12'(row_line[11:1]) - 12'(row_index < 8'd32 && !row_line[0]);
+    entry.open_step = row_index < 8'd32 ? 9'(row_index) + 9'd213 : 9'(row_index) - 9'd27;
+    entry.same_frame = age == 32'd0 && !message;
+    entry.newer = !age[31] && age != 32'd0;
+  end
+
+  // WRITE QUEUE
+  entry_t     slot [SLOTS];
+  logic [1:0] slot_read;
+  logic [1:0] slot_write;
+  logic [1:0] slot_count;
+  entry_t     head;
+  logic       head_valid;
+  logic       head_pop;
+  logic       head_load;
+  logic       slot_store;
+  logic       row_refused;
+
+  assign head_load = !head_valid || head_pop;
+  assign slot_store = row_valid && !(head_load && slot_count == 2'd0) && (slot_count != 2'(SLOTS) || head_load);
+  assign row_refused = row_valid && !head_load && slot_count == 2'(SLOTS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      slot_read <= '0;
+      slot_write <= '0;
+      slot_count <= '0;
+    end else begin
+      if (head_load) begin
+        head_valid <= slot_count != 2'd0 || row_valid;
+      end
+
+      if (head_load && slot_count != 2'd0) begin
+        slot_read <= slot_read == 2'(SLOTS - 1) ? 2'd0 : slot_read + 2'd1;
+      end
+
+      if (slot_store) begin
+        slot_write <= slot_write == 2'(SLOTS - 1) ? 2'd0 : slot_write + 2'd1;
+      end
+
+      if (slot_store && !(head_load && slot_count != 2'd0)) begin
+        slot_count <= slot_count + 2'd1;
+      end else if (!slot_store && head_load && slot_count != 2'd0) begin
+        slot_count <= slot_count - 2'd1;
+      end
+    end
+  end
+
+  // A frame-start message ends the frame of every row still queued, so their rows become late.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_store && slot_write == 2'(i)) begin
+        slot[i] <= entry;
+      end else if (message) begin
+        slot[i].same_frame <= 1'b0;
+      end
+    end
+
+    if (head_load && slot_count != 2'd0) begin
+      head <= slot[slot_read];
+      head.same_frame <= slot[slot_read].same_frame && !message;
+    end else if (head_load && row_valid) begin
+      head <= entry;
+    end else if (message) begin
+      head.same_frame <= 1'b0;
+    end
+  end
+
+  // WINDOW DECISION
+  logic head_late;
+  logic head_due;
+  logic head_cleared;
+  logic head_wait;
+  logic drop_late;
+  logic drop_early;
+
+  assign head_late = pair > head.late_pair || (pair == head.late_pair && pair_step > head.late_step);
+  assign head_due = pair > head.open_pair || (pair == head.open_pair && pair_step >= head.open_step);
+  assign head_cleared = head.line < clear_line || (head.line == clear_line && head.row < clear_row);
+  assign head_wait = settling || (valid && head.same_frame && !head_late && !head_cleared && head_due && clear_ready);
+  assign head_pop = head_valid && !head_wait;
+  assign write_now = head_pop && valid && head.same_frame && !head_late && head_cleared;
+  assign drop_late = head_pop && valid && !head.newer && (!head.same_frame || head_late);
+  assign drop_early = head_pop && !write_now && !drop_late;
+
+  // PORT 0
+  logic port_row;                // the write in flight is a row, not a clear
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      port_row <= 1'b0;
+    end else begin
+      write_enable <= write_now || clear_now;
+      port_row <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      write_address <= head.slot ^ {current_parity, 8'd0};
+      write_mask <= head.mask;
+      write_data <= head.data;
+    end else if (clear_now) begin
+      write_address <= clear_slot;
+      write_mask <= '1;
+      write_data <= BLACK;
+    end
+  end
+
+  // ARRIVAL FLAGS
+  // A flag is 0 from the clearing of its slot to the first row written there, and is updated from the port
+  // registers. Every flag is set while the video side is in reset, so slots opened before a reset of either side
+  // are not counted as lost.
+  logic [511:0] arrived;
+  logic         lost_now;
+
+  assign lost_now = clear_now && !arrived[clear_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived <= '1;
+    end else if (!video_alive) begin
+      arrived <= '1;
+    end else if (write_enable) begin
+      arrived[write_address] <= port_row;
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_row_late <= 1'b0;
+      event_row_early <= 1'b0;
+      event_row_lost <= 1'b0;
+    end else begin
+      event_row_late <= drop_late;
+      event_row_early <= drop_early || row_refused;
+      event_row_lost <= lost_now;
+    end
+  end
+
+endmodule
