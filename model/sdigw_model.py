@@ -1,0 +1,1087 @@
+from dataclasses import dataclass, field
+
+import packets
+
+NET_PS = 12800
+VID_PS = 13468
+VID4_PS = 4 * VID_PS
+
+# RASTER AND WINDOW
+
+LINE_CYCLES = 550
+FRAME_LINES = 1125
+LINE_STEPS = 275
+FRAME_STEPS = FRAME_LINES * LINE_STEPS
+FIRST_ACTIVE_LINE = 42
+LAST_ACTIVE_LINE = 1121
+GUARD = 4
+SLOTS = 512
+UHD_LINES = 2160
+
+# LATENCY BOUNDS
+# Times are integer picoseconds, and rising edge n of a clock with period T lies at n * T + T / 2. A latency
+# that the specification leaves to the implementation is an interval, and an outcome that depends on where in
+# the interval it falls is kept as the set of possible outcomes, so that a check never assumes a pipeline depth.
+
+SYNC_TO_LOAD_PS = (3 * VID_PS, 6 * VID_PS)  # ref_frame_sync capture to the raster load
+POSITION_LAG_PS = 6 * NET_PS               # Gray synchronizer and copy update
+FRAME_MESSAGE_PS = 40 * NET_PS             # frame-start handshake after the load
+ROW_DECISION_PS = (1 * NET_PS, 40 * NET_PS)  # beat with a row's last byte to the window decision
+WRITE_PS = 4 * NET_PS                      # window decision to the SRAM write
+COMMAND_PS = (1 * NET_PS, 40 * NET_PS)     # beat with a command's last word to its execution
+EVENT_PS = (1 * NET_PS, 40 * NET_PS)       # packet events after the beat that decides them
+SETTINGS_PS = (4 * VID_PS, 120 * NET_PS)   # video reset release to settings loaded
+VIDEO_RESET_NET_PS = 2 * NET_PS            # video reset assertion seen by the write side
+NET_RELEASE_PS = (1 * NET_PS, 4 * NET_PS)  # net reset release to the domain running
+
+REGISTER_ID = 0x53444757
+REGISTER_VERSION = 0x00010000
+
+COUNTERS = {
+    0x200: "packets", 0x204: "errored", 0x208: "malformed", 0x20C: "unmatched",
+    0x210: "filter0", 0x214: "filter1", 0x218: "filter2", 0x21C: "filter3",
+    0x220: "sequence_late", 0x224: "sequence_duplicate", 0x228: "sequence_lost",
+    0x22C: "window_restart", 0x230: "row_late", 0x234: "row_early", 0x238: "row_lost",
+    0x23C: "config", 0x240: "ready_violation", 0x244: "frames", 0x248: "relock",
+}
+
+
+def net_time(cycle):
+    return cycle * NET_PS + NET_PS // 2
+
+
+def vid_time(cycle):
+    return cycle * VID_PS + VID_PS // 2
+
+
+class ModelError(Exception):
+    pass
+
+
+# FRAMER
+
+def _crc_table():
+    # Ten steps of the reflected rule crc = (crc >> 1) ^ (0x23000 if (crc ^ b) & 1) for each value of the
+    # low ten bits of crc ^ word, so that a word is taken in one step.
+    table = []
+    for index in range(1024):
+        crc = index
+        for _bit in range(10):
+            crc = (crc >> 1) ^ (0x23000 if crc & 1 else 0)
+        table.append(crc)
+    return table
+
+
+CRC_TABLE = _crc_table()
+
+
+def crc18_words(words):
+    crc = 0
+    for word in words:
+        crc = (crc >> 10) ^ CRC_TABLE[(crc ^ word) & 0x3FF]
+    return crc
+
+
+def trs_xyz(line, eav):
+    f = 0
+    v = 1 if (line <= 41 or line >= 1122) else 0
+    h = 1 if eav else 0
+    return ((1 << 9) | (f << 8) | (v << 7) | (h << 6) | ((v ^ h) << 5) | ((f ^ h) << 4)
+            | ((f ^ v) << 3) | ((f ^ v ^ h) << 2))
+
+
+def line_number_words(line):
+    ln0 = ((((line >> 6) & 1) ^ 1) << 9) | ((line & 0x7F) << 2)
+    ln1 = (1 << 9) | (((line >> 7) & 0xF) << 2)
+    return ln0, ln1
+
+
+def crc_words(crc):
+    cr0 = ((((crc >> 8) & 1) ^ 1) << 9) | (crc & 0x1FF)
+    cr1 = ((((crc >> 17) & 1) ^ 1) << 9) | ((crc >> 9) & 0x1FF)
+    return cr0, cr1
+
+
+def framed_line(line, active):
+    """2200 words of one link line. active holds 1920 (y, c) pairs, or None for blanking."""
+    if active is None:
+        active = [(packets.BLACK_Y, packets.BLACK_C)] * 1920
+    y_words = [y for y, _c in active]
+    c_words = [c for _y, c in active]
+    ln0, ln1 = line_number_words(line)
+    eav = [0x3FF, 0, 0, trs_xyz(line, True), ln0, ln1]
+    y_crc = crc_words(crc18_words(y_words + eav))
+    c_crc = crc_words(crc18_words(c_words + eav))
+    sav = [0x3FF, 0, 0, trs_xyz(line, False)]
+    words = [(y << 10) | c for y, c in active]
+    words += [(w << 10) | w for w in eav]
+    words += [(y_crc[0] << 10) | c_crc[0], (y_crc[1] << 10) | c_crc[1]]
+    words += [(packets.BLACK_Y << 10) | packets.BLACK_C] * (2196 - 1928)
+    words += [(w << 10) | w for w in sav]
+    return words
+
+
+def row_pixels(row):
+    """16 (y, c) pixels of a 40-byte row."""
+    pixels = []
+    for group in range(8):
+        cb, y0, cr, y1 = packets.unpack_pgroup(row[5 * group:5 * group + 5])
+        pixels += [(y0, cb), (y1, cr)]
+    return pixels
+
+
+def split_2si(even_rows, odd_rows):
+    """Active words of the four links for one sub-image line, from 240 rows of each UHD line.
+
+    A row of None gives None for its words (unknown content).
+    """
+    links = [[], [], [], []]
+    for rows, first_link in ((even_rows, 0), (odd_rows, 2)):
+        for row in rows:
+            pixels = row_pixels(row) if row is not None else [None] * 16
+            for half in range(2):
+                base = 8 * half
+                for index in (0, 1, 4, 5):
+                    links[first_link].append(pixels[base + index])
+                for index in (2, 3, 6, 7):
+                    links[first_link + 1].append(pixels[base + index])
+    return links
+
+
+# WINDOW ARITHMETIC
+
+def read_step(line, row):
+    return LINE_STEPS * (41 + line // 2) + row
+
+
+def occupant_distance(line, row):
+    if row >= 32:
+        return 307
+    return 342 if line % 2 == 0 else 67
+
+
+def lower_edge(line, row):
+    return read_step(line, row) - occupant_distance(line, row) + 1 + GUARD
+
+
+def upper_edge(line, row):
+    return read_step(line, row) - GUARD
+
+
+def slot_of(parity, line, row):
+    return (256 * parity + 240 * line + row) % SLOTS
+
+
+def bank_byte(line, index):
+    """Position in bank order of row byte index: bank b holds bytes 4b to 4b+3, halves swapped in odd lines."""
+    if line % 2:
+        return (index + 20) % packets.ROW_BYTES
+    return index
+
+
+# SETS OF OUTCOMES
+
+@dataclass
+class Event:
+    lo: int
+    hi: int
+    certain: bool = True
+
+
+def last_clear(clears, lo, hi, order=None):
+    """Interval of the last clear before a read in [lo, hi], or (-1, -1). A clear by an earlier command
+    comes before the read, and one by a later command after it."""
+    base = (-1, -1)
+    for clear in clears:
+        written = clear[2] if len(clear) > 2 else None
+        if order is not None and written is not None:
+            if written < order and clear[0] > base[0]:
+                base = clear[:2]
+            continue
+        if clear[1] <= lo:
+            if clear[0] > base[0]:
+                base = clear[:2]
+        elif clear[0] < hi:
+            raise ModelError("register or counter cleared while it is read")
+    return base
+
+
+def count_values(events, clears, lo, hi, order=None):
+    base_lo, base_hi = last_clear(clears, lo, hi, order)
+    least = sum(1 for e in events if e.certain and e.lo >= base_hi and e.hi <= lo)
+    most = sum(1 for e in events if e.hi > base_lo and e.lo < hi)
+    return set(range(least, most + 1))
+
+
+# VIDEO SIDE
+
+@dataclass
+class Segment:
+    """The raster from one load to the next jump or video reset."""
+    index: int
+    sync_cycle: int
+    load_lo: int
+    load_hi: int
+    line: int
+    cycle: int
+    parity: int
+    media_time: int = None
+    after_reset: bool = True
+    end_cycle: int = None
+
+    @property
+    def start_index(self):
+        return (self.line - 1) * LINE_CYCLES + self.cycle
+
+    def raster_bounds(self, time):
+        lo = self.start_index + (time - self.load_hi) // VID4_PS
+        hi = self.start_index + (time - self.load_lo) // VID4_PS
+        return max(lo, self.start_index), max(hi, self.start_index)
+
+    def position_bounds(self, lo, hi):
+        """Net-side p over [lo, hi]."""
+        return self.raster_bounds(lo - POSITION_LAG_PS)[0] // 2, self.raster_bounds(hi)[1] // 2
+
+    def reach_times(self, step):
+        """Earliest possible and latest sure time at which the net-side p reaches step."""
+        cycles = max(0, 2 * step - self.start_index)
+        return (self.load_lo + cycles * VID4_PS,
+                self.load_hi + POSITION_LAG_PS + (cycles + 1) * VID4_PS)
+
+    def read_times(self, line, row):
+        index = (41 + line // 2) * LINE_CYCLES + 2 * row
+        offset = (index - self.start_index) * VID4_PS
+        return self.load_lo + offset, self.load_hi + offset + 2 * VID4_PS
+
+
+@dataclass
+class Pass:
+    """One sweep of the clearing pointer, from a frame-start message to the next message or a reset."""
+    lo: int
+    hi: int
+    segment: Segment
+    end_lo: int = 1 << 62
+    end_hi: int = 1 << 62
+    clears: list = field(default_factory=list)
+
+    def clear_time(self, ring):
+        while len(self.clears) <= ring:
+            index = len(self.clears)
+            line, row = divmod(index, packets.ROWS_PER_LINE)
+            reach_lo, reach_hi = self.segment.reach_times(lower_edge(line, row))
+            lo = max(self.lo, reach_lo)
+            hi = max(self.hi + NET_PS, reach_hi + 3 * NET_PS)
+            if self.clears:
+                lo = max(lo, self.clears[-1][0] + NET_PS)
+                hi = max(hi, self.clears[-1][1] + 2 * NET_PS)
+            self.clears.append((lo, hi))
+        return self.clears[ring]
+
+    def covers(self, lo, hi):
+        """'yes', 'no' or 'maybe' for the pass being in force over all of [lo, hi]."""
+        if hi < self.lo or lo >= self.end_hi:
+            return "no"
+        if lo >= self.hi and hi < self.end_lo:
+            return "yes"
+        return "maybe"
+
+    def cleared(self, ring, lo, hi):
+        """'yes', 'no' or 'maybe' for the slot of ring row having been cleared in this pass by [lo, hi]."""
+        clear_lo, clear_hi = self.clear_time(ring)
+        if clear_lo >= self.end_hi or clear_lo > hi:
+            return "no"
+        if clear_hi <= lo and clear_hi < self.end_lo:
+            return "yes"
+        return "maybe"
+
+
+@dataclass
+class Options:
+    """Choices that the specification leaves to the implementation. Expectations must hold for each."""
+    first_parity: int = 0
+    video_reset_keeps_slot_flags: bool = True
+
+
+VARIANTS = [Options(first, keep) for first in (0, 1) for keep in (True, False)]
+
+
+# MODEL
+
+class Model:
+    def __init__(self, tracker_entries=16, options=None):
+        self.entries = tracker_entries
+        self.options = options or Options()
+        self.counters = {name: [] for name in COUNTERS.values()}
+        self.counter_clears = {name: [] for name in COUNTERS.values()}
+        self.register_history = {}
+        self.reorder_depth = []
+        self.replies = []
+        self.segments = []
+        self.passes = []
+        self.rows = []
+        self.row_writes = []
+        self.net_resets = []
+        self.video_resets = []
+        self.genlock_loads = [(0, 0, 0x00010000)]
+        self.filter_changes = [(0, 0, 0)]
+        self.settings_loaded = None
+        self.current = None
+        self.ambiguous = []
+        self.end_time = None
+        self._reset_registers(0)
+        self._reset_tracker()
+
+    # REGISTERS AND COUNTERS
+
+    def _reset_registers(self, time):
+        defaults = {0x0008: 0x2110, 0x0010: 0, 0x0020: 0x00010000}
+        for n in range(4):
+            for offset in (0, 4, 8, 12):
+                defaults[0x100 + 0x20 * n + offset] = 0
+        for address, value in defaults.items():
+            self.register_history.setdefault(address, []).append((time, time, value))
+        for name in self.counters:
+            self.counter_clears[name].append((time, time))
+        self.reorder_depth.append((time, time, None))
+
+    def register_values(self, address, lo, hi, order=None):
+        """Possible values of a register used in [lo, hi]. order is (packet, command) for a read by a
+        configuration command. Commands execute in the order they arrive, so such a read sees every earlier
+        command and none of the later."""
+        values = set()
+        current = None
+        for item in self.register_history.get(address, []):
+            write_lo, write_hi, value = item[:3]
+            written = item[3] if len(item) > 3 else None
+            if order is not None and written is not None:
+                if written < order:
+                    current = value
+                    values.clear()
+                continue
+            if write_hi <= lo:
+                current = value
+                values.clear()
+            elif write_lo < hi:
+                values.add(value)
+        if current is not None:
+            values.add(current)
+        return values
+
+    def register_value(self, address, lo, hi):
+        values = self.register_values(address, lo, hi)
+        if len(values) != 1:
+            raise ModelError("register 0x%04x written while it is used at %d ps" % (address, lo))
+        return next(iter(values))
+
+    def count(self, name, lo, hi, certain=True):
+        self.counters[name].append(Event(lo, hi, certain))
+
+    # RESETS
+
+    def net_reset(self, assert_cycle, release_cycle):
+        assert_time = net_time(assert_cycle) - NET_PS // 2
+        release_time = net_time(release_cycle) - NET_PS // 2
+        self.net_resets.append((assert_time, release_time))
+        self._end_passes(assert_time, assert_time)
+        self._reset_registers(assert_time)
+        self._reset_tracker()
+        self.filter_changes.append((assert_time, assert_time, 0))
+
+    def video_reset(self, assert_cycle, release_cycle):
+        assert_time = vid_time(assert_cycle) - VID_PS // 2
+        release_time = vid_time(release_cycle) - VID_PS // 2
+        self.video_resets.append((assert_time, release_time))
+        if self.current is not None:
+            self.current.end_cycle = assert_cycle
+        self.current = None
+        self._end_passes(assert_time, assert_time + VIDEO_RESET_NET_PS)
+        self.settings_loaded = (release_time + SETTINGS_PS[0], release_time + SETTINGS_PS[1])
+        if self.net_state(release_time, self.settings_loaded[1]) != "no":
+            raise ModelError("video reset release meets a net reset")
+        value = self.register_value(0x0020, release_time - COMMAND_PS[1], self.settings_loaded[1])
+        self.genlock_loads.append((self.settings_loaded[0], self.settings_loaded[1], value))
+
+    def net_state(self, lo, hi):
+        """'yes', 'no' or 'maybe' for the net side being in reset during [lo, hi]."""
+        state = "no"
+        for assert_time, release_time in self.net_resets:
+            running = release_time + NET_RELEASE_PS[1]
+            if lo >= assert_time and hi < release_time:
+                return "yes"
+            if hi >= assert_time and lo < running:
+                state = "maybe"
+        return state
+
+    # VIDEO TIMELINE
+
+    def genlock_at(self, time):
+        value = None
+        for lo, hi, loaded in sorted(self.genlock_loads, key=lambda item: item[0]):
+            if hi <= time:
+                value = loaded
+            elif lo <= time:
+                raise ModelError("GENLOCK loaded too close to the sync at %d ps" % time)
+        return value
+
+    def sync(self, cycle, media_time=None):
+        """A ref_frame_sync pulse sampled at clk_vid edge cycle. Returns the segment it starts or keeps."""
+        time = vid_time(cycle)
+        if self.settings_loaded is None or time < self.settings_loaded[0]:
+            return None
+        if time < self.settings_loaded[1]:
+            raise ModelError("sync at clk_vid cycle %d while the settings may be loading" % cycle)
+        genlock = self.genlock_at(time)
+        line = (genlock >> 16) & 0x7FF
+        raster_cycle = genlock & 0x7FF
+        if not 1 <= line <= 41 or raster_cycle >= LINE_CYCLES:
+            raise ModelError("genlock position outside vertical blanking")
+        target = (line - 1) * LINE_CYCLES + raster_cycle
+        previous = self.current
+        moved = True
+        if previous is not None:
+            elapsed = cycle - previous.sync_cycle
+            position = previous.start_index + elapsed // 4
+            if elapsed % 4 == 0 and position == target:
+                moved = False
+            elif elapsed % 4 != 0 and target in (position, position + 1):
+                raise ModelError("sync at cycle %d may or may not find the raster in place" % cycle)
+        load_lo = time + SYNC_TO_LOAD_PS[0]
+        load_hi = time + SYNC_TO_LOAD_PS[1]
+        # the parity toggles at every load, and the first load after a reset always moves the raster
+        if moved:
+            if previous is None:
+                parity = self.options.first_parity
+            else:
+                parity = previous.parity ^ 1
+                previous.end_cycle = cycle
+            segment = Segment(len(self.segments), cycle, load_lo, load_hi, line, raster_cycle, parity,
+                              media_time, after_reset=previous is None)
+            self.segments.append(segment)
+            self.current = segment
+        else:
+            raise ModelError("sync at cycle %d finds the raster locked, which the model does not follow" % cycle)
+        self._frame_message(load_lo, load_hi + FRAME_MESSAGE_PS, segment, moved)
+        return segment
+
+    def _frame_message(self, lo, hi, segment, relock):
+        if self.net_state(lo - SYNC_TO_LOAD_PS[1], hi) != "no":
+            raise ModelError("frame-start message meets a net reset")
+        self.count("frames", lo, hi)
+        if relock:
+            self.count("relock", lo, hi)
+        self._end_passes(lo, hi)
+        self.passes.append(Pass(lo, hi, segment))
+        control = self.register_value(0x0010, lo - COMMAND_PS[1], hi)
+        self.filter_changes.append((lo, hi, control & 3))
+
+    def _end_passes(self, lo, hi):
+        for one in self.passes:
+            if one.end_lo == 1 << 62:
+                one.end_lo, one.end_hi = lo, hi
+
+    def filter_in_force(self, lo, hi):
+        values = set()
+        current = 0
+        for change_lo, change_hi, chosen in self.filter_changes:
+            if change_hi <= lo:
+                current = chosen
+            elif change_lo < hi:
+                values.add(chosen)
+        values.add(current)
+        if len(values) != 1:
+            raise ModelError("packet at %d ps meets a change of the active filter" % lo)
+        return current
+
+    # TRACKER
+
+    def _reset_tracker(self):
+        self.tracker_restart = True
+        self.tracker_high = None
+        self.tracker_received = {}
+        self.tracker_candidate = None
+        self.tracker_ssrc = None
+        self.tracker_filter = 0
+
+    def tracker(self, sequence, ssrc, chosen, lo, hi):
+        """Returns True when the packet is dropped as a duplicate."""
+        if self.tracker_restart or ssrc != self.tracker_ssrc or chosen != self.tracker_filter:
+            self._restart(sequence, ssrc, chosen, lo, hi)
+            return False
+        entries = self.entries
+        delta = (sequence - self.tracker_high) % (1 << 32)
+        if delta >= 1 << 31:
+            delta -= 1 << 32
+        if 0 < delta < 1024:
+            high = self.tracker_high
+            new_high = high + delta
+            lost = 0
+            for number in range(high - entries + 1, min(high, new_high - entries) + 1):
+                if self.tracker_received.pop(number, True) is False:
+                    lost += 1
+            for number in range(max(high + 1, new_high - entries + 1), new_high + 1):
+                self.tracker_received[number] = number == new_high
+            self.tracker_high = new_high
+            for _ in range(lost):
+                self.count("sequence_lost", lo, hi)
+            return False
+        if -entries < delta <= 0:
+            number = self.tracker_high + delta
+            if self.tracker_received.get(number, False):
+                self.count("sequence_duplicate", lo, hi)
+                return True
+            self.tracker_received[number] = True
+            self.reorder_depth.append((lo, hi, -delta))
+            return False
+        self.count("sequence_late", lo, hi)
+        if -1024 < delta <= -entries:
+            return False
+        if self.tracker_candidate is not None and sequence == (self.tracker_candidate + 1) % (1 << 32):
+            self._restart(sequence, ssrc, chosen, lo, hi)
+            return False
+        self.tracker_candidate = sequence
+        return False
+
+    def _restart(self, sequence, ssrc, chosen, lo, hi):
+        self.tracker_restart = False
+        self.tracker_high = sequence
+        self.tracker_received = {sequence: True}
+        self.tracker_candidate = None
+        self.tracker_ssrc = ssrc
+        self.tracker_filter = chosen
+        self.count("window_restart", lo, hi)
+
+    # PACKETS
+
+    def packet(self, start_cycle, beats, late_by=0, violate=False):
+        """One packet as the MAC presents it, from start_cycle at the earliest to late_by cycles later."""
+        slack = late_by * NET_PS
+        if violate:
+            sop = net_time(start_cycle)
+            self.count("ready_violation", sop, sop + slack + EVENT_PS[1])
+            return
+        times = []
+        cycle = start_cycle
+        for beat in beats:
+            cycle += beat[5]
+            times.append(net_time(cycle))
+            cycle += 1
+        state = self.net_state(times[0], times[-1] + slack + EVENT_PS[1])
+        if state == "yes":
+            return
+        if state == "maybe":
+            raise ModelError("packet at cycle %d meets a net reset" % start_cycle)
+        data = packets.beats_bytes(beats)
+        byte_times = []
+        for index, beat in enumerate(beats):
+            size = packets.BEAT_BYTES - (beat[3] if beat[2] else 0)
+            byte_times += [times[index]] * size
+        self._parse(data, beats[-1][4], byte_times, slack)
+
+    def _parse(self, data, error, byte_times, slack):
+        first = byte_times[0]
+        last = byte_times[-1]
+        early = first + EVENT_PS[0]
+        descriptor = first + 8 * NET_PS + EVENT_PS[1] + slack
+        end = last + EVENT_PS[1] + slack
+        self.count("packets", early, end)
+        if error:
+            self.count("errored", last + EVENT_PS[0], end)
+        parsed = parse_headers(data)
+        if parsed is None:
+            self.count("malformed", early, end)
+            return
+        reading = lambda address: self.register_value(address, early - COMMAND_PS[1], descriptor)
+        if parsed["udp_destination_port"] == reading(0x0008):
+            self.count("config", early, end)
+            self._config(parsed, data, error, byte_times, slack)
+            return
+        if len(data) < parsed["payload_start"] + 2:
+            self.count("malformed", early, end)
+            return
+        payload_type = data[parsed["payload_start"] + 1] & 0x7F
+        matched = None
+        for n in range(4):
+            base = 0x0100 + 0x20 * n
+            control = reading(base)
+            if not control & 1:
+                continue
+            if parsed["destination"] != reading(base + 4):
+                continue
+            if parsed["udp_destination_port"] != reading(base + 12):
+                continue
+            source = reading(base + 8)
+            if source != 0 and parsed["source"] != source:
+                continue
+            if (control >> 15) & 1 and payload_type != (control >> 8) & 0x7F:
+                continue
+            matched = n
+            break
+        if matched is None:
+            self.count("unmatched", early, end)
+            return
+        stream = parse_stream(data, parsed)
+        if stream is None:
+            self.count("malformed", early, end)
+            return
+        self.count("filter%d" % matched, early, end)
+        chosen = self.filter_in_force(early, descriptor)
+        if matched != chosen:
+            return
+        if self.tracker(stream["sequence"], stream["ssrc"], chosen, early, descriptor):
+            return
+        self._rows(stream, byte_times, slack)
+
+    def _rows(self, stream, byte_times, slack):
+        position = stream["payload_start"]
+        for line, offset, length in stream["srds"]:
+            pixel = offset
+            end_pixel = offset + 2 * length // 5
+            consumed = 0
+            while pixel < end_pixel:
+                row = pixel // packets.ROW_PIXELS
+                row_end = min((row + 1) * packets.ROW_PIXELS, end_pixel)
+                size = (row_end - pixel) * 5 // 2
+                start_byte = (pixel % packets.ROW_PIXELS) * 5 // 2
+                chunk = stream["raw"][position + consumed:position + consumed + size]
+                time = byte_times[position + consumed + size - 1]
+                self.rows.append(dict(line=line, row=row, start=start_byte, data=chunk, timestamp=stream["timestamp"],
+                                      lo=time + ROW_DECISION_PS[0], hi=time + ROW_DECISION_PS[1] + slack))
+                consumed += size
+                pixel = row_end
+            position += length
+
+    # CONFIGURATION
+
+    def _config(self, parsed, data, error, byte_times, slack):
+        start = parsed["payload_start"]
+        payload = data[start:start + parsed["udp_length"] - 8]
+        status = 0
+        tag = 0
+        reply = []
+        if len(payload) < 4:
+            status |= 1 << 17
+        else:
+            head = int.from_bytes(payload[0:4], "big")
+            tag = head & 0xFFFF
+            if head >> 16 != packets.CONFIG_MAGIC:
+                status |= 1 << 17
+        magic_ok = not status
+        body = len(payload) - 4
+        if body > 0 and body % 8:
+            status |= 1 << 17
+        reads = 0
+        last_beat = byte_times[-1]
+        for index in range(max(body, 0) // 8 if magic_ok else 0):
+            command_at = 4 + 8 * index
+            command = int.from_bytes(payload[command_at:command_at + 4], "big")
+            value = int.from_bytes(payload[command_at + 4:command_at + 8], "big")
+            arrival = byte_times[start + command_at + 7]
+            if error and arrival == last_beat:
+                raise ModelError("command in the errored last beat")
+            lo = arrival + COMMAND_PS[0]
+            hi = arrival + COMMAND_PS[1] + slack
+            operation = command >> 24
+            count = (command >> 16) & 0xFF
+            address = command & 0xFFFC
+            order = (len(self.replies), index)
+            if operation == 0x01:
+                self._write(address, value, lo, hi, order)
+            elif operation == 0x02 and reads:
+                status |= 1 << 16
+            elif operation == 0x02:
+                reads = 1
+                if count > 16:
+                    status |= 1 << 16
+                for step in range(min(max(count, 1), 16)):
+                    reply.append(("read", (address + 4 * step) & 0xFFFF, lo, hi, order))
+            else:
+                status |= 1 << 17
+        if error:
+            status |= 1 << 18
+        reply.append(("value", 0xA5000000 | status | tag))
+        self.replies.append(reply)
+
+    def _write(self, address, value, lo, hi, order=None):
+        if address == 0x0008:
+            value &= 0xFFFF
+        elif address == 0x0010:
+            value &= 3
+            for one in self.passes:
+                if one.lo - 2 * COMMAND_PS[1] <= hi and lo <= one.hi:
+                    raise ModelError("CONTROL written close to a frame-start message")
+        elif address == 0x0018:
+            self.reorder_depth.append((lo, hi, None, order))
+            return
+        elif address == 0x0020:
+            value &= 0x07FF07FF
+            self.genlock_loads.append((lo, hi + 60 * NET_PS, value))
+            for segment in self.segments:
+                if lo - 60 * NET_PS <= segment.load_lo <= hi + 80 * NET_PS:
+                    raise ModelError("GENLOCK written close to a processed sync")
+            for _assert_time, release_time in self.video_resets:
+                if release_time - 250 * NET_PS <= hi and lo <= release_time:
+                    raise ModelError("GENLOCK written close to a video reset release")
+        elif 0x0100 <= address < 0x0180:
+            offset = address & 0x1F
+            if offset == 0:
+                value &= 0xFF01
+            elif offset == 0x0C:
+                value &= 0xFFFF
+            elif offset not in (4, 8):
+                return
+        elif address in COUNTERS:
+            self.counter_clears[COUNTERS[address]].append((lo, hi, order))
+            return
+        else:
+            return
+        self.register_history.setdefault(address, []).append((lo, hi, value, order))
+
+    # WRITE WINDOW
+
+    def _decide_rows(self):
+        for row in self.rows:
+            self._decide(row)
+
+    def _decide(self, item):
+        line, row, lo, hi = item["line"], item["row"], item["lo"], item["hi"]
+        outcomes, found = self.outcomes(line, row, lo, hi)
+        if outcomes is None:
+            return
+        # What the write side does with a row of another frame is not specified, so no case may send one.
+        for one in self.passes:
+            if one.covers(lo, hi) != "no" and one.segment.media_time not in (None, item["timestamp"]):
+                raise ModelError("row L%d j%d with timestamp %08x meets the frame of %08x"
+                                 % (line, row, item["timestamp"], one.segment.media_time))
+        certain = len(outcomes) == 1
+        if not certain:
+            self.ambiguous.append("row L%d j%d decided in %.3f..%.3f us: %s"
+                                  % (line, row, lo / 1e6, hi / 1e6, ",".join(sorted(outcomes))))
+        if "late" in outcomes:
+            self.count("row_late", lo, hi + EVENT_PS[1], certain)
+        if "early" in outcomes:
+            self.count("row_early", lo, hi + EVENT_PS[1], certain)
+        if "accept" in outcomes:
+            mask = [False] * packets.ROW_BYTES
+            data = bytearray(packets.ROW_BYTES)
+            for index, value in enumerate(item["data"]):
+                mask[item["start"] + index] = True
+                data[item["start"] + index] = value
+            self.row_writes.append(dict(line=line, row=row, pass_=found, lo=lo, hi=hi + WRITE_PS,
+                                        data=bytes(data), mask=mask, certain=certain))
+
+    def outcomes(self, line, row, lo, hi):
+        """Possible fates of a row write decided in [lo, hi]: accept, late, early or vanished (a net reset
+        takes it), with the pass that accepts it. None when a net reset surely takes it."""
+        state = self.net_state(lo, hi)
+        if state == "yes":
+            return None, None
+        outcomes = set()
+        if state == "maybe":
+            outcomes.add("vanished")
+        found = None
+        covering = [(one, one.covers(lo, hi)) for one in self.passes]
+        covering = [(one, cover) for one, cover in covering if cover != "no"]
+        if not any(cover == "yes" for _one, cover in covering):
+            outcomes.add("early")
+        ring = line * packets.ROWS_PER_LINE + row
+        upper = upper_edge(line, row)
+        for one, cover in covering:
+            p_lo, p_hi = one.segment.position_bounds(lo, hi)
+            if p_hi >= FRAME_STEPS:
+                raise ModelError("position runs past the frame")
+            cleared = one.cleared(ring, lo, hi)
+            if p_lo > upper:
+                outcomes.add("late")
+                continue
+            if p_hi > upper:
+                outcomes.add("late")
+            if cleared != "no":
+                outcomes.add("accept")
+                found = one
+            if cleared != "yes":
+                outcomes.add("early")
+        return outcomes, found
+
+    # SLOTS
+
+    def _slot_histories(self):
+        events = []
+        for one in self.passes:
+            ring = 0
+            while ring < UHD_LINES * packets.ROWS_PER_LINE:
+                lo, hi = one.clear_time(ring)
+                if lo >= one.end_hi or lo >= self.end_time:
+                    break
+                line, row = divmod(ring, packets.ROWS_PER_LINE)
+                certain = hi < one.end_lo and hi < self.end_time
+                events.append((lo, 1, "clear", slot_of(one.segment.parity, line, row), (line, row, id(one)),
+                               hi, certain))
+                ring += 1
+        for write in self.row_writes:
+            one = write["pass_"]
+            events.append((write["lo"], 2, "write", slot_of(one.segment.parity, write["line"], write["row"]),
+                           (write["line"], write["row"], id(one)), write["hi"], write))
+        flag_resets = [assert_time for assert_time, _release in self.net_resets]
+        if not self.options.video_reset_keeps_slot_flags:
+            flag_resets += [assert_time for assert_time, _release in self.video_resets]
+        for time in flag_resets:
+            events.append((time, 0, "forget", None, None, time, None))
+        events.sort(key=lambda item: (item[0], item[1]))
+        state = {}
+        self.history = {slot: [] for slot in range(SLOTS)}
+        for lo, _order, kind, slot, owner, hi, detail in events:
+            if kind == "forget":
+                for key in state:
+                    state[key]["opened"] = False
+                continue
+            current = state.setdefault(slot, dict(opened=False, written=False, owner=None, sure=True))
+            if kind == "clear":
+                if current["opened"] and current["written"] is not True:
+                    sure = detail and current["sure"] and current["written"] is False
+                    self.count("row_lost", lo, hi, sure)
+                state[slot] = dict(opened=True, written=False, owner=owner, sure=detail)
+                self.history[slot].append(("clear", lo, hi, detail))
+            else:
+                if current["owner"] == owner:
+                    if detail["certain"]:
+                        current["written"] = True
+                    elif current["written"] is False:
+                        current["written"] = "maybe"
+                self.history[slot].append(("write", lo, hi, detail))
+
+    def _row_content(self, one, line, row, read_lo, read_hi):
+        """Row bytes at a read, or None when the model cannot tell. The slot is kept in bank order, because
+        a row of an odd line holds its halves swapped and a stale row may come from a line of the other
+        parity."""
+        content = None
+        for kind, lo, hi, detail in self.history[slot_of(one.segment.parity, line, row)]:
+            if lo >= read_hi:
+                break
+            if hi > read_lo:
+                return None
+            if kind == "clear":
+                if not detail:
+                    return None
+                content = bytearray(packets.BLACK_ROW)
+            elif content is not None:
+                if not detail["certain"]:
+                    return None
+                for index in range(packets.ROW_BYTES):
+                    if detail["mask"][index]:
+                        content[bank_byte(detail["line"], index)] = detail["data"][index]
+        if content is None:
+            return None
+        return bytes(content[bank_byte(line, index)] for index in range(packets.ROW_BYTES))
+
+    def _played_row(self, segment, line, row):
+        read_lo, read_hi = segment.read_times(line, row)
+        chosen = None
+        for one in self.passes:
+            if one.segment is segment and one.hi <= read_lo:
+                chosen = one
+        if chosen is None:
+            return None
+        return self._row_content(chosen, line, row, read_lo, read_hi)
+
+    # RESULTS
+
+    def finish(self, end_cycle_net):
+        self.end_time = net_time(end_cycle_net)
+        self._decide_rows()
+        self._slot_histories()
+
+    def read_values(self, address, lo, hi, order=None):
+        if address == 0x0000:
+            return {REGISTER_ID}
+        if address == 0x0004:
+            return {REGISTER_VERSION}
+        if address in COUNTERS:
+            name = COUNTERS[address]
+            return {min(v, 0xFFFFFFFF)
+                    for v in count_values(self.counters[name], self.counter_clears[name], lo, hi, order)}
+        if address == 0x0014:
+            return self.status_values(lo, hi)
+        if address == 0x0018:
+            return self.depth_values(lo, hi, order)
+        if address in self.register_history:
+            return self.register_values(address, lo, hi, order)
+        return {0}
+
+    def depth_values(self, lo, hi, order=None):
+        clears = [(item[0], item[1]) + tuple(item[3:]) for item in self.reorder_depth if item[2] is None]
+        base_lo, base_hi = last_clear(clears, lo, hi, order)
+        samples = [item[:3] for item in self.reorder_depth if item[2] is not None]
+        least = max([d for a, b, d in samples if a >= base_hi and b <= lo], default=0)
+        maybe = [d for a, b, d in samples if b > base_lo and a < hi and d > least]
+        return {least} | set(maybe)
+
+    def status_values(self, lo, hi):
+        alive = "yes"
+        loaded = "yes"
+        for assert_time, release_time in self.video_resets:
+            loaded_lo = release_time + SETTINGS_PS[0]
+            loaded_hi = release_time + SETTINGS_PS[1]
+            if hi < assert_time:
+                continue
+            if lo >= assert_time + VIDEO_RESET_NET_PS and hi < release_time:
+                alive = "no"
+            elif lo < release_time + 4 * NET_PS:
+                alive = "maybe"
+            else:
+                alive = "yes"
+            if lo >= assert_time + VIDEO_RESET_NET_PS and hi < loaded_lo:
+                loaded = "no"
+            elif lo < loaded_hi:
+                loaded = "maybe"
+            else:
+                loaded = "yes"
+        valid = "no"
+        for one in self.passes:
+            cover = one.covers(lo, hi)
+            if cover == "yes":
+                valid = "yes"
+            elif cover == "maybe" and valid == "no":
+                valid = "maybe"
+        values = {0}
+        for bit, state in ((0, alive), (1, loaded), (2, valid)):
+            if state == "yes":
+                values = {v | (1 << bit) for v in values}
+            elif state == "maybe":
+                values |= {v | (1 << bit) for v in values}
+        chosen = set()
+        current = 0
+        for change_lo, change_hi, value in self.filter_changes:
+            if change_hi <= lo:
+                current = value
+            elif change_lo < hi:
+                chosen.add(value)
+        chosen.add(current)
+        return {v | (f << 4) for v in values for f in chosen}
+
+    def resolved_replies(self):
+        out = []
+        for reply in self.replies:
+            words = []
+            for item in reply:
+                if item[0] == "value":
+                    words.append({item[1]})
+                else:
+                    words.append(self.read_values(item[1], item[2], item[3], item[4]))
+            out.append(words)
+        return out
+
+    def link_words(self, segment, count):
+        """count words of each link from the segment's load point, None where the model cannot tell. In the
+        line that the load point cuts, the CRC covers the words sent since a start after reset, and runs on
+        from the raster before the jump after a re-lock, which the model leaves open."""
+        first = segment.cycle * 4
+        lines = (first + count) // 2200 + 1
+        words = [[], [], [], []]
+        for offset in range(lines):
+            if offset == 1 and 0 < first < 1926:
+                for link in range(4):
+                    if segment.after_reset and None not in words[link][first:1926]:
+                        part = words[link][first:1926]
+                        y_crc = crc_words(crc18_words([w >> 10 for w in part]))
+                        c_crc = crc_words(crc18_words([w & 0x3FF for w in part]))
+                        words[link][1926] = (y_crc[0] << 10) | c_crc[0]
+                        words[link][1927] = (y_crc[1] << 10) | c_crc[1]
+                    else:
+                        words[link][1926] = None
+                        words[link][1927] = None
+            line = segment.line + offset
+            if line > FRAME_LINES:
+                raise ModelError("run passes the end of the frame")
+            if FIRST_ACTIVE_LINE <= line <= LAST_ACTIVE_LINE:
+                pair = line - FIRST_ACTIVE_LINE
+                even = [self._played_row(segment, 2 * pair, row) for row in range(packets.ROWS_PER_LINE)]
+                odd = [self._played_row(segment, 2 * pair + 1, row) for row in range(packets.ROWS_PER_LINE)]
+                active = split_2si(even, odd)
+                for link in range(4):
+                    words[link] += framed_link_line(line, active[link])
+            else:
+                blank = framed_line(line, None)
+                for link in range(4):
+                    words[link] += blank
+        return [link[first:first + count] for link in words]
+
+
+def framed_link_line(line, active):
+    """A link line whose active words may hold None. Its CRC words are then None too."""
+    if all(word is not None for word in active):
+        return framed_line(line, active)
+    known = [word if word is not None else (packets.BLACK_Y, packets.BLACK_C) for word in active]
+    words = framed_line(line, known)
+    for index, word in enumerate(active):
+        if word is None:
+            words[index] = None
+    words[1926] = None
+    words[1927] = None
+    return words
+
+
+# PARSER
+
+def parse_headers(data):
+    """Ethernet, IPv4 and UDP checks. Returns the fields, or None for a malformed packet."""
+    offset = 12
+    if len(data) < offset + 2:
+        return None
+    ethertype = int.from_bytes(data[offset:offset + 2], "big")
+    if ethertype == 0x8100:
+        offset += 4
+        ethertype = int.from_bytes(data[offset:offset + 2], "big")
+    if ethertype != 0x0800:
+        return None
+    ip = offset + 2
+    if len(data) < ip + 28:
+        return None
+    header = data[ip:ip + 20]
+    if header[0] != 0x45 or packets.ipv4_checksum(header) != 0:
+        return None
+    total_length = int.from_bytes(header[2:4], "big")
+    if int.from_bytes(header[6:8], "big") & 0x3FFF or header[9] != 17:
+        return None
+    if total_length > len(data) - ip:
+        return None
+    udp = ip + 20
+    udp_length = int.from_bytes(data[udp + 4:udp + 6], "big")
+    if udp_length != total_length - 20 or udp_length < 8:
+        return None
+    return dict(source=int.from_bytes(header[12:16], "big"), destination=int.from_bytes(header[16:20], "big"),
+                udp_destination_port=int.from_bytes(data[udp + 2:udp + 4], "big"), udp_length=udp_length,
+                payload_start=udp + 8)
+
+
+def parse_stream(data, parsed):
+    """RTP, payload header and SRD checks of a stream packet. Returns None for a malformed packet."""
+    rtp = parsed["payload_start"]
+    end = rtp + parsed["udp_length"] - 8
+    if end < rtp + 20:
+        return None
+    first = data[rtp]
+    if first != 0x80:
+        return None
+    srds = []
+    position = rtp + 14
+    while True:
+        if position + 6 > end or len(srds) == 3:
+            return None
+        length = int.from_bytes(data[position:position + 2], "big")
+        line = int.from_bytes(data[position + 2:position + 4], "big") & 0x7FFF
+        offset_word = int.from_bytes(data[position + 4:position + 6], "big")
+        offset = offset_word & 0x7FFF
+        position += 6
+        if line >= UHD_LINES or offset % 2 or offset >= packets.LINE_PIXELS or length % 5:
+            return None
+        if offset + 2 * length // 5 > packets.LINE_PIXELS:
+            return None
+        srds.append((line, offset, length))
+        if not offset_word >> 15:
+            break
+    if sum(srd[2] for srd in srds) > end - position:
+        return None
+    return dict(payload_type=data[rtp + 1] & 0x7F, timestamp=int.from_bytes(data[rtp + 4:rtp + 8], "big"),
+                sequence=(int.from_bytes(data[rtp + 12:rtp + 14], "big") << 16)
+                | int.from_bytes(data[rtp + 2:rtp + 4], "big"),
+                ssrc=int.from_bytes(data[rtp + 8:rtp + 12], "big"), srds=srds, payload_start=position, raw=data)
