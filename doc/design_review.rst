@@ -1,0 +1,123 @@
+SDIGW design review
+===================
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. They worked
+concrete cases through it and reported the faults they could show. A second set of cases came later from a reading
+of the plan and the requirements. The plan and the specification were fixed for every finding that held. Each row
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R1
+     - serious
+     - Macros turned 90 degrees put their met4 supply bars east-west, parallel to the met5 straps, so at the
+       27.2 um strap pitch no position connects both nets and all ten SRAMs float.
+     - Macros stay R0 or MX, in three rows of 3, 4 and 3 with shared write and read strips.
+     - check_power_grid on both nets at the floorplan, the floorplan check of macro orientation in CI, sign-off
+       grid and macros
+   * - R2
+     - serious
+     - A fixed slot per line parity drops one packet per line pair, and a sender spread over the whole frame
+       drifts 1.33 ms a frame, so 98% of packets miss any 512-row window.
+     - One ring of lines end to end, written between the previous occupant's read and the row's own read, each
+       with a guard. ST 2110-21 gapped arrival is required and the arrival window is derived.
+     - Murphi buffer-window model, bench runs ``workload`` and ``window_edges``
+   * - R3
+     - serious
+     - A reply queue that keeps ``rx_ready`` high while one largest reply fits overflows with one configuration
+       packet in flight and one more started in the two beats after ``rx_ready`` falls.
+     - 17 words reserved at classification, ``rx_ready`` high only while free space less reserved words is at
+       least 34.
+     - bench run ``reply_burst``
+   * - R4
+     - serious
+     - A post-reset clear walking all 512 addresses meets the running reader after about 1.45 us, and a one-row
+       guard misses the 2.6 rows of synchronizer lag and write latency.
+     - Slots are cleared behind the reader under the same window, with a guard of 4 steps derived in the
+       specification.
+     - Murphi buffer-window model, the collision assertion in the SRAM model, active in every run
+   * - R5
+     - serious
+     - A single toggle per configuration update loses one of two writes a beat apart, can tear a value, and a net
+       reset that clears the toggle makes the video side load defaults mid-frame.
+     - Four-phase request and acknowledge, load on a rising request only, latest value sent after each
+       acknowledge.
+     - bench run ``genlock``
+   * - R6
+     - serious
+     - Reset synchronizers on the scan chains reset their whole domain each time a 0 is shifted through the
+       second stage.
+     - The reset synchronizer passes its reset pin through while ``scan_mode`` is 1.
+     - scan-shift simulation of the final netlist through every chain
+   * - R7
+     - serious
+     - The clk_vid4 far sink at ss adds up to about 4.9 ns through a second mux and a divider with reset, so a
+       3.8 ns mean with 0.6 ns skew is out of reach.
+     - Divider clocked from the port buffer ahead of the scan mux, plain flops with synchronous clear, a read strip
+       trunk of about 2.3 mm.
+     - own insertion-delay and skew script after clock tree synthesis at ss
+   * - R8
+     - serious
+     - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
+       0 to 3 samples apart against the same sync.
+     - The link mux delays all four links by 0 to 3 words from the phase measured at each sync.
+     - bench run ``video_phase``
+   * - R9
+     - moderate
+     - A generated clock on a divider flop's own output crashes the tree builder.
+     - Generated clocks on a clock buffer after each divider flop.
+     - clock tree synthesis on the full design
+   * - R10
+     - moderate
+     - A Gray-coded pair and row count flips several bits at its wraps and jumps at a video reset, so the write side
+       can read a position far ahead.
+     - One step count that steps by one modulo 16, a 20-bit copy on the net side, nothing accepted while the video
+       side is in reset or without a frame-start message.
+     - Murphi buffer-window model, bench run ``video_reset``
+   * - R11
+     - moderate
+     - A redundant ST 2022-7 copy on the same port needs 2 x 5.33 Gb/s, more than the ingress carries.
+     - Removed. One active filter, other enabled filters count standby sources.
+     - bench run ``standby``
+   * - R12
+     - moderate
+     - Port registers targeted at 0.5 ns from the mean at ss leave no margin against the 0.5 ns sign-off bar at
+       every corner.
+     - Target 0.3 ns, measured at ss, tt and ff.
+     - own clock script after clock tree synthesis at three corners
+   * - S1
+     - serious
+     - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
+       2n+1 row 0 needs the pair's read to start after 18.8 us, line 2n+3 row 31 needs it before 16.5 us.
+     - The crossed count steps every two clk_vid4 cycles over the whole raster, blanking included, and both window
+       edges are measured in these steps. The arrival window is then 41 steps wide at a guard of 4.
+     - Murphi buffer-window model, bench runs ``workload`` and ``window_edges``
+   * - S2
+     - serious
+     - A video reset alone returns the video copy of the genlock offset to its reset value, and nothing sends it
+       again, so play-out restarts 2.5 lines early and every row is dropped as late.
+     - The net side sends every video setting again after each video reset, and play-out stays in re-locking until
+       they are loaded.
+     - bench run ``video_reset``
+   * - S3
+     - serious
+     - A source switch or a sender restart puts every new sequence number outside the window, so good packets are
+       counted late for up to an hour, or a jump forward counts billions of false losses.
+     - The window restarts, with no losses counted, at the first packet after a filter switch or an SSRC change,
+       and at two consecutive far packets in sequence with each other.
+     - Murphi tracker model, bench run ``sequence``
+   * - S4
+     - serious
+     - The R3 rule counts words but not the classification delay. A start at the pins is allowed on the queue
+       state of 4 cycles before, and its reply is reserved 7 cycles after, so three shortest configuration packets
+       can start inside one 11-cycle span, and 34 free words cover only two largest replies.
+     - The queue holds three whole replies, and ``rx_ready`` is 1 only while it holds no reply and none is
+       reserved. A configuration packet holds at most one read command.
+     - bench run ``reply_burst``
