@@ -571,8 +571,10 @@ previous occupant, 512 rows earlier in the ring, is read at ``T - D`` with
 * D = 342 for j < 32 and L even (line L-3, row j+208),
 * D = 67 for j < 32 and L odd.
 
-For lines 0 to 2 the previous occupant belongs to the previous frame and was read earlier than ``T - D``, so the
-rule is conservative there.
+The previous occupant of every row of lines 0 and 1 and of rows 0 to 31 of line 2 is a row of lines 2157 to 2159
+of the previous frame. With the raster locked it was read at least 12,442 steps before T, much earlier than
+``T - D``, so the rule is conservative for these rows. Rows 32 to 239 of line 2 follow line 0, row j-32 of the same
+frame, and D = 307 holds for them exactly.
 
 A row may be written when p >= T - D + 1 + G and p <= T - G, with the guard G = 4 steps. The guard covers the
 synchronizer lag (at most 3 clk_net cycles), the copy's update (2 cycles, as the step difference and p are both
@@ -586,25 +588,90 @@ early (``COUNT_ROW_EARLY``). Rows that arrive while the write side has no positi
 A row whose timestamp differs from the frame's is late if older and early if newer, modulo 2^32, whatever its
 position. Rows still in the write queue at a frame-start message belong to the frame that ends and become late.
 
+The window decision is made in the cycle in which the row is at the head of the write queue, on p as it stands in
+that cycle. Take a packet with one SRD whose data is whole rows from a row edge, and let e be the clk_net edge on
+which the pins capture the beat that holds the last byte of row r of the packet. Untagged, with the payload from
+byte 62, that is byte 101 + 40r, in beat (101 + 40r) / 16 counted from the ``rx_sop`` beat. With the write queue
+empty, the row and the read position reach the decision through these registers:
+
+.. list-table:: Decision timing
+   :header-rows: 1
+
+   * - Loaded at edge
+     - Row
+     - Read position
+   * - e
+     - ingress capture flops
+     -
+   * - e + 8
+     - parser payload beat (``pay_*``)
+     -
+   * - e + 9
+     - realigner beat head
+     -
+   * - e + 10
+     - realigner segment stage
+     - first synchronizer stage, from the Gray count
+   * - e + 11
+     - realigner row stage
+     - second synchronizer stage
+   * - e + 12
+     - realigner output (``row_valid``)
+     - step difference
+   * - e + 13
+     - head of the write queue
+     - p as line pair and step
+   * - e + 14
+     - port 0 registers
+     -
+   * - e + 15
+     - the macro's own write registers
+     -
+
+The decision falls in the cycle between edges e + 13 and e + 14, 14 cycles after the beat was at the pins. The p
+that it compares is the value of P just before edge e + 10, less the frame base, modulo 2^20. It counts every step
+that the play-out made on a clk_vid4 edge before edge e + 10 and none made after it, so a row is written exactly
+when that value lies between T - D + 1 + G and T - G. A step on a clk_vid4 edge at edge e + 10 may be counted one
+edge later, within the synchronizer's setup and hold window in silicon and at the same instant in a zero-delay
+simulation. A testbench that puts a row one step inside or outside an edge therefore keeps the clk_vid4 edge that
+steps P away from edge e + 10.
+
+A row is decided later than edge e + 13 in these cases, and p is then taken in the later cycle:
+
+* In the realigner a beat that holds the end of one SRD and the start of the next takes a pass for each, and a
+  spill that finds the carry taken holds the segment stage for a cycle. Rows behind them leave a cycle later for
+  each, and a packet's rows never leave more than 4 cycles late (see Realigner).
+* A row waits behind the rows ahead of it in the write queue while the head waits, and leaves one a cycle after.
+* The head waits for the 14 cycles in which the position settles after a frame-start message, and while the
+  clearing pointer catches up after a message (see Slot clearing).
+* A row whose slot is due but not yet cleared waits for the clearing pointer, outside a catch-up at most 2 cycles.
+  Its outcome is fixed by p in its first cycle at the head, because p only grows and its upper edge is at least
+  58 steps further on.
+
 Slot clearing
 ~~~~~~~~~~~~~
 
-The write side clears slots to black (Y 0x040, C 0x200) in ring order, in cycles that no row write uses. A slot
-is cleared once p >= T - D + 1 + G for the row that will occupy it, and a row may be written only when its slot
-has been cleared in this pass. The lower edge of the window is therefore the clearing pointer. At each frame-start
-message the pointer moves to line 0, row 0 of the frame. Clearing takes one cycle a row and rows open one a step,
-so the pointer stays at the window's edge.
+The write side clears slots to black (Y 0x040, C 0x200) in cycles that no row write uses, in the order in which
+their windows open. A slot is cleared once p >= T - D + 1 + G for the row that will occupy it, and a row may be
+written only when its slot has been cleared in this pass. Every step of the frame opens at most two slots:
 
-The pointer holds the lower edge of the row under it as a line pair and step, stepped along the ring by +1, and
-at row 32 by +36 in even lines and -239 in odd ones. That edge is not monotonic in ring order. Rows 32 to 239 of an
-odd line are due up to 239 steps before row 31 but are cleared after it. The arrival window below allows for
-that, by 2 steps at its early end.
-After a message the pointer catches up on the rows already due, one a cycle. With the genlock line in 1 to 41 at
-most 512 rows are due, so a catch-up never passes one slot twice.
+* step 275 * (40 + k) + j - 27 opens row j of lines 2k and 2k+1, for j >= 32,
+* step 275 * (40 + k) + j + 213 opens row j of lines 2k+1 and 2k+2, for j < 32.
 
-Row writes take the port first. A row whose slot is due (p >= T - D + 1 + G) but not yet cleared waits at the
-head of the write queue while the pointer clears, so the clear then has the cycle. A row is early when its slot is
-not due, and a row that finds the queue full is dropped and counted as early.
+The pointer holds that step as a line pair and step, and which of its two slots comes next. Clearing takes one
+cycle a slot and at most two slots open a step, so the pointer clears them within the step and the lower edge of
+every row is exactly T - D + 1 + G. Ring order is not used, because the opening step falls by 239 from row 31 to
+row 32 of an odd line, and a pointer that followed the ring would hold back rows 32 to 239 of odd lines and rows 0
+to 31 of even lines by up to 239 steps.
+
+At each frame-start message the pointer moves to the first step of the frame, 275 * 39 + 213, at its second slot
+(line 0, row 0), because the first would be line -1. Slots of line -1 and of lines past 2159 are passed over
+without a write and without taking the port. After a message the pointer catches up on the slots already due, one
+a cycle. With the genlock line in 1 to 41 at most 512 slots are due, so a catch-up never passes one slot twice.
+
+Row writes take the port first. A row whose slot is due but not yet cleared waits at the head of the write queue
+while the pointer clears, so the clear then has the cycle. A row is early when its slot is not due, and a row that
+finds the queue full is dropped and counted as early.
 
 A per-slot arrival flag is cleared with the slot and set by a row write. When the clearing pointer reaches a slot
 whose previous occupant was opened in this run and never written, that row is counted as lost

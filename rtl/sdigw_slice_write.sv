@@ -30,7 +30,6 @@ module sdigw_slice_write (
   localparam logic [11:0] FRAME_PAIRS = 12'd1125;                // 309,375 steps of 275
   localparam logic [8:0]  PAIR_STEPS = 9'd275;
   localparam logic [11:0] LAST_LINE = 12'd2159;
-  localparam logic [7:0]  LAST_ROW = 8'd239;
   // black pixel groups (Cb 0x200, Y 0x040, Cr 0x200, Y 0x040) in bank order, bank 0 in bits 31:0
   localparam logic [319:0] BLACK = {2{160'h04080040_08004080_00408004_40800408_80040800}};
   localparam int SLOTS = 3;                                     // behind the head register, four rows in all
@@ -39,12 +38,11 @@ module sdigw_slice_write (
     logic [319:0] data;          // bank order
     logic [39:0]  mask;
     logic [8:0]   slot;          // frame parity not yet applied
-    logic [11:0]  line;
-    logic [7:0]   row;
     logic [11:0]  late_pair;     // T - G as line pair and step
     logic [8:0]   late_step;
     logic [11:0]  open_pair;     // T - D + 1 + G as line pair and step
     logic [8:0]   open_step;
+    logic         second;        // the later of the two slots that open at this step
     logic         same_frame;
     logic         newer;
   } entry_t;
@@ -199,39 +197,61 @@ module sdigw_slice_write (
   assign position_valid = valid;
 
   // CLEARING POINTER
-  // clear_pair and clear_step hold T - D + 1 + G of the row under the pointer, kept by increments along the ring.
+  // Slots are cleared in the order in which their windows open, two a step, which is not the ring order.
+  // clear_pair and clear_step hold that step and clear_second marks the later slot of the two. Slots of line -1
+  // and of lines past 2159 are passed over without a write.
   logic [11:0] clear_line;
-  logic [7:0]  clear_row;
   logic [8:0]  clear_slot;
   logic [11:0] clear_pair;
   logic [8:0]  clear_step;
+  logic        clear_second;
+  logic        clear_present;
+  logic [11:0] clear_line_next;
   logic        clear_ready;
+  logic        clear_advance;
   logic        clear_now;
   logic        write_now;
 
-  assign clear_ready = valid && clear_line <= LAST_LINE
-                       && (pair > clear_pair || (pair == clear_pair && pair_step >= clear_step));
-  assign clear_now = clear_ready && !write_now;
+  assign clear_ready = valid && (pair > clear_pair || (pair == clear_pair && pair_step >= clear_step));
+  assign clear_advance = clear_ready && (!clear_present || !write_now);
+  assign clear_now = clear_ready && clear_present && !write_now;
+
+  always_comb begin
+    if (!clear_second) begin
+      clear_line_next = clear_line + 12'd1;
+    end else if (clear_step == 9'd212 || clear_step == 9'd244) begin
+      clear_line_next = clear_line;
+    end else begin
+      clear_line_next = clear_line - 12'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_line <= '0;
-      clear_row <= '0;
       clear_slot <= '0;
       clear_pair <= '0;
       clear_step <= '0;
+      clear_second <= 1'b0;
+      clear_present <= 1'b0;
     end else if (message) begin
       clear_line <= '0;
-      clear_row <= '0;
       clear_slot <= {frame_parity, 8'd0};
       clear_pair <= 12'd39;
       clear_step <= 9'd213;
-    end else if (clear_now) begin
-      clear_row <= clear_row == LAST_ROW ? 8'd0 : clear_row + 8'd1;
-      clear_line <= clear_row == LAST_ROW ? clear_line + 12'd1 : clear_line;
-      clear_slot <= clear_slot + 9'd1;
-      clear_step <= clear_row == 8'd31 ? 9'd5 : clear_step + 9'd1;
-      clear_pair <= clear_row == 8'd31 && !clear_line[0] ? clear_pair + 12'd1 : clear_pair;
+      clear_second <= 1'b1;
+      clear_present <= 1'b1;
+    end else if (clear_advance) begin
+      clear_line <= clear_line_next;
+      clear_present <= clear_line_next <= LAST_LINE;
+      clear_second <= !clear_second;
+      if (!clear_second) begin
+        clear_slot <= clear_slot + 9'd240;
+      end else begin
+        clear_slot <= clear_step == 9'd244 ? clear_slot + 9'd1 : clear_slot - 9'd239;
+        clear_step <= clear_step == 9'd244 ? 9'd5 : clear_step + 9'd1;
+        clear_pair <= clear_step == 9'd244 ? clear_pair + 12'd1 : clear_pair;
+      end
     end
   end
 
@@ -247,12 +267,11 @@ module sdigw_slice_write (
       entry.mask[4*b +: 4] = row_line[0] ? row_mask[39 - 4*((b + 5) % 10) -: 4] : row_mask[39 - 4*b -: 4];
     end
     entry.slot = {row_line[0], 8'd0} - {row_line[4:0], 4'd0} + 9'(row_index);
-    entry.line = row_line;
-    entry.row = row_index;
     entry.late_pair = 12'd41 + 12'(row_line[11:1]) - 12'(row_index < 8'd4);
     entry.late_step = row_index < 8'd4 ? 9'(row_index) + 9'd271 : 9'(row_index) - 9'd4;
     entry.open_pair = 12'd40 + 12'(row_line[11:1]) - 12'(row_index < 8'd32 && !row_line[0]);
     entry.open_step = row_index < 8'd32 ? 9'(row_index) + 9'd213 : 9'(row_index) - 9'd27;
+    entry.second = row_line[0] ^ (row_index < 8'd32);
     entry.same_frame = age == 32'd0 && !message;
     entry.newer = !age[31] && age != 32'd0;
   end
@@ -330,7 +349,7 @@ module sdigw_slice_write (
 
   assign head_late = pair > head.late_pair || (pair == head.late_pair && pair_step > head.late_step);
   assign head_due = pair > head.open_pair || (pair == head.open_pair && pair_step >= head.open_step);
-  assign head_cleared = head.line < clear_line || (head.line == clear_line && head.row < clear_row);
+  assign head_cleared = {head.open_pair, head.open_step, head.second} < {clear_pair, clear_step, clear_second};
   assign head_wait = settling || (valid && head.same_frame && !head_late && !head_cleared && head_due && clear_ready);
   assign head_pop = head_valid && !head_wait;
   assign write_now = head_pop && valid && head.same_frame && !head_late && head_cleared;
