@@ -1,0 +1,24 @@
+# The flow repairs both modes at once: the functional constraints with the test pins left free,
+# and the shift clock beside the functional clocks.
+source constraints/sdigw_func.sdc
+
+# MODE
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# SCAN CLOCK
+create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
+
+# The clock muxes pass either scan_clk or a functional clock, never both.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {clk_net clk_vid clk_vid2 clk_vid4}]
+
+# SCAN PORTS, south, scan_clk
+# The enable is timed like a chain input, so that its tree is built for scan_clk.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 16.000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0.000 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside -max 16.000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]

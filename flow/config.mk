@@ -1,0 +1,68 @@
+export DESIGN_NAME = sdigw
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+# SOURCES
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/sdigw_flow.sdc
+
+# The clock tree stage unsets SDC_FILE, so flow/post_cts.tcl takes the path under this name.
+export SDIGW_FLOW_SDC = constraints/sdigw_flow.sdc
+
+# VIEWS
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = build/flow/views
+KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM).lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis maps at the slow corner. The platform sets the typical library unconditionally.
+override LIB_FILES = $(SLOW_LIB_FILES)
+export LIB_FILES
+
+# SYNTHESIS
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Height over width, 1.6:1 with the long side from west to east
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 4
+export IO_CONSTRAINTS = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_grid.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The placer keeps the port buffers and fanout trees built at the floorplan.
+export GPL_TIMING_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = flow/port_cells.tcl
+export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/tie_padding.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# REPORTS
+# The clock muxes sit ahead of the port budgets' reference pins, where report_checks -from
+# does not end. Timing is reported by scripts/report_timing.tcl instead.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+import odb
+
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+UTILIZATION = 46.0
+ASPECT = 1.6
+CHANNEL = 60.0
+HALO = 10.0
+ROWS = [("north", 3, "R0"), ("middle", 4, "MX"), ("south", 3, "R0")]
+CHAINS = 8
+BUFFERS = r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$"
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+PORT_REACH = 50.0
+NEAR_PORTS = ["rx_*", "sdi*"]
+SIDES = [
+    ("rx_*", "west", None),
+    ("clk_net", "west", None),
+    ("rst_net_n", "west", None),
+    ("sdi*", "east", None),
+    ("clk_vid", "east", None),
+    ("rst_vid_n", "east", None),
+    ("ref_*", "north", (2 / 3, 1.0)),
+    ("st_*", "south", (0.0, 1 / 3)),
+    ("scan_*", "south", None),
+]
+
+results = []
+
+
+def check(passed, what):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'}: {what}")
+
+
+def read(path):
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, path) is None or db.getChip() is None:
+        sys.exit(f"check_floorplan: cannot read {path}")
+    return db.getChip().getBlock()
+
+
+def settings(path):
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                found[match.group(1)] = match.group(2)
+    return found
+
+
+def glob(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+
+# Whether two boxes overlap, the second one grown by a margin; an instance counts as its box.
+def overlap(one, other, margin=0):
+    if isinstance(other, odb.dbInst):
+        other = other.getBBox()
+    return (one.xMin() < other.xMax() + margin and other.xMin() - margin < one.xMax()
+            and one.yMin() < other.yMax() + margin and other.yMin() - margin < one.yMax())
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area(block, inst):
+    master = inst.getMaster()
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def floorplan(config, synth, block):
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    start = sum(area(synth, inst) for inst in synth.getInsts())
+    utilization = 100.0 * start / core_area
+    check(abs(utilization - UTILIZATION) <= 1.0,
+          f"starting utilization {utilization:.1f}% (synthesized cells and macros over the core), {UTILIZATION:.0f}% +-1")
+    check(abs(float(config.get("CORE_UTILIZATION", "0")) - UTILIZATION) <= 1.0,
+          f"CORE_UTILIZATION is {config.get('CORE_UTILIZATION')}")
+
+    aspect = core.dx() / core.dy()
+    check(abs(aspect - ASPECT) <= 0.05, f"core aspect {aspect:.3f} (west to east over south to north), {ASPECT} +-0.05")
+
+    for name, layer in [("MIN_ROUTING_LAYER", SIGNAL_LAYERS[0]), ("MAX_ROUTING_LAYER", SIGNAL_LAYERS[-1])]:
+        check(config.get(name) == layer, f"{name} is {config.get(name)}, {layer} wanted")
+
+
+def macros(block):
+    core = block.getCoreArea()
+    srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM),
+                   key=lambda inst: inst.getName())
+    check(len(srams) == 10, f"{len(srams)} SRAMs, 10 wanted")
+    if not srams:
+        return []
+
+    grid = block.getDataBase().getTech().getManufacturingGrid()
+    loose, turned, outside, off_grid, overlaps = [], [], [], [], []
+    boxes = []
+    for inst in srams:
+        box = inst.getBBox()
+        name = inst.getName()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            loose.append(name)
+        if inst.getOrient() not in ("R0", "MX"):
+            turned.append(f"{name} {inst.getOrient()}")
+        if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+                and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+            outside.append(name)
+        if box.xMin() % grid or box.yMin() % grid:
+            off_grid.append(name)
+        overlaps += [f"{name} and {other}" for other, other_box in boxes if overlap(box, other_box)]
+        boxes.append((name, box))
+    check(not loose, f"{len(loose)} SRAMs not fixed in place {loose}")
+    check(not turned, f"{len(turned)} SRAMs in an orientation other than R0 or MX {turned}")
+    check(not outside, f"{len(outside)} SRAMs outside the core {outside}")
+    check(not off_grid, f"{len(off_grid)} SRAMs off the manufacturing grid {off_grid}")
+    check(not overlaps, f"{len(overlaps)} overlapping SRAM pairs {overlaps}")
+
+    # Rows from north to south, by the macros' lower edges
+    rows = {}
+    for inst in srams:
+        rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+    rows = [rows[y] for y in sorted(rows, reverse=True)]
+    check([len(row) for row in rows] == [count for _, count, _ in ROWS],
+          f"rows of {[len(row) for row in rows]} macros from north to south, {[count for _, count, _ in ROWS]} wanted")
+    for row, (label, _, orientation) in zip(rows, ROWS):
+        orientations = sorted({inst.getOrient() for inst in row})
+        check(orientations == [orientation], f"{label} row in {orientations}, {orientation} wanted")
+
+    # Four columns, one macro width and a channel apart, ending at the same east column
+    columns = sorted({inst.getBBox().xMin() for inst in srams})
+    width = microns(block, srams[0].getBBox().getDX())
+    gaps = [microns(block, b - a) - width for a, b in zip(columns, columns[1:])]
+    check(len(columns) == 4 and all(abs(gap - CHANNEL) <= 1.0 for gap in gaps),
+          f"{len(columns)} columns with channels of {[round(gap, 2) for gap in gaps]} um, 4 with {CHANNEL:.0f} um wanted")
+    if len(rows) == 3 and len(columns) == 4:
+        for row, (label, count, _) in zip(rows, ROWS):
+            used = sorted(inst.getBBox().xMin() for inst in row)
+            check(used == columns[4 - count:], f"{label} row aligned to the east columns")
+    return srams
+
+
+def legalized(block):
+    row_heights = {row.getOrigin()[1] for row in block.getRows()}
+    return all(inst.getLocation()[1] in row_heights for inst in block.getInsts()
+               if not inst.getMaster().isBlock() and inst.isPlaced())
+
+
+def keepouts(block, srams):
+    halo = HALO * block.getDbUnitsPerMicron()
+
+    rows = [row.getName() for row in block.getRows() if any(overlap(row.getBBox(), sram, halo) for sram in srams)]
+    check(not rows, f"{len(rows)} rows within {HALO:.0f} um of an SRAM {rows[:5]}")
+
+    # Cells are judged once they stand on rows. Global placement leaves some, such as the ties
+    # that the floorplan puts at the SRAM pins, where legalization moves them out.
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    if not legalized(block):
+        print("NOTE: the cells are not legalized yet, so only the rows are held to the keep-outs")
+    else:
+        intruders = [inst.getName() for inst in cells if any(overlap(inst.getBBox(), sram, halo) for sram in srams)]
+        check(not intruders, f"{len(intruders)} cells within {HALO:.0f} um of an SRAM {intruders[:5]}")
+
+    soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+    channels = sum(count - 1 for _, count, _ in ROWS)
+    check(len(soft) >= channels, f"{len(soft)} soft blockages, one in each of the {channels} channels wanted")
+
+
+def supplies(block, srams):
+    unconnected = []
+    for sram in srams:
+        for pin, net_name in [("vccd1", "VDD"), ("vssd1", "VSS")]:
+            iterm = sram.findITerm(pin)
+            net = iterm.getNet() if iterm else None
+            vias = 0
+            if net is not None and net.getName() == net_name:
+                bars = [rect for layer, rect in iterm.getGeometries() if layer.getName() == "met4"]
+                for swire in net.getSWires():
+                    for shape in swire.getWires():
+                        if shape.isVia() and any(overlap(bar, shape) for bar in bars):
+                            vias += 1
+            if not vias:
+                unconnected.append(f"{sram.getName()}/{pin}")
+    check(not unconnected, f"{len(unconnected)} SRAM supply pins without a via from the grid {unconnected}")
+
+
+def pins(block):
+    die = block.getDieArea()
+    signals = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+            check(layers == {"met5"}, f"supply pins of {name} on {sorted(layers)}, met5 wanted")
+            continue
+        signals += 1
+        wanted = next(((side, span) for pattern, side, span in SIDES if glob(pattern, name)), None)
+        bpins = bterm.getBPins()
+        if not bpins or not bpins[0].getBoxes():
+            check(False, f"port {name} has no pin")
+            continue
+        box = bpins[0].getBoxes()[0]
+        layer = box.getTechLayer().getName()
+        if box.xMin() <= die.xMin():
+            side = "west"
+        elif box.xMax() >= die.xMax():
+            side = "east"
+        elif box.yMin() <= die.yMin():
+            side = "south"
+        else:
+            side = "north"
+        where = (box.xMin() + box.xMax()) / 2 - die.xMin()
+        fraction = where / die.dx()
+        passed = (wanted is not None and side == wanted[0] and layer in SIGNAL_LAYERS
+                  and (wanted[1] is None or wanted[1][0] <= fraction <= wanted[1][1]))
+        if not passed:
+            check(False, f"port {name} on the {side} edge on {layer}, {wanted} wanted")
+    check(signals > 0, f"{signals} signal ports checked for side and layer")
+
+
+# The registers that a port reaches through buffers and inverters: the loads of an input, the
+# driver of an output.
+def port_registers(bterm):
+    found = []
+    nets = [bterm.getNet()]
+    incoming = bterm.getIoType() == "INPUT"
+    for _ in range(8):
+        following = []
+        for net in nets:
+            for iterm in net.getITerms():
+                if not (iterm.isInputSignal() if incoming else iterm.isOutputSignal()):
+                    continue
+                inst = iterm.getInst()
+                if inst.findITerm("CLK") is not None:
+                    found.append(inst)
+                elif re.search(r"__(clk)?(buf|bufbuf|inv)_", inst.getMaster().getName()):
+                    pin = (inst.findITerm("X") or inst.findITerm("Y")) if incoming else inst.findITerm("A")
+                    following.append(pin.getNet())
+        nets = [net for net in following if net is not None]
+    return found
+
+
+def port_reach(block):
+    if not legalized(block):
+        print("NOTE: the cells are not legalized yet, so the port registers' distances are not judged")
+        return
+    far = []
+    for bterm in block.getBTerms():
+        if not any(glob(pattern, bterm.getName()) for pattern in NEAR_PORTS):
+            continue
+        pin = bterm.getBPins()[0].getBBox()
+        for inst in port_registers(bterm):
+            box = inst.getBBox()
+            distance = math.hypot((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) / 2,
+                                  (box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2)
+            distance = microns(block, distance)
+            if distance > PORT_REACH:
+                far.append(f"{inst.getName()} {distance:.0f} um")
+    check(not far, f"{len(far)} registers of {NEAR_PORTS} more than {PORT_REACH:.0f} um from their pins {far[:4]}")
+
+
+def signal_layers(block):
+    above = set()
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("POWER", "GROUND") or wire is None:
+            continue
+        shapes = odb.dbWireShapeItr()
+        shape = odb.dbShape()
+        shapes.begin(wire)
+        while shapes.next(shape):
+            layer = shape.getTechLayer()
+            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
+                above.add(net.getName())
+    check(not above, f"{len(above)} signal nets routed outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+
+
+# The net that a net is buffered from, through any number of buffers.
+def buffered_from(net):
+    for _ in range(32):
+        if net is None:
+            return None
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not re.search(BUFFERS, drivers[0].getMaster().getName()):
+            return net.getName()
+        net = drivers[0].findITerm("A").getNet()
+    return None
+
+
+def scan(block):
+    flops = [inst for inst in block.getInsts() if re.search(r"__s?e?df[a-z]+_\d+$", inst.getMaster().getName())]
+    scan_flops = [inst for inst in flops if inst.findITerm("SCD") is not None]
+    plain = [inst.getName() for inst in flops if inst.findITerm("SCD") is None]
+    check(len(plain) <= 2, f"{len(scan_flops)} scan flops, {len(plain)} plain flops {plain[:4]} (the divider's two at most)")
+
+    enable = block.findBTerm("scan_en").getNet().getName()
+    loose = [inst.getName() for inst in scan_flops if buffered_from(inst.findITerm("SCE").getNet()) != enable]
+    check(not loose, f"{len(loose)} scan flops without scan_en on SCE {loose[:4]}")
+
+    # A chain starts at a scan_in port and follows SCD back from Q to the next flop
+    driven = {}
+    for inst in scan_flops:
+        net = inst.findITerm("SCD").getNet()
+        if net is not None:
+            driven.setdefault(net.getName(), []).append(inst)
+    starts = [bterm for bterm in block.getBTerms() if glob("scan_in*", bterm.getName())
+              and bterm.getNet() is not None and bterm.getNet().getName() in driven]
+    if not starts:
+        print("NOTE: no scan_in port reaches a scan input, so the chains are not stitched yet and are not counted")
+        return
+    check(len(starts) == CHAINS, f"{len(starts)} chains, {CHAINS} wanted")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed design to the floorplan and scan targets")
+    parser.add_argument("--synth", required=True, help="database after synthesis")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("placed", help="database after placement")
+    args = parser.parse_args()
+
+    config = settings(args.config)
+    synth = read(args.synth)
+    block = read(args.placed)
+
+    floorplan(config, synth, block)
+    srams = macros(block)
+    keepouts(block, srams)
+    supplies(block, srams)
+    pins(block)
+    port_reach(block)
+    signal_layers(block)
+    scan(block)
+
+    failed = results.count(False)
+    print(f"check_floorplan: {results.count(True)} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+import argparse
+import struct
+import sys
+import zlib
+
+import odb
+
+BACKGROUND = (255, 255, 255)
+CORE = (236, 236, 236)
+MACRO = (150, 160, 175)
+MACRO_EDGE = (60, 70, 90)
+BLOCKAGE = (250, 226, 180)
+FLOP = (40, 90, 200)
+LOGIC = (60, 160, 80)
+BUFFER = (230, 140, 30)
+PHYSICAL = (200, 200, 200)
+PIN = (210, 30, 30)
+
+
+class Picture:
+    def __init__(self, block, width):
+        self.die = block.getDieArea()
+        self.scale = width / self.die.dx()
+        self.width = width
+        self.height = max(1, round(self.die.dy() * self.scale))
+        self.pixels = bytearray(BACKGROUND * (self.width * self.height))
+
+    def box(self, x1, y1, x2, y2, colour, fill=True):
+        left = int((x1 - self.die.xMin()) * self.scale)
+        right = max(left, int((x2 - self.die.xMin()) * self.scale) - 1)
+        top = int((self.die.yMax() - y2) * self.scale)
+        bottom = max(top, int((self.die.yMax() - y1) * self.scale) - 1)
+        left, top = max(0, left), max(0, top)
+        right, bottom = min(self.width - 1, right), min(self.height - 1, bottom)
+        for row in range(top, bottom + 1):
+            if fill or row in (top, bottom):
+                start = 3 * (row * self.width + left)
+                self.pixels[start:start + 3 * (right - left + 1)] = bytes(colour) * (right - left + 1)
+            else:
+                for column in (left, right):
+                    start = 3 * (row * self.width + column)
+                    self.pixels[start:start + 3] = bytes(colour)
+
+    def write(self, path):
+        rows = b"".join(b"\x00" + bytes(self.pixels[3 * self.width * row:3 * self.width * (row + 1)])
+                        for row in range(self.height))
+
+        def chunk(kind, data):
+            body = kind + data
+            return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+        header = struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)
+        with open(path, "wb") as handle:
+            handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                         + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
+
+
+def colour(master):
+    name = master.getName()
+    if master.getType() != "CORE" or "tap" in name or "fill" in name or "decap" in name:
+        return PHYSICAL
+    if "__sdf" in name or "__df" in name or "__edf" in name or "__sedf" in name or "__dl" in name:
+        return FLOP
+    if "buf" in name or "__inv" in name or "clkinv" in name:
+        return BUFFER
+    return LOGIC
+
+
+def main():
+    parser = argparse.ArgumentParser(description="placement picture of a database, as PNG")
+    parser.add_argument("odb")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, args.odb) is None or db.getChip() is None:
+        sys.exit(f"layout_picture: cannot read {args.odb}")
+    block = db.getChip().getBlock()
+    picture = Picture(block, args.width)
+
+    core = block.getCoreArea()
+    picture.box(core.xMin(), core.yMin(), core.xMax(), core.yMax(), CORE)
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), BLOCKAGE)
+
+    macros = []
+    for inst in block.getInsts():
+        if not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        if inst.getMaster().isBlock():
+            macros.append(box)
+        elif colour(inst.getMaster()) != PHYSICAL:
+            picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour(inst.getMaster()))
+    for box in macros:
+        picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO)
+        picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO_EDGE, fill=False)
+
+    reach = 4 / picture.scale
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                middle_x = (box.xMin() + box.xMax()) / 2
+                middle_y = (box.yMin() + box.yMax()) / 2
+                picture.box(middle_x - reach / 2, middle_y - reach / 2, middle_x + reach / 2, middle_y + reach / 2, PIN)
+
+    picture.write(args.png)
+
+
+if __name__ == "__main__":
+    main()
