@@ -551,6 +551,11 @@ frame-start message has arrived since then, and p has stayed below 309,375. Once
 stays invalid until the next message, so a missing sync stops writes instead of letting p wrap. At each message
 the net side also puts ``CONTROL.active_filter`` in force, which is how a filter switch waits for a frame boundary.
 
+A request that is still high when the net side leaves reset is acknowledged but not taken, because its
+``frame_position`` may be 16 or more steps old, or belong to a raster that has re-locked since. The net side takes
+messages again once its request synchronizer has filled (two clk_net cycles after the release) and shows the
+request low. Rows are therefore accepted from the first message sent after a net reset ends.
+
 While the raster runs, P steps on entering every even raster cycle, so step j of a line covers cycles 2j and
 2j+1. Before the first sync P steps every second clk_vid4 cycle. A raster load may shorten one step to a single
 cycle, which the net side follows like any other step. The frame base is P less the loaded position

@@ -35,6 +35,8 @@ module sdigw_frame_crossing (
   logic        request_net;
   logic        acknowledge;
   logic        take;
+  logic [1:0]  settle;
+  logic        armed;
 
   // VIDEO SIDE
   // A message that finds the previous one in flight is merged into the next,
@@ -84,13 +86,20 @@ module sdigw_frame_crossing (
     .data_out (request_net)
   );
 
-  assign take = request_net & ~acknowledge;
+  // A request still high from before a net reset is acknowledged but not taken, because its
+  // position may be many steps old or belong to a raster that has re-locked since. The side is
+  // armed once the synchronizer has filled and shows the request low.
+  assign take = request_net & ~acknowledge & armed;
 
   always_ff @(posedge clk_net or negedge rst_net_n) begin
     if (!rst_net_n) begin
+      settle <= 2'b00;
+      armed <= 1'b0;
       acknowledge <= 1'b0;
       frame_valid <= 1'b0;
     end else begin
+      settle <= {settle[0], 1'b1};
+      armed <= armed | (settle[1] & ~request_net);
       acknowledge <= request_net;
       frame_valid <= take;
     end

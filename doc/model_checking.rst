@@ -1,0 +1,499 @@
+Model checking
+==============
+
+The ordering rules of two parts of SDIGW are its main job, and we checked them with explicit-state models in
+Murphi before relying on the RTL: the tracker's sequence window, and the slice buffer window between the net-side
+writer and the video-side reader. There are three models in ``model/murphi/``.
+
+.. list-table:: Models
+   :header-rows: 1
+
+   * - Model
+     - Level
+     - Contents
+   * - ``tracker_window.m``
+     - one packet at a time
+     - the tracker's window rules, checked against an abstract window (a row of marks for H, H-1, ...)
+   * - ``tracker_pipeline.m``
+     - one clk_net cycle at a time
+     - the tracker's three stages, every register they read and write, and the ``REORDER_DEPTH`` clear
+   * - ``buffer_window.m``
+     - one read step at a time
+     - the Gray-coded step count and its synchronizer, the net copy, the frame-start handshake, the write window,
+       slot clearing in ring order, line pairs, frame changes, per-slot arrival flags, and a reset of either side
+
+Each model has constants that select a rule. A value of 1 is the rule we checked, and 0 is the rule that the
+specification had first or still has. ``model/murphi/run.sh`` (``make model``, outside CI) runs the checked rules,
+which must pass, and each other rule, which must fail with a named assertion. Every counterexample below is
+therefore produced again on every run. The script builds each verifier with ``rumur --threads 4 --pack-state off``
+and ``cc -O2 -mcx16``, stops any check after 300 s, and counts a time-out, a build error or an unparsed result
+as a failure. Its logs, with the full traces, are in ``build/murphi/<check>/``.
+
+
+Scaling
+-------
+
+The models keep the structure of the design at the smallest size at which requests still collide.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Design
+     - Model
+   * - extended sequence numbers
+     - 2^32
+     - 16 (tracker), 8 (pipeline)
+   * - ``TRACKER_ENTRIES``
+     - 16, 8 to 24
+     - 4, and 3 for a size that does not divide the sequence range
+   * - far distance
+     - 1024
+     - 6 (tracker), 4 (pipeline)
+   * - rows per UHD line
+     - 240
+     - 3
+   * - ring slots
+     - 512 (two lines and 32)
+     - 8 (two lines and 2)
+   * - rows of a frame modulo the ring
+     - 256, half the ring
+     - 4, half the ring
+   * - active sub-image lines
+     - 1080
+     - 2 (4 UHD lines)
+   * - steps per sub-image line
+     - 275
+     - 10 (3 read, 7 blanking)
+   * - blanking lines before and after active video
+     - 41 and 4
+     - 2 and 0
+   * - steps per frame
+     - 309,375
+     - 40
+   * - D for j >= 32, j < 32 in even lines, j < 32 in odd lines
+     - 307, 342, 67
+     - 12, 19, 9
+   * - guard G
+     - 4 steps
+     - 4 steps
+   * - Gray count and net copy
+     - 4 and 20 bits
+     - 2 and 6 bits
+   * - genlock position
+     - line 1 to 41
+     - step 13 of the 20 blanking steps
+
+The guard is not scaled, because it is made of latencies and not of rows. The model takes the specification's
+budget for them: the net copy is at most one step behind P, and a write lands before P has moved on by one more
+step than its decision saw. Every row of the frame may arrive at any time, so the window edges are tested by
+every order of arrivals.
+
+
+Results
+-------
+
+.. list-table:: Checks (four threads)
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - States
+     - Time (s)
+     - Result
+   * - ``tracker_window``
+     - as checked
+     - 2,196,610
+     - 7
+     - pass
+   * - ``tracker_window_24_entries``
+     - as checked, 3 entries
+     - 798,850
+     - 2
+     - pass
+   * - ``tracker_restart_waiting``
+     - numbers below a restart wait
+     - 210
+     - 0
+     - lost count differs from the window
+   * - ``tracker_skip_uncounted``
+     - numbers passed over are not counted
+     - 230
+     - 0
+     - lost count differs from the window
+   * - ``tracker_switch_pulse``
+     - ``filter_switch`` pulse
+     - 848
+     - 0
+     - verdict differs from the window
+   * - ``tracker_index_modulo``
+     - entry s mod 3
+     - 317
+     - 0
+     - verdict differs from the window
+   * - ``tracker_pipeline``
+     - as checked, 4 cycles apart
+     - 86,977
+     - 0
+     - pass
+   * - ``tracker_pipeline_spacing_2``
+     - 2 cycles apart
+     - 205,761
+     - 2
+     - pass
+   * - ``tracker_pipeline_spacing_1``
+     - 1 cycle apart
+     - 330
+     - 0
+     - packet reads the window before an earlier packet has written it back
+   * - ``tracker_pipeline_clear_wins``
+     - a clear beats the verdict
+     - 283
+     - 0
+     - ``REORDER_DEPTH`` differs from the largest distance since its clear
+   * - ``buffer_net_reset``
+     - as checked, net resets, a sync during one is lost
+     - 13,813,170
+     - 63
+     - pass
+   * - ``buffer_net_reset_merged``
+     - as checked, net resets, syncs merged, no row writes, no re-locks, 200 events deep
+     - 44,238,663
+     - 120
+     - pass
+   * - ``buffer_video_reset``
+     - as checked, video resets and re-locks
+     - 14,636,263
+     - 52
+     - pass
+   * - ``buffer_guard_2``
+     - G = 2
+     - 21,829,345
+     - 77
+     - pass
+   * - ``buffer_guard_1``
+     - G = 1
+     - 1,166,868
+     - 3
+     - port 0 write meets a port 1 read of the same slot
+   * - ``buffer_copy_net_reset``
+     - copy never rebuilt, net reset
+     - 930
+     - 0
+     - net position is not within one step of the read position
+   * - ``buffer_copy_video_reset``
+     - copy never rebuilt, video reset
+     - 1,711
+     - 0
+     - net position is not within one step of the read position
+   * - ``buffer_take_before_copy``
+     - message taken before the copy has its steps
+     - 39
+     - 0
+     - net position is not within one step of the read position
+   * - ``buffer_stale_request``
+     - a request up at the end of a net reset is used
+     - 321
+     - 0
+     - net position is not within one step of the read position
+   * - ``buffer_missing_sync``
+     - position invalid from the frame end
+     - 6,387,269
+     - 26
+     - row read before it was cleared or written in this pass
+   * - ``buffer_relock_run``
+     - runs start only at resets
+     - 24,255
+     - 0
+     - row counted as lost but not played as black
+   * - ``buffer_clear_past_edge``
+     - clearing without an upper edge
+     - 57,865
+     - 0
+     - port 0 write meets a port 1 read of the same slot
+   * - ``buffer_genlock_late``
+     - genlock at step 14
+     - 545,878
+     - 1
+     - row read before it was cleared or written in this pass
+
+The whole run takes about seven minutes, building the verifiers included. A check that fails stops at its first
+counterexample, which the breadth-first search makes a shortest one. The state counts of the failing checks and of
+the bounded check vary a little from run to run with the thread schedule.
+
+
+Tracker sequence window
+-----------------------
+
+The model judges each descriptor twice, once by the rules as the tracker keeps them (entries, H, the restart
+candidate and the source of the window) and once by the abstract window, and asserts that the verdict and the lost
+count agree. The abstract window is the intent of the rules: a number is lost when it leaves the window unreceived,
+unless it lies below the window's last restart, and a duplicate is a number already received in the window. The
+environment sends any sequence number with either of two SSRCs on either of two filters, switches the active
+filter at any time while a descriptor is between parser and tracker, and resets the net side at any time.
+Duplicates, late and far packets, reordering, the wrap from the top of the range to 0, restarts for a new source
+and restarts by two consecutive far packets are all reached.
+
+The model leaves out the timestamps and rows that the entries no longer hold, and the reorder depth, which the
+pipeline model checks.
+
+Numbers below a restart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the entries below s left waiting after a restart, they are counted as lost when they leave the window. The
+trace restarts at 13 and then takes 0, across the wrap, and counts 10, 11 and 12 as lost. In the design, the first
+packet after reset with sequence number 1000 followed by 1003 counts 985, 986 and 987 as lost, and every restart
+adds up to 15 such losses. The specification now marks these numbers as not expected and takes a later arrival as
+reordered, which is the rule checked here.
+
+Test: after a net reset send 1000, 1003, 1001, 1002, 1004 to 1040. ``COUNT_SEQUENCE_LOST`` stays 0,
+``COUNT_WINDOW_RESTART`` is 1 and ``REORDER_DEPTH`` is 2.
+
+Numbers passed over by a large advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification does not count the numbers that an advance of more than ``TRACKER_ENTRIES`` passes over, so one
+packet adds at most ``TRACKER_ENTRIES`` lost numbers. The trace restarts at 0 and takes 5, and number 1 is never
+counted. In the design, 1000 followed by 1020 leaves 1001 to 1004 uncounted, and a burst of 100 lost packets counts
+15, the numbers that enter the new window unreceived. ``COUNT_SEQUENCE_LOST`` then undercounts every loss longer than
+the window.
+
+We propose to count them: an advance by d adds the unreceived numbers that leave the window plus d -
+``TRACKER_ENTRIES`` when d is larger, which needs ``lost_count[9:0]``. The checked rule does this. The run with
+the current rule is kept, and this point is open.
+
+Test: after a net reset send 1000, 1020, 1021 to 1035. ``COUNT_SEQUENCE_LOST`` is 19 with the proposed rule and 15
+with the current one.
+
+Filter change as a pulse
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``filter_switch`` pulse that the next descriptor consumes can be consumed by a descriptor of the old filter that
+was still in the parser. The trace classifies 1 on filter 0, switches to filter 1, restarts the window on that
+descriptor, and then takes 0 from filter 1 with the same SSRC into the old window as a reordered packet. The
+specification now compares ``desc_filter`` with the filter of the window, which is the rule checked here.
+
+Test: switch the active filter at a frame-start message while a packet of filter 0 (sequence 500) is between
+parser and tracker, and send 499 from filter 1 with the same SSRC next. The window restarts at 499 and 500 is
+judged in the old window.
+
+Entries addressed by s mod TRACKER_ENTRIES
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 3 entries and 16 numbers, 15 and 0 share an entry, and after a restart at 0 a reordered 15 is judged late.
+In the design 24 entries do not divide 2^32 (2^32 mod 24 = 16), so after 0 a reordered 0xFFFFFFF0 finds the entry of
+0. The specification now keeps each flag at its distance from H, which has no such collision, and the check with
+3 entries passes with that rule.
+
+
+Tracker pipeline
+----------------
+
+The cycle model follows the three stages of the specification. A descriptor captured in cycle t is compared in
+t+1 with H, the source of the window and the restart candidate, judged in t+2 with the flags, written back at the
+end of t+2, and its verdict is valid in t+3. Every cycle takes any descriptor of the active stream allowed by the
+spacing, and any write to ``REORDER_DEPTH``. The model asserts that no packet reads a register that an earlier
+packet has still to write back, that the verdict comes before ``pay_first``, and that ``REORDER_DEPTH`` equals the
+largest -d of the reordered packets judged since its last clear.
+
+Packets 4 cycles apart pass, and so do packets 2 cycles apart, so the minimum Ethernet frame leaves two cycles of
+margin. At 1 cycle the second packet reads H in the cycle in which the first writes it back.
+
+A write to ``REORDER_DEPTH`` in the cycle in which a reordered packet is judged must leave that packet's -d, as the
+specification says. If the clear wins, the trace (a restart at 3, then 1, d = -2, with the clear two cycles after
+the second ``desc_valid``) leaves 0. The specification should name that cycle as the judging cycle, two cycles
+after ``desc_valid``.
+
+Test: send a reordered packet with d = -2 and write ``REORDER_DEPTH`` in each cycle from ``desc_valid`` to three
+cycles after it, one run for each cycle. The register reads back 2 in every run.
+
+
+Slice buffer window
+-------------------
+
+The video side steps P, moves the raster through the frame, reads both lines of a pair at each read step, and
+sends a frame-start message at each ``ref_frame_sync``. The net side samples the Gray count through two flops and
+may see either value of a changing bit, or any mix of bits when a video reset sets P to 0. It keeps its copy and its
+position, takes messages, clears slots in ring order and writes rows. A ghost record of each slot tells which row
+of which frame it holds and whether that row was played, and the model asserts at every step:
+
+* no port 0 write or clear lands in a slot that port 1 reads in that step,
+* a row is read only after it was cleared or written in this pass, in every frame that the net side has followed
+  from its start,
+* no row is played twice, and no row is written after its read step,
+* no slot is overwritten before its occupant is read,
+* a slot's previous occupant is counted as lost exactly when it was played as black in the current run,
+* the net position is P, or one step behind it, whenever the net side uses it,
+* a side that is out of reset can always move without a reset (the deadlock search of the tool sees nothing,
+  because a reset is always enabled, so the model states this as an invariant).
+
+The model encodes these timing facts of the specification. Both synchronizers settle within a step, and
+``video_alive`` rises no earlier than the Gray synchronizer holds a value sampled after the reset, as both are
+two flops. A message is taken within a step of its send, and ``position_valid`` follows within 14 cycles. A message
+that waited for the handshake is sent on the next clk_vid4 edge. After a video reset the settings take a full round
+trip before the first sync. Syncs come at most once per step and never while a handshake with a running net side is
+under way. The pointer clears every slot that is due before the next step.
+
+What the model leaves out:
+
+* both sides in reset in one run, as each run resets one side only,
+* merged messages together with row writes or re-locks, which the net-reset check with merged messages omits to
+  stay within five minutes. That check also stops 200 events from power-up, which is about two frames of the scaled
+  raster, enough for a reset, its release and the recovery frame,
+* the clearing rate, as the pointer catches up within a step in the model. The rate is derived below,
+* the write queue, byte masks, bank halves and timestamps, as each row is written at most once a pass and belongs to
+  the frame the net side is in. A second part of a split row meets the same window as the first,
+* the early and late counters, which the model does not count,
+* the blanking lines after active video.
+
+The play-out's frame parity in the model inverts at every frame start, by wrap or by re-lock. The RTL inverts it at
+every load, and both give each frame's reads and messages the same parity in locked running.
+
+Copy of P
+~~~~~~~~~
+
+The first plan only added Gray differences to the net copy. After a net reset the copy restarts at 0 while P goes
+on, and after a video reset P jumps back to 0 while the copy adds 16 - (P mod 16). In both traces the copy is then a
+multiple of 16 steps (4 in the model) away from P, and every window bound is off by that much. The specification now
+lets the copy follow the synchronized value while ``video_alive`` is 0 and rebuilds it from ``frame_position`` at
+each message, which is the rule checked here.
+
+The rebuild ``frame_position + ((copy - frame_position) mod 16)`` is exact only if the copy has counted every step
+up to ``frame_position`` when ``frame_valid`` comes. In the trace a step comes just before the send and the message
+is taken before the copy has it, so -1 reads as 15 (3 in the model) and the copy is 16 steps ahead. The RTL holds the
+condition because ``frame_position`` is P from before the send edge, whose last step is at least one clk_vid4
+cycle (4.2 clk_net cycles) older than the send, and ``frame_valid`` comes at least three clk_net cycles after the
+send. The step then needs at most five cycles to reach the copy. The specification should state the condition.
+
+Test: an assertion in every run that ``(copy - frame_position) mod 16`` is 0 or 1 at ``frame_valid``.
+
+Request left up by a net reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The net side loads a message on the rising edge of its synchronized request, and a net reset clears that
+synchronizer but not the video side's request. In the trace the net side takes a message, is reset before the
+video side sees the acknowledge, a re-lock comes while it is in reset, and after the release it takes the old
+message again, whose ``frame_base`` and ``frame_position`` belong to the raster before the jump. The re-lock's own
+message waits behind it, so the net side clears and writes from a wrong position until that message comes. A net reset of 16 steps or more
+(1.7 us) breaks the rebuild in the same way without a re-lock. The specification says rows are accepted from the
+first message after the release but gives no rule for a request that is already up.
+
+We propose that a request found high in the first cycle after the net side leaves reset is acknowledged and not
+used, so the message that waited behind it, or the next sync's, starts the run. This is the rule checked here.
+
+Test: reset the net side for 2 us starting two clk_net cycles after a ``frame_valid``, with a re-lock sync during the
+reset. No row may be written before the next message, and the port collision assertion must not fire.
+
+Missing sync
+~~~~~~~~~~~~
+
+The position stays invalid from p = 309,375 until the next message, so a frame whose ``ref_frame_sync`` is missing
+is neither cleared nor written, and the play-out shows what the slots still hold, which is rows of other lines. In
+the trace the raster passes its genlock step without a sync and reads row 0 of line 0 at step 20 from a slot that
+was never cleared. With this rule the position is also invalid from line 1 to the message in every frame, so rows of
+line 0 that arrive before the message are counted as early and play as black.
+
+We propose that the net side moves into the next frame by itself at p = 309,375, as the raster does: p less
+309,375, the parity and the timestamp of the next frame (3000 ticks of the 90 kHz clock later), and the pointer
+going on in ring order. A message that agrees with the net side's position then changes nothing, and one that does
+not starts a new run. The parity must follow the play-out's rule for a frame without a sync, which in the RTL keeps
+it. This is the rule checked here.
+
+Test: drop one ``ref_frame_sync`` in mid-stream. The frame after it plays the stream's rows and nothing is counted
+as lost.
+
+Lost rows at a re-lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+A run of lost-row counting starts only at a reset, so at a re-lock the pointer reaches slots whose occupants were
+opened in the frame that was left and never played, and counts them as lost. The trace re-locks at step 13 after
+row 0 of line 0 was cleared and counts it when its slot is cleared again. In the design a re-lock in mid-frame can
+count every opened row ahead of the arrivals, up to a ring of 512. We propose that a message with ``frame_relock``
+starts a run (every arrival flag set, as at a reset), which is the rule checked here.
+
+Test: re-lock in the middle of active video with the stream arriving on schedule. ``COUNT_ROW_LOST`` does not rise.
+
+Clearing after a run starts late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is cleared once p >= T - D + 1 + G, with no upper bound. A run that starts when the raster is already in
+active video, as after a net reset whose waiting message is sent at the release, clears from line 0, row 0 and
+reaches slots under the reader. In the trace syncs come during a net reset, the release is at step 20, the waiting
+message starts the run at once, and the clear of row 0 of line 0 lands in the step that reads it. The statement that
+a catch-up never passes one slot twice assumes that a message comes only in vertical blanking, which a waiting
+message does not.
+
+We propose that the pointer passes over a row with p > T - G without clearing or opening it. It then neither
+collides with the reader nor counts the row as lost. This is the rule checked here.
+
+Test: reset the net side across a ``ref_frame_sync`` and release it in line 500. The port collision assertion must
+not fire, and rows are accepted in the window from the first following row whose slot is cleared.
+
+Genlock position
+~~~~~~~~~~~~~~~~
+
+From a sync to ``position_valid`` there are the send (two clk_vid4 cycles after the load), the handshake and 14
+cycles, together less than 4 steps. After that the pointer must clear every due row before its upper edge. In the
+model the genlock position may be at most step 13 of 20. At step 14 row 0 of line 1 passes its upper edge before the
+position is valid and is read uncleared at step 20.
+
+In the design, a new run must clear line 0 (240 rows) and reach row 0 of line 1 by its upper edge at step 11,271.
+With row writes in at most half of the clk_net cycles the pointer clears at least 4.2 rows a step, so the position
+must be valid by step 11,213 and the sync must come by step 11,209 (line 41, cycle 418). With the current frame-end
+rule this applies to every frame, and rows of line 0 are dropped unless the position is valid before they arrive,
+which for the centred arrival offset (a = -1262, up to 20 steps early) means a sync by step 11,089 (line 41,
+cycle 178). The specification allows the whole of line 41 and should narrow it. With the proposed frame-end rule
+only the first frame after a reset or re-lock depends on the second bound.
+
+Test: after a video reset, genlock at line 41, cycle 400 with the stream at full rate. Every row of the first frame
+plays from a cleared or written slot. At cycle 548 the first rows of lines 0 and 1 are read before the pointer
+reaches them, which the slot assertion of the testbench must report.
+
+Guard
+~~~~~
+
+With the latency budget above, G = 2 is the least guard that keeps port 0 writes away from port 1 reads, and G = 1
+fails: a row decided at p = T - 1 with the copy one step behind lands in the step of its own read (row 0 of line 0
+at step 20 in the trace). The specification's G = 4 leaves two steps, which agrees with the interface description's
+two steps between a port 0 write and a port 1 read of one address.
+
+
+Decisions for the specification
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision taken in the models
+     - Specification today
+   * - Numbers below a restart are not expected, a later arrival is reordered, and a restart by the candidate marks
+       s - 1 received
+     - states it
+   * - The candidate is only the packet just before, and a far packet's rows go on like a late packet's
+     - states it
+   * - The entries are flags at their distance from H
+     - states it
+   * - A filter change is ``desc_filter`` against the window's filter
+     - states it
+   * - Numbers passed over by an advance of d > ``TRACKER_ENTRIES`` are counted, with ``lost_count[9:0]``
+     - differs, open
+   * - ``REORDER_DEPTH`` keeps a packet's -d when a clear comes in its judging cycle
+     - states it, without naming the cycle
+   * - The copy is rebuilt from ``frame_position`` at each message
+     - states it
+   * - At ``frame_valid`` the copy has counted every step up to ``frame_position``
+     - silent
+   * - ``video_alive`` and the Gray count leave two-flop synchronizers released together
+     - states both, not the relation
+   * - A request already up when the net side leaves reset is acknowledged and not used
+     - silent, open
+   * - At the frame end the net side moves into the next frame, and a message that agrees changes nothing
+     - differs, open
+   * - A message with ``frame_relock`` starts a run of lost-row counting
+     - differs, open
+   * - The pointer passes over rows with p > T - G
+     - silent, open
+   * - The sync comes by line 41, cycle 418, and by cycle 178 for arrivals before the message
+     - differs (line 1 to 41), open
+   * - G = 4, of which 2 steps are margin
+     - states it
