@@ -121,3 +121,17 @@ names the test or run that covers it.
      - The queue holds three whole replies, and ``rx_ready`` is 1 only while it holds no reply and none is
        reserved. A configuration packet holds at most one read command.
      - bench run ``reply_burst``
+   * - S5
+     - serious
+     - Found by the bench. A clearing pointer that walks the ring in order reaches row 32 of an odd line only after
+       row 31, whose window opens 239 steps later, so rows 32 to 239 of odd lines and rows 0 to 31 of even lines
+       from line 2 on were dropped as early while inside their window.
+     - The pointer clears slots in the order in which their windows open, two a step.
+     - bench run ``window_edges``, a directed simulation of every row class at both edges
+   * - S6
+     - serious
+     - Found by the buffer-window model. A frame-start request still high when the net side leaves reset is taken
+       after the release, with a position 16 or more steps old or from a raster that has re-locked since.
+     - The net side acknowledges such a request and drops it, and takes messages again once it has seen the request
+       low.
+     - Murphi checks ``buffer_net_reset`` (the rule) and ``buffer_stale_request`` (the counterexample)
