@@ -76,7 +76,8 @@
       "+test=video_phase",
       "+test=standby",
       "+test=sequence",
-      "+test=parser_errors"
+      "+test=parser_errors",
+      "+test=late_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,8 +64,11 @@ class Run:
         self.net_end = 0
         self.video_end = 0
         self.measure_lines = None
+        self.edge_tests = []
+        self.known_lines = None
         self.workload = False
         self.sequence = ACTIVE_SEQUENCE_START
+        self.numbers = None
         self.media_time = FIRST_MEDIA_TIME
         self.notes = []
 
@@ -83,6 +86,18 @@ class Run:
 
     def video_reset(self, cycle, length):
         self.video.append((cycle, len(self.video), "reset", dict(length=length)))
+
+    def divider_start(self, cycle):
+        """First clk_vid4 edge after the last video reset released by clk_vid edge cycle."""
+        releases = [c + d["length"] for c, _o, kind, d in self.video if kind == "reset" and c + d["length"] <= cycle]
+        return max(releases) + 2
+
+    def next_sequence(self):
+        """The next sequence number of the active stream, from self.numbers when a case sets the order."""
+        if self.numbers is not None:
+            return next(self.numbers)
+        self.sequence += 1
+        return self.sequence - 1
 
     def sync(self, cycle, media_time):
         self.video.append((cycle, len(self.video), "sync", dict(media_time=media_time)))
@@ -153,10 +168,10 @@ def standard_start(run, genlock, filters=((0, ACTIVE),), control=0):
 class Timeline:
     """Nominal step times of one raster segment, as the generator plans packets against it."""
 
-    def __init__(self, sync_cycle, line, cycle):
+    def __init__(self, run, sync_cycle, line, cycle):
         self.sync_cycle = sync_cycle
         self.start_index = (line - 1) * sm.LINE_CYCLES + cycle
-        self.load = sm.vid_time(sync_cycle) + 3 * sm.VID_PS
+        self.load = sm.vid_time(sm.load_edge(run.divider_start(sync_cycle), sync_cycle))
 
     def step_time(self, step):
         return self.load + (2 * step - self.start_index) * sm.VID4_PS
@@ -202,9 +217,8 @@ def send_line(run, timeline, line, seed, timestamp, stream=ACTIVE, packet_bytes=
     for offset, count in line_chunks(packet_bytes):
         start = timeline.net_cycle(arrival_step(line, offset // packets.ROW_PIXELS)) - 4
         data = line_bytes(seed, line, offset, count)
-        frame = stream_frame(stream, run.sequence, timestamp, [(line, offset, len(data))], data)
+        frame = stream_frame(stream, run.next_sequence(), timestamp, [(line, offset, len(data))], data)
         end = max(end, run.packet(start, frame))
-        run.sequence += 1
     return end
 
 
@@ -221,6 +235,8 @@ def feed(model, run):
     events.sort(key=lambda item: item[:3])
     syncs = []
     resets = sorted((c, c + d["length"]) for c, _o, k, d in run.net if k == "reset")
+    for assert_cycle, release_cycle in resets:
+        model.expect_net_reset(assert_cycle, release_cycle)
     for _time, _rank, _order, side, kind, cycle, details in events:
         if side == "net" and kind == "reset":
             model.net_reset(cycle, cycle + details["length"])
@@ -249,22 +265,29 @@ def build_model(run, options):
 
 
 def check_spacing(run):
-    """Timed packets must not start while a configuration reply may still hold rx_ready low."""
+    """Timed packets must not start while a configuration reply may still hold rx_ready low, nor while the
+    packet before may still be on the wire. rx_ready falls 9 cycles after the rx_sop beat of a configuration
+    packet at the earliest, and a packet may start until the cycle after."""
     config_ends = []
+    busy_until = 0
     for cycle, _order, kind, details in sorted(run.net, key=lambda item: item[:2]):
         if kind != "packet":
             continue
         beats = details["beats"]
+        timed = details["flags"] == 0 and details["late_by"] == 0
+        if timed and cycle < busy_until:
+            raise sm.ModelError("%s: timed packet at cycle %d meets the packet before" % (run.name, cycle))
+        busy_until = max(busy_until, cycle + details["late_by"] + len(beats) + sum(beat[5] for beat in beats))
         data = packets.beats_bytes(beats)
         parsed = sm.parse_headers(data)
         is_config = parsed is not None and parsed["udp_destination_port"] in (0x2110, 0x3000)
-        if details["flags"] == 0 and details["late_by"] == 0 and not is_config:
-            for end in config_ends:
-                if end <= cycle < end + 60:
+        if timed and not is_config:
+            for start, end in config_ends:
+                if start + 9 <= cycle < end + 60:
                     raise sm.ModelError("%s: timed packet at cycle %d follows a configuration packet" %
                                         (run.name, cycle))
         if is_config:
-            config_ends.append(cycle + len(beats))
+            config_ends.append((cycle, cycle + len(beats)))
 
 
 def evaluate(run):
@@ -272,6 +295,7 @@ def evaluate(run):
     results = []
     for options in sm.VARIANTS:
         model, syncs = build_model(run, options)
+        check_edges(run, model)
         results.append((model, syncs, model.resolved_replies()))
     base_model, base_syncs, _ = results[0]
     shape = lambda syncs: [(c, s.index if s else None) for c, s in syncs]
@@ -316,6 +340,18 @@ def first_trs(words):
         if words[index] == 0xFFFFF and words[index + 1] == 0 and words[index + 2] == 0:
             return index
     raise sm.ModelError("segment has no timing reference")
+
+
+def check_known(segment, words, lines):
+    """Every active word of the given raster lines must be known: each row read there was cleared or written
+    in this pass."""
+    for index in range(len(words[0])):
+        position = segment.cycle * 4 + index
+        line = segment.line + position // 2200
+        if lines[0] <= line <= lines[1] and position % 2200 < 1920:
+            if any(words[link][index] is None for link in range(4)):
+                raise sm.ModelError("segment %d line %d word %d is not known" % (segment.index, line,
+                                                                                  position % 2200))
 
 
 def write_case(run):
@@ -370,7 +406,10 @@ def write_case(run):
                     entries[-1][0] += 1
                 else:
                     entries.append([1] + list(key))
-            trs = first_trs(words[0])
+            if run.known_lines and run.known_lines[0] == segment.index:
+                check_known(segment, words, run.known_lines[1:])
+            # only a segment that starts after a reset needs a timing reference to measure the latency from
+            trs = first_trs(words[0]) if item["after_reset"] else 0
             measure = run.measure_lines if run.workload and segment.index == 0 else (0, 0)
             out.write("G %d %d %d %d %d %d %d %d %d\n" % (segment.index, segment.sync_cycle, segment.line,
                                                           segment.cycle, trs, int(item["after_reset"]),
@@ -407,7 +446,7 @@ def finish(run, cycle, tag=0x0F00, skip=()):
 def first_sync(run, cycle, line, raster_cycle):
     sync_cycle = vid_cycle_at(sm.net_time(cycle + 200))
     run.sync(sync_cycle, run.media_time)
-    return Timeline(sync_cycle, line, raster_cycle)
+    return Timeline(run, sync_cycle, line, raster_cycle)
 
 
 def run_workload():
@@ -429,65 +468,162 @@ def single_row_frame(line, row, seed, sequence, timestamp):
     return stream_frame(ACTIVE, sequence, timestamp, [(line, row * packets.ROW_PIXELS, len(data))], data)
 
 
-def edge_cycles(model, timeline, line, row, kind):
-    """clk_net cycles that put a single-row packet just inside and just outside one window edge."""
-    frame_beats = len(packets.to_beats(single_row_frame(line, row, 0, 0, 0)))
-    fate = {}
-    centre = timeline.net_cycle(sm.upper_edge(line, row) if kind == "upper" else sm.lower_edge(line, row))
-    for cycle in range(centre - 600, centre + 600):
-        last = sm.net_time(cycle + frame_beats - 1)
-        outcomes, _found = model.outcomes(line, row, last + sm.ROW_DECISION_PS[0], last + sm.ROW_DECISION_PS[1])
-        fate[cycle] = frozenset(outcomes)
-    accept = [c for c in fate if fate[c] == {"accept"}]
-    if kind == "upper":
-        inside = max(accept)
-        outside = min(c for c in fate if fate[c] == {"late"} and c > inside)
-    else:
-        inside = min(accept)
-        outside = max(c for c in fate if fate[c] == {"early"} and c < inside)
-    return inside, outside
+# A single-row packet is 102 bytes in 7 beats, and the beat that holds byte 101 is captured 6 cycles after the
+# rx_sop beat. p is taken just before the clk_net edge 10 cycles after that.
+SINGLE_ROW_SAMPLE = 6 + sm.PINS_TO_SAMPLE
+
+
+def sample_cycle(timeline, step):
+    """rx_sop cycle of a single-row packet whose row is judged on p = step. The sampling edge is put on the
+    clk_vid4 edge midway between the two that step P to step and to step + 1, as far from both as it can be."""
+    index = 2 * step - timeline.start_index
+    if index < 0:
+        raise sm.ModelError("step %d is before the load" % step)
+    middle = timeline.load + (index + 1) * sm.VID4_PS
+    sample = round((middle - sm.NET_PS // 2) / sm.NET_PS)
+    margin = min(sm.net_time(sample) - (middle - sm.VID4_PS), middle + sm.VID4_PS - sm.net_time(sample))
+    if margin < 3 * sm.NET_PS:
+        raise sm.ModelError("sample for step %d only %d ps from a step" % (step, margin))
+    return sample - SINGLE_ROW_SAMPLE
+
+
+def latency_cycle(timeline, step, counted):
+    """rx_sop cycle of a single-row packet whose sampling edge falls 3 to 9.8 ns after the clk_vid4 edge that
+    steps P to step (counted) or as long before it (not counted), or None when the phases do not allow it."""
+    edge = timeline.load + (2 * step - timeline.start_index) * sm.VID4_PS
+    sample = (edge - sm.NET_PS // 2) // sm.NET_PS + (1 if counted else 0)
+    gap = abs(sm.net_time(sample) - edge)
+    if not 3000 <= gap <= 9800:
+        return None
+    return sample - SINGLE_ROW_SAMPLE
+
+
+def edge_step(line, row, kind, inside):
+    if kind == "lower":
+        return sm.lower_edge(line, row) - (0 if inside else 1)
+    return sm.upper_edge(line, row) + (0 if inside else 1)
+
+
+def edge_tests(run, timeline, specs):
+    """One test a row for each (line, row inside, row outside, edge) of specs, judged on the first p inside the
+    edge and on the first p outside it."""
+    tests = []
+    for line, inside_row, outside_row, kind in specs:
+        for row, inside in ((inside_row, True), (outside_row, False)):
+            step = edge_step(line, row, kind, inside)
+            fate = "accept" if inside else ("early" if kind == "lower" else "late")
+            tests.append(dict(start=sample_cycle(timeline, step), line=line, row=row, step=step, fate=fate))
+            run.notes.append("L%d j%d D=%d %s edge: p = %d, %s" % (line, row, sm.occupant_distance(line, row),
+                                                                  kind, step, fate))
+    return tests
+
+
+def quiet_step(timeline, cycle):
+    """First step at or after a clk_net cycle that lies 3 steps into a gap in which no window opens (offsets 245
+    to 274 of a line pair and 0 to 4 of the next), with at least 26 steps of the gap ahead."""
+    step = math.ceil(timeline.step_at(cycle))
+    while step % sm.LINE_STEPS < 248 or step % sm.LINE_STEPS > 253:
+        step += 1
+    return step
+
+
+def quiet_cycle(timeline, cycle):
+    """clk_net cycle of quiet_step, at which counters read do not move under the read."""
+    return timeline.net_cycle(quiet_step(timeline, cycle))
+
+
+def send_edge_tests(run, tests, timestamp):
+    """Single-row packets of the tests, in time order, none meeting another."""
+    last = 0
+    for item in sorted(tests, key=lambda item: item["start"]):
+        if item["start"] < last + 4:
+            raise sm.ModelError("test packets for L%d j%d overlap" % (item["line"], item["row"]))
+        frame = single_row_frame(item["line"], item["row"], 20 + item["row"], run.next_sequence(), timestamp)
+        last = run.packet(item["start"], frame)
+        run.edge_tests.append(item)
+    return last
+
+
+# Each edge takes one row judged on the first p inside it and one on the first p outside it.
+# (line, row inside, row outside, edge); lower edges of lines 0 to 2 and of lines 6 and 7 for each D, and an upper
+# edge of each line, row 0 of line 0 included.
+EDGE_TESTS = [
+    (0, 10, 20, "lower"), (0, 40, 50, "lower"), (0, 100, 120, "upper"), (0, 0, 1, "upper"),
+    (1, 5, 15, "lower"), (1, 70, 80, "lower"), (1, 140, 160, "upper"),
+    (2, 8, 18, "lower"), (2, 72, 82, "lower"), (2, 180, 200, "upper"),
+    (6, 12, 22, "lower"), (6, 100, 110, "lower"), (6, 150, 170, "upper"),
+    (7, 6, 16, "lower"), (7, 120, 130, "lower"), (7, 190, 210, "upper"),
+]
+EDGE_TRAFFIC_LINES = (3, 4)
+
+# Rows of line 1 whose lower edge pins the sampling edge to within a fraction of a cycle
+LATENCY_ROWS = range(90, 140)
 
 
 def run_window_edges():
-    run = Run("window_edges", "rows just inside and just outside each buffer window edge")
-    cycle = standard_start(run, genlock_value(41, 100))
-    timeline = first_sync(run, cycle, 41, 100)
-    probe = sm.Model()
-    feed(probe, run)
+    run = Run("window_edges", "rows judged on the first step inside and the first step outside each buffer "
+              "window edge")
+    genlock_line, genlock_cycle = 40, 0
+    cycle = standard_start(run, genlock_value(genlock_line, genlock_cycle))
+    timeline = first_sync(run, cycle, genlock_line, genlock_cycle)
+    tests = edge_tests(run, timeline, EDGE_TESTS)
 
-    # single-row packets at the edges of lines 2 to 4, whose other rows never arrive
-    tests = [(2, 100, "lower"), (3, 10, "lower"), (4, 200, "lower"), (2, 150, "upper"), (3, 200, "upper"),
-             (2, 30, "upper"), (4, 60, "upper")]
-    planned = []
-    for line, row, kind in tests:
-        edge = sm.upper_edge(line, row) if kind == "upper" else sm.lower_edge(line, row)
-        inside, _outside = edge_cycles(probe, timeline, line, row, kind)
-        _inside, outside = edge_cycles(probe, timeline, line, row + 1, kind)
-        run.notes.append("L%d j%d %s edge at step %d: inside at step %.1f, j%d outside at step %.1f (edge %d)" % (
-            line, row, kind, edge, timeline.step_at(inside), row + 1, timeline.step_at(outside),
-            edge + 1))
-        planned.append((inside, line, row, 20 + len(planned)))
-        planned.append((outside, line, row + 1, 20 + len(planned)))
-
-    # full lines around them, in time order with the tests for the sequence numbers
-    for line in (0, 1, 5, 6, 7):
-        for offset, count in line_chunks():
-            start = timeline.net_cycle(arrival_step(line, offset // 16)) - 4
-            planned.append((start, line, (offset, count), 2))
-    last = 0
-    for start, line, what, seed in sorted(planned):
-        if isinstance(what, tuple):
-            offset, count = what
-            data = line_bytes(seed, line, offset, count)
-            frame = stream_frame(ACTIVE, run.sequence, run.media_time, [(line, offset, len(data))], data)
+    # one row whose edge step comes just before the sampling edge and one whose step comes just after it
+    for counted in (True, False):
+        for row in LATENCY_ROWS:
+            step = sm.lower_edge(1, row)
+            start = latency_cycle(timeline, step, counted)
+            if start is not None and all(abs(start - item["start"]) > 20 for item in tests):
+                break
         else:
-            frame = single_row_frame(line, what, seed, run.sequence, run.media_time)
-        last = max(last, run.packet(start, frame))
-        run.sequence += 1
+            raise sm.ModelError("no row for the latency test")
+        fate = "accept" if counted else "early"
+        tests.append(dict(start=start, line=1, row=row, step=step if counted else step - 1, fate=fate))
+        run.notes.append("L1 j%d lower edge %d, P stepped to it just %s the sampling edge: %s" % (
+            row, step, "before" if counted else "after", fate))
 
-    # read the counters while the pointer clears slots whose rows of lines 6 and 7 all arrived
-    finish(run, max(last + 100, timeline.net_cycle(12200)))
+    # full lines between them, each packet moved clear of the test packets
+    busy = sorted((item["start"], item["start"] + 7) for item in tests)
+    planned = [(item["start"], ("row", item)) for item in tests]
+    for line in EDGE_TRAFFIC_LINES:
+        for offset, count in line_chunks():
+            nominal = timeline.net_cycle(arrival_step(line, offset // 16)) - 4
+            length = len(packets.to_beats(stream_frame(ACTIVE, 0, 0, [(line, offset, count * 5 // 2)],
+                                                       bytes(count * 5 // 2))))
+            free = lambda start: all(start >= last + 4 or start + length + 4 <= first for first, last in busy)
+            candidates = [nominal] + [first - length - 4 for first, _last in busy]
+            candidates += [last + 4 for _first, last in busy]
+            start = min((c for c in candidates if free(c)), key=lambda c: abs(c - nominal))
+            if abs(start - nominal) > 100:
+                raise sm.ModelError("traffic packet of L%d moved by %d cycles" % (line, start - nominal))
+            busy.append((start, start + length))
+            busy.sort()
+            planned.append((start, ("chunk", (line, offset, count))))
+    last = 0
+    for start, (what, detail) in sorted(planned, key=lambda item: item[0]):
+        if what == "chunk":
+            line, offset, count = detail
+            data = line_bytes(2, line, offset, count)
+            frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(line, offset, len(data))], data)
+            last = max(last, run.packet(start, frame))
+        else:
+            last = max(last, send_edge_tests(run, [detail], run.media_time))
+
+    finish(run, quiet_cycle(timeline, last + 100))
     return run
+
+
+def check_edges(run, model):
+    """Every edge row must be judged exactly as planned, on p alone."""
+    for item in run.edge_tests:
+        pins = sm.net_time(item["start"] + SINGLE_ROW_SAMPLE - sm.PINS_TO_SAMPLE)
+        found = [d for d in model.decisions if (d["line"], d["row"], d["pins"]) == (item["line"], item["row"], pins)]
+        if len(found) != 1 or found[0]["outcomes"] != {item["fate"]}:
+            raise sm.ModelError("edge row L%d j%d: expected %s, model gives %s" % (
+                item["line"], item["row"], item["fate"], [d["outcomes"] for d in found]))
+        if found[0]["samples"] != (item["step"], item["step"]):
+            raise sm.ModelError("edge row L%d j%d judged on p %s, not %d" % (
+                item["line"], item["row"], found[0]["samples"], item["step"]))
 
 
 def run_reply_burst():
@@ -541,9 +677,17 @@ def run_reply_burst():
     return run
 
 
+# Sequence numbers of the active stream after the net reset: a restart at 1000 with 1001 and 1002 after 1003,
+# then an advance by 20, which passes over 1041 to 1044 uncounted.
+NET_RESET_NUMBERS = [1000, 1003, 1001, 1002] + list(range(1004, 1041)) + list(range(1060, 1200))
+
+# Rows judged at an edge once the copy of P has been rebuilt after the reset
+NET_RESET_PROBES = [(8, 60, 70, "lower"), (6, 100, 110, "upper"), (9, 10, 20, "lower")]
+
+
 def run_net_reset():
-    run = Run("net_reset", "net reset alone in mid-traffic with play-out going on, and an access in the first "
-              "cycle after it ends")
+    run = Run("net_reset", "net reset alone in mid-traffic with play-out going on, an access in the first cycle "
+              "after it ends, the window restart after it, and rows at the window edges from a rebuilt copy")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     for line in range(4):
@@ -556,72 +700,142 @@ def run_net_reset():
         for offset, count in line_chunks():
             start = timeline.net_cycle(arrival_step(line, offset // 16)) - 4
             data = line_bytes(3, line, offset, count)
-            frame = stream_frame(ACTIVE, run.sequence, run.media_time, [(line, offset, len(data))], data)
-            run.sequence += 1
+            frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(line, offset, len(data))], data)
             if start + 130 < reset_at or start > reset_at + length + 20:
                 run.packet(start, frame)
             elif reset_at <= start < reset_at + length - 100:
                 run.packet(start, frame, flags=4)
     run.net_reset(reset_at, length)
 
-    # first access, then configuration again and a sync, since the registers are back at reset values
+    # First access, then configuration again and a sync, since the registers are back at reset values. The
+    # odd genlock cycle makes the load shorten a step.
     cycle = reset_at + length
     run.config(cycle, [read(0x0000, 9)], 0x0300, flags=1)
     resume = timeline.net_cycle(arrival_step(6, 0)) - 150
-    commands = filter_commands(0, ACTIVE) + [write(0x0020, genlock_value(41, 100))]
+    commands = filter_commands(0, ACTIVE) + [write(0x0020, genlock_value(41, 101))]
     run.config(resume, commands, 0x0301)
+    run.numbers = iter(NET_RESET_NUMBERS)
     for offset, count in line_chunks()[:3]:
         start = timeline.net_cycle(arrival_step(6, offset // 16)) - 4
         data = line_bytes(3, 6, offset, count)
-        run.packet(start, stream_frame(ACTIVE, run.sequence, run.media_time, [(6, offset, len(data))], data))
-        run.sequence += 1
+        run.packet(start, stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(6, offset, len(data))],
+                                       data))
     sync_cycle = vid_cycle_at(timeline.step_time(sm.LINE_STEPS * 45 + 10))
     run.media_time += FRAME_TICKS
     run.sync(sync_cycle, run.media_time)
-    second = Timeline(sync_cycle, 41, 100)
-    last = 0
+    second = Timeline(run, sync_cycle, 41, 101)
     for line in range(6):
-        last = send_line(run, second, line, 4, run.media_time)
-    finish(run, max(last + 100, second.net_cycle(sm.read_step(5, 239) + 8)))
+        send_line(run, second, line, 4, run.media_time)
+    last = send_edge_tests(run, edge_tests(run, second, NET_RESET_PROBES), run.media_time)
+    finish(run, quiet_cycle(second, last + 100))
     return run
+
+
+GENLOCK_PROBES = [(6, 120, 130, "upper"), (7, 10, 20, "lower"), (8, 60, 70, "lower")]
 
 
 def run_genlock():
-    run = Run("genlock", "back-to-back GENLOCK writes, and a net reset during play-out")
+    run = Run("genlock", "back-to-back GENLOCK writes and the re-lock they cause in active video with the stream "
+              "on schedule, then a net reset that may leave a frame-start request up, with a re-lock during it")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
-    send_line(run, timeline, 0, 5, run.media_time)
-    send_line(run, timeline, 1, 5, run.media_time)
+    last = 0
+    for line in range(4):
+        last = send_line(run, timeline, line, 5, run.media_time)
 
     # two packets back to back, three writes in all; the last must be loaded
-    cycle = timeline.net_cycle(sm.read_step(1, 239) + 10)
-    cycle = run.config(cycle, [write(0x0020, genlock_value(40, 200)), write(0x0020, genlock_value(41, 300)),
-                               read(0x0020)], 0x0400)
+    cycle = run.config(last + 10, [write(0x0020, genlock_value(40, 200)), write(0x0020, genlock_value(41, 300)),
+                                   read(0x0020)], 0x0400)
     cycle = run.config(cycle, [write(0x0020, genlock_value(41, 60)), read(0x0020)], 0x0401)
-    sync_cycle = vid_cycle_at(sm.net_time(cycle + 400))
+
+    # The re-lock comes while no window opens, so that the first pass ends on a known set of opened rows. The
+    # rows that it opened and that never arrived are lost when the second pass clears their slots, and
+    # COUNT_ROW_LOST is read once the second pass has been round the ring.
+    sync_cycle = vid_cycle_at(timeline.step_time(quiet_step(timeline, cycle + 400)))
     run.media_time += FRAME_TICKS
     run.sync(sync_cycle, run.media_time)
-    second = Timeline(sync_cycle, 41, 60)
+    second = Timeline(run, sync_cycle, 41, 60)
     for line in range(4):
-        send_line(run, second, line, 6, run.media_time)
+        last = send_line(run, second, line, 6, run.media_time)
+    cycle = run.config(quiet_cycle(second, last + 100), [read(0x0238)], 0x0402) + 100
 
-    # net reset in the middle of the second active line, with no traffic in flight
-    reset_at = second.net_cycle(sm.LINE_STEPS * 42 + 150)
-    run.net_reset(reset_at, 30)
-    cycle = run.config(reset_at + 30, [read(0x0010, 5)], 0x0402, flags=1)
-
-    # the video side kept (41, 60); the next sync shows it
-    sync_cycle = vid_cycle_at(second.step_time(sm.LINE_STEPS * 44 + 100))
+    # A re-lock, a net reset of 2 us from 12 cycles after its load, which may cut its handshake short, and a
+    # second re-lock during the reset. The video side keeps (41, 60) through the net reset.
+    sync_cycle = vid_cycle_at(sm.net_time(cycle + 100))
     run.media_time += FRAME_TICKS
     run.sync(sync_cycle, run.media_time)
-    third = Timeline(sync_cycle, 41, 60)
-    finish(run, third.net_cycle(11300), skip=(0x0238,))
+    third = Timeline(run, sync_cycle, 41, 60)
+    reset_at = net_cycle_at(third.load) + 12
+    sync_cycle = vid_cycle_at(third.load + 80 * sm.NET_PS)
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    fourth = Timeline(run, sync_cycle, 41, 60)
+    release = reset_at + 156
+    run.net_reset(reset_at, release - reset_at)
+    cycle = run.config(release, [read(0x0010, 5)], 0x0403, flags=1)
+    run.config(cycle + 20, filter_commands(0, ACTIVE), 0x0404, late_by=60)
+
+    # rows at the window edges once the pointer has caught up from line 0, row 0
+    probe = sm.Model()
+    feed(probe, run)
+    caught_up = net_cycle_at(probe.passes[-1].catch_up_end())
+    tests = edge_tests(run, fourth, GENLOCK_PROBES)
+    if min(item["start"] for item in tests) < caught_up + 20:
+        raise sm.ModelError("edge tests before the catch-up ends at cycle %d" % caught_up)
+    last = send_edge_tests(run, tests, run.media_time)
+    finish(run, quiet_cycle(fourth, last + 100), skip=(0x0238,))
     return run
 
 
+LATE_START_PROBES = [(6, 20, 25, "lower"), (6, 120, 130, "upper"), (7, 10, 20, "lower")]
+
+
+def run_late_start():
+    run = Run("late_start", "a net reset that leaves a frame-start request up, a re-lock during it and the release "
+              "in active video, so that the run of the clearing pointer starts at line 0, row 0 while the reader "
+              "is in line 43")
+    cycle = standard_start(run, genlock_value(41, 100))
+    timeline = first_sync(run, cycle, 41, 100)
+    last = 0
+    for line in range(2):
+        last = send_line(run, timeline, line, 15, run.media_time)
+
+    # A re-lock and a reset 12 cycles after its load, before the video side can see the acknowledge. The
+    # message of a second re-lock during the reset waits behind the request left up, and is sent and taken
+    # after the release.
+    sync_cycle = vid_cycle_at(sm.net_time(last + 100))
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    second = Timeline(run, sync_cycle, 41, 100)
+    reset_at = net_cycle_at(second.load) + 12
+    sync_cycle = vid_cycle_at(second.load + 80 * sm.NET_PS)
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    third = Timeline(run, sync_cycle, 41, 100)
+    release = third.net_cycle(sm.LINE_STEPS * 42 + 40)
+    run.net_reset(reset_at, release - reset_at)
+    cycle = run.config(release, [read(0x0010, 5)], 0x0800, flags=1)
+    run.config(cycle + 20, filter_commands(0, ACTIVE), 0x0801, late_by=60)
+
+    # rows at the window edges once the pointer has caught up
+    probe = sm.Model()
+    feed(probe, run)
+    caught_up = net_cycle_at(probe.passes[-1].catch_up_end())
+    tests = edge_tests(run, third, LATE_START_PROBES)
+    if min(item["start"] for item in tests) < caught_up + 20:
+        raise sm.ModelError("edge tests before the catch-up ends at cycle %d" % caught_up)
+    last = send_edge_tests(run, tests, run.media_time)
+    finish(run, quiet_cycle(third, last + 100), skip=(0x0238,))
+    return run
+
+
+VIDEO_RESET_PROBES = [(6, 100, 110, "lower"), (4, 150, 160, "upper")]
+
+
 def run_video_reset():
-    run = Run("video_reset", "video reset alone in mid-traffic, a sync in the first cycle after it ends, and "
-              "play-out again at the configured genlock position")
+    run = Run("video_reset", "video reset alone in mid-traffic, a sync in the first cycle after it ends, play-out "
+              "again at a genlock position late in line 41 with the stream at full rate, and rows at the window "
+              "edges from the copy of P rebuilt after the reset")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     for line in range(4):
@@ -630,33 +844,51 @@ def run_video_reset():
     # reset in the gap after the third packet of line 4, packets go on meanwhile
     reset_net = timeline.net_cycle(arrival_step(4, 90)) - 25
     reset_at = vid_cycle_at(sm.net_time(reset_net))
-    length = 300
+    length = 450
     run.video_reset(reset_at, length)
     release = reset_at + length
+    last = 0
     for line in (4, 5):
         for index, (offset, count) in enumerate(line_chunks()):
             start = timeline.net_cycle(arrival_step(line, offset // 16)) - 4
             if line == 4 and index < 3 or line == 5 and index >= 4:
                 continue
             data = line_bytes(7, line, offset, count)
-            frame = stream_frame(ACTIVE, run.sequence, run.media_time, [(line, offset, len(data))], data)
-            run.sequence += 1
-            run.packet(start, frame)
+            frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(line, offset, len(data))], data)
+            last = run.packet(start, frame)
     run.sync(release, run.media_time + 1)
-    during = net_cycle_at(sm.vid_time(reset_at + 20))
-    run.config(during + 30, [read(0x0008, 4)], 0x0500)
 
-    # settings loaded, then the sync that restarts play-out
-    after = net_cycle_at(sm.vid_time(release)) + 400
+    # A new genlock position written during the reset is what the net side sends after it. At cycle 400 of
+    # line 41 the pointer still clears every row of the frame before it is read.
+    during = net_cycle_at(sm.vid_time(reset_at + 20))
+    run.config(during + 30, [write(0x0020, genlock_value(41, 400)), read(0x0008, 4)], 0x0500)
+
+    # Settings loaded, then the sync that restarts play-out. Rows of line 0 come up to 87 steps before it and
+    # are early.
+    after = max(net_cycle_at(sm.vid_time(release)) + 400, last + 20)
     run.config(after, [read(0x0014, 4)], 0x0501)
-    sync_cycle = vid_cycle_at(sm.net_time(after + 200 + 600))
+    sync_cycle = vid_cycle_at(sm.net_time(after + 1400))
     run.media_time += FRAME_TICKS
     run.sync(sync_cycle, run.media_time)
-    second = Timeline(sync_cycle, 41, 100)
-    last = 0
+    second = Timeline(run, sync_cycle, 41, 400)
+
+    # Rows wait at the head of the write queue from the message to the end of the catch-up, and the queue
+    # would overflow, so no packet arrives then.
+    probe = sm.Model()
+    feed(probe, run)
+    message = probe.passes[-1]
+    blocked = (net_cycle_at(message.lo) - 20, net_cycle_at(message.catch_up_end()) + 20)
     for line in range(4):
-        last = send_line(run, second, line, 8, run.media_time)
-    finish(run, max(last + 100, second.net_cycle(sm.read_step(3, 239) + 8)), skip=(0x0238,))
+        for offset, count in line_chunks():
+            start = second.net_cycle(arrival_step(line, offset // 16)) - 4
+            if start + 100 < blocked[0] or start > blocked[1]:
+                data = line_bytes(8, line, offset, count)
+                frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(line, offset, len(data))],
+                                     data)
+                run.packet(start, frame)
+    last = send_edge_tests(run, edge_tests(run, second, VIDEO_RESET_PROBES), run.media_time)
+    run.known_lines = (1, sm.FIRST_ACTIVE_LINE, sm.FIRST_ACTIVE_LINE + 2)
+    finish(run, quiet_cycle(second, last + 100), skip=(0x0238,))
     return run
 
 
@@ -680,8 +912,14 @@ def run_video_phase():
     return run
 
 
+# Standby packets go in the gap after an active packet of 79 beats, before the next one 126 cycles on.
+STANDBY_DELAY = 79
+STANDBY_PIXELS = 160
+
+
 def run_standby():
-    run = Run("standby", "a standby stream interleaved with the active one, then a switch of the active filter")
+    run = Run("standby", "a standby stream interleaved with the active one, then a switch of the active filter "
+              "while a packet of the old filter is in flight")
     cycle = standard_start(run, genlock_value(41, 100), filters=((0, ACTIVE), (1, STANDBY)))
     timeline = first_sync(run, cycle, 41, 100)
     standby_sequence = 0x7000
@@ -689,9 +927,9 @@ def run_standby():
     for line in range(4):
         last = send_line(run, timeline, line, 9, run.media_time)
         for index in (1, 5):
-            offset, count = line_chunks()[index]
-            start = timeline.net_cycle(arrival_step(line, offset // 16)) + 90
-            data = line_bytes(10, line, offset, count)
+            offset, _count = line_chunks()[index]
+            start = timeline.net_cycle(arrival_step(line, offset // 16)) + STANDBY_DELAY
+            data = line_bytes(10, line, offset, STANDBY_PIXELS)
             frame = stream_frame(STANDBY, standby_sequence, run.media_time, [(line, offset, len(data))], data)
             standby_sequence += 1
             run.packet(start, frame)
@@ -702,13 +940,24 @@ def run_standby():
     sync_cycle = vid_cycle_at(sm.net_time(cycle + 500))
     run.media_time += FRAME_TICKS
     run.sync(sync_cycle, run.media_time)
-    second = Timeline(sync_cycle, 41, 100)
-    run.sequence = 0x9000
+    second = Timeline(run, sync_cycle, 41, 100)
+
+    # Packets of filter 0 back to back while the message may arrive, so that one of them is between parser and
+    # tracker when the filter changes, then filter 1 with the same SSRC one number below them. The window
+    # restarts at that number, and the filter 1 packets after it are neither duplicates nor reordered.
+    load = net_cycle_at(second.load)
+    cycle = load - 10
+    first = run.sequence
+    while cycle < load + sm.FRAME_MESSAGE_PS // sm.NET_PS + 4:
+        cycle = run.packet(cycle, stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(0, 0, 0)], b""))
+    switched = dict(STANDBY, ssrc=ACTIVE["ssrc"])
+    run.packet(cycle, stream_frame(switched, first - 1, run.media_time, [(0, 0, 0)], b""))
+    run.sequence = first
     for line in range(4):
-        last = send_line(run, second, line, 11, run.media_time, stream=STANDBY)
-        offset, count = line_chunks()[3]
-        start = second.net_cycle(arrival_step(line, offset // 16)) + 90
-        data = line_bytes(12, line, offset, count)
+        last = send_line(run, second, line, 11, run.media_time, stream=switched)
+        offset, _count = line_chunks()[3]
+        start = second.net_cycle(arrival_step(line, offset // 16)) + STANDBY_DELAY
+        data = line_bytes(12, line, offset, STANDBY_PIXELS)
         frame = stream_frame(ACTIVE, 0x2000 + line, run.media_time, [(line, offset, len(data))], data)
         run.packet(start, frame)
     # the jump ends the first pass while it opens rows that never arrive, so their loss is uncertain
@@ -716,8 +965,23 @@ def run_standby():
     return run
 
 
+def pgroup_frame(line, pixel, seed, sequence, timestamp, groups=1):
+    """A stream packet of groups pixel groups from pixel on: 5 beats for one, 4 for none."""
+    data = line_bytes(seed, line, pixel, 2 * groups)
+    return stream_frame(ACTIVE, sequence, timestamp, [(line, pixel, len(data))], data)
+
+
+# Back-to-back packets whose judgements depend on the packet just before: (offset from the first number, pixel of
+# line 8, seed), each one pixel group, and a duplicate with another seed must not reach the buffer. The last two
+# hold no pixel group, so that they are 4 beats apart.
+BURST = [(1, 0, 40), (1, 0, 41), (3, 4, 40), (2, 2, 40), (2, 2, 41), (4, 6, 40), (4, 6, 41), (3, 4, 41),
+         (6, 10, 40), (5, 8, 40), (7, 12, 40), (7, 12, 41), (8, None, 0), (8, None, 0), (9, 14, 40)]
+
+
 def run_sequence():
-    run = Run("sequence", "duplicate, late, lost, reordered and far packets, the wrap at 2^32, an SSRC change")
+    run = Run("sequence", "duplicate, late, lost, reordered and far packets, the wrap at 2^32, an SSRC change "
+              "that restarts the window at 0, back-to-back packets judged on the one before, and REORDER_DEPTH "
+              "cleared just before and just after a reordered packet")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     base = 0xFFFFFFF8
@@ -725,10 +989,12 @@ def run_sequence():
     numbers[3], numbers[4] = base + 4, base + 3
     numbers[10:16] = [base + 15, base + 10, base + 11, base + 12, base + 13, base + 14]
     numbers[30] = base + 12
-    numbers[45] = base + 45 + 5000
-    numbers[50] = base + 50 + 100000
+
+    # The new SSRC restarts the window at 0, and numbers below it across the wrap arrive later as reordered.
+    numbers[40:50] = [0, 0xFFFFFFF1, 1, 0xFFFFFFFF, 2, 2 + 5000, 3, 4, 5, 6]
+    numbers[50] = 7 + 100000
     for slot in range(51, 64):
-        numbers[slot] = base + slot + 100000
+        numbers[slot] = slot - 43 + 100000
     ssrc = ACTIVE["ssrc"]
     last = 0
     for slot in range(64):
@@ -749,7 +1015,35 @@ def run_sequence():
             frame = stream_frame(ACTIVE, numbers[slot] & 0xFFFFFFFF, run.media_time, [(line, row * 16, 40)],
                                  duplicate, ssrc=ssrc)
             run.packet(last + 8, frame)
-    finish(run, max(last + 100, timeline.net_cycle(sm.read_step(7, 239) + 8)))
+    run.numbers = iter(range(numbers[63] + 1, numbers[63] + 100))
+
+    # back-to-back packets into rows 0 and 1 of line 8, whose window is open
+    first = numbers[63] + 10
+    cycle = timeline.net_cycle(sm.LINE_STEPS * 44 + 100)
+    for offset, pixel, seed in BURST:
+        if pixel is None:
+            frame = stream_frame(ACTIVE, first + offset, run.media_time, [(8, 16, 0)], b"", ssrc=ssrc)
+        else:
+            frame = stream_frame(ACTIVE, first + offset, run.media_time, [(8, pixel, 5)],
+                                 line_bytes(seed, 8, pixel, 2), ssrc=ssrc)
+        cycle = run.packet(cycle, frame)
+
+    # REORDER_DEPTH written in the packet just before a reordered packet (d = -2), then in the packet just after
+    # another. The clear comes 1 to 3 cycles before the first judgement and 6 to 8 cycles after the second.
+    first += 20
+    cycle = timeline.net_cycle(sm.LINE_STEPS * 44 + 130)
+    for before in (True, False):
+        cycle = run.packet(cycle, pgroup_frame(8, 32 + 40 * before, 42, first + 2, run.media_time)) + 20
+        clear = packets.ethernet_ipv4_udp(packets.config_payload(0x0700 + before, [write(0x0018, 0)]), CONTROLLER,
+                                          BLOCK, 40000, 0x2110)
+        if before:
+            cycle = run.packet(cycle, clear)
+        cycle = run.packet(cycle, pgroup_frame(8, 34 + 40 * before, 42, first, run.media_time))
+        if not before:
+            cycle = run.packet(cycle, clear)
+        cycle = run.config(cycle + 100, [read(0x0018)], 0x0710 + before) + 100
+        first += 10
+    finish(run, quiet_cycle(timeline, max(cycle, timeline.net_cycle(sm.read_step(8, 60)))))
     return run
 
 
@@ -840,6 +1134,7 @@ RUNS = {
     "standby": run_standby,
     "sequence": run_sequence,
     "parser_errors": run_parser_errors,
+    "late_start": run_late_start,
 }
 
 

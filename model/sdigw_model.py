@@ -18,17 +18,25 @@ GUARD = 4
 SLOTS = 512
 UHD_LINES = 2160
 
-# LATENCY BOUNDS
-# Times are integer picoseconds, and rising edge n of a clock with period T lies at n * T + T / 2. A latency
-# that the specification leaves to the implementation is an interval, and an outcome that depends on where in
+# LATENCIES
+# Times are integer picoseconds, and rising edge n of a clock with period T lies at n * T + T / 2. A latency that
+# the specification states is used as stated: the raster load after a sync, P's steps, and the window decision
+# from the pins. One that it leaves to the implementation is an interval, and an outcome that depends on where in
 # the interval it falls is kept as the set of possible outcomes, so that a check never assumes a pipeline depth.
 
-SYNC_TO_LOAD_PS = (3 * VID_PS, 6 * VID_PS)  # ref_frame_sync capture to the raster load
-POSITION_LAG_PS = 6 * NET_PS               # Gray synchronizer and copy update
 FRAME_MESSAGE_PS = 40 * NET_PS             # frame-start handshake after the load
-ROW_DECISION_PS = (1 * NET_PS, 40 * NET_PS)  # beat with a row's last byte to the window decision
-WRITE_PS = 4 * NET_PS                      # window decision to the SRAM write
+LEFT_UP_PS = 14 * NET_PS                   # load to the video side seeing the acknowledge, at the earliest
+SETTLE_CYCLES = 14                         # position settling after a frame-start message
+PINS_TO_SAMPLE = 10                        # capture of a row's last byte to the edge before which p is taken
+SAMPLE_TO_HEAD = 3                         # that edge to the row's first cycle at the head of the write queue
+REALIGNER_CYCLES = 4                       # extra cycles of a packet that is not one SRD of whole rows
+CLEAR_WAIT_CYCLES = 2                      # a head row waiting for its slot to be cleared
+CLEAR_CYCLES = (3, 12)                     # P reaching an opening step to the slot's clear in the SRAM
+WRITE_PS = 3 * NET_PS                      # window decision to the SRAM write
+QUEUE_ROWS = 4
 COMMAND_PS = (1 * NET_PS, 40 * NET_PS)     # beat with a command's last word to its execution
+COMMAND_CYCLES = (8, 9)                    # the same in the payload beat's cycle, for REORDER_DEPTH
+JUDGE_CYCLES = (6, 8)                      # beat that completes a packet's headers to the tracker's judgement
 EVENT_PS = (1 * NET_PS, 40 * NET_PS)       # packet events after the beat that decides them
 SETTINGS_PS = (4 * VID_PS, 120 * NET_PS)   # video reset release to settings loaded
 VIDEO_RESET_NET_PS = 2 * NET_PS            # video reset assertion seen by the write side
@@ -215,13 +223,22 @@ def count_values(events, clears, lo, hi, order=None):
 
 # VIDEO SIDE
 
+def load_edge(divider_start, capture):
+    """clk_vid edge of the raster load for a sync captured at edge capture. clk_vid4 edges fall on
+    divider_start + 4 m. The sync moves into sync_held on the next edge midway between two of them, and the
+    raster loads on the clk_vid4 edge after that."""
+    midway = divider_start + 2
+    if capture >= midway:
+        midway += 4 * ((capture - midway) // 4 + 1)
+    return midway + 2
+
+
 @dataclass
 class Segment:
     """The raster from one load to the next jump or video reset."""
     index: int
     sync_cycle: int
-    load_lo: int
-    load_hi: int
+    load: int
     line: int
     cycle: int
     parity: int
@@ -233,49 +250,106 @@ class Segment:
     def start_index(self):
         return (self.line - 1) * LINE_CYCLES + self.cycle
 
-    def raster_bounds(self, time):
-        lo = self.start_index + (time - self.load_hi) // VID4_PS
-        hi = self.start_index + (time - self.load_lo) // VID4_PS
-        return max(lo, self.start_index), max(hi, self.start_index)
+    def index_at(self, time):
+        """Raster index in force just before time, which is never a clk_vid4 edge."""
+        return self.start_index + max(0, (time - self.load) // VID4_PS)
 
-    def position_bounds(self, lo, hi):
-        """Net-side p over [lo, hi]."""
-        return self.raster_bounds(lo - POSITION_LAG_PS)[0] // 2, self.raster_bounds(hi)[1] // 2
+    def position_at(self, time):
+        """p as the synchronizer takes it at a clk_net edge at time."""
+        return self.index_at(time) // 2
 
-    def reach_times(self, step):
-        """Earliest possible and latest sure time at which the net-side p reaches step."""
-        cycles = max(0, 2 * step - self.start_index)
-        return (self.load_lo + cycles * VID4_PS,
-                self.load_hi + POSITION_LAG_PS + (cycles + 1) * VID4_PS)
+    def step_time(self, step):
+        """clk_vid4 edge at which P reaches step."""
+        return self.load + max(0, 2 * step - self.start_index) * VID4_PS
 
     def read_times(self, line, row):
+        """From the raster entering the row's first cycle to the read issue of its second."""
         index = (41 + line // 2) * LINE_CYCLES + 2 * row
-        offset = (index - self.start_index) * VID4_PS
-        return self.load_lo + offset, self.load_hi + offset + 2 * VID4_PS
+        edge = self.load + (index - self.start_index) * VID4_PS
+        return edge, edge + 3 * VID4_PS
+
+
+def opening_rows(step):
+    """Rows whose windows open at step, lower line first, with lines -1 and past 2159 kept in."""
+    pair, offset = divmod(step, LINE_STEPS)
+    k = pair - 40
+    if 5 <= offset <= 212:
+        return [(2 * k, offset + 27), (2 * k + 1, offset + 27)]
+    if 213 <= offset <= 244:
+        return [(2 * k + 1, offset - 213), (2 * k + 2, offset - 213)]
+    return []
+
+
+FIRST_OPENING_STEP = LINE_STEPS * 39 + 213
+
+
+def opening_step(line, row):
+    if row >= 32:
+        return LINE_STEPS * (40 + line // 2) + row - 27
+    return LINE_STEPS * (40 + (line - 1) // 2) + row + 213
 
 
 @dataclass
 class Pass:
-    """One sweep of the clearing pointer, from a frame-start message to the next message or a reset."""
+    """One sweep of the clearing pointer, from a frame-start message to the next message or a reset. The
+    pointer clears slots in the order in which their windows open."""
     lo: int
     hi: int
     segment: Segment
     end_lo: int = 1 << 62
     end_hi: int = 1 << 62
     clears: list = field(default_factory=list)
+    by_row: dict = field(default_factory=dict)
+    step_of: list = field(default_factory=list)
+    step: int = FIRST_OPENING_STEP
+    caught_up: int = None
 
-    def clear_time(self, ring):
-        while len(self.clears) <= ring:
-            index = len(self.clears)
-            line, row = divmod(index, packets.ROWS_PER_LINE)
-            reach_lo, reach_hi = self.segment.reach_times(lower_edge(line, row))
-            lo = max(self.lo, reach_lo)
-            hi = max(self.hi + NET_PS, reach_hi + 3 * NET_PS)
+    def _extend(self):
+        for line, row in opening_rows(self.step):
             if self.clears:
-                lo = max(lo, self.clears[-1][0] + NET_PS)
-                hi = max(hi, self.clears[-1][1] + 2 * NET_PS)
-            self.clears.append((lo, hi))
-        return self.clears[ring]
+                prev_lo, prev_hi = self.clears[-1][2:]
+            else:
+                prev_lo = self.lo + SETTLE_CYCLES * NET_PS
+                prev_hi = self.hi + SETTLE_CYCLES * NET_PS
+            if not 0 <= line < UHD_LINES:
+                # passed over without taking the port, perhaps in a cycle of its own
+                self.clears.append((line, row, prev_lo, prev_hi + NET_PS))
+                self.step_of.append(self.step)
+                continue
+            due = self.segment.step_time(self.step)
+            lo = max(prev_lo + NET_PS, due + CLEAR_CYCLES[0] * NET_PS)
+            hi = max(prev_hi + NET_PS, due + CLEAR_CYCLES[1] * NET_PS)
+            self.clears.append((line, row, lo, hi))
+            self.step_of.append(self.step)
+            self.by_row[(line, row)] = (lo, hi)
+        self.step += 1
+
+    def clear_at(self, index):
+        while len(self.clears) <= index:
+            self._extend()
+        return self.clears[index]
+
+    def clear_time(self, line, row):
+        step = opening_step(line, row)
+        while self.step <= step:
+            self._extend()
+        return self.by_row[(line, row)]
+
+    def catch_up_end(self):
+        """Latest end of the catch-up after the message, while rows wait at the head of the write queue. The
+        pointer takes one cycle a slot, those it passes over included, until it meets one that is not due."""
+        if self.caught_up is None:
+            time = self.hi + (SETTLE_CYCLES + 2) * NET_PS
+            index = 0
+            while True:
+                line, _row, _lo, _hi = self.clear_at(index)
+                step = self.step_of[index]
+                if 0 <= line < UHD_LINES and self.segment.step_time(step) + CLEAR_CYCLES[0] * NET_PS > time:
+                    break
+                time += NET_PS
+                index += 1
+            self.caught_up = time
+        return self.caught_up
 
     def covers(self, lo, hi):
         """'yes', 'no' or 'maybe' for the pass being in force over all of [lo, hi]."""
@@ -285,14 +359,77 @@ class Pass:
             return "yes"
         return "maybe"
 
-    def cleared(self, ring, lo, hi):
-        """'yes', 'no' or 'maybe' for the slot of ring row having been cleared in this pass by [lo, hi]."""
-        clear_lo, clear_hi = self.clear_time(ring)
-        if clear_lo >= self.end_hi or clear_lo > hi:
-            return "no"
-        if clear_hi <= lo and clear_hi < self.end_lo:
-            return "yes"
-        return "maybe"
+
+@dataclass
+class TrackerState:
+    """The sequence window as the specification keeps it, with the active filter in force."""
+    restart: bool = True
+    high: int = None
+    received: dict = field(default_factory=dict)
+    candidate: int = None
+    ssrc: int = None
+    window_filter: int = 0
+    in_force: int = 0
+    change: int = 0
+
+    def key(self):
+        return (self.restart, self.high, tuple(sorted(self.received.items())), self.candidate, self.ssrc,
+                self.window_filter, self.in_force, self.change)
+
+    def copy(self):
+        return TrackerState(self.restart, self.high, dict(self.received), self.candidate, self.ssrc,
+                            self.window_filter, self.in_force, self.change)
+
+    def apply(self, change, in_force):
+        if change <= self.change:
+            return self
+        state = self.copy()
+        state.change, state.in_force = change, in_force
+        return state
+
+    def judge(self, sequence, ssrc, entries):
+        """Returns the state after the packet, its events, its reorder distance and whether its rows go on."""
+        state = self.copy()
+        if state.restart or ssrc != state.ssrc or state.in_force != state.window_filter:
+            return state._restart(sequence, ssrc), {"window_restart": 1}, None, True
+        delta = (sequence - state.high) % (1 << 32)
+        if delta >= 1 << 31:
+            delta -= 1 << 32
+        if 0 < delta < 1024:
+            high = state.high
+            new_high = high + delta
+            lost = 0
+            for number in range(high - entries + 1, min(high, new_high - entries) + 1):
+                if state.received.pop(number, True) is False:
+                    lost += 1
+            for number in range(max(high + 1, new_high - entries + 1), new_high + 1):
+                state.received[number] = number == new_high
+            state.high = new_high
+            state.candidate = None
+            return state, {"sequence_lost": lost} if lost else {}, None, True
+        if -entries < delta <= 0:
+            number = state.high + delta
+            state.candidate = None
+            if state.received.get(number, False):
+                return state, {"sequence_duplicate": 1}, None, False
+            state.received[number] = True
+            return state, {}, -delta, True
+        if -1024 < delta <= -entries:
+            state.candidate = None
+            return state, {"sequence_late": 1}, None, True
+        if state.candidate is not None and sequence == (state.candidate + 1) % (1 << 32):
+            return state._restart(sequence, ssrc), {"sequence_late": 1, "window_restart": 1}, None, True
+        state.candidate = sequence
+        return state, {"sequence_late": 1}, None, True
+
+    def _restart(self, sequence, ssrc):
+        self.restart = False
+        self.high = sequence
+        self.received = {sequence: True}
+        self.candidate = None
+        self.ssrc = ssrc
+        self.window_filter = self.in_force
+        return self
 
 
 @dataclass
@@ -320,11 +457,14 @@ class Model:
         self.passes = []
         self.rows = []
         self.row_writes = []
+        self.decisions = []
         self.net_resets = []
         self.video_resets = []
         self.genlock_loads = [(0, 0, 0x00010000)]
         self.filter_changes = [(0, 0, 0)]
         self.settings_loaded = None
+        self.held_requests = set()
+        self.divider_start = None
         self.current = None
         self.ambiguous = []
         self.end_time = None
@@ -378,19 +518,27 @@ class Model:
 
     # RESETS
 
+    def expect_net_reset(self, assert_cycle, release_cycle):
+        """Makes a net reset known before it is fed, so that a sync fed earlier sees it."""
+        reset = (net_time(assert_cycle) - NET_PS // 2, net_time(release_cycle) - NET_PS // 2)
+        if reset not in self.net_resets:
+            self.net_resets.append(reset)
+
     def net_reset(self, assert_cycle, release_cycle):
+        self.expect_net_reset(assert_cycle, release_cycle)
         assert_time = net_time(assert_cycle) - NET_PS // 2
         release_time = net_time(release_cycle) - NET_PS // 2
-        self.net_resets.append((assert_time, release_time))
-        self._end_passes(assert_time, assert_time)
+        self._end_passes(assert_time, assert_time, assert_time)
         self._reset_registers(assert_time)
-        self._reset_tracker()
         self.filter_changes.append((assert_time, assert_time, 0))
+        self._reset_tracker()
 
     def video_reset(self, assert_cycle, release_cycle):
         assert_time = vid_time(assert_cycle) - VID_PS // 2
         release_time = vid_time(release_cycle) - VID_PS // 2
         self.video_resets.append((assert_time, release_time))
+        # two synchronizer flops, then the divider's first edge
+        self.divider_start = release_cycle + 2
         if self.current is not None:
             self.current.end_cycle = assert_cycle
         self.current = None
@@ -398,8 +546,8 @@ class Model:
         self.settings_loaded = (release_time + SETTINGS_PS[0], release_time + SETTINGS_PS[1])
         if self.net_state(release_time, self.settings_loaded[1]) != "no":
             raise ModelError("video reset release meets a net reset")
-        value = self.register_value(0x0020, release_time - COMMAND_PS[1], self.settings_loaded[1])
-        self.genlock_loads.append((self.settings_loaded[0], self.settings_loaded[1], value))
+        # the value sent is the register's at the release, which a later write in the feed may still set
+        self.genlock_loads.append((self.settings_loaded[0], self.settings_loaded[1], None))
 
     def net_state(self, lo, hi):
         """'yes', 'no' or 'maybe' for the net side being in reset during [lo, hi]."""
@@ -417,6 +565,9 @@ class Model:
     def genlock_at(self, time):
         value = None
         for lo, hi, loaded in sorted(self.genlock_loads, key=lambda item: item[0]):
+            if loaded is None:
+                release = lo - SETTINGS_PS[0]
+                loaded = self.register_value(0x0020, release - COMMAND_PS[1], release)
             if hi <= time:
                 value = loaded
             elif lo <= time:
@@ -445,8 +596,7 @@ class Model:
                 moved = False
             elif elapsed % 4 != 0 and target in (position, position + 1):
                 raise ModelError("sync at cycle %d may or may not find the raster in place" % cycle)
-        load_lo = time + SYNC_TO_LOAD_PS[0]
-        load_hi = time + SYNC_TO_LOAD_PS[1]
+        load = vid_time(load_edge(self.divider_start, cycle))
         # the parity toggles at every load, and the first load after a reset always moves the raster
         if moved:
             if previous is None:
@@ -454,101 +604,99 @@ class Model:
             else:
                 parity = previous.parity ^ 1
                 previous.end_cycle = cycle
-            segment = Segment(len(self.segments), cycle, load_lo, load_hi, line, raster_cycle, parity,
-                              media_time, after_reset=previous is None)
+            segment = Segment(len(self.segments), cycle, load, line, raster_cycle, parity, media_time,
+                              after_reset=previous is None)
             self.segments.append(segment)
             self.current = segment
         else:
             raise ModelError("sync at cycle %d finds the raster locked, which the model does not follow" % cycle)
-        self._frame_message(load_lo, load_hi + FRAME_MESSAGE_PS, segment, moved)
+        self._frame_message(load, load + FRAME_MESSAGE_PS, segment, moved)
         return segment
 
     def _frame_message(self, lo, hi, segment, relock):
-        if self.net_state(lo - SYNC_TO_LOAD_PS[1], hi) != "no":
-            raise ModelError("frame-start message meets a net reset")
-        self.count("frames", lo, hi)
+        # A request still high when the net side leaves reset is acknowledged and not taken. A message sent
+        # during the reset is therefore lost, unless it waits behind a request that the reset left up, and is
+        # then sent and taken after the release. One that the reset may cut short is taken or not.
+        taken = True
+        for assert_time, release_time in self.net_resets:
+            if assert_time <= hi and lo - 6 * VID_PS < release_time + NET_RELEASE_PS[1]:
+                if lo < assert_time:
+                    taken = False
+                    continue
+                if not self._request_up(assert_time):
+                    self.held_requests.add(assert_time)
+                    return
+                lo = release_time + NET_RELEASE_PS[0]
+                hi = release_time + NET_RELEASE_PS[1] + 2 * FRAME_MESSAGE_PS
+                self.passes = [one for one in self.passes if one.lo != lo]
+        self.count("frames", lo, hi, taken)
         if relock:
-            self.count("relock", lo, hi)
-        self._end_passes(lo, hi)
+            self.count("relock", lo, hi, taken)
+        self._end_passes(lo, hi, lo)
         self.passes.append(Pass(lo, hi, segment))
         control = self.register_value(0x0010, lo - COMMAND_PS[1], hi)
         self.filter_changes.append((lo, hi, control & 3))
 
-    def _end_passes(self, lo, hi):
+    def _request_up(self, assert_time):
+        """Whether a net reset at assert_time finds the frame-start request high. It does when the video side
+        can not yet have seen the acknowledge of the message before it, or when a message sent during the reset
+        holds it."""
+        if assert_time in self.held_requests:
+            return True
+        before = [one for one in self.passes if one.lo < assert_time]
+        if not before or assert_time > before[-1].hi + FRAME_MESSAGE_PS:
+            return False
+        if assert_time < before[-1].lo + LEFT_UP_PS:
+            return True
+        raise ModelError("net reset at %d ps may or may not leave a frame-start request up" % assert_time)
+
+    def _end_passes(self, lo, hi, before=1 << 62):
+        """Ends every pass that started before before at [lo, hi], unless it ends sooner."""
         for one in self.passes:
-            if one.end_lo == 1 << 62:
+            if one.lo < before and lo < one.end_lo:
                 one.end_lo, one.end_hi = lo, hi
 
-    def filter_in_force(self, lo, hi):
-        values = set()
-        current = 0
-        for change_lo, change_hi, chosen in self.filter_changes:
-            if change_hi <= lo:
-                current = chosen
-            elif change_lo < hi:
-                values.add(chosen)
-        values.add(current)
-        if len(values) != 1:
-            raise ModelError("packet at %d ps meets a change of the active filter" % lo)
-        return current
-
     # TRACKER
+    # The active filter in force changes at a frame-start message, which reaches the net side at a time the
+    # model knows only within an interval. A packet that may meet the change is followed both ways, so the
+    # tracker is a set of possible states, and an event or a row that only some of them give is uncertain.
 
     def _reset_tracker(self):
-        self.tracker_restart = True
-        self.tracker_high = None
-        self.tracker_received = {}
-        self.tracker_candidate = None
-        self.tracker_ssrc = None
-        self.tracker_filter = 0
+        self.tracker_states = [TrackerState(change=len(self.filter_changes) - 1)]
 
-    def tracker(self, sequence, ssrc, chosen, lo, hi):
-        """Returns True when the packet is dropped as a duplicate."""
-        if self.tracker_restart or ssrc != self.tracker_ssrc or chosen != self.tracker_filter:
-            self._restart(sequence, ssrc, chosen, lo, hi)
-            return False
-        entries = self.entries
-        delta = (sequence - self.tracker_high) % (1 << 32)
-        if delta >= 1 << 31:
-            delta -= 1 << 32
-        if 0 < delta < 1024:
-            high = self.tracker_high
-            new_high = high + delta
-            lost = 0
-            for number in range(high - entries + 1, min(high, new_high - entries) + 1):
-                if self.tracker_received.pop(number, True) is False:
-                    lost += 1
-            for number in range(max(high + 1, new_high - entries + 1), new_high + 1):
-                self.tracker_received[number] = number == new_high
-            self.tracker_high = new_high
-            for _ in range(lost):
-                self.count("sequence_lost", lo, hi)
-            return False
-        if -entries < delta <= 0:
-            number = self.tracker_high + delta
-            if self.tracker_received.get(number, False):
-                self.count("sequence_duplicate", lo, hi)
-                return True
-            self.tracker_received[number] = True
-            self.reorder_depth.append((lo, hi, -delta))
-            return False
-        self.count("sequence_late", lo, hi)
-        if -1024 < delta <= -entries:
-            return False
-        if self.tracker_candidate is not None and sequence == (self.tracker_candidate + 1) % (1 << 32):
-            self._restart(sequence, ssrc, chosen, lo, hi)
-            return False
-        self.tracker_candidate = sequence
-        return False
-
-    def _restart(self, sequence, ssrc, chosen, lo, hi):
-        self.tracker_restart = False
-        self.tracker_high = sequence
-        self.tracker_received = {sequence: True}
-        self.tracker_candidate = None
-        self.tracker_ssrc = ssrc
-        self.tracker_filter = chosen
-        self.count("window_restart", lo, hi)
+    def _track(self, matched, stream, lo, hi, judged):
+        """Judges a packet of filter matched in every possible state. Returns 'all', 'some' or 'none' for the
+        states in which its rows go on to the buffer."""
+        sure = [(index, value) for index, (_lo, change_hi, value) in enumerate(self.filter_changes)
+                if change_hi <= lo]
+        open_changes = [(index, value) for index, (change_lo, change_hi, value) in enumerate(self.filter_changes)
+                        if change_hi > lo and change_lo < hi]
+        if len(open_changes) > 1:
+            raise ModelError("packet at %d ps meets two changes of the active filter" % lo)
+        results = []
+        for state in self.tracker_states:
+            branches = [state.apply(*sure[-1]) if sure else state]
+            for index, value in open_changes:
+                if index > branches[0].change:
+                    branches.append(branches[0].apply(index, value))
+            for branch in branches:
+                if branch.in_force != matched:
+                    results.append((branch, {}, None, False))
+                else:
+                    results.append(branch.judge(stream["sequence"], stream["ssrc"], self.entries))
+        for name in {name for _state, events, _depth, _played in results for name in events}:
+            counts = [events.get(name, 0) for _state, events, _depth, _played in results]
+            for number in range(max(counts)):
+                self.count(name, lo, hi, number < min(counts))
+        depths = {depth for _state, _events, depth, _played in results}
+        for depth in depths - {None}:
+            self.reorder_depth.append(judged + (depth, len(depths) == 1))
+        unique = {}
+        for state, _events, _depth, _played in results:
+            unique.setdefault(state.key(), state)
+        self.tracker_states = list(unique.values())
+        played = [played for _state, _events, _depth, played in results]
+        return "all" if all(played) else ("some" if any(played) else "none")
 
     # PACKETS
 
@@ -624,15 +772,16 @@ class Model:
             self.count("malformed", early, end)
             return
         self.count("filter%d" % matched, early, end)
-        chosen = self.filter_in_force(early, descriptor)
-        if matched != chosen:
-            return
-        if self.tracker(stream["sequence"], stream["ssrc"], chosen, early, descriptor):
-            return
-        self._rows(stream, byte_times, slack)
+        headers = byte_times[stream["payload_start"] - 1]
+        judged = (headers + JUDGE_CYCLES[0] * NET_PS, headers + JUDGE_CYCLES[1] * NET_PS + slack)
+        played = self._track(matched, stream, early, descriptor, judged)
+        if played != "none":
+            self._rows(stream, byte_times, slack, maybe=played == "some")
 
-    def _rows(self, stream, byte_times, slack):
+    def _rows(self, stream, byte_times, slack, maybe=False):
         position = stream["payload_start"]
+        plain = (position == 62 and len(stream["srds"]) == 1 and stream["srds"][0][1] % packets.ROW_PIXELS == 0
+                 and stream["srds"][0][2] % packets.ROW_BYTES == 0)
         for line, offset, length in stream["srds"]:
             pixel = offset
             end_pixel = offset + 2 * length // 5
@@ -644,8 +793,9 @@ class Model:
                 start_byte = (pixel % packets.ROW_PIXELS) * 5 // 2
                 chunk = stream["raw"][position + consumed:position + consumed + size]
                 time = byte_times[position + consumed + size - 1]
-                self.rows.append(dict(line=line, row=row, start=start_byte, data=chunk, timestamp=stream["timestamp"],
-                                      lo=time + ROW_DECISION_PS[0], hi=time + ROW_DECISION_PS[1] + slack))
+                self.rows.append(dict(line=line, row=row, start=start_byte, data=chunk,
+                                      timestamp=stream["timestamp"], pins=time, order=len(self.rows), maybe=maybe,
+                                      slack=slack + (0 if plain else REALIGNER_CYCLES * NET_PS)))
                 consumed += size
                 pixel = row_end
             position += length
@@ -684,7 +834,11 @@ class Model:
             count = (command >> 16) & 0xFF
             address = command & 0xFFFC
             order = (len(self.replies), index)
-            if operation == 0x01:
+            if operation == 0x01 and address == 0x0018:
+                # the clear of REORDER_DEPTH is placed against the tracker's judging cycle
+                self._write(address, value, arrival + COMMAND_CYCLES[0] * NET_PS,
+                            arrival + COMMAND_CYCLES[1] * NET_PS + slack, order)
+            elif operation == 0x01:
                 self._write(address, value, lo, hi, order)
             elif operation == 0x02 and reads:
                 status |= 1 << 16
@@ -716,7 +870,7 @@ class Model:
             value &= 0x07FF07FF
             self.genlock_loads.append((lo, hi + 60 * NET_PS, value))
             for segment in self.segments:
-                if lo - 60 * NET_PS <= segment.load_lo <= hi + 80 * NET_PS:
+                if lo - 60 * NET_PS <= segment.load <= hi + 80 * NET_PS:
                     raise ModelError("GENLOCK written close to a processed sync")
             for _assert_time, release_time in self.video_resets:
                 if release_time - 250 * NET_PS <= hi and lo <= release_time:
@@ -737,86 +891,119 @@ class Model:
         self.register_history.setdefault(address, []).append((lo, hi, value, order))
 
     # WRITE WINDOW
+    # A row reaches the head of the write queue 13 cycles after the pins capture the beat with its last byte,
+    # later behind other rows or while the head waits, and is judged there on p as the synchronizer took it
+    # 3 cycles before.
 
     def _decide_rows(self):
-        for row in self.rows:
-            self._decide(row)
+        done = []
+        for item in sorted(self.rows, key=lambda item: (item["pins"], item["order"])):
+            arrive = item["pins"] + (PINS_TO_SAMPLE + SAMPLE_TO_HEAD) * NET_PS
+            head_lo, head_hi = arrive, arrive + item["slack"]
+            if len(done) >= QUEUE_ROWS and done[-QUEUE_ROWS][1] + NET_PS > arrive:
+                raise ModelError("row L%d j%d may find the write queue full" % (item["line"], item["row"]))
+            if done:
+                head_lo = max(head_lo, done[-1][0] + NET_PS)
+                head_hi = max(head_hi, done[-1][1] + NET_PS)
+            for one in self.passes:
+                end = one.catch_up_end()
+                if head_hi < one.lo or head_lo > end:
+                    continue
+                if head_lo >= one.hi:
+                    head_lo = max(head_lo, one.lo + SETTLE_CYCLES * NET_PS)
+                head_hi = max(head_hi, end + NET_PS)
+            wait = self._decide(item, head_lo, head_hi, arrive)
+            done.append((head_lo, head_hi + wait))
 
-    def _decide(self, item):
-        line, row, lo, hi = item["line"], item["row"], item["lo"], item["hi"]
-        outcomes, found = self.outcomes(line, row, lo, hi)
+    def _decide(self, item, head_lo, head_hi, arrive):
+        line, row = item["line"], item["row"]
+        outcomes, found, samples = self.outcomes(line, row, head_lo, head_hi, arrive)
         if outcomes is None:
-            return
+            return 0
+        if item["maybe"]:
+            outcomes.add("vanished")
         # What the write side does with a row of another frame is not specified, so no case may send one.
         for one in self.passes:
-            if one.covers(lo, hi) != "no" and one.segment.media_time not in (None, item["timestamp"]):
+            if one.covers(head_lo, head_hi) != "no" and one.segment.media_time not in (None, item["timestamp"]):
                 raise ModelError("row L%d j%d with timestamp %08x meets the frame of %08x"
                                  % (line, row, item["timestamp"], one.segment.media_time))
         certain = len(outcomes) == 1
         if not certain:
             self.ambiguous.append("row L%d j%d decided in %.3f..%.3f us: %s"
-                                  % (line, row, lo / 1e6, hi / 1e6, ",".join(sorted(outcomes))))
+                                  % (line, row, head_lo / 1e6, head_hi / 1e6, ",".join(sorted(outcomes))))
+        self.decisions.append(dict(line=line, row=row, pins=item["pins"], outcomes=outcomes, samples=samples))
         if "late" in outcomes:
-            self.count("row_late", lo, hi + EVENT_PS[1], certain)
+            self.count("row_late", head_lo, head_hi + EVENT_PS[1], certain)
         if "early" in outcomes:
-            self.count("row_early", lo, hi + EVENT_PS[1], certain)
+            self.count("row_early", head_lo, head_hi + EVENT_PS[1], certain)
         if "accept" in outcomes:
             mask = [False] * packets.ROW_BYTES
             data = bytearray(packets.ROW_BYTES)
             for index, value in enumerate(item["data"]):
                 mask[item["start"] + index] = True
                 data[item["start"] + index] = value
-            self.row_writes.append(dict(line=line, row=row, pass_=found, lo=lo, hi=hi + WRITE_PS,
+            clear_lo, clear_hi = found.clear_time(line, row)
+            wait = CLEAR_WAIT_CYCLES * NET_PS if clear_hi > head_lo else 0
+            lo = max(head_lo, clear_lo) + NET_PS
+            hi = head_hi + wait + WRITE_PS
+            self.row_writes.append(dict(line=line, row=row, pass_=found, lo=lo, hi=hi,
                                         data=bytes(data), mask=mask, certain=certain))
+            return wait
+        return 0
 
-    def outcomes(self, line, row, lo, hi):
-        """Possible fates of a row write decided in [lo, hi]: accept, late, early or vanished (a net reset
-        takes it), with the pass that accepts it. None when a net reset surely takes it."""
-        state = self.net_state(lo, hi)
+    def outcomes(self, line, row, head_lo, head_hi, arrive=None):
+        """Possible fates of a row that reaches the head of the write queue in [head_lo, head_hi]: accept, late,
+        early or vanished (a net reset takes it), with the pass that accepts it and the range of p. None when a
+        net reset surely takes it."""
+        state = self.net_state(arrive if arrive is not None else head_lo, head_hi)
         if state == "yes":
-            return None, None
+            return None, None, None
         outcomes = set()
         if state == "maybe":
             outcomes.add("vanished")
         found = None
-        covering = [(one, one.covers(lo, hi)) for one in self.passes]
+        samples = None
+        covering = [(one, one.covers(head_lo, head_hi)) for one in self.passes]
         covering = [(one, cover) for one, cover in covering if cover != "no"]
         if not any(cover == "yes" for _one, cover in covering):
             outcomes.add("early")
-        ring = line * packets.ROWS_PER_LINE + row
+        lower = lower_edge(line, row)
         upper = upper_edge(line, row)
+        sample = SAMPLE_TO_HEAD * NET_PS
         for one, cover in covering:
-            p_lo, p_hi = one.segment.position_bounds(lo, hi)
+            # a row still in the queue when a message arrives belongs to the frame that ends
+            if arrive is not None and arrive < one.hi and head_hi >= one.lo:
+                outcomes.add("late")
+            p_lo = one.segment.position_at(head_lo - sample)
+            p_hi = one.segment.position_at(head_hi - sample)
             if p_hi >= FRAME_STEPS:
                 raise ModelError("position runs past the frame")
-            cleared = one.cleared(ring, lo, hi)
-            if p_lo > upper:
-                outcomes.add("late")
-                continue
+            samples = (p_lo, p_hi)
+            if p_lo < lower:
+                outcomes.add("early")
             if p_hi > upper:
                 outcomes.add("late")
-            if cleared != "no":
+            if p_hi >= lower and p_lo <= upper:
                 outcomes.add("accept")
                 found = one
-            if cleared != "yes":
-                outcomes.add("early")
-        return outcomes, found
+        return outcomes, found, samples
 
     # SLOTS
 
     def _slot_histories(self):
         events = []
         for one in self.passes:
-            ring = 0
-            while ring < UHD_LINES * packets.ROWS_PER_LINE:
-                lo, hi = one.clear_time(ring)
+            index = 0
+            while True:
+                line, row, lo, hi = one.clear_at(index)
+                index += 1
                 if lo >= one.end_hi or lo >= self.end_time:
                     break
-                line, row = divmod(ring, packets.ROWS_PER_LINE)
+                if not 0 <= line < UHD_LINES:
+                    continue
                 certain = hi < one.end_lo and hi < self.end_time
                 events.append((lo, 1, "clear", slot_of(one.segment.parity, line, row), (line, row, id(one)),
                                hi, certain))
-                ring += 1
         for write in self.row_writes:
             one = write["pass_"]
             events.append((write["lo"], 2, "write", slot_of(one.segment.parity, write["line"], write["row"]),
@@ -840,32 +1027,39 @@ class Model:
                     sure = detail and current["sure"] and current["written"] is False
                     self.count("row_lost", lo, hi, sure)
                 state[slot] = dict(opened=True, written=False, owner=owner, sure=detail)
-                self.history[slot].append(("clear", lo, hi, detail))
+                self.history[slot].append(("clear", lo, hi, detail, owner))
             else:
                 if current["owner"] == owner:
                     if detail["certain"]:
                         current["written"] = True
                     elif current["written"] is False:
                         current["written"] = "maybe"
-                self.history[slot].append(("write", lo, hi, detail))
+                self.history[slot].append(("write", lo, hi, detail, owner))
 
     def _row_content(self, one, line, row, read_lo, read_hi):
         """Row bytes at a read, or None when the model cannot tell. The slot is kept in bank order, because
         a row of an odd line holds its halves swapped and a stale row may come from a line of the other
         parity."""
         content = None
-        for kind, lo, hi, detail in self.history[slot_of(one.segment.parity, line, row)]:
+        settled = 0
+        cleared_by = None
+        for kind, lo, hi, detail, owner in self.history[slot_of(one.segment.parity, line, row)]:
             if lo >= read_hi:
                 break
             if hi > read_lo:
                 return None
+            # An event that may not happen, or may come after the one before it, leaves the slot unknown until
+            # a clear that surely follows it. A row write waits for the clear of its own pass.
+            in_order = lo >= settled or (kind == "write" and owner == cleared_by)
+            settled = max(settled, hi)
+            if kind == "clear" or owner != cleared_by:
+                cleared_by = owner if kind == "clear" else None
             if kind == "clear":
-                if not detail:
-                    return None
-                content = bytearray(packets.BLACK_ROW)
+                content = bytearray(packets.BLACK_ROW) if detail and in_order else None
             elif content is not None:
-                if not detail["certain"]:
-                    return None
+                if not detail["certain"] or not in_order:
+                    content = None
+                    continue
                 for index in range(packets.ROW_BYTES):
                     if detail["mask"][index]:
                         content[bank_byte(detail["line"], index)] = detail["data"][index]
@@ -910,9 +1104,9 @@ class Model:
     def depth_values(self, lo, hi, order=None):
         clears = [(item[0], item[1]) + tuple(item[3:]) for item in self.reorder_depth if item[2] is None]
         base_lo, base_hi = last_clear(clears, lo, hi, order)
-        samples = [item[:3] for item in self.reorder_depth if item[2] is not None]
-        least = max([d for a, b, d in samples if a >= base_hi and b <= lo], default=0)
-        maybe = [d for a, b, d in samples if b > base_lo and a < hi and d > least]
+        samples = [item[:3] + (len(item) < 4 or item[3],) for item in self.reorder_depth if item[2] is not None]
+        least = max([d for a, b, d, sure in samples if sure and a >= base_hi and b <= lo], default=0)
+        maybe = [d for a, b, d, _sure in samples if b > base_lo and a < hi and d > least]
         return {least} | set(maybe)
 
     def status_values(self, lo, hi):

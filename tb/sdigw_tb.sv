@@ -368,6 +368,10 @@ module sdigw_tb;
       end
       if (packet.flags == 0 && next >= packet.cycle && !start)
         offered_cycles++;
+      if (start && packet.flags == 0 && next - packet.cycle > packet.late_by
+          && packet_list[packet_index].late_by < (1 << 30))
+        fail($sformatf("packet %0d starts at cycle %0d, %0d cycles after its own", packet_index, next,
+                       next - packet.cycle));
       if (start) begin
         sending = 1'b1;
         beat_index = packet.first;
