@@ -435,8 +435,9 @@ controller rewrites the video settings after a net reset if it wants the net-sid
 Tracker
 -------
 
-The tracker holds the last ``TRACKER_ENTRIES`` (16 by default, 8 to 24 allowed) extended sequence numbers of the
-active stream as a window ending at the highest sequence number seen, H. For a packet with sequence number s, let
+The tracker holds the last ``TRACKER_ENTRIES`` extended sequence numbers of the active stream as a window ending
+at the highest sequence number seen, H. ``TRACKER_ENTRIES`` is 8, chosen within the allowed 8 to 24 after the first
+synthesis. For a packet with sequence number s, let
 d = s - H modulo 2^32, read as a signed number.
 
 .. list-table:: Sequence window

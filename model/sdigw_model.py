@@ -445,7 +445,7 @@ VARIANTS = [Options(first, keep) for first in (0, 1) for keep in (True, False)]
 # MODEL
 
 class Model:
-    def __init__(self, tracker_entries=16, options=None):
+    def __init__(self, tracker_entries=8, options=None):
         self.entries = tracker_entries
         self.options = options or Options()
         self.counters = {name: [] for name in COUNTERS.values()}

@@ -1,6 +1,6 @@
 // SDIGW: ST 2110-20 to quad-link HD-SDI gateway.
 module sdigw #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   input  logic         clk_net,
   input  logic         rst_net_n,
