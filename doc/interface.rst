@@ -330,7 +330,8 @@ Where requests meet
    * - A row write and a slot clear in one cycle
      - never both: the clear takes only cycles with no row write, and a row waits in the write queue otherwise
    * - Port 0 write and port 1 read of one address
-     - never: the window guard keeps them at least 2 steps apart
+     - never: row writes and clears keep the window guard, at least 2 steps from the read, and the clearing pointer
+       passes over a slot whose row is past its upper edge
    * - Counter increment and read in one cycle
      - the read returns the value before the increment
    * - Counter increment and clear in one cycle

@@ -658,8 +658,9 @@ Slot clearing
 ~~~~~~~~~~~~~
 
 The write side clears slots to black (Y 0x040, C 0x200) in cycles that no row write uses, in the order in which
-their windows open. A slot is cleared once p >= T - D + 1 + G for the row that will occupy it, and a row may be
-written only when its slot has been cleared in this pass. Every step of the frame opens at most two slots:
+their windows open. A slot is cleared once p >= T - D + 1 + G for the row that will occupy it, provided that p is
+still at most T - G, and a row may be written only when its slot has been cleared in this pass. Every step of the
+frame opens at most two slots:
 
 * step 275 * (40 + k) + j - 27 opens row j of lines 2k and 2k+1, for j >= 32,
 * step 275 * (40 + k) + j + 213 opens row j of lines 2k+1 and 2k+2, for j < 32.
@@ -675,14 +676,29 @@ At each frame-start message the pointer moves to the first step of the frame, 27
 without a write and without taking the port. After a message the pointer catches up on the slots already due, one
 a cycle. With the genlock line in 1 to 41 at most 512 slots are due, so a catch-up never passes one slot twice.
 
+A slot whose row is already past its upper edge (p > T - G) when the pointer reaches it is passed over in the same
+way. The row can no longer be written, and its read is at most G steps ahead or already done, so a clear could
+meet the port 1 read of the same address and would come too late to blank the row. The pointer keeps the upper
+edge of its row as a line pair and step beside the opening step, D - 1 - 2G steps after it.
+
+A message arrives in active video when it waited behind a request that a net reset left up (see Read position).
+The pointer then starts p - 10,938 steps behind, for the p at which the message is taken. It covers the 275 steps
+of a line pair in 480 cycles while p moves one step in 8.4 cycles, so it gains 0.45 step a cycle and the catch-up
+takes about 2.2 cycles for each step behind. This is 1,460 cycles for a message taken at raster line 43, step 40,
+and 278,000 cycles (3.6 ms) at line 500, step 40. Until the pointer has caught up, the reader plays the slots that
+it reaches first as they stand, which hold rows of an earlier frame or the contents after power-up. Rows in their
+window wait at the head of the write queue meanwhile, so the rows behind them are refused and counted as early.
+
 Row writes take the port first. A row whose slot is due but not yet cleared waits at the head of the write queue
 while the pointer clears, so the clear then has the cycle. A row is early when its slot is not due, and a row that
 finds the queue full is dropped and counted as early.
 
-A per-slot arrival flag is cleared with the slot and set by a row write. When the clearing pointer reaches a slot
+A per-slot arrival flag is cleared with the slot and set by a row write. When the clearing pointer clears a slot
 whose previous occupant was opened in this run and never written, that row is counted as lost
-(``COUNT_ROW_LOST``). It played as black. Every flag is set while the video side is in reset and after a net
-reset, so a run starts at a reset of either side.
+(``COUNT_ROW_LOST``). It played as black. A slot that is passed over keeps its flag. Its row was never opened, so
+it is not counted as lost, and it is dropped as late if it arrives. An unwritten row that held the slot before it
+is counted when the pointer next clears the slot. Every flag is set while the video side is in reset and after a
+net reset, so a run starts at a reset of either side.
 
 Arrival window
 ~~~~~~~~~~~~~~

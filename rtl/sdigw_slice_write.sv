@@ -199,22 +199,29 @@ module sdigw_slice_write (
   // CLEARING POINTER
   // Slots are cleared in the order in which their windows open, two a step, which is not the ring order.
   // clear_pair and clear_step hold that step and clear_second marks the later slot of the two. Slots of line -1
-  // and of lines past 2159 are passed over without a write.
+  // and of lines past 2159 are passed over without a write. So is a slot whose row is already past its upper
+  // edge T - G, as after a message in active video, because a clear there could meet the read of that row.
   logic [11:0] clear_line;
   logic [8:0]  clear_slot;
   logic [11:0] clear_pair;
   logic [8:0]  clear_step;
   logic        clear_second;
   logic        clear_present;
+  logic [11:0] clear_upper_pair;   // T - G of the row under the pointer
+  logic [8:0]  clear_upper_step;
   logic [11:0] clear_line_next;
   logic        clear_ready;
+  logic        clear_past;
+  logic        clear_pass;
   logic        clear_advance;
   logic        clear_now;
   logic        write_now;
 
   assign clear_ready = valid && (pair > clear_pair || (pair == clear_pair && pair_step >= clear_step));
-  assign clear_advance = clear_ready && (!clear_present || !write_now);
-  assign clear_now = clear_ready && clear_present && !write_now;
+  assign clear_past = pair > clear_upper_pair || (pair == clear_upper_pair && pair_step > clear_upper_step);
+  assign clear_pass = !clear_present || clear_past;
+  assign clear_advance = clear_ready && (clear_pass || !write_now);
+  assign clear_now = clear_ready && !clear_pass && !write_now;
 
   always_comb begin
     if (!clear_second) begin
@@ -226,6 +233,9 @@ module sdigw_slice_write (
     end
   end
 
+  // The upper edge is the opening step plus 298 for rows 32 to 239, 333 for rows 0 to 31 of even lines and 58
+  // for rows 0 to 31 of odd lines. It is kept as pair and step, and falls back by up to a pair wherever the
+  // pointer enters rows 0 to 31 of an odd line.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_line <= '0;
@@ -234,6 +244,8 @@ module sdigw_slice_write (
       clear_step <= '0;
       clear_second <= 1'b0;
       clear_present <= 1'b0;
+      clear_upper_pair <= '0;
+      clear_upper_step <= '0;
     end else if (message) begin
       clear_line <= '0;
       clear_slot <= {frame_parity, 8'd0};
@@ -241,16 +253,29 @@ module sdigw_slice_write (
       clear_step <= 9'd213;
       clear_second <= 1'b1;
       clear_present <= 1'b1;
+      clear_upper_pair <= 12'd40;
+      clear_upper_step <= 9'd271;
     end else if (clear_advance) begin
       clear_line <= clear_line_next;
       clear_present <= clear_line_next <= LAST_LINE;
       clear_second <= !clear_second;
       if (!clear_second) begin
         clear_slot <= clear_slot + 9'd240;
+        clear_upper_pair <= clear_upper_pair + 12'(clear_step >= 9'd213);
       end else begin
         clear_slot <= clear_step == 9'd244 ? clear_slot + 9'd1 : clear_slot - 9'd239;
         clear_step <= clear_step == 9'd244 ? 9'd5 : clear_step + 9'd1;
         clear_pair <= clear_step == 9'd244 ? clear_pair + 12'd1 : clear_pair;
+        if (clear_step >= 9'd212 && clear_step != 9'd216 && clear_step != 9'd244) begin
+          clear_upper_pair <= clear_upper_pair - 12'd1;
+        end
+        if (clear_step == 9'd212) begin
+          clear_upper_step <= 9'd271;
+        end else if (clear_step == 9'd216) begin
+          clear_upper_step <= 9'd0;
+        end else begin
+          clear_upper_step <= clear_upper_step + 9'd1;
+        end
       end
     end
   end
@@ -384,7 +409,7 @@ module sdigw_slice_write (
   // ARRIVAL FLAGS
   // A flag is 0 from the clearing of its slot to the first row written there, and is updated from the port
   // registers. Every flag is set while the video side is in reset, so slots opened before a reset of either side
-  // are not counted as lost.
+  // are not counted as lost. A slot passed over keeps its flag, so a row passed over is never counted as lost.
   logic [511:0] arrived;
   logic         lost_now;
 
