@@ -10,7 +10,7 @@ RESULTS := $(FLOW)/results/sky130hd/sdigw/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW)
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan global-place place timing check-floorplan early model bench
+.PHONY: synth floorplan global-place place timing check-floorplan early model bench function test
 
 synth: $(FLOW)/synth.odb
 floorplan: $(FLOW)/floorplan.odb
@@ -93,3 +93,11 @@ model:
 
 bench:
 	signoff run signoff/sdigw.toml --only lock,design,bench --out build/signoff-bench
+
+function:
+	signoff run signoff/sdigw.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# TEST
+# The function checks of the sign-off, then the flow through global placement with its checks.
+test: function
+	bash .ci/flow.sh
