@@ -344,7 +344,11 @@ What the model leaves out:
 * the write queue, byte masks, bank halves and timestamps, as each row is written at most once a pass and belongs to
   the frame the net side is in. A second part of a split row meets the same window as the first,
 * the early and late counters, which the model does not count,
-* the blanking lines after active video.
+* the blanking lines after active video,
+* the RTL's clearing order. The model's pointer walks the ring in order and clears every slot that is due before
+  the next step, where the RTL clears two slots a step in the order in which their windows open and passes over
+  slots whose rows are past their upper edge (specification, Slot clearing). The RTL's order was found and fixed
+  by the bench after these models were written, and the model has not been brought up to it.
 
 The play-out's frame parity in the model inverts at every frame start, by wrap or by re-lock. The RTL inverts it at
 every load, and both give each frame's reads and messages the same parity in locked running.
