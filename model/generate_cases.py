@@ -74,10 +74,14 @@ class Run:
 
     # STIMULUS
 
-    def packet(self, cycle, frame, flags=0, late_by=0, error=False, gaps=None):
+    def packet(self, cycle, frame, flags=0, late_by=0, error=False, gaps=None, cut=False):
         """flags: 1 starts as soon as rx_ready allows after a reset, 2 starts only against rx_ready, 4 starts
-        at cycle whatever rx_ready is."""
+        at cycle whatever rx_ready is. A cut packet has no rx_eop beat, so the next packet's rx_sop beat closes
+        it."""
         beats = packets.to_beats(frame, error=error, gaps=gaps)
+        if cut:
+            data, sop, _eop, _empty, _error, gap = beats[-1]
+            beats[-1] = (data, sop, False, 0, False, gap)
         self.net.append((cycle, len(self.net), "packet", dict(beats=beats, flags=flags, late_by=late_by)))
         return cycle + len(beats) + sum(beat[5] for beat in beats)
 
@@ -102,9 +106,9 @@ class Run:
     def sync(self, cycle, media_time):
         self.video.append((cycle, len(self.video), "sync", dict(media_time=media_time)))
 
-    def config(self, cycle, commands, tag, flags=0, late_by=0, error=False, pad=0):
+    def config(self, cycle, commands, tag, flags=0, late_by=0, error=False, pad=0, vlan=None):
         payload = packets.config_payload(tag, commands)
-        frame = packets.ethernet_ipv4_udp(payload, CONTROLLER, BLOCK, 40000, 0x2110)
+        frame = packets.ethernet_ipv4_udp(payload, CONTROLLER, BLOCK, 40000, 0x2110, vlan=vlan)
         frame += bytes(pad)
         # a configuration packet right after another may wait for rx_ready
         for other_cycle, _order, kind, details in self.net:
@@ -628,7 +632,8 @@ def check_edges(run, model):
 
 def run_reply_burst():
     run = Run("reply_burst", "back-to-back shortest configuration packets asking for the largest reply, "
-              "and the configuration command rules")
+              "the configuration command rules, VLAN-tagged commands, and a configuration descriptor that waits "
+              "behind a stream packet's")
     cycle = standard_start(run, genlock_value(41, 100))
 
     # burst: each packet is 60 bytes and asks for 16 words
@@ -673,6 +678,29 @@ def run_reply_burst():
     payload = packets.config_payload(0x0222, [read(0x0008), write(0x0008, 0x2110)])
     cycle = run.packet(cycle, packets.ethernet_ipv4_udp(payload, CONTROLLER, BLOCK, 40000, 0x3000)) + 120
     cycle = run.config(cycle, [read(0x0008)], 0x0223) + 120
+
+    # VLAN-tagged commands: the payload starts at lane 14, so every command straddles two beats
+    tagged = [
+        [read(0x0008)],
+        [write(0x0164, 0x0A0B0C0D), read(0x0164)],
+        [write(0x0168, 0x01020304), write(0x016C, 0x1234), read(0x0160, 4), write(0x0164, 0)],
+        [read(0x0004), write(0x0168, 0), write(0x016C, 0), write(0x0164, 0x0A0B0C0E), read(0x0160, 4)],
+        [write(0x0164, 0), (0x07, 0, 0x0010, 3), read(0x0164)],
+    ]
+    for tag, commands in enumerate(tagged):
+        cycle = run.config(cycle, commands, 0x0230 + tag, vlan=0x0064) + 120
+
+    # A stream packet that decides on beat 4 and a configuration packet right behind it, whose descriptor
+    # comes one cycle before the stream packet's first payload beat, so that two descriptors wait for their
+    # payload. Its rows come with no position and are early.
+    numbers = iter(range(0x0300, 0x0310))
+    for srds, vlan, tag in (([(0, 0, 5), (0, 16, 5)], None, 0x0240), ([(0, 0, 5)], 0x0064, 0x0241)):
+        data = b"".join(line_bytes(30, 0, offset, 2) for _line, offset, _length in srds)
+        frame = stream_frame(ACTIVE, next(numbers), FIRST_MEDIA_TIME, srds, data, vlan=vlan)
+        after = run.packet(cycle, frame)
+        payload = packets.config_payload(tag, [write(0x0168, tag), read(0x0168)])
+        run.packet(after, packets.ethernet_ipv4_udp(payload, CONTROLLER, BLOCK, 40000, 0x2110))
+        cycle = after + 200
     finish(run, cycle + 100)
     return run
 
@@ -892,12 +920,26 @@ def run_video_reset():
     return run
 
 
+MESSAGE_MARGIN = 20
+
+
 def run_video_phase():
     run = Run("video_phase", "video reset released on each of the four clk_vid phases, first EAV against the "
-              "sync")
+              "sync, and rows queued behind a head that waits for the catch-up")
     cycle = standard_start(run, genlock_value(41, 400))
     timeline = first_sync(run, cycle, 41, 400)
     sync_cycle = timeline.sync_cycle
+
+    # Four rows of line 0 that reach the head of the write queue while the pointer catches up after the
+    # message, so that the head waits and three rows queue behind it. Line 0 is played at line 42.
+    probe = sm.Model()
+    feed(probe, run)
+    message = probe.passes[-1]
+    start = net_cycle_at(message.hi) + MESSAGE_MARGIN
+    data = line_bytes(16, 0, 640, 64)
+    run.packet(start, stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(0, 640, len(data))], data))
+    if net_cycle_at(message.catch_up_end()) < start + 60:
+        raise sm.ModelError("the catch-up ends before the queued rows arrive")
     for phase in range(4):
         reset_at = sync_cycle + 1600
         release = reset_at + 20
@@ -980,8 +1022,9 @@ BURST = [(1, 0, 40), (1, 0, 41), (3, 4, 40), (2, 2, 40), (2, 2, 41), (4, 6, 40),
 
 def run_sequence():
     run = Run("sequence", "duplicate, late, lost, reordered and far packets, the wrap at 2^32, an SSRC change "
-              "that restarts the window at 0, back-to-back packets judged on the one before, and REORDER_DEPTH "
-              "cleared just before and just after a reordered packet")
+              "that restarts the window at 0, back-to-back packets judged on the one before, REORDER_DEPTH "
+              "cleared just before and just after a reordered packet, and distances that separate the window "
+              "compare")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     base = 0xFFFFFFF8
@@ -1043,13 +1086,23 @@ def run_sequence():
             cycle = run.packet(cycle, clear)
         cycle = run.config(cycle + 100, [read(0x0018)], 0x0710 + before) + 100
         first += 10
+
+    # Numbers behind the window whose distance has low five bits of 25 or more, as a number inside the window
+    # has (d = -39, far at d = -1031), and distances just outside and inside the window after an advance of 25.
+    first += 100
+    for number in (first, first - 39, first - 1031, first + 25, first + 17, first + 18):
+        frame = stream_frame(ACTIVE, number & 0xFFFFFFFF, run.media_time, [(8, 16, 0)], b"", ssrc=ssrc)
+        cycle = run.packet(cycle, frame)
+    cycle = run.config(cycle + 100, [read(0x0018)], 0x0720) + 100
     finish(run, quiet_cycle(timeline, max(cycle, timeline.net_cycle(sm.read_step(8, 60)))))
     return run
 
 
 def run_parser_errors():
-    run = Run("parser_errors", "header checks, VLAN tags, errored packets, malformed SRDs, filters")
-    filters = ((0, ACTIVE), (2, dict(OTHER, source=OTHER["source"])))
+    run = Run("parser_errors", "header checks, VLAN tags, errored packets, malformed SRDs, filters with the "
+              "payload type check, SRDs that end at the line end, a packet cut short by the next rx_sop beat, "
+              "and a carried row")
+    filters = ((0, ACTIVE), (1, STANDBY), (2, dict(OTHER, source=OTHER["source"])))
     cycle = standard_start(run, genlock_value(41, 100), filters=filters)
     timeline = first_sync(run, cycle, 41, 100)
     last = 0
@@ -1114,6 +1167,25 @@ def run_parser_errors():
             stream = dict(OTHER, source="10.1.0.78")
         elif slot == 25:
             options = dict(protocol=6)
+        elif slot == 26:
+            stream = STANDBY
+            options = dict(payload_type=98)
+        elif slot == 27:
+            cut = stream_frame(ACTIVE, sequence + 0x100, run.media_time, srds, data)[:32]
+            run.packet(start - 2, cut, cut=True)
+        elif slot == 31:
+            # SRDs that end exactly at pixel 3840 as the first, second and third of their packets
+            srds = [(line, offset, len(data) - 40), (line, packets.LINE_PIXELS - 16, 40)]
+        elif slot == 33:
+            # The first SRD ends in a beat that completes row j + 1 and spills two pixels into row j + 2, which
+            # leave as a carried row. The second SRD starts at row j + 3.
+            srds = [(line, offset, 85), (line, offset + 48, len(data) - 120)]
+            data = data[:85] + data[120:]
+        elif slot == 39:
+            srds = [(line, offset, 600), (line, offset + 240, 595), (line, packets.LINE_PIXELS - 2, 5)]
+        elif slot == 47:
+            srds = [(line, offset + 20, len(data) - 50)]
+            data = data[50:]
         frame = stream_frame(stream, sequence, run.media_time, srds, data, pad=pad, **options)
         run.packet(start, frame, error=error, gaps=gaps)
         last = start + 90

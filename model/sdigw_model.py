@@ -83,8 +83,7 @@ def _crc_table():
 CRC_TABLE = _crc_table()
 
 
-def crc18_words(words):
-    crc = 0
+def crc18_words(words, crc=0):
     for word in words:
         crc = (crc >> 10) ^ CRC_TABLE[(crc ^ word) & 0x3FF]
     return crc
@@ -301,6 +300,8 @@ class Pass:
     clears: list = field(default_factory=list)
     by_row: dict = field(default_factory=dict)
     step_of: list = field(default_factory=list)
+    passed: dict = field(default_factory=dict)
+    passed_rows: set = field(default_factory=set)
     step: int = FIRST_OPENING_STEP
     caught_up: int = None
 
@@ -319,6 +320,15 @@ class Pass:
             due = self.segment.step_time(self.step)
             lo = max(prev_lo + NET_PS, due + CLEAR_CYCLES[0] * NET_PS)
             hi = max(prev_hi + NET_PS, due + CLEAR_CYCLES[1] * NET_PS)
+            # A row already past its upper edge is passed over, and its slot keeps contents and flag. The
+            # pointer compares p as the net side holds it, which lags P by the synchronizer and the copy.
+            upper = upper_edge(line, row)
+            if self.segment.position_at(lo - CLEAR_CYCLES[1] * NET_PS) > upper:
+                self.passed[len(self.clears)] = "pass"
+                self.passed_rows.add((line, row))
+            elif self.segment.position_at(hi) > upper:
+                self.passed[len(self.clears)] = "maybe"
+                self.passed_rows.add((line, row))
             self.clears.append((line, row, lo, hi))
             self.step_of.append(self.step)
             self.by_row[(line, row)] = (lo, hi)
@@ -718,6 +728,15 @@ class Model:
             return
         if state == "maybe":
             raise ModelError("packet at cycle %d meets a net reset" % start_cycle)
+        if not beats[-1][2]:
+            # Cut short by the rx_sop beat of the next packet, which must follow at once. A packet cut before
+            # the beat that completes its headers gets no descriptor and only its count events.
+            if len(beats) > 2:
+                raise ModelError("packet at cycle %d is cut short after its headers" % start_cycle)
+            close = times[-1] + NET_PS
+            for name in ("packets", "errored", "malformed"):
+                self.count(name, close + EVENT_PS[0], close + slack + EVENT_PS[1])
+            return
         data = packets.beats_bytes(beats)
         byte_times = []
         for index, beat in enumerate(beats):
@@ -943,6 +962,8 @@ class Model:
                 mask[item["start"] + index] = True
                 data[item["start"] + index] = value
             clear_lo, clear_hi = found.clear_time(line, row)
+            if (line, row) in found.passed_rows:
+                raise ModelError("row L%d j%d is accepted into a slot that the pointer may pass over" % (line, row))
             wait = CLEAR_WAIT_CYCLES * NET_PS if clear_hi > head_lo else 0
             lo = max(head_lo, clear_lo) + NET_PS
             hi = head_hi + wait + WRITE_PS
@@ -1001,7 +1022,10 @@ class Model:
                     break
                 if not 0 <= line < UHD_LINES:
                     continue
-                certain = hi < one.end_lo and hi < self.end_time
+                fate = one.passed.get(index - 1)
+                if fate == "pass":
+                    continue
+                certain = hi < one.end_lo and hi < self.end_time and fate is None
                 events.append((lo, 1, "clear", slot_of(one.segment.parity, line, row), (line, row, id(one)),
                                hi, certain))
         for write in self.row_writes:
@@ -1167,17 +1191,18 @@ class Model:
     def link_words(self, segment, count):
         """count words of each link from the segment's load point, None where the model cannot tell. In the
         line that the load point cuts, the CRC covers the words sent since a start after reset, and runs on
-        from the raster before the jump after a re-lock, which the model leaves open."""
+        from the raster before the jump after a re-lock."""
         first = segment.cycle * 4
         lines = (first + count) // 2200 + 1
         words = [[], [], [], []]
         for offset in range(lines):
             if offset == 1 and 0 < first < 1926:
+                start = [(0, 0)] * 4 if segment.after_reset else self._crc_before(segment)
                 for link in range(4):
-                    if segment.after_reset and None not in words[link][first:1926]:
+                    if start[link] is not None and None not in words[link][first:1926]:
                         part = words[link][first:1926]
-                        y_crc = crc_words(crc18_words([w >> 10 for w in part]))
-                        c_crc = crc_words(crc18_words([w & 0x3FF for w in part]))
+                        y_crc = crc_words(crc18_words([w >> 10 for w in part], start[link][0]))
+                        c_crc = crc_words(crc18_words([w & 0x3FF for w in part], start[link][1]))
                         words[link][1926] = (y_crc[0] << 10) | c_crc[0]
                         words[link][1927] = (y_crc[1] << 10) | c_crc[1]
                     else:
@@ -1186,18 +1211,40 @@ class Model:
             line = segment.line + offset
             if line > FRAME_LINES:
                 raise ModelError("run passes the end of the frame")
-            if FIRST_ACTIVE_LINE <= line <= LAST_ACTIVE_LINE:
-                pair = line - FIRST_ACTIVE_LINE
-                even = [self._played_row(segment, 2 * pair, row) for row in range(packets.ROWS_PER_LINE)]
-                odd = [self._played_row(segment, 2 * pair + 1, row) for row in range(packets.ROWS_PER_LINE)]
-                active = split_2si(even, odd)
-                for link in range(4):
-                    words[link] += framed_link_line(line, active[link])
-            else:
-                blank = framed_line(line, None)
-                for link in range(4):
-                    words[link] += blank
+            for link, line_words in enumerate(self._line_words(segment, line)):
+                words[link] += line_words
         return [link[first:first + count] for link in words]
+
+    def _line_words(self, segment, line):
+        """2200 words of each link for one raster line as the segment plays it."""
+        if FIRST_ACTIVE_LINE <= line <= LAST_ACTIVE_LINE:
+            pair = line - FIRST_ACTIVE_LINE
+            even = [self._played_row(segment, 2 * pair, row) for row in range(packets.ROWS_PER_LINE)]
+            odd = [self._played_row(segment, 2 * pair + 1, row) for row in range(packets.ROWS_PER_LINE)]
+            active = split_2si(even, odd)
+            return [framed_link_line(line, active[link]) for link in range(4)]
+        return [framed_line(line, None)] * 4
+
+    def _crc_before(self, segment):
+        """(Y, C) CRC of each link as the raster before a jump leaves it, or None where unknown. The CRC runs
+        on from the words that raster sent in its last line since active word 0, up to and including LN1."""
+        previous = self.segments[segment.index - 1]
+        if previous.end_cycle != segment.sync_cycle:
+            return [None] * 4
+        last = previous.start_index + (segment.load - previous.load) // VID4_PS - 1
+        line_start = last - last % LINE_CYCLES
+        if previous.start_index > line_start and not previous.after_reset:
+            return [None] * 4
+        first = max(0, previous.start_index - line_start) * 4
+        end = min(4 * (last - line_start + 1), 1926)
+        result = []
+        for words in self._line_words(previous, line_start // LINE_CYCLES + 1):
+            part = words[first:end]
+            if None in part:
+                result.append(None)
+            else:
+                result.append((crc18_words([w >> 10 for w in part]), crc18_words([w & 0x3FF for w in part])))
+        return result
 
 
 def framed_link_line(line, active):

@@ -61,3 +61,29 @@ Control logic passed (at least 14 of 20). The survivors, by place:
 
 Each survivor gets a directed case in the bench. The check stays in signoff/pending until the draw over all modules
 reaches 26 of 30.
+
+Second draw
+-----------
+
+Directed cases were added to the existing runs for the survivors that the ports can show: VLAN-tagged
+configuration packets, two descriptors waiting at once, sequence numbers far behind the window, a wrong payload
+type on filter 1, a packet cut short by the next ``rx_sop``, SRDs ending at pixel 3840, an SRD spill into a carried
+row, rows queued behind a waiting head, and the CRC words after a re-lock. Each was first seen to fail on a
+hand-made copy of its mutant. The same draw then gave:
+
+.. code-block:: text
+
+   mutants: 29 of 30 caught over all modules (3 proved equivalent), 17 of 20 in control logic (2 equivalent)
+
+Survivors left, with the reason:
+
+* ``sdigw_sync`` second stage of the configuration request never reset. It matters only when a video reset
+  catches the request high, and then the video side loads the same values about two clk_vid4 cycles early. The
+  specification gives no exact load latency, so no port shows it.
+* ``sdigw_realigner`` cursor updated while held. It needs a held pass that ends a non-last SRD mid-beat right after
+  a second spill, which only follows a packet that ran the full four extra realigner cycles. No case reaches it.
+* ``sdigw_playout`` step count bit 16 stuck at 0. The net side follows the 4-bit Gray code and rebuilds its copy
+  from ``frame_position``, and the frame base comes from the same count, so p stays right. A test would also need
+  7 ms of simulation.
+* ``sdigw_reply_queue`` status word in idle cycles. The mutant changes ``st_data`` only while ``st_valid`` is 0,
+  which the interface description leaves open.
