@@ -95,7 +95,7 @@ bench:
 	signoff run signoff/sdigw.toml --only lock,design,bench --out build/signoff-bench
 
 function:
-	signoff run signoff/sdigw.toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/sdigw.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # TEST
 # The function checks of the sign-off, then the flow through global placement with its checks.

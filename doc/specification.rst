@@ -587,7 +587,7 @@ synchronizer lag (at most 3 clk_net cycles), the copy's update (2 cycles, as the
 registered) and the latency from the window decision to the SRAM write (2 cycles, the port 0 registers and the
 macro's own). The sum, 7 clk_net cycles, is under one step (8.4 cycles), and one more
 step covers the two clk_vid4 cycles over which a step's reads are spread. The guard of 4 steps keeps a margin of
-two steps, and is more than the 3 rows the plan asks for. A port 0 write therefore never meets a port 1 read of
+two steps, and is more than the least guard of 3 rows. A port 0 write therefore never meets a port 1 read of
 the same address. Rows below the window are dropped and counted as late (``COUNT_ROW_LATE``), rows above it as
 early (``COUNT_ROW_EARLY``). Rows that arrive while the write side has no position are counted as early.
 

@@ -41,13 +41,13 @@ Closed:
 - Python reference model, case generator and self-checking testbench: all 11 runs pass, both throughput goals
   are met, and each Murphi counterexample is a directed case in some run.
 - Mutants: 29 of 30 caught over all modules and 17 of 20 in control logic, in CI (runs/mutants-1.rst).
+- Coverage: the runs reach the sign-off's bar of 90% of lines and branches, in CI.
 - Murphi models of the tracker and buffer windows (`make model`, 23 checks, outside CI).
 - Constraints for `func` and `shift`, the flow through detailed placement, the floorplan check, and the early
   sign-off run on the placed database.
 
 Open:
 
-- Coverage passes its bar (90% of lines and branches) when run, but is not in CI yet.
 - The Murphi buffer-window model keeps a ring-order clearing pointer, while the RTL clears in window order and
   passes over rows past their upper edge. The bench covers the RTL's rule, and the model has not been updated.
 - After a frame-start message in active video, the clearing pointer catches up at about 2.2 cycles per step, and
@@ -82,7 +82,7 @@ PDK in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command is `make test`. It runs `signoff run signoff/sdigw.toml --only lock,design,bench,mutants`, then
+The test command is `make test`. It runs `signoff run signoff/sdigw.toml --only lock,design,bench,coverage,mutants`, then
 the flow through global placement, `signoff run --early` on the placed database and the floorplan check.
 
 | Command | What it does |
