@@ -21,7 +21,7 @@ extraction exist. SRAM arcs come from a typical-only view and carry the 10% dera
 | Ingress throughput | 1000 beats per 1000 offered | 1000 | bench run `workload` |
 | Play-out throughput | 16000 pixels per 1000 active clk_vid4 cycles | 16000 | bench run `workload` |
 | Play-out latency | at most 8 clk_vid4 cycles | 23 clk_vid cycles from sync to pins, under 4 clk_vid4 cycles from read issue | bench run `workload`, specification (Latency) |
-| Standard cells | about 38,000 (ceiling 76,000) | 50,834 after synthesis, 59,543 placed with buffers and taps, `TRACKER_ENTRIES` 8 | runs/synthesis-1.rst |
+| Standard cells | about 38,000 (ceiling 76,000) | 50,834 after synthesis (SRAMs included), 59,543 placed instances with buffers, taps and SRAMs, `TRACKER_ENTRIES` 8 | runs/synthesis-1.rst |
 | Starting utilization | 46% at 1.6:1 | 46.0%, core 3,429 x 2,141 um | runs/placement-1.rst |
 | clk_net setup at ss | WNS within 5% of 12.8 ns after placement | +1.031 ns, TNS 0 | runs/placement-3.rst |
 | clk_vid, clk_vid2, clk_vid4 setup at ss | positive | clk_vid +5.546, clk_vid2 +7.533, clk_vid4 +5.688 ns | runs/placement-3.rst |
