@@ -16,9 +16,26 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
     -group [get_clocks {clk_net clk_vid clk_vid2 clk_vid4}]
 
 # SCAN PORTS, south, scan_clk
-# The enable is timed like a chain input, so that its tree is built for scan_clk.
+# The enable is timed like a chain input, so that its tree is built for scan_clk. The chain ports
+# keep their functional budgets beside these.
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 16.000 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 0.000 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 16.000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
+set_input_delay {*}$outside -max 16.000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.000 [get_ports scan_en]
+set_input_delay {*}$outside -max 16.000 -add_delay [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.000 -add_delay [get_ports scan_in*]
+set_output_delay {*}$outside -max 16.000 -add_delay [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.000 -add_delay [get_ports scan_out*]
+
+# DIVIDED CLOCKS
+# With the slow and the fast corner in one session, the divided clocks take part of the slow
+# corner's latency at the fast corner. The flow then sees hold misses of up to 2.7 ns between
+# different video clocks that a session at ff alone does not show, and buffers them. The flow
+# leaves hold between different video clocks alone, and sign-off times it one corner at a time.
+set video_clocks {clk_vid clk_vid2 clk_vid4}
+foreach from $video_clocks {
+    foreach to $video_clocks {
+        if {$from ne $to} {
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+    }
+}

@@ -60,6 +60,26 @@ set_input_delay {*}$outside -min 0.000 [get_ports ref_*]
 set_output_delay {*}$outside -max 6.100 [get_ports sdi*]
 set_output_delay {*}$outside -min 0.000 [get_ports sdi*]
 
+# SCAN PORTS, south
+# The chains carry no data in this mode, where scan_en holds every scan flop on D. The ports are
+# still given 40% of the period outside the block, against the clock of their chain's flops:
+# chains 0 to 5 run on clk_net and chains 6 and 7 on the video clocks.
+set outside [at_mean_arrival clk_net]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$outside -max 5.120 $scan_inputs
+set_input_delay {*}$outside -min 0.000 $scan_inputs
+set_output_delay {*}$outside -max 5.120 $scan_outputs
+set_output_delay {*}$outside -min 0.000 $scan_outputs
+
+set outside [at_mean_arrival clk_vid]
+set scan_inputs [get_ports {scan_in[6] scan_in[7]}]
+set scan_outputs [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay {*}$outside -max 5.387 $scan_inputs
+set_input_delay {*}$outside -min 0.000 $scan_inputs
+set_output_delay {*}$outside -max 5.387 $scan_outputs
+set_output_delay {*}$outside -min 0.000 $scan_outputs
+
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers. Their paths to the
 # clear pins are bounded by one clk_net period and have no hold check.

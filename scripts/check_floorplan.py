@@ -13,6 +13,8 @@ CHANNEL = 60.0
 HALO = 10.0
 ROWS = [("north", 3, "R0"), ("middle", 4, "MX"), ("south", 3, "R0")]
 CHAINS = 8
+LOCKUP = "__dlxtn_"
+FIRST_STAGE = r"\.(stage1(\\?\[\d+\\?\])?|chain(\\?\[0\\?\]|_0)?)\$"
 BUFFERS = r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 PORT_REACH = 50.0
@@ -294,6 +296,54 @@ def buffered_from(net):
     return None
 
 
+# The scan mux that a clock net comes from, through buffers, or None.
+def clock_tree(net, trees):
+    for _ in range(32):
+        if net is None:
+            return None
+        if net.getName() in trees:
+            return trees[net.getName()]
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not re.search(BUFFERS, drivers[0].getMaster().getName()):
+            return None
+        net = drivers[0].findITerm("A").getNet()
+    return None
+
+
+# The scan inputs and lockup latches that a net reaches, through buffers.
+def scan_loads(net):
+    found = []
+    for _ in range(32):
+        if net is None:
+            return found
+        onward = None
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD" or (pin == "D" and LOCKUP in inst.getMaster().getName()):
+                found.append(inst)
+            elif re.search(BUFFERS, inst.getMaster().getName()):
+                onward = inst.findITerm("X").getNet()
+        net = onward
+    return found
+
+
+# The scan_out port that a net reaches, through buffers, or None.
+def scan_port(net):
+    for _ in range(32):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if glob("scan_out*", bterm.getName())]
+        if ports:
+            return ports[0]
+        buffers = [iterm.getInst() for iterm in net.getITerms()
+                   if iterm.isInputSignal() and re.search(BUFFERS, iterm.getInst().getMaster().getName())]
+        net = buffers[0].findITerm("X").getNet() if buffers else None
+    return None
+
+
 def scan(block):
     flops = [inst for inst in block.getInsts() if re.search(r"__s?e?df[a-z]+_\d+$", inst.getMaster().getName())]
     scan_flops = [inst for inst in flops if inst.findITerm("SCD") is not None]
@@ -304,18 +354,50 @@ def scan(block):
     loose = [inst.getName() for inst in scan_flops if buffered_from(inst.findITerm("SCE").getNet()) != enable]
     check(not loose, f"{len(loose)} scan flops without scan_en on SCE {loose[:4]}")
 
-    # A chain starts at a scan_in port and follows SCD back from Q to the next flop
-    driven = {}
-    for inst in scan_flops:
-        net = inst.findITerm("SCD").getNet()
-        if net is not None:
-            driven.setdefault(net.getName(), []).append(inst)
-    starts = [bterm for bterm in block.getBTerms() if glob("scan_in*", bterm.getName())
-              and bterm.getNet() is not None and bterm.getNet().getName() in driven]
-    if not starts:
-        print("NOTE: no scan_in port reaches a scan input, so the chains are not stitched yet and are not counted")
-        return
-    check(len(starts) == CHAINS, f"{len(starts)} chains, {CHAINS} wanted")
+    trees = {}
+    for name in ("net", "vid", "vid2", "vid4"):
+        mux = block.findInst(f"u_clocking.u_{name}_mux.u_cell")
+        if mux is None:
+            check(False, f"scan clock mux u_clocking.u_{name}_mux.u_cell")
+            return
+        trees[mux.findITerm("X").getNet().getName()] = f"clk_{name}"
+
+    # Each chain runs from scan_in[i] through SCD and Q, and through lockup latches, to scan_out[i]
+    lengths = []
+    chained = set()
+    for index in range(CHAINS):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        net = bterm.getNet() if bterm is not None else None
+        flops_in_chain, latches, changes, previous, end = [], 0, 0, None, None
+        for _ in range(len(scan_flops) + 2 * CHAINS):
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                end = scan_port(net)
+                break
+            inst = loads[0]
+            if LOCKUP in inst.getMaster().getName():
+                latches += 1
+                net = inst.findITerm("Q").getNet()
+                continue
+            tree = clock_tree(inst.findITerm("CLK").getNet(), trees)
+            if previous is not None and tree != previous:
+                changes += 1
+            previous = tree
+            flops_in_chain.append((inst, tree))
+            chained.add(inst.getName())
+            net = inst.findITerm("Q").getNet()
+        wanted = {"clk_net"} if index < 6 else {"clk_vid", "clk_vid2", "clk_vid4"}
+        stray = [inst.getName() for inst, tree in flops_in_chain if tree not in wanted]
+        last = flops_in_chain[-1][0].getName() if flops_in_chain else ""
+        check(end == f"scan_out[{index}]" and flops_in_chain and not stray
+              and latches >= changes and not re.search(FIRST_STAGE, last),
+              f"chain {index}: {len(flops_in_chain)} flops from scan_in[{index}] to {end}, {len(stray)} off its trees, "
+              f"{changes} tree changes, {latches} lockup latches, last flop {last}")
+        lengths.append(len(flops_in_chain))
+    check(not set(inst.getName() for inst in scan_flops) - chained,
+          f"{len(set(inst.getName() for inst in scan_flops) - chained)} scan flops on no chain")
+    for group in (lengths[:6], lengths[6:]):
+        check(max(group) - min(group) <= 1, f"chain lengths {group} balanced within one flop")
 
 
 def main():

@@ -77,7 +77,12 @@ output_ns = [0.0, 16.0]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops replace the plain flops at the floorplan and are stitched after placement. The scan ports stand in the RTL with the outputs tied low, and the functional mode holds scan_en and scan_mode at 0."
+reason = "Scan flops replace the plain flops at the floorplan, and eight chains are stitched after global placement with a lockup latch wherever a chain changes clock tree. The scan ports stand in the RTL with the outputs tied low. Each scan_in feeds the first flop of its chain and each scan_out is driven by the last. The functional mode holds scan_en and scan_mode at 0."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to the next. Each holds the previous flop's output for half a scan_clk cycle, so that skew between the trees cannot break hold in shift mode. In the functional mode scan_en keeps them off every path."
 
 # CROSSINGS
 [[crossing]]
