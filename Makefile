@@ -10,12 +10,17 @@ RESULTS := $(FLOW)/results/sky130hd/sdigw/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW)
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan global-place place timing check-floorplan early model bench function test
+.PHONY: synth floorplan global-place place cts global-route route final timing check-floorplan early \
+    model bench function test signoff scan-shift reset-x clock-report video-pairs final-floorplan
 
 synth: $(FLOW)/synth.odb
 floorplan: $(FLOW)/floorplan.odb
 global-place: $(FLOW)/global_place.odb
 place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+global-route: $(FLOW)/global_route.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
 
 # STAGE INPUTS
 # Each stage's hash covers its own files, the settings of flow/config.mk up to its own section
@@ -24,8 +29,14 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/sdigw_flow.sdc constrai
     scripts/sram_views.py
 FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/pins.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
-GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/port_cells.tcl
+GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/port_cells.tcl \
+    flow/scan_stitch.tcl
 PLACE_INPUTS := $(STAMPS)/global_place.hash flow/tie_padding.tcl
+CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock_padding.tcl \
+    flow/clock_padding_plan.tcl constraints/sdigw_flow.sdc
+GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS := $(STAMPS)/global_route.hash
+FINAL_INPUTS := $(STAMPS)/route.hash
 
 # CONTENT HASHES
 # A hash file is rewritten only when the hash of its inputs changes, so a stage reruns on a
@@ -48,6 +59,18 @@ $(STAMPS)/global_place.hash: $(STAMPS)/floorplan.hash FORCE
 $(STAMPS)/place.hash: $(STAMPS)/global_place.hash FORCE
 	$(call content_hash,$(PLACE_INPUTS),CLOCK TREE)
 
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call content_hash,$(CTS_INPUTS),GLOBAL ROUTE)
+
+$(STAMPS)/global_route.hash: $(STAMPS)/cts.hash FORCE
+	$(call content_hash,$(GLOBAL_ROUTE_INPUTS),FINISH)
+
+$(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
+	$(call content_hash,$(ROUTE_INPUTS),FINISH)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call content_hash,$(FINAL_INPUTS),REPORTS)
+
 .PHONY: FORCE
 FORCE:
 
@@ -68,6 +91,23 @@ $(FLOW)/global_place.odb: $(STAMPS)/global_place.hash | $(FLOW)/floorplan.odb
 $(FLOW)/place.odb: $(STAMPS)/place.hash | $(FLOW)/global_place.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $@
+
+$(FLOW)/cts.odb: $(STAMPS)/cts.hash | $(FLOW)/place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(FLOW)/global_route.odb: $(STAMPS)/global_route.hash | $(FLOW)/cts.odb
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# The final stage writes 6_final.odb, .v, .def and .spef, and streams the GDS.
+$(FLOW)/final.odb: $(STAMPS)/final.hash | $(FLOW)/route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $@
 
 # REPORTS
 # The timing report takes under a minute and is written afresh on every call.
@@ -101,3 +141,47 @@ function:
 # The function checks of the sign-off, then the flow through global placement with its checks.
 test: function
 	bash .ci/flow.sh
+
+# SIGN-OFF
+# The whole run: the flow to GDS, the sign-off command over every group, mode and corner, and
+# the project's own checks on the final netlist and database. Every step runs even when one
+# before it fails, each writes its output to build/checks, and the target fails if any failed.
+SIGNOFF_OUT := build/signoff/sdigw
+CHECKS := build/checks
+NETLIST := $(RESULTS)/6_final.v
+SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
+OWN_CHECKS := scan-shift reset-x clock-report video-pairs final-floorplan
+
+signoff: final
+	@mkdir -p $(CHECKS)
+	$(MAKE) -k signoff-run $(OWN_CHECKS)
+
+.PHONY: signoff-run
+signoff-run:
+	@mkdir -p $(CHECKS)
+	signoff run signoff/sdigw.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.txt
+
+scan-shift: | signoff-run
+	python3 scripts/scan_shift.py $(NETLIST) 2>&1 | tee $(CHECKS)/scan_shift.txt
+
+reset-x:
+	python3 scripts/reset_x.py $(NETLIST) 2>&1 | tee $(CHECKS)/reset_x.txt
+
+# The clock scripts read the parasitics that the sign-off run extracted, one corner a session.
+clock-report: | signoff-run
+	@rm -f $(CHECKS)/clock_report.txt
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    SDIGW_CORNER=$$corner SDIGW_ODB=$(RESULTS)/6_final.odb SDIGW_SPEF=$(call SPEF,$$corner) \
+	        $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee -a $(CHECKS)/clock_report.txt || status=1; \
+	done; exit $${status:-0}
+
+video-pairs: | signoff-run
+	@rm -f $(CHECKS)/video_pairs.txt
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    SDIGW_CORNER=$$corner SDIGW_ODB=$(RESULTS)/6_final.odb SDIGW_SPEF=$(call SPEF,$$corner) \
+	        $(OPENROAD) scripts/video_pairs.tcl 2>&1 | tee -a $(CHECKS)/video_pairs.txt || status=1; \
+	done; exit $${status:-0}
+
+final-floorplan:
+	$(OPENROAD) -python scripts/check_floorplan.py --synth $(FLOW)/synth.odb --config flow/config.mk \
+	    $(RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/floorplan.txt

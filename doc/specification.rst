@@ -911,6 +911,64 @@ within 50 um of their pins. The east region holds the framers and link muxes, wi
 50 um of the east pins.
 
 
+Clock trees
+-----------
+
+Each functional clock has its tree built from its scan clock mux. The muxes sit at their clock pins: the clk_net
+mux on the west edge, and on the east edge the clk_vid port buffer, the divider with the logic ahead of its D pins,
+both divided clock buffers and the three video muxes. The port then drives a short wire, and a ``clkbuf_16`` at
+each mux drives the wire to the first buffer of its tree. The tree builder works only on the four mux outputs and
+``scan_clk``, because on the net from the clk_vid port buffer it would delay the divider by the whole clk_vid
+subtree to match it against the mux. On clk_net and clk_vid4 it builds one subtree for the SRAM clock pins and one
+for the registers and balances the two.
+
+The mean insertion delay at ss is counted from the clock edge at the port's driver, through the port net, and
+for clk_vid2 and clk_vid4 through the divider. It is measured at ss alone, because with the slow and the fast
+corner loaded together the divided clocks' latency mixes the two. Delay cells are then added between each mux and
+its tree until the mean reaches its target, 3.5 ns on clk_net and 3.8 ns on the video clocks. A tree that is
+already slower cannot be padded down. Where one video tree is slower than 3.8 ns, its mean becomes the target of
+all three, because hold at ff across the video crossings depends on the three means being equal.
+
+``scripts/clock_report.tcl`` reports, one corner a session, the mean, spread and skew of each clock, the port
+registers' offset from the mean and the skew between video clocks at every crossing flop pair.
+``scripts/video_pairs.tcl`` reports the worst setup and hold slack for every ordered pair of video clocks at ss
+and ff. ``make signoff`` runs both on the routed database with the parasitics that sign-off extracted.
+
+Scan
+----
+
+Every flop but the two divider flops is a scan flop, with ``scan_en`` on its scan enable. Eight chains are
+stitched by location after global placement. Chains 0 to 5 hold the clk_net flops and chains 6 and 7 the video
+flops, ordered clk_vid, clk_vid2, clk_vid4, so that each of them changes tree once. Each group is cut into
+stripes from west to east, which go to the chains in the order of their pins on the south edge. A chain walks
+north through the west half of its stripe and back south through the east half, so it starts and ends near its
+pins.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Trees
+     - Lockup latches
+   * - 0 to 5
+     - 1,918 or 1,919
+     - clk_net
+     - none
+   * - 6 and 7
+     - 706 and 707
+     - clk_vid, clk_vid2, clk_vid4
+     - one each
+
+Where a chain passes from one tree to the next, a ``dlxtn`` lockup latch on the clock of the flop before it holds
+that flop's output for half a ``scan_clk`` cycle, so skew between the trees cannot break hold in shift mode. No
+chain ends on the first stage of a synchronizer. Each ``scan_in`` drives the first flop's scan input and each
+``scan_out`` is driven from the last flop through the port buffer that synthesis left on the tied-off output.
+
+The SRAMs are not in the chains and are not protected in shift mode: their clock pins see ``scan_clk`` and their
+chip selects follow the shifted state, so shifting can write them. Their contents after a test are undefined.
+
+
 Unit interfaces
 ---------------
 

@@ -47,20 +47,37 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # The placer keeps the port buffers and fanout trees built at the floorplan.
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = flow/port_cells.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/tie_padding.tcl
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
+
+# Trees start at the four scan clock muxes. The short net from the clk_vid port buffer to the
+# divider and the clk_vid mux gets none, since the builder would delay the divider to match the
+# mux's whole subtree. Clusters of up to 30 sinks within 100 um take a level out of the clk_net tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 100 \
+    -clk_nets {clk_net_root clk_vid_root clk_vid2_root clk_vid4_root scan_clk}
 export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+
+# The flow's own antenna round has no ratio margin. flow/post_global_route.tcl repairs with one.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# FINISH
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 # REPORTS
 # The clock muxes sit ahead of the port budgets' reference pins, where report_checks -from
