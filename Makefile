@@ -185,3 +185,30 @@ video-pairs: | signoff-run
 final-floorplan:
 	$(OPENROAD) -python scripts/check_floorplan.py --synth $(FLOW)/synth.odb --config flow/config.mk \
 	    $(RESULTS)/6_final.odb 2>&1 | tee $(CHECKS)/floorplan.txt
+
+# HAND-OFF VIEWS
+# One openroad session a corner, since with several corners loaded the fast timing model takes
+# the slow clock-to-output. Each corner's parasitics are those of the last sign-off run, so the
+# views follow make signoff.
+VIEWS := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: views
+views:
+	for file in $(RESULTS)/6_final.odb $(NETLIST) $(RESULTS)/6_final.gds \
+	    $(foreach corner,$(VIEW_CORNERS),$(call SPEF,$(corner))); do \
+	    test -f $$file || { echo "views: $$file is missing, run make signoff first"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    lef=; \
+	    if [ $$corner = ss_100C_1v60 ]; then lef=$(VIEWS)/sdigw.lef; fi; \
+	    SDIGW_CORNER=$$corner SDIGW_ODB=$(RESULTS)/6_final.odb SDIGW_SPEF=$(call SPEF,$$corner) \
+	        SDIGW_LEF=$$lef SDIGW_LIB=$(VIEWS)/sdigw_$$corner.lib $(OPENROAD) scripts/views.tcl || exit 1; \
+	    cp $(call SPEF,$$corner) $(VIEWS)/sdigw_$$corner.spef; \
+	done
+	cp $(NETLIST) $(VIEWS)/sdigw.v
+	cp $(RESULTS)/6_final.gds $(VIEWS)/sdigw.gds
+	cp constraints/sdigw_func.sdc $(VIEWS)/sdigw_func.sdc
+	cp constraints/sdigw_shift.sdc $(VIEWS)/sdigw_shift.sdc

@@ -20,13 +20,26 @@ set muxes {
 }
 set plan [open $::env(SDIGW_PADDING_PLAN) w]
 
-proc pad_root {plan clock mux cell name} {
+# A cell goes after the mux's output X, or ahead of its scan clock input A1.
+proc pad_root {plan clock mux cell name {pin X}} {
     set inst [[ord::get_db_block] findInst $mux]
-    set root [[$inst findITerm X] getNet]
+    set net [[$inst findITerm $pin] getNet]
     lassign [$inst getLocation] x y
-    insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name $name \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts $plan [list $clock $mux $cell $name]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {$pin eq "X"} {
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -location $location
+    } else {
+        insert_buffer -net [$net getName] -load_pins [list $mux/$pin] -buffer_cell $cell \
+            -buffer_name $name -location $location
+    }
+    puts $plan [list $clock $mux $cell $name $pin]
+}
+
+# The arrival of a clock's rising edge at a pin, midway between early and late.
+proc arrival {clock pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [sta::time_sta_ui [lindex [dict values [dict get $times $clock]] 0]]
 }
 
 # ROOT DRIVERS
@@ -75,6 +88,38 @@ foreach {clock mux} $muxes {
     }
     puts [format "clock_padding: %-8s mean at ss %.3f ns before, %.3f after, target %.3f, padding %s" \
         $clock [dict get $before $clock] [mean_clock_arrival $clock] $target \
+        [expr {[llength $added] ? $added : "none"}]]
+}
+
+# SCAN CLOCK
+# In shift mode scan_clk enters each tree at its mux, and misses the port buffer and the divider
+# that the functional clock passes. Hold between the trees needs scan_clk to trail each
+# functional clock at the mux output by the same time. Delay cells ahead of each mux's scan input
+# bring every lag to within 0.1 ns of the largest.
+set lag {}
+foreach {clock mux} $muxes {
+    dict set lag $mux [expr {[arrival scan_clk $mux/X] - [arrival $clock $mux/X]}]
+}
+set largest [tcl::mathfunc::max {*}[dict values $lag]]
+foreach {clock mux} $muxes {
+    set added {}
+    for {set step 0} {$step < 24} {incr step} {
+        set deficit [expr {$largest - ([arrival scan_clk $mux/X] - [arrival $clock $mux/X])}]
+        if {$deficit < 0.1} {
+            break
+        }
+        set chosen [lindex $padding_cells end]
+        foreach {delay cell} $padding_cells {
+            if {$delay <= $deficit} {
+                set chosen $cell
+                break
+            }
+        }
+        pad_root $plan scan_clk $mux $chosen scan_clk_${clock}_padding_$step A1
+        lappend added [string map {sky130_fd_sc_hd__ {}} $chosen]
+    }
+    puts [format "clock_padding: scan_clk at the %-8s mux trails by %.3f ns before, %.3f after, padding %s" \
+        $clock [dict get $lag $mux] [expr {[arrival scan_clk $mux/X] - [arrival $clock $mux/X]}] \
         [expr {[llength $added] ? $added : "none"}]]
 }
 close $plan

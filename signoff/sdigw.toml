@@ -25,6 +25,18 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["u_bank*.u_sram/addr0*", "u_bank*.u_sram/addr1*", "u_bank*.u_sram/wmask0*"]
 reason = "The macro's Liberty asks for 0.04 ns on its address and mask pins, which no kit cell drives at any corner; the pins are held to the SDC's 0.75 ns instead."
 
+# FUNCTIONAL MODE
+# The scan ports carry nothing in this mode and get 40% of their chain's clock period outside the block.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.12]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.12]
+
 # SHIFT MODE
 # Every register shifts on scan_clk, and the functional clocks keep running. Their periods and
 # uncertainties are the functional ones. Ports are timed against scan_clk with 40% of its period
