@@ -34,7 +34,8 @@ GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/
 PLACE_INPUTS := $(STAMPS)/global_place.hash flow/tie_padding.tcl
 CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock_padding.tcl \
     flow/clock_padding_plan.tcl constraints/sdigw_flow.sdc
-GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl
+GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
+    flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.hash
 FINAL_INPUTS := $(STAMPS)/route.hash
 
@@ -96,8 +97,9 @@ $(FLOW)/cts.odb: $(STAMPS)/cts.hash | $(FLOW)/place.odb
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(RESULTS)/4_cts.odb $@
 
+# Global routing runs flow/global_route.tcl in the flow's environment (see that file).
 $(FLOW)/global_route.odb: $(STAMPS)/global_route.hash | $(FLOW)/cts.odb
-	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
 $(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb

@@ -969,6 +969,15 @@ The SRAMs are not in the chains and are not protected in shift mode: their clock
 chip selects follow the shifted state, so shifting can write them. Their contents after a test are undefined.
 
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass (runs/route-1.rst) on. That pass called for no RTL change: setup met at
+placement, and its misses lie in the clock trees, the hold repair and the routing of the floorplan. A later change
+to rtl/ needs a reason from a report, a review finding or a failing test, named in its commit and, for a design
+change, in the design review table.
+
+
 Unit interfaces
 ---------------
 

@@ -70,16 +70,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
-
-# The overflow that is left over the middle macro row after 30 rounds is handed to detailed
-# routing, which has the real tracks.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -allow_congestion
-
-# The flow's own antenna round has no ratio margin. flow/post_global_route.tcl repairs with one.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# flow/global_route.tcl runs this stage, with flow/pre_global_route.tcl and flow/post_global_route.tcl.
 
 # FINISH
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

@@ -8,3 +8,15 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.00
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00
+
+# CLOCK NET RULES
+# The tree's double-spaced rules take tracks from the crossings over the middle macro row, and
+# global routing drops them one net per 30 rounds once it is congested. They are dropped here.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "pre_global_route.tcl: non-default rules taken off $ruled nets"

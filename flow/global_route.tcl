@@ -1,0 +1,18 @@
+# The flow's own step routes incrementally after repair and after power recovery, and those
+# rounds take no -allow_congestion, so they stop on the overflow that this floorplan leaves over
+# the middle macro row. This step routes once, repairs antennas and writes the result.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source flow/pre_global_route.tcl
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+source flow/post_global_route.tcl
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
