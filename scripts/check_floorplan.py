@@ -313,34 +313,41 @@ def clock_tree(net, trees):
 # The scan inputs and lockup latches that a net reaches, through buffers.
 def scan_loads(net):
     found = []
+    nets = [net]
     for _ in range(32):
-        if net is None:
-            return found
-        onward = None
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
+        onward = []
+        for net in nets:
+            if net is None:
                 continue
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            if pin == "SCD" or (pin == "D" and LOCKUP in inst.getMaster().getName()):
-                found.append(inst)
-            elif re.search(BUFFERS, inst.getMaster().getName()):
-                onward = inst.findITerm("X").getNet()
-        net = onward
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if pin == "SCD" or (pin == "D" and LOCKUP in inst.getMaster().getName()):
+                    found.append(inst)
+                elif re.search(BUFFERS, inst.getMaster().getName()):
+                    onward.append(inst.findITerm("X").getNet())
+        if not onward:
+            break
+        nets = onward
     return found
 
 
 # The scan_out port that a net reaches, through buffers, or None.
 def scan_port(net):
+    nets = [net]
     for _ in range(32):
-        if net is None:
-            return None
-        ports = [bterm.getName() for bterm in net.getBTerms() if glob("scan_out*", bterm.getName())]
-        if ports:
-            return ports[0]
-        buffers = [iterm.getInst() for iterm in net.getITerms()
-                   if iterm.isInputSignal() and re.search(BUFFERS, iterm.getInst().getMaster().getName())]
-        net = buffers[0].findITerm("X").getNet() if buffers else None
+        onward = []
+        for net in nets:
+            if net is None:
+                continue
+            ports = [bterm.getName() for bterm in net.getBTerms() if glob("scan_out*", bterm.getName())]
+            if ports:
+                return ports[0]
+            onward += [iterm.getInst().findITerm("X").getNet() for iterm in net.getITerms()
+                       if iterm.isInputSignal() and re.search(BUFFERS, iterm.getInst().getMaster().getName())]
+        nets = onward
     return None
 
 
