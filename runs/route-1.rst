@@ -57,6 +57,53 @@ In shift mode ``scan_clk`` reached the clk_vid2 and clk_vid4 muxes 1.3 ns earlie
 clock, than the clk_net mux, because it misses the divider. Delay cells ahead of each mux's scan input now bring
 those lags within 0.1 ns of each other (3.779 to 3.812 ns in route 1c).
 
+On the database after the tree of route 1b, with parasitics estimated from placement, ``scripts/clock_report.tcl``
+at ss gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks (SRAM pins)
+     - Mean (ns)
+     - Min (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - clk_net
+     - 11,520 (10)
+     - 4.393
+     - 2.370
+     - 4.637
+     - 2.267
+   * - clk_vid
+     - 374 (0)
+     - 4.863
+     - 0.277
+     - 4.976
+     - 4.699
+   * - clk_vid2
+     - 472 (0)
+     - 4.956
+     - 4.853
+     - 5.097
+     - 0.244
+   * - clk_vid4
+     - 581 (10)
+     - 4.917
+     - 3.777
+     - 5.096
+     - 1.318
+
+The west port registers lie within 0.280 ns of the clk_net mean (limit 0.3) and the worst skew at the 1,650 video
+crossing flop pairs is 0.242 ns (limit 0.6), both passes. The SRAM clock pins, which the tree builder clocks
+early on their own subtree, set the skew of clk_net and clk_vid4, and one clk_vid sink at 0.277 ns sets that of
+clk_vid. Neither was looked into further in this run. Timing on the same database, one corner a session with
+estimated parasitics: setup WNS +0.739 ns at ss in ``func`` (``u_slice_write.head[328]``), hold +0.303 ns at ss
+and +0.050 ns at ff in ``func``, and hold -0.349 ns at ss and -0.138 ns at ff in ``shift``
+(``u_reference.media_time[31]`` enable and ``u_config_crossing.u_request_sync.stage1``). The scan-shift
+simulation passed on all eight chains and the four-state reset simulation on all three output groups, both on
+a netlist written from that database.
+
 Hold repair
 -----------
 
@@ -104,7 +151,54 @@ read strip, whose enables come from the write strip::
     _32108_   _69190_ (1939, 1281)  ->  _69191_ (1810, 753)
     net8493   wire8494 (1996, 1281) ->  u_slice_write.slot[2][393] SCD (1992, 827)
 
-Global routing now gets the full capacity of met2 to met4, and any overflow left after 30 rounds is handed to
-detailed routing (``-allow_congestion``), which departs from the rule of routing only without overflow. Keeping
-the write side's registers out of the read strip, and a fourth strip for the north row's reads, are the causes
-to remove in the next floorplan.
+Global routing now gets the full capacity of met2 to met4, and the clock nets' double-spaced rules are dropped
+before it (31 nets). Global routing itself drops them one net per 30 rounds once it is congested, which in route
+1c had started a third set of 30 rounds. Without the rules, route 1d reached these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+     - final, after layer assignment
+   * - Overflow
+     - 8,475
+     - 1,392
+     - 156
+     - 49
+     - 19
+     - 271 (met2 4, met3 242, met4 25)
+
+The overflow that layer assignment leaves stopped every later step. The flow's global routing step reroutes
+incrementally after repair and after power recovery without ``-allow_congestion``, and failed there twice
+(``GRT-0116``), once after 38 minutes of ``repair_design`` on global-route parasitics that found 1,165 slew and
+112 capacitance violations. ``flow/global_route.tcl`` now routes once, with ``-allow_congestion``, and repairs
+antennas (five rounds, 269 violations down to 11 nets, 2,700 diodes). The flow's detailed routing step then
+refused the result (no global routes read back from the database), and ``flow/detail_route.tcl``, which reads the
+guides directly, stopped at once::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+So detailed routing starts only without overflow, as the tool itself enforces. Two global routes with 60 rounds
+were then run side by side. With met1 at 0.2 (route 1e) the overflow fell to 15 after 30 rounds and to none in
+the final report, and antenna repair left 6 nets over the ratio with its 30% margin. With met1 at 0.5 it stood
+at 930 after 20 rounds and was stopped. Route 1e ran at 6 threads in a scratch folder with the committed
+settings and was copied into the flow's folder, so a rebuild at the flow's 8 threads can differ in detail.
+Detailed routing of route 1e was started from it.
+
+In ``runs/runs.csv`` the overflow of the route rows is global routing's count of overflowing resources, where the
+placement rows give the placer's density overflow. WNS and hold there are the estimates above.
+
+.. image:: route-1.png
+
+The picture is the database after the tree. Cells crowd the west region, the west half of the write strip and
+the middle of the read strip, while the east half of both strips, the top and bottom strips and the east region
+stay nearly empty.
+
+The causes to remove in the next floorplan are the write side's registers in the read strip and the north row's
+read data crossing the middle row. A fourth strip for the north row's reads, or the play-out split between the
+top and read strips, would take that bus off the middle row.
