@@ -36,7 +36,7 @@ CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock
     flow/clock_padding_plan.tcl constraints/sdigw_flow.sdc
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
     flow/post_global_route.tcl
-ROUTE_INPUTS := $(STAMPS)/global_route.hash
+ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl
 FINAL_INPUTS := $(STAMPS)/route.hash
 
 # CONTENT HASHES
@@ -102,8 +102,10 @@ $(FLOW)/global_route.odb: $(STAMPS)/global_route.hash | $(FLOW)/cts.odb
 	$(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
+# Detailed routing runs flow/detail_route.tcl in the flow's environment (see that file).
 $(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 # The final stage writes 6_final.odb, .v, .def and .spef, and streams the GDS.

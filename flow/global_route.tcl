@@ -7,7 +7,7 @@ source flow/pre_global_route.tcl
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+    -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

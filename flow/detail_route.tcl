@@ -1,0 +1,19 @@
+# The flow's own step stops unless global routing ended without overflow. Global routing here
+# hands the overflow over the middle macro row on (flow/global_route.tcl), and detailed routing
+# reads its guides from the database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$arguments
+
+# ANTENNAS
+# Up to five rounds of diodes, each followed by a detailed route of what changed.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
