@@ -15,7 +15,7 @@ yet and no sign-off figure stands below.
 ## Targets and results
 
 Figures come from route 1b, built from commit 0dee047, and the global routing row from route 1e, built from
-the commit that adds it. Timing and clock figures are estimates on the database after clock tree
+commit b4f22a6. Timing and clock figures are estimates on the database after clock tree
 synthesis (route 1b), one corner a session, with parasitics estimated from placement, since nothing has been
 extracted from a routed layout yet. SRAM arcs come from a typical-only view and carry the 10% derate.
 
