@@ -55,16 +55,16 @@ names the test or run that covers it.
      - Reset synchronizers on the scan chains reset their whole domain each time a 0 is shifted through the
        second stage.
      - The reset synchronizer passes its reset pin through while ``scan_mode`` is 1.
-     - ``scripts/scan_shift.py`` in ``make signoff``: a pattern shifted through all eight chains of the final
-       netlist in shift mode
+     - ``scripts/scan_shift.py`` in ``make signoff``: a pattern shifted through all eight chains in shift mode.
+       Passed on the netlist after the tree (runs/route-1.rst), not yet on a routed one
    * - R7
      - serious
      - The clk_vid4 far sink at ss adds up to about 4.9 ns through a second mux and a divider with reset, so a
        3.8 ns mean with 0.6 ns skew is out of reach.
      - Divider clocked from the port buffer ahead of the scan mux, plain flops with synchronous clear, a read strip
        trunk of about 2.3 mm.
-     - ``scripts/clock_report.tcl`` in ``make signoff``: insertion delay, skew and crossing skew of the routed
-       design at ss, tt and ff
+     - ``scripts/clock_report.tcl`` in ``make signoff``: insertion delay, skew and crossing skew at ss, tt and ff.
+       Run after the tree with estimated parasitics (runs/route-1.rst): the 3.8 ns mean is missed
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -75,7 +75,7 @@ names the test or run that covers it.
      - moderate
      - A generated clock on a divider flop's own output crashes the tree builder.
      - Generated clocks on a clock buffer after each divider flop.
-     - ``make cts`` on the full design
+     - ``make cts`` on the full design (route 1)
    * - R10
      - moderate
      - A Gray-coded pair and row count flips several bits at its wraps and jumps at a video reset, so the write side
@@ -93,7 +93,8 @@ names the test or run that covers it.
      - Port registers targeted at 0.5 ns from the mean at ss leave no margin against the 0.5 ns sign-off bar at
        every corner.
      - Target 0.3 ns, measured at ss, tt and ff.
-     - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff
+     - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff. Run after the
+       tree at ss with estimated parasitics: 0.280 ns
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
