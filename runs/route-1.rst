@@ -188,7 +188,17 @@ were then run side by side. With met1 at 0.2 (route 1e) the overflow fell to 15 
 the final report, and antenna repair left 6 nets over the ratio with its 30% margin. With met1 at 0.5 it stood
 at 930 after 20 rounds and was stopped. Route 1e ran at 6 threads in a scratch folder with the committed
 settings and was copied into the flow's folder, so a rebuild at the flow's 8 threads can differ in detail.
-Detailed routing of route 1e was started from it.
+Detailed routing of route 1e was started from it with ``flow/detail_route.tcl`` at 8 threads. Its first pass
+took 24 minutes and left 118,917 violations, most of them shorts on met1 to met3::
+
+    [INFO DRT-0199]   Number of violations = 118917.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   met4
+    Metal Spacing        0      0  11091      0   5821      0   4968     17
+    Short                0     11  51664    113  19222      8  15343    916
+
+The run was still in its second pass when this record was written. Its outcome, the GDS and the sign-off run
+are not part of this record. A first pass with that many shorts on the lower layers points at local crowding
+as much as at the crossings, which the cell densities of 60% and more in the strips agree with.
 
 In ``runs/runs.csv`` the overflow of the route rows is global routing's count of overflowing resources, where the
 placement rows give the placer's density overflow. WNS and hold there are the estimates above.

@@ -68,7 +68,8 @@ Open:
 
 - Detailed routing, the GDS and a whole `make signoff` run. The targets `make route`, `make final`, `make signoff`
   and `make views` exist but have not completed, so no sign-off, scan-shift, clock or pair figure of a routed
-  design exists, and signoff/pending is empty for that reason.
+  design exists, and signoff/pending is empty for that reason. The first pass of detailed routing of route 1e
+  left 118,917 violations, most of them shorts on met1 to met3 (runs/route-1.rst).
 - Insertion delay: 4.39 ns on clk_net and about 4.9 ns on the video clocks at ss, against 3.5 and 3.8 ns. The
   trees have eight to nine levels of `clkbuf_16` at about 0.4 ns each.
 - Skew: the SRAM clock pins sit on their own subtree and arrive 2 ns before the clk_net registers and 1.1 ns
