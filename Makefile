@@ -29,7 +29,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/sdigw_flow.sdc constrai
     scripts/sram_views.py
 FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/pins.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
-GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/port_cells.tcl \
+GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/fences.tcl flow/post_global_place.tcl flow/port_cells.tcl \
     flow/scan_stitch.tcl
 PLACE_INPUTS := $(STAMPS)/global_place.hash flow/tie_padding.tcl
 CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock_padding.tcl \

@@ -907,9 +907,26 @@ south rows are R0 and the middle row MX. The north and middle rows face their wr
 the middle and south rows face their read pins into one read strip, the north row reads into a top strip and the
 south row writes from a bottom strip.
 
+The macros' obstructions cover met1 to met4, so no signal passes over a macro. A net from one side of a row to the
+other goes through a 60 um channel or around the end of the row, and the floorplan keeps such nets few.
+
+The play-out reads banks b and b + 5 in the same cycle and selects one of the two for each link word. The banks
+stand so that both banks of a pair face one strip where the rows allow it. Banks 0 and 5 read into the top strip
+from the north row, and banks 2, 3 and 4 in the middle row read into the read strip with banks 7, 8 and 9 of the
+south row. Banks 1 and 6 stand at the east end of the north and middle rows, and their selection sits in the east
+region between them.
+
 The west region holds the ingress, parser, config, tracker and realigner, with the capture and ``rx_ready`` flops
 within 50 um of their pins. The east region holds the framers and link muxes, with their output registers within
 50 um of the east pins.
+
+Global placement is fenced by clock domain. The video domain's cells go into three rectangles, each free of
+macros: the read strip (play-out), the top strip (reference capture and the selection of banks 0 and 5) and the
+east region (framers, link muxes and the selection of banks 1 and 6). Every clk_net cell is placed outside them.
+A cell that feeds both domains, such as the scan enable tree, belongs to neither fence. The fences are removed
+after global placement, so that clock, repair and hold buffers are placed freely. Without them the placer had
+spread write-side registers into the read strip and play-out logic into the write strip, which put about 500 nets
+across the middle row.
 
 
 Clock trees

@@ -1,6 +1,6 @@
 export DESIGN_NAME = sdigw
 export PLATFORM = sky130hd
-export NUM_CORES = 8
+export NUM_CORES = 6
 
 # SOURCES
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
@@ -53,6 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The placer keeps the port buffers and fanout trees built at the floorplan.
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = flow/fences.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
 

@@ -1,6 +1,6 @@
-# The flow's own step stops unless global routing ended without overflow. Global routing here
-# hands the overflow over the middle macro row on (flow/global_route.tcl), and detailed routing
-# reads its guides from the database.
+# The flow's own step reads global routes that its own global routing step left in memory, and
+# finds none in the database that flow/global_route.tcl writes. This step reads the guides from
+# that database. Detailed routing refuses guides with overflow (DRT-0352).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]

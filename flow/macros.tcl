@@ -65,19 +65,26 @@ if {$south_top - $height - $core_south < 20.0} {
 # axis. The north and middle rows then face their write pins into the strip between them,
 # and the middle and south rows their read pins. No macro is turned, so the met4 supply bars
 # stay vertical and every met5 strap crosses them.
+#
+# The play-out reads banks b and b + 5 together and selects one of the two for each link
+# word, so each such pair faces one strip and its selection needs no net across a macro row.
+# The pair of banks 0 and 5 reads into the top strip, and banks 2 to 4 and 7 to 9 into the
+# read strip. Banks 1 and 6 stand at the east end of their rows and meet through the east
+# region.
 set rows [list \
-    [list R0 $north_top  {1 2 3}] \
-    [list MX $middle_top {0 1 2 3}] \
-    [list R0 $south_top  {1 2 3}]]
-set index 0
+    [list R0 $north_top  {1 2 3}   {0 5 1}] \
+    [list MX $middle_top {0 1 2 3} {2 3 4 6}] \
+    [list R0 $south_top  {1 2 3}   {7 8 9}]]
 foreach row $rows {
-    lassign $row orientation top row_columns
-    foreach column $row_columns {
-        set name [lindex $sram_names $index]
+    lassign $row orientation top row_columns banks
+    foreach column $row_columns bank $banks {
+        set name [lsearch -inline -regexp $sram_names "^u_bank${bank}\\."]
+        if {$name eq ""} {
+            error "macros.tcl: no SRAM for bank $bank"
+        }
         place_macro -macro_name $name -orientation $orientation -exact \
             -location [list [lindex $columns $column] [expr {$top - $height}]]
         [$block findInst $name] setPlacementStatus FIRM
-        incr index
     }
 }
 
@@ -86,7 +93,7 @@ foreach row $rows {
 # router needs. Repair buffers may still be placed there.
 set halo 10.0
 foreach row $rows {
-    lassign $row orientation top row_columns
+    lassign $row orientation top row_columns banks
     foreach column [lrange $row_columns 1 end] {
         set west_edge [expr {[lindex $columns [expr {$column - 1}]] + $width + $halo}]
         set east_edge [expr {[lindex $columns $column] - $halo}]
