@@ -64,7 +64,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call content_hash,$(CTS_INPUTS),GLOBAL ROUTE)
 
 $(STAMPS)/global_route.hash: $(STAMPS)/cts.hash FORCE
-	$(call content_hash,$(GLOBAL_ROUTE_INPUTS),FINISH)
+	$(call content_hash,$(GLOBAL_ROUTE_INPUTS),DETAILED ROUTE)
 
 $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
 	$(call content_hash,$(ROUTE_INPUTS),FINISH)
