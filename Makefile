@@ -160,10 +160,13 @@ signoff: final
 	@mkdir -p $(CHECKS)
 	$(MAKE) -k signoff-run $(OWN_CHECKS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-run
 signoff-run:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/sdigw.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.txt
+	signoff run signoff/sdigw.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.txt
 
 scan-shift: | signoff-run
 	python3 scripts/scan_shift.py $(NETLIST) 2>&1 | tee $(CHECKS)/scan_shift.txt

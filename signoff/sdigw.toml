@@ -1,6 +1,9 @@
 include = "signoff/sdigw.limits.toml"
 design = "design.json"
 
+# About 70,000 placed cells and ten SRAMs on 7.4 mm2 take longer than the default time-outs allow.
+patience = 2
+
 [files]
 synth = "build/flow/results/sky130hd/sdigw/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/sdigw/base/6_final.odb"
