@@ -64,7 +64,8 @@ names the test or run that covers it.
      - Divider clocked from the port buffer ahead of the scan mux, plain flops with synchronous clear, a read strip
        trunk of about 2.3 mm.
      - ``scripts/clock_report.tcl`` in ``make signoff``: insertion delay, skew and crossing skew at ss, tt and ff.
-       Run after the tree with estimated parasitics (runs/route-1.rst): the 3.8 ns mean is missed
+       Run after the tree with estimated parasitics (runs/route-1.rst, runs/route-2.rst): the 3.8 ns mean is
+       missed
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -75,7 +76,7 @@ names the test or run that covers it.
      - moderate
      - A generated clock on a divider flop's own output crashes the tree builder.
      - Generated clocks on a clock buffer after each divider flop.
-     - ``make cts`` on the full design (route 1)
+     - ``make cts`` on the full design (routes 1 and 2)
    * - R10
      - moderate
      - A Gray-coded pair and row count flips several bits at its wraps and jumps at a video reset, so the write side
@@ -94,7 +95,8 @@ names the test or run that covers it.
        every corner.
      - Target 0.3 ns, measured at ss, tt and ff.
      - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff. Run after the
-       tree at ss with estimated parasitics: 0.280 ns
+       tree at ss with estimated parasitics: 0.280 ns in route 1, 0.577 ns in route 2. The sign-off clocks check
+       on the routed route 2 read 0.778 ns at ss
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line

@@ -7,3 +7,8 @@ route-1a,global route (stopped),0.295,0.000,,52673,,
 route-1b,global route (stopped),0.739,0.000,0.050,5760,,821144
 route-1d,global route (overflow left),0.739,0.000,0.050,271,,821144
 route-1e,global route,0.739,0.000,0.050,0,,821144
+route-1e-dr,detailed route round 1 (stopped),0.739,0.000,0.050,0,81411,821144
+route-2,global route,0.020,0.000,0.051,0,,839206
+route-2e,global route (stopped),,,,2765,,
+route-2f,global route,,,,0,,806701
+route-2-dr,detailed route (rounds 0 to 3),-1.870,-16.380,-0.630,0,23789,839206

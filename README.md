@@ -5,39 +5,46 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Design after clock tree synthesis, route 1](runs/route-1.png)
+![Routed database of route 2](runs/route-2.png)
 
-**The design is not signed off, and has not been routed in detail yet.** The first full pass (runs/route-1.rst)
-has taken it through scan stitching, clock tree synthesis and global routing, which now ends without overflow.
-Detailed routing, the GDS and a whole `make signoff` run have not completed, so signoff/pending holds no rows
-yet and no sign-off figure stands below.
+**The design is not signed off, and its detailed route is not clean.** Route 2 (runs/route-2.rst) took the full
+design through a new floorplan, clock tree synthesis, global routing without overflow and four rounds of
+detailed routing, which left 23,789 violations. The GDS and the first whole sign-off run come from that database. The sign-off command passed lock, design, size, bench, coverage, mutants, structure, equiv,
+crossings, placement, macros, grid, parasitics, corners, power, ir, sdc, constrained and exceptions, and failed
+gatesim, rtl, routing, antenna, electrical, slack and clocks. Every miss stands in signoff/pending with its
+figure. The deck checks (drc, lvs), the project's own checks and the verdict of that run were still running when
+this was written.
 
 ## Targets and results
 
-Figures come from route 1b, built from commit 0dee047, and the global routing row from route 1e, built from
-commit b4f22a6. Timing and clock figures are estimates on the database after clock tree
-synthesis (route 1b), one corner a session, with parasitics estimated from placement, since nothing has been
-extracted from a routed layout yet. SRAM arcs come from a typical-only view and carry the 10% derate.
+Figures come from route 2, built from commit 0236b21. Sign-off figures are from `make signoff` on the routed
+database, with parasitics extracted from it. Clock figures marked as estimates come from `scripts/clock_report.tcl`
+on the database after the tree, at ss, with parasitics estimated from placement. SRAM arcs come from a typical-only view
+and carry the 10% derate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Ingress throughput | 1000 beats per 1000 offered | 1000 | bench run `workload` |
 | Play-out throughput | 16000 pixels per 1000 active clk_vid4 cycles | 16000 | bench run `workload` |
 | Play-out latency | at most 8 clk_vid4 cycles | 23 clk_vid cycles from sync to pins, under 4 clk_vid4 cycles from read issue | bench run `workload`, specification (Latency) |
-| Standard cells | about 38,000 (ceiling 76,000) | 50,834 after synthesis (SRAMs included), `TRACKER_ENTRIES` 8 | runs/synthesis-1.rst |
+| Standard cells | about 38,000 (ceiling 76,000) | 50,834 after synthesis (SRAMs included), 65,786 after the tree | runs/synthesis-1.rst, runs/route-2.rst |
 | Starting utilization | 46% at 1.6:1 | 46.0%, core 3,427 x 2,141 um | floorplan log, `IFP-0104` |
-| Setup at ss, `func` | positive | +0.739 ns, estimate after the tree | runs/route-1.rst |
-| Hold at ss and ff, `func` | positive | +0.303 and +0.050 ns, estimate after the tree | runs/route-1.rst |
-| Hold at ss and ff, `shift` | positive | -0.349 and -0.138 ns, estimate after the tree | runs/route-1.rst |
-| clk_net insertion delay at ss | 3.5 ns | 4.393 ns | `scripts/clock_report.tcl`, runs/route-1.rst |
-| Video clocks' insertion delay at ss | 3.8 ns | 4.863 to 4.956 ns | `scripts/clock_report.tcl`, runs/route-1.rst |
-| Skew within a clock | 0.6 ns | clk_vid2 0.244 ns; clk_net 2.267, clk_vid4 1.318 (SRAM clock pins early), clk_vid 4.699 (one sink) | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossings | 0.6 ns | 0.242 ns over 1,650 flop pairs | `scripts/clock_report.tcl` |
-| West port registers from the clk_net mean | 0.3 ns at ss, tt, ff | 0.280 ns at ss (tt and ff not run after the tree) | `scripts/clock_report.tcl` |
-| Scan chains | 8, balanced, shift through all | 6 x 1,918 or 1,919 and 706, 707 flops, all shift correctly | `scripts/check_floorplan.py`, `scripts/scan_shift.py` |
-| Global routing | no overflow | none after 60 rounds (route 1e) | runs/route-1.rst |
-| Slack per video clock pair, routed | all positive | not measured on a routed design | |
-| Static IR drop, DRC, LVS, antennas | 3% per rail, clean | not run | |
+| Setup at ss, `func` | positive | -1.870 ns, 21 endpoints | sign-off slack |
+| Hold at ss and ff, `func` and `shift` | positive | -0.630 and -0.270 ns, 4 to 7 endpoints | sign-off slack |
+| Output hold in `shift` | positive | -0.344 ns at ss, 52 of 123 SDI outputs | sign-off slack |
+| clk_net insertion delay at ss | 3.5 ns | 4.919 ns, estimate | `scripts/clock_report.tcl` |
+| Video clocks' insertion delay at ss | 3.8 ns | 4.577 to 4.778 ns, estimate | `scripts/clock_report.tcl` |
+| Skew within a clock | 0.6 ns | clk_vid2 0.318 ns; clk_net 3.217, clk_vid4 1.211 (SRAM clock pins early), clk_vid 4.521 (one sink), estimates | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossings | 0.6 ns | 0.532 ns over 1,650 flop pairs, estimate | `scripts/clock_report.tcl` |
+| Port registers from their clock's mean | 0.3 ns at ss, tt, ff | clk_net 0.778 ns (`st_data[25]`), clk_vid 0.986 ns at ss | sign-off clocks |
+| Scan chains | 8, balanced, shift through all | 6 x 1,918 or 1,919 and 706, 707 flops | `scripts/check_floorplan.py` |
+| Global routing | no overflow | none (route 2) | runs/route-2.rst |
+| Detailed routing | clean | 23,789 violations after four rounds | runs/route-2.rst |
+| Antennas | clean | 419 nets over the ratio | sign-off antenna |
+| Static IR drop | 3% per rail | 0.05% (VDD), 0.04% (VSS), with the grid fed over every met5 pin | sign-off ir |
+| Slew and capacitance | Liberty and SDC limits | 8,483 slew and 73 capacitance misses at ss | sign-off electrical |
+| Slack per video clock pair, routed | all positive | not yet read on the routed design | |
+| DRC, LVS | clean | running at this writing | |
 
 The die is 3,436.045 x 2,150.530 um (7.389 mm2) and the core 3,427.460 x 2,140.640 um (7.337 mm2), with a margin
 of 4 um. By the plan's definition (standard-cell area after synthesis plus macro area, over the core) the
@@ -59,31 +66,35 @@ Closed:
 - Murphi models of the tracker and buffer windows (`make model`, 23 checks, outside CI).
 - Constraints for `func` and `shift`, the early sign-off run and the floorplan and scan check on the placed
   database, in CI.
-- Eight scan chains stitched by location, with lockup latches between trees. The scan-shift simulation and the
-  four-state reset simulation pass on the netlist after the tree.
+- Eight scan chains stitched by location, with lockup latches between trees.
 - Clock roots at their pins, padding towards the insertion targets, and the scan clock balanced between trees.
-- Global routing without overflow.
+- Floorplan with bank pairs facing one strip and the video domain fenced during global placement. Global
+  routing ends without overflow.
 
 Open:
 
-- Detailed routing, the GDS and a whole `make signoff` run. The targets `make route`, `make final`, `make signoff`
-  and `make views` exist but have not completed, so no sign-off, scan-shift, clock or pair figure of a routed
-  design exists, and signoff/pending is empty for that reason. The first pass of detailed routing of route 1e
-  left 118,917 violations, most of them shorts on met1 to met3 (runs/route-1.rst).
-- Insertion delay: 4.39 ns on clk_net and about 4.9 ns on the video clocks at ss, against 3.5 and 3.8 ns. The
+- Detailed routing is not clean: 23,789 violations after four rounds, most of them shorts on met1 to met3. The
+  route was stopped by the flow's limit while its last round still removed two thirds of what was left. Global
+  routing ends without overflow only with the full capacity of met2 to met4 and 80% of met1, and every margin
+  that would leave detailed routing more room overflowed in the middle row's channels, the write strip or the
+  east region (runs/route-2.rst). The floorplan needs more room there.
+- Gate-level simulation: 20 of 22 bench runs fail on the synthesized and the final netlist with one wrong link 1
+  word each, and the sign-off's RTL comparison finds 1,525 registers whose next state differs from the RTL. The
+  RTL passes every run and the final netlist is proved equal to the synthesized one, so the difference lies
+  between the RTL and synthesis. It has not been diagnosed.
+- Slew, capacitance, antennas and the last hold misses wait for a clean route and the repair after it.
+- Hold repair after the tree: `flow/post_cts.tcl` read the flow's SDC again without `::clock_tree_built`, which
+  left clk_vid2 and clk_vid4 ideal, so the repair saw 3,067 hold endpoints and inserted 3,585 buffers. With the
+  flag set it sees 307 and inserts 341 (runs/route-2.rst). The fix is committed after the route 2 databases
+  were built and has run through clock tree synthesis only.
+- Insertion delay: 4.92 ns on clk_net and 4.58 to 4.78 ns on the video clocks at ss, against 3.5 and 3.8 ns. The
   trees have eight to nine levels of `clkbuf_16` at about 0.4 ns each.
-- Skew: the SRAM clock pins sit on their own subtree and arrive 2 ns before the clk_net registers and 1.1 ns
-  before the clk_vid4 registers. One clk_vid sink arrives at 0.28 ns and has not been identified.
-- Hold repair: after the tree the flow repairs 3,049 endpoints with 3,652 buffers, where sessions at ff alone
-  find 315 to 522 on the same database. The cause is not found (runs/route-1.rst).
-- Shift-mode hold misses of up to 0.35 ns after the tree, to be repaired after routing.
+- Skew: the SRAM clock pins sit on their own subtree and arrive about 2.5 ns before the clk_net registers and
+  1 ns before the clk_vid4 registers, and one clk_vid sink arrives at 0.29 ns. The status registers on the south
+  edge arrive 0.58 ns before the clk_net mean.
 - The global routing step skips the repair after routing, which found 1,165 slew and 112 capacitance violations
   on global-route parasitics in an earlier run.
-- Floorplan: the north row's read data and the write side's registers that the placer put in the read strip
-  cross the middle macro row, where only met4 passes over a macro. The east half of both strips, the top and
-  bottom strips and the east region stay nearly empty.
 - Scan shifting writes the SRAMs, whose chip selects are not gated in shift mode.
-
 - The Murphi buffer-window model keeps a ring-order clearing pointer, while the RTL clears in window order and
   passes over rows past their upper edge. The bench covers the RTL's rule, and the model has not been updated.
 - After a frame-start message in active video, the clearing pointer catches up at about 2.2 cycles per step, and
