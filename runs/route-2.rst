@@ -228,7 +228,11 @@ Worst setup path at ss in ``func``::
 The gate-level failure is new to this run, since CI runs the bench on the RTL only. Every failing run reports one
 wrong word on link 1 (for example ``segment 0 word 19826 link 1 is 10200, expected ab761``). The synthesized
 netlist fails as the final one does, and equiv proved the two equal, so the difference lies between the RTL and
-synthesis, which the rtl check's 1,525 registers point at too. It was not diagnosed in this run. The deck checks
+synthesis. The wrong word is black (``10200``) in every start, while the expected word follows the start state
+of the SRAM model: ``ab761``, ``9aba7`` and ``940f7`` for the three random starts and ``fffff`` for all ones. So
+the reference expected a row that was never written or cleared, which the netlist played as cleared. Of the
+rtl check's 1,525 registers, 883 are unmatched names, most in ``u_realigner`` (``beat_slot``, ``descriptor_slot``),
+and 642 differ, so name matching may account for part of that count. Neither was diagnosed further in this run. The deck checks
 (drc and lvs) and the project's own checks were still running when this record was written, so their results
 are not part of it.
 

@@ -81,7 +81,8 @@ Open:
 - Gate-level simulation: 20 of 22 bench runs fail on the synthesized and the final netlist with one wrong link 1
   word each, and the sign-off's RTL comparison finds 1,525 registers whose next state differs from the RTL. The
   RTL passes every run and the final netlist is proved equal to the synthesized one, so the difference lies
-  between the RTL and synthesis. It has not been diagnosed.
+  between the RTL and synthesis. The netlist plays black where the reference expects a row that was never
+  written or cleared (runs/route-2.rst). It has not been diagnosed further.
 - Slew, capacitance, antennas and the last hold misses wait for a clean route and the repair after it.
 - Hold repair after the tree: `flow/post_cts.tcl` read the flow's SDC again without `::clock_tree_built`, which
   left clk_vid2 and clk_vid4 ideal, so the repair saw 3,067 hold endpoints and inserted 3,585 buffers. With the
