@@ -220,6 +220,47 @@ are from its report, with parasitics extracted from the routed database:
      - 13 of 19
      - port registers 0.986 ns (clk_vid) and 0.778 ns (clk_net) from the mean at ss, clock slew 1.32 ns at tt
 
+Worst slack per mode and corner, from the sign-off's timing sessions (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Endpoint
+     - Hold
+     - Endpoint
+   * - ``func`` ss
+     - -1.870
+     - ``u_slice_write.remainder[19]``
+     - -0.630
+     - ``u_link_mux2.delayed3[8]``
+   * - ``func`` tt
+     - 2.551
+     - ``u_ingress.beat_data[127]``
+     - -0.448
+     - ``u_link_mux2.delayed3[8]``
+   * - ``func`` ff
+     - 3.093
+     - ``u_ingress.beat_data[127]``
+     - -0.270
+     - ``u_link_mux2.delayed3[8]``
+   * - ``shift`` ss
+     - 13.732
+     - ``scan_lockup_6_0``
+     - -0.630
+     - ``u_link_mux2.delayed3[8]``
+   * - ``shift`` tt
+     - 16.026
+     - ``u_playout.link_words[55]``
+     - -0.448
+     - ``u_link_mux2.delayed3[8]``
+   * - ``shift`` ff
+     - 16.782
+     - ``u_playout.link_words[54]``
+     - -0.270
+     - ``u_link_mux2.delayed3[8]``
+
 Worst setup path at ss in ``func``::
 
     setup/func/ss_100C_1v60: -1.8704 ns, u_slice_write.remainder[11]$_DFFE_PP_/Q to
