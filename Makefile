@@ -156,9 +156,11 @@ NETLIST := $(RESULTS)/6_final.v
 SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 OWN_CHECKS := scan-shift reset-x clock-report video-pairs final-floorplan
 
+# The own checks run after the sign-off command whatever its verdict, since the clock scripts read
+# the parasitics that it extracts.
 signoff: final
 	@mkdir -p $(CHECKS)
-	$(MAKE) -k signoff-run $(OWN_CHECKS)
+	$(MAKE) signoff-run || status=1; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $${status:-0}
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -168,21 +170,21 @@ signoff-run:
 	@mkdir -p $(CHECKS)
 	signoff run signoff/sdigw.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.txt
 
-scan-shift: | signoff-run
+scan-shift:
 	python3 scripts/scan_shift.py $(NETLIST) 2>&1 | tee $(CHECKS)/scan_shift.txt
 
 reset-x:
 	python3 scripts/reset_x.py $(NETLIST) 2>&1 | tee $(CHECKS)/reset_x.txt
 
 # The clock scripts read the parasitics that the sign-off run extracted, one corner a session.
-clock-report: | signoff-run
+clock-report:
 	@rm -f $(CHECKS)/clock_report.txt
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	    SDIGW_CORNER=$$corner SDIGW_ODB=$(RESULTS)/6_final.odb SDIGW_SPEF=$(call SPEF,$$corner) \
 	        $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee -a $(CHECKS)/clock_report.txt || status=1; \
 	done; exit $${status:-0}
 
-video-pairs: | signoff-run
+video-pairs:
 	@rm -f $(CHECKS)/video_pairs.txt
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    SDIGW_CORNER=$$corner SDIGW_ODB=$(RESULTS)/6_final.odb SDIGW_SPEF=$(call SPEF,$$corner) \

@@ -56,7 +56,8 @@ names the test or run that covers it.
        second stage.
      - The reset synchronizer passes its reset pin through while ``scan_mode`` is 1.
      - ``scripts/scan_shift.py`` in ``make signoff``: a pattern shifted through all eight chains in shift mode.
-       Passed on the netlist after the tree (runs/route-1.rst), not yet on a routed one
+       Passed on the netlist after the tree (runs/route-1.rst) and on the routed netlist of route 2
+       (runs/route-2.rst)
    * - R7
      - serious
      - The clk_vid4 far sink at ss adds up to about 4.9 ns through a second mux and a divider with reset, so a
@@ -64,8 +65,8 @@ names the test or run that covers it.
      - Divider clocked from the port buffer ahead of the scan mux, plain flops with synchronous clear, a read strip
        trunk of about 2.3 mm.
      - ``scripts/clock_report.tcl`` in ``make signoff``: insertion delay, skew and crossing skew at ss, tt and ff.
-       Run after the tree with estimated parasitics (runs/route-1.rst, runs/route-2.rst): the 3.8 ns mean is
-       missed
+       Run after the tree with estimated parasitics (runs/route-1.rst) and on the routed route 2 with extracted
+       parasitics (runs/route-2.rst): the 3.8 ns mean is missed (4.89 to 5.08 ns at ss)
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -95,8 +96,8 @@ names the test or run that covers it.
        every corner.
      - Target 0.3 ns, measured at ss, tt and ff.
      - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff. Run after the
-       tree at ss with estimated parasitics: 0.280 ns in route 1, 0.577 ns in route 2. The sign-off clocks check
-       on the routed route 2 read 0.778 ns at ss
+       tree at ss with estimated parasitics: 0.280 ns in route 1. On the routed route 2: 0.778, 0.440 and 0.287 ns
+       at ss, tt and ff, missed at ss and tt
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line

@@ -179,7 +179,10 @@ Sign-off run
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on the routed database: fill, the final report and the GDS, then the
-sign-off command over every group, both modes and every corner, then the project's own checks. The figures below
+sign-off command over every group, both modes and every corner, then the project's own checks. It ran in the
+build folder of route 2, where the stage hashes matched commit 0236b21, so it rebuilt only the final stage. Those
+hashes had been renewed by hand twice during route 2 without rerunning a stage: after comment edits in the
+routing scripts, and after the thread count was set to six, which every stage after synthesis had used. The figures below
 are from its report, with parasitics extracted from the routed database:
 
 .. list-table::
@@ -219,6 +222,18 @@ are from its report, with parasitics extracted from the routed database:
    * - clocks
      - 13 of 19
      - port registers 0.986 ns (clk_vid) and 0.778 ns (clk_net) from the mean at ss, clock slew 1.32 ns at tt
+   * - drc
+     - 3 of 18
+     - 4,716 markers over 15 rules, most on met1 and met2 spacing (2,675 and 1,354)
+   * - lvs
+     - 9 of 10
+     - 815 shorts, VDD with VSS among them
+   * - goals
+     - pass
+     -
+
+The verdict was SIGNOFF FAIL, and the run wrote its 17 main figures to runs/signoff.csv. The DRC deck alone took
+68 minutes.
 
 Worst slack per mode and corner, from the sign-off's timing sessions (ns):
 
@@ -261,6 +276,11 @@ Worst slack per mode and corner, from the sign-off's timing sessions (ns):
      - -0.270
      - ``u_link_mux2.delayed3[8]``
 
+Every hold miss of ``func`` and ``shift`` ends at ``u_link_mux2.delayed3``, whose clk_vid leaf buffer
+(``clkbuf_leaf_19_clk_vid_root``) takes 1.947 ns at ss against 0.439 ns for the launching register's leaf. The
+worst clk_vid port register (``u_link_mux3.sdi_word[8]``) arrives at 5.885 ns against a mean of 4.899 ns. Neither
+clock net was looked at in the layout, where the unfinished route may have detoured them.
+
 Worst setup path at ss in ``func``::
 
     setup/func/ss_100C_1v60: -1.8704 ns, u_slice_write.remainder[11]$_DFFE_PP_/Q to
@@ -273,9 +293,71 @@ synthesis. The wrong word is black (``10200``) in every start, while the expecte
 of the SRAM model: ``ab761``, ``9aba7`` and ``940f7`` for the three random starts and ``fffff`` for all ones. So
 the reference expected a row that was never written or cleared, which the netlist played as cleared. Of the
 rtl check's 1,525 registers, 883 are unmatched names, most in ``u_realigner`` (``beat_slot``, ``descriptor_slot``),
-and 642 differ, so name matching may account for part of that count. Neither was diagnosed further in this run. The deck checks
-(drc and lvs) and the project's own checks were still running when this record was written, so their results
-are not part of it.
+and 642 differ, so name matching may account for part of that count. Neither was diagnosed further in this run.
+
+The project's own checks ran after it on the same netlist and database, the clock scripts with the parasitics
+that the sign-off run extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/scan_shift.py``
+     - pass: every chain shifts its pattern out after exactly its length
+   * - ``scripts/reset_x.py``
+     - pass
+   * - ``scripts/check_floorplan.py``
+     - pass, 41 checks, no signal net above met4
+   * - ``scripts/video_pairs.tcl``
+     - fail: clk_vid to clk_vid hold -0.630 ns at ss and -0.270 ns at ff, the path above; every other pair positive
+   * - ``scripts/clock_report.tcl``
+     - fail, see below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+     - Target
+   * - clk_net mean, skew (ns)
+     - 5.346, 3.651
+     - 3.000, 2.043
+     - 1.962, 1.331
+     - 3.5 at ss, 0.6
+   * - clk_vid mean, skew (ns)
+     - 4.899, 5.793
+     - 2.726, 3.309
+     - 1.788, 2.173
+     - 3.8 at ss, 0.6
+   * - clk_vid2 mean, skew (ns)
+     - 4.889, 0.303
+     - 2.636, 0.130
+     - 1.736, 0.059
+     - 3.8 at ss, 0.6
+   * - clk_vid4 mean, skew (ns)
+     - 5.081, 2.017
+     - 2.784, 1.153
+     - 1.799, 0.735
+     - 3.8 at ss, 0.6
+   * - Port registers from the clk_net mean (ns)
+     - 0.778
+     - 0.440
+     - 0.287
+     - 0.3
+   * - Video crossing skew (ns)
+     - 1.202
+     - 0.832
+     - 0.543
+     - 0.6
+
+Two of the own scripts failed to run at first and were mended. ``make signoff`` skipped the scan, clock and pair
+checks because they waited on the sign-off command's success, so they now run after it whatever its verdict.
+``scripts/check_floorplan.py`` stopped on the routed database (``odb`` has no ``dbWireShapeItr``). It now reads the
+wires with ``dbWireDecoder`` and flags layers above met4, since every wire starts on li1 at a cell pin. It passed
+on the routed database and failed with met3 as the top layer (4,698 nets on met4).
 
 Every miss stands in signoff/pending with its figure.
 

@@ -268,20 +268,25 @@ def port_reach(block):
     check(not far, f"{len(far)} registers of {NEAR_PORTS} more than {PORT_REACH:.0f} um from their pins {far[:4]}")
 
 
+# Wires start on li1 at the cells' pins, so only layers above the top signal layer count.
 def signal_layers(block):
+    top = block.getTech().findLayer(SIGNAL_LAYERS[-1]).getRoutingLevel()
     above = set()
     for net in block.getNets():
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND") or wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
-                above.add(net.getName())
-    check(not above, f"{len(above)} signal nets routed outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
+                layer = decoder.getLayer()
+                if layer is not None and layer.getRoutingLevel() > top:
+                    above.add(net.getName())
+            opcode = decoder.next()
+    check(not above, f"{len(above)} signal nets routed above {SIGNAL_LAYERS[-1]}")
 
 
 # The net that a net is buffered from, through any number of buffers.

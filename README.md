@@ -9,17 +9,15 @@ clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided
 
 **The design is not signed off, and its detailed route is not clean.** Route 2 (runs/route-2.rst) took the full
 design through a new floorplan, clock tree synthesis, global routing without overflow and four rounds of
-detailed routing, which left 23,789 violations. The GDS and the first whole sign-off run come from that database. The sign-off command passed lock, design, size, bench, coverage, mutants, structure, equiv,
-crossings, placement, macros, grid, parasitics, corners, power, ir, sdc, constrained and exceptions, and failed
-gatesim, rtl, routing, antenna, electrical, slack and clocks. Every miss stands in signoff/pending with its
-figure. The deck checks (drc, lvs), the project's own checks and the verdict of that run were still running when
-this was written.
+detailed routing, which left 23,789 violations. The GDS and the first whole sign-off run come from that database. The sign-off command ended with SIGNOFF FAIL: it passed lock, design, size, bench, coverage, mutants,
+structure, equiv, crossings, placement, macros, grid, parasitics, corners, power, ir, sdc, constrained,
+exceptions and goals, and failed gatesim, rtl, routing, antenna, drc, lvs, slack, clocks and electrical. Every
+miss stands in signoff/pending with its figure, and the run's main figures in runs/signoff.csv.
 
 ## Targets and results
 
-Figures come from route 2, built from commit 0236b21. Sign-off figures are from `make signoff` on the routed
-database, with parasitics extracted from it. Clock figures marked as estimates come from `scripts/clock_report.tcl`
-on the database after the tree, at ss, with parasitics estimated from placement. SRAM arcs come from a typical-only view
+Figures come from route 2, built from commit 0236b21, and from `make signoff` on its routed database, with
+parasitics extracted from it (runs/route-2.rst). SRAM arcs come from a typical-only view
 and carry the 10% derate.
 
 | Target | Specification | Measured | Source |
@@ -32,19 +30,20 @@ and carry the 10% derate.
 | Setup at ss, `func` | positive | -1.870 ns, 21 endpoints | sign-off slack |
 | Hold at ss and ff, `func` and `shift` | positive | -0.630 and -0.270 ns, 4 to 7 endpoints | sign-off slack |
 | Output hold in `shift` | positive | -0.344 ns at ss, 52 of 123 SDI outputs | sign-off slack |
-| clk_net insertion delay at ss | 3.5 ns | 4.919 ns, estimate | `scripts/clock_report.tcl` |
-| Video clocks' insertion delay at ss | 3.8 ns | 4.577 to 4.778 ns, estimate | `scripts/clock_report.tcl` |
-| Skew within a clock | 0.6 ns | clk_vid2 0.318 ns; clk_net 3.217, clk_vid4 1.211 (SRAM clock pins early), clk_vid 4.521 (one sink), estimates | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossings | 0.6 ns | 0.532 ns over 1,650 flop pairs, estimate | `scripts/clock_report.tcl` |
-| Port registers from their clock's mean | 0.3 ns at ss, tt, ff | clk_net 0.778 ns (`st_data[25]`), clk_vid 0.986 ns at ss | sign-off clocks |
-| Scan chains | 8, balanced, shift through all | 6 x 1,918 or 1,919 and 706, 707 flops | `scripts/check_floorplan.py` |
+| clk_net insertion delay at ss | 3.5 ns | 5.346 ns | `scripts/clock_report.tcl` |
+| Video clocks' insertion delay at ss | 3.8 ns | 4.889 to 5.081 ns | `scripts/clock_report.tcl` |
+| Skew within a clock at ss | 0.6 ns | clk_vid2 0.303 ns; clk_net 3.651, clk_vid4 2.017 (SRAM clock pins early), clk_vid 5.793 (one sink) | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossings | 0.6 ns | 1.202 ns at ss, 0.832 at tt, 0.543 at ff, over 1,650 flop pairs | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.778, 0.440 and 0.287 ns | `scripts/clock_report.tcl` |
+| clk_vid port registers from the mean | 0.5 ns (sign-off) | 0.986 ns at ss | sign-off clocks |
+| Scan chains | 8, balanced, shift through all | 6 x 1,918 or 1,919 and 706, 707 flops, all shift correctly on the final netlist | `scripts/check_floorplan.py`, `scripts/scan_shift.py` |
 | Global routing | no overflow | none (route 2) | runs/route-2.rst |
 | Detailed routing | clean | 23,789 violations after four rounds | runs/route-2.rst |
 | Antennas | clean | 419 nets over the ratio | sign-off antenna |
 | Static IR drop | 3% per rail | 0.05% (VDD), 0.04% (VSS), with the grid fed over every met5 pin | sign-off ir |
 | Slew and capacitance | Liberty and SDC limits | 8,483 slew and 73 capacitance misses at ss | sign-off electrical |
-| Slack per video clock pair, routed | all positive | not yet read on the routed design | |
-| DRC, LVS | clean | running at this writing | |
+| Slack per video clock pair, routed | all positive | all positive but clk_vid to clk_vid hold, -0.630 ns at ss and -0.270 ns at ff | `scripts/video_pairs.tcl` |
+| DRC, LVS | clean | 4,716 DRC markers over 15 rules, 815 LVS shorts | sign-off drc, lvs |
 
 The die is 3,436.045 x 2,150.530 um (7.389 mm2) and the core 3,427.460 x 2,140.640 um (7.337 mm2), with a margin
 of 4 um. By the plan's definition (standard-cell area after synthesis plus macro area, over the core) the
@@ -88,11 +87,11 @@ Open:
   left clk_vid2 and clk_vid4 ideal, so the repair saw 3,067 hold endpoints and inserted 3,585 buffers. With the
   flag set it sees 307 and inserts 341 (runs/route-2.rst). The fix is committed after the route 2 databases
   were built and has run through clock tree synthesis only.
-- Insertion delay: 4.92 ns on clk_net and 4.58 to 4.78 ns on the video clocks at ss, against 3.5 and 3.8 ns. The
-  trees have eight to nine levels of `clkbuf_16` at about 0.4 ns each.
-- Skew: the SRAM clock pins sit on their own subtree and arrive about 2.5 ns before the clk_net registers and
-  1 ns before the clk_vid4 registers, and one clk_vid sink arrives at 0.29 ns. The status registers on the south
-  edge arrive 0.58 ns before the clk_net mean.
+- Insertion delay: 5.35 ns on clk_net and 4.89 to 5.08 ns on the video clocks at ss on the routed design, against
+  3.5 and 3.8 ns. The trees have eight to nine levels of `clkbuf_16` at about 0.4 ns each.
+- Skew: the SRAM clock pins sit on their own subtree and arrive about 3 ns before the clk_net registers and
+  1.4 ns before the clk_vid4 registers, and one clk_vid sink arrives at 0.30 ns. The status registers on the south
+  edge arrive 0.78 ns before the clk_net mean, and one clk_vid leaf buffer takes 1.9 ns on the unfinished route.
 - The global routing step skips the repair after routing, which found 1,165 slew and 112 capacitance violations
   on global-route parasitics in an earlier run.
 - Scan shifting writes the SRAMs, whose chip selects are not gated in shift mode.
@@ -137,7 +136,7 @@ the flow through global placement, `signoff run --early` on the placed database 
 | `make test` | the test command above, as CI runs it |
 | `make bench` | the lock, design and bench checks |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | flow stages, each saved as a database under build/flow/ and rerun when its inputs' content changes; `make final` also streams the GDS |
-| `make signoff` | the flow to GDS, then `signoff run signoff/sdigw.toml` over every group, mode and corner, and the own checks below, with their output in build/checks/ |
+| `make signoff` | the flow to GDS, then `signoff run signoff/sdigw.toml` over every group, mode and corner, and the own checks below, with their output in build/checks/; with `SIGNOFF_FLAGS=--record` the sign-off command renews runs/signoff.csv |
 | `make views` | after `make signoff`: abstract LEF, Liberty per corner, netlist, GDS, SPEF per corner and both SDCs in build/views/ |
 | `make timing` | slack per clock at ss on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
