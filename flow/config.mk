@@ -74,9 +74,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # flow/global_route.tcl runs this stage, with flow/pre_global_route.tcl and flow/post_global_route.tcl.
 
 # DETAILED ROUTE
-# The first pass leaves over 100,000 violations on this floorplan and each later round removes
-# about a third, so the route stops after three rounds. The sign-off run lists what is left.
-export DETAILED_ROUTE_END_ITERATION = 3
+# A route that does not converge stops after 20 rounds, and the sign-off run lists what is left.
+# Route 2 stopped after four rounds with 23,789 violations, while its last round still removed
+# two thirds of them.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

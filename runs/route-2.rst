@@ -171,8 +171,8 @@ left::
     Short                0  12203      7   4338      2    748     32
 
 Antenna repair after detailed routing runs only on a clean route, so the 419 nets that ``check_antennas`` found
-over the ratio were left as they were. The limit of three rounds was set for this run's time and is not a
-setting to keep.
+over the ratio were left as they were. The limit of three rounds was set for this run's time, and the flow's
+settings now allow 20.
 
 
 Sign-off run
