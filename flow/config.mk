@@ -74,7 +74,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # flow/global_route.tcl runs this stage, with flow/pre_global_route.tcl and flow/post_global_route.tcl.
 
 # DETAILED ROUTE
-# A route that does not converge stops after 20 rounds, and the sign-off run lists what is left.
+# A route that does not converge stops at round 20, and the sign-off run lists what is left.
 # Route 2 stopped after four rounds with 23,789 violations, while its last round still removed
 # two thirds of them.
 export DETAILED_ROUTE_END_ITERATION = 20

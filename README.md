@@ -86,7 +86,7 @@ Open:
 - Hold repair after the tree: `flow/post_cts.tcl` read the flow's SDC again without `::clock_tree_built`, which
   left clk_vid2 and clk_vid4 ideal, so the repair saw 3,067 hold endpoints and inserted 3,585 buffers. With the
   flag set it sees 307 and inserts 341 (runs/route-2.rst). The fix is committed after the route 2 databases
-  were built and has run through clock tree synthesis only.
+  were built, and has run through clock tree synthesis and global routing only (route 2f).
 - Insertion delay: 5.35 ns on clk_net and 4.89 to 5.08 ns on the video clocks at ss on the routed design, against
   3.5 and 3.8 ns. The trees have eight to nine levels of `clkbuf_16` at about 0.4 ns each.
 - Skew: the SRAM clock pins sit on their own subtree and arrive about 3 ns before the clk_net registers and
