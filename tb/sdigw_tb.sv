@@ -9,6 +9,9 @@ module sdigw_tb;
   localparam int MAX_ERRORS = 100;
   localparam int SYNC_TO_PINS = 23;     // clk_vid edges from the sync's capture to the genlock sample at the pins
   localparam logic [19:0] BLACK_WORD = 20'h10200;
+  localparam int FIRST_ACTIVE_LINE = 42;
+  localparam int LAST_ACTIVE_LINE = 1121;
+  localparam int ACTIVE_SAMPLES = 1920;
 
   real net_period;
   logic clk_net = 1'b0;
@@ -478,6 +481,8 @@ module sdigw_tb;
   longint active_positions = 0;
   longint delivered_pixels = 0;
   longint trs_found = 0;
+  longint active_words = 0;
+  longint reserved_words = 0;
 
   function automatic longint next_boundary(int index, longint start);
     // Last word of segment index before the next segment or video reset takes over.
@@ -493,6 +498,26 @@ module sdigw_tb;
     return boundary;
   endfunction
 
+  // RESERVED CODES
+  // No stream row, black row or framer word puts 000-003 or 3FC-3FF into active video, and the SRAM model
+  // starts at all ones. A reserved code there is a row played from a slot that was never cleared, so it is
+  // checked on every link whatever the expected word's mask.
+  function automatic bit reserved(logic [9:0] sample);
+    return sample <= 10'h003 || sample >= 10'h3FC;
+  endfunction
+
+  task automatic check_active(longint cycle, int line, int sample, logic [19:0] word [4]);
+    if (line < FIRST_ACTIVE_LINE || line > LAST_ACTIVE_LINE || sample >= ACTIVE_SAMPLES)
+      return;
+    active_words++;
+    for (int link = 0; link < 4; link++)
+      if (reserved(word[link][19:10]) || reserved(word[link][9:0])) begin
+        reserved_words++;
+        fail($sformatf("link %0d line %0d sample %0d is %05h, a reserved code in active video (cycle %0d)",
+                       link + 1, line, sample, word[link], cycle));
+      end
+  endtask
+
   task automatic compare_word(longint cycle, logic [19:0] word [4]);
     segment_t segment = segments[segment_index];
     entry_t expected;
@@ -507,6 +532,7 @@ module sdigw_tb;
     position = longint'(segment.cycle) * 4 + (cycle - compare_start);
     line = segment.line + int'(position / 2200);
     sample = int'(position % 2200);
+    check_active(cycle, line, sample, word);
     if (segment.measure_last > 0 && sample < 1920 && line >= segment.measure_first
         && line <= segment.measure_last) begin
       active_positions++;
@@ -687,6 +713,7 @@ module sdigw_tb;
     end
     $display("compared %0d link words, %0d replies, %0d timing references; rx_ready low for %0d cycles outside resets",
              compared, reply_index, trs_found, ready_low_cycles);
+    $display("%0d active video words checked for reserved codes, %0d found", active_words, reserved_words);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -23,6 +23,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   reg [31:0] memory [0:511];
 
+  // START STATE
+  // Every bit starts at 1, so a row read from a slot that was never cleared plays samples of 3FF, a code
+  // that SDI reserves for timing references and that no stream row or blanking can carry. The testbench
+  // flags such a sample in active video. This initial block also overrides a random start in gate-level runs.
+  integer word;
+
+  initial
+    for (word = 0; word < 512; word = word + 1)
+      memory[word] = 32'hFFFFFFFF;
+
   // PORT 0 INPUT REGISTERS
   reg        csb0_reg;
   reg        web0_reg;
