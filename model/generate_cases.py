@@ -71,6 +71,12 @@ class Run:
         self.numbers = None
         self.media_time = FIRST_MEDIA_TIME
         self.notes = []
+        self.expected = []
+
+    def expect(self, address, value, rule, tag=None):
+        """Fixes the value of a register read, the last one of address or the one in the reply with tag, where
+        the rule that gives it is newer than the reference model."""
+        self.expected.append((address, value, rule, tag))
 
     # STIMULUS
 
@@ -294,11 +300,73 @@ def check_spacing(run):
             config_ends.append((cycle, cycle + len(beats)))
 
 
+# RULES AHEAD OF THE MODEL
+# A frame-start message taken in active video starts the clearing pointer far behind the reader, and the reader
+# plays black instead of the slots that it reaches while the pointer catches up. Rows read within the margin of
+# either end of the catch-up may be black or not, and a row passed over and read after it is left open.
+
+CATCH_UP_MARGIN = 100 * sm.NET_PS
+
+
+def earliest_catch_up_end(one):
+    """The end of the catch-up after a message taken at its earliest, as Pass.catch_up_end gives the latest."""
+    time = one.lo + sm.SETTLE_CYCLES * sm.NET_PS
+    index = 0
+    while True:
+        line, _row, _lo, _hi = one.clear_at(index)
+        if 0 <= line < sm.UHD_LINES and one.segment.step_time(one.step_of[index]) + sm.CLEAR_CYCLES[0] * sm.NET_PS > time:
+            return time
+        time += sm.NET_PS
+        index += 1
+
+
+def catch_up_fate(model, segment, line, row):
+    """'black' for a row read while the pointer surely catches up, 'open' near either end of the catch-up or for
+    a row passed over and read after it, else None."""
+    read_lo, read_hi = segment.read_times(line, row)
+    first_read = segment.read_times(0, 0)[0]
+    for one in model.passes:
+        if one.segment is not segment or one.catch_up_end() <= first_read:
+            continue
+        end_lo = earliest_catch_up_end(one)
+        end_hi = one.catch_up_end()
+        if read_lo >= one.hi + CATCH_UP_MARGIN and read_hi <= end_lo - CATCH_UP_MARGIN:
+            return "black"
+        if read_hi > one.lo and read_lo < end_hi + CATCH_UP_MARGIN:
+            return "open"
+        if (line, row) in one.passed_rows and read_lo >= one.lo:
+            return "open"
+    return None
+
+
+def play_black_while_catching_up(model):
+    """Makes the model play the rows of catch_up_fate. Returns the rows set black or open, and those of the black
+    rows that the model itself plays otherwise, as (segment, line, row)."""
+    played_row = model._played_row
+    rows = {"black": set(), "open": set(), "differ": set()}
+
+    def played(segment, line, row):
+        fate = catch_up_fate(model, segment, line, row)
+        if fate is None:
+            return played_row(segment, line, row)
+        rows[fate].add((segment.index, line, row))
+        if fate == "black":
+            if played_row(segment, line, row) != packets.BLACK_ROW:
+                rows["differ"].add((segment.index, line, row))
+            return packets.BLACK_ROW
+        return None
+
+    model._played_row = played
+    return rows
+
+
 def evaluate(run):
     check_spacing(run)
     results = []
+    catch_up_rows = []
     for options in sm.VARIANTS:
         model, syncs = build_model(run, options)
+        catch_up_rows.append(play_black_while_catching_up(model))
         check_edges(run, model)
         results.append((model, syncs, model.resolved_replies()))
     base_model, base_syncs, _ = results[0]
@@ -334,7 +402,32 @@ def evaluate(run):
         after_reset = not any(s.end_cycle == segment.sync_cycle for s in base_model.segments
                               if s.sync_cycle < segment.sync_cycle)
         segments.append(dict(segment=segment, words=words, after_reset=after_reset))
+    rows = catch_up_rows[0]
+    if rows["black"] or rows["open"]:
+        run.notes.append("%d rows read while the clearing pointer catches up are expected black, %d of them "
+                         "played otherwise by the reference model, and %d rows near the catch-up are left open"
+                         % (len(rows["black"]), len(rows["differ"]), len(rows["open"])))
+    for address, value, rule, tag in run.expected:
+        index, word = reply_word(base_model, address, tag)
+        if replies[index][word] != [value]:
+            run.notes.append("read of 0x%04x expects %d (%s), the reference model gives %s"
+                             % (address, value, rule, ", ".join(str(v) for v in replies[index][word])))
+        replies[index][word] = [value]
     return base_model, replies, segments
+
+
+def reply_word(model, address, tag=None):
+    """Reply and word index of the last read of address, or of its read in the reply with tag."""
+    found = None
+    for index, reply in enumerate(model.replies):
+        if tag is not None and reply[-1][1] & 0xFFFF != tag:
+            continue
+        for word, item in enumerate(reply):
+            if item[0] == "read" and item[1] == address:
+                found = (index, word)
+    if found is None:
+        raise sm.ModelError("no read of 0x%04x to expect a value of" % address)
+    return found
 
 
 # OUTPUT
@@ -706,7 +799,9 @@ def run_reply_burst():
 
 
 # Sequence numbers of the active stream after the net reset: a restart at 1000 with 1001 and 1002 after 1003,
-# then an advance by 20, which passes over 1041 to 1044 uncounted.
+# then an advance by 20, which passes over 1041 to 1052. These 12 numbers and 1053 to 1059, which leave the
+# window unreceived later, make COUNT_SEQUENCE_LOST 19.
+NET_RESET_LOST = 19
 NET_RESET_NUMBERS = [1000, 1003, 1001, 1002] + list(range(1004, 1041)) + list(range(1060, 1200))
 
 # Rows judged at an edge once the copy of P has been rebuilt after the reset
@@ -756,6 +851,7 @@ def run_net_reset():
         send_line(run, second, line, 4, run.media_time)
     last = send_edge_tests(run, edge_tests(run, second, NET_RESET_PROBES), run.media_time)
     finish(run, quiet_cycle(second, last + 100))
+    run.expect(0x0228, NET_RESET_LOST, "numbers passed over by an advance are lost")
     return run
 
 
@@ -786,6 +882,7 @@ def run_genlock():
     for line in range(4):
         last = send_line(run, second, line, 6, run.media_time)
     cycle = run.config(quiet_cycle(second, last + 100), [read(0x0238)], 0x0402) + 100
+    run.expect(0x0238, 0, "a re-lock starts a run of lost-row counting", tag=0x0402)
 
     # A re-lock, a net reset of 2 us from 12 cycles after its load, which may cut its handshake short, and a
     # second re-lock during the reset. The video side keeps (41, 60) through the net reset.
@@ -821,11 +918,11 @@ LATE_START_PROBES = [(6, 20, 25, "lower"), (6, 120, 130, "upper"), (7, 10, 20, "
 def run_late_start():
     run = Run("late_start", "a net reset that leaves a frame-start request up, a re-lock during it and the release "
               "in active video, so that the run of the clearing pointer starts at line 0, row 0 while the reader "
-              "is in line 43")
+              "is in line 43 and plays black over the rows of lines 2 and 3 that the first frame left")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     last = 0
-    for line in range(2):
+    for line in range(4):
         last = send_line(run, timeline, line, 15, run.media_time)
 
     # A re-lock and a reset 12 cycles after its load, before the video side can see the acknowledge. The
