@@ -488,7 +488,7 @@ module sdigw_tb;
     // Last word of segment index before the next segment or video reset takes over.
     // At a jump the word delay changes with the first word of the new raster, and up to 3 words before it
     // may be repeated or dropped.
-    longint boundary = start + segments[index].words;
+    longint boundary = start + segments[index].words - 1;
     if (index + 1 < segments.size() && !segments[index + 1].after_reset)
       if (segments[index + 1].sync_cycle + latency - 4 < boundary)
         boundary = segments[index + 1].sync_cycle + latency - 4;
@@ -524,6 +524,10 @@ module sdigw_tb;
     longint position;
     int line;
     int sample;
+    if (entry >= segment.entries) begin
+      fail($sformatf("segment %0d word %0d has no expected word", segment.index, cycle - compare_start));
+      return;
+    end
     expected = entries[segment.first_entry + entry];
     for (int link = 0; link < 4; link++)
       if (expected.mask[link] && word[link] !== expected.word[link])
