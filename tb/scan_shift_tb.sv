@@ -61,6 +61,10 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
+  // SRAM CHIP SELECTS
+  // The netlist's own names of every csb0 and csb1, written by scripts/scan_shift.py beside the simulation
+  `include "sram_selects.svh"
+
   // CLOCKS
   // The functional clocks keep running, so the scan muxes must hold them off the trees.
   always #20.000 scan_clk = ~scan_clk;
@@ -78,6 +82,10 @@ module scan_shift_tb;
   int          mismatches [CHAINS];
   int          unknown [CHAINS];
   int          first_error [CHAINS];
+  int          select_low [SELECTS];
+  int          select_unknown [SELECTS];
+  int          select_first [SELECTS];
+  int          select_edges = 0;
 
   initial begin
     cycles = 0;
@@ -95,6 +103,11 @@ module scan_shift_tb;
       mismatches[chain] = 0;
       unknown[chain] = 0;
       first_error[chain] = -1;
+    end
+    for (int select = 0; select < SELECTS; select++) begin
+      select_low[select] = 0;
+      select_unknown[select] = 0;
+      select_first[select] = -1;
     end
     if (cycles >= MAX_CYCLES) begin
       $display("ERROR: chains longer than %0d cycles", MAX_CYCLES - PATTERN);
@@ -114,6 +127,21 @@ module scan_shift_tb;
     seed = seed ^ (seed << 5);
     return seed[15:8];
   endfunction
+
+  // The SRAM clocks see scan_clk in shift mode, so no port may be selected at any rising edge of the shift.
+  always @(posedge scan_clk) begin
+    select_edges = select_edges + 1;
+    for (int select = 0; select < SELECTS; select++) begin
+      if ($isunknown(sram_selects[select])) begin
+        select_unknown[select] = select_unknown[select] + 1;
+      end else if (sram_selects[select] == 1'b0) begin
+        select_low[select] = select_low[select] + 1;
+      end
+      if (select_first[select] < 0 && sram_selects[select] !== 1'b1) begin
+        select_first[select] = select_edges;
+      end
+    end
+  end
 
   // SHIFT AND CHECK
   // scan_in changes and scan_out is sampled at the falling edge. At falling edge n the
@@ -141,6 +169,10 @@ module scan_shift_tb;
         $display("chain %0d length %0d checked %0d mismatches %0d unknown %0d first_error %0d",
                  chain, length[chain], checked[chain], mismatches[chain], unknown[chain],
                  first_error[chain]);
+      end
+      for (int select = 0; select < SELECTS; select++) begin
+        $display("select %0d edges %0d low %0d unknown %0d first %0d", select, select_edges, select_low[select],
+                 select_unknown[select], select_first[select]);
       end
       $finish;
     end
