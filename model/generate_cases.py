@@ -314,7 +314,8 @@ def earliest_catch_up_end(one):
     index = 0
     while True:
         line, _row, _lo, _hi = one.clear_at(index)
-        if 0 <= line < sm.UHD_LINES and one.segment.step_time(one.step_of[index]) + sm.CLEAR_CYCLES[0] * sm.NET_PS > time:
+        due = one.segment.step_time(one.step_of[index]) + sm.CLEAR_CYCLES[0] * sm.NET_PS
+        if 0 <= line < sm.UHD_LINES and due > time:
             return time
         time += sm.NET_PS
         index += 1
