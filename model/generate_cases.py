@@ -1117,6 +1117,10 @@ def pgroup_frame(line, pixel, seed, sequence, timestamp, groups=1):
 BURST = [(1, 0, 40), (1, 0, 41), (3, 4, 40), (2, 2, 40), (2, 2, 41), (4, 6, 40), (4, 6, 41), (3, 4, 41),
          (6, 10, 40), (5, 8, 40), (7, 12, 40), (7, 12, 41), (8, None, 0), (8, None, 0), (9, 14, 40)]
 
+# Nine numbers leave the window unreceived, and the advances by 11 into the burst, by 10 between the two
+# REORDER_DEPTH checks and by 25 among the distances at the end pass over 3, 2 and 17 more.
+SEQUENCE_LOST = 9 + 3 + 2 + 17
+
 
 def run_sequence():
     run = Run("sequence", "duplicate, late, lost, reordered and far packets, the wrap at 2^32, an SSRC change "
@@ -1193,6 +1197,7 @@ def run_sequence():
         cycle = run.packet(cycle, frame)
     cycle = run.config(cycle + 100, [read(0x0018)], 0x0720) + 100
     finish(run, quiet_cycle(timeline, max(cycle, timeline.net_cycle(sm.read_step(8, 60)))))
+    run.expect(0x0228, SEQUENCE_LOST, "numbers passed over by an advance are lost")
     return run
 
 
