@@ -9,6 +9,7 @@ module sdigw_tb;
   localparam int MAX_ERRORS = 100;
   localparam int SYNC_TO_PINS = 23;     // clk_vid edges from the sync's capture to the genlock sample at the pins
   localparam logic [19:0] BLACK_WORD = 20'h10200;
+  localparam int PRE_ROLL = 3;          // clk_vid cycles before cycle 0, with the video reset released
 
   real net_period;
   logic clk_net = 1'b0;
@@ -18,6 +19,7 @@ module sdigw_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", net_period))
       net_period = 12.8;
+    #(PRE_ROLL * VID_PERIOD);
     forever #(net_period / 2.0) clk_net = ~clk_net;
   end
 
@@ -26,7 +28,12 @@ module sdigw_tb;
 
   // DUT
   logic         rst_net_n = 1'b0;
-  logic         rst_vid_n = 1'b0;
+
+  // The divided clocks stop while the video reset is held, so their domains are cleared only by the falling
+  // edge of vid_release_n. From a random start that signal may already be low, and a reset held from time 0
+  // would then leave those flops as they started. The video reset is therefore released for PRE_ROLL cycles
+  // and asserted at cycle 0, and clk_net starts as late, so that the clocks keep the case files' phase.
+  logic         rst_vid_n = 1'b1;
   logic [127:0] rx_data = '0;
   logic         rx_valid = 1'b0;
   logic         rx_sop = 1'b0;
@@ -77,7 +84,7 @@ module sdigw_tb;
   // Stimulus is driven and outputs are sampled on falling edges, so that rising edge n of a clock samples
   // what was driven at the falling edge before it, and the word sampled after rising edge n is word n.
   longint net_edge = -1;
-  longint vid_edge = -1;
+  longint vid_edge = -1 - PRE_ROLL;
 
   always @(posedge clk_net) net_edge <= net_edge + 1;
   always @(posedge clk_vid) vid_edge <= vid_edge + 1;
@@ -483,7 +490,7 @@ module sdigw_tb;
     // Last word of segment index before the next segment or video reset takes over.
     // At a jump the word delay changes with the first word of the new raster, and up to 3 words before it
     // may be repeated or dropped.
-    longint boundary = start + segments[index].words;
+    longint boundary = start + segments[index].words - 1;
     if (index + 1 < segments.size() && !segments[index + 1].after_reset)
       if (segments[index + 1].sync_cycle + latency - 4 < boundary)
         boundary = segments[index + 1].sync_cycle + latency - 4;
