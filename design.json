@@ -2,6 +2,7 @@
   "top": "sdigw",
   "files": [
     "rtl/sdigw.sv",
+    "rtl/sdigw_chip_select.sv",
     "rtl/sdigw_clock_buffer.sv",
     "rtl/sdigw_clock_mux.sv",
     "rtl/sdigw_clocking.sv",

@@ -388,7 +388,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_low),
-    .read_data     (read_data[31:0])
+    .read_data     (read_data[31:0]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank1 (
@@ -400,7 +401,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_low),
-    .read_data     (read_data[63:32])
+    .read_data     (read_data[63:32]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank2 (
@@ -412,7 +414,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_low),
-    .read_data     (read_data[95:64])
+    .read_data     (read_data[95:64]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank3 (
@@ -424,7 +427,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_low),
-    .read_data     (read_data[127:96])
+    .read_data     (read_data[127:96]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank4 (
@@ -436,7 +440,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_low),
-    .read_data     (read_data[159:128])
+    .read_data     (read_data[159:128]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank5 (
@@ -448,7 +453,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_high),
-    .read_data     (read_data[191:160])
+    .read_data     (read_data[191:160]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank6 (
@@ -460,7 +466,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_high),
-    .read_data     (read_data[223:192])
+    .read_data     (read_data[223:192]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank7 (
@@ -472,7 +479,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_high),
-    .read_data     (read_data[255:224])
+    .read_data     (read_data[255:224]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank8 (
@@ -484,7 +492,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_high),
-    .read_data     (read_data[287:256])
+    .read_data     (read_data[287:256]),
+    .scan_mode     (scan_mode)
   );
 
   sdigw_sram_bank u_bank9 (
@@ -496,7 +505,8 @@ module sdigw #(
     .clk_read      (clk_vid4_root),
     .read_enable   (read_enable),
     .read_address  (read_address_high),
-    .read_data     (read_data[319:288])
+    .read_data     (read_data[319:288]),
+    .scan_mode     (scan_mode)
   );
 
   // VIDEO SIDE
