@@ -27,6 +27,7 @@ export LIB_FILES
 
 # SYNTHESIS
 export ABC_AREA = 1
+export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
