@@ -686,8 +686,9 @@ The pointer then starts p - 10,938 steps behind, for the p at which the message 
 of a line pair in 480 cycles while p moves one step in 8.4 cycles, so it gains 0.45 step a cycle and the catch-up
 takes about 2.2 cycles for each step behind. This is 1,460 cycles for a message taken at raster line 43, step 40,
 and 278,000 cycles (3.6 ms) at line 500, step 40. Until the pointer has caught up, the reader plays the slots that
-it reaches first as they stand, which hold rows of an earlier frame or the contents after power-up. Rows in their
-window wait at the head of the write queue meanwhile, so the rows behind them are refused and counted as early.
+it reaches first as they stand, which hold rows of an earlier frame or the contents after power-up or a scan
+test. Rows in their window wait at the head of the write queue meanwhile, so the rows behind them are refused and
+counted as early.
 
 Row writes take the port first. A row whose slot is due but not yet cleared waits at the head of the write queue
 while the pointer clears, so the clear then has the cycle. A row is early when its slot is not due, and a row that
@@ -983,8 +984,16 @@ that flop's output for half a ``scan_clk`` cycle, so skew between the trees cann
 chain ends on the first stage of a synchronizer. Each ``scan_in`` drives the first flop's scan input and each
 ``scan_out`` is driven from the last flop through the port buffer that synthesis left on the tied-off output.
 
-The SRAMs are not in the chains and are not protected in shift mode: their clock pins see ``scan_clk`` and their
-chip selects follow the shifted state, so shifting can write them. Their contents after a test are undefined.
+The SRAMs are not in the chains. Their clock pins see ``scan_clk`` and their address, mask and data pins follow
+the shifted state, so each bank takes both chip selects (``csb0`` and ``csb1``) through ``sdigw_chip_select``, one
+``nand2b`` kit cell that holds the pin high while ``scan_mode`` is 1. A test therefore neither writes nor reads the
+slice buffer, and when the functional mode returns the buffer holds what it held before the test: rows of the
+frames last played, or the contents after power-up.
+
+None of it reaches the links. A test is followed by a reset of both sides, after which the play-out issues no
+reads until the settings are loaded and the first sync has arrived (see Genlock). That sync sends a frame-start
+message, the clearing pointer starts at the first step of the frame, and every slot is cleared to black before
+its window opens, as in any other frame (see Slot clearing). A row that is not written in time plays as black.
 
 
 RTL freeze
@@ -994,6 +1003,22 @@ The RTL is frozen from the first full pass (runs/route-1.rst) on. That pass call
 placement, and its misses lie in the clock trees, the hold repair and the routing of the floorplan. A later change
 to rtl/ needs a reason from a report, a review finding or a failing test, named in its commit and, for a design
 change, in the design review table.
+
+Changes after the freeze:
+
+* Both chip selects of every bank pass through ``sdigw_chip_select``, which holds them high while ``scan_mode``
+  is 1 (see Scan). Before, the chip selects followed the shifted state, so that shifting could write the slice
+  buffer.
+* The testbench compared one word past the end of a segment that ran its full length, and for the last segment
+  of a run it read that expected word past the end of its list. The word was empty from a zero start and random
+  from the random starts of the gatesim check, which failed 20 of 22 runs on it. The testbench now stops at the
+  segment's last word. It also releases the video reset for three clk_vid cycles before cycle 0, because the
+  clk_vid2 and clk_vid4 domains are cleared only by the falling edge of ``vid_release_n`` and a random start may
+  have none. No RTL changed for either.
+* Synthesis maps arrays to one flop per word before it can merge their write ports (``flow/synth_canonicalize.tcl``),
+  so that every register bit keeps its RTL name. The rtl check had 883 registers unmatched and paired others
+  with the wrong bits, because ``u_parser.header`` had been synthesized as 32-bit words under the byte
+  array's name.
 
 
 Unit interfaces
