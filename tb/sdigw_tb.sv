@@ -12,6 +12,7 @@ module sdigw_tb;
   localparam int FIRST_ACTIVE_LINE = 42;
   localparam int LAST_ACTIVE_LINE = 1121;
   localparam int ACTIVE_SAMPLES = 1920;
+  localparam int PRE_ROLL = 3;          // clk_vid cycles before cycle 0, with the video reset released
 
   real net_period;
   logic clk_net = 1'b0;
@@ -21,6 +22,7 @@ module sdigw_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", net_period))
       net_period = 12.8;
+    #(PRE_ROLL * VID_PERIOD);
     forever #(net_period / 2.0) clk_net = ~clk_net;
   end
 
@@ -29,7 +31,12 @@ module sdigw_tb;
 
   // DUT
   logic         rst_net_n = 1'b0;
-  logic         rst_vid_n = 1'b0;
+
+  // The divided clocks stop while the video reset is held, so their domains are cleared only by the falling
+  // edge of vid_release_n. From a random start that signal may already be low, and a reset held from time 0
+  // would then leave those flops as they started. The video reset is therefore released for PRE_ROLL cycles
+  // and asserted at cycle 0, and clk_net starts as late, so that the clocks keep the case files' phase.
+  logic         rst_vid_n = 1'b1;
   logic [127:0] rx_data = '0;
   logic         rx_valid = 1'b0;
   logic         rx_sop = 1'b0;
@@ -80,7 +87,7 @@ module sdigw_tb;
   // Stimulus is driven and outputs are sampled on falling edges, so that rising edge n of a clock samples
   // what was driven at the falling edge before it, and the word sampled after rising edge n is word n.
   longint net_edge = -1;
-  longint vid_edge = -1;
+  longint vid_edge = -1 - PRE_ROLL;
 
   always @(posedge clk_net) net_edge <= net_edge + 1;
   always @(posedge clk_vid) vid_edge <= vid_edge + 1;
