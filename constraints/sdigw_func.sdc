@@ -10,6 +10,11 @@ create_generated_clock -name clk_vid2 -source [get_ports clk_vid] -divide_by 2 \
 create_generated_clock -name clk_vid4 -source [get_ports clk_vid] -divide_by 4 \
     [get_pins u_clocking.u_vid4_buffer.u_cell/X]
 
+# There is no multicycle path among clk_vid, clk_vid2 and clk_vid4. Every path between them is
+# timed single-cycle at the edges that the generated clocks give. Data into a slower clock is held
+# for that clock's whole cycle, and data into a faster clock is sampled under an enable decoded
+# from the divider phase copy, whose own paths are timed like any other.
+
 set_clock_uncertainty -setup 0.384 [get_clocks clk_net]
 set_clock_uncertainty -setup 0.404 [get_clocks clk_vid]
 set_clock_uncertainty -setup 0.808 [get_clocks clk_vid2]

@@ -11,6 +11,10 @@ set_clock_uncertainty -setup 0.384 [get_clocks clk_net]
 set_clock_uncertainty -setup 0.404 [get_clocks clk_vid]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_net clk_vid}]
 
+# clk_vid2 and clk_vid4 are not defined in this mode. The divider is held at 0, so both buffers
+# are constant and the video muxes pass scan_clk. Every video register shifts on scan_clk, so
+# there is no path among video clocks here and no multicycle path.
+
 # MODE
 # Shift mode: the clock muxes pass scan_clk to all four trees and hold the divider.
 set_case_analysis 1 [get_ports scan_mode]

@@ -25,8 +25,12 @@ if {[info exists ::env(SDIGW_SPEF)] && $::env(SDIGW_SPEF) ne ""} {
 }
 
 # The SDC places the port budgets at the mean arrival, which it measures only on a built tree.
+set sdc $root/constraints/sdigw_func.sdc
+if {[info exists ::env(SDIGW_SDC)] && $::env(SDIGW_SDC) ne ""} {
+    set sdc $::env(SDIGW_SDC)
+}
 set ::clock_tree_built 1
-read_sdc $root/constraints/sdigw_func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # clk_net and the video clocks share no period. Their paths are bounded by set_max_delay, and
@@ -36,12 +40,15 @@ suppress_message STA 1010
 puts "Video clock pairs at $corner"
 puts "Database: $::env(SDIGW_ODB)"
 puts "Parasitics: $parasitics"
+puts "Constraints: $sdc"
 puts "The SRAM has a typical view only, so slack on a path that starts or ends at one is an estimate."
 
 # PAIRS
 # Setup includes recovery and hold includes removal, and the port paths of clk_vid count too.
 # Only the worst path to each endpoint is counted. Each search frees the paths of the one
-# before, so a result is read out at once.
+# before, so a result is read out at once. Every one of the nine pairs has paths in this
+# design, so a pair without a setup or a hold figure fails, as the constraints or the
+# database are then broken.
 set video {clk_vid clk_vid2 clk_vid4}
 set macros [::clock_arrival::macros]
 
@@ -68,6 +75,7 @@ foreach launch $video {
                 -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
             if {![llength $paths]} {
                 lappend row - 0 0
+                lappend failures "FAIL $launch -> $capture has no timed $check path"
                 continue
             }
             set worst [lindex $paths 0]
@@ -93,11 +101,6 @@ foreach launch $video {
         }
         if {[lindex $row 3] == 0 && [lindex $row 6] == 0} {
             incr untimed
-            # Every video clock has paths of its own, so a clock without them means the
-            # constraints or the database are broken.
-            if {$launch eq $capture} {
-                lappend failures "FAIL $launch has no timed path of its own"
-            }
         }
         lappend rows $row
     }
