@@ -332,15 +332,48 @@ Where requests meet
    * - Port 0 write and port 1 read of one address
      - never: row writes and clears keep the window guard, at least 2 steps from the read, and the clearing pointer
        passes over a slot whose row is past its upper edge
+   * - Two row writes to one slot, from a late packet or a repeated SRD inside the window
+     - both are written in queue order, and the later write wins in the bytes of its mask
+   * - A row in the write queue when a frame-start message is taken
+     - the row belongs to the frame that ends and is dropped as late
    * - Counter increment and read in one cycle
      - the read returns the value before the increment
    * - Counter increment and clear in one cycle
-     - the counter becomes 1
-   * - Two writes to one register
+     - the counter holds the increment: 1, or for ``COUNT_SEQUENCE_LOST`` the lost count
+   * - Several increments of one counter in one cycle
+     - only ``COUNT_SEQUENCE_LOST`` adds more than one, the lost count of one packet (up to
+       ``TRACKER_ENTRIES``). Every other counter gains at most one a cycle, because its events are
+       exclusive (a row dropped early at the head of the write queue and a row refused by the full
+       queue never fall in one cycle)
+   * - Counter at 0xFFFFFFFF and an increment
+     - the counter stays at 0xFFFFFFFF
+   * - A write to ``REORDER_DEPTH`` and a reordered packet in one cycle
+     - the register is cleared and then holds that packet's -d
+   * - Two writes to one register, in one packet or in one beat
      - commands run in order, the later write wins
+   * - A read and a write of one register in one packet
+     - in command order: a read after the write returns the new value, a read before it the old one
+   * - A second read command in one packet
+     - left out, and the truncated flag is set in the status word
+   * - A write to ``CONTROL`` and the active filter in force
+     - the new filter comes into force at the next frame-start message. ``STATUS`` bits 5:4 show the
+       filter in force, ``CONTROL`` the written value
    * - A write to ``GENLOCK`` while a transfer to the video side is in flight
      - the new value is sent after the acknowledge, and the video side ends with the newest value
+   * - A net reset while a video settings transfer is in flight
+     - the video side keeps the values it loaded last, or loads the held value if the request was
+       already seen. ``GENLOCK`` reads its reset value until it is written again
+   * - A video reset while a video settings transfer is in flight
+     - the video side clears its loaded flag and loads the settings again, from the request still in
+       flight or from a new one that the net side sends when it sees the flag low
+   * - A frame-start message while the previous one is still in flight
+     - the two are merged into one message with the latest values and a re-lock flag that is the OR of
+       both, so ``COUNT_FRAMES`` and ``COUNT_RELOCK`` count it once
+   * - A frame-start request still high when a net reset ends
+     - acknowledged but not taken. Rows are accepted from the next message
    * - A reply against the queue limit
      - cannot overflow: ``rx_ready`` follows the reservation rule, so every reply word is sent
-   * - Several increments of one counter in one cycle
-     - not possible: each counter has one event source that fires at most once a cycle
+   * - A packet started against ``rx_ready`` while a reply is reserved
+     - the packet is dropped whole and counted in ``COUNT_READY_VIOLATION``
+   * - A reply reserved, filled or finished in the cycle in which an earlier reply sends its status word
+     - both take effect. Each reply has its own slot, and replies leave in the order of their packets
