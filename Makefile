@@ -198,26 +198,63 @@ final-floorplan:
 # HAND-OFF VIEWS
 # One openroad session a corner, since with several corners loaded the fast timing model takes
 # the slow clock-to-output. Each corner's parasitics are those of the last sign-off run, so the
-# views follow make signoff.
+# views follow make signoff. The netlist comes from the ss session and the SDC of each mode from
+# a session with all three corners, which writes the reference pins of the port budgets by name.
 VIEWS := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: views
 views:
-	for file in $(RESULTS)/6_final.odb $(NETLIST) $(RESULTS)/6_final.gds \
+	for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
 	    $(foreach corner,$(VIEW_CORNERS),$(call SPEF,$(corner))); do \
 	    test -f $$file || { echo "views: $$file is missing, run make signoff first"; exit 1; }; \
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	    lef=; \
-	    if [ $$corner = ss_100C_1v60 ]; then lef=$(VIEWS)/sdigw.lef; fi; \
+	    lef=; netlist=; \
+	    if [ $$corner = ss_100C_1v60 ]; then lef=$(VIEWS)/sdigw.lef; netlist=$(VIEWS)/sdigw.v; fi; \
 	    SDIGW_CORNER=$$corner SDIGW_ODB=$(RESULTS)/6_final.odb SDIGW_SPEF=$(call SPEF,$$corner) \
-	        SDIGW_LEF=$$lef SDIGW_LIB=$(VIEWS)/sdigw_$$corner.lib $(OPENROAD) scripts/views.tcl || exit 1; \
+	        SDIGW_LEF=$$lef SDIGW_NETLIST=$$netlist SDIGW_LIB=$(VIEWS)/sdigw_$$corner.lib \
+	        $(OPENROAD) scripts/views.tcl || exit 1; \
 	    cp $(call SPEF,$$corner) $(VIEWS)/sdigw_$$corner.spef; \
 	done
-	cp $(NETLIST) $(VIEWS)/sdigw.v
+	for mode in func shift; do \
+	    SDIGW_SDC_MODE=$$mode SDIGW_SDC=$(VIEWS)/sdigw_$$mode.sdc SDIGW_ODB=$(RESULTS)/6_final.odb \
+	        SDIGW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(OPENROAD) scripts/views.tcl || exit 1; \
+	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/sdigw.gds
-	cp constraints/sdigw_func.sdc $(VIEWS)/sdigw_func.sdc
-	cp constraints/sdigw_shift.sdc $(VIEWS)/sdigw_shift.sdc
+
+# Each part loads its views in a session of its own and fails on any warning or error.
+# CHECKED_VIEWS can name a copy of the folder.
+CHECKED_VIEWS ?= $(VIEWS)
+
+.PHONY: check-views
+check-views:
+	for part in abstract func shift; do \
+	    SDIGW_VIEWS=$(CHECKED_VIEWS) SDIGW_CHECK=$$part $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; exit $${status:-0}
+
+# CROSSING REPORT AND PIN ORDERS
+# Both are committed in doc/ with their generators. CROSSING_NETLIST, CROSSING_REPORT, PIN_ODB and
+# PIN_ORDERS can point elsewhere, to see the scripts fail on a changed netlist or database.
+# HANDOFF_RUN names the run that made the database, for the report's header.
+HANDOFF_RUN ?= route 2, not signed off
+CROSSING_NETLIST ?= $(NETLIST)
+CROSSING_REPORT ?= doc/crossings.rst
+PIN_ODB ?= $(RESULTS)/6_final.odb
+PIN_ORDERS ?= doc
+
+.PHONY: crossing-report
+crossing-report:
+	@mkdir -p $(CHECKS)
+	SDIGW_NETLIST=$(CROSSING_NETLIST) SDIGW_SPEF=$(call SPEF,ss_100C_1v60) SDIGW_SDC=constraints/sdigw_func.sdc \
+	    SDIGW_PATHS=$(CHECKS)/crossing_paths.tsv $(OPENROAD) scripts/crossing_report.tcl \
+	    > $(CHECKS)/crossing_report.log
+	python3 scripts/crossing_report.py --paths $(CHECKS)/crossing_paths.tsv --sdc constraints/sdigw_func.sdc \
+	    --config signoff/sdigw.toml --netlist $(CROSSING_NETLIST) --spef $(call SPEF,ss_100C_1v60) \
+	    --run "$(HANDOFF_RUN)" --out $(CROSSING_REPORT)
+
+.PHONY: pin-orders
+pin-orders:
+	SDIGW_ODB=$(PIN_ODB) SDIGW_OUT=$(PIN_ORDERS) $(OPENROAD) scripts/pin_orders.tcl
