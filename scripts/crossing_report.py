@@ -159,6 +159,12 @@ def main():
     failures = []
     groups = collections.OrderedDict()
 
+    # Registers whose clear pin each asynchronous input reaches
+    cleared = collections.defaultdict(set)
+    for path in paths:
+        if "/" not in path["start"] and path["end"].rsplit("/", 1)[-1] in ASYNCHRONOUS_PINS:
+            cleared[path["start"]].add(instance(path["end"]))
+
     # CLASSIFY
     for path in paths:
         source = register(instance(path["start"]))
@@ -169,7 +175,6 @@ def main():
             continue
         entry["paths"] += 1
         scheme = scheme_name(entry["scheme"], source)
-        cells = ""
         if entry["scheme"] == "synchroniser":
             second = synchronizer(registers, target)
             if not path["end"].endswith("/D") or second is None:
@@ -181,8 +186,10 @@ def main():
         elif entry["scheme"] == "qualified":
             unit = source.split(".")[0]
             request = next((name for name in registers if register(name) == f"{unit}.u_request_sync.stage1"), None)
-            if request is None or synchronizer(registers, request) is None:
-                failures.append(f"{source} -> {register(target)}: no scheme, {unit} has no request synchronizer")
+            if request is None or synchronizer(registers, request) is None or \
+                    registers[request]["clocks"] != registers.get(target, {}).get("clocks"):
+                failures.append(f"{source} -> {register(target)}: no scheme, {unit} has no request synchronizer "
+                                "on the destination's clock")
                 continue
             cells = [(f"loaded on the synchronized request of {unit}.u_request_sync", None)]
         elif entry["scheme"] == "reset" and target in gates and gates[target]["constants"]:
@@ -190,10 +197,11 @@ def main():
             gate = gates[target]
             cells = [(f"shift-mode bypass {target}, held off ({gate['constants']})", gate["cell"])]
         elif entry["scheme"] == "reset":
+            # A partner is a register cleared by the same pin that feeds this one or is fed by it.
             pin = path["end"].rsplit("/", 1)[-1]
-            chained = [name for name in registers[target]["loads"] if name.endswith("/D")] if target in registers else []
-            feeding = [name for name, data in registers.items() if f"{target}/D" in data["loads"]]
-            if pin not in ASYNCHRONOUS_PINS or not (chained or feeding):
+            fed = {instance(load) for load in registers.get(target, {}).get("loads", []) if load.endswith("/D")}
+            feeding = {name for name, data in registers.items() if f"{target}/D" in data["loads"]}
+            if pin not in ASYNCHRONOUS_PINS or not (fed | feeding) & cleared[source]:
                 failures.append(f"{source} -> {register(target)}/{pin}: no scheme, not the clear pin of a "
                                 "two-flop reset synchronizer")
                 continue

@@ -18,11 +18,17 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 read_liberty $root/build/flow/views/$sram.lib
 read_verilog $::env(SDIGW_NETLIST)
 link_design sdigw
+
+# The flow's netlist leaves out the antenna diodes, so the SPEF's lines for their pins are
+# warned about and dropped, and with them the diodes' pin capacitance.
 read_spef $::env(SDIGW_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDIGW_SDC)
 set_propagated_clock [all_clocks]
+
+# clk_net and the video clocks share no period, and the timer's warning about it would repeat
+# on every search.
 suppress_message STA 1010
 
 set output [open $::env(SDIGW_PATHS) w]
@@ -91,7 +97,6 @@ foreach port {scan_mode scan_en} {
 # For every register of the design, its cell, the clocks at its clock pin, the registers that
 # each of its outputs reaches through buffers and delay cells, and the cells of those buffers.
 # Scan inputs are left out, since they carry data only in shift mode.
-set block [ord::get_db_block]
 proc buffer {master} {
     regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [$master getName]
 }
