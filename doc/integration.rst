@@ -1,0 +1,356 @@
+SDIGW integration notes
+=======================
+
+SDIGW is a hard block of 3,436.045 by 2,150.530 um in sky130hd that takes one ST 2110-20 stream from a 10GbE
+MAC on its west edge and drives four HD-SDI serializers on its east edge. The edge chip holds two instances, one
+per 10GbE port.
+
+The block is not signed off. Every figure below that was measured on a layout comes from the route 2 database
+and the parasitics that the sign-off command extracted from it, and is marked (route 2, not signed off). Its
+detailed route is unfinished (the sign-off counts 22,345 router violations and 4,716 DRC markers), and its
+timing, DRC and LVS misses are listed in the sign-off pending list. The figures will move when the block is floorplanned and routed again.
+
+Pins
+----
+
+Signal pins sit on all four edges, each group on the edge that faces its neighbour. West and east pins are on
+met3, 0.30 um wide along the edge and 1.0 um deep. North and south pins are on met2, 0.14 um wide and 1.0 um
+deep. Offsets are pin centres in um from the die's south-west corner, along the edge.
+
+.. list-table:: Pin groups (route 2, not signed off)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Offsets (um)
+     - Neighbour
+   * - ``rx_data[127:0]``, with ``clk_net`` and ``rst_net_n`` between bits 64 and 63
+     - west
+     - 130
+     - 327.42 to 1,935.62
+     - MAC
+   * - ``rx_valid``, ``rx_sop``, ``rx_eop``, ``rx_empty[3:0]``, ``rx_error``, ``rx_ready``
+     - west
+     - 9
+     - 215.22 to 314.50
+     - MAC
+   * - ``sdi0_word[19:0]``, ``sdi1_word[19:0]``
+     - east
+     - 40
+     - 1,107.38 to 1,935.62
+     - serializers 1 and 2
+   * - ``clk_vid``, ``rst_vid_n``
+     - east
+     - 2
+     - 1,085.62 and 1,064.54
+     - video clock and reset
+   * - ``sdi2_word[19:0]``, ``sdi3_word[19:0]``
+     - east
+     - 40
+     - 215.22 to 1,043.46
+     - serializers 3 and 4
+   * - ``ref_frame_sync``, ``ref_media_time[31:0]``
+     - north
+     - 33
+     - 2,405.11 to 3,264.39
+     - video reference
+   * - ``st_valid``, ``st_last``, ``st_data[31:0]``
+     - south
+     - 34
+     - 171.81 to 1,030.63
+     - status stream
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - 19
+     - 1,546.29 to 1,889.91
+     - tester
+
+The pin orders for both neighbours are generated from the final database by ``make pin-orders``
+(``scripts/pin_orders.tcl``), which also fails if any pin has left its planned edge:
+
+* ``doc/pin_order_mac.tcl`` and ``doc/pin_order_mac.csv`` for the MAC on the west edge,
+* ``doc/pin_order_serializers.tcl`` and ``doc/pin_order_serializers.csv`` for the serializers on the east edge.
+
+Each lists the pins from north to south with name, direction, edge, offset, layer and width, and the Tcl file
+holds one ``place_pin`` command a pin. The neighbour's facing pins take the same offsets. The ports themselves,
+their clocks and their protocols are described in the SDIGW interface document, Ports section.
+
+Clocks
+------
+
+``clk_net`` (78.125 MHz) enters on the west edge and ``clk_vid`` (74.25 MHz) on the east edge. ``clk_vid2``
+and ``clk_vid4`` are divided inside the block from the ``clk_vid`` port buffer and never leave it. ``scan_clk``
+(25 MHz) enters on the south edge and clocks every scan flop in shift mode. clk_net and clk_vid are asynchronous
+to each other, and every path between them is listed in the crossing report (Clock-domain crossings), which
+``make crossing-report`` writes with the worst arrival of each crossing at ss.
+
+Insertion delay counts from the clock port, through the port buffer, the scan clock mux and, for the divided
+clocks, the divider. The SDI output registers launch on clk_vid, so the serializers see data relative to the
+mean clk_vid arrival plus the register's offset from it. The serializers were planned against 3.8 ns, and
+clk_net against 3.5 ns.
+
+.. list-table:: Mean insertion delay at the registers, ns (route 2, not signed off)
+   :header-rows: 1
+
+   * - Clock
+     - Target at ss
+     - ss
+     - tt
+     - ff
+     - Skew at ss
+   * - clk_net
+     - 3.5
+     - 5.348
+     - 3.001
+     - 1.962
+     - 3.651
+   * - clk_vid
+     - 3.8
+     - 4.899
+     - 2.726
+     - 1.788
+     - 5.793
+   * - clk_vid2
+     - 3.8
+     - 4.889
+     - 2.636
+     - 1.736
+     - 0.303
+   * - clk_vid4
+     - 3.8
+     - 5.103
+     - 2.797
+     - 1.807
+     - 2.017
+
+The means are those of the sign-off's timing check, over the registers. The skew at ss is that of
+``scripts/clock_report.tcl`` over every sink, SRAM clock pins included, and the clk_vid figure includes the two
+divider flops at the port buffer (0.295 ns). Every mean misses its target at ss by 1.1 to 1.8 ns, and every
+skew but clk_vid2's is over the specification's 0.6 ns. The SDI output registers sit up to 0.986 ns from the
+clk_vid mean at ss (28 of 114 over the sign-off's 0.5 ns), so the serializers cannot yet be matched to this
+database. The trees will be rebuilt with the new floorplan, and these figures must then be taken again.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer on
+its own clock, so the domain leaves reset on the second edge of that clock after the pin rises, and the clock
+must be running then. ``rst_vid_n`` also clears two clk_net flops (``video_alive``), so the write side accepts
+no rows during a video reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Release
+   * - ``rst_net_n``
+     - clk_net: ingress, parser, config, tracker, realigner, slice buffer write side
+     - two clk_net edges after the pin rises
+   * - ``rst_vid_n``
+     - clk_vid, clk_vid2, clk_vid4: divider, reference capture, play-out, framers, link muxes
+     - two clk_vid edges after the pin rises, aligned to the first clk_vid4 edge
+
+The two resets need no order. A reset of one side alone leaves the other running, as the specification's
+Resets section tabulates. Whichever side leaves reset last, the net side sends the video settings once both are
+out of reset, and play-out starts at the first ``ref_frame_sync`` after they are loaded. The SDI words are 0
+until then. A net reset returns ``GENLOCK`` to its reset value on the net side only, so the controller writes it
+again after a net reset. While ``scan_mode`` is 1 the reset synchronizers pass their pins straight through, so
+the tester must hold both resets high while it shifts.
+
+Scan and test modes
+-------------------
+
+Two modes are timed. In the functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are 1, the
+four clock muxes pass ``scan_clk`` to every tree, and the divider is held.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Clock trees
+     - Lockup latches
+   * - 0 to 5
+     - 1,918 or 1,919
+     - clk_net
+     - none
+   * - 6 and 7
+     - 706 and 707
+     - clk_vid, clk_vid2, clk_vid4
+     - one each
+
+``scan_in[n]`` feeds the first flop of chain n and ``scan_out[n]`` is driven by its last flop. The chip's test
+controller drives ``scan_clk``, ``scan_mode``, ``scan_en`` and the chains. The functional clocks may keep
+running, because in shift mode they reach only the two divider flops, which ``scan_mode`` holds at 0. The
+divider flops are not scan flops, and the SRAMs are not in the chains. The SRAMs can be written while shifting,
+so their contents after a test are undefined.
+
+Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not constrained or signed off. A pattern set that uses it
+must be timed by the chip team against ``scan_clk`` first.
+
+Power
+-----
+
+The block has two supply pins, ``VDD`` and ``VSS``, both as horizontal met5 straps 1.6 um wide that run from
+x = 4.14 um to x = 3,431.60 um. There are 78 ``VDD`` and 79 ``VSS`` straps. Straps of one net repeat every
+27.2 um, and the two nets alternate 13.6 um apart, with the top ``VSS`` strap at y = 2,139.84 um and the top
+``VDD`` strap at y = 2,126.24 um. Inside the block, met4 straps at a pitch of 27.14 um connect the met5 straps
+to the met1 rails and stop at each SRAM, whose met4 supply bars the met5 straps cross.
+
+The chip grid connects on met5. The abstract obstructs met1 to met4 over the whole die, and met5 everywhere but
+along the supply straps, where it is open across the whole width. The chip's met5 straps therefore lie on the
+block's straps and cross the block, so the block must be placed at a y that puts its straps on the chip's
+27.2 um met5 pitch with matching nets. Chip met4 straps stop at the block edge and connect to the chip's met5
+straps outside it.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 3% per rail, and the drops of the chip grid and the block's own grid
+add. We split the 3% so that the block takes at most 0.5% (9 mV at 1.8 V) from its met5 pins and the chip grid
+at most 2.5% (45 mV) up to those pins.
+
+.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 2, not signed off)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share
+     - Worst place
+   * - ``VDD``
+     - 0.837 mV (0.0465%)
+     - 0.5%
+     - the clk_net root buffer ``clkbuf_1_1_0_clk_net_root``
+   * - ``VSS``
+     - 0.756 mV (0.042%)
+     - 0.5%
+     - SRAM ``u_bank6.u_sram``
+
+The sign-off's power check gives 182 mW for the block on the workload run at tt, of which the ten SRAMs take
+87 mW (route 2, not signed off).
+
+Boundary timing
+---------------
+
+Port budgets are the time that the neighbour takes outside the block. They count from the mean clock arrival at
+the block's registers, so the neighbour's clock is taken to arrive at its own registers at that same mean. Every
+input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives 10 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``rx_*`` inputs, ``rx_ready``
+     - clk_net, 12.8 ns
+     - 8.3
+     - 8.3
+   * - ``st_*``
+     - clk_net
+     -
+     - 6.4
+   * - ``ref_*``
+     - clk_vid, 13.468 ns
+     - 5.4
+     -
+   * - ``sdi*``
+     - clk_vid
+     -
+     - 6.1
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - clk_net
+     - 5.12
+     - 5.12
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - clk_vid
+     - 5.387
+     - 5.387
+   * - ``rst_net_n``, ``rst_vid_n``
+     - none, asynchronous
+     - 12.8 to the synchronizers, no hold check
+     -
+   * - ``scan_mode``, ``scan_en``
+     - static
+     - held at 0
+     -
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``scan_in*``, ``scan_out*``
+     - scan_clk, 40 ns
+     - 16.0
+     - 16.0
+   * - ``rx_*``, ``ref_*``, ``rx_ready``, ``st_*``, ``sdi*``
+     - scan_clk
+     - 16.0
+     - 16.0
+   * - ``scan_mode``, ``scan_en``, ``rst_net_n``, ``rst_vid_n``
+     - static
+     - held at 1
+     -
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the database and parasitics that ``make signoff`` leaves, and
+``make check-views`` loads each of them in OpenROAD and fails on any warning or error.
+
+.. list-table:: Views in build/views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``sdigw.gds``
+     - layout, the flow's stream-out of the final database
+   * - ``sdigw.lef``
+     - abstract: pins, supply straps, met1 to met4 obstructed over the whole die and met5 but for the straps
+   * - ``sdigw_ss_100C_1v60.lib``, ``sdigw_tt_025C_1v80.lib``, ``sdigw_ff_n40C_1v95.lib``
+     - timing models of the functional mode, one per corner, with ``VDD`` and ``VSS`` as pg pins
+   * - ``sdigw.v``
+     - netlist of the final database, with the antenna diodes and without fill, tap and decap cells
+   * - ``sdigw_ss_100C_1v60.spef``, ``sdigw_tt_025C_1v80.spef``, ``sdigw_ff_n40C_1v95.spef``
+     - parasitics extracted by the sign-off run, one per corner
+   * - ``sdigw_func.sdc``, ``sdigw_shift.sdc``
+     - constraints of both modes, standing alone
+
+The SDC of the block measures each port budget from the register nearest the mean clock arrival, which it finds
+with a helper of the sign-off installation. The handed-off SDC instead names that register's clock pin in
+``-reference_pin``, chosen with all three corners loaded, and states in a comment the mean arrival and that
+pin's own arrival at each corner. A tool without ``-reference_pin`` adds the corner's mean arrival to every
+delay of that clock.
+
+The timing models carry no OCV derate and no input driver, and their SRAM arcs come from the SRAM's typical view
+at every corner, so figures through an SRAM are estimates.
+
+What was checked
+----------------
+
+Run on the route 2 database and the parasitics of its sign-off run:
+
+* ``make views`` and ``make check-views``: every view loaded without a warning or an error. The abstract and
+  the three models have the same 307 signal pins, and the models give 599 timing arcs in a top level.
+* ``make pin-orders``: all 307 signal pins on their planned edges.
+* ``make crossing-report``: 112 crossing and asynchronous input paths, each with a scheme, the worst at
+  6.115 ns of slack against its 12.8 ns bound at ss.
+* ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed. Hold fails from ``clk_vid``
+  to ``clk_vid`` (``u_link_mux2``) by 0.630 ns at ss and 0.270 ns at ff. Every other pair is positive, the
+  least being hold at ff from clk_vid2 to clk_vid (0.016 ns) and from clk_vid to clk_vid4 (0.090 ns). The
+  pairs clk_vid2 to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
+
+Not checked:
+
+* The GDS is copied, not loaded, by ``make check-views``. The sign-off's DRC and LVS read it, and both fail on
+  route 2.
+* The timing models were not compared against a flat timing run of the block in a chip context.
+* Capture in test mode, and any chip-level path into or out of the block.
+* The signal pins lie under the abstract's met2 and met3 obstructions, as ``write_abstract_lef`` draws them.
+  Whether the chip's router reaches them, and whether its grid generator joins the met5 straps, was not tried.
