@@ -356,8 +356,9 @@ Where requests meet
    * - A second read command in one packet
      - left out, and the truncated flag is set in the status word
    * - A write to ``CONTROL`` and the active filter in force
-     - the new filter comes into force at the next frame-start message. ``STATUS`` bits 5:4 show the
-       filter in force, ``CONTROL`` the written value
+     - the new filter comes into force at the next frame-start message, or at the one after if the write
+       falls in the cycle in which a message is taken. ``STATUS`` bits 5:4 show the filter in force,
+       ``CONTROL`` the written value
    * - A write to ``GENLOCK`` while a transfer to the video side is in flight
      - the new value is sent after the acknowledge, and the video side ends with the newest value
    * - A net reset while a video settings transfer is in flight
