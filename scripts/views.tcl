@@ -228,11 +228,52 @@ puts "Liberty $::env(SDIGW_LIB): $corner, parasitics $parasitics, driving cells 
 
 # ABSTRACT
 # Every layer that holds a shape is blocked over the whole die, met1 to met5, so the top
-# routes nothing across the block.
+# routes nothing across the block. The met5 obstruction is then opened along each supply strap,
+# over the die's whole width, so that the chip's met5 straps can lie on the block's and cross
+# it. No signal uses met5.
 if {[info exists ::env(SDIGW_LEF)] && $::env(SDIGW_LEF) ne ""} {
     file mkdir [file dirname $::env(SDIGW_LEF)]
-    write_abstract_lef -bloat_occupied_layers $::env(SDIGW_LEF)
-    puts "LEF $::env(SDIGW_LEF)"
+    write_abstract_lef -bloat_occupied_layers $::env(SDIGW_LEF).new
+    set bands {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "met5"} {
+                    lappend bands [list [expr {([$box yMin] - [$die yMin]) / double($micron)}] \
+                        [expr {([$box yMax] - [$die yMin]) / double($micron)}]]
+                }
+            }
+        }
+    }
+    set width [expr {[$die dx] / double($micron)}]
+    set height [expr {[$die dy] / double($micron)}]
+    set rects {}
+    set bottom 0.0
+    foreach band [lsort -real -index 0 $bands] {
+        lassign $band low high
+        if {$low > $bottom} {
+            lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $low]
+        }
+        set bottom [expr {max($bottom, $high)}]
+    }
+    if {$bottom < $height} {
+        lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $height]
+    }
+    set file [open $::env(SDIGW_LEF).new]
+    set text [read $file]
+    close $file
+    set whole {(LAYER met5 ;\n)\s*RECT\s+0 0 [0-9.]+ [0-9.]+ ;\n}
+    if {[llength $bands] < 2 || ![regsub $whole $text "\\1[join $rects \n]\n" text]} {
+        error "no met5 obstruction over the whole die, or no met5 supply straps, in the written abstract"
+    }
+    set file [open $::env(SDIGW_LEF) w]
+    puts -nonewline $file $text
+    close $file
+    file delete $::env(SDIGW_LEF).new
+    puts "LEF $::env(SDIGW_LEF), met5 open along [llength $bands] supply straps"
 }
 
 # NETLIST
