@@ -338,6 +338,9 @@ Run on the route 2 database and the parasitics of its sign-off run:
 
 * ``make views`` and ``make check-views``: every view loaded without a warning or an error. The abstract and
   the three models have the same 307 signal pins, and the models give 599 timing arcs in a top level.
+* The handed-off netlist, ss SPEF and functional SDC, timed together in one session, give the sign-off's
+  figures at ss: setup -1.870 ns, hold -0.630 ns, ``rx_ready`` output setup 2.92 ns and ``sdi1_word[4]``
+  output hold 0.34 ns. The other corners and the shift mode were not compared.
 * ``make pin-orders``: all 307 signal pins on their planned edges.
 * ``make crossing-report``: 112 crossing and asynchronous input paths, each with a scheme, the worst at
   6.115 ns of slack against its 12.8 ns bound at ss.
