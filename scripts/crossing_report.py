@@ -263,7 +263,9 @@ def main():
               "entries and the specification's Crossings section. Arrivals count from the launching clock pin "
               "without clock latency, as the bounding set_max_delay does, and the required time is the bound less "
               "the capture register's setup time and the clock uncertainty. Antenna diodes are physical-only cells "
-              "that the netlist leaves out, so their pin capacitance is missing from these arrivals.")
+              "that the netlist leaves out, so their pin capacitance is missing from these arrivals. The report "
+              "covers the functional mode. In shift mode every register but the two held divider flops takes "
+              "scan_clk, so there is no crossing.")
     lines += ["Summary", "-------", ""]
     lines += [".. list-table::", "   :header-rows: 1", ""]
     header = ["Crossing", "Clocks", "Scheme", "Source", "Destination", "Synchronizer cells", "Paths",
