@@ -250,7 +250,7 @@ crossing-report:
 	@mkdir -p $(CHECKS)
 	SDIGW_NETLIST=$(CROSSING_NETLIST) SDIGW_SPEF=$(call SPEF,ss_100C_1v60) SDIGW_SDC=constraints/sdigw_func.sdc \
 	    SDIGW_PATHS=$(CHECKS)/crossing_paths.tsv $(OPENROAD) scripts/crossing_report.tcl \
-	    > $(CHECKS)/crossing_report.log
+	    > $(CHECKS)/crossing_report.log || { tail -5 $(CHECKS)/crossing_report.log; exit 1; }
 	python3 scripts/crossing_report.py --paths $(CHECKS)/crossing_paths.tsv --sdc constraints/sdigw_func.sdc \
 	    --config signoff/sdigw.toml --netlist $(CROSSING_NETLIST) --spef $(call SPEF,ss_100C_1v60) \
 	    --run "$(HANDOFF_RUN)" --out $(CROSSING_REPORT)
