@@ -81,9 +81,9 @@ Clocks
 
 ``clk_net`` (78.125 MHz) enters on the west edge and ``clk_vid`` (74.25 MHz) on the east edge. ``clk_vid2``
 and ``clk_vid4`` are divided inside the block from the ``clk_vid`` port buffer and never leave it. ``scan_clk``
-(25 MHz) enters on the south edge and clocks every scan flop in shift mode. clk_net and clk_vid are asynchronous
-to each other, and every path between them is listed in the crossing report (Clock-domain crossings), which
-``make crossing-report`` writes with the worst arrival of each crossing at ss.
+(25 MHz) enters on the south edge and clocks every scan flop in shift mode. clk_net and the video clocks are
+asynchronous to each other, and every path between them is listed in the crossing report (Clock-domain
+crossings), which ``make crossing-report`` writes with the worst arrival of each crossing at ss.
 
 Insertion delay counts from the clock port, through the port buffer, the scan clock mux and, for the divided
 clocks, the divider. The SDI output registers launch on clk_vid, so the serializers see data relative to the
