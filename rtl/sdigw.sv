@@ -99,7 +99,7 @@ module sdigw #(
   logic         event_sequence_late;
   logic         event_sequence_duplicate;
   logic         event_sequence_lost;
-  logic [4:0]   lost_count;
+  logic [9:0]   lost_count;
   logic         event_window_restart;
   logic [7:0]   reorder_depth;
   logic         row_valid;

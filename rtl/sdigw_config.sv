@@ -30,7 +30,7 @@ module sdigw_config (
   input  logic         event_sequence_late,
   input  logic         event_sequence_duplicate,
   input  logic         event_sequence_lost,
-  input  logic [4:0]   lost_count,
+  input  logic [9:0]   lost_count,
   input  logic         event_window_restart,
   input  logic [7:0]   reorder_depth,
   output logic         reorder_depth_clear,
@@ -458,10 +458,10 @@ module sdigw_config (
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     if (k == 10) begin : g_lost
-      sdigw_counter #(.STEP_WIDTH(5)) u_counter (
+      sdigw_counter #(.STEP_WIDTH(10)) u_counter (
         .clk   (clk),
         .rst_n (rst_n),
-        .step  (counter_step[k] ? lost_count : 5'd0),
+        .step  (counter_step[k] ? lost_count : 10'd0),
         .clear (counter_clear[k]),
         .value (counter_value[k])
       );

@@ -15,7 +15,7 @@ module sdigw_tracker #(
   output logic        event_sequence_late,
   output logic        event_sequence_duplicate,
   output logic        event_sequence_lost,
-  output logic [4:0]  lost_count,
+  output logic [9:0]  lost_count,
   output logic        event_window_restart,
   output logic [7:0]  reorder_depth
 );
@@ -218,21 +218,29 @@ module sdigw_tracker #(
 
   // LOST NUMBERS
   // The count is taken one cycle after the verdict to keep the population count out of the judgement cycle.
+  // An advance by d > ENTRIES also passes over d - ENTRIES numbers that never enter the window, and they are
+  // counted with the entries that leave it.
   logic [ENTRIES-1:0] lost_entries;
-  logic [4:0]         lost_sum;
+  logic [9:0]         lost_skipped;
+  logic [9:0]         skip;
+  logic [9:0]         lost_sum;
+
+  assign skip = judge_difference[9:0] > 10'(ENTRIES) ? judge_difference[9:0] - 10'(ENTRIES) : 10'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_entries <= '0;
+      lost_skipped <= '0;
     end else begin
       lost_entries <= judge_valid && advance ? leaving : '0;
+      lost_skipped <= judge_valid && advance ? skip : 10'd0;
     end
   end
 
   always_comb begin
-    lost_sum = '0;
+    lost_sum = lost_skipped;
     for (int m = 0; m < ENTRIES; m++) begin
-      lost_sum = lost_sum + 5'(lost_entries[m]);
+      lost_sum = lost_sum + 10'(lost_entries[m]);
     end
   end
 
@@ -241,7 +249,7 @@ module sdigw_tracker #(
       event_sequence_lost <= 1'b0;
       lost_count <= '0;
     end else begin
-      event_sequence_lost <= lost_entries != '0;
+      event_sequence_lost <= lost_entries != '0 || lost_skipped != 10'd0;
       lost_count <= lost_sum;
     end
   end
