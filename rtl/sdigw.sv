@@ -363,6 +363,7 @@ module sdigw #(
     .frame_base            (frame_base),
     .frame_timestamp       (frame_timestamp),
     .frame_parity          (frame_parity),
+    .frame_relock          (frame_relock),
     .frame_position        (frame_position),
     .video_alive           (video_alive),
     .control_active_filter (control_active_filter),

@@ -13,6 +13,7 @@ module sdigw_slice_write (
   input  logic [19:0]  frame_base,
   input  logic [31:0]  frame_timestamp,
   input  logic         frame_parity,
+  input  logic         frame_relock,
   input  logic [19:0]  frame_position,
   input  logic         video_alive,
   input  logic [1:0]   control_active_filter,
@@ -221,7 +222,7 @@ module sdigw_slice_write (
   assign clear_past = pair > clear_upper_pair || (pair == clear_upper_pair && pair_step > clear_upper_step);
   assign clear_pass = !clear_present || clear_past;
   assign clear_advance = clear_ready && (clear_pass || !write_now);
-  assign clear_now = clear_ready && !clear_pass && !write_now;
+  assign clear_now = clear_ready && !clear_pass && !write_now && !message;
 
   always_comb begin
     if (!clear_second) begin
@@ -408,8 +409,10 @@ module sdigw_slice_write (
 
   // ARRIVAL FLAGS
   // A flag is 0 from the clearing of its slot to the first row written there, and is updated from the port
-  // registers. Every flag is set while the video side is in reset, so slots opened before a reset of either side
-  // are not counted as lost. A slot passed over keeps its flag, so a row passed over is never counted as lost.
+  // registers. Every flag is set while the video side is in reset and at a message after a re-lock, so slots
+  // opened before a reset or a raster jump are not counted as lost. A slot passed over keeps its flag, so a row
+  // passed over is never counted as lost. No slot is cleared in the cycle of a message, so no clear of the frame
+  // left behind lands after the flags are set.
   logic [511:0] arrived;
   logic         lost_now;
 
@@ -419,6 +422,8 @@ module sdigw_slice_write (
     if (!rst_n) begin
       arrived <= '1;
     end else if (!video_alive) begin
+      arrived <= '1;
+    end else if (message && frame_relock) begin
       arrived <= '1;
     end else if (write_enable) begin
       arrived[write_address] <= port_row;
