@@ -153,6 +153,8 @@ module sdigw #(
 
   // CROSSINGS
   logic         frame_event;
+  logic         frame_open;
+  logic         frame_sent;
   logic [19:0]  frame_base_video;
   logic         frame_parity_video;
   logic         frame_relock_video;
@@ -535,6 +537,8 @@ module sdigw #(
     .word_line         (word_line),
     .word_load         (word_load),
     .frame_event       (frame_event),
+    .frame_open        (frame_open),
+    .frame_sent        (frame_sent),
     .frame_base        (frame_base_video),
     .frame_parity      (frame_parity_video),
     .frame_relock      (frame_relock_video),
@@ -678,6 +682,8 @@ module sdigw #(
     .clk_vid4           (clk_vid4_root),
     .rst_vid4_n         (rst_vid4_sync_n),
     .frame_event        (frame_event),
+    .frame_open         (frame_open),
+    .frame_sent         (frame_sent),
     .frame_base_in      (frame_base_video),
     .frame_timestamp_in (media_time),
     .frame_parity_in    (frame_parity_video),

@@ -3,6 +3,8 @@ module sdigw_frame_crossing (
   input  logic        clk_vid4,
   input  logic        rst_vid4_n,
   input  logic        frame_event,
+  input  logic        frame_open,
+  output logic        frame_sent,
   input  logic [19:0] frame_base_in,
   input  logic [31:0] frame_timestamp_in,
   input  logic        frame_parity_in,
@@ -40,7 +42,8 @@ module sdigw_frame_crossing (
 
   // VIDEO SIDE
   // A message that finds the previous one in flight is merged into the next,
-  // which carries the latest values and any re-lock of either.
+  // which carries the latest values and any re-lock of either. A message that
+  // cannot leave while its frame is open waits for the next sync.
   sdigw_sync u_acknowledge_sync (
     .clk      (clk_vid4),
     .rst_n    (rst_vid4_n),
@@ -50,7 +53,8 @@ module sdigw_frame_crossing (
 
   assign wanted = pending | frame_event;
   assign idle = ~request & ~acknowledge_video;
-  assign send = wanted & idle;
+  assign send = wanted & idle & frame_open;
+  assign frame_sent = send;
 
   always_ff @(posedge clk_vid4 or negedge rst_vid4_n) begin
     if (!rst_vid4_n) begin
@@ -58,7 +62,7 @@ module sdigw_frame_crossing (
       relock_pending <= 1'b0;
       request <= 1'b0;
     end else begin
-      pending <= wanted & ~idle;
+      pending <= wanted & ~send;
       relock_pending <= (relock_pending | (frame_event & frame_relock_in)) & ~send;
       if (send) begin
         request <= 1'b1;

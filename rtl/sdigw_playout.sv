@@ -26,6 +26,8 @@ module sdigw_playout (
   output logic         word_load,          // first cycle after a raster load
 
   output logic         frame_event,
+  output logic         frame_open,         // a message may still announce the frame
+  input  logic         frame_sent,
   output logic [19:0]  frame_base,
   output logic         frame_parity,
   output logic         frame_relock,
@@ -60,6 +62,8 @@ module sdigw_playout (
   logic [10:0]  line;
   logic         idle_phase;
   logic         frame_loaded;
+  logic         send_window;
+  logic         frame_announced;
 
   logic         line_end;
   logic         frame_end;
@@ -170,12 +174,32 @@ module sdigw_playout (
     end
   end
 
+  // FRAME ANNOUNCEMENT
+  // A message leaves only in the frame that it announces, with the raster at line 41, cycle 419 at the latest, so
+  // the net side always starts a frame in vertical blanking. A frame whose message has not left by then, or that
+  // the raster enters without a sync, plays black, because the net side has not cleared its slots.
+  assign send_window = (line < 11'd41) | ((line == 11'd41) & (cycle < 10'd419));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      frame_announced <= 1'b0;
+    end else begin
+      frame_open <= (frame_loaded | frame_open) & send_window & ~load;
+      if (load | (running & line_end & frame_end)) begin
+        frame_announced <= 1'b0;
+      end else if (frame_sent) begin
+        frame_announced <= 1'b1;
+      end
+    end
+  end
+
   // READ SCHEDULE
   // Line 2k starts at slot 256 * parity + 480 * k, a multiple of 32, so only
   // its upper four bits depend on the line. Line 2k+1 starts 240 slots later.
   assign active_line = (line >= FIRST_ACTIVE_LINE) & (line <= LAST_ACTIVE_LINE);
   assign active_cycle = cycle < ACTIVE_CYCLES;
-  assign picture = running & active_line & active_cycle;
+  assign picture = running & active_line & active_cycle & frame_announced;
   assign row = cycle[8:1];
   assign pair_block = {frame_parity, 3'b000} + 4'd10 - line[3:0];
   assign even_address = {pair_block + {1'b0, row[7:5]}, row[4:0]};
@@ -199,7 +223,7 @@ module sdigw_playout (
   // WORD TIMING
   assign timing_now.valid = running;
   assign timing_now.load = frame_loaded;
-  assign timing_now.picture = active_line & active_cycle;
+  assign timing_now.picture = active_line & active_cycle & frame_announced;
   assign timing_now.active = active_cycle;
   assign timing_now.start = cycle == 10'd0;
   assign timing_now.eav = cycle == EAV_CYCLE;
