@@ -155,6 +155,9 @@ module sdigw #(
   logic         frame_event;
   logic         frame_open;
   logic         frame_sent;
+  logic         frame_taken;
+  logic         caught_up;
+  logic         caught_up_video;
   logic [19:0]  frame_base_video;
   logic         frame_parity_video;
   logic         frame_relock_video;
@@ -371,6 +374,7 @@ module sdigw #(
     .control_active_filter (control_active_filter),
     .active_filter         (active_filter),
     .position_valid        (position_valid),
+    .caught_up             (caught_up),
     .write_enable          (write_enable),
     .write_address         (write_address),
     .write_mask            (write_mask),
@@ -539,6 +543,8 @@ module sdigw #(
     .frame_event       (frame_event),
     .frame_open        (frame_open),
     .frame_sent        (frame_sent),
+    .frame_taken       (frame_taken),
+    .caught_up         (caught_up_video),
     .frame_base        (frame_base_video),
     .frame_parity      (frame_parity_video),
     .frame_relock      (frame_relock_video),
@@ -684,6 +690,8 @@ module sdigw #(
     .frame_event        (frame_event),
     .frame_open         (frame_open),
     .frame_sent         (frame_sent),
+    .frame_taken        (frame_taken),
+    .caught_up_video    (caught_up_video),
     .frame_base_in      (frame_base_video),
     .frame_timestamp_in (media_time),
     .frame_parity_in    (frame_parity_video),
@@ -696,7 +704,8 @@ module sdigw #(
     .frame_timestamp    (frame_timestamp),
     .frame_parity       (frame_parity),
     .frame_relock       (frame_relock),
-    .frame_position     (frame_position)
+    .frame_position     (frame_position),
+    .caught_up          (caught_up)
   );
 
   sdigw_position_crossing u_position_crossing (

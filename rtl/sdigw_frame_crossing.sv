@@ -5,11 +5,13 @@ module sdigw_frame_crossing (
   input  logic        frame_event,
   input  logic        frame_open,
   output logic        frame_sent,
+  output logic        frame_taken,
   input  logic [19:0] frame_base_in,
   input  logic [31:0] frame_timestamp_in,
   input  logic        frame_parity_in,
   input  logic        frame_relock_in,
   input  logic [19:0] frame_position_in,
+  output logic        caught_up_video,
 
   input  logic        clk_net,
   input  logic        rst_net_n,
@@ -18,7 +20,8 @@ module sdigw_frame_crossing (
   output logic [31:0] frame_timestamp,
   output logic        frame_parity,
   output logic        frame_relock,
-  output logic [19:0] frame_position     // P when the message was sent
+  output logic [19:0] frame_position,    // P when the message was sent
+  input  logic        caught_up
 );
 
   logic        request;
@@ -51,10 +54,19 @@ module sdigw_frame_crossing (
     .data_out (acknowledge_video)
   );
 
+  // clearing pointer caught up
+  sdigw_sync u_caught_up_sync (
+    .clk      (clk_vid4),
+    .rst_n    (rst_vid4_n),
+    .data_in  (caught_up),
+    .data_out (caught_up_video)
+  );
+
   assign wanted = pending | frame_event;
   assign idle = ~request & ~acknowledge_video;
   assign send = wanted & idle & frame_open;
   assign frame_sent = send;
+  assign frame_taken = request & acknowledge_video;
 
   always_ff @(posedge clk_vid4 or negedge rst_vid4_n) begin
     if (!rst_vid4_n) begin

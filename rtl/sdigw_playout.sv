@@ -28,6 +28,8 @@ module sdigw_playout (
   output logic         frame_event,
   output logic         frame_open,         // a message may still announce the frame
   input  logic         frame_sent,
+  input  logic         frame_taken,        // the net side has acknowledged the message
+  input  logic         caught_up,          // clearing pointer of the net side, synchronized
   output logic [19:0]  frame_base,
   output logic         frame_parity,
   output logic         frame_relock,
@@ -43,6 +45,14 @@ module sdigw_playout (
   localparam logic [10:0] LAST_LINE         = 11'd1125;
   localparam logic [10:0] FIRST_ACTIVE_LINE = 11'd42;
   localparam logic [10:0] LAST_ACTIVE_LINE  = 11'd1121;
+
+  typedef enum logic [2:0] {
+    CATCH_UP_NONE,
+    CATCH_UP_TAKE,
+    CATCH_UP_LOW,
+    CATCH_UP_CLEAR,
+    CATCH_UP_GUARD
+  } catch_up_t;
 
   typedef struct packed {
     logic        valid;
@@ -62,8 +72,12 @@ module sdigw_playout (
   logic [10:0]  line;
   logic         idle_phase;
   logic         frame_loaded;
-  logic         send_window;
+  logic         frame_wrap;
+  logic         send_late;
   logic         frame_announced;
+  logic         frame_shown;
+  catch_up_t    catch_up;
+  logic [1:0]   catch_up_steps;
 
   logic         line_end;
   logic         frame_end;
@@ -175,18 +189,17 @@ module sdigw_playout (
   end
 
   // FRAME ANNOUNCEMENT
-  // A message leaves only in the frame that it announces, with the raster at line 41, cycle 419 at the latest, so
-  // the net side always starts a frame in vertical blanking. A frame whose message has not left by then, or that
-  // the raster enters without a sync, plays black, because the net side has not cleared its slots.
-  assign send_window = (line < 11'd41) | ((line == 11'd41) & (cycle < 10'd419));
+  // A message leaves only in the frame that it announces, and a frame plays black until its message has left.
+  // A frame that the raster enters without a sync therefore plays black, as the net side clears nothing in it.
+  assign frame_wrap = running & line_end & frame_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       frame_announced <= 1'b0;
     end else begin
-      frame_open <= (frame_loaded | frame_open) & send_window & ~load;
-      if (load | (running & line_end & frame_end)) begin
+      frame_open <= (frame_loaded | frame_open) & ~load & ~frame_wrap;
+      if (load | frame_wrap) begin
         frame_announced <= 1'b0;
       end else if (frame_sent) begin
         frame_announced <= 1'b1;
@@ -194,12 +207,62 @@ module sdigw_playout (
     end
   end
 
+  // CATCH-UP
+  // A message that leaves after line 41, cycle 419 starts the net side's clearing pointer at line 0, row 0 while
+  // the reader may be in active video, and the pointer passes over rows that are already due to be read. The
+  // frame plays black until the net side has taken the message, the flag that its pointer has caught up has been
+  // seen low and then high, and P has moved on by G = 4 steps, the farthest that a row passed over can lie ahead.
+  assign send_late = (line > 11'd41) | ((line == 11'd41) & (cycle > 10'd419));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      catch_up <= CATCH_UP_NONE;
+      catch_up_steps <= 2'd0;
+    end else if (load) begin
+      catch_up <= CATCH_UP_NONE;
+    end else if (frame_sent & send_late) begin
+      catch_up <= CATCH_UP_TAKE;
+    end else begin
+      case (catch_up)
+        CATCH_UP_TAKE: begin
+          if (frame_taken) begin
+            catch_up <= CATCH_UP_LOW;
+          end
+        end
+        CATCH_UP_LOW: begin
+          if (~caught_up) begin
+            catch_up <= CATCH_UP_CLEAR;
+          end
+        end
+        CATCH_UP_CLEAR: begin
+          if (caught_up) begin
+            catch_up <= CATCH_UP_GUARD;
+            catch_up_steps <= 2'd0;
+          end
+        end
+        CATCH_UP_GUARD: begin
+          if (step) begin
+            catch_up_steps <= catch_up_steps + 2'd1;
+            if (catch_up_steps == 2'd3) begin
+              catch_up <= CATCH_UP_NONE;
+            end
+          end
+        end
+        default: begin
+          catch_up <= CATCH_UP_NONE;
+        end
+      endcase
+    end
+  end
+
+  assign frame_shown = frame_announced & (catch_up == CATCH_UP_NONE);
+
   // READ SCHEDULE
   // Line 2k starts at slot 256 * parity + 480 * k, a multiple of 32, so only
   // its upper four bits depend on the line. Line 2k+1 starts 240 slots later.
   assign active_line = (line >= FIRST_ACTIVE_LINE) & (line <= LAST_ACTIVE_LINE);
   assign active_cycle = cycle < ACTIVE_CYCLES;
-  assign picture = running & active_line & active_cycle & frame_announced;
+  assign picture = running & active_line & active_cycle & frame_shown;
   assign row = cycle[8:1];
   assign pair_block = {frame_parity, 3'b000} + 4'd10 - line[3:0];
   assign even_address = {pair_block + {1'b0, row[7:5]}, row[4:0]};
@@ -223,7 +286,7 @@ module sdigw_playout (
   // WORD TIMING
   assign timing_now.valid = running;
   assign timing_now.load = frame_loaded;
-  assign timing_now.picture = active_line & active_cycle & frame_announced;
+  assign timing_now.picture = active_line & active_cycle & frame_shown;
   assign timing_now.active = active_cycle;
   assign timing_now.start = cycle == 10'd0;
   assign timing_now.eav = cycle == EAV_CYCLE;

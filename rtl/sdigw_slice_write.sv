@@ -19,6 +19,7 @@ module sdigw_slice_write (
   input  logic [1:0]   control_active_filter,
   output logic [1:0]   active_filter,
   output logic         position_valid,
+  output logic         caught_up,
   output logic         write_enable,
   output logic [8:0]   write_address,
   output logic [39:0]  write_mask,
@@ -278,6 +279,18 @@ module sdigw_slice_write (
           clear_upper_step <= clear_upper_step + 9'd1;
         end
       end
+    end
+  end
+
+  // The play-out waits for this flag after a message that left in active video, so that it plays black and not
+  // the slots that the pointer passed over.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      caught_up <= 1'b0;
+    end else if (!video_alive || message) begin
+      caught_up <= 1'b0;
+    end else if (valid && !clear_ready) begin
+      caught_up <= 1'b1;
     end
   end
 
