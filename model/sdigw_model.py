@@ -13,6 +13,8 @@ FRAME_LINES = 1125
 LINE_STEPS = 275
 FRAME_STEPS = FRAME_LINES * LINE_STEPS
 FIRST_ACTIVE_LINE = 42
+SEND_LAST = 40 * LINE_CYCLES + 419         # last raster index of a frame-start message that is not late
+CATCH_UP_SHOWN = (10, 12)                  # clk_vid4 edges from the net side's caught-up flag to rows shown
 LAST_ACTIVE_LINE = 1121
 GUARD = 4
 SLOTS = 512
@@ -244,6 +246,7 @@ class Segment:
     media_time: int = None
     after_reset: bool = True
     end_cycle: int = None
+    black_until: tuple = None
 
     @property
     def start_index(self):
@@ -345,21 +348,26 @@ class Pass:
             self._extend()
         return self.by_row[(line, row)]
 
-    def catch_up_end(self):
+    def catch_up_end(self, earliest=False):
         """Latest end of the catch-up after the message, while rows wait at the head of the write queue. The
-        pointer takes one cycle a slot, those it passes over included, until it meets one that is not due."""
+        pointer takes one cycle a slot, those it passes over included, until it meets one that is not due.
+        The earliest end starts from the earliest message and settling."""
+        if earliest:
+            return self._catch_up_from(self.lo + SETTLE_CYCLES * NET_PS)
         if self.caught_up is None:
-            time = self.hi + (SETTLE_CYCLES + 2) * NET_PS
-            index = 0
-            while True:
-                line, _row, _lo, _hi = self.clear_at(index)
-                step = self.step_of[index]
-                if 0 <= line < UHD_LINES and self.segment.step_time(step) + CLEAR_CYCLES[0] * NET_PS > time:
-                    break
-                time += NET_PS
-                index += 1
-            self.caught_up = time
+            self.caught_up = self._catch_up_from(self.hi + (SETTLE_CYCLES + 2) * NET_PS)
         return self.caught_up
+
+    def _catch_up_from(self, time):
+        index = 0
+        while True:
+            line, _row, _lo, _hi = self.clear_at(index)
+            step = self.step_of[index]
+            if 0 <= line < UHD_LINES and self.segment.step_time(step) + CLEAR_CYCLES[0] * NET_PS > time:
+                break
+            time += NET_PS
+            index += 1
+        return time
 
     def covers(self, lo, hi):
         """'yes', 'no' or 'maybe' for the pass being in force over all of [lo, hi]."""
@@ -414,6 +422,8 @@ class TrackerState:
                     lost += 1
             for number in range(max(high + 1, new_high - entries + 1), new_high + 1):
                 state.received[number] = number == new_high
+            # numbers passed over by an advance past the window never enter it and are lost
+            lost += max(0, delta - entries)
             state.high = new_high
             state.candidate = None
             return state, {"sequence_lost": lost} if lost else {}, None, True
@@ -474,6 +484,7 @@ class Model:
         self.filter_changes = [(0, 0, 0)]
         self.settings_loaded = None
         self.held_requests = set()
+        self.relock_takes = []
         self.divider_start = None
         self.current = None
         self.ambiguous = []
@@ -639,11 +650,23 @@ class Model:
                 lo = release_time + NET_RELEASE_PS[0]
                 hi = release_time + NET_RELEASE_PS[1] + 2 * FRAME_MESSAGE_PS
                 self.passes = [one for one in self.passes if one.lo != lo]
+                if (segment.index_at(lo) > SEND_LAST) != (segment.index_at(hi) > SEND_LAST):
+                    raise ModelError("frame-start message at %d ps may or may not leave late" % lo)
         self.count("frames", lo, hi, taken)
         if relock:
             self.count("relock", lo, hi, taken)
+        if relock:
+            # A re-lock message sets every arrival flag, so the run of lost-row counting starts again. It comes
+            # after every clear of the pass that it ends and before the first clear of its own.
+            self.relock_takes.append(lo + SETTLE_CYCLES * NET_PS)
         self._end_passes(lo, hi, lo)
         self.passes.append(Pass(lo, hi, segment))
+        # After a message that leaves after line 41, cycle 419 the frame plays black until the net side's pointer
+        # has caught up and the reader has moved on by G steps. Before a message leaves, its frame plays black too.
+        if segment.index_at(lo) > SEND_LAST:
+            one = self.passes[-1]
+            segment.black_until = (one.catch_up_end(earliest=True) + NET_PS + CATCH_UP_SHOWN[0] * VID4_PS,
+                                   one.catch_up_end() + NET_PS + CATCH_UP_SHOWN[1] * VID4_PS)
         control = self.register_value(0x0010, lo - COMMAND_PS[1], hi)
         self.filter_changes.append((lo, hi, control & 3))
 
@@ -1035,6 +1058,7 @@ class Model:
         flag_resets = [assert_time for assert_time, _release in self.net_resets]
         if not self.options.video_reset_keeps_slot_flags:
             flag_resets += [assert_time for assert_time, _release in self.video_resets]
+        flag_resets += self.relock_takes
         for time in flag_resets:
             events.append((time, 0, "forget", None, None, time, None))
         events.sort(key=lambda item: (item[0], item[1]))
@@ -1093,6 +1117,11 @@ class Model:
 
     def _played_row(self, segment, line, row):
         read_lo, read_hi = segment.read_times(line, row)
+        if segment.black_until is not None:
+            if read_hi + VID4_PS <= segment.black_until[0]:
+                return bytes(packets.BLACK_ROW)
+            if read_lo < segment.black_until[1] + VID4_PS:
+                return None
         chosen = None
         for one in self.passes:
             if one.segment is segment and one.hi <= read_lo:
