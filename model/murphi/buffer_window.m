@@ -11,6 +11,8 @@ const
   FRAME_STEPS: LINE_STEPS * (BLANK_BEFORE + PAIRS + BLANK_AFTER);   -- 309,375
   GUARD: 4;                    -- G
   GENLOCK: LINE_STEPS * BLANK_BEFORE - 7;                           -- frame position loaded at a sync
+  SEND_LAST: LINE_STEPS * BLANK_BEFORE - 7;                         -- last position of a message that is not late
+  CATCH_UP_STEPS: GUARD;       -- steps of black after the play-out sees the pointer caught up
   SETTLE_STEPS: 2;             -- steps from frame_valid to position_valid at most, 14 cycles
   COPY_SIZE: 64;               -- stands for 2^20
   NET_RESETS: 1;               -- resets of each side after the first release
@@ -23,8 +25,9 @@ const
   ALIGN_RULE: 1;               -- net copy: 0 sum of Gray differences only, 1 rebuilt from frame_position at each message
   TAKE_RULE: 1;                -- 1: a message is taken after the copy has counted every step before its send
   STALE_RULE: 1;               -- request already high when the net side leaves reset: 0 taken, 1 acknowledged and ignored
-  FRAME_END_RULE: 1;           -- at the frame end: 0 position invalid until the next message, 1 next frame assumed
-  RUN_RULE: 1;                 -- lost-row runs start: 0 at resets, 1 also at a re-lock
+  BLACK_RULE: 1;               -- a frame whose message has not left: 0 played from the slots, 1 black
+  LATE_RULE: 1;                -- after a late message: 0 played from the slots, 1 black until the pointer has caught up
+  RUN_RULE: 1;                 -- lost-row runs start: 0 at resets, 1 also at a message with the re-lock flag
   CLEAR_RULE: 1;               -- rows past p <= T - G: 0 cleared as the pointer reaches them, 1 passed over
 
   -- P is kept modulo the Gray period, or modulo the copy's size while the copy is not re-aligned
@@ -45,6 +48,7 @@ type
   operation_t: enum { NO_OPERATION, SLOT_CLEAR, ROW_WRITE };
   content_t: enum { BLACK, DATA };
   play_t: enum { NOT_PLAYED, PLAYED, PLAYED_BLACK };
+  catch_up_t: enum { CATCH_UP_NONE, CATCH_UP_TAKE, CATCH_UP_LOW, CATCH_UP_CLEAR, CATCH_UP_GUARD };
 
   -- what the reader would get from a slot
   -- row and content only for the reader's current frame
@@ -61,6 +65,7 @@ type
     position: copy_t;          -- ALIGN_RULE 1: frame position at launch, 0: position implied by frame_base now
     count: gray_t;             -- P at launch, low bits
     parity: boolean;
+    relock: boolean;
     age: age_t;
   end;
 
@@ -84,6 +89,12 @@ var
   gray_moving: boolean;        -- changed since the net side last sampled
   request: boolean;
   pending: boolean;            -- a sync that found the handshake busy
+  pending_relock: boolean;
+  frame_open: boolean;         -- a message may still announce the reader's frame
+  announced: boolean;          -- the reader's frame has had its message sent
+  catch_up: catch_up_t;        -- black after a late message
+  catch_up_steps: 0..CATCH_UP_STEPS;
+  caught_up_seen: boolean;     -- caught_up through the play-out's synchronizer, kept while the play-out waits
   message: message_t;
   message_steps: 0..1;         -- steps since launch while not taken
   synced: boolean;             -- a sync in this step
@@ -104,7 +115,8 @@ var
   net_position: copy_t;
   net_parity: boolean;
   net_age: age_t;
-  pointer: pointer_t;          -- next row of the frame to clear
+  pointer: pointer_t;          -- next row of the frame to clear, counted in opening order
+  caught_up: boolean;          -- the pointer has caught up since the last message
   opened: array [slot_t] of boolean;
   arrived: array [slot_t] of boolean;
   operation: operation_record_t;
@@ -157,6 +169,40 @@ begin
   return read_step(row) - GUARD;
 end;
 
+-- Slots are cleared in the order in which their windows open: rows below SPARE of lines 2m-1 and 2m, then rows
+-- from SPARE on of lines 2m and 2m+1, the lower line first. Lines -1 and LINES are left out, as the RTL passes
+-- over them without taking the port.
+function rank_of(row: row_t): pointer_t;
+var
+  l: 0..LINES-1;
+  j: 0..ROWS-1;
+  m: 0..PAIRS;
+begin
+  l := line_of(row);
+  j := index_of(row);
+  if j < SPARE then
+    m := (l + 1) / 2;
+    if m = 0 then
+      return j;
+    elsif m = PAIRS then
+      return 2 * PAIRS * ROWS - SPARE + j;
+    endif;
+    return 2 * m * ROWS - SPARE + 2 * j + (l + 1) % 2;
+  endif;
+  m := l / 2;
+  return 2 * m * ROWS + SPARE + 2 * (j - SPARE) + l % 2;
+end;
+
+function row_at(rank: pointer_t): row_t;
+begin
+  for r: row_t do
+    if rank_of(r) = rank then
+      return r;
+    endif;
+  endfor;
+  error "no row at this rank";
+end;
+
 -- active read at a frame position: step j of pair k, -1 in blanking
 function read_pair(p: step_t): -1..PAIRS-1;
 var offset: -FRAME_STEPS..FRAME_STEPS;
@@ -181,9 +227,15 @@ begin
   return 2 * k * ROWS + (p - LINE_STEPS * BLANK_BEFORE) % LINE_STEPS;
 end;
 
+-- the play-out issues no read while it plays black
+function shown(): boolean;
+begin
+  return (BLACK_RULE = 0 | announced) & catch_up = CATCH_UP_NONE;
+end;
+
 function being_read(slot: slot_t): boolean;
 begin
-  if video != VIDEO_RUNNING then
+  if video != VIDEO_RUNNING | !shown() then
     return false;
   endif;
   if read_pair(position) < 0 then
@@ -238,6 +290,12 @@ begin
     return 2;
   endif;
   return age + 1;
+end;
+
+-- caught_up as the net side drives it
+function net_flag(): boolean;
+begin
+  return net = NET_RUNNING & caught_up;
 end;
 
 -- GHOST BOOKKEEPING
@@ -311,16 +369,26 @@ begin
     frame_checked := net = NET_RUNNING & alive & !request & !acknowledge;
   else
     frame_checked := net = NET_RUNNING & valid;
+    frame_open := false;
+    announced := false;
   endif;
 end;
 
-procedure launch_message();
+procedure launch_message(relock: boolean);
 begin
   if request | acknowledge then
     pending := MERGES = 1;
+    pending_relock := (pending_relock | relock) & MERGES = 1;
   else
     pending := false;
     request := true;
+    message.relock := relock | pending_relock;
+    pending_relock := false;
+    announced := true;
+    if LATE_RULE = 1 & position > SEND_LAST then
+      catch_up := CATCH_UP_TAKE;
+      caught_up_seen := net_flag();
+    endif;
     message.position := position;
     if ALIGN_RULE = 1 then
       message.count := count % 4;
@@ -333,11 +401,12 @@ begin
   endif;
 end;
 
-procedure read_slot(row: row_t);
+-- A row that the play-out blanks is kept as played, but only a row shown is checked.
+procedure read_slot(row: row_t; show: boolean);
 var s: slot_t;
 begin
   s := slot_of(parity, row);
-  if frame_checked then
+  if frame_checked & show then
     assert (slots[s].held & slots[s].current & slots[s].row = row) "row read before it was cleared or written in this pass";
     assert (slots[s].play = NOT_PLAYED) "row played twice";
   endif;
@@ -367,7 +436,28 @@ end;
 
 function can_send_waiting(): boolean;
 begin
-  return pending & !request & !acknowledge & video = VIDEO_RUNNING;
+  return pending & !request & !acknowledge & video = VIDEO_RUNNING & frame_open;
+end;
+
+function can_catch_up(): boolean;
+begin
+  return net = NET_RUNNING & alive & valid & !caught_up
+    & (pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position);
+end;
+
+function waiting_for_flag(): boolean;
+begin
+  return catch_up = CATCH_UP_TAKE | catch_up = CATCH_UP_LOW | catch_up = CATCH_UP_CLEAR;
+end;
+
+function can_see_flag(): boolean;
+begin
+  return video != VIDEO_RESET & waiting_for_flag() & caught_up_seen != net_flag();
+end;
+
+function can_move_catch_up(): boolean;
+begin
+  return (catch_up = CATCH_UP_LOW & !caught_up_seen) | (catch_up = CATCH_UP_CLEAR & caught_up_seen);
 end;
 
 function can_step(): boolean;
@@ -378,7 +468,8 @@ begin
     & !(request & !acknowledge & net = NET_RUNNING & message_steps = 1)
     & !(settling & settle_steps = SETTLE_STEPS)
     & !can_send_waiting()
-    & (net = NET_RESET | !alive | !valid | pointer = FRAME_ROWS | window_low(pointer) > net_position);
+    & !can_catch_up() & !can_see_flag() & !can_move_catch_up()
+    & (net = NET_RESET | !alive | !valid | pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position);
 end;
 
 function can_sample(): boolean;
@@ -398,20 +489,23 @@ begin
     & (ALIGN_RULE = 0 | TAKE_RULE = 0 | !seen_low | (binary_of(sync_second) + 4 - message.count) % 4 <= 1);
 end;
 
+-- position_valid comes 14 cycles after frame_valid, so a play-out waiting for the message has seen its
+-- acknowledge and caught_up low by then
 function can_settle(): boolean;
 begin
-  return net = NET_RUNNING & settling;
+  return net = NET_RUNNING & settling
+    & (video = VIDEO_RESET | (catch_up != CATCH_UP_TAKE & catch_up != CATCH_UP_LOW));
 end;
 
 function can_clear(): boolean;
 begin
   return net = NET_RUNNING & alive & valid & pointer < FRAME_ROWS & operation.kind = NO_OPERATION
-    & window_low(pointer) <= net_position;
+    & window_low(row_at(pointer)) <= net_position;
 end;
 
 function can_pass(): boolean;
 begin
-  return CLEAR_RULE = 1 & can_clear() & net_position > window_high(pointer);
+  return CLEAR_RULE = 1 & can_clear() & net_position > window_high(row_at(pointer));
 end;
 
 -- START
@@ -432,6 +526,13 @@ begin
   gray_moving := false;
   request := false;
   pending := false;
+  pending_relock := false;
+  frame_open := false;
+  announced := false;
+  catch_up := CATCH_UP_NONE;
+  undefine catch_up_steps;
+  undefine caught_up_seen;
+  caught_up := false;
   undefine message;
   undefine message_steps;
   synced := false;
@@ -489,6 +590,13 @@ begin
   gray := 0;
   request := false;
   pending := false;
+  pending_relock := false;
+  frame_open := false;
+  announced := false;
+  catch_up := CATCH_UP_NONE;
+  undefine catch_up_steps;
+  undefine caught_up_seen;
+  caught_up := false;
   undefine message;
   undefine message_steps;
   synced := false;
@@ -535,9 +643,17 @@ begin
     else
       position := position + 1;
     endif;
+    if catch_up = CATCH_UP_GUARD then
+      if catch_up_steps + 1 >= CATCH_UP_STEPS then
+        catch_up := CATCH_UP_NONE;
+        undefine catch_up_steps;
+      else
+        catch_up_steps := catch_up_steps + 1;
+      endif;
+    endif;
     if read_pair(position) >= 0 then
-      read_slot(read_row(position, false));
-      read_slot(read_row(position, true));
+      read_slot(read_row(position, false), shown());
+      read_slot(read_row(position, true), shown());
     endif;
   endif;
 end;
@@ -551,8 +667,10 @@ rule "frame sync"
   & (RELOCKS = 1 | video = VIDEO_WAITING | position = GENLOCK)
   & !synced
 ==>
+var relock: boolean;
 begin
   synced := true;
+  relock := video = VIDEO_WAITING | position != GENLOCK;
   if video = VIDEO_WAITING then
     video := VIDEO_RUNNING;
     position := GENLOCK;
@@ -563,7 +681,13 @@ begin
     parity := !parity;
     video_new_frame(true);
   endif;
-  launch_message();
+  -- every load opens the frame for its message and ends a catch-up
+  frame_open := true;
+  announced := false;
+  catch_up := CATCH_UP_NONE;
+  undefine catch_up_steps;
+  undefine caught_up_seen;
+  launch_message(relock);
 end;
 
 rule "video sees acknowledge"
@@ -573,6 +697,33 @@ begin
   request := false;
   undefine message;
   undefine message_steps;
+  if catch_up = CATCH_UP_TAKE then
+    catch_up := CATCH_UP_LOW;
+  endif;
+end;
+
+rule "play-out samples caught_up"
+  can_see_flag()
+==>
+begin
+  caught_up_seen := net_flag();
+end;
+
+rule "catch-up moves on"
+  can_move_catch_up()
+==>
+begin
+  if catch_up = CATCH_UP_LOW then
+    catch_up := CATCH_UP_CLEAR;
+  else
+    undefine caught_up_seen;
+    if CATCH_UP_STEPS = 0 then
+      catch_up := CATCH_UP_NONE;
+    else
+      catch_up := CATCH_UP_GUARD;
+      catch_up_steps := 0;
+    endif;
+  endif;
 end;
 
 -- merged with any later sync, so it carries the values at its own send, on the next clk_vid4 edge
@@ -580,7 +731,7 @@ rule "waiting message sent"
   can_send_waiting()
 ==>
 begin
-  launch_message();
+  launch_message(false);
 end;
 
 -- NET SIDE
@@ -591,6 +742,7 @@ rule "net reset"
 begin
   net := NET_RESET;
   alive := false;
+  caught_up := false;
   acknowledge := false;
   seen_low := false;
   sync_first := 0;
@@ -660,20 +812,11 @@ ruleset mask: gray_t do
     if ALIGN_RULE = 0 then
       copy_lag := (copy_lag + COPY_SIZE - step) % COPY_SIZE;
     endif;
+    -- the position stays invalid from the frame end to the next message
     if running then
-      if (valid | settling) & net_position + step >= FRAME_STEPS & FRAME_END_RULE = 1 then
-        -- rows left at the frame end are past their upper edge
-        assert (!valid | pointer = FRAME_ROWS | CLEAR_RULE = 1) "frame ended before clearing finished";
-        net_position := net_position + step - FRAME_STEPS;
-        net_parity := !net_parity;
-        assert (net_age > 0) "net side entered a frame before the reader";
-        net_age := net_age - 1;
-        pointer := 0;
-      else
-        net_position := (net_position + step) % COPY_SIZE;
-        if net_position >= FRAME_STEPS then
-          valid := false;
-        endif;
+      net_position := (net_position + step) % COPY_SIZE;
+      if net_position >= FRAME_STEPS then
+        valid := false;
       endif;
     endif;
   end;
@@ -694,7 +837,6 @@ var
   p: copy_t;
   frame_parity: boolean;
   age: age_t;
-  locked: boolean;
   offset: gray_t;
 begin
   acknowledge := true;
@@ -707,21 +849,8 @@ begin
     endif;
     frame_parity := message.parity;
     age := message.age;
-    -- the raster has entered the next frame since the send
-    if FRAME_END_RULE = 1 & p >= FRAME_STEPS & p < 2 * FRAME_STEPS & age > 0 then
-      p := p - FRAME_STEPS;
-      frame_parity := !frame_parity;
-      age := age - 1;
-    endif;
-    if FRAME_END_RULE = 1 then
-      locked := running & valid & net_position = p;
-    else
-      locked := running & !valid & (net_position + COPY_SIZE - FRAME_STEPS) % COPY_SIZE = p;
-    endif;
 
-    if locked & FRAME_END_RULE = 1 then
-      assert (net_parity = frame_parity & net_age = age) "net frame differs from the message";
-    elsif !running | (RUN_RULE = 1 & !locked) then
+    if !running | (RUN_RULE = 1 & message.relock) then
       start_run(p, frame_parity, age);
     else
       net_position := p;
@@ -732,6 +861,11 @@ begin
     valid := false;
     settling := true;
     settle_steps := 0;
+    caught_up := false;
+    -- a run of the reader's frame is checked from here, late or not
+    if age = 0 & video = VIDEO_RUNNING then
+      frame_checked := true;
+    endif;
   endif;
 end;
 
@@ -745,8 +879,6 @@ begin
   if net_position < FRAME_STEPS then
     valid := true;
     check_position();
-  elsif FRAME_END_RULE = 1 then
-    end_run();
   endif;
 end;
 
@@ -758,6 +890,13 @@ begin
   pointer := pointer + 1;
 end;
 
+rule "pointer caught up"
+  can_catch_up()
+==>
+begin
+  caught_up := true;
+end;
+
 rule "slot cleared"
   can_clear() & !can_pass()
 ==>
@@ -767,7 +906,7 @@ var
   played_black: boolean;
 begin
   check_position();
-  s := slot_of(net_parity, pointer);
+  s := slot_of(net_parity, row_at(pointer));
   counted := opened[s] & !arrived[s];
   played_black := false;
   if slots[s].held then
@@ -787,7 +926,7 @@ begin
   arrived[s] := false;
   operation.kind := SLOT_CLEAR;
   operation.slot := s;
-  operation.row := pointer;
+  operation.row := row_at(pointer);
   operation.age := net_age;
   operation.this_run := true;
   if net_position = position | video != VIDEO_RUNNING then
@@ -802,7 +941,7 @@ ruleset row: row_t do
   -- a second write of a row, such as the other part of a split row, meets the same window as the first
   rule "row arrives and is written"
     ROW_WRITES = 1 & net = NET_RUNNING & alive & valid & operation.kind = NO_OPERATION
-    & net_position <= window_high(row) & row < pointer & !arrived[slot_of(net_parity, row)]
+    & net_position <= window_high(row) & rank_of(row) < pointer & !arrived[slot_of(net_parity, row)]
   ==>
   var s: slot_t;
   begin
@@ -876,7 +1015,7 @@ invariant "no position without video_alive"
 invariant "no deadlock"
   video = VIDEO_RESET | net = NET_RESET
   | can_step() | can_sample() | can_release_alive() | can_take() | can_clear() | can_settle()
-  | can_send_waiting()
+  | can_send_waiting() | can_catch_up() | can_see_flag() | can_move_catch_up()
   | operation.kind != NO_OPERATION;
 
 invariant "handshake never stalls"

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${MODEL_BUILD:-$root/build/murphi}
 limit=${MODEL_TIME_LIMIT:-300}
-threads=4
+threads=${MODEL_THREADS:-4}
 
 # CHECKS
 # name | model | constants | rumur options | expected: pass, or the assertion that the other rule breaks
@@ -29,10 +29,13 @@ checks=(
   "buffer_copy_video_reset|buffer_window|ALIGN_RULE=0 NET_RESETS=0||net position is not within one step of the read position"
   "buffer_take_before_copy|buffer_window|TAKE_RULE=0 NET_RESETS=0||net position is not within one step of the read position"
   "buffer_stale_request|buffer_window|STALE_RULE=0 VIDEO_RESETS=0 MERGES=0||net position is not within one step of the read position"
-  "buffer_missing_sync|buffer_window|FRAME_END_RULE=0 VIDEO_RESETS=0 MERGES=0||row read before it was cleared or written in this pass"
+  "buffer_missing_sync|buffer_window|BLACK_RULE=0 VIDEO_RESETS=0 MERGES=0||row read before it was cleared or written in this pass"
+  "buffer_late_start|buffer_window|LATE_RULE=0 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
+  "buffer_catch_up_no_guard|buffer_window|CATCH_UP_STEPS=0 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
   "buffer_relock_run|buffer_window|RUN_RULE=0 NET_RESETS=0||row counted as lost but not played as black"
   "buffer_clear_past_edge|buffer_window|CLEAR_RULE=0 VIDEO_RESETS=0||port 0 write meets a port 1 read of the same slot"
-  "buffer_genlock_late|buffer_window|GENLOCK=14 NET_RESETS=0||row read before it was cleared or written in this pass"
+  "buffer_genlock_late|buffer_window|GENLOCK=14 NET_RESETS=0||pass"
+  "buffer_genlock_late_in_time|buffer_window|GENLOCK=14 SEND_LAST=14 NET_RESETS=0||row read before it was cleared or written in this pass"
 )
 
 # TOOLS
