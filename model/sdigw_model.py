@@ -662,7 +662,7 @@ class Model:
         self._end_passes(lo, hi, lo)
         self.passes.append(Pass(lo, hi, segment))
         # After a message that leaves after line 41, cycle 419 the frame plays black until the net side's pointer
-        # has caught up and the reader has moved on by G steps. Before a message leaves, its frame plays black too.
+        # has caught up and the reader has moved on by G steps. Before the message leaves the frame is black too.
         if segment.index_at(lo) > SEND_LAST:
             one = self.passes[-1]
             segment.black_until = (one.catch_up_end(earliest=True) + NET_PS + CATCH_UP_SHOWN[0] * VID4_PS,

@@ -47,12 +47,13 @@ module sdigw_playout (
   localparam logic [10:0] LAST_ACTIVE_LINE  = 11'd1121;
 
   typedef enum logic [2:0] {
-    CATCH_UP_NONE,
-    CATCH_UP_TAKE,
-    CATCH_UP_LOW,
-    CATCH_UP_CLEAR,
-    CATCH_UP_GUARD
-  } catch_up_t;
+    BLACK_SEND,                              // the frame's message has not left
+    BLACK_TAKE,                              // its acknowledge has not come back
+    BLACK_LOW,
+    BLACK_CLEAR,                             // the clearing pointer has not caught up
+    BLACK_GUARD,
+    BLACK_NONE
+  } black_t;
 
   typedef struct packed {
     logic        valid;
@@ -74,10 +75,9 @@ module sdigw_playout (
   logic         frame_loaded;
   logic         frame_wrap;
   logic         send_late;
-  logic         frame_announced;
+  black_t       black_state;
+  logic [1:0]   black_steps;
   logic         frame_shown;
-  catch_up_t    catch_up;
-  logic [1:0]   catch_up_steps;
 
   logic         line_end;
   logic         frame_end;
@@ -188,74 +188,73 @@ module sdigw_playout (
     end
   end
 
-  // FRAME ANNOUNCEMENT
-  // A message leaves only in the frame that it announces, and a frame plays black until its message has left.
-  // A frame that the raster enters without a sync therefore plays black, as the net side clears nothing in it.
+  // BLACK FRAMES
+  // Each raster load and each wrap to line 1 starts the frame black until its message leaves, and a message leaves
+  // only in the frame that it announces, so a frame entered without a sync stays black. A message that leaves after
+  // line 41, cycle 419 starts the net side's clearing pointer at line 0, row 0 while the reader may be in active
+  // video, and the pointer passes over rows already due to be read. The frame then stays black until the message
+  // is acknowledged, the net side's caught-up flag has been seen low and then high, and P has stepped G = 4 times
+  // more, because a row passed over is read less than G steps after the flag rises.
   assign frame_wrap = running & line_end & frame_end;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_open <= 1'b0;
-      frame_announced <= 1'b0;
-    end else begin
-      frame_open <= (frame_loaded | frame_open) & ~load & ~frame_wrap;
-      if (load | frame_wrap) begin
-        frame_announced <= 1'b0;
-      end else if (frame_sent) begin
-        frame_announced <= 1'b1;
-      end
-    end
-  end
-
-  // CATCH-UP
-  // A message that leaves after line 41, cycle 419 starts the net side's clearing pointer at line 0, row 0 while
-  // the reader may be in active video, and the pointer passes over rows that are already due to be read. The
-  // frame plays black until the net side has taken the message, the flag that its pointer has caught up has been
-  // seen low and then high, and P has moved on by G = 4 steps, the farthest that a row passed over can lie ahead.
   assign send_late = (line > 11'd41) | ((line == 11'd41) & (cycle > 10'd419));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      catch_up <= CATCH_UP_NONE;
-      catch_up_steps <= 2'd0;
-    end else if (load) begin
-      catch_up <= CATCH_UP_NONE;
-    end else if (frame_sent & send_late) begin
-      catch_up <= CATCH_UP_TAKE;
+      frame_open <= 1'b0;
     end else begin
-      case (catch_up)
-        CATCH_UP_TAKE: begin
+      frame_open <= (frame_loaded | frame_open) & ~load & ~frame_wrap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      black_state <= BLACK_SEND;
+      black_steps <= 2'd0;
+    end else if (load | frame_wrap) begin
+      black_state <= BLACK_SEND;
+    end else begin
+      case (black_state)
+        BLACK_SEND: begin
+          if (frame_sent & send_late) begin
+            black_state <= BLACK_TAKE;
+          end else if (frame_sent) begin
+            black_state <= BLACK_NONE;
+          end
+        end
+        BLACK_TAKE: begin
           if (frame_taken) begin
-            catch_up <= CATCH_UP_LOW;
+            black_state <= BLACK_LOW;
           end
         end
-        CATCH_UP_LOW: begin
+        BLACK_LOW: begin
           if (~caught_up) begin
-            catch_up <= CATCH_UP_CLEAR;
+            black_state <= BLACK_CLEAR;
           end
         end
-        CATCH_UP_CLEAR: begin
+        BLACK_CLEAR: begin
           if (caught_up) begin
-            catch_up <= CATCH_UP_GUARD;
-            catch_up_steps <= 2'd0;
+            black_state <= BLACK_GUARD;
+            black_steps <= 2'd0;
           end
         end
-        CATCH_UP_GUARD: begin
+        BLACK_GUARD: begin
           if (step) begin
-            catch_up_steps <= catch_up_steps + 2'd1;
-            if (catch_up_steps == 2'd3) begin
-              catch_up <= CATCH_UP_NONE;
+            black_steps <= black_steps + 2'd1;
+            if (black_steps == 2'd3) begin
+              black_state <= BLACK_NONE;
             end
           end
         end
+        BLACK_NONE: begin
+        end
         default: begin
-          catch_up <= CATCH_UP_NONE;
+          black_state <= BLACK_SEND;
         end
       endcase
     end
   end
 
-  assign frame_shown = frame_announced & (catch_up == CATCH_UP_NONE);
+  assign frame_shown = black_state == BLACK_NONE;
 
   // READ SCHEDULE
   // Line 2k starts at slot 256 * parity + 480 * k, a multiple of 32, so only

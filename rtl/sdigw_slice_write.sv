@@ -282,8 +282,8 @@ module sdigw_slice_write (
     end
   end
 
-  // The play-out waits for this flag after a message that left in active video, so that it plays black and not
-  // the slots that the pointer passed over.
+  // After a message that left in active video the play-out plays black until it has seen this flag low and then
+  // high, so that it never shows a slot that the pointer passed over.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       caught_up <= 1'b0;
