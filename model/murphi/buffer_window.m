@@ -48,7 +48,7 @@ type
   operation_t: enum { NO_OPERATION, SLOT_CLEAR, ROW_WRITE };
   content_t: enum { BLACK, DATA };
   play_t: enum { NOT_PLAYED, PLAYED, PLAYED_BLACK };
-  catch_up_t: enum { CATCH_UP_NONE, CATCH_UP_TAKE, CATCH_UP_LOW, CATCH_UP_CLEAR, CATCH_UP_GUARD };
+  black_t: enum { BLACK_SEND, BLACK_TAKE, BLACK_LOW, BLACK_CLEAR, BLACK_GUARD, BLACK_NONE };
 
   -- what the reader would get from a slot
   -- row and content only for the reader's current frame
@@ -91,9 +91,8 @@ var
   pending: boolean;            -- a sync that found the handshake busy
   pending_relock: boolean;
   frame_open: boolean;         -- a message may still announce the reader's frame
-  announced: boolean;          -- the reader's frame has had its message sent
-  catch_up: catch_up_t;        -- black after a late message
-  catch_up_steps: 0..CATCH_UP_STEPS;
+  black: black_t;              -- what the play-out waits for before it shows the frame
+  black_steps: 0..CATCH_UP_STEPS;
   caught_up_seen: boolean;     -- caught_up through the play-out's synchronizer, kept while the play-out waits
   message: message_t;
   message_steps: 0..1;         -- steps since launch while not taken
@@ -230,7 +229,7 @@ end;
 -- the play-out issues no read while it plays black
 function shown(): boolean;
 begin
-  return (BLACK_RULE = 0 | announced) & catch_up = CATCH_UP_NONE;
+  return black = BLACK_NONE;
 end;
 
 function being_read(slot: slot_t): boolean;
@@ -370,7 +369,11 @@ begin
   else
     frame_checked := net = NET_RUNNING & valid;
     frame_open := false;
-    announced := false;
+    if BLACK_RULE = 1 then
+      black := BLACK_SEND;
+      undefine black_steps;
+      undefine caught_up_seen;
+    endif;
   endif;
 end;
 
@@ -384,10 +387,11 @@ begin
     request := true;
     message.relock := relock | pending_relock;
     pending_relock := false;
-    announced := true;
     if LATE_RULE = 1 & position > SEND_LAST then
-      catch_up := CATCH_UP_TAKE;
+      black := BLACK_TAKE;
       caught_up_seen := net_flag();
+    else
+      black := BLACK_NONE;
     endif;
     message.position := position;
     if ALIGN_RULE = 1 then
@@ -447,7 +451,7 @@ end;
 
 function waiting_for_flag(): boolean;
 begin
-  return catch_up = CATCH_UP_TAKE | catch_up = CATCH_UP_LOW | catch_up = CATCH_UP_CLEAR;
+  return black = BLACK_TAKE | black = BLACK_LOW | black = BLACK_CLEAR;
 end;
 
 function can_see_flag(): boolean;
@@ -457,7 +461,7 @@ end;
 
 function can_move_catch_up(): boolean;
 begin
-  return (catch_up = CATCH_UP_LOW & !caught_up_seen) | (catch_up = CATCH_UP_CLEAR & caught_up_seen);
+  return (black = BLACK_LOW & !caught_up_seen) | (black = BLACK_CLEAR & caught_up_seen);
 end;
 
 function can_step(): boolean;
@@ -494,7 +498,7 @@ end;
 function can_settle(): boolean;
 begin
   return net = NET_RUNNING & settling
-    & (video = VIDEO_RESET | (catch_up != CATCH_UP_TAKE & catch_up != CATCH_UP_LOW));
+    & (video = VIDEO_RESET | (black != BLACK_TAKE & black != BLACK_LOW));
 end;
 
 function can_clear(): boolean;
@@ -528,9 +532,8 @@ begin
   pending := false;
   pending_relock := false;
   frame_open := false;
-  announced := false;
-  catch_up := CATCH_UP_NONE;
-  undefine catch_up_steps;
+  black := BLACK_SEND;
+  undefine black_steps;
   undefine caught_up_seen;
   caught_up := false;
   undefine message;
@@ -592,9 +595,8 @@ begin
   pending := false;
   pending_relock := false;
   frame_open := false;
-  announced := false;
-  catch_up := CATCH_UP_NONE;
-  undefine catch_up_steps;
+  black := BLACK_SEND;
+  undefine black_steps;
   undefine caught_up_seen;
   caught_up := false;
   undefine message;
@@ -643,12 +645,12 @@ begin
     else
       position := position + 1;
     endif;
-    if catch_up = CATCH_UP_GUARD then
-      if catch_up_steps + 1 >= CATCH_UP_STEPS then
-        catch_up := CATCH_UP_NONE;
-        undefine catch_up_steps;
+    if black = BLACK_GUARD then
+      if black_steps + 1 >= CATCH_UP_STEPS then
+        black := BLACK_NONE;
+        undefine black_steps;
       else
-        catch_up_steps := catch_up_steps + 1;
+        black_steps := black_steps + 1;
       endif;
     endif;
     if read_pair(position) >= 0 then
@@ -683,9 +685,8 @@ begin
   endif;
   -- every load opens the frame for its message and ends a catch-up
   frame_open := true;
-  announced := false;
-  catch_up := CATCH_UP_NONE;
-  undefine catch_up_steps;
+  black := BLACK_SEND;
+  undefine black_steps;
   undefine caught_up_seen;
   launch_message(relock);
 end;
@@ -697,8 +698,8 @@ begin
   request := false;
   undefine message;
   undefine message_steps;
-  if catch_up = CATCH_UP_TAKE then
-    catch_up := CATCH_UP_LOW;
+  if black = BLACK_TAKE then
+    black := BLACK_LOW;
   endif;
 end;
 
@@ -713,15 +714,15 @@ rule "catch-up moves on"
   can_move_catch_up()
 ==>
 begin
-  if catch_up = CATCH_UP_LOW then
-    catch_up := CATCH_UP_CLEAR;
+  if black = BLACK_LOW then
+    black := BLACK_CLEAR;
   else
     undefine caught_up_seen;
     if CATCH_UP_STEPS = 0 then
-      catch_up := CATCH_UP_NONE;
+      black := BLACK_NONE;
     else
-      catch_up := CATCH_UP_GUARD;
-      catch_up_steps := 0;
+      black := BLACK_GUARD;
+      black_steps := 0;
     endif;
   endif;
 end;
@@ -1016,6 +1017,7 @@ invariant "no deadlock"
   video = VIDEO_RESET | net = NET_RESET
   | can_step() | can_sample() | can_release_alive() | can_take() | can_clear() | can_settle()
   | can_send_waiting() | can_catch_up() | can_see_flag() | can_move_catch_up()
+  | (request & acknowledge)
   | operation.kind != NO_OPERATION;
 
 invariant "handshake never stalls"

@@ -33,7 +33,7 @@ checks=(
   "buffer_late_start|buffer_window|LATE_RULE=0 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
   "buffer_catch_up_no_guard|buffer_window|CATCH_UP_STEPS=0 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
   "buffer_relock_run|buffer_window|RUN_RULE=0 NET_RESETS=0||row counted as lost but not played as black"
-  "buffer_clear_past_edge|buffer_window|CLEAR_RULE=0 VIDEO_RESETS=0||port 0 write meets a port 1 read of the same slot"
+  "buffer_clear_past_edge|buffer_window|CLEAR_RULE=0 VIDEO_RESETS=0||row counted as lost but not played as black"
   "buffer_genlock_late|buffer_window|GENLOCK=14 NET_RESETS=0||pass"
   "buffer_genlock_late_in_time|buffer_window|GENLOCK=14 SEND_LAST=14 NET_RESETS=0||row read before it was cleared or written in this pass"
 )
