@@ -277,7 +277,7 @@ that is not listed return 0.
      - ``COUNT_SEQUENCE_LOST``
      - counter
      - 0
-     - sequence numbers that left the window unreceived
+     - sequence numbers that left the window unreceived or that an advance passed over
    * - 0x022C
      - ``COUNT_WINDOW_RESTART``
      - counter
@@ -297,7 +297,7 @@ that is not listed return 0.
      - ``COUNT_ROW_LOST``
      - counter
      - 0
-     - rows never written, played as black
+     - rows opened since the last reset or re-lock and never written, played as black
    * - 0x023C
      - ``COUNT_CONFIG``
      - counter
@@ -338,6 +338,10 @@ Where requests meet
      - the counter becomes 1
    * - Two writes to one register
      - commands run in order, the later write wins
+   * - ``ref_frame_sync`` while the frame-start message before it is in flight, or a net reset holds it
+     - the new message waits and leaves with the latest values and the re-lock flag of either, and the frame plays
+       black until it leaves. Leaving after line 41, cycle 419, it keeps the frame black until the net side's
+       clearing pointer has caught up. One still waiting at the wrap to line 1 waits for the next sync
    * - A write to ``GENLOCK`` while a transfer to the video side is in flight
      - the new value is sent after the acknowledge, and the video side ends with the newest value
    * - A reply against the queue limit

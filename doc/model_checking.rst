@@ -20,14 +20,15 @@ writer and the video-side reader. There are three models in ``model/murphi/``.
    * - ``buffer_window.m``
      - one read step at a time
      - the Gray-coded step count and its synchronizer, the net copy, the frame-start handshake, the write window,
-       slot clearing in ring order, line pairs, frame changes, per-slot arrival flags, and a reset of either side
+       slot clearing in the order in which windows open, the caught-up flag and the play-out's black frames, line
+       pairs, frame changes, per-slot arrival flags, and a reset of either side
 
 Each model has constants that select a rule. A value of 1 is the rule we checked, and 0 is the rule that the
 specification had first or still has. ``model/murphi/run.sh`` (``make model``, outside CI) runs the checked rules,
 which must pass, and each other rule, which must fail with a named assertion. Every counterexample below is
 therefore produced again on every run. The script builds each verifier with ``rumur --threads 4 --pack-state off``
-and ``cc -O2 -mcx16``, stops any check after 300 s, and counts a time-out, a build error or an unparsed result
-as a failure. Its logs, with the full traces, are in ``build/murphi/<check>/``.
+(``MODEL_THREADS`` sets the count) and ``cc -O2 -mcx16``, stops any check after 300 s (``MODEL_TIME_LIMIT``), and
+counts a time-out, a build error or an unparsed result as a failure. Its logs, with the full traces, are in ``build/murphi/<check>/``.
 
 
 Scaling
@@ -83,6 +84,9 @@ The models keep the structure of the design at the smallest size at which reques
    * - genlock position
      - line 1 to 41
      - step 13 of the 20 blanking steps
+   * - last position of a message that is not late
+     - line 41, cycle 419
+     - step 13
 
 The guard is not scaled, because it is made of latencies and not of rows. The model takes the specification's
 budget for them: the net copy is at most one step behind P, and a write lands before P has moved on by one more
@@ -252,18 +256,17 @@ Test: after a net reset send 1000, 1003, 1001, 1002, 1004 to 1040. ``COUNT_SEQUE
 Numbers passed over by a large advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification does not count the numbers that an advance of more than ``TRACKER_ENTRIES`` passes over, so one
-packet adds at most ``TRACKER_ENTRIES`` lost numbers. The trace restarts at 0 and takes 5, and number 1 is never
-counted. In the design, 1000 followed by 1020 leaves 1001 to 1004 uncounted, and a burst of 100 lost packets counts
-15, the numbers that enter the new window unreceived. ``COUNT_SEQUENCE_LOST`` then undercounts every loss longer than
-the window.
+The first specification did not count the numbers that an advance of more than ``TRACKER_ENTRIES`` passes over, so
+one packet added at most ``TRACKER_ENTRIES`` lost numbers. The trace restarts at 0 and takes 5, and number 1 is never
+counted. In the design with 8 entries, 1000 followed by 1020 left 1001 to 1012 uncounted, and a burst of 100 lost
+packets counted 7, the numbers that enter the new window unreceived. ``COUNT_SEQUENCE_LOST`` then undercounted every
+loss longer than the window.
 
-We propose to count them: an advance by d adds the unreceived numbers that leave the window plus d -
-``TRACKER_ENTRIES`` when d is larger, which needs ``lost_count[9:0]``. The checked rule does this. The run with
-the current rule is kept, and this point is open.
+The checked rule counts them: an advance by d adds the unreceived numbers that leave the window plus d -
+``TRACKER_ENTRIES`` when d is larger. One advance then adds at most 1022, so ``lost_count`` is 10 bits wide. The
+RTL follows this rule, and ``tracker_skip_uncounted`` keeps the old rule as a check that must fail.
 
-Test: after a net reset send 1000, 1020, 1021 to 1035. ``COUNT_SEQUENCE_LOST`` is 19 with the proposed rule and 15
-with the current one.
+Test: after a net reset send 1000, 1020, 1021 to 1035. ``COUNT_SEQUENCE_LOST`` is 19 (7 with the old rule).
 
 Filter change as a pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,14 +315,17 @@ Slice buffer window
 -------------------
 
 The video side steps P, moves the raster through the frame, reads both lines of a pair at each read step, and
-sends a frame-start message at each ``ref_frame_sync``. The net side samples the Gray count through two flops and
-may see either value of a changing bit, or any mix of bits when a video reset sets P to 0. It keeps its copy and its
-position, takes messages, clears slots in ring order and writes rows. A ghost record of each slot tells which row
-of which frame it holds and whether that row was played, and the model asserts at every step:
+sends a frame-start message at each ``ref_frame_sync``. It plays a frame black, with no reads, until the frame's
+message has left, and after a late message until it has seen the acknowledge, the net side's caught-up flag low
+and then high, and G more steps. The net side samples the Gray count through two flops and may see either value of
+a changing bit, or any mix of bits when a video reset sets P to 0. It keeps its copy and its position, takes
+messages, clears slots in the order in which their windows open, raises the caught-up flag when its pointer meets a
+slot that is not yet due, and writes rows. A ghost record of each slot tells which row of which frame it holds and
+whether that row was played, and the model asserts at every step:
 
 * no port 0 write or clear lands in a slot that port 1 reads in that step,
-* a row is read only after it was cleared or written in this pass, in every frame that the net side has followed
-  from its start,
+* a row that the play-out shows was cleared or written in this pass, in every frame whose message the net side has
+  taken, or was sure to take when the frame started, with no net reset since,
 * no row is played twice, and no row is written after its read step,
 * no slot is overwritten before its occupant is read,
 * a slot's previous occupant is counted as lost exactly when it was played as black in the current run,
@@ -329,8 +335,9 @@ of which frame it holds and whether that row was played, and the model asserts a
 
 The model encodes these timing facts of the specification. Both synchronizers settle within a step, and
 ``video_alive`` rises no earlier than the Gray synchronizer holds a value sampled after the reset, as both are
-two flops. A message is taken within a step of its send, and ``position_valid`` follows within 14 cycles. A message
-that waited for the handshake is sent on the next clk_vid4 edge. After a video reset the settings take a full round
+two flops. A message is taken within a step of its send, and ``position_valid`` follows within 14 cycles, by which
+time a play-out waiting for the message has seen its acknowledge and the caught-up flag low. The caught-up flag
+reaches the play-out within a step. A message that waited for the handshake is sent on the next clk_vid4 edge. After a video reset the settings take a full round
 trip before the first sync. Syncs come at most once per step and never while a handshake with a running net side is
 under way. The pointer clears every slot that is due before the next step.
 
@@ -340,15 +347,20 @@ What the model leaves out:
 * merged messages together with row writes or re-locks, which the net-reset check with merged messages omits to
   stay within five minutes. That check also stops 200 events from power-up, which is about two frames of the scaled
   raster, enough for a reset, its release and the recovery frame,
-* the clearing rate, as the pointer catches up within a step in the model. The rate is derived below,
+* the clearing rate, as the pointer catches up within a step in the model. The rate is derived below. A late
+  message therefore keeps the frame black for about G steps in the model, where the design takes about 2.2
+  cycles for each step that the pointer starts behind,
+* the slots of line -1 and of lines past the last, which the RTL passes over in a cycle each without the port,
+* a net reset in mid-frame with no message after it. The play-out then shows the slots as they stand, as the
+  specification allows, so the check of shown rows is off from a net reset until the net side takes a message,
 * the write queue, byte masks, bank halves and timestamps, as each row is written at most once a pass and belongs to
   the frame the net side is in. A second part of a split row meets the same window as the first,
 * the early and late counters, which the model does not count,
-* the blanking lines after active video,
-* the RTL's clearing order. The model's pointer walks the ring in order and clears every slot that is due before
-  the next step, where the RTL clears two slots a step in the order in which their windows open and passes over
-  slots whose rows are past their upper edge (specification, Slot clearing). The RTL's order was found and fixed
-  by the bench after these models were written, and the model has not been brought up to it.
+* the blanking lines after active video.
+
+The pointer follows the RTL's clearing order (specification, Slot clearing). In the scaled ring the rows open in
+the order line 0 rows 0 and 1, lines 0 and 1 row 2, lines 1 and 2 rows 0 and 1, lines 2 and 3 row 2, line 3 rows 0
+and 1, and the pointer keeps its place as an index into that order.
 
 The play-out's frame parity in the model inverts at every frame start, by wrap or by re-lock. The RTL inverts it at
 every load, and both give each frame's reads and messages the same parity in locked running.
@@ -397,23 +409,27 @@ the trace the raster passes its genlock step without a sync and reads row 0 of l
 was never cleared. With this rule the position is also invalid from line 1 to the message in every frame, so rows of
 line 0 that arrive before the message are counted as early and play as black.
 
-We propose that the net side moves into the next frame by itself at p = 309,375, as the raster does: p less
-309,375, the parity and the timestamp of the next frame (3000 ticks of the 90 kHz clock later), and the pointer
-going on in ring order. A message that agrees with the net side's position then changes nothing, and one that does
-not starts a new run. The parity must follow the play-out's rule for a frame without a sync, which in the RTL keeps
-it. This is the rule checked here.
+We first proposed that the net side move into the next frame by itself at p = 309,375. The design keeps the
+position invalid instead and makes the play-out show nothing it has not been told about: a frame plays black from
+its raster load until its message has left, a message leaves only in the frame that it announces, and a wrap to
+line 1 starts the frame black with no message to follow. This is the rule checked now (``BLACK_RULE``), and
+``buffer_missing_sync`` keeps the trace above with the frame played from its slots.
 
-Test: drop one ``ref_frame_sync`` in mid-stream. The frame after it plays the stream's rows and nothing is counted
-as lost.
+Test: drop one ``ref_frame_sync`` in mid-stream with the stream on schedule. Every active word of the frame that
+the raster enters by wrapping is black (Y 0x040, C 0x200) with its timing references and CRCs, every row sent for
+that frame is counted in ``COUNT_ROW_EARLY``, ``COUNT_FRAMES`` rises only for the syncs that came, and
+``COUNT_ROW_LOST`` and ``COUNT_RELOCK`` do not rise. The frame after the next sync plays the stream's rows.
 
 Lost rows at a re-lock
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A run of lost-row counting starts only at a reset, so at a re-lock the pointer reaches slots whose occupants were
 opened in the frame that was left and never played, and counts them as lost. The trace re-locks at step 13 after
-row 0 of line 0 was cleared and counts it when its slot is cleared again. In the design a re-lock in mid-frame can
-count every opened row ahead of the arrivals, up to a ring of 512. We propose that a message with ``frame_relock``
-starts a run (every arrival flag set, as at a reset), which is the rule checked here.
+row 0 of line 0 was cleared and counts it when its slot is cleared again. In the design a re-lock in mid-frame
+counted every opened row ahead of the arrivals, up to a ring of 512. A message with ``frame_relock`` now starts a
+run (every arrival flag set, as at a reset) in the RTL and in the model, which takes the flag from the message as
+the RTL does. The write side also clears no slot in the cycle of a message, so that no clear of the frame left
+behind reopens a flag after the set.
 
 Test: re-lock in the middle of active video with the stream arriving on schedule. ``COUNT_ROW_LOST`` does not rise.
 
@@ -427,31 +443,44 @@ message starts the run at once, and the clear of row 0 of line 0 lands in the st
 a catch-up never passes one slot twice assumes that a message comes only in vertical blanking, which a waiting
 message does not.
 
-We propose that the pointer passes over a row with p > T - G without clearing or opening it. It then neither
-collides with the reader nor counts the row as lost. This is the rule checked here.
+The RTL passes over a row with p > T - G without clearing or opening it (``CLEAR_RULE``). It then neither collides
+with the reader nor counts the row as lost. With the play-out's rules below in the model, clearing such rows instead
+first shows as a row counted as lost that was not played as black (``buffer_clear_past_edge``).
 
-Test: reset the net side across a ``ref_frame_sync`` and release it in line 500. The port collision assertion must
-not fire, and rows are accepted in the window from the first following row whose slot is cleared.
+A slot passed over still holds a row of an earlier pass, so the play-out must not show it. A message counts as
+late when it leaves after line 41, cycle 419 (step 13 in the model). After a late message the play-out plays black
+until it has seen the acknowledge, then the net side's caught-up flag low and then high, and then G more steps of
+P (``LATE_RULE``). Playing on (``buffer_late_start``) reads the slot of a row passed over, and leaving out the G
+steps (``buffer_catch_up_no_guard``) reads one that the pointer passed over just ahead of the reader.
+
+Test: reset the net side across a ``ref_frame_sync`` so that the request stays up, with a re-lock sync during the
+reset, and release it in line 500. The port collision assertion must not fire. Every active word from the raster
+load of the re-lock until about 278,000 clk_net cycles after the message is taken (the catch-up) and G steps more
+is black, and rows are accepted in the window, and played, from the first following row whose slot is cleared.
 
 Genlock position
 ~~~~~~~~~~~~~~~~
 
 From a sync to ``position_valid`` there are the send (two clk_vid4 cycles after the load), the handshake and 14
 cycles, together less than 4 steps. After that the pointer must clear every due row before its upper edge. In the
-model the genlock position may be at most step 13 of 20. At step 14 row 0 of line 1 passes its upper edge before the
-position is valid and is read uncleared at step 20.
+model a message that is not late may leave at step 13 of 20 at the latest. Taken as in time at step 14
+(``buffer_genlock_late_in_time``), row 0 of line 1 passes its upper edge before the position is valid and is read
+uncleared at step 20. With the RTL's rule a message at step 14 is late and the frame plays black until the pointer
+has caught up (``buffer_genlock_late`` passes).
 
-In the design, a new run must clear line 0 (240 rows) and reach row 0 of line 1 by its upper edge at step 11,271.
-With row writes in at most half of the clk_net cycles the pointer clears at least 4.2 rows a step, so the position
-must be valid by step 11,213 and the sync must come by step 11,209 (line 41, cycle 418). With the current frame-end
-rule this applies to every frame, and rows of line 0 are dropped unless the position is valid before they arrive,
-which for the centred arrival offset (a = -1262, up to 20 steps early) means a sync by step 11,089 (line 41,
-cycle 178). The specification allows the whole of line 41 and should narrow it. With the proposed frame-end rule
-only the first frame after a reset or re-lock depends on the second bound.
+In the design, a new run must reach row 0 of line 1 by its upper edge at step 11,271. In the RTL's order 480 entries
+come before it: the 32 slots of line -1, which the pointer passes over in a cycle each, rows 0 to 31 of line 0, and
+rows 32 to 239 of lines 0 and 1. At one entry a cycle that is 57 steps, so the position must be valid by step 11,213
+and the sync must come by step 11,209 (line 41, cycle 418). The play-out takes a later message as late. Every row
+written during the catch-up takes a cycle from the pointer, and with rows written in half of the cycles the sync
+would have to come by line 41, cycle 304. The model does not see this rate, and the bench's genlock positions at
+line 41, cycle 400 pass with the stream on schedule, so the cycle budget of the bound stays open. Rows of line 0
+are also dropped as early unless the position is valid before they arrive, which for the centred arrival offset
+(a = -1262, up to 20 steps early) means a sync by step 11,089 (line 41, cycle 178), in every frame.
 
 Test: after a video reset, genlock at line 41, cycle 400 with the stream at full rate. Every row of the first frame
-plays from a cleared or written slot. At cycle 548 the first rows of lines 0 and 1 are read before the pointer
-reaches them, which the slot assertion of the testbench must report.
+plays from a cleared or written slot. At line 41, cycle 548 the message is late and the frame plays black until the
+pointer has caught up.
 
 Guard
 ~~~~~
@@ -480,7 +509,7 @@ Decisions for the specification
    * - A filter change is ``desc_filter`` against the window's filter
      - states it
    * - Numbers passed over by an advance of d > ``TRACKER_ENTRIES`` are counted, with ``lost_count[9:0]``
-     - differs, open
+     - states it, and the RTL follows
    * - ``REORDER_DEPTH`` keeps a packet's -d when a clear comes in its judging cycle
      - states it, without naming the cycle
    * - The copy is rebuilt from ``frame_position`` at each message
@@ -490,14 +519,17 @@ Decisions for the specification
    * - ``video_alive`` and the Gray count leave two-flop synchronizers released together
      - states both, not the relation
    * - A request already up when the net side leaves reset is acknowledged and not used
-     - silent, open
-   * - At the frame end the net side moves into the next frame, and a message that agrees changes nothing
-     - differs, open
+     - states it
+   * - At the frame end the position stays invalid, and a frame entered without a sync plays black
+     - states it, in place of the first proposal that the net side move on by itself
    * - A message with ``frame_relock`` starts a run of lost-row counting
-     - differs, open
+     - states it, and the RTL follows
    * - The pointer passes over rows with p > T - G
-     - silent, open
+     - states it
+   * - After a message that leaves after line 41, cycle 419 the frame plays black until the pointer has caught up
+       and G steps more
+     - states it, and the RTL follows
    * - The sync comes by line 41, cycle 418, and by cycle 178 for arrivals before the message
-     - differs (line 1 to 41), open
+     - states the first as the late bound, the genlock range is still line 1 to 41, and the cycle budget is open
    * - G = 4, of which 2 steps are margin
      - states it

@@ -446,7 +446,8 @@ d = s - H modulo 2^32, read as a signed number.
    * - Case
      - Outcome
    * - 0 < d < 1024
-     - H becomes s. Every expected number that leaves the window without having arrived is counted as lost.
+     - H becomes s. Every expected number that leaves the window without having arrived is counted as lost, and
+       so is every number that the advance passes over.
    * - -TRACKER_ENTRIES < d <= 0, entry not yet received
      - entry marked received (a reordered packet)
    * - -TRACKER_ENTRIES < d <= 0, entry received
@@ -471,8 +472,10 @@ complete the table:
 * Only the packet just before can be the candidate. A packet of the active stream that is not far clears it.
 * Every far packet is counted as late, the one that restarts the window by the candidate included. A packet
   that restarts the window for a new SSRC or filter, or as the first after reset, is counted only as a restart.
-* An advance of more than ``TRACKER_ENTRIES`` passes over numbers that fall below the new window at once. They
-  are not counted, so one packet adds at most ``TRACKER_ENTRIES`` lost numbers (``lost_count[4:0]``).
+* An advance by d > ``TRACKER_ENTRIES`` passes over d - ``TRACKER_ENTRIES`` numbers, which fall below the new
+  window at once. They are counted as lost with the numbers that leave the window unreceived, so one packet adds
+  at most d - 1 lost numbers and never more than 1022 (``lost_count[9:0]``). After a net reset, 1000 followed by 1020 counts
+  1001 to 1012 at once and 1013 to 1019 as later packets move the window on.
 * ``REORDER_DEPTH`` holds the largest -d of a reordered packet. A clear in the same cycle as a reordered packet
   leaves that packet's -d.
 
@@ -549,7 +552,8 @@ line 1, sample 0 of the current frame (frame base), the frame's RTP timestamp (`
 and the frame parity. The net side's position in the frame is p = P - frame base, modulo 2^20. p runs from 0 to
 309,374 (1125 lines of 275 steps). The write side accepts rows only while the video side is out of reset, a
 frame-start message has arrived since then, and p has stayed below 309,375. Once p reaches 309,375 the position
-stays invalid until the next message, so a missing sync stops writes instead of letting p wrap. At each message
+stays invalid until the next message, so a missing sync stops writes instead of letting p wrap, and the frame
+that the raster enters by wrapping plays black (see Slot clearing). At each message
 the net side also puts ``CONTROL.active_filter`` in force, which is how a filter switch waits for a frame boundary.
 
 A request that is still high when the net side leaves reset is acknowledged but not taken, because its
@@ -685,9 +689,32 @@ A message arrives in active video when it waited behind a request that a net res
 The pointer then starts p - 10,938 steps behind, for the p at which the message is taken. It covers the 275 steps
 of a line pair in 480 cycles while p moves one step in 8.4 cycles, so it gains 0.45 step a cycle and the catch-up
 takes about 2.2 cycles for each step behind. This is 1,460 cycles for a message taken at raster line 43, step 40,
-and 278,000 cycles (3.6 ms) at line 500, step 40. Until the pointer has caught up, the reader plays the slots that
-it reaches first as they stand, which hold rows of an earlier frame or the contents after power-up. Rows in their
-window wait at the head of the write queue meanwhile, so the rows behind them are refused and counted as early.
+and 278,000 cycles (3.6 ms) at line 500, step 40. Rows in their window wait at the head of the write queue
+meanwhile, so the rows behind them are refused and counted as early.
+
+The slots that the pointer passes over still hold rows of an earlier pass or the contents after power-up, so the
+play-out must not show them. A message counts as late when it leaves with the raster after line 41, cycle 419 of
+its frame, which is also what a genlock position after line 41, cycle 418 gives every frame. After a late message
+the play-out plays black until all of these have happened:
+
+* it has seen the acknowledge of the message,
+* it has seen the net side's caught-up flag low and then high,
+* P has stepped G times since.
+
+The write side sets the flag when the pointer meets a slot that is not yet due with the position valid, and
+clears it at each message, at a net reset and while ``video_alive`` is 0. It crosses to clk_vid4 through a two-flop
+synchronizer. The flag is low for at least the 14 cycles in which the position settles, so the play-out cannot miss
+it. Once the pointer has caught up it passes over no more rows in this frame. A row passed over had T - G < p, and
+the play-out's P is never behind p, so that row is read less than G steps after P at the moment the play-out sees
+the flag, or earlier. Rows that the pointer cleared during the catch-up and that are read while the play-out is
+still black count as played black.
+
+A frame also plays black from its raster load until its message has left. A message leaves only in the frame that
+it announces. One that still waits when the raster wraps to line 1 waits for the next sync, and a frame that the
+raster enters by wrapping, without a sync, plays black to its end, because the net side's position is invalid
+there and no slot of it is cleared. While the play-out plays black it issues no reads, and the framers send the
+blanking values Y 0x040 and C 0x200 in the active words, which is black. A net reset alone does not make the
+play-out black, so the rest of a frame in which the net side was reset plays its slots as they stand.
 
 Row writes take the port first. A row whose slot is due but not yet cleared waits at the head of the write queue
 while the pointer clears, so the clear then has the cycle. A row is early when its slot is not due, and a row that
@@ -697,8 +724,11 @@ A per-slot arrival flag is cleared with the slot and set by a row write. When th
 whose previous occupant was opened in this run and never written, that row is counted as lost
 (``COUNT_ROW_LOST``). It played as black. A slot that is passed over keeps its flag. Its row was never opened, so
 it is not counted as lost, and it is dropped as late if it arrives. An unwritten row that held the slot before it
-is counted when the pointer next clears the slot. Every flag is set while the video side is in reset and after a
-net reset, so a run starts at a reset of either side.
+is counted when the pointer next clears the slot. Every flag is set while the video side is in reset, after a net
+reset and at a frame-start message with the re-lock flag, so a run starts at a reset of either side and at a
+re-lock. Without the last, the pointer would count every row opened ahead of the arrivals in the frame that the
+raster left, up to a ring of 512. No slot is cleared in the cycle of a message, so no clear of the frame left
+behind lands after the flags are set.
 
 Arrival window
 ~~~~~~~~~~~~~~
@@ -727,11 +757,11 @@ Of the 8 pixels read from line 2k, p0 p1 p4 p5 go to link 1 (``sdi0_word``) and 
 
 The raster ends a line at a cycle of 549 or more and a frame at a line of 1125 or more, so a genlock position out
 of range wraps at the next line end. Reads are issued only while the raster runs, in cycles 0 to 479 of lines 42
-to 1121. With the frame parity f, row j of line 2k is read at slot ``(256 * f + 480 * k + j) mod 512`` and row j
+to 1121, and never while the frame plays black (see Slot clearing). With the frame parity f, row j of line 2k is read at slot ``(256 * f + 480 * k + j) mod 512`` and row j
 of line 2k+1 at that slot plus 240. In even cycles banks 0 to 4 take the line 2k address and banks 5 to 9 the
 line 2k+1 address, and in odd cycles the other way round. The frame parity toggles at every raster load, locked
 or not, because each sync starts the next frame of the ring. A frame that the raster enters by wrapping, with no
-sync, keeps the parity, and the write side accepts nothing then.
+sync, keeps the parity, and the write side accepts nothing then, so that frame plays black.
 
 P stays at 0 after a video reset until the settings are loaded. The net side follows the Gray count while
 ``video_alive`` is 0, and the settings reach the video side only after ``video_alive`` has risen, so both sides
@@ -746,7 +776,9 @@ from ``GENLOCK`` (line 1 to 1125 and cycle 0 to 549). If the raster was already 
 stays locked. Otherwise it jumps, counts a re-lock and sends a new frame-start message. ``ref_media_time`` at the
 sync is the RTP timestamp of the frame that the raster is in after the load. The genlock line must lie in
 vertical blanking (1 to 41), so that the sync's timestamp and frame parity are in force before the first active
-read of the frame. A bench can start play-out at line 41 to reach active video within one line.
+read of the frame. A genlock position after line 41, cycle 418 makes every frame-start message late, so each
+frame plays black until the clearing pointer has caught up (see Slot clearing). A bench can start play-out at line 41
+to reach active video within one line.
 
 The sync and ``ref_media_time`` are captured at the pins on clk_vid. The captured sync is moved into
 ``sync_held`` on the next clk_vid edge midway between two clk_vid4 edges, and the play-out loads the raster on
@@ -995,6 +1027,17 @@ placement, and its misses lie in the clock trees, the hold repair and the routin
 to rtl/ needs a reason from a report, a review finding or a failing test, named in its commit and, for a design
 change, in the design review table.
 
+Changes after the freeze:
+
+* The tracker counts the numbers that an advance by d > ``TRACKER_ENTRIES`` passes over, and ``lost_count`` is
+  10 bits wide (model checking document, Tracker sequence window, Numbers passed over by a large advance).
+* A frame-start message with the re-lock flag sets every arrival flag, so a re-lock starts a run of lost-row
+  counting, and no slot is cleared in the cycle of a message (model checking document, Slice buffer window, Lost
+  rows at a re-lock).
+* The play-out plays black until the frame's message has left, and after a late message until the clearing
+  pointer has caught up. The write side reports ``caught_up`` through a new synchronizer to clk_vid4 (model
+  checking document, Slice buffer window, Clearing after a run starts late and Missing sync).
+
 
 Unit interfaces
 ---------------
@@ -1079,7 +1122,7 @@ Inputs are ``desc_valid``, ``desc_class``, ``desc_filter``, ``desc_sequence``, `
 with ``verdict_drop`` (duplicate). Events:
 ``event_sequence_late``, ``event_sequence_duplicate``, ``event_sequence_lost``, ``event_window_restart``, and the
 register value ``reorder_depth[7:0]`` with its clear ``reorder_depth_clear``. More than one number can leave the
-window in one step, so ``event_sequence_lost`` is a count, ``lost_count[4:0]``, added in one cycle.
+window in one step, so ``event_sequence_lost`` is a count, ``lost_count[9:0]``, added in one cycle.
 
 Realigner to slice buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1093,9 +1136,10 @@ Slice buffer write side
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Inputs: the row stream, ``position_gray[3:0]`` (already synchronized), the frame-start message (``frame_valid``
-pulse, ``frame_base[19:0]``, ``frame_timestamp[31:0]``, ``frame_parity``, ``frame_position[19:0]``),
-``video_alive`` (the net flop cleared by the video reset), ``control_active_filter[1:0]``. Outputs:
-``active_filter[1:0]`` in force, ``position_valid``, port 0 of the banks (``write_enable``,
+pulse, ``frame_base[19:0]``, ``frame_timestamp[31:0]``, ``frame_parity``, ``frame_relock``,
+``frame_position[19:0]``), ``video_alive`` (the net flop cleared by the video reset), ``control_active_filter[1:0]``.
+Outputs: ``active_filter[1:0]`` in force, ``position_valid``, ``caught_up`` (a register, to the frame crossing's
+synchronizer), port 0 of the banks (``write_enable``,
 ``write_address[8:0]``, ``write_mask[39:0]``, ``write_data[319:0]`` in bank order: bank b in bits 32b+31:32b and
 mask 4b+3:4b), and the events ``event_row_late``, ``event_row_early``, ``event_row_lost``. The port 0 outputs are
 registers, and a clear writes the whole row. ``position_valid`` is 0 from a message until its position has
