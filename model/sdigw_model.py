@@ -639,6 +639,8 @@ class Model:
         # during the reset is therefore lost, unless it waits behind a request that the reset left up, and is
         # then sent and taken after the release. One that the reset may cut short is taken or not.
         taken = True
+        # an unhindered message leaves in the cycle after the raster's first cycle
+        late = segment.start_index + 1 > SEND_LAST
         for assert_time, release_time in self.net_resets:
             if assert_time <= hi and lo - 6 * VID_PS < release_time + NET_RELEASE_PS[1]:
                 if lo < assert_time:
@@ -650,12 +652,12 @@ class Model:
                 lo = release_time + NET_RELEASE_PS[0]
                 hi = release_time + NET_RELEASE_PS[1] + 2 * FRAME_MESSAGE_PS
                 self.passes = [one for one in self.passes if one.lo != lo]
-                if (segment.index_at(lo) > SEND_LAST) != (segment.index_at(hi) > SEND_LAST):
+                late = segment.index_at(lo) > SEND_LAST
+                if late != (segment.index_at(hi) > SEND_LAST):
                     raise ModelError("frame-start message at %d ps may or may not leave late" % lo)
         self.count("frames", lo, hi, taken)
         if relock:
             self.count("relock", lo, hi, taken)
-        if relock:
             # A re-lock message sets every arrival flag, so the run of lost-row counting starts again. It comes
             # after every clear of the pass that it ends and before the first clear of its own.
             self.relock_takes.append(lo + SETTLE_CYCLES * NET_PS)
@@ -663,7 +665,7 @@ class Model:
         self.passes.append(Pass(lo, hi, segment))
         # After a message that leaves after line 41, cycle 419 the frame plays black until the net side's pointer
         # has caught up and the reader has moved on by G steps. Before the message leaves the frame is black too.
-        if segment.index_at(lo) > SEND_LAST:
+        if late:
             one = self.passes[-1]
             segment.black_until = (one.catch_up_end(earliest=True) + NET_PS + CATCH_UP_SHOWN[0] * VID4_PS,
                                    one.catch_up_end() + NET_PS + CATCH_UP_SHOWN[1] * VID4_PS)
