@@ -155,7 +155,7 @@ module sdigw #(
   logic         frame_event;
   logic         frame_open;
   logic         frame_sent;
-  logic         frame_taken;
+  logic         frame_acknowledged;
   logic         caught_up;
   logic         caught_up_video;
   logic [19:0]  frame_base_video;
@@ -543,7 +543,7 @@ module sdigw #(
     .frame_event       (frame_event),
     .frame_open        (frame_open),
     .frame_sent        (frame_sent),
-    .frame_taken       (frame_taken),
+    .frame_acknowledged (frame_acknowledged),
     .caught_up         (caught_up_video),
     .frame_base        (frame_base_video),
     .frame_parity      (frame_parity_video),
@@ -690,7 +690,7 @@ module sdigw #(
     .frame_event        (frame_event),
     .frame_open         (frame_open),
     .frame_sent         (frame_sent),
-    .frame_taken        (frame_taken),
+    .frame_acknowledged (frame_acknowledged),
     .caught_up_video    (caught_up_video),
     .frame_base_in      (frame_base_video),
     .frame_timestamp_in (media_time),

@@ -5,7 +5,7 @@ module sdigw_frame_crossing (
   input  logic        frame_event,
   input  logic        frame_open,
   output logic        frame_sent,
-  output logic        frame_taken,
+  output logic        frame_acknowledged,
   input  logic [19:0] frame_base_in,
   input  logic [31:0] frame_timestamp_in,
   input  logic        frame_parity_in,
@@ -66,7 +66,7 @@ module sdigw_frame_crossing (
   assign idle = ~request & ~acknowledge_video;
   assign send = wanted & idle & frame_open;
   assign frame_sent = send;
-  assign frame_taken = request & acknowledge_video;
+  assign frame_acknowledged = request & acknowledge_video;
 
   always_ff @(posedge clk_vid4 or negedge rst_vid4_n) begin
     if (!rst_vid4_n) begin

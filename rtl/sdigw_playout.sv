@@ -28,7 +28,7 @@ module sdigw_playout (
   output logic         frame_event,
   output logic         frame_open,         // a message may still announce the frame
   input  logic         frame_sent,
-  input  logic         frame_taken,        // the net side has acknowledged the message
+  input  logic         frame_acknowledged, // the net side has acknowledged the message
   input  logic         caught_up,          // clearing pointer of the net side, synchronized
   output logic [19:0]  frame_base,
   output logic         frame_parity,
@@ -222,7 +222,7 @@ module sdigw_playout (
           end
         end
         BLACK_TAKE: begin
-          if (frame_taken) begin
+          if (frame_acknowledged) begin
             black_state <= BLACK_LOW;
           end
         end
