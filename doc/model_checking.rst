@@ -97,7 +97,7 @@ every order of arrivals.
 Results
 -------
 
-.. list-table:: Checks (four threads)
+.. list-table:: Checks (two threads)
    :header-rows: 1
 
    * - Check
@@ -108,86 +108,86 @@ Results
    * - ``tracker_window``
      - as checked
      - 2,196,610
-     - 7
+     - 18
      - pass
    * - ``tracker_window_24_entries``
      - as checked, 3 entries
      - 798,850
-     - 2
+     - 6
      - pass
    * - ``tracker_restart_waiting``
      - numbers below a restart wait
-     - 210
+     - 1,284
      - 0
      - lost count differs from the window
    * - ``tracker_skip_uncounted``
      - numbers passed over are not counted
-     - 230
+     - 1,292
      - 0
      - lost count differs from the window
    * - ``tracker_switch_pulse``
      - ``filter_switch`` pulse
-     - 848
+     - 1,347
      - 0
      - verdict differs from the window
    * - ``tracker_index_modulo``
      - entry s mod 3
-     - 317
+     - 321
      - 0
      - verdict differs from the window
    * - ``tracker_pipeline``
      - as checked, 4 cycles apart
      - 86,977
-     - 0
+     - 1
      - pass
    * - ``tracker_pipeline_spacing_2``
      - 2 cycles apart
      - 205,761
-     - 2
+     - 6
      - pass
    * - ``tracker_pipeline_spacing_1``
      - 1 cycle apart
-     - 330
+     - 363
      - 0
      - packet reads the window before an earlier packet has written it back
    * - ``tracker_pipeline_clear_wins``
      - a clear beats the verdict
-     - 283
+     - 107
      - 0
-     - ``REORDER_DEPTH`` differs from the largest distance since its clear
+     - REORDER_DEPTH differs from the largest distance since its clear
    * - ``buffer_net_reset``
      - as checked, net resets, a sync during one is lost
-     - 13,813,170
-     - 63
+     - 34,394,324
+     - 418
      - pass
    * - ``buffer_net_reset_merged``
      - as checked, net resets, syncs merged, no row writes, no re-locks, 200 events deep
-     - 44,238,663
-     - 120
+     - 15,452,543
+     - 149
      - pass
    * - ``buffer_video_reset``
      - as checked, video resets and re-locks
-     - 14,636,263
-     - 52
+     - 32,756,330
+     - 383
      - pass
    * - ``buffer_guard_2``
      - G = 2
-     - 21,829,345
-     - 77
+     - 39,624,441
+     - 437
      - pass
    * - ``buffer_guard_1``
      - G = 1
-     - 1,166,868
-     - 3
+     - 1,843,245
+     - 16
      - port 0 write meets a port 1 read of the same slot
    * - ``buffer_copy_net_reset``
      - copy never rebuilt, net reset
-     - 930
+     - 910
      - 0
      - net position is not within one step of the read position
    * - ``buffer_copy_video_reset``
      - copy never rebuilt, video reset
-     - 1,711
+     - 1,418
      - 0
      - net position is not within one step of the read position
    * - ``buffer_take_before_copy``
@@ -197,31 +197,49 @@ Results
      - net position is not within one step of the read position
    * - ``buffer_stale_request``
      - a request up at the end of a net reset is used
-     - 321
+     - 1,186
      - 0
      - net position is not within one step of the read position
    * - ``buffer_missing_sync``
-     - position invalid from the frame end
-     - 6,387,269
-     - 26
+     - a frame entered without a sync is played from its slots
+     - 11,756,760
+     - 141
+     - row read before it was cleared or written in this pass
+   * - ``buffer_late_start``
+     - no black after a late message
+     - 2,541
+     - 0
+     - row read before it was cleared or written in this pass
+   * - ``buffer_catch_up_no_guard``
+     - black ends when the caught-up flag is seen
+     - 500,958
+     - 3
      - row read before it was cleared or written in this pass
    * - ``buffer_relock_run``
      - runs start only at resets
-     - 24,255
+     - 14,110
      - 0
      - row counted as lost but not played as black
    * - ``buffer_clear_past_edge``
      - clearing without an upper edge
-     - 57,865
-     - 0
-     - port 0 write meets a port 1 read of the same slot
+     - 1,899,312
+     - 17
+     - row counted as lost but not played as black
    * - ``buffer_genlock_late``
-     - genlock at step 14
-     - 545,878
-     - 1
+     - genlock at step 14, so every message is late
+     - 29,125,311
+     - 357
+     - pass
+   * - ``buffer_genlock_late_in_time``
+     - genlock at step 14, taken as in time
+     - 602,770
+     - 6
      - row read before it was cleared or written in this pass
 
-The whole run takes about seven minutes, building the verifiers included. A check that fails stops at its first
+The figures are from ``MODEL_THREADS=2 MODEL_TIME_LIMIT=900 model/murphi/run.sh`` on the shared machine, which
+took 37 minutes with the verifiers built. Four of the passing checks then run for 380 to 440 s. At the script's four
+threads they took about half of that before the play-out's rules were added, and we did not run them at four
+threads since, so their time against the 300 s limit is not measured. A check that fails stops at its first
 counterexample, which the breadth-first search makes a shortest one. The state counts of the failing checks and of
 the bounded check vary a little from run to run with the thread schedule.
 
@@ -337,9 +355,10 @@ The model encodes these timing facts of the specification. Both synchronizers se
 ``video_alive`` rises no earlier than the Gray synchronizer holds a value sampled after the reset, as both are
 two flops. A message is taken within a step of its send, and ``position_valid`` follows within 14 cycles, by which
 time a play-out waiting for the message has seen its acknowledge and the caught-up flag low. The caught-up flag
-reaches the play-out within a step. A message that waited for the handshake is sent on the next clk_vid4 edge. After a video reset the settings take a full round
-trip before the first sync. Syncs come at most once per step and never while a handshake with a running net side is
-under way. The pointer clears every slot that is due before the next step.
+reaches the play-out within a step. A message that waited for the handshake is sent on the next clk_vid4 edge.
+After a video reset the settings take a full round trip before the first sync. Syncs come at most once per step and
+never while a handshake with a running net side is under way. The pointer clears every slot that is due before the
+next step.
 
 What the model leaves out:
 

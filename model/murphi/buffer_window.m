@@ -443,10 +443,14 @@ begin
   return pending & !request & !acknowledge & video = VIDEO_RUNNING & frame_open;
 end;
 
-function can_catch_up(): boolean;
+-- The flag rises a cycle after the pointer meets a slot not yet due, well within the step, so it is set in the
+-- move that brings the pointer there.
+procedure catch_up();
 begin
-  return net = NET_RUNNING & alive & valid & !caught_up
-    & (pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position);
+  if net = NET_RUNNING & alive & valid & !caught_up
+    & (pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position) then
+    caught_up := true;
+  endif;
 end;
 
 function waiting_for_flag(): boolean;
@@ -472,7 +476,7 @@ begin
     & !(request & !acknowledge & net = NET_RUNNING & message_steps = 1)
     & !(settling & settle_steps = SETTLE_STEPS)
     & !can_send_waiting()
-    & !can_catch_up() & !can_see_flag() & !can_move_catch_up()
+    & !can_see_flag() & !can_move_catch_up()
     & (net = NET_RESET | !alive | !valid | pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position);
 end;
 
@@ -880,6 +884,7 @@ begin
   if net_position < FRAME_STEPS then
     valid := true;
     check_position();
+    catch_up();
   endif;
 end;
 
@@ -889,13 +894,7 @@ rule "row passed over"
 ==>
 begin
   pointer := pointer + 1;
-end;
-
-rule "pointer caught up"
-  can_catch_up()
-==>
-begin
-  caught_up := true;
+  catch_up();
 end;
 
 rule "slot cleared"
@@ -936,6 +935,7 @@ begin
     operation.slack := 0;
   endif;
   pointer := pointer + 1;
+  catch_up();
 end;
 
 ruleset row: row_t do
@@ -1016,7 +1016,7 @@ invariant "no position without video_alive"
 invariant "no deadlock"
   video = VIDEO_RESET | net = NET_RESET
   | can_step() | can_sample() | can_release_alive() | can_take() | can_clear() | can_settle()
-  | can_send_waiting() | can_catch_up() | can_see_flag() | can_move_catch_up()
+  | can_send_waiting() | can_see_flag() | can_move_catch_up()
   | (request & acknowledge)
   | operation.kind != NO_OPERATION;
 
