@@ -28,7 +28,8 @@ specification had first or still has. ``model/murphi/run.sh`` (``make model``, o
 which must pass, and each other rule, which must fail with a named assertion. Every counterexample below is
 therefore produced again on every run. The script builds each verifier with ``rumur --threads 4 --pack-state off``
 (``MODEL_THREADS`` sets the count) and ``cc -O2 -mcx16``, stops any check after 300 s (``MODEL_TIME_LIMIT``), and
-counts a time-out, a build error or an unparsed result as a failure. Its logs, with the full traces, are in ``build/murphi/<check>/``.
+counts a time-out, a build error or an unparsed result as a failure. Its logs, with the full traces, are in
+``build/murphi/<check>/``.
 
 
 Scaling

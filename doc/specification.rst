@@ -474,8 +474,8 @@ complete the table:
   that restarts the window for a new SSRC or filter, or as the first after reset, is counted only as a restart.
 * An advance by d > ``TRACKER_ENTRIES`` passes over d - ``TRACKER_ENTRIES`` numbers, which fall below the new
   window at once. They are counted as lost with the numbers that leave the window unreceived, so one packet adds
-  at most d - 1 lost numbers and never more than 1022 (``lost_count[9:0]``). After a net reset, 1000 followed by 1020 counts
-  1001 to 1012 at once and 1013 to 1019 as later packets move the window on.
+  at most d - 1 lost numbers and never more than 1022 (``lost_count[9:0]``). After a net reset, 1000 followed by
+  1020 counts 1001 to 1012 at once and 1013 to 1019 as later packets move the window on.
 * ``REORDER_DEPTH`` holds the largest -d of a reordered packet. A clear in the same cycle as a reordered packet
   leaves that packet's -d.
 
@@ -757,10 +757,10 @@ Of the 8 pixels read from line 2k, p0 p1 p4 p5 go to link 1 (``sdi0_word``) and 
 
 The raster ends a line at a cycle of 549 or more and a frame at a line of 1125 or more, so a genlock position out
 of range wraps at the next line end. Reads are issued only while the raster runs, in cycles 0 to 479 of lines 42
-to 1121, and never while the frame plays black (see Slot clearing). With the frame parity f, row j of line 2k is read at slot ``(256 * f + 480 * k + j) mod 512`` and row j
-of line 2k+1 at that slot plus 240. In even cycles banks 0 to 4 take the line 2k address and banks 5 to 9 the
-line 2k+1 address, and in odd cycles the other way round. The frame parity toggles at every raster load, locked
-or not, because each sync starts the next frame of the ring. A frame that the raster enters by wrapping, with no
+to 1121, and never while the frame plays black (see Slot clearing). With the frame parity f, row j of line 2k is
+read at slot ``(256 * f + 480 * k + j) mod 512`` and row j of line 2k+1 at that slot plus 240. In even cycles
+banks 0 to 4 take the line 2k address and banks 5 to 9 the line 2k+1 address, and in odd cycles the other way
+round. The frame parity toggles at every raster load, locked or not, because each sync starts the next frame of the ring. A frame that the raster enters by wrapping, with no
 sync, keeps the parity, and the write side accepts nothing then, so that frame plays black.
 
 P stays at 0 after a video reset until the settings are loaded. The net side follows the Gray count while
@@ -777,8 +777,8 @@ stays locked. Otherwise it jumps, counts a re-lock and sends a new frame-start m
 sync is the RTP timestamp of the frame that the raster is in after the load. The genlock line must lie in
 vertical blanking (1 to 41), so that the sync's timestamp and frame parity are in force before the first active
 read of the frame. A genlock position after line 41, cycle 418 makes every frame-start message late, so each
-frame plays black until the clearing pointer has caught up (see Slot clearing). A bench can start play-out at line 41
-to reach active video within one line.
+frame plays black until the clearing pointer has caught up (see Slot clearing). A bench can start play-out at
+line 41 to reach active video within one line.
 
 The sync and ``ref_media_time`` are captured at the pins on clk_vid. The captured sync is moved into
 ``sync_held`` on the next clk_vid edge midway between two clk_vid4 edges, and the play-out loads the raster on
