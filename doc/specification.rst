@@ -760,8 +760,9 @@ of range wraps at the next line end. Reads are issued only while the raster runs
 to 1121, and never while the frame plays black (see Slot clearing). With the frame parity f, row j of line 2k is
 read at slot ``(256 * f + 480 * k + j) mod 512`` and row j of line 2k+1 at that slot plus 240. In even cycles
 banks 0 to 4 take the line 2k address and banks 5 to 9 the line 2k+1 address, and in odd cycles the other way
-round. The frame parity toggles at every raster load, locked or not, because each sync starts the next frame of the ring. A frame that the raster enters by wrapping, with no
-sync, keeps the parity, and the write side accepts nothing then, so that frame plays black.
+round. The frame parity toggles at every raster load, locked or not, because each sync starts the next frame of
+the ring. A frame that the raster enters by wrapping, with no sync, keeps the parity, and the write side accepts
+nothing then, so that frame plays black.
 
 P stays at 0 after a video reset until the settings are loaded. The net side follows the Gray count while
 ``video_alive`` is 0, and the settings reach the video side only after ``video_alive`` has risen, so both sides
