@@ -158,37 +158,37 @@ Results
      - REORDER_DEPTH differs from the largest distance since its clear
    * - ``buffer_net_reset``
      - as checked, net resets, a sync during one is lost
-     - 34,394,324
-     - 418
+     - 33,657,142
+     - 347
      - pass
    * - ``buffer_net_reset_merged``
      - as checked, net resets, syncs merged, no row writes, no re-locks, 200 events deep
-     - 15,452,543
-     - 149
+     - 15,139,755
+     - 111
      - pass
    * - ``buffer_video_reset``
      - as checked, video resets and re-locks
-     - 32,756,330
-     - 383
+     - 32,072,356
+     - 271
      - pass
    * - ``buffer_guard_2``
      - G = 2
-     - 39,624,441
-     - 437
+     - 38,450,249
+     - 372
      - pass
    * - ``buffer_guard_1``
      - G = 1
-     - 1,843,245
-     - 16
+     - 2,766,403
+     - 24
      - port 0 write meets a port 1 read of the same slot
    * - ``buffer_copy_net_reset``
      - copy never rebuilt, net reset
-     - 910
+     - 582
      - 0
      - net position is not within one step of the read position
    * - ``buffer_copy_video_reset``
      - copy never rebuilt, video reset
-     - 1,418
+     - 1,332
      - 0
      - net position is not within one step of the read position
    * - ``buffer_take_before_copy``
@@ -198,49 +198,50 @@ Results
      - net position is not within one step of the read position
    * - ``buffer_stale_request``
      - a request up at the end of a net reset is used
-     - 1,186
+     - 546
      - 0
      - net position is not within one step of the read position
    * - ``buffer_missing_sync``
      - a frame entered without a sync is played from its slots
-     - 11,756,760
-     - 141
+     - 9,625,672
+     - 100
      - row read before it was cleared or written in this pass
    * - ``buffer_late_start``
      - no black after a late message
-     - 2,541
+     - 19,914
      - 0
      - row read before it was cleared or written in this pass
    * - ``buffer_catch_up_no_guard``
      - black ends when the caught-up flag is seen
-     - 500,958
-     - 3
+     - 477,876
+     - 4
      - row read before it was cleared or written in this pass
    * - ``buffer_relock_run``
      - runs start only at resets
-     - 14,110
-     - 0
+     - 13,603
+     - 1
      - row counted as lost but not played as black
    * - ``buffer_clear_past_edge``
      - clearing without an upper edge
-     - 1,899,312
-     - 17
+     - 2,898,151
+     - 21
      - row counted as lost but not played as black
    * - ``buffer_genlock_late``
      - genlock at step 14, so every message is late
-     - 29,125,311
-     - 357
+     - 28,395,375
+     - 293
      - pass
    * - ``buffer_genlock_late_in_time``
      - genlock at step 14, taken as in time
-     - 602,770
-     - 6
+     - 383,207
+     - 2
      - row read before it was cleared or written in this pass
 
-The figures are from ``MODEL_THREADS=2 MODEL_TIME_LIMIT=900 model/murphi/run.sh`` on the shared machine, which
-took 37 minutes with the verifiers built. Four of the passing checks then run for 380 to 440 s. At the script's four
-threads they took about half of that before the play-out's rules were added, and we did not run them at four
-threads since, so their time against the 300 s limit is not measured. A check that fails stops at its first
+The figures are from ``MODEL_THREADS=2 MODEL_TIME_LIMIT=900 model/murphi/run.sh`` on a machine shared with other
+jobs, the whole run taking about half an hour with the verifiers built. The passing checks of the buffer model now
+hold 28 to 39 million states, about twice as many as before the play-out's rules were added, and four of them take
+270 to 370 s at two threads. They have not been run at the script's four threads since, so whether each stays
+within its 300 s limit there is not measured. A check that fails stops at its first
 counterexample, which the breadth-first search makes a shortest one. The state counts of the failing checks and of
 the bounded check vary a little from run to run with the thread schedule.
 
