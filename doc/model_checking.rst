@@ -162,9 +162,9 @@ Results
      - 347
      - pass
    * - ``buffer_net_reset_merged``
-     - as checked, net resets, syncs merged, no row writes, no re-locks, 200 events deep
-     - 15,139,755
-     - 111
+     - as checked, net resets, syncs merged, no row writes, no re-locks, 240 events deep
+     - 35,113,734
+     - 238
      - pass
    * - ``buffer_video_reset``
      - as checked, video resets and re-locks
@@ -366,8 +366,9 @@ What the model leaves out:
 
 * both sides in reset in one run, as each run resets one side only,
 * merged messages together with row writes or re-locks, which the net-reset check with merged messages omits to
-  stay within five minutes. That check also stops 200 events from power-up, which is about two frames of the scaled
-  raster, enough for a reset, its release and the recovery frame,
+  stay within five minutes. That check also stops 240 events from power-up (200 before the play-out's rules added
+  moves of their own), which is about two frames of the scaled raster, enough for a reset, its release and the
+  recovery frame,
 * the clearing rate, as the pointer catches up within a step in the model. The rate is derived below. A late
   message therefore keeps the frame black for about G steps in the model, where the design takes about 2.2
   cycles for each step that the pointer starts behind,

@@ -21,7 +21,7 @@ checks=(
   "tracker_pipeline_spacing_1|tracker_pipeline|SPACING=1||packet reads the window before an earlier packet has written it back"
   "tracker_pipeline_clear_wins|tracker_pipeline|DEPTH_RULE=0||REORDER_DEPTH differs from the largest distance since its clear"
   "buffer_net_reset|buffer_window|VIDEO_RESETS=0 MERGES=0||pass"
-  "buffer_net_reset_merged|buffer_window|VIDEO_RESETS=0 ROW_WRITES=0 RELOCKS=0|--bound 200|pass"
+  "buffer_net_reset_merged|buffer_window|VIDEO_RESETS=0 ROW_WRITES=0 RELOCKS=0|--bound 240|pass"
   "buffer_video_reset|buffer_window|NET_RESETS=0||pass"
   "buffer_guard_2|buffer_window|GUARD=2 NET_RESETS=0||pass"
   "buffer_guard_1|buffer_window|GUARD=1 NET_RESETS=0||port 0 write meets a port 1 read of the same slot"
