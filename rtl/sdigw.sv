@@ -99,7 +99,7 @@ module sdigw #(
   logic         event_sequence_late;
   logic         event_sequence_duplicate;
   logic         event_sequence_lost;
-  logic [4:0]   lost_count;
+  logic [9:0]   lost_count;
   logic         event_window_restart;
   logic [7:0]   reorder_depth;
   logic         row_valid;
@@ -153,6 +153,11 @@ module sdigw #(
 
   // CROSSINGS
   logic         frame_event;
+  logic         frame_open;
+  logic         frame_sent;
+  logic         frame_acknowledged;
+  logic         caught_up;
+  logic         caught_up_video;
   logic [19:0]  frame_base_video;
   logic         frame_parity_video;
   logic         frame_relock_video;
@@ -363,11 +368,13 @@ module sdigw #(
     .frame_base            (frame_base),
     .frame_timestamp       (frame_timestamp),
     .frame_parity          (frame_parity),
+    .frame_relock          (frame_relock),
     .frame_position        (frame_position),
     .video_alive           (video_alive),
     .control_active_filter (control_active_filter),
     .active_filter         (active_filter),
     .position_valid        (position_valid),
+    .caught_up             (caught_up),
     .write_enable          (write_enable),
     .write_address         (write_address),
     .write_mask            (write_mask),
@@ -544,6 +551,10 @@ module sdigw #(
     .word_line         (word_line),
     .word_load         (word_load),
     .frame_event       (frame_event),
+    .frame_open        (frame_open),
+    .frame_sent        (frame_sent),
+    .frame_acknowledged (frame_acknowledged),
+    .caught_up         (caught_up_video),
     .frame_base        (frame_base_video),
     .frame_parity      (frame_parity_video),
     .frame_relock      (frame_relock_video),
@@ -687,6 +698,10 @@ module sdigw #(
     .clk_vid4           (clk_vid4_root),
     .rst_vid4_n         (rst_vid4_sync_n),
     .frame_event        (frame_event),
+    .frame_open         (frame_open),
+    .frame_sent         (frame_sent),
+    .frame_acknowledged (frame_acknowledged),
+    .caught_up_video    (caught_up_video),
     .frame_base_in      (frame_base_video),
     .frame_timestamp_in (media_time),
     .frame_parity_in    (frame_parity_video),
@@ -699,7 +714,8 @@ module sdigw #(
     .frame_timestamp    (frame_timestamp),
     .frame_parity       (frame_parity),
     .frame_relock       (frame_relock),
-    .frame_position     (frame_position)
+    .frame_position     (frame_position),
+    .caught_up          (caught_up)
   );
 
   sdigw_position_crossing u_position_crossing (

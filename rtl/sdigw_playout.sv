@@ -26,6 +26,10 @@ module sdigw_playout (
   output logic         word_load,          // first cycle after a raster load
 
   output logic         frame_event,
+  output logic         frame_open,         // a message may still announce the frame
+  input  logic         frame_sent,
+  input  logic         frame_acknowledged, // the net side has acknowledged the message
+  input  logic         caught_up,          // clearing pointer of the net side, synchronized
   output logic [19:0]  frame_base,
   output logic         frame_parity,
   output logic         frame_relock,
@@ -41,6 +45,15 @@ module sdigw_playout (
   localparam logic [10:0] LAST_LINE         = 11'd1125;
   localparam logic [10:0] FIRST_ACTIVE_LINE = 11'd42;
   localparam logic [10:0] LAST_ACTIVE_LINE  = 11'd1121;
+
+  typedef enum logic [2:0] {
+    BLACK_SEND,                              // the frame's message has not left
+    BLACK_TAKE,                              // its acknowledge has not come back
+    BLACK_LOW,
+    BLACK_CLEAR,                             // the clearing pointer has not caught up
+    BLACK_GUARD,
+    BLACK_NONE
+  } black_t;
 
   typedef struct packed {
     logic        valid;
@@ -60,6 +73,11 @@ module sdigw_playout (
   logic [10:0]  line;
   logic         idle_phase;
   logic         frame_loaded;
+  logic         frame_wrap;
+  logic         send_late;
+  black_t       black_state;
+  logic [1:0]   black_steps;
+  logic         frame_shown;
 
   logic         line_end;
   logic         frame_end;
@@ -170,12 +188,80 @@ module sdigw_playout (
     end
   end
 
+  // BLACK FRAMES
+  // Each raster load and each wrap to line 1 starts the frame black until its message leaves, and a message leaves
+  // only in the frame that it announces, so a frame entered without a sync stays black. A message that leaves after
+  // line 41, cycle 419 starts the net side's clearing pointer at line 0, row 0 while the reader may be in active
+  // video, and the pointer passes over rows already due to be read. The frame then stays black until the message
+  // is acknowledged, the net side's caught-up flag has been seen low and then high, and P has stepped G = 4 times
+  // more, because a row passed over is read less than G steps after the flag rises.
+  assign frame_wrap = running & line_end & frame_end;
+  assign send_late = (line > 11'd41) | ((line == 11'd41) & (cycle > 10'd419));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else begin
+      frame_open <= (frame_loaded | frame_open) & ~load & ~frame_wrap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      black_state <= BLACK_SEND;
+      black_steps <= 2'd0;
+    end else if (load | frame_wrap) begin
+      black_state <= BLACK_SEND;
+    end else begin
+      case (black_state)
+        BLACK_SEND: begin
+          if (frame_sent & send_late) begin
+            black_state <= BLACK_TAKE;
+          end else if (frame_sent) begin
+            black_state <= BLACK_NONE;
+          end
+        end
+        BLACK_TAKE: begin
+          if (frame_acknowledged) begin
+            black_state <= BLACK_LOW;
+          end
+        end
+        BLACK_LOW: begin
+          if (~caught_up) begin
+            black_state <= BLACK_CLEAR;
+          end
+        end
+        BLACK_CLEAR: begin
+          if (caught_up) begin
+            black_state <= BLACK_GUARD;
+            black_steps <= 2'd0;
+          end
+        end
+        BLACK_GUARD: begin
+          if (step) begin
+            black_steps <= black_steps + 2'd1;
+            if (black_steps == 2'd3) begin
+              black_state <= BLACK_NONE;
+            end
+          end
+        end
+        BLACK_NONE: begin
+        end
+        default: begin
+          black_state <= BLACK_SEND;
+        end
+      endcase
+    end
+  end
+
+  assign frame_shown = black_state == BLACK_NONE;
+
   // READ SCHEDULE
   // Line 2k starts at slot 256 * parity + 480 * k, a multiple of 32, so only
   // its upper four bits depend on the line. Line 2k+1 starts 240 slots later.
   assign active_line = (line >= FIRST_ACTIVE_LINE) & (line <= LAST_ACTIVE_LINE);
   assign active_cycle = cycle < ACTIVE_CYCLES;
-  assign picture = running & active_line & active_cycle;
+  assign picture = running & active_line & active_cycle & frame_shown;
   assign row = cycle[8:1];
   assign pair_block = {frame_parity, 3'b000} + 4'd10 - line[3:0];
   assign even_address = {pair_block + {1'b0, row[7:5]}, row[4:0]};
@@ -199,7 +285,7 @@ module sdigw_playout (
   // WORD TIMING
   assign timing_now.valid = running;
   assign timing_now.load = frame_loaded;
-  assign timing_now.picture = active_line & active_cycle;
+  assign timing_now.picture = active_line & active_cycle & frame_shown;
   assign timing_now.active = active_cycle;
   assign timing_now.start = cycle == 10'd0;
   assign timing_now.eav = cycle == EAV_CYCLE;
