@@ -26,7 +26,11 @@ override LIB_FILES = $(SLOW_LIB_FILES)
 export LIB_FILES
 
 # SYNTHESIS
-export ABC_AREA = 1
+# ABC_AREA = 1 selects the flow's abc_area.script, whose map command has no -a, so it maps for
+# delay and then buffers and upsizes. The other script's &nf mapping turns adders into ripple
+# chains of maj3 cells and gives about a fifth fewer cells, so the block maps with it and the RTL
+# is pipelined for it.
+export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
