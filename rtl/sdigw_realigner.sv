@@ -67,6 +67,10 @@ module sdigw_realigner (
   logic [23:0] staged_row;
   logic [17:0] staged_position;
   logic [47:0] staged_length;
+  logic [7:0]  staged_low_1;      // bits 5:0 of end_1 and their carry
+  logic [7:0]  staged_low_2;
+  logic [7:0]  staged_middle_1;   // bits 11:6 of end_1 and their carry
+  logic [7:0]  staged_middle_2;
   logic [16:0] staged_end_1;
   logic [16:0] staged_end_2;
   logic        staged_push;
@@ -96,13 +100,28 @@ module sdigw_realigner (
       staged_count <= desc_srd_count;
       staged_line <= desc_srd_line;
       staged_length <= desc_srd_length;
+      staged_low_1 <= 8'(desc_srd_length[5:0]) + 8'(desc_srd_length[21:16]);
+      staged_low_2 <= 8'(desc_srd_length[5:0]) + 8'(desc_srd_length[21:16]) + 8'(desc_srd_length[37:32]);
       for (int k = 0; k < 3; k++) begin
         staged_row[8*k +: 8] <= desc_srd_offset[12*k+4 +: 8];
         staged_position[6*k +: 6] <= 6'(desc_srd_offset[12*k+1 +: 3]) * 6'd5;
       end
     end
-    staged_end_1 <= 17'(staged_length[15:0]) + 17'(staged_length[31:16]);
-    staged_end_2 <= staged_end_1 + 17'(staged_length[47:32]);
+  end
+
+  // SRD END SUMS
+  // The ends are summed six bits a cycle from desc_valid on, because a 17-bit ripple adder does not fit one
+  // cycle. Only a packet of the active stream uses them, and it waits three cycles for its verdict, by which
+  // time they are complete.
+  always_ff @(posedge clk) begin
+    staged_middle_1 <= 8'(staged_length[11:6]) + 8'(staged_length[27:22]) + 8'(staged_low_1[7:6]);
+    staged_middle_2 <= 8'(staged_length[11:6]) + 8'(staged_length[27:22]) + 8'(staged_length[43:38]) +
+                       8'(staged_low_2[7:6]);
+    staged_end_1[16:12] <= 5'(staged_length[15:12]) + 5'(staged_length[31:28]) + 5'(staged_middle_1[7:6]);
+    staged_end_1[11:0] <= {staged_middle_1[5:0], staged_low_1[5:0]};
+    staged_end_2[16:12] <= 5'(staged_length[15:12]) + 5'(staged_length[31:28]) + 5'(staged_length[47:44]) +
+                           5'(staged_middle_2[7:6]);
+    staged_end_2[11:0] <= {staged_middle_2[5:0], staged_low_2[5:0]};
   end
 
   descriptor_t staged_entry;
