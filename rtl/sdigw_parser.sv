@@ -325,11 +325,14 @@ module sdigw_parser (
   end
 
   // STAGE 2
-  logic [19:0] checksum_total;
+  logic [10:0] checksum_low;
+  logic [9:0] checksum_high;
   logic [2:0] srd_ok;
   logic [1:0] match_index;
 
-  assign checksum_total = s2_checksum_sum + s2_checksum_carry;
+  // The checksum sum is added in two halves, and the carry between them is taken in stage 3.
+  assign checksum_low = 11'(s2_checksum_sum[9:0]) + 11'(s2_checksum_carry[9:0]);
+  assign checksum_high = s2_checksum_sum[19:10] + s2_checksum_carry[19:10];
   assign match_index = filter_match[0] ? 2'd0 : filter_match[1] ? 2'd1 : filter_match[2] ? 2'd2 : 2'd3;
 
   // An SRD ends within its line when offset + 2 * length / 5 <= 3840. Offsets from 3840 and
@@ -344,7 +347,8 @@ module sdigw_parser (
   logic s3_valid;
   logic s3_tagged;
   logic s3_header_ok;
-  logic [19:0] s3_checksum_total;
+  logic [10:0] s3_checksum_low;
+  logic [9:0] s3_checksum_high;
   logic s3_config_hit;
   logic s3_have_udp;
   logic s3_have_type;
@@ -367,7 +371,8 @@ module sdigw_parser (
   always_ff @(posedge clk) begin
     s3_tagged <= s2_tagged;
     s3_header_ok <= s2_header_ok;
-    s3_checksum_total <= checksum_total;
+    s3_checksum_low <= checksum_low;
+    s3_checksum_high <= checksum_high;
     s3_config_hit <= s2_config_hit;
     s3_have_udp <= s2_received >= (s2_tagged ? 7'd46 : 7'd42);
     s3_have_type <= s2_received >= (s2_tagged ? 7'd48 : 7'd44);
@@ -393,6 +398,7 @@ module sdigw_parser (
   // STAGE 3: CLASS AND DESCRIPTOR
   // The ones' complement sum of the header is 0xFFFF exactly when the plain sum s satisfies
   // s[15:0] + s[19:16] = 0xFFFF, which needs no end-around carry.
+  logic [19:0] checksum_total;
   logic checksum_ok;
   logic [2:0] packet_class_next;
   logic payload_next;
@@ -400,7 +406,8 @@ module sdigw_parser (
   logic [2:0] packet_class;
   logic [1:0] packet_filter;
 
-  assign checksum_ok = (s3_checksum_total[15:4] == 12'hFFF) & (s3_checksum_total[3:0] == ~s3_checksum_total[19:16]);
+  assign checksum_total = {s3_checksum_high + 10'(s3_checksum_low[10]), s3_checksum_low[9:0]};
+  assign checksum_ok = (checksum_total[15:4] == 12'hFFF) & (checksum_total[3:0] == ~checksum_total[19:16]);
 
   always_comb begin
     if (!(s3_header_ok & checksum_ok & s3_have_udp)) begin
@@ -556,7 +563,9 @@ module sdigw_parser (
   logic [16:0] e2_bytes;
   logic e3_end;
   logic e3_error;
-  logic e3_length_ok;
+  logic e3_high_greater;        // e2_bytes >= required_length, compared in halves
+  logic e3_high_equal;
+  logic e3_low_covers;
   logic e4_end;
   logic e4_error;
   logic e4_length_ok;
@@ -583,9 +592,11 @@ module sdigw_parser (
     e2_error <= s1_error;
     e2_bytes <= {s1_count, 4'd0} - {13'd0, s1_empty};
     e3_error <= e2_error;
-    e3_length_ok <= e2_bytes >= required_length;
+    e3_high_greater <= e2_bytes[16:8] > required_length[16:8];
+    e3_high_equal <= e2_bytes[16:8] == required_length[16:8];
+    e3_low_covers <= e2_bytes[7:0] >= required_length[7:0];
     e4_error <= e3_error;
-    e4_length_ok <= e3_length_ok;
+    e4_length_ok <= e3_high_greater | (e3_high_equal & e3_low_covers);
   end
 
   // COUNT EVENTS
