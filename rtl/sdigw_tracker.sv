@@ -27,6 +27,8 @@ module sdigw_tracker #(
   // WINDOW STATE
   logic                started;
   logic [31:0]         highest;
+  logic [21:0]         highest_above;    // highest[31:10] + 1
+  logic [21:0]         highest_below;    // highest[31:10] - 1
   logic [31:0]         window_ssrc;
   logic [1:0]          window_filter;
   logic [ENTRIES-1:0]  received;         // bit m stands for highest - m
@@ -57,22 +59,31 @@ module sdigw_tracker #(
   end
 
   // DISTANCE
+  // The difference from the highest number is formed on its low ten bits only. Above them the judgement needs to
+  // know only whether the difference is all zeros or all ones, which equality with highest and its neighbours
+  // gives without a 32-bit subtraction.
   logic        source_change;
   logic        restart_needed;
   logic        candidate_hit;
-  logic [31:0] capture_difference;
+  logic [10:0] capture_low;        // difference bits 9:0 and the borrow out of them
+  logic        capture_high_zero;  // difference bits 31:10 all zeros
+  logic        capture_high_ones;  // difference bits 31:10 all ones
   logic [4:0]  capture_distance;
 
   assign source_change = capture_ssrc != window_ssrc || capture_filter != window_filter;
   assign restart_needed = !started || source_change;
   assign candidate_hit = candidate_valid && capture_sequence == candidate_next;
-  assign capture_difference = capture_sequence - highest;
+  assign capture_low = {1'b0, capture_sequence[9:0]} - {1'b0, highest[9:0]};
+  assign capture_high_zero = capture_sequence[31:10] == (capture_low[10] ? highest_above : highest[31:10]);
+  assign capture_high_ones = capture_sequence[31:10] == (capture_low[10] ? highest[31:10] : highest_below);
   assign capture_distance = highest[4:0] - capture_sequence[4:0];
 
   logic        judge_valid;
   logic        judge_restart;
   logic        judge_candidate_hit;
-  logic [31:0] judge_difference;
+  logic [9:0]  judge_low;
+  logic        judge_high_zero;
+  logic        judge_high_ones;
   logic [4:0]  judge_distance;
   logic [31:0] judge_sequence;
 
@@ -90,7 +101,9 @@ module sdigw_tracker #(
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      judge_difference <= capture_difference;
+      judge_low <= capture_low[9:0];
+      judge_high_zero <= capture_high_zero;
+      judge_high_ones <= capture_high_ones;
       judge_distance <= capture_distance;
       judge_sequence <= capture_sequence;
     end
@@ -120,10 +133,10 @@ module sdigw_tracker #(
   logic reordered;
   logic late;
 
-  assign same = judge_difference == 32'd0;
-  assign ahead = judge_difference[31:10] == 22'd0 && !same;
-  assign behind = &judge_difference[31:10] && judge_difference[9:0] != 10'd0;
-  assign in_window = same || (&judge_difference[31:5] && judge_difference[4:0] >= WINDOW_LOW);
+  assign same = judge_high_zero && judge_low == 10'd0;
+  assign ahead = judge_high_zero && !same;
+  assign behind = judge_high_ones && judge_low != 10'd0;
+  assign in_window = same || (judge_high_ones && &judge_low[9:5] && judge_low[4:0] >= WINDOW_LOW);
   assign far = !ahead && !behind && !same;
   assign entry_received = judge_distance < 5'(ENTRIES) && received[judge_distance[ENTRY_BITS-1:0]];
 
@@ -139,7 +152,7 @@ module sdigw_tracker #(
   logic [ENTRIES-1:0] leaving;
   logic [5:0]         span_sum;
 
-  assign shift = judge_difference[9:5] != 5'd0 ? 5'd31 : judge_difference[4:0];
+  assign shift = judge_low[9:5] != 5'd0 ? 5'd31 : judge_low[4:0];
   assign shifted = received << shift;
   assign span_sum = 6'(span) + 6'(shift);
 
@@ -153,6 +166,8 @@ module sdigw_tracker #(
     if (!rst_n) begin
       started <= 1'b0;
       highest <= '0;
+      highest_above <= 22'd1;
+      highest_below <= '1;
       received <= '0;
       span <= '0;
       candidate_valid <= 1'b0;
@@ -163,6 +178,8 @@ module sdigw_tracker #(
 
       if (judge_valid && (restart || advance)) begin
         highest <= judge_sequence;
+        highest_above <= judge_sequence[31:10] + 22'd1;
+        highest_below <= judge_sequence[31:10] - 22'd1;
       end
 
       // a restart by the candidate keeps the candidate as received
