@@ -59,10 +59,28 @@ module sdigw_slice_write (
   assign step_now[0] = ^position_gray[3:0];
 
   // Each message carries P as it was sent. The copy is rebuilt from it with the steps seen since, fewer than 16,
-  // so it also holds after a net reset alone.
-  logic [4:0] steps_since;
+  // so it also holds after a net reset alone. Bits 19:4 of the copy are read only in the cycle after a message has
+  // rebuilt them, so between messages only bits 3:0 follow the steps. At a message bits 19:4 are those of
+  // frame_position, plus one for each wrap of bits 3:0 since it was sent, chosen from increments formed beside.
+  logic [3:0]  step_low_next;
+  logic        step_low_carry;
+  logic        step_low_behind;       // bits 3:0 of the copy below those of frame_position
+  logic [15:0] message_high;
+  logic [15:0] message_high_one;
+  logic [15:0] message_high_two;
 
-  assign steps_since = 5'(step_count[3:0] - frame_position[3:0]) + 5'(step_delta);
+  assign {step_low_carry, step_low_next} = 5'(step_count[3:0]) + 5'(step_delta);
+  assign step_low_behind = step_count[3:0] < frame_position[3:0];
+  assign message_high_one = frame_position[19:4] + 16'd1;
+  assign message_high_two = {frame_position[19:5] + 15'd1, frame_position[4]};
+
+  always_comb begin
+    case ({step_low_behind, step_low_carry})
+      2'b00: message_high = frame_position[19:4];
+      2'b11: message_high = message_high_two;
+      default: message_high = message_high_one;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,9 +93,9 @@ module sdigw_slice_write (
       if (!video_alive) begin
         step_count <= 20'(step_seen);
       end else if (frame_valid) begin
-        step_count <= frame_position + 20'(steps_since);
+        step_count <= {message_high, step_low_next};
       end else begin
-        step_count <= step_count + 20'(step_delta);
+        step_count[3:0] <= step_low_next;
       end
     end
   end
@@ -104,19 +122,27 @@ module sdigw_slice_write (
   // POSITION IN THE FRAME
   // The position is kept as line pair and step, so the window bounds need no multiplication. The message's
   // position is found in the cycle after the message and divided by 275 in twelve more, and steps seen meanwhile
-  // are added when the division ends.
+  // are added when the division ends. The position is formed in two halves, with the upper half both with and
+  // without the borrow, and the division brings down one bit a cycle into a 10-bit partial remainder, so that
+  // no cycle holds a subtraction wider than 12 bits.
   logic        locating;
   logic        dividing;
   logic        loading;
   logic [3:0]  divide_left;
-  logic [19:0] remainder;
-  logic [19:0] divisor;
+  logic [11:0] position_low;           // bits 10:0 of p, then the bits still to bring down, and the borrow
+  logic [8:0]  position_high;          // bits 19:11 of p without the borrow
+  logic [8:0]  position_high_borrow;
+  logic [9:0]  partial;
+  logic [9:0]  partial_in;
+  logic [10:0] trial;
+  logic [8:0]  partial_out;
   logic [11:0] quotient;
   logic [5:0]  pending;
-  logic [20:0] trial;
   logic        settling;
 
-  assign trial = {1'b0, remainder} - {1'b0, divisor};
+  assign partial_in = divide_left == 4'd11 ? 10'(position_low[11] ? position_high_borrow : position_high) : partial;
+  assign trial = {1'b0, partial_in} - 11'(PAIR_STEPS);
+  assign partial_out = trial[10] ? partial_in[8:0] : trial[8:0];
   assign settling = locating || dividing || loading;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,14 +174,16 @@ module sdigw_slice_write (
 
   always_ff @(posedge clk) begin
     if (message) begin
-      remainder <= frame_base;
-      divisor <= 20'(PAIR_STEPS) << 11;
+      position_low <= {1'b0, frame_base[10:0]};
+      position_high <= frame_base[19:11];
     end else if (locating) begin
-      remainder <= step_count - remainder;
+      position_low <= {1'b0, step_count[10:0]} - {1'b0, position_low[10:0]};
+      position_high <= step_count[19:11] - position_high;
+      position_high_borrow <= step_count[19:11] + ~position_high;
     end else if (dividing) begin
-      remainder <= trial[20] ? remainder : trial[19:0];
-      divisor <= divisor >> 1;
-      quotient <= {quotient[10:0], !trial[20]};
+      position_low[10:0] <= {position_low[9:0], 1'b0};
+      partial <= divide_left == 4'd0 ? 10'(partial_out) : {partial_out, position_low[10]};
+      quotient <= {quotient[10:0], !trial[10]};
     end
   end
 
@@ -170,7 +198,7 @@ module sdigw_slice_write (
   logic        frame_end;
 
   assign pair_base = loading ? quotient : pair;
-  assign step_sum = loading ? 10'(remainder) + 10'(pending) + 10'(step_delta) : 10'(pair_step) + 10'(step_delta);
+  assign step_sum = loading ? partial + 10'(pending) + 10'(step_delta) : 10'(pair_step) + 10'(step_delta);
   assign step_wrap = step_sum >= 10'(PAIR_STEPS);
   assign step_next = step_wrap ? 9'(step_sum - 10'(PAIR_STEPS)) : step_sum[8:0];
   assign pair_next = pair_base + 12'(step_wrap);
