@@ -330,6 +330,10 @@ module sdigw_slice_write (
   end
 
   // WRITE QUEUE
+  // A row always enters a slot and reaches the head from there, so the head and everything compared with it are
+  // registers. The compares for the row that is loaded or kept at the head are made in the cycle before it is
+  // judged, on the position and clearing pointer of that cycle. The judgement thus falls one cycle after the row
+  // reaches the head and uses p as it stood then, and the write takes the port one cycle later.
   entry_t     slot [SLOTS];
   logic [1:0] slot_read;
   logic [1:0] slot_write;
@@ -338,11 +342,13 @@ module sdigw_slice_write (
   logic       head_valid;
   logic       head_pop;
   logic       head_load;
+  logic       head_take;         // a slot moves to the head
   logic       slot_store;
   logic       row_refused;
 
   assign head_load = !head_valid || head_pop;
-  assign slot_store = row_valid && !(head_load && slot_count == 2'd0) && (slot_count != 2'(SLOTS) || head_load);
+  assign head_take = head_load && slot_count != 2'd0;
+  assign slot_store = row_valid && (slot_count != 2'(SLOTS) || head_load);
   assign row_refused = row_valid && !head_load && slot_count == 2'(SLOTS);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -353,10 +359,10 @@ module sdigw_slice_write (
       slot_count <= '0;
     end else begin
       if (head_load) begin
-        head_valid <= slot_count != 2'd0 || row_valid;
+        head_valid <= slot_count != 2'd0;
       end
 
-      if (head_load && slot_count != 2'd0) begin
+      if (head_take) begin
         slot_read <= slot_read == 2'(SLOTS - 1) ? 2'd0 : slot_read + 2'd1;
       end
 
@@ -364,9 +370,9 @@ module sdigw_slice_write (
         slot_write <= slot_write == 2'(SLOTS - 1) ? 2'd0 : slot_write + 2'd1;
       end
 
-      if (slot_store && !(head_load && slot_count != 2'd0)) begin
+      if (slot_store && !head_take) begin
         slot_count <= slot_count + 2'd1;
-      end else if (!slot_store && head_load && slot_count != 2'd0) begin
+      end else if (!slot_store && head_take) begin
         slot_count <= slot_count - 2'd1;
       end
     end
@@ -382,31 +388,58 @@ module sdigw_slice_write (
       end
     end
 
-    if (head_load && slot_count != 2'd0) begin
+    if (head_take) begin
       head <= slot[slot_read];
       head.same_frame <= slot[slot_read].same_frame && !message;
-    end else if (head_load && row_valid) begin
-      head <= entry;
     end else if (message) begin
       head.same_frame <= 1'b0;
     end
   end
 
   // WINDOW DECISION
-  logic head_late;
-  logic head_due;
-  logic head_cleared;
-  logic head_wait;
-  logic drop_late;
-  logic drop_early;
+  // Both rows that can be at the head next are compared, the head and the oldest slot, and the choice between
+  // them is made on the results.
+  entry_t oldest;
+  logic   head_late;
+  logic   head_due;
+  logic   head_cleared;
+  logic   oldest_late;
+  logic   oldest_due;
+  logic   oldest_cleared;
+  logic   judge_late;
+  logic   judge_due;
+  logic   judge_cleared;
+  logic   judge_same_frame;
+  logic   judge_valid;
+  logic   judge_settling;
+  logic   judge_clear_ready;
+  logic   head_wait;
+  logic   drop_late;
+  logic   drop_early;
 
+  assign oldest = slot[slot_read];
   assign head_late = pair > head.late_pair || (pair == head.late_pair && pair_step > head.late_step);
   assign head_due = pair > head.open_pair || (pair == head.open_pair && pair_step >= head.open_step);
   assign head_cleared = {head.open_pair, head.open_step, head.second} < {clear_pair, clear_step, clear_second};
-  assign head_wait = settling || (valid && head.same_frame && !head_late && !head_cleared && head_due && clear_ready);
+  assign oldest_late = pair > oldest.late_pair || (pair == oldest.late_pair && pair_step > oldest.late_step);
+  assign oldest_due = pair > oldest.open_pair || (pair == oldest.open_pair && pair_step >= oldest.open_step);
+  assign oldest_cleared = {oldest.open_pair, oldest.open_step, oldest.second} < {clear_pair, clear_step, clear_second};
+
+  always_ff @(posedge clk) begin
+    judge_late <= head_take ? oldest_late : head_late;
+    judge_due <= head_take ? oldest_due : head_due;
+    judge_cleared <= head_take ? oldest_cleared : head_cleared;
+    judge_same_frame <= head_take ? oldest.same_frame : head.same_frame;
+    judge_valid <= valid;
+    judge_settling <= settling;
+    judge_clear_ready <= clear_ready;
+  end
+
+  assign head_wait = judge_settling || (judge_valid && judge_same_frame && !judge_late && !judge_cleared && judge_due &&
+                                        judge_clear_ready);
   assign head_pop = head_valid && !head_wait;
-  assign write_now = head_pop && valid && head.same_frame && !head_late && head_cleared;
-  assign drop_late = head_pop && valid && !head.newer && (!head.same_frame || head_late);
+  assign write_now = head_pop && judge_valid && judge_same_frame && !judge_late && judge_cleared;
+  assign drop_late = head_pop && judge_valid && !head.newer && (!judge_same_frame || judge_late);
   assign drop_early = head_pop && !write_now && !drop_late;
 
   // PORT 0
