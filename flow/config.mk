@@ -31,6 +31,10 @@ export LIB_FILES
 # chains of maj3 cells and gives about a fifth fewer cells, so the block maps with it and the RTL
 # is pipelined for it.
 export ABC_AREA = 0
+
+# The maj3 cells take 0.8 ns at ss, and the &nf mapping builds every carry chain from them. Without them the
+# chains are mapped to and-or-invert cells at about half the delay. The platform adds its own list to this one.
+export DONT_USE_CELLS = sky130_fd_sc_hd__maj3_1 sky130_fd_sc_hd__maj3_2 sky130_fd_sc_hd__maj3_4
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
