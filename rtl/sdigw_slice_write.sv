@@ -71,8 +71,25 @@ module sdigw_slice_write (
 
   assign {step_low_carry, step_low_next} = 5'(step_count[3:0]) + 5'(step_delta);
   assign step_low_behind = step_count[3:0] < frame_position[3:0];
-  assign message_high_one = frame_position[19:4] + 16'd1;
-  assign message_high_two = {frame_position[19:5] + 15'd1, frame_position[4]};
+
+  // The increments are written out bit by bit, because Yosys shares two adders behind one mux as a single adder
+  // after the mux, which put the choice at the head of a 16-bit carry chain.
+  logic carry_one;
+  logic carry_two;
+
+  always_comb begin
+    carry_one = 1'b1;
+    carry_two = 1'b1;
+    message_high_two[0] = frame_position[4];
+    for (int i = 0; i < 16; i++) begin
+      message_high_one[i] = frame_position[4 + i] ^ carry_one;
+      carry_one = carry_one & frame_position[4 + i];
+    end
+    for (int i = 1; i < 16; i++) begin
+      message_high_two[i] = frame_position[4 + i] ^ carry_two;
+      carry_two = carry_two & frame_position[4 + i];
+    end
+  end
 
   always_comb begin
     case ({step_low_behind, step_low_carry})
