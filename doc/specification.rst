@@ -437,8 +437,8 @@ Tracker
 
 The tracker holds the last ``TRACKER_ENTRIES`` extended sequence numbers of the active stream as a window ending
 at the highest sequence number seen, H. ``TRACKER_ENTRIES`` is 8, chosen within the allowed 8 to 24 after the first
-synthesis. For a packet with sequence number s, let
-d = s - H modulo 2^32, read as a signed number.
+synthesis and kept after the area-mapped one, which gave 39,803 cells at 8 entries (run record Synthesis 2). For
+a packet with sequence number s, let d = s - H modulo 2^32, read as a signed number.
 
 .. list-table:: Sequence window
    :header-rows: 1
@@ -539,10 +539,11 @@ Read position
 
 The play-out counts a read step every two clk_vid4 cycles over the whole raster, blanking included, 275 steps a
 sub-image line. During active lines step j reads row j of both UHD lines of the pair. The step count P crosses to
-clk_net as a 4-bit Gray code through a two-flop synchronizer. The net side keeps its own 20-bit copy of P, adding
-the difference between successive synchronized values, so the copy never jumps even though the Gray code wraps.
-Steps are 8.4 clk_net cycles apart, so one step at most is in flight. While ``video_alive`` is 0 the copy follows
-the synchronized value, and at each frame-start message it is rebuilt from ``frame_position`` (see Crossings).
+clk_net as a 4-bit Gray code through a two-flop synchronizer. The net side keeps its own 20-bit copy of P. Bits 3:0
+of the copy add the difference between successive synchronized values, so they never jump even though the Gray
+code wraps. Steps are 8.4 clk_net cycles apart, so one step at most is in flight. While ``video_alive`` is 0 the
+copy follows the synchronized value, and at each frame-start message it is rebuilt from ``frame_position`` (see
+Crossings). Bits 19:4 are read only in the cycle after that rebuild, so they are not updated between messages.
 
 At each ``ref_frame_sync`` the play-out sends a frame-start message by four-phase handshake: the step count at
 line 1, sample 0 of the current frame (frame base), the frame's RTP timestamp (``ref_media_time`` at the sync),
@@ -584,21 +585,23 @@ frame, and D = 307 holds for them exactly.
 
 A row may be written when p >= T - D + 1 + G and p <= T - G, with the guard G = 4 steps. The guard covers the
 synchronizer lag (at most 3 clk_net cycles), the copy's update (2 cycles, as the step difference and p are both
-registered) and the latency from the window decision to the SRAM write (2 cycles, the port 0 registers and the
-macro's own). The sum, 7 clk_net cycles, is under one step (8.4 cycles), and one more
-step covers the two clk_vid4 cycles over which a step's reads are spread. The guard of 4 steps keeps a margin of
-two steps, and is more than the least guard of 3 rows. A port 0 write therefore never meets a port 1 read of
-the same address. Rows below the window are dropped and counted as late (``COUNT_ROW_LATE``), rows above it as
-early (``COUNT_ROW_EARLY``). Rows that arrive while the write side has no position are counted as early.
+registered) and the latency from the window decision to the SRAM write (3 cycles, the head of the write queue with
+its registered compares, the port 0 registers and the macro's own). The sum, 8 clk_net cycles, is under one step
+(8.4 cycles), and one more step covers the two clk_vid4 cycles over which a step's reads are spread. The guard of 4
+steps keeps a margin of two steps, and is more than the least guard of 3 rows. A port 0 write therefore never meets
+a port 1 read of the same address. Rows below the window are dropped and counted as late (``COUNT_ROW_LATE``), rows
+above it as early (``COUNT_ROW_EARLY``). Rows that arrive while the write side has no position are counted as
+early.
 
 A row whose timestamp differs from the frame's is late if older and early if newer, modulo 2^32, whatever its
 position. Rows still in the write queue at a frame-start message belong to the frame that ends and become late.
 
-The window decision is made in the cycle in which the row is at the head of the write queue, on p as it stands in
-that cycle. Take a packet with one SRD whose data is whole rows from a row edge, and let e be the clk_net edge on
-which the pins capture the beat that holds the last byte of row r of the packet. Untagged, with the payload from
-byte 62, that is byte 101 + 40r, in beat (101 + 40r) / 16 counted from the ``rx_sop`` beat. With the write queue
-empty, the row and the read position reach the decision through these registers:
+The window decision compares the row with p as it stands in the cycle in which the row moves to the head of the
+write queue, and the head judges the row on those compares in the next cycle. Take a packet with one SRD whose data
+is whole rows from a row edge, and let e be the clk_net edge on which the pins capture the beat that holds the last
+byte of row r of the packet. Untagged, with the payload from byte 62, that is byte 101 + 40r, in beat (101 + 40r) /
+16 counted from the ``rx_sop`` beat. With the write queue empty, the row and the read position reach the decision
+through these registers:
 
 .. list-table:: Decision timing
    :header-rows: 1
@@ -625,12 +628,15 @@ empty, the row and the read position reach the decision through these registers:
      - realigner output (``row_valid``)
      - step difference
    * - e + 13
-     - head of the write queue
+     - slot of the write queue
      - p as line pair and step
    * - e + 14
-     - port 0 registers
+     - head of the write queue, with the window compares
      -
    * - e + 15
+     - port 0 registers
+     -
+   * - e + 16
      - the macro's own write registers
      -
 
@@ -651,8 +657,8 @@ A row is decided later than edge e + 13 in these cases, and p is then taken in t
 * The head waits for the 14 cycles in which the position settles after a frame-start message, and while the
   clearing pointer catches up after a message (see Slot clearing).
 * A row whose slot is due but not yet cleared waits for the clearing pointer, outside a catch-up at most 2 cycles.
-  Its outcome is fixed by p in its first cycle at the head, because p only grows and its upper edge is at least
-  58 steps further on.
+  Its outcome is fixed by p in the cycle in which it reached the head, because p only grows and its upper edge
+  is at least 58 steps further on.
 
 Slot clearing
 ~~~~~~~~~~~~~
@@ -994,6 +1000,49 @@ The RTL is frozen from the first full pass (runs/route-1.rst) on. That pass call
 placement, and its misses lie in the clock trees, the hold repair and the routing of the floorplan. A later change
 to rtl/ needs a reason from a report, a review finding or a failing test, named in its commit and, for a design
 change, in the design review table.
+
+Changes after RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis now maps with the flow's ``&nf`` script, which gives about a fifth fewer cells than the delay mapping
+that the first full pass used, and builds every adder and comparator as a ripple chain. The ``maj3`` cells, at
+0.8 ns a bit at ss, are kept out of those chains, and the clk_net cones that the mapping still could not meet
+were pipelined in the RTL. The 14 settling cycles and the decision timing of Window and guard are kept. The
+window decision now reaches the SRAM write in 3 cycles instead of 2, and the guard, re-derived there, stays at 4
+steps, so the RTL's window bounds are unchanged. The slack figures are clk_net setup slack at ss after
+area-mapped placement, from the run record Synthesis 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Reason
+   * - SRD end sums formed six bits a cycle from ``desc_valid`` on
+     - realigner
+     - 17-bit sums at -2.682 and -2.027 ns
+   * - header checksum added in two halves, the carry taken in stage 3
+     - parser
+     - 20-bit sum at -1.139 ns
+   * - end-of-packet length compared in two halves
+     - parser
+     - 17-bit compare at -2.081 ns without wires in one synthesis
+   * - sequence difference formed on bits 9:0, bits 31:10 judged by equality with ``highest`` and its neighbours
+     - tracker
+     - 32-bit subtraction within 1.2 ns of the period without wires in one synthesis
+   * - bits 19:4 of the copy of P rebuilt only at a message, from increments of ``frame_position``
+     - slice buffer write side
+     - copy update at -1.422 ns, and its first rebuild at -0.822 ns
+   * - position formed in halves and divided by 275 on a 10-bit partial remainder
+     - slice buffer write side
+     - division at +0.390 ns, and -1.870 ns at ss on the routed database of route 2
+   * - row always queued in a slot, window compares made a cycle before the head judges, write one cycle later
+     - slice buffer write side
+     - decision to queue enables at -1.440 ns, TNS -552 ns over 1,307 endpoints, after the changes above
+
+The rebuild of the copy of P also corrects one result. The frozen RTL took the low-bit difference of the rebuild
+on five bits, so a wrap of bits 3:0 between sending and taking a message added 16 steps to p. It is now taken
+modulo 16, as Crossings states.
 
 
 Unit interfaces
