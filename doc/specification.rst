@@ -437,7 +437,7 @@ Tracker
 
 The tracker holds the last ``TRACKER_ENTRIES`` extended sequence numbers of the active stream as a window ending
 at the highest sequence number seen, H. ``TRACKER_ENTRIES`` is 8, chosen within the allowed 8 to 24 after the first
-synthesis and kept after the area-mapped one, which gave 39,803 cells at 8 entries (run record Synthesis 2). For
+synthesis and kept after the area-mapped one, which gave 40,447 cells at 8 entries (run record Synthesis 2). For
 a packet with sequence number s, let d = s - H modulo 2^32, read as a signed number.
 
 .. list-table:: Sequence window

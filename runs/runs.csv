@@ -12,3 +12,8 @@ route-2,global route,0.020,0.000,0.051,0,,839206
 route-2e,global route (stopped),,,,2765,,
 route-2f,global route,,,,0,,806701
 route-2-dr,detailed route (rounds 0 to 3),-1.870,-16.380,-0.630,0,23789,839206
+synthesis-2-frozen,detailed placement,-2.682,-21.883,0.291,0.099,,767461
+synthesis-2-partial,detailed placement,-2.006,-1943.614,0.288,0.099,,762062
+synthesis-2-fixes,detailed placement,-1.440,-552.027,0.289,0.100,,768376
+synthesis-2-nomaj3,detailed placement,-0.822,-1.996,0.289,0.099,,764194
+synthesis-2,detailed placement,0.803,0.000,0.289,0.100,,766287
