@@ -210,8 +210,9 @@ Checks and what was not run
   (400,000 cycles) and the parser (20,000 packets, 2,068 of them configuration packets) matched on every output.
   The write side was compared on what it writes, since its decision now falls a cycle later: the same set of
   row writes and clears, in places in another order, with the same late and lost counts, and the rebuilt copy
-  of P equal at each of 1,315 messages (against the frozen rebuild taken modulo 16). A planted change in each module was caught, except a dropped carry
-  between the checksum halves, because no valid header of that stimulus carried between them.
+  of P equal at each of 1,315 messages (against the frozen rebuild taken modulo 16). A planted change in each
+  module was caught, except a dropped carry between the checksum halves, because no valid header of that
+  stimulus carried between them.
 * A planted change that never judges a row as late once it waits at the head passed the bench, so the bench has
   no case in which a waiting head becomes late.
 * The 32-bit event counters (``sdigw_counter``) are the deepest cones left, 21 to 26 cells, at +3.8 ns without
