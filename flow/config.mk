@@ -26,14 +26,13 @@ override LIB_FILES = $(SLOW_LIB_FILES)
 export LIB_FILES
 
 # SYNTHESIS
-# ABC_AREA = 1 selects the flow's abc_area.script, whose map command has no -a, so it maps for
-# delay and then buffers and upsizes. The other script's &nf mapping turns adders into ripple
-# chains of maj3 cells and gives about a fifth fewer cells, so the block maps with it and the RTL
-# is pipelined for it.
+# ABC_AREA = 1 selects abc_area.script, whose map has no -a, so it maps for delay and then buffers
+# and upsizes. ABC_AREA = 0 maps with &nf and gives about a fifth fewer cells, and the RTL is
+# pipelined for it.
 export ABC_AREA = 0
 
-# The maj3 cells take 0.8 ns at ss, and the &nf mapping builds every carry chain from them. Without them the
-# chains are mapped to and-or-invert cells at about half the delay. The platform adds its own list to this one.
+# &nf builds carry chains from maj3 cells, at 0.8 ns a bit at ss. They are left out, so that the
+# chains use faster and-or-invert cells. The platform appends its own list.
 export DONT_USE_CELLS = sky130_fd_sc_hd__maj3_1 sky130_fd_sc_hd__maj3_2 sky130_fd_sc_hd__maj3_4
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
