@@ -26,7 +26,14 @@ override LIB_FILES = $(SLOW_LIB_FILES)
 export LIB_FILES
 
 # SYNTHESIS
-export ABC_AREA = 1
+# ABC_AREA = 1 selects abc_area.script, whose map has no -a, so it maps for delay and then buffers
+# and upsizes. ABC_AREA = 0 maps with &nf and gives about a fifth fewer cells, and the RTL is
+# pipelined for it.
+export ABC_AREA = 0
+
+# &nf builds carry chains from maj3 cells, at 0.8 ns a bit at ss. They are left out, so that the
+# chains use faster and-or-invert cells. The platform appends its own list.
+export DONT_USE_CELLS = sky130_fd_sc_hd__maj3_1 sky130_fd_sc_hd__maj3_2 sky130_fd_sc_hd__maj3_4
 export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

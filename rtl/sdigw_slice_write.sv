@@ -61,10 +61,45 @@ module sdigw_slice_write (
   assign step_now[0] = ^position_gray[3:0];
 
   // Each message carries P as it was sent. The copy is rebuilt from it with the steps seen since, fewer than 16,
-  // so it also holds after a net reset alone.
-  logic [4:0] steps_since;
+  // so it also holds after a net reset alone. Bits 19:4 of the copy are read only in the cycle after a message has
+  // rebuilt them, so between messages only bits 3:0 follow the steps. At a message bits 19:4 are those of
+  // frame_position, plus one for each wrap of bits 3:0 since it was sent, chosen from increments formed beside.
+  logic [3:0]  step_low_next;
+  logic        step_low_carry;
+  logic        step_low_behind;       // bits 3:0 of the copy below those of frame_position
+  logic [15:0] message_high;
+  logic [15:0] message_high_one;
+  logic [15:0] message_high_two;
 
-  assign steps_since = 5'(step_count[3:0] - frame_position[3:0]) + 5'(step_delta);
+  assign {step_low_carry, step_low_next} = 5'(step_count[3:0]) + 5'(step_delta);
+  assign step_low_behind = step_count[3:0] < frame_position[3:0];
+
+  // The increments are written out bit by bit, because Yosys shares two adders behind one mux as a single adder
+  // after the mux, which put the choice at the head of a 16-bit carry chain.
+  logic carry_one;
+  logic carry_two;
+
+  always_comb begin
+    carry_one = 1'b1;
+    carry_two = 1'b1;
+    message_high_two[0] = frame_position[4];
+    for (int i = 0; i < 16; i++) begin
+      message_high_one[i] = frame_position[4 + i] ^ carry_one;
+      carry_one = carry_one & frame_position[4 + i];
+    end
+    for (int i = 1; i < 16; i++) begin
+      message_high_two[i] = frame_position[4 + i] ^ carry_two;
+      carry_two = carry_two & frame_position[4 + i];
+    end
+  end
+
+  always_comb begin
+    case ({step_low_behind, step_low_carry})
+      2'b00: message_high = frame_position[19:4];
+      2'b11: message_high = message_high_two;
+      default: message_high = message_high_one;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,9 +112,9 @@ module sdigw_slice_write (
       if (!video_alive) begin
         step_count <= 20'(step_seen);
       end else if (frame_valid) begin
-        step_count <= frame_position + 20'(steps_since);
+        step_count <= {message_high, step_low_next};
       end else begin
-        step_count <= step_count + 20'(step_delta);
+        step_count[3:0] <= step_low_next;
       end
     end
   end
@@ -106,19 +141,27 @@ module sdigw_slice_write (
   // POSITION IN THE FRAME
   // The position is kept as line pair and step, so the window bounds need no multiplication. The message's
   // position is found in the cycle after the message and divided by 275 in twelve more, and steps seen meanwhile
-  // are added when the division ends.
+  // are added when the division ends. The position is formed in two halves, with the upper half both with and
+  // without the borrow, and the division brings down one bit a cycle into a 10-bit partial remainder, so that
+  // no cycle holds a subtraction wider than 12 bits.
   logic        locating;
   logic        dividing;
   logic        loading;
   logic [3:0]  divide_left;
-  logic [19:0] remainder;
-  logic [19:0] divisor;
+  logic [11:0] position_low;           // bits 10:0 of p, then the bits still to bring down, and the borrow
+  logic [8:0]  position_high;          // bits 19:11 of p without the borrow
+  logic [8:0]  position_high_borrow;
+  logic [9:0]  partial;
+  logic [9:0]  partial_in;
+  logic [10:0] trial;
+  logic [8:0]  partial_out;
   logic [11:0] quotient;
   logic [5:0]  pending;
-  logic [20:0] trial;
   logic        settling;
 
-  assign trial = {1'b0, remainder} - {1'b0, divisor};
+  assign partial_in = divide_left == 4'd11 ? 10'(position_low[11] ? position_high_borrow : position_high) : partial;
+  assign trial = {1'b0, partial_in} - 11'(PAIR_STEPS);
+  assign partial_out = trial[10] ? partial_in[8:0] : trial[8:0];
   assign settling = locating || dividing || loading;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,14 +193,16 @@ module sdigw_slice_write (
 
   always_ff @(posedge clk) begin
     if (message) begin
-      remainder <= frame_base;
-      divisor <= 20'(PAIR_STEPS) << 11;
+      position_low <= {1'b0, frame_base[10:0]};
+      position_high <= frame_base[19:11];
     end else if (locating) begin
-      remainder <= step_count - remainder;
+      position_low <= {1'b0, step_count[10:0]} - {1'b0, position_low[10:0]};
+      position_high <= step_count[19:11] - position_high;
+      position_high_borrow <= step_count[19:11] + ~position_high;
     end else if (dividing) begin
-      remainder <= trial[20] ? remainder : trial[19:0];
-      divisor <= divisor >> 1;
-      quotient <= {quotient[10:0], !trial[20]};
+      position_low[10:0] <= {position_low[9:0], 1'b0};
+      partial <= divide_left == 4'd0 ? 10'(partial_out) : {partial_out, position_low[10]};
+      quotient <= {quotient[10:0], !trial[10]};
     end
   end
 
@@ -172,7 +217,7 @@ module sdigw_slice_write (
   logic        frame_end;
 
   assign pair_base = loading ? quotient : pair;
-  assign step_sum = loading ? 10'(remainder) + 10'(pending) + 10'(step_delta) : 10'(pair_step) + 10'(step_delta);
+  assign step_sum = loading ? partial + 10'(pending) + 10'(step_delta) : 10'(pair_step) + 10'(step_delta);
   assign step_wrap = step_sum >= 10'(PAIR_STEPS);
   assign step_next = step_wrap ? 9'(step_sum - 10'(PAIR_STEPS)) : step_sum[8:0];
   assign pair_next = pair_base + 12'(step_wrap);
@@ -316,6 +361,10 @@ module sdigw_slice_write (
   end
 
   // WRITE QUEUE
+  // A row always enters a slot and reaches the head from there, so the head and everything compared with it are
+  // registers. The compares for the row that is loaded or kept at the head are made in the cycle before it is
+  // judged, on the position and clearing pointer of that cycle. The judgement thus falls one cycle after the row
+  // reaches the head and uses p as it stood then, and the write takes the port one cycle later.
   entry_t     slot [SLOTS];
   logic [1:0] slot_read;
   logic [1:0] slot_write;
@@ -324,11 +373,13 @@ module sdigw_slice_write (
   logic       head_valid;
   logic       head_pop;
   logic       head_load;
+  logic       head_take;         // a slot moves to the head
   logic       slot_store;
   logic       row_refused;
 
   assign head_load = !head_valid || head_pop;
-  assign slot_store = row_valid && !(head_load && slot_count == 2'd0) && (slot_count != 2'(SLOTS) || head_load);
+  assign head_take = head_load && slot_count != 2'd0;
+  assign slot_store = row_valid && (slot_count != 2'(SLOTS) || head_load);
   assign row_refused = row_valid && !head_load && slot_count == 2'(SLOTS);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,10 +390,10 @@ module sdigw_slice_write (
       slot_count <= '0;
     end else begin
       if (head_load) begin
-        head_valid <= slot_count != 2'd0 || row_valid;
+        head_valid <= slot_count != 2'd0;
       end
 
-      if (head_load && slot_count != 2'd0) begin
+      if (head_take) begin
         slot_read <= slot_read == 2'(SLOTS - 1) ? 2'd0 : slot_read + 2'd1;
       end
 
@@ -350,9 +401,9 @@ module sdigw_slice_write (
         slot_write <= slot_write == 2'(SLOTS - 1) ? 2'd0 : slot_write + 2'd1;
       end
 
-      if (slot_store && !(head_load && slot_count != 2'd0)) begin
+      if (slot_store && !head_take) begin
         slot_count <= slot_count + 2'd1;
-      end else if (!slot_store && head_load && slot_count != 2'd0) begin
+      end else if (!slot_store && head_take) begin
         slot_count <= slot_count - 2'd1;
       end
     end
@@ -368,31 +419,58 @@ module sdigw_slice_write (
       end
     end
 
-    if (head_load && slot_count != 2'd0) begin
+    if (head_take) begin
       head <= slot[slot_read];
       head.same_frame <= slot[slot_read].same_frame && !message;
-    end else if (head_load && row_valid) begin
-      head <= entry;
     end else if (message) begin
       head.same_frame <= 1'b0;
     end
   end
 
   // WINDOW DECISION
-  logic head_late;
-  logic head_due;
-  logic head_cleared;
-  logic head_wait;
-  logic drop_late;
-  logic drop_early;
+  // Both rows that can be at the head next are compared, the head and the oldest slot, and the choice between
+  // them is made on the results.
+  entry_t oldest;
+  logic   head_late;
+  logic   head_due;
+  logic   head_cleared;
+  logic   oldest_late;
+  logic   oldest_due;
+  logic   oldest_cleared;
+  logic   judge_late;
+  logic   judge_due;
+  logic   judge_cleared;
+  logic   judge_same_frame;
+  logic   judge_valid;
+  logic   judge_settling;
+  logic   judge_clear_ready;
+  logic   head_wait;
+  logic   drop_late;
+  logic   drop_early;
 
+  assign oldest = slot[slot_read];
   assign head_late = pair > head.late_pair || (pair == head.late_pair && pair_step > head.late_step);
   assign head_due = pair > head.open_pair || (pair == head.open_pair && pair_step >= head.open_step);
   assign head_cleared = {head.open_pair, head.open_step, head.second} < {clear_pair, clear_step, clear_second};
-  assign head_wait = settling || (valid && head.same_frame && !head_late && !head_cleared && head_due && clear_ready);
+  assign oldest_late = pair > oldest.late_pair || (pair == oldest.late_pair && pair_step > oldest.late_step);
+  assign oldest_due = pair > oldest.open_pair || (pair == oldest.open_pair && pair_step >= oldest.open_step);
+  assign oldest_cleared = {oldest.open_pair, oldest.open_step, oldest.second} < {clear_pair, clear_step, clear_second};
+
+  always_ff @(posedge clk) begin
+    judge_late <= head_take ? oldest_late : head_late;
+    judge_due <= head_take ? oldest_due : head_due;
+    judge_cleared <= head_take ? oldest_cleared : head_cleared;
+    judge_same_frame <= head_take ? oldest.same_frame : head.same_frame;
+    judge_valid <= valid;
+    judge_settling <= settling;
+    judge_clear_ready <= clear_ready;
+  end
+
+  assign head_wait = judge_settling || (judge_valid && judge_same_frame && !judge_late && !judge_cleared && judge_due &&
+                                        judge_clear_ready);
   assign head_pop = head_valid && !head_wait;
-  assign write_now = head_pop && valid && head.same_frame && !head_late && head_cleared;
-  assign drop_late = head_pop && valid && !head.newer && (!head.same_frame || head_late);
+  assign write_now = head_pop && judge_valid && judge_same_frame && !judge_late && judge_cleared;
+  assign drop_late = head_pop && judge_valid && !head.newer && (!judge_same_frame || judge_late);
   assign drop_early = head_pop && !write_now && !drop_late;
 
   // PORT 0
