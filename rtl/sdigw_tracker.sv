@@ -242,7 +242,7 @@ module sdigw_tracker #(
   logic [9:0]         skip;
   logic [9:0]         lost_sum;
 
-  assign skip = judge_difference[9:0] > 10'(ENTRIES) ? judge_difference[9:0] - 10'(ENTRIES) : 10'd0;
+  assign skip = judge_low > 10'(ENTRIES) ? judge_low - 10'(ENTRIES) : 10'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
