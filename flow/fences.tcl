@@ -2,13 +2,12 @@ set block [ord::get_db_block]
 
 # VIDEO FENCES
 # Global placement keeps the video domain in three fences, and the clk_net domain out of them:
-# the read strip for the play-out, the top strip for the reference capture and the selection
-# of banks 0 and 5, and the east region for the framers, the link muxes and the selection of
-# banks 1 and 6. Without fences the placer spread write-side registers into the read strip and
-# play-out logic into the write strip, and their nets had to cross the middle macro row, whose
-# 60 um channels are the only signal path across it. Each fence is one rectangle free of
-# macros, because the placer spreads a fence's cells over the bounding box of its region and
-# does not see the macros inside it. flow/post_global_place.tcl removes the fences again.
+# the top and bottom read strips for the selection of the bank pairs that read into them, and
+# the east column for the play-out, the reference capture, the framers, the link muxes and the
+# selection of the middle pair. Without fences the placer pulled play-out logic into the central
+# region and write-side registers into the strips. Each fence is one rectangle free of macros,
+# because the placer spreads a fence's cells over the bounding box of its region and does not
+# see the macros inside it. flow/post_global_place.tcl removes the fences again.
 
 # REGISTER DOMAINS
 set video_clocks {clk_vid_root clk_vid2_root clk_vid4_root u_clocking.clk_vid_port}
@@ -92,34 +91,48 @@ proc source_banks {inst} {
     return [lsort -unique $banks]
 }
 
+# MACRO ROWS
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] $inst
+    }
+}
+set bottoms [lsort -integer [dict keys $rows]]
+if {[llength $bottoms] != 3} {
+    error "fences.tcl: expected three macro rows, found [llength $bottoms]"
+}
+foreach bottom $bottoms strip {bottom middle top} {
+    foreach inst [dict get $rows $bottom] {
+        regexp {^u_bank([0-9]+)\.} [$inst getName] -> bank
+        set strip_of($bank) $strip
+    }
+}
+
 # FENCE OF EACH VIDEO REGISTER
+# A link word register goes to the strip that both banks of its pair read into. The middle
+# pair reads into the central region, so its selection stays in the east column.
 array unset ::fence_of
 array unset ::net_cone
 foreach inst $registers {
     if {$::domain($inst) ne "video"} {
         continue
     }
-    set name [$inst getName]
-    if {[regexp {^u_(framer|link_mux|clocking)} $name]} {
-        set ::fence_of($inst) east
-    } elseif {[string match u_reference.* $name]} {
-        set ::fence_of($inst) top
-    } elseif {[string match u_playout.link_words* $name]} {
-        switch -- [source_banks $inst] {
-            {0 5} { set ::fence_of($inst) top }
-            {1 6} { set ::fence_of($inst) east }
-            default { set ::fence_of($inst) read }
+    set ::fence_of($inst) east
+    if {[string match u_playout.link_words* [$inst getName]]} {
+        set strips [lsort -unique [lmap bank [source_banks $inst] {set strip_of($bank)}]]
+        if {$strips in {top bottom}} {
+            set ::fence_of($inst) $strips
         }
-    } else {
-        set ::fence_of($inst) read
     }
 }
 
 # COMBINATIONAL CELLS
-# Cones are collected from the top strip and the east region first. A cell shared between
-# fences goes to the read strip. A cell that also feeds the clk_net domain, such as the scan
-# enable tree, stays outside every fence.
-foreach fence {top east read} {
+# Cones are collected from the strips first. A cell shared between fences goes to the east
+# column, where the read address cones start. A cell that also feeds the clk_net domain, such
+# as the scan enable tree, stays outside every fence.
+foreach fence {top bottom east} {
     set starts {}
     foreach inst $registers {
         if {$::domain($inst) eq "video" && $::fence_of($inst) eq $fence} {
@@ -127,7 +140,7 @@ foreach fence {top east read} {
         }
     }
     foreach inst [$block getInsts] {
-        if {$fence eq "read" && [[$inst getMaster] isBlock]} {
+        if {$fence eq "east" && [[$inst getMaster] isBlock]} {
             foreach iterm [$inst getITerms] {
                 if {[regexp {^(addr1|csb1)} [[$iterm getMTerm] getName]]
                     && [$iterm getNet] ne "NULL"} {
@@ -145,7 +158,7 @@ foreach fence {top east read} {
 }
 foreach {inst fence} [array get ::fence_of] {
     if {$fence eq "shared"} {
-        set ::fence_of($inst) read
+        set ::fence_of($inst) east
     }
 }
 
@@ -175,33 +188,22 @@ array unset ::fence_of
 array set ::fence_of $saved
 
 # RECTANGLES
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-    }
-}
-set bottoms [lsort -integer [dict keys $rows]]
-if {[llength $bottoms] != 3} {
-    error "fences.tcl: expected three macro rows, found [llength $bottoms]"
-}
 proc row_extent {row} {
-    set west [tcl::mathfunc::min {*}[lmap macro $row {lindex $macro 0}]]
-    set east [tcl::mathfunc::max {*}[lmap macro $row {lindex $macro 1}]]
-    return [list $west $east [lindex $row 0 2]]
+    set west [tcl::mathfunc::min {*}[lmap inst $row {[$inst getBBox] xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] xMax}]]
+    set south [[lindex $row 0] getBBox]
+    return [list $west $east [$south yMin] [$south yMax]]
 }
-lassign [row_extent [dict get $rows [lindex $bottoms 0]]] south_west south_east south_top
-lassign [row_extent [dict get $rows [lindex $bottoms 1]]] middle_west middle_east middle_top
-lassign [row_extent [dict get $rows [lindex $bottoms 2]]] north_west north_east north_top
+lassign [row_extent [dict get $rows [lindex $bottoms 0]]] south_west south_east south_bottom south_top
+lassign [row_extent [dict get $rows [lindex $bottoms 2]]] north_west north_east north_bottom north_top
 set core [$block getCoreArea]
 set rectangles [dict create \
-    read [list $middle_west $south_top $middle_east [lindex $bottoms 1]] \
-    top  [list $north_west $north_top $north_east [$core yMax]] \
-    east [list $middle_east [$core yMin] [$core xMax] [$core yMax]]]
+    top    [list $north_west $north_top $north_east [$core yMax]] \
+    bottom [list $south_west [$core yMin] $south_east $south_bottom] \
+    east   [list [expr {max($north_east, $south_east)}] [$core yMin] [$core xMax] [$core yMax]]]
 
 # FENCES
-foreach fence {read top east} {
+foreach fence {top bottom east} {
     set region [odb::dbRegion_create $block video_$fence]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}[dict get $rectangles $fence]

@@ -21,60 +21,70 @@ set master [[$block findInst [lindex $sram_names 0]] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
+# WIDTHS
+# Each row is four macros with a gap between neighbours, from the west channel to the east
+# column. The width left over goes to the west channel and the east column in the ratio of
+# their nominal sizes (200 and 375 um), so a smaller core shrinks both.
+set gap 40.0
+set free_width [expr {$core_east - $core_west - 4 * $width - 3 * $gap}]
+set west_channel [expr {$free_width * 200.0 / 575.0}]
+set east_column [expr {$free_width - $west_channel}]
+
+# HEIGHTS
+# Two rows leave the top read strip, the central region and the bottom read strip, nominally
+# 150, 1,008 and 150 um.
+set free_height [expr {$core_north - $core_south - 2 * $height}]
+set read_strip [expr {$free_height * 150.0 / 1308.0}]
+set central [expr {$free_height - 2 * $read_strip}]
+set middle_space [expr {($central - $height) / 2}]
+
+# MINIMUMS
+# Each size must carry the nets that cross it, as derived in the specification's floorplan
+# section. Below its minimum the floorplan does not route, so the flow stops here.
+set minimums [dict create \
+    gap 30.0 west_channel 100.0 east_column 250.0 read_strip 60.0 middle_space 150.0]
+foreach {name minimum} $minimums {
+    set size [set $name]
+    puts [format "macros.tcl: %-13s %8.1f um (minimum %.1f)" $name $size $minimum]
+    if {$size < $minimum} {
+        error "macros.tcl: $name of [format %.1f $size] um is below its minimum of $minimum um"
+    }
+}
+
 # COLUMNS
-# Four columns 60 um apart, aligned to the east and leaving 150 um for the framers and link
-# muxes. The north and south rows leave the west column to the ingress logic.
-set channel 60.0
-set east_region 150.0
 set site 0.46
 set columns {}
 for {set column 0} {$column < 4} {incr column} {
-    set x [expr {$core_east - $east_region - (4 - $column) * $width - (3 - $column) * $channel}]
+    set x [expr {$core_west + $west_channel + $column * ($width + $gap)}]
     lappend columns [expr {$core_west + round(($x - $core_west) / $site) * $site}]
 }
 
 # ROWS
-# Strips of 150 um (top, read), 280 um (write), 260 um (read) and 150 um (bottom, write),
-# scaled to fill the core's height. Each top edge lies 0.8 um above a multiple of the
-# 6.9 um routing cell, where SRAM pins routed without overflow.
-set free [expr {$core_north - $core_south - 3 * $height}]
-set scale [expr {$free / 840.0}]
-set tops {}
-set top [expr {$core_north - 150.0 * $scale}]
-foreach strip {280.0 260.0 0.0} {
-    lappend tops [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
-    set top [expr {$top - $height - $strip * $scale}]
+# Each top edge lies 0.8 um above a multiple of the 6.9 um routing cell, where SRAM pins
+# routed without overflow.
+proc top_edge {top} {
+    return [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
 }
-lassign $tops north_top middle_top south_top
-puts "macros.tcl: strips [format %.1f [expr {$core_north - $north_top}]],\
-    [format %.1f [expr {$north_top - $height - $middle_top}]],\
-    [format %.1f [expr {$middle_top - $height - $south_top}]],\
-    [format %.1f [expr {$south_top - $height - $core_south}]] um from north to south"
-
-# Rows shorter than a tap's reach get no tap, so a macro that would leave one against the
-# core's edge is pushed flush with it.
-if {$core_north - $north_top < 20.0} {
-    set north_top $core_north
-}
-if {$south_top - $height - $core_south < 20.0} {
-    set south_top [expr {$core_south + $height}]
-}
+set north_top [top_edge [expr {$core_north - $read_strip}]]
+set south_top [top_edge [expr {$core_south + $read_strip + $height}]]
+set middle_top [top_edge [expr {($north_top - $height + $south_top + $height) / 2}]]
+puts [format "macros.tcl: macro tops at %.2f, %.2f and %.2f um from north to south" \
+    $north_top $middle_top $south_top]
 
 # PLACEMENT
-# North and south rows keep the macro's orientation, the middle row is mirrored about the x
-# axis. The north and middle rows then face their write pins into the strip between them,
-# and the middle and south rows their read pins. No macro is turned, so the met4 supply bars
-# stay vertical and every met5 strap crosses them.
+# The north row keeps the macro's orientation and the south row is mirrored about the x axis,
+# so both face their write pins into the central region and their read data into the outer
+# strips. The middle pair stands at the central region's east end, write pins facing south.
+# No macro is turned, so the met4 supply bars stay vertical and every met5 strap crosses them.
 #
-# The play-out reads banks b and b + 5 together and selects one of the two for each link
-# word, so each such pair faces one strip and its selection needs no net across a macro row.
-# The pair of banks 0 and 5 reads into the top strip, and banks 2 to 4 and 7 to 9 into the
-# read strip. Banks 1 and 6 stand at the east end of their rows and meet through the east
-# region.
+# The play-out reads banks b and b + 5 in one cycle and selects one of the two for each link
+# word, so the two banks of a pair stand side by side and read into one strip. Each pair feeds
+# the two links of both lines, so the rows are alike for the framers. Pair 4 and 9 feeds links
+# 1 and 3 only and stands in the middle, beside the east column.
 set rows [list \
-    [list R0 $north_top  {1 2 3}   {0 5 1}] \
-    [list MX $middle_top {0 1 2 3} {2 3 4 6}] \
-    [list R0 $south_top  {1 2 3}   {7 8 9}]]
+    [list R0 $north_top  {0 1 2 3} {0 5 1 6}] \
+    [list R0 $middle_top {2 3}     {4 9}] \
+    [list MX $south_top  {0 1 2 3} {2 7 3 8}]]
 foreach row $rows {
     lassign $row orientation top row_columns banks
     foreach column $row_columns bank $banks {
@@ -88,9 +98,9 @@ foreach row $rows {
     }
 }
 
-# CHANNELS
-# Soft blockages keep the global placer out of the channels between macros, whose mouths the
-# router needs. Repair buffers may still be placed there.
+# GAPS
+# Soft blockages keep the global placer out of the gaps between macros, whose mouths the
+# router needs for the pins on the macros' sides. Repair buffers may still be placed there.
 set halo 10.0
 foreach row $rows {
     lassign $row orientation top row_columns banks

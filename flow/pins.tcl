@@ -54,25 +54,48 @@ proc place_edge {side names from to} {
     }
 }
 
-# WEST: ingress stream, with the net clock and reset in the middle of the data bus
+# REGIONS
+# The same sizes as flow/macros.tcl derives from the core, which is not placed yet: the central
+# region between the two rows, the west channel and the east column.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {([$core xMin] - [$die xMin]) / double($dbu)}]
+set core_south [expr {([$core yMin] - [$die yMin]) / double($dbu)}]
+set core_east [expr {([$core xMax] - [$die xMin]) / double($dbu)}]
+set core_north [expr {([$core yMax] - [$die yMin]) / double($dbu)}]
+set sram [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set free_width [expr {$core_east - $core_west - 4 * $sram_width - 3 * 40.0}]
+set west_channel [expr {$free_width * 200.0 / 575.0}]
+set east_column [expr {$free_width - $west_channel}]
+set read_strip [expr {($core_north - $core_south - 2 * $sram_height) * 150.0 / 1308.0}]
+set central_south [expr {$core_south + $read_strip + $sram_height}]
+set central_north [expr {$core_north - $read_strip - $sram_height}]
+
+# WEST: ingress stream within the central region, with the net clock and reset in the middle
+# of the data bus
 set west [concat [lrange [ports rx_data*] 0 63] clk_net rst_net_n [lrange [ports rx_data*] 64 end] \
     rx_valid rx_sop rx_eop [ports rx_empty*] rx_error rx_ready]
-place_edge west $west [expr {0.10 * $die_height}] [expr {0.90 * $die_height}]
+place_edge west $west [expr {$central_south + 30.0}] [expr {$central_north - 30.0}]
 
 # EAST: SDI links, with the video clock and reset between links 2 and 3
 set east [concat [ports sdi0_word*] [ports sdi1_word*] clk_vid rst_vid_n \
     [ports sdi2_word*] [ports sdi3_word*]]
 place_edge east $east [expr {0.10 * $die_height}] [expr {0.90 * $die_height}]
 
-# NORTH: video reference in the east third
+# NORTH: video reference within the east column
 set north [concat ref_frame_sync [ports ref_media_time*]]
-place_edge north $north [expr {0.70 * $die_width}] [expr {0.95 * $die_width}]
+place_edge north $north [expr {$core_east - $east_column + 30.0}] [expr {$core_east - 30.0}]
 
-# SOUTH: status stream in the west third, scan in the middle
+# SOUTH: status stream and scan within the west channel, clear of the south row's halo
 set status [concat st_valid st_last [ports st_data*]]
-place_edge south $status [expr {0.05 * $die_width}] [expr {0.30 * $die_width}]
 set scan [concat scan_clk scan_mode scan_en [ports scan_in*] [ports scan_out*]]
-place_edge south $scan [expr {0.45 * $die_width}] [expr {0.55 * $die_width}]
+set south_end [expr {$core_west + $west_channel - 20.0}]
+set step [expr {($south_end - $core_west - 10.0) / ([llength $status] + [llength $scan])}]
+set status_end [expr {$core_west + 10.0 + ([llength $status] - 1) * $step}]
+place_edge south $status [expr {$core_west + 10.0}] $status_end
+place_edge south $scan [expr {$status_end + $step}] $south_end
 
 # Every port must have a place by now.
 foreach bterm [$block getBTerms] {
