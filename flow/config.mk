@@ -48,9 +48,11 @@ export IO_PLACER_V = met2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 
-# The placer keeps the port buffers and fanout trees built at the floorplan.
+# Timing-driven placement first removes every buffer, the port buffers and the fanout trees built
+# at the floorplan among them (5,425 in route 3), and its first repair of the unbuffered scan
+# enable and reset nets had not finished after 16 minutes, so it stays off.
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = flow/fences.tcl
