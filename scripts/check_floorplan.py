@@ -9,9 +9,12 @@ import odb
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 UTILIZATION = 46.0
 ASPECT = 1.6
-CHANNEL = 60.0
+GAP = 40.0
 HALO = 10.0
-ROWS = [("north", 3, "R0"), ("middle", 4, "MX"), ("south", 3, "R0")]
+ROWS = [("north", 4, "R0"), ("middle", 2, "R0"), ("south", 4, "MX")]
+PAIRS = [(0, 5), (1, 6), (2, 7), (3, 8), (4, 9)]
+# Minimums of the west channel, east column and read strips, as in flow/macros.tcl
+MINIMUMS = {"west channel": 100.0, "east column": 250.0, "read strip": 60.0}
 CHAINS = 8
 LOCKUP = "__dlxtn_"
 FIRST_STAGE = r"\.(stage1(\\?\[\d+\\?\])?|chain(\\?\[0\\?\]|_0)?)\$"
@@ -20,15 +23,15 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 PORT_REACH = 50.0
 NEAR_PORTS = ["rx_*", "sdi*"]
 SIDES = [
-    ("rx_*", "west", None),
-    ("clk_net", "west", None),
-    ("rst_net_n", "west", None),
+    ("rx_*", "west", "central region"),
+    ("clk_net", "west", "central region"),
+    ("rst_net_n", "west", "central region"),
     ("sdi*", "east", None),
     ("clk_vid", "east", None),
     ("rst_vid_n", "east", None),
-    ("ref_*", "north", (2 / 3, 1.0)),
-    ("st_*", "south", (0.0, 1 / 3)),
-    ("scan_*", "south", None),
+    ("ref_*", "north", "east column"),
+    ("st_*", "south", "west channel"),
+    ("scan_*", "south", "west channel"),
 ]
 
 results = []
@@ -129,23 +132,51 @@ def macros(block):
     rows = {}
     for inst in srams:
         rows.setdefault(inst.getBBox().yMin(), []).append(inst)
-    rows = [rows[y] for y in sorted(rows, reverse=True)]
+    rows = [sorted(rows[y], key=lambda inst: inst.getBBox().xMin()) for y in sorted(rows, reverse=True)]
     check([len(row) for row in rows] == [count for _, count, _ in ROWS],
           f"rows of {[len(row) for row in rows]} macros from north to south, {[count for _, count, _ in ROWS]} wanted")
     for row, (label, _, orientation) in zip(rows, ROWS):
         orientations = sorted({inst.getOrient() for inst in row})
         check(orientations == [orientation], f"{label} row in {orientations}, {orientation} wanted")
 
-    # Four columns, one macro width and a channel apart, ending at the same east column
+    # Four columns a gap apart, both outer rows on all four and the middle pair on the east two
     columns = sorted({inst.getBBox().xMin() for inst in srams})
     width = microns(block, srams[0].getBBox().getDX())
     gaps = [microns(block, b - a) - width for a, b in zip(columns, columns[1:])]
-    check(len(columns) == 4 and all(abs(gap - CHANNEL) <= 1.0 for gap in gaps),
-          f"{len(columns)} columns with channels of {[round(gap, 2) for gap in gaps]} um, 4 with {CHANNEL:.0f} um wanted")
-    if len(rows) == 3 and len(columns) == 4:
-        for row, (label, count, _) in zip(rows, ROWS):
-            used = sorted(inst.getBBox().xMin() for inst in row)
-            check(used == columns[4 - count:], f"{label} row aligned to the east columns")
+    check(len(columns) == 4 and all(abs(gap - GAP) <= 1.0 for gap in gaps),
+          f"{len(columns)} columns with gaps of {[round(gap, 2) for gap in gaps]} um, 4 with {GAP:.0f} um wanted")
+    if len(rows) != 3 or len(columns) != 4:
+        return srams
+    for row, (label, count, _) in zip(rows, ROWS):
+        used = [inst.getBBox().xMin() for inst in row]
+        check(used == columns[4 - count:], f"{label} row on the east {count} columns")
+
+    # The central region between the rows, with the middle pair centred in it
+    north, middle, south = (row[0].getBBox() for row in rows)
+    space_above = microns(block, north.yMin() - middle.yMax())
+    space_below = microns(block, middle.yMin() - south.yMax())
+    check(abs(space_above - space_below) <= 6.9,
+          f"middle pair {space_above:.1f} um below the north row and {space_below:.1f} um above the south row, "
+          f"equal within 6.9 um wanted")
+    sizes = {
+        "west channel": microns(block, columns[0] - core.xMin()),
+        "east column": microns(block, core.xMax() - columns[-1]) - width,
+        "read strip": min(microns(block, core.yMax() - north.yMax()), microns(block, south.yMin() - core.yMin())),
+    }
+    for name, size in sizes.items():
+        check(size >= MINIMUMS[name], f"{name} {size:.1f} um, at least {MINIMUMS[name]:.0f} um wanted")
+
+    # Both banks of a pair side by side in one row, so that their read data meet in one strip
+    places = {}
+    for number, row in enumerate(rows):
+        for column, inst in enumerate(row):
+            bank = re.match(r"u_bank(\d+)\.", inst.getName())
+            if bank:
+                places[int(bank.group(1))] = (number, column)
+    apart = [f"{first}/{second}" for first, second in PAIRS
+             if first not in places or second not in places or places[first][0] != places[second][0]
+             or abs(places[first][1] - places[second][1]) != 1]
+    check(not apart, f"{len(apart)} bank pairs not side by side in one row {apart}")
     return srams
 
 
@@ -171,8 +202,8 @@ def keepouts(block, srams):
         check(not intruders, f"{len(intruders)} cells within {HALO:.0f} um of an SRAM {intruders[:5]}")
 
     soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
-    channels = sum(count - 1 for _, count, _ in ROWS)
-    check(len(soft) >= channels, f"{len(soft)} soft blockages, one in each of the {channels} channels wanted")
+    gaps = sum(count - 1 for _, count, _ in ROWS)
+    check(len(soft) >= gaps, f"{len(soft)} soft blockages, one in each of the {gaps} gaps wanted")
 
 
 def supplies(block, srams):
@@ -193,8 +224,24 @@ def supplies(block, srams):
     check(not unconnected, f"{len(unconnected)} SRAM supply pins without a via from the grid {unconnected}")
 
 
-def pins(block):
+# Spans of the central region (in y), the west channel and the east column (in x), from the macros
+def regions(srams):
+    if not srams:
+        return {}
+    boxes = [inst.getBBox() for inst in srams]
+    bottoms = sorted({box.yMin() for box in boxes})
+    north = [box for box in boxes if box.yMin() == bottoms[-1]]
+    south = [box for box in boxes if box.yMin() == bottoms[0]]
+    return {
+        "central region": ("y", south[0].yMax(), north[0].yMin()),
+        "west channel": ("x", float("-inf"), min(box.xMin() for box in boxes)),
+        "east column": ("x", max(box.xMax() for box in boxes), float("inf")),
+    }
+
+
+def pins(block, srams):
     die = block.getDieArea()
+    spans = regions(srams)
     signals = 0
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -218,10 +265,12 @@ def pins(block):
             side = "south"
         else:
             side = "north"
-        where = (box.xMin() + box.xMax()) / 2 - die.xMin()
-        fraction = where / die.dx()
-        passed = (wanted is not None and side == wanted[0] and layer in SIGNAL_LAYERS
-                  and (wanted[1] is None or wanted[1][0] <= fraction <= wanted[1][1]))
+        inside = True
+        if wanted is not None and wanted[1] is not None:
+            axis, low, high = spans.get(wanted[1], ("x", 0, -1))
+            where = (box.xMin() + box.xMax()) / 2 if axis == "x" else (box.yMin() + box.yMax()) / 2
+            inside = low <= where <= high
+        passed = wanted is not None and side == wanted[0] and layer in SIGNAL_LAYERS and inside
         if not passed:
             check(False, f"port {name} on the {side} edge on {layer}, {wanted} wanted")
     check(signals > 0, f"{signals} signal ports checked for side and layer")
@@ -427,7 +476,7 @@ def main():
     srams = macros(block)
     keepouts(block, srams)
     supplies(block, srams)
-    pins(block)
+    pins(block, srams)
     port_reach(block)
     signal_layers(block)
     scan(block)
