@@ -17,6 +17,13 @@ BUFFER = (230, 140, 30)
 PHYSICAL = (200, 200, 200)
 PIN = (210, 30, 30)
 
+# Signal tracks of one routing cell per um of its width, for the congestion map: met1 less the
+# followpin rails (2 of 8 tracks), met2, met3, and met4 at its pitch.
+TRACKS = {"met1": 1 / 0.34 * 6 / 8, "met2": 1 / 0.46, "met3": 1 / 0.68, "met4": 1 / 0.92}
+HORIZONTAL = ("met1", "met3")
+ADJUSTMENT = 0.2
+RAMP = [(0.0, (255, 255, 255)), (0.5, (250, 225, 110)), (0.8, (240, 140, 40)), (1.0, (200, 20, 20))]
+
 
 class Picture:
     def __init__(self, block, width):
@@ -67,11 +74,65 @@ def colour(master):
     return LOGIC
 
 
+def ramp(ratio):
+    for (low, low_colour), (high, high_colour) in zip(RAMP, RAMP[1:]):
+        if ratio <= high:
+            share = (ratio - low) / (high - low)
+            return tuple(round(a + share * (b - a)) for a, b in zip(low_colour, high_colour))
+    return (120, 0, 0)
+
+
+# Usage of each routing cell's edges from the route guides, on the fullest of met1 to met4, over
+# its tracks at the layer adjustment. A guide that runs along its layer's direction uses the edge
+# between each pair of cells it covers, and a net counts once on each edge.
+def congestion(picture, block, guides):
+    usage = {}
+    cell = None
+    with open(guides) as handle:
+        seen = set()
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 1:
+                if fields[0] == ")":
+                    for key in seen:
+                        usage[key] = usage.get(key, 0) + 1
+                    seen = set()
+                continue
+            if len(fields) != 5 or fields[4] not in TRACKS:
+                continue
+            x1, y1, x2, y2 = (int(value) for value in fields[:4])
+            if cell is None:
+                cell = min(x2 - x1, y2 - y1)
+            columns = range(x1 // cell, x2 // cell)
+            rows = range(y1 // cell, y2 // cell)
+            if fields[4] in HORIZONTAL:
+                columns = columns[:-1]
+            else:
+                rows = rows[:-1]
+            for column in columns:
+                for row in rows:
+                    seen.add((fields[4], column, row))
+    if cell is None:
+        sys.exit(f"layout_picture: no guides on met1 to met4 in {guides}")
+
+    microns = cell / block.getDbUnitsPerMicron()
+    capacity = {layer: tracks * microns * (1 - ADJUSTMENT) for layer, tracks in TRACKS.items()}
+    fullest = {}
+    for (layer, column, row), count in usage.items():
+        fullest[column, row] = max(fullest.get((column, row), 0.0), count / capacity[layer])
+    for (column, row), ratio in fullest.items():
+        picture.box(column * cell, row * cell, (column + 1) * cell, (row + 1) * cell, ramp(ratio))
+    over = sum(1 for ratio in fullest.values() if ratio > 1.0)
+    print(f"layout_picture: {len(fullest)} routing cells used, {over} above their tracks at "
+          f"{ADJUSTMENT} adjustment, fullest {max(fullest.values()):.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="placement picture of a database, as PNG")
     parser.add_argument("odb")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--guides", help="route guides: draw the congestion map instead of the cells")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -86,6 +147,9 @@ def main():
         box = blockage.getBBox()
         picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), BLOCKAGE)
 
+    if args.guides:
+        congestion(picture, block, args.guides)
+
     macros = []
     for inst in block.getInsts():
         if not inst.isPlaced():
@@ -93,7 +157,7 @@ def main():
         box = inst.getBBox()
         if inst.getMaster().isBlock():
             macros.append(box)
-        elif colour(inst.getMaster()) != PHYSICAL:
+        elif not args.guides and colour(inst.getMaster()) != PHYSICAL:
             picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour(inst.getMaster()))
     for box in macros:
         picture.box(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO)
