@@ -12,3 +12,6 @@ route-2,global route,0.020,0.000,0.051,0,,839206
 route-2e,global route (stopped),,,,2765,,
 route-2f,global route,,,,0,,806701
 route-2-dr,detailed route (rounds 0 to 3),-1.870,-16.380,-0.630,0,23789,839206
+route-3-gpl,timing-driven global placement (stopped),,,,,,
+route-3-place,detailed placement,-0.723,-86.392,0.286,,,803250
+route-3,global route,-0.035,-0.035,0.352,0,,836732
