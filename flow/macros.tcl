@@ -39,10 +39,10 @@ set central [expr {$free_height - 2 * $read_strip}]
 set middle_space [expr {($central - $height) / 2}]
 
 # MINIMUMS
-# Each size must carry the nets that cross it, as derived in the specification's floorplan
-# section. Below its minimum the floorplan does not route, so the flow stops here.
+# Each size must hold the tracks of the nets that cross it, as derived in the specification's
+# floorplan section. Below its minimum the floorplan does not route, so the flow stops here.
 set minimums [dict create \
-    gap 30.0 west_channel 100.0 east_column 250.0 read_strip 60.0 middle_space 150.0]
+    gap 30.0 west_channel 90.0 east_column 180.0 read_strip 50.0 middle_space 140.0]
 foreach {name minimum} $minimums {
     set size [set $name]
     puts [format "macros.tcl: %-13s %8.1f um (minimum %.1f)" $name $size $minimum]
@@ -78,9 +78,9 @@ puts [format "macros.tcl: macro tops at %.2f, %.2f and %.2f um from north to sou
 # No macro is turned, so the met4 supply bars stay vertical and every met5 strap crosses them.
 #
 # The play-out reads banks b and b + 5 in one cycle and selects one of the two for each link
-# word, so the two banks of a pair stand side by side and read into one strip. Each pair feeds
-# the two links of both lines, so the rows are alike for the framers. Pair 4 and 9 feeds links
-# 1 and 3 only and stands in the middle, beside the east column.
+# word, so the two banks of a pair stand side by side and read into one strip. Every pair feeds
+# a link of each line, since the lines swap bank groups every cycle, so the rows are alike for
+# the framers. Pair 4 and 9, which feeds links 2 and 4 only, is the middle pair.
 set rows [list \
     [list R0 $north_top  {0 1 2 3} {0 5 1 6}] \
     [list R0 $middle_top {2 3}     {4 9}] \

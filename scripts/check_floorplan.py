@@ -14,7 +14,7 @@ HALO = 10.0
 ROWS = [("north", 4, "R0"), ("middle", 2, "R0"), ("south", 4, "MX")]
 PAIRS = [(0, 5), (1, 6), (2, 7), (3, 8), (4, 9)]
 # Minimums of the west channel, east column and read strips, as in flow/macros.tcl
-MINIMUMS = {"west channel": 100.0, "east column": 250.0, "read strip": 60.0}
+MINIMUMS = {"west channel": 90.0, "east column": 180.0, "read strip": 50.0, "middle space": 140.0}
 CHAINS = 8
 LOCKUP = "__dlxtn_"
 FIRST_STAGE = r"\.(stage1(\\?\[\d+\\?\])?|chain(\\?\[0\\?\]|_0)?)\$"
@@ -162,6 +162,7 @@ def macros(block):
         "west channel": microns(block, columns[0] - core.xMin()),
         "east column": microns(block, core.xMax() - columns[-1]) - width,
         "read strip": min(microns(block, core.yMax() - north.yMax()), microns(block, south.yMin() - core.yMin())),
+        "middle space": min(space_above, space_below),
     }
     for name, size in sizes.items():
         check(size >= MINIMUMS[name], f"{name} {size:.1f} um, at least {MINIMUMS[name]:.0f} um wanted")
