@@ -5,14 +5,13 @@ import sys
 import odb
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-ADJUSTMENT = 0.2
-
-# Signal tracks per um of cut, at the platform's layer adjustment. Across a vertical cut the
-# horizontal layers count: met1 (0.34 um pitch, with the followpin rails taking 2 of the 8
-# tracks of a 2.72 um row) and met3 (0.68 um). Across a horizontal cut the vertical layers
-# count: met2 (0.46 um) and met4 (0.92 um, with the grid's straps taking about one track in five).
-HORIZONTAL = (1 / 0.34 * 6 / 8 + 1 / 0.68) * (1 - ADJUSTMENT)
-VERTICAL = (1 / 0.46 + 1 / 0.92 * 0.8) * (1 - ADJUSTMENT)
+# Signal tracks per um of cut, as the global router derates them at the platform's layer
+# adjustment of 0.2 with the power grid taken out (its resource table in route 3). A vertical cut
+# is crossed on met1 (0.34 um pitch) and met3 (0.68 um), a horizontal cut on met2 (0.46 um) and
+# met4 (0.92 um).
+DERATED = {"met1": 1 - 0.2258, "met2": 1 - 0.2313, "met3": 1 - 0.2190, "met4": 1 - 0.2661}
+HORIZONTAL = DERATED["met1"] / 0.34 + DERATED["met3"] / 0.68
+VERTICAL = DERATED["met2"] / 0.46 + DERATED["met4"] / 0.92
 
 
 def read(path):

@@ -17,11 +17,11 @@ BUFFER = (230, 140, 30)
 PHYSICAL = (200, 200, 200)
 PIN = (210, 30, 30)
 
-# Signal tracks of one routing cell per um of its width, for the congestion map: met1 less the
-# followpin rails (2 of 8 tracks), met2, met3, and met4 at its pitch.
-TRACKS = {"met1": 1 / 0.34 * 6 / 8, "met2": 1 / 0.46, "met3": 1 / 0.68, "met4": 1 / 0.92}
+# Signal tracks per um of a routing cell's edge, as the global router derates them at the
+# platform's layer adjustment of 0.2 with the power grid taken out (its resource table in route 3).
+TRACKS = {"met1": (1 - 0.2258) / 0.34, "met2": (1 - 0.2313) / 0.46, "met3": (1 - 0.2190) / 0.68,
+          "met4": (1 - 0.2661) / 0.92}
 HORIZONTAL = ("met1", "met3")
-ADJUSTMENT = 0.2
 RAMP = [(0.0, (255, 255, 255)), (0.5, (250, 225, 110)), (0.8, (240, 140, 40)), (1.0, (200, 20, 20))]
 
 
@@ -83,7 +83,7 @@ def ramp(ratio):
 
 
 # Usage of each routing cell's edges from the route guides, on the fullest of met1 to met4, over
-# its tracks at the layer adjustment. A guide that runs along its layer's direction uses the edge
+# its derated tracks. A guide that runs along its layer's direction uses the edge
 # between each pair of cells it covers, and a net counts once on each edge.
 def congestion(picture, block, guides):
     usage = {}
@@ -116,15 +116,15 @@ def congestion(picture, block, guides):
         sys.exit(f"layout_picture: no guides on met1 to met4 in {guides}")
 
     microns = cell / block.getDbUnitsPerMicron()
-    capacity = {layer: tracks * microns * (1 - ADJUSTMENT) for layer, tracks in TRACKS.items()}
+    capacity = {layer: tracks * microns for layer, tracks in TRACKS.items()}
     fullest = {}
     for (layer, column, row), count in usage.items():
         fullest[column, row] = max(fullest.get((column, row), 0.0), count / capacity[layer])
     for (column, row), ratio in fullest.items():
         picture.box(column * cell, row * cell, (column + 1) * cell, (row + 1) * cell, ramp(ratio))
     over = sum(1 for ratio in fullest.values() if ratio > 1.0)
-    print(f"layout_picture: {len(fullest)} routing cells used, {over} above their tracks at "
-          f"{ADJUSTMENT} adjustment, fullest {max(fullest.values()):.2f}")
+    print(f"layout_picture: {len(fullest)} routing cells used, {over} above their derated tracks, "
+          f"fullest {max(fullest.values()):.2f}")
 
 
 def main():
