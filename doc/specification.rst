@@ -901,32 +901,190 @@ macro area is 10 x 683.1 x 416.54 um = 2.845 mm2. With about 0.45 mm2 of cells, 
 synthesized area. For the frozen RTL it gives a core of 3,427.460 by 2,140.640 um (7.337 mm2) at 46.0%, inside a
 die of 3,436.045 by 2,150.530 um (7.389 mm2) with a margin of 4 um.
 
-The macros stay R0 or MX, so their met4 supply bars stay vertical and every met5 strap crosses them. They stand in
-three rows (3, 4 and 3 from north to south) and four columns 60 um apart, aligned to the east. The north and
-south rows are R0 and the middle row MX. The north and middle rows face their write pins into one write strip,
-the middle and south rows face their read pins into one read strip, the north row reads into a top strip and the
-south row writes from a bottom strip.
+Macros
+~~~~~~
 
-The macros' obstructions cover met1 to met4, so no signal passes over a macro. A net from one side of a row to the
-other goes through a 60 um channel or around the end of the row, and the floorplan keeps such nets few.
+The macros' obstructions cover met1 to met4 over the whole macro, so no signal passes over a macro, and met5
+belongs to the chip grid. A net can pass a row of macros only through a gap between two of them or round an end
+of the row. The floorplan therefore keeps every macro's pins on the side of the logic that they serve, and no
+row stands between the two.
 
-The play-out reads banks b and b + 5 in the same cycle and selects one of the two for each link word. The banks
-stand so that both banks of a pair face one strip where the rows allow it. Banks 0 and 5 read into the top strip
-from the north row, and banks 2, 3 and 4 in the middle row read into the read strip with banks 7, 8 and 9 of the
-south row. Banks 1 and 6 stand at the east end of the north and middle rows, and their selection sits in the east
-region between them.
+In R0 the write port faces south and west (``din0``, ``wmask0`` and ``addr0[1:0]`` on the south edge,
+``addr0[8:2]``, ``clk0``, ``csb0`` and ``web0`` on the west edge within 185 um of the south edge), and the read
+data faces north (``dout1``, ``clk1``, ``addr1[1:0]``). ``addr1[8:7]`` sit on the south edge at x 616 um,
+``addr1[6:2]`` on the east edge within 97 um of the south edge, and ``csb1`` on the east edge near the north
+corner. MX mirrors this about the x axis. The macros stay R0 or MX, so their met4 supply bars stay vertical and
+every met5 strap crosses them.
 
-The west region holds the ingress, parser, config, tracker and realigner, with the capture and ``rx_ready`` flops
-within 50 um of their pins. The east region holds the framers and link muxes, with their output registers within
-50 um of the east pins.
+- North row: four macros in R0, write pins facing south into the central region, read data facing north into
+  the top read strip.
+- South row: four macros in MX, write pins facing north into the central region, read data facing south into
+  the bottom read strip.
+- Middle pair: two macros in R0 at the east end of the central region, centred in its height, with write pins
+  facing the lower part of the central region and read data the upper part.
+- Both rows start at the west channel and end at the east end of the middle pair, 40 um between neighbours.
+  The east column takes the rest of the core's width.
 
-Global placement is fenced by clock domain. The video domain's cells go into three rectangles, each free of
-macros: the read strip (play-out), the top strip (reference capture and the selection of banks 0 and 5) and the
-east region (framers, link muxes and the selection of banks 1 and 6). Every clk_net cell is placed outside them.
-A cell that feeds both domains, such as the scan enable tree, belongs to neither fence. The fences are removed
-after global placement, so that clock, repair and hold buffers are placed freely. Without them the placer had
-spread write-side registers into the read strip and play-out logic into the write strip, which put about 500 nets
-across the middle row.
+The play-out reads banks b and b + 5 in the same cycle and selects one of the two for each link word, so the
+two banks of a pair stand side by side and read into one strip, where their selection is placed. Because the
+even and odd lines swap bank groups every cycle, every pair feeds a link of each line, and the rows are alike
+for the framers. Pairs 0/5 and 1/6 stand in the north row (west to east), 2/7 and 3/8 in the south row, and
+4/9, which feeds links 2 and 4 only, is the middle pair.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+   * - Central region
+     - The clk_net logic: ingress at the west pins, parser, config, tracker, realigner and the slice write
+       side. Every write net runs in it, or for the westernmost macro of each row in the west channel. The read
+       address reaches each macro's south and east edges from here.
+   * - West channel
+     - Joins the central region to the bottom strip round the west end of the south row, for the status and
+       scan pins and the west-edge write pins of the westernmost macros.
+   * - Top and bottom read strips
+     - The first ``dout1`` buffers at the pins (the pin allows 27.6 fF) and the selection of the pairs that read
+       into them. Read data runs east along the strip and turns into the east column.
+   * - East column
+     - The play-out, the reference capture, the framers, the link muxes and the selection of the middle pair.
+       It joins both read strips and the central region over the full height.
+
+The plan puts the slice write side near the middle of the central region, about 1.8 mm from the farthest write
+pin. The placer did not. In run route-3 it spread the 2,767 cells of the slice write side from x 940 to
+3,042 um, above and below the middle pair, and the farthest write pin is 2.4 mm from their centre (x plus y).
+
+The pins follow the regions. ``rx_``, ``clk_net`` and ``rst_net_n`` are on the west edge within the central
+region's height, ``st_`` and the scan pins on the south edge within the west channel, ``ref_`` on the north
+edge within the east column, and ``sdi``, ``clk_vid`` and ``rst_vid_n`` on the east edge. Capture and output
+registers are placed within 50 um of their pins after global placement.
+
+Sizes
+~~~~~
+
+Every size is derived from the core that the flow computes, so that a smaller synthesized area shrinks the
+regions with it. The width left after four macros and three gaps goes to the west channel and the east column in
+the ratio 200 to 375, and the height left after two rows goes to the two read strips and the central region in
+the ratio 150 to 1,008 to 150. The middle pair is centred in the central region. Each macro's top edge lies
+0.8 um above a multiple of the 6.9 um routing cell. ``flow/macros.tcl`` prints each size and stops when one is
+below its minimum.
+
+The minimum of each passage comes from the nets that cross it, counted on the database after global placement
+by ``scripts/floorplan_cuts.py``. A net counts at a cut when it has pins on both sides of the cut and one of them
+within the passage, or for a gap, when it also has no way round either end of its row. The counts below are
+from the database after global placement of run route-3. The tracks per um are taken at the platform's layer
+adjustment of 0.2:
+
+- Along a strip (a vertical cut), met1 at 0.34 um and met3 at 0.68 um, 3.43 tracks per um.
+- Across a channel or gap (a horizontal cut), met2 at 0.46 um and met4 at 0.92 um, 2.47 tracks per um.
+
+The global router takes 22.6%, 23.1%, 21.9% and 26.6% of met1 to met4 at this adjustment with the rails and
+straps of the grid, and these figures use the same shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Size (um)
+     - Nets
+     - Tracks
+     - Need (um)
+     - Minimum (um)
+   * - Top read strip, at the east end of the north row
+     - 151.2
+     - 166
+     - 518
+     - 48.5
+     - 50
+   * - Bottom read strip, at the east end of the south row
+     - 151.5
+     - 159
+     - 519
+     - 46.4
+     - 50
+   * - Central region above the middle pair
+     - 294.2
+     - 472
+     - 1,008
+     - 137.8
+     - 140
+   * - Central region below the middle pair
+     - 294.2
+     - 449
+     - 1,008
+     - 131.1
+     - 140
+   * - West channel beside the south row
+     - 200.1
+     - 211
+     - 494
+     - 85.5
+     - 90
+   * - West channel beside the north row
+     - 200.1
+     - 191
+     - 494
+     - 77.4
+     - 90
+   * - East column beside the north row
+     - 374.9
+     - 217
+     - 926
+     - 87.9
+     - 180
+   * - East column beside the middle pair
+     - 374.9
+     - 441
+     - 926
+     - 178.6
+     - 180
+   * - East column beside the south row
+     - 374.9
+     - 179
+     - 926
+     - 72.5
+     - 180
+   * - Gaps of the north and south rows
+     - 40.0
+     - 0 or 1
+     - 99
+     - 0.4
+     - 30
+   * - Gap of the middle pair
+     - 40.0
+     - 113
+     - 99
+     - 45.8
+     - 30
+
+The minimum is the need rounded up to 10 um, and it is the same on both sides of a region. A gap between two
+macros carries the side pins of its macros and at most one net across its row, so its minimum is the 10 um
+keep-out on each side plus 10 um for the 16 side pins. The middle pair's gap is open at the pair's west end,
+round which its 113 nets can pass instead, and global routing left no overflow there. The read strips need a
+third of their height for tracks, and the rest holds the first ``dout1`` buffers and the pair selection. The east
+column also holds the video domain's 0.064 mm2 of cells, which fill 8% of it.
+
+Fences
+~~~~~~
+
+Global placement is fenced by clock domain, in three rectangles free of macros: the top and bottom read strips
+for the selection of the pairs that read into them, and the east column for the rest of the video domain. Every
+clk_net cell is placed outside them. A link word register goes to the strip of the pair whose data reach it, and
+a cell that feeds both domains, such as the scan enable tree, belongs to neither fence. The fences are removed
+after global placement, so that clock, repair and hold buffers are placed freely. Global placement is
+routability-driven. It is not timing-driven, because that mode removes the port buffers and fanout trees that
+the floorplan stage builds, and repairing the unbuffered nets again did not finish (run route-3).
+
+Routing
+~~~~~~~
+
+Signals use met1 to met4. Global routing must end without overflow at the platform's layer adjustment (0.2 on
+met1 to met4) before detailed routing starts. Run route-3 met this after 34 rounds, from 294 overflowing cells after
+10 rounds, with 41.6%, 38.6%, 36.5% and 14.6% of met1 to met4 in use. The counts of each passage can be
+repeated on any placed database with ``openroad -python scripts/floorplan_cuts.py build/flow/global_place.odb``.
 
 
 Clock trees
