@@ -141,3 +141,58 @@ names the test or run that covers it.
      - The net side acknowledges such a request and drops it, and takes messages again once it has seen the request
        low.
      - Murphi checks ``buffer_net_reset`` (the rule) and ``buffer_stale_request`` (the counterexample)
+
+Revision after the first full pass
+----------------------------------
+
+The first full pass showed that the three-row floorplan cannot route, and the plan was revised to two rows facing
+a central region with the read data leaving along outer strips to an east column. The revised plan was reviewed
+in the same way, by working cases through it against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - F0
+     - serious
+     - Found by the first full pass. The macros obstruct met1 to met4 over their whole area, so in three rows
+       (3, 4 and 3) about 290 nets had to pass the middle row's 60 um gaps. Global routing converged only with
+       every track of met2 to met4, and detailed routing left 23,789 violations after four rounds.
+     - Two rows of four macros facing a central region, R0 in the north and MX in the south, with their read
+       data in outer strips joined by an east column, and a middle pair at the central region's east end. No
+       row separates a macro's pins from the logic they serve.
+     - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Global route of the revised
+       floorplan at the platform's layer adjustment (runs/route-3.rst)
+   * - F1
+     - wrong
+     - ``rx_ready`` clocked at 3.5 ns with 0.78 ns clock-to-Q reaches the pin at 4.28 ns, past 12.8 - 8.3 - 0.384
+       = 4.116 ns.
+     - None needed. The port budgets are held against the mean clock arrival, so the flop's offset from the mean
+       sets the slack (about +3.3 ns), and the 0.3 ns window stands.
+     - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. Not yet run
+       on the revised floorplan
+   * - F2
+     - serious
+     - Only clk_vid and clk_vid2 were padded. The clk_vid4 far ``clk1`` is about 3.6 ns with the divider's clock
+       buffer counted and its flops near the divider about 2.5 ns, so its mean is about 1.1 ns short of 3.8 ns
+       and its skew about 0.9 ns over 0.6 ns.
+     - All three video trees are padded after their scan muxes to a mean of 3.8 ns with the far ``clk1`` inside
+       the skew, and the insertion budget counts the clock buffer.
+     - ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design, SRAM clock pins included. Not yet run
+       on the revised floorplan
+   * - F3
+     - minor
+     - The synthesis figures compared cell counts at different tracker sizes.
+     - About 12,000 cells at equal size. The 40-cell cone needs at least one more register.
+     - Synthesis record after the RTL change, with placed slack per clock. Not yet run
+   * - F4
+     - minor
+     - The write side cannot be both west of the middle pair and in line with every row's write pins, and the
+       westernmost macros' write pins on their west edges lie in the west channel.
+     - The slice write side sits near the middle of the central region, and the west channel carries those pins.
+     - Global route congestion map of the revised floorplan (runs/route-3.rst)
