@@ -167,7 +167,7 @@ in the same way, by working cases through it against the requirements.
        data in outer strips joined by an east column, and a middle pair at the central region's east end. No
        row separates a macro's pins from the logic they serve.
      - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Global route of the revised
-       floorplan at the platform's layer adjustment (runs/route-3.rst)
+       floorplan at the platform's layer adjustment (Route 3 run record)
    * - F1
      - wrong
      - ``rx_ready`` clocked at 3.5 ns with 0.78 ns clock-to-Q reaches the pin at 4.28 ns, past 12.8 - 8.3 - 0.384
@@ -195,4 +195,5 @@ in the same way, by working cases through it against the requirements.
      - The write side cannot be both west of the middle pair and in line with every row's write pins, and the
        westernmost macros' write pins on their west edges lie in the west channel.
      - The slice write side sits near the middle of the central region, and the west channel carries those pins.
-     - Global route congestion map of the revised floorplan (runs/route-3.rst)
+     - Global route congestion map of the revised floorplan (Route 3 run record). The placer spread the slice
+       write side round the middle pair, 2.4 mm from the farthest write pin
