@@ -193,6 +193,17 @@ Timing on the globally routed database at ss, with propagated clocks and parasit
 
 The one failing path runs from ``u_ingress.beat_sop`` to a config counter (24 cells).
 
+Floorplan check on a bad input
+------------------------------
+
+``scripts/check_floorplan.py`` was run on a copy of the placed database (not kept) in which ``u_bank0`` was moved
+into the central region in MX, level with the middle pair, as in the three-row floorplan. It exited 1::
+
+    FAIL: rows of [3, 3, 4] macros from north to south, [4, 2, 4] wanted
+    FAIL: middle row in ['MX', 'R0'], R0 wanted
+    FAIL: 1 bank pairs not side by side in one row ['0/5']
+    check_floorplan: 39 passed, 8 failed
+
 What failed or was not run
 --------------------------
 
