@@ -48,7 +48,12 @@ export IO_PLACER_V = met2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routability-driven placement inflated the cells by 290% and spread the clk_net logic over the
+# central region. In route 3 it left -0.723 ns on clk_net after placement, 294 overflowing cells
+# after 10 rounds of global routing and 9.33 m of wire, against +1.208 ns, 109 and 7.13 m without
+# it, so it stays off.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Timing-driven placement first removes every buffer, the port buffers and the fanout trees built
 # at the floorplan among them (5,425 in route 3), and its first repair of the unbuffered scan
