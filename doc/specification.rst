@@ -954,8 +954,9 @@ Regions
        It joins both read strips and the central region over the full height.
 
 The plan puts the slice write side near the middle of the central region, about 1.8 mm from the farthest write
-pin. The placer did not. In run route-3 it spread the 2,767 cells of the slice write side from x 940 to
-3,042 um, above and below the middle pair, and the farthest write pin is 2.4 mm from their centre (x plus y).
+pin. The placer did not. In run route-3b it spread the 2,767 cells of the slice write side from x 484 to
+2,829 um, centred near the west end of the middle pair, and the farthest write pin is 2.07 mm from their centre
+(x plus y).
 
 The pins follow the regions. ``rx_``, ``clk_net`` and ``rst_net_n`` are on the west edge within the central
 region's height, ``st_`` and the scan pins on the south edge within the west channel, ``ref_`` on the north
@@ -975,8 +976,9 @@ below its minimum.
 The minimum of each passage comes from the nets that cross it, counted on the database after global placement
 by ``scripts/floorplan_cuts.py``. A net counts at a cut when it has pins on both sides of the cut and one of them
 within the passage, or for a gap, when it also has no way round either end of its row. The counts below are
-from the database after global placement of run route-3. The tracks per um are taken at the platform's layer
-adjustment of 0.2:
+from the databases after global placement of runs route-3b (the flow's settings) and route-3 (routability-driven
+placement, which spread the cells further), and the need is taken from the larger count. The tracks per um are
+taken at the platform's layer adjustment of 0.2:
 
 - Along a strip (a vertical cut), met1 at 0.34 um and met3 at 0.68 um, 3.43 tracks per um.
 - Across a channel or gap (a horizontal cut), met2 at 0.46 um and met4 at 0.92 um, 2.47 tracks per um.
@@ -989,12 +991,14 @@ straps of the grid, and these figures use the same shares.
 
    * - Passage
      - Size (um)
-     - Nets
+     - Nets, route-3b
+     - Nets, route-3
      - Tracks
      - Need (um)
      - Minimum (um)
    * - Top read strip, at the east end of the north row
      - 151.2
+     - 165
      - 166
      - 518
      - 48.5
@@ -1002,41 +1006,48 @@ straps of the grid, and these figures use the same shares.
    * - Bottom read strip, at the east end of the south row
      - 151.5
      - 159
+     - 159
      - 519
      - 46.4
      - 50
    * - Central region above the middle pair
      - 294.2
+     - 443
      - 472
      - 1,008
      - 137.8
      - 140
    * - Central region below the middle pair
      - 294.2
+     - 201
      - 449
      - 1,008
      - 131.1
      - 140
    * - West channel beside the south row
      - 200.1
+     - 92
      - 211
      - 494
      - 85.5
      - 90
    * - West channel beside the north row
      - 200.1
+     - 1
      - 191
      - 494
      - 77.4
      - 90
    * - East column beside the north row
      - 374.9
+     - 216
      - 217
      - 926
      - 87.9
      - 180
    * - East column beside the middle pair
      - 374.9
+     - 391
      - 441
      - 926
      - 178.6
@@ -1044,17 +1055,20 @@ straps of the grid, and these figures use the same shares.
    * - East column beside the south row
      - 374.9
      - 179
+     - 179
      - 926
      - 72.5
      - 180
    * - Gaps of the north and south rows
      - 40.0
      - 0 or 1
+     - 0 or 1
      - 99
      - 0.4
      - 30
    * - Gap of the middle pair
      - 40.0
+     - 14
      - 113
      - 99
      - 45.8
@@ -1063,7 +1077,7 @@ straps of the grid, and these figures use the same shares.
 The minimum is the need rounded up to 10 um, and it is the same on both sides of a region. A gap between two
 macros carries the side pins of its macros and at most one net across its row, so its minimum is the 10 um
 keep-out on each side plus 10 um for the 16 side pins. The middle pair's gap is open at the pair's west end,
-round which its 113 nets can pass instead, and global routing left no overflow there. The read strips need a
+round which its nets can pass instead, and global routing left no overflow there in either run. The read strips need a
 third of their height for tracks, and the rest holds the first ``dout1`` buffers and the pair selection. The east
 column also holds the video domain's 0.064 mm2 of cells, which fill 8% of it.
 
@@ -1074,16 +1088,18 @@ Global placement is fenced by clock domain, in three rectangles free of macros: 
 for the selection of the pairs that read into them, and the east column for the rest of the video domain. Every
 clk_net cell is placed outside them. A link word register goes to the strip of the pair whose data reach it, and
 a cell that feeds both domains, such as the scan enable tree, belongs to neither fence. The fences are removed
-after global placement, so that clock, repair and hold buffers are placed freely. Global placement is
-routability-driven. It is not timing-driven, because that mode removes the port buffers and fanout trees that
-the floorplan stage builds, and repairing the unbuffered nets again did not finish (run route-3).
+after global placement, so that clock, repair and hold buffers are placed freely. Global placement is neither
+routability-driven nor timing-driven. The routability mode inflated the cells by 290% and spread the clk_net
+logic, which cost 1.9 ns of clk_net slack after placement and 2.2 m of wire (runs route-3 and route-3b). The
+timing mode removes the port buffers and fanout trees that the floorplan stage builds, and repairing the
+unbuffered nets again did not finish (run route-3).
 
 Routing
 ~~~~~~~
 
 Signals use met1 to met4. Global routing must end without overflow at the platform's layer adjustment (0.2 on
-met1 to met4) before detailed routing starts. Run route-3 met this after 34 rounds, from 294 overflowing cells after
-10 rounds, with 41.6%, 38.6%, 36.5% and 14.6% of met1 to met4 in use. The counts of each passage can be
+met1 to met4) before detailed routing starts. Run route-3b met this after 23 rounds, from 109 overflowing cells
+after 10 rounds, with 29.1%, 28.5%, 27.8% and 13.6% of met1 to met4 in use. The counts of each passage can be
 repeated on any placed database with ``openroad -python scripts/floorplan_cuts.py build/flow/global_place.odb``.
 
 
