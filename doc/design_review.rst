@@ -195,5 +195,5 @@ in the same way, by working cases through it against the requirements.
      - The write side cannot be both west of the middle pair and in line with every row's write pins, and the
        westernmost macros' write pins on their west edges lie in the west channel.
      - The slice write side sits near the middle of the central region, and the west channel carries those pins.
-     - Global route congestion map of the revised floorplan (Route 3 run record). The placer spread the slice
-       write side round the middle pair, 2.4 mm from the farthest write pin
+     - Global route congestion map of the revised floorplan (Route 3 run record). The placer centred the
+       slice write side near the middle pair's west end, 2.07 mm (x plus y) from the farthest write pin
