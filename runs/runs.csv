@@ -17,3 +17,6 @@ synthesis-2-partial,detailed placement,-2.006,-1943.614,0.288,0.099,,762062
 synthesis-2-fixes,detailed placement,-1.440,-552.027,0.289,0.100,,768376
 synthesis-2-nomaj3,detailed placement,-0.822,-1.996,0.289,0.099,,764194
 synthesis-2,detailed placement,0.803,0.000,0.289,0.100,,766287
+route-3-gpl,timing-driven global placement (stopped),,,,,,
+route-3-place,detailed placement,-0.723,-86.392,0.286,,,803250
+route-3,global route,-0.035,-0.035,0.352,0,,836732
