@@ -15,3 +15,5 @@ route-2-dr,detailed route (rounds 0 to 3),-1.870,-16.380,-0.630,0,23789,839206
 route-3-gpl,timing-driven global placement (stopped),,,,,,
 route-3-place,detailed placement,-0.723,-86.392,0.286,,,803250
 route-3,global route,-0.035,-0.035,0.352,0,,836732
+route-3b-place,detailed placement,1.208,0.000,0.296,,,762419
+route-3b,global route,0.908,0.000,0.310,0,,784374
