@@ -22,8 +22,8 @@ Floorplan
 
 The north row holds banks 0, 5, 1 and 6 in R0, the south row 2, 7, 3 and 8 in MX, and the middle pair 4 and 9
 in R0. The minimums above were placeholders. They were set afterwards from this run's net counts (below) to 30,
-90, 180, 50 and 140 um, which moves no macro. The run used the flow scripts of commit df14548. ``fences.tcl`` put 471 video cells in the top strip, 470 in the
-bottom strip and 5,686 in the east column.
+90, 180, 50 and 140 um, which moves no macro. The run used the flow scripts of commit df14548. ``fences.tcl``
+put 471 video cells in the top strip, 470 in the bottom strip and 5,686 in the east column.
 
 .. image:: route-3.png
 
