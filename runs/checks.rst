@@ -32,3 +32,32 @@ Each check that the project writes was run once on a bad input, and failed.
    * - case generator
      - a model with the guard set to 5 steps
      - refuses to write ``window_edges``
+   * - ``scripts/check_floorplan.py`` (revised floorplan)
+     - a copy of the route 3 placement with ``u_bank0`` moved into the central region in MX, level with the
+       middle pair
+     - exit 1, "39 passed, 8 failed" (rows of 3, 3 and 4, pair 0/5 not side by side)
+   * - bench reserved-code assertion
+     - run ``genlock`` with the stream stopped at line 41
+     - "link 1 line 42 sample 0 is fffff, a reserved code in active video"
+   * - bench segment word count
+     - a case file that claims five more words than it lists
+     - "segment 0 word 19826 has no expected word"
+   * - scan-shift SRAM select check
+     - the route 2 netlist, whose chip selects follow the shifted state
+     - ``csb0`` low at 398 and unknown at 1,384 of 2,175 ``scan_clk`` edges, fail
+   * - bench directed cases for the counter and clearing rules
+     - the RTL with each rule undone in a scratch copy
+     - ``sequence`` and ``net_reset`` fail without the skip count, ``genlock`` reads 512 lost rows without the
+       re-lock rule, ``late_start`` gives 256 errors without the catch-up black
+   * - ``scripts/video_pairs.tcl``
+     - a copy of the functional SDC with a false path from clk_vid2 to clk_vid4
+     - "no timed setup/hold path", exit 1
+   * - ``scripts/crossing_report.tcl``
+     - a copy of the route 2 netlist with the first stage of ``u_frame_crossing.u_request_sync`` bypassed
+     - 76 crossings without a scheme, exit 1, no report written
+   * - ``scripts/pin_orders.tcl``
+     - a copy of the floorplan with ``sdi0_word[0]`` moved to the north edge
+     - "FAIL sdi0_word[0] is on the north edge, planned east", exit 1
+   * - ``scripts/check_views.tcl``
+     - a view folder whose functional SDC names ``carry_data[200]``
+     - STA-0363 and STA-0130, exit 2
