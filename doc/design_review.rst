@@ -189,7 +189,8 @@ in the same way, by working cases through it against the requirements.
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.
      - About 12,000 cells at equal size. The 40-cell cone needs at least one more register.
-     - Synthesis record after the RTL change, with placed slack per clock. Not yet run
+     - Synthesis 2 run record: 39,604 cells with area mapping on the frozen RTL against 50,834 with delay mapping,
+       both at 8 tracker entries, and placed slack per clock after the clk_net cones were pipelined
    * - F4
      - minor
      - The write side cannot be both west of the middle pair and in line with every row's write pins, and the
@@ -197,3 +198,57 @@ in the same way, by working cases through it against the requirements.
      - The slice write side sits near the middle of the central region, and the west channel carries those pins.
      - Global route congestion map of the revised floorplan (Route 3 run record). The placer centred the
        slice write side near the middle pair's west end, 2.07 mm (x plus y) from the farthest write pin
+
+Design changes after RTL freeze
+-------------------------------
+
+Each change below came from a failing check or a model checking finding, after the freeze. They were reviewed
+in the same way as the plan, by working the failing case through the changed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - C1
+     - serious
+     - In shift mode the SRAM chip selects followed the shifted state on ``scan_clk``, so a scan test wrote the
+       slice buffer (route 2 netlist: ``csb0`` low at 398 of 2,175 shift edges).
+     - Both chip selects of every bank pass through ``sdigw_chip_select``, one kit cell that holds them high while
+       ``scan_mode`` is 1. Start-up clearing after the reset that follows a test clears every slot before its
+       window opens.
+     - ``scripts/scan_shift.py``, which fails on any selected SRAM port during the shift
+   * - C2
+     - moderate
+     - An advance of the sequence window by more than ``TRACKER_ENTRIES`` counted only the entries leaving the
+       window, so 1000 followed by 1020 counted 7 lost numbers of 19.
+     - The numbers passed over are counted with the entries that leave, and the lost count of one packet is 10
+       bits wide.
+     - Bench runs ``sequence`` and ``net_reset``; Murphi tracker window model
+   * - C3
+     - moderate
+     - At a re-lock in mid-frame the clearing pointer counted every row opened in the frame that was left as lost,
+       up to 512.
+     - A frame-start message with the re-lock flag starts a new run, with every arrival flag set as at a reset.
+     - Bench run ``genlock`` (COUNT_ROW_LOST stays 0); Murphi buffer window model
+   * - C4
+     - serious
+     - After a frame-start message in active video, or in a frame entered without a sync, the reader played slots
+       that the clearing pointer had not yet reached, which hold rows of an earlier frame or the contents after
+       power-up.
+     - The play-out plays black until the frame's message has left, and after a late message until the net
+       side's caught-up flag, crossed by a synchronizer, has risen and P has stepped G times more.
+     - Bench run ``late_start`` and the reserved-code assertion in every run; Murphi buffer window model
+       (``buffer_missing_sync``)
+   * - C5
+     - moderate
+     - With area mapping the clk_net cones missed setup at placement by 2.68 ns, and on the routed database of
+       route 2 the position division missed by 1.87 ns at ss.
+     - Seven cones pipelined (realigner sums, parser checksum and length, tracker difference, write side
+       position, copy of P and window decision). The window decision reaches the SRAM write one cycle later and
+       the guard stays at 4 steps.
+     - Synthesis 2 run record (clk_net +0.803 ns at placement); all bench runs
