@@ -936,9 +936,11 @@ Floorplan
 
 The starting utilization is the standard-cell area after synthesis plus the macro area, over the core. The
 macro area is 10 x 683.1 x 416.54 um = 2.845 mm2. With about 0.45 mm2 of cells, 46% gives a core of about
-7.16 mm2, 3,390 by 2,120 um at 1.6:1 with the long side from west to east. The flow recomputes the core from the
-synthesized area. For the frozen RTL it gives a core of 3,427.460 by 2,140.640 um (7.337 mm2) at 46.0%, inside a
-die of 3,436.045 by 2,150.530 um (7.389 mm2) with a margin of 4 um.
+7.16 mm2, 3,390 by 2,120 um at 1.6:1 with the long side from west to east. For the frozen RTL the flow gave a
+core of 3,427.460 by 2,140.640 um (7.337 mm2) at 46.0%, inside a die of 3,436.045 by 2,150.530 um (7.389 mm2)
+with a margin of 4 um. That outline was fixed at RTL freeze, and the die may not exceed 7.4 mm2. The changes
+after the freeze added about 1.5% of cell area (0.541 mm2 of cells after synthesis), so the flow now takes the
+outline as given, and the starting utilization is 46.2%.
 
 Macros
 ~~~~~~

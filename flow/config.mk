@@ -39,10 +39,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# Height over width, 1.6:1 with the long side from west to east
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 4
+# The outline is the one fixed at RTL freeze, where 46% starting utilization at 1.6:1 with a 4 um
+# margin gave these figures. The changes after the freeze added 1.5% of cell area, which the
+# utilization would have turned into a die over the specification's ceiling of 7.4 mm2, so the
+# outline is given and the starting utilization becomes 46.2%.
+export DIE_AREA = 0 0 3436.045 2150.530
+export CORE_AREA = 4.140 5.440 3431.600 2146.080
 export IO_CONSTRAINTS = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

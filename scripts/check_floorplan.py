@@ -8,6 +8,7 @@ import odb
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 UTILIZATION = 46.0
+DIE_AREA = 7.4e6                  # um2, the outline fixed at RTL freeze
 ASPECT = 1.6
 GAP = 40.0
 HALO = 10.0
@@ -87,8 +88,9 @@ def floorplan(config, synth, block):
     utilization = 100.0 * start / core_area
     check(abs(utilization - UTILIZATION) <= 1.0,
           f"starting utilization {utilization:.1f}% (synthesized cells and macros over the core), {UTILIZATION:.0f}% +-1")
-    check(abs(float(config.get("CORE_UTILIZATION", "0")) - UTILIZATION) <= 1.0,
-          f"CORE_UTILIZATION is {config.get('CORE_UTILIZATION')}")
+    die = block.getDieArea()
+    die_area = microns(block, die.dx()) * microns(block, die.dy())
+    check(die_area <= DIE_AREA, f"die {die_area:,.0f} um2, at most {DIE_AREA:,.0f}")
 
     aspect = core.dx() / core.dy()
     check(abs(aspect - ASPECT) <= 0.05, f"core aspect {aspect:.3f} (west to east over south to north), {ASPECT} +-0.05")
