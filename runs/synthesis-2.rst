@@ -115,7 +115,11 @@ choice fed a 16-bit carry chain. The increments are now written as and-xor chain
 
 clk_net meets its goal, and its worst path is still the rebuild of the copy of P (+0.803 ns, 22 cells). clk_vid4
 misses its goal of 2.694 ns by 0.162 ns on one endpoint in the play-out, which was not changed here. That path
-moved between +1.793 and +3.139 ns from one synthesis to the next.
+moved between +1.793 and +3.139 ns from one synthesis to the next. Its start, ``sync_held``, is a clk_vid
+register that changes only on the clk_vid edge midway between two clk_vid4 edges, so the path is timed over one
+clk_vid period (13.468 ns), and 5% of that window is 0.673 ns. The report groups paths by their capture clock
+and holds this one to 5% of the clk_vid4 period, which it misses. We leave the RTL as it is and count it as a
+miss of the grouping, not of the path's own window.
 
 .. list-table::
    :header-rows: 1
