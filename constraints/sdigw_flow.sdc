@@ -26,6 +26,17 @@ set_input_delay {*}$outside -min 0.000 -add_delay [get_ports scan_in*]
 set_output_delay {*}$outside -max 16.000 -add_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.000 -add_delay [get_ports scan_out*]
 
+# FUNCTIONAL PORTS, scan_clk
+# Shift mode times every functional port against scan_clk as well, and the mean of scan_clk spans
+# both trees. The SDI output registers sit on early clk_vid leaves, so their hold in shift mode is
+# the tighter one and must be seen here to be repaired.
+set functional_inputs [get_ports -filter "direction == input" {rx_* ref_*}]
+set_input_delay {*}$outside -max 16.000 -add_delay $functional_inputs
+set_input_delay {*}$outside -min 0.000 -add_delay $functional_inputs
+set functional_outputs [get_ports {rx_ready st_* sdi*}]
+set_output_delay {*}$outside -max 16.000 -add_delay $functional_outputs
+set_output_delay {*}$outside -min 0.000 -add_delay $functional_outputs
+
 # DIVIDED CLOCKS
 # With the slow and the fast corner in one session, the divided clocks take part of the slow
 # corner's latency at the fast corner. The flow then sees hold misses of up to 2.7 ns between
