@@ -72,6 +72,11 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
 # flow/global_route.tcl runs this stage, with flow/pre_global_route.tcl and flow/post_global_route.tcl.
+# Repair on the global routes keeps a margin on slew and capacitance for the detailed route's
+# detours. The stock SLEW_MARGIN and CAP_MARGIN would also reach the repairs of earlier stages,
+# whose hashes do not cover this section.
+export SDIGW_GRT_SLEW_MARGIN = 20
+export SDIGW_GRT_CAP_MARGIN = 20
 
 # DETAILED ROUTE
 # A route that does not converge stops at round 20, and the sign-off run lists what is left.

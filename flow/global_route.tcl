@@ -1,6 +1,7 @@
 # The flow's own step routes incrementally after repair and after power recovery, and those
 # rounds take no -allow_congestion, so they stop on any overflow that the first route leaves.
-# This step routes once, repairs antennas and writes the result.
+# This step routes once, repairs design and timing with its own incremental rounds (see
+# flow/post_global_route.tcl), repairs antennas and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source flow/pre_global_route.tcl

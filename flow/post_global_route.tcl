@@ -1,3 +1,46 @@
+proc report_repair {stage} {
+    foreach corner $::env(CORNERS) {
+        foreach check {max_slew max_capacitance max_fanout} {
+            set report $::env(REPORTS_DIR)/grt_${stage}_${corner}_$check.rpt
+            report_check_types -$check -violators -corner $corner > $report
+            set file [open $report]
+            set misses [regexp -all {VIOLATED} [read $file]]
+            close $file
+            puts "post_global_route.tcl: $stage, $corner: $misses $check misses"
+        }
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Both corners stay loaded as in the tree stage. The margins cover the difference between the
+# global routes' parasitics and the extracted ones, since the router's detours on met1 add load.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source flow/tie_padding.tcl
+report_repair before
+
+repair_design -slew_margin $::env(SDIGW_GRT_SLEW_MARGIN) -cap_margin $::env(SDIGW_GRT_CAP_MARGIN) \
+    -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_repair after
+
+# ANTENNAS
 # A margin of 30% on the antenna ratio, so that detailed routing, whose wires differ from the
 # guides, leaves no violation behind.
 repair_antennas -iterations 5 -ratio_margin 30
