@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: synth floorplan global-place place cts global-route route final timing check-floorplan early \
-    model bench function test signoff scan-shift reset-x clock-report video-pairs final-floorplan
+    model bench function test signoff scan-shift reset-x clock-report video-pairs final-floorplan eco
 
 synth: $(FLOW)/synth.odb
 floorplan: $(FLOW)/floorplan.odb
@@ -20,6 +20,7 @@ place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 
 # STAGE INPUTS
@@ -37,7 +38,8 @@ CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
     flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl
-FINAL_INPUTS := $(STAMPS)/route.hash
+ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/pre_global_route.tcl constraints/sdigw_flow.sdc
+FINAL_INPUTS := $(STAMPS)/eco.hash
 
 # CONTENT HASHES
 # A hash file is rewritten only when the hash of its inputs changes, so a stage reruns on a
@@ -67,9 +69,12 @@ $(STAMPS)/global_route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$(GLOBAL_ROUTE_INPUTS),DETAILED ROUTE)
 
 $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
-	$(call content_hash,$(ROUTE_INPUTS),FINISH)
+	$(call content_hash,$(ROUTE_INPUTS),ECO)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call content_hash,$(ECO_INPUTS),FINISH)
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call content_hash,$(FINAL_INPUTS),REPORTS)
 
 .PHONY: FORCE
@@ -108,8 +113,14 @@ $(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
+# The ECO reads 5_2_route.odb and writes 5_route.odb and 5_route.sdc over the route stage's, so the
+# final stage takes its result (see flow/eco.tcl).
+$(FLOW)/eco.odb: $(STAMPS)/eco.hash | $(FLOW)/route.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_route.odb $@
+
 # The final stage writes 6_final.odb, .v, .def and .spef, and streams the GDS.
-$(FLOW)/final.odb: $(STAMPS)/final.hash | $(FLOW)/route.odb
+$(FLOW)/final.odb: $(STAMPS)/final.hash | $(FLOW)/eco.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.odb $@
 

@@ -84,6 +84,13 @@ export SDIGW_GRT_CAP_MARGIN = 20
 # two thirds of them.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# ECO
+# flow/eco.tcl repairs what detailed routing leaves, on the routed database's own extraction,
+# and writes the database that the final stage fills.
+export SDIGW_ECO_SLEW_MARGIN = 10
+export SDIGW_ECO_CAP_MARGIN = 10
+export SDIGW_ECO_ROUTE_END_ITERATION = 20
+
 # FINISH
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 

@@ -1,0 +1,159 @@
+# The ECO starts from the detailed route before fill, so that repair and legalization find the
+# free sites, and writes 5_route.odb and 5_route.sdc for the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The incremental global route must see the layer capacities of the first, or the routes that it
+# reads from the database overflow and it searches for a way round them.
+source flow/pre_global_route.tcl
+
+proc extract {name} {
+    set spef $::env(RESULTS_DIR)/$name.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_eco {stage} {
+    foreach corner $::env(CORNERS) {
+        foreach check {max_slew max_capacitance max_fanout} {
+            set report $::env(REPORTS_DIR)/eco_${stage}_${corner}_$check.rpt
+            report_check_types -$check -violators -corner $corner > $report
+            set file [open $report]
+            set misses [regexp -all {VIOLATED} [read $file]]
+            close $file
+            puts "eco.tcl: $stage, $corner: $misses $check misses"
+        }
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+            puts [format "eco.tcl: %s, %s: worst %s slack %.3f ns at %s" $stage $corner $side \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts "eco.tcl: $stage: [sta::endpoint_violation_count max] setup and\
+        [sta::endpoint_violation_count min] hold endpoints below zero"
+    report_tns -digits 3
+}
+
+# PARASITICS
+# The kit's extraction rules have one process corner, so both timing corners read the same
+# parasitics, as the final report does.
+define_process_corner -ext_model_index 0 X
+extract 5_4_eco_before
+
+# The flow's SDC is read again on the extracted parasitics, so that the port budgets count from
+# the mean arrivals of the routed trees, as in sign-off.
+set ::clock_tree_built 1
+source $::env(SDIGW_FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_eco before
+
+# REPAIR
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins_before [$net getName] [lsort $pins]
+}
+
+# GLOBAL ROUTE
+# The routed database keeps no global routes, and an incremental route that starts from its guides
+# ran for over 20 minutes on 6,000 changed nets without ending. The block is routed globally as
+# in its own stage, which leaves the detailed routes in place.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt \
+    -congestion_iterations 60 -allow_congestion
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SDIGW_ECO_SLEW_MARGIN) -cap_margin $::env(SDIGW_ECO_CAP_MARGIN) \
+    -match_cell_footprint -verbose
+repair_timing_helper
+
+# LEGALIZATION
+# Cells that the repair left as they were are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# The router keeps the wires that it finds, so the wires of every net whose pins changed or moved
+# are taken off and routed again.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco.tcl: [dict size $before] cells before, [llength [[ord::get_db_block] getInsts]] after,\
+    [llength $locked] locked, [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+# The round limit bounds the run time where the route it starts from is not clean.
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty SDIGW_ECO_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(SDIGW_ECO_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+
+# ANTENNAS
+# Rerouted long nets can break the ratio again. As in the detailed route stage, the diodes and
+# their route follow only on a clean route.
+for {set round 0} {$round < 3 && [detailed_route_num_drvs] == 0 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# RESULT
+extract 5_4_eco_after
+report_eco after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
