@@ -12,3 +12,5 @@ route-2,global route,0.020,0.000,0.051,0,,839206
 route-2e,global route (stopped),,,,2765,,
 route-2f,global route,,,,0,,806701
 route-2-dr,detailed route (rounds 0 to 3),-1.870,-16.380,-0.630,0,23789,839206
+repair-1-grt,global route with repair (route 2f),-3.990,-6.361,0.051,0,,912183
+route-2-rcx,detailed route (route 2 at own extraction),-4.219,-18.043,-0.435,0,23789,
