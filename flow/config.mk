@@ -86,7 +86,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # ECO
 # flow/eco.tcl repairs what detailed routing leaves, on the routed database's own extraction,
-# and writes the database that the final stage fills.
+# and writes the database that the final stage fills. Its detailed route stops at round 20, as
+# the stage's does. On a route that is not clean every round reworks the whole block, so a trial
+# run sets a lower limit on the command line.
 export SDIGW_ECO_SLEW_MARGIN = 10
 export SDIGW_ECO_CAP_MARGIN = 10
 export SDIGW_ECO_ROUTE_END_ITERATION = 20
