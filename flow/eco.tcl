@@ -68,9 +68,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# The routed database keeps no global routes, so the block is routed globally as in its own stage,
-# which leaves the detailed routes in place. Note that on the route 2 database the incremental route
-# of about 6,000 changed nets below did not end within 20 minutes, with or without this first route.
+# On a routed database global_route routes only the nets without wires, and counts the wires of the
+# others as used capacity, which sets up the router for the incremental route below. That route
+# took 30 minutes on the route 2 database for about 6,000 changed nets, and ended with congestion.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt \
     -congestion_iterations 60 -allow_congestion
 global_route -start_incremental

@@ -176,15 +176,18 @@ Hold repair took the SDI outputs against scan_clk among its first endpoints (``s
 and setup TNS fell from -14.1 to -7.3 ns, with the flow-only latch path above as the worst one.
 
 The incremental global route was the hazard. In the first attempt the session had not set the stage's layer
-adjustments, and ``global_route -end_incremental`` was still in ``mazeRouteMSMD`` after more than 20 min when it was stopped.
-With ``flow/pre_global_route.tcl`` sourced, an incremental route that started from the database's guides was
-stopped after more than 14 min. The script now routes the block globally before the edits, as the stage does.
-That route prints nothing without ``-verbose``, so its overflow was not seen. The incremental route of the 6,028 changed nets that followed it was still in ``mazeRouteMSMD`` after 25 min,
-and the run was stopped there. Detailed routing, antenna rounds, fill and the second extraction of the ECO were
-therefore not reached, and the stage has no result on any database yet. Before the stage can be trusted, the
-incremental route needs a bound: fewer congestion rounds on ``-end_incremental``, a second full global route in
-its place (about 8 min here), or fewer changed nets, since most of them come from 1,726 resized cells whose pins
-moved.
+adjustments, and ``global_route -end_incremental`` was still in ``mazeRouteMSMD`` after more than 20 min when it
+was stopped. With ``flow/pre_global_route.tcl`` sourced, a second attempt was stopped after more than 14 min. The
+script now calls ``global_route`` once before the edits. A separate session showed what that does on the routed
+database: it routed no net (``Total wirelength: 0 um``, 9 s), since every net had wires, and it counted those
+wires against the capacity (2,657,974 tracks left of 3,728,711). Moving 300 cells there and routing their nets
+incrementally took under a second. In the third attempt the incremental route of the 6,028 changed nets took
+about 30 min and ended with::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The changed nets lie where the route is densest (the SRAM pin edges and the strips), against capacity that the
+dirty route already takes. Detailed routing then started on those guides. ECO_DRT
 
 Not run
 -------
