@@ -89,12 +89,26 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
 # flow/global_route.tcl runs this stage, with flow/pre_global_route.tcl and flow/post_global_route.tcl.
+# Repair on the global routes keeps a margin on slew and capacitance for the detailed route's
+# detours. The stock SLEW_MARGIN and CAP_MARGIN would also reach the repairs of earlier stages,
+# whose hashes do not cover this section.
+export SDIGW_GRT_SLEW_MARGIN = 20
+export SDIGW_GRT_CAP_MARGIN = 20
 
 # DETAILED ROUTE
 # A route that does not converge stops at round 20, and the sign-off run lists what is left.
 # Route 2 stopped after four rounds with 23,789 violations, while its last round still removed
 # two thirds of them.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# ECO
+# flow/eco.tcl repairs what detailed routing leaves, on the routed database's own extraction,
+# and writes the database that the final stage fills. Its detailed route stops at round 20, as
+# the stage's does. On a route that is not clean every round reworks the whole block, so a trial
+# run sets a lower limit on the command line.
+export SDIGW_ECO_SLEW_MARGIN = 10
+export SDIGW_ECO_CAP_MARGIN = 10
+export SDIGW_ECO_ROUTE_END_ITERATION = 20
 
 # FINISH
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

@@ -22,3 +22,5 @@ route-3-place,detailed placement,-0.723,-86.392,0.286,,,803250
 route-3,global route,-0.035,-0.035,0.352,0,,836732
 route-3b-place,detailed placement,1.208,0.000,0.296,,,762419
 route-3b,global route,0.908,0.000,0.310,0,,784374
+repair-1-grt,global route with repair (route 2f),-3.990,-6.361,0.051,0,,912183
+route-2-rcx,detailed route (route 2 at own extraction),-4.219,-18.043,-0.435,0,23789,
