@@ -48,8 +48,30 @@ set macros [::clock_arrival::macros]
 set latency [dict create]
 set sink_of [dict create]
 set srams [dict create]
+
+# The procedure leaves out a divider flop only where the timer marks its output as a clock pin,
+# which it did for div2 and not for div4. Every register in the fan-in of a generated clock's
+# source pin is therefore left out here.
+set dividers {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
+            if {![$pin is_top_level_port]} {
+                lappend dividers [get_full_name [$pin instance]]
+            }
+        }
+    }
+}
+if {![llength $dividers]} {
+    error "no divider flop found ahead of the generated clocks"
+}
+puts "Divider flops left out: [lsort -unique $dividers]"
+
 dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
+        if {[get_full_name [$pin instance]] in $dividers} {
+            continue
+        }
         set name [get_full_name $pin]
         dict set latency $clock $name [sta::time_sta_ui [lindex [dict values $corners] 0]]
         dict set sink_of $clock [get_full_name [$pin instance]] $name
