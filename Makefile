@@ -32,8 +32,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/pins.tcl flow/post_floorplan.tcl f
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/fences.tcl flow/post_global_place.tcl flow/port_cells.tcl \
     flow/scan_stitch.tcl
 PLACE_INPUTS := $(STAMPS)/global_place.hash flow/tie_padding.tcl
-CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock_padding.tcl \
-    flow/clock_padding_plan.tcl constraints/sdigw_flow.sdc
+CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock_trunks.tcl \
+    flow/clock_padding.tcl flow/clock_padding_plan.tcl constraints/sdigw_flow.sdc
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
     flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl

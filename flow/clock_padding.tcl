@@ -8,15 +8,15 @@ exec openroad -no_init -no_splash -threads 1 -exit flow/clock_padding_plan.tcl >
 
 set plan [open $::env(SDIGW_PADDING_PLAN)]
 foreach line [split [string trim [read $plan]] \n] {
-    lassign $line clock mux cell name pin
-    set inst [[ord::get_db_block] findInst $mux]
-    set net [[[$inst findITerm $pin] getNet] getName]
+    lassign $line side pin cell name
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set net [[[$inst findITerm [file tail $pin]] getNet] getName]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    if {$pin eq "X"} {
+    if {$side eq "after"} {
         insert_buffer -net $net -buffer_cell $cell -buffer_name $name -location $location
     } else {
-        insert_buffer -net $net -load_pins [list $mux/$pin] -buffer_cell $cell -buffer_name $name \
+        insert_buffer -net $net -load_pins [list $pin] -buffer_cell $cell -buffer_name $name \
             -location $location
     }
 }

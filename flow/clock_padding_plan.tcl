@@ -2,7 +2,8 @@
 # on every video clock, counted from the clk_vid pin. Delay cells go between each scan clock mux
 # and its tree until the mean lies within 2% of its target. A video tree that is already slower
 # than 3.8 ns sets the target of all three, because the crossings between them need equal means
-# more than they need the absolute figure. Writes one line per inserted cell: clock, cell, name.
+# more than they need the absolute figure. Writes one line per inserted cell: whether it goes
+# after an output pin or ahead of an input pin, the pin, the cell and its name.
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
@@ -20,19 +21,19 @@ set muxes {
 }
 set plan [open $::env(SDIGW_PADDING_PLAN) w]
 
-# A cell goes after the mux's output X, or ahead of its scan clock input A1.
-proc pad_root {plan clock mux cell name {pin X}} {
-    set inst [[ord::get_db_block] findInst $mux]
-    set net [[$inst findITerm $pin] getNet]
+# A cell goes after an output pin, ahead of all its loads, or ahead of one input pin.
+proc pad {plan side pin cell name} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set iterm [$inst findITerm [file tail $pin]]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    if {$pin eq "X"} {
-        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -location $location
+    if {$side eq "after"} {
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell -buffer_name $name -location $location
     } else {
-        insert_buffer -net [$net getName] -load_pins [list $mux/$pin] -buffer_cell $cell \
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $cell \
             -buffer_name $name -location $location
     }
-    puts $plan [list $clock $mux $cell $name $pin]
+    puts $plan [list $side $pin $cell $name]
 }
 
 # The arrival of a clock's rising edge at a pin, midway between early and late.
@@ -42,13 +43,121 @@ proc arrival {clock pin} {
     return [sta::time_sta_ui [lindex [dict values [dict get $times $clock]] 0]]
 }
 
-# ROOT DRIVERS
-# The mux sits at its pin and the tree's first buffer near the middle of its sinks, so a strong
-# buffer at the mux drives the wire between them.
-set before {}
+set ::sink_pins {}
+
+# The clock pins below a tree driver, named as the timer names them. The database escapes the
+# brackets in a name, and the timer does not.
+proc subtree_pins {inst} {
+    set found {}
+    foreach iterm [[[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[string match *_tree_* [$load getName]] || [string match *_balance_* [$load getName]]} {
+            lappend found {*}[subtree_pins $load]
+        } else {
+            lappend found [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+
+# Each sink's latency on its active edge, as the port budgets read it, once timing is updated.
+proc sink_latency {clock pin} {
+    set vertex [lindex [[dict get $::sink_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    return [sta::time_sta_ui [lindex [dict values [dict get $times $clock]] 0]]
+}
+
+# The divider flops, in the fan-in of the divided clocks' source pins, are no sinks.
+proc sink_table {clock} {
+    set dividers {}
+    foreach generated [all_clocks] {
+        if {[get_property $generated is_generated]} {
+            foreach pin [get_fanin -to [get_property $generated sources] -flat -startpoints_only] {
+                lappend dividers $pin
+            }
+        }
+    }
+    set table {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {$pin ni $dividers} {
+            set name [get_full_name $pin]
+            dict set table $name [sta::time_sta_ui [lindex [dict values $corners] 0]]
+            dict set ::sink_pins $name $pin
+        }
+    }
+    return $table
+}
+
+# The largest cell whose delay at ss fits in the deficit, else the smallest.
+set padding_cells {
+    1.000 sky130_fd_sc_hd__clkdlybuf4s50_2
+    0.500 sky130_fd_sc_hd__clkdlybuf4s25_2
+    0.200 sky130_fd_sc_hd__clkbuf_2
+}
+proc padding_cell {deficit} {
+    set chosen [lindex $::padding_cells end]
+    foreach {delay cell} $::padding_cells {
+        if {$delay <= $deficit} {
+            return $cell
+        }
+    }
+    return $chosen
+}
+
+# BALANCING
+# A tree driver whose earliest sink lies more than the window ahead of the clock's latest sink
+# gets delay cells at its input, as long as its own latest sink stays behind the clock's. Where
+# its sinks spread too far for that, its own drivers are balanced instead. Balancing starts at
+# the mids and at the strip drivers of the SRAM clock pins.
+proc balance {plan clock inst latest window} {
+    upvar #0 table table
+    set pins [lmap pin [subtree_pins $inst] {expr {[dict exists $table $pin] ? $pin : [continue]}}]
+    set padded 0
+    for {set step 0} {$step < 6 && [llength $pins]} {incr step} {
+        set times [lmap pin $pins {dict get $table $pin}]
+        set deficit [expr {$latest - $window - [tcl::mathfunc::min {*}$times]}]
+        if {$deficit < 0.1} {
+            return $padded
+        }
+        set cell [padding_cell $deficit]
+        set delay [lindex $::padding_cells [expr {[lsearch $::padding_cells $cell] - 1}]]
+        if {$latest - [tcl::mathfunc::max {*}$times] < $delay} {
+            break
+        }
+        pad $plan before [$inst getName]/A $cell [$inst getName]_balance_$step
+        sta::worst_slack_cmd max
+        foreach pin $pins {
+            dict set table $pin [sink_latency $clock $pin]
+        }
+        incr padded
+    }
+    foreach iterm [[[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match *_tree_* [$load getName]]} {
+            incr padded [balance $plan $clock $load $latest $window]
+        }
+    }
+    return $padded
+}
+
+set window 0.40
+set block [ord::get_db_block]
 foreach {clock mux} $muxes {
-    dict set before $clock [mean_clock_arrival $clock]
-    pad_root $plan $clock $mux sky130_fd_sc_hd__clkbuf_16 ${clock}_root_driver
+    set table [sink_table $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $table]]
+    set before_skew [expr {$latest - [tcl::mathfunc::min {*}[dict values $table]]}]
+    set padded 0
+    foreach inst [$block getInsts] {
+        if {[regexp "^${clock}_tree_(mid|strip)\[0-9_\]+\$" [$inst getName]]} {
+            incr padded [balance $plan $clock $inst $latest $window]
+        }
+    }
+    set times [dict values $table]
+    puts [format "clock_padding: %-8s skew at ss %.3f ns before balancing, %.3f after, %d cells" \
+        $clock $before_skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $padded]
 }
 
 # TARGETS
@@ -62,11 +171,9 @@ foreach clock {clk_vid clk_vid2 clk_vid4} {
 }
 
 # PADDING
-# The largest cell whose delay at ss fits in the deficit, else the smallest.
-set padding_cells {
-    1.000 sky130_fd_sc_hd__clkdlybuf4s50_2
-    0.500 sky130_fd_sc_hd__clkdlybuf4s25_2
-    0.200 sky130_fd_sc_hd__clkbuf_2
+set before {}
+foreach {clock mux} $muxes {
+    dict set before $clock [mean_clock_arrival $clock]
 }
 foreach {clock mux} $muxes {
     set target [dict get $targets $clock]
@@ -76,14 +183,8 @@ foreach {clock mux} $muxes {
         if {$deficit < 0.02 * $target} {
             break
         }
-        set chosen [lindex $padding_cells end]
-        foreach {delay cell} $padding_cells {
-            if {$delay <= $deficit} {
-                set chosen $cell
-                break
-            }
-        }
-        pad_root $plan $clock $mux $chosen ${clock}_padding_$step
+        set chosen [padding_cell $deficit]
+        pad $plan after $mux/X $chosen ${clock}_padding_$step
         lappend added [string map {sky130_fd_sc_hd__ {}} $chosen]
     }
     puts [format "clock_padding: %-8s mean at ss %.3f ns before, %.3f after, target %.3f, padding %s" \
@@ -108,14 +209,8 @@ foreach {clock mux} $muxes {
         if {$deficit < 0.1} {
             break
         }
-        set chosen [lindex $padding_cells end]
-        foreach {delay cell} $padding_cells {
-            if {$delay <= $deficit} {
-                set chosen $cell
-                break
-            }
-        }
-        pad_root $plan scan_clk $mux $chosen scan_clk_${clock}_padding_$step A1
+        set chosen [padding_cell $deficit]
+        pad $plan before $mux/A1 $chosen scan_clk_${clock}_padding_$step
         lappend added [string map {sky130_fd_sc_hd__ {}} $chosen]
     }
     puts [format "clock_padding: scan_clk at the %-8s mux trails by %.3f ns before, %.3f after, padding %s" \

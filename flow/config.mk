@@ -64,12 +64,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 
-# Trees start at the four scan clock muxes. The short net from the clk_vid port buffer to the
-# divider and the clk_vid mux gets none, since the builder would delay the divider to match the
-# mux's whole subtree. Clusters of up to 30 sinks within 100 um take a level out of the clk_net tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 100 \
-    -clk_nets {clk_net_root clk_vid_root clk_vid2_root clk_vid4_root scan_clk}
+# The tree builder is left only the scan clock's net to the four muxes. flow/post_cts.tcl
+# builds the four functional trees with flow/clock_trunks.tcl.
+export CTS_ARGS = -clk_nets scan_clk
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE

@@ -1,3 +1,11 @@
+# The trees are built here rather than ahead of the tree builder, because the flow clones
+# every clock inverter once for each of its loads between the two hooks.
+source flow/clock_trunks.tcl
+detailed_placement
+
+# The new nets have no parasitics yet, and insert_buffer stops on them with EST-0104.
+estimate_parasitics -placement
+
 source flow/clock_padding.tcl
 
 # Port budgets count from the mean clock arrival at the registers, which exists only now. The
