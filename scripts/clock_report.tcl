@@ -12,6 +12,13 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_db $::env(SDIGW_ODB)
 
+# The SDC places the port budgets at the mean arrival, which it measures only on a built tree.
+set ::clock_tree_built 1
+read_sdc $root/constraints/sdigw_func.sdc
+set_propagated_clock [all_clocks]
+
+# Without a SPEF the wires are estimated after the SDC, so that clock nets take the clock layer
+# of setRC.tcl, as in the flow. Estimated first, every clock net took the signal layer's met1.
 if {[info exists ::env(SDIGW_SPEF)] && $::env(SDIGW_SPEF) ne ""} {
     if {![file readable $::env(SDIGW_SPEF)]} {
         error "SPEF $::env(SDIGW_SPEF) is missing"
@@ -23,11 +30,6 @@ if {[info exists ::env(SDIGW_SPEF)] && $::env(SDIGW_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-
-# The SDC places the port budgets at the mean arrival, which it measures only on a built tree.
-set ::clock_tree_built 1
-read_sdc $root/constraints/sdigw_func.sdc
-set_propagated_clock [all_clocks]
 
 # clk_net and the video clocks share no period. Their paths are bounded by set_max_delay, and
 # the timer's warning about the missing period would repeat on every search.
