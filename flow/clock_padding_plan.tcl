@@ -1,6 +1,6 @@
 # The MAC and the serializers expect a mean insertion delay at ss of 3.5 ns on clk_net and 3.8 ns
 # on every video clock, counted from the clk_vid pin. Delay cells go between each scan clock mux
-# and its tree until the mean lies within 2% of its target. A video tree that is already slower
+# and its tree until the mean lies within 1% of its target. A video tree that is already slower
 # than 3.8 ns sets the target of all three, because the crossings between them need equal means
 # more than they need the absolute figure. Writes one line per inserted cell: whether it goes
 # after an output pin or ahead of an input pin, the pin, the cell and its name.
@@ -143,7 +143,7 @@ proc balance {plan clock inst latest window} {
     return $padded
 }
 
-set window 0.40
+set window 0.35
 set block [ord::get_db_block]
 foreach {clock mux} $muxes {
     set table [sink_table $clock]
@@ -180,7 +180,7 @@ foreach {clock mux} $muxes {
     set added {}
     for {set step 0} {$step < 24} {incr step} {
         set deficit [expr {$target - [mean_clock_arrival $clock]}]
-        if {$deficit < 0.02 * $target} {
+        if {$deficit < 0.01 * $target} {
             break
         }
         set chosen [padding_cell $deficit]

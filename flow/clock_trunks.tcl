@@ -18,6 +18,7 @@ set ::wire_capacitance 0.000215         ;# pF/um, met3
 set ::sink_capacitance 0.0022           ;# pF, a scan flop's clock pin
 set ::macro_capacitance 0.0069          ;# pF, an SRAM clock pin
 set ::leaf_reach 200.0                  ;# um, from an SRAM clock pin to a leaf of its clock
+set ::pin_buffer sky130_fd_sc_hd__clkbuf_8
 set ::input_capacitance {
     sky130_fd_sc_hd__clkbuf_16 0.0075 sky130_fd_sc_hd__clkinv_8 0.0204 sky130_fd_sc_hd__clkinv_16 0.0383
 }
@@ -179,12 +180,15 @@ proc build_tree {root_name prefix} {
     puts "clock_trunks: $root_name $sinks sinks, $level levels, $drivers drivers"
 
     # SRAM CLOCK PINS
-    # An SRAM clock pin joins the nearest leaf within reach, so it sees the arrival of the
-    # registers beside it. The others lie along a read strip with no register of their clock
-    # nearby. They are grouped by strip, and each group gets a clock buffer at the end of the
-    # macro rows nearest the mux, fed by a second root buffer beside the mux. The padding then
-    # brings these pins in line with the registers.
+    # Every SRAM clock pin gets a clock buffer of its own at the pin, so that its slew does not
+    # depend on a leaf's wire out to the macro edge. A pin buffer within reach of a leaf
+    # is fed by that leaf's mid, so it sees the arrival of the registers beside it. The others
+    # lie along a read strip with no register of their clock nearby. They are grouped by strip,
+    # and each group gets a clock buffer at the end of the macro rows nearest the mux, fed by a
+    # second root buffer beside the mux. The padding then brings these pins in line with the
+    # registers.
     set remote {}
+    set index 0
     foreach iterm $macro_pins {
         lassign [$iterm getAvgXY] found x y
         set x [expr {$x / double($dbu)}]
@@ -199,26 +203,34 @@ proc build_tree {root_name prefix} {
             }
         }
         if {$nearest ne ""} {
-            $iterm connect [[$nearest findITerm X] getNet]
+            add_driver $::pin_buffer ${prefix}_pin$index A X $x $y [[$nearest findITerm A] getNet] [list $iterm]
+            incr drivers
         } else {
             dict lappend remote [expr {round($y)}] [list $x $y $iterm]
         }
+        incr index
     }
     if {[dict size $remote]} {
         lassign $mux_item mux_x mux_y
         set branch [add_driver sky130_fd_sc_hd__clkbuf_16 ${prefix}_macro_root A X $mux_x $mux_y $root {}]
         set branch_net [[$branch findITerm X] getNet]
-        set index 0
         set rows_west [tcl::mathfunc::min {*}[lmap box $::macro_boxes {lindex $box 0}]]
         set rows_east [tcl::mathfunc::max {*}[lmap box $::macro_boxes {lindex $box 2}]]
         set end_x [expr {abs($mux_x - $rows_east) < abs($mux_x - $rows_west) ? $rows_east : $rows_west}]
+        set strip 0
         dict for {row pins} $remote {
-            add_driver sky130_fd_sc_hd__clkbuf_16 ${prefix}_strip$index A X $end_x $row $branch_net \
-                [lmap pin $pins {lindex $pin 2}]
-            incr index
+            set buffer [add_driver sky130_fd_sc_hd__clkbuf_16 ${prefix}_strip$strip A X $end_x $row $branch_net {}]
+            foreach pin $pins {
+                lassign $pin x y iterm
+                add_driver $::pin_buffer ${prefix}_pin$index A X $x $y [[$buffer findITerm X] getNet] \
+                    [list $iterm]
+                incr index
+            }
+            incr drivers [expr {[llength $pins] + 1}]
+            incr strip
         }
-        incr drivers [expr {$index + 1}]
-        puts "clock_trunks: $root_name [llength $macro_pins] SRAM clock pins, [dict size $remote] strips"
+        incr drivers
+        puts "clock_trunks: $root_name [llength $macro_pins] SRAM clock pins, $strip strips"
     }
     return $drivers
 }
