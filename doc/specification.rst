@@ -932,23 +932,139 @@ across the middle row.
 Clock trees
 -----------
 
-Each functional clock has its tree built from its scan clock mux. The muxes sit at their clock pins: the clk_net
+Each functional clock has its own tree from its scan clock mux. The muxes sit at their clock pins: the clk_net
 mux on the west edge, and on the east edge the clk_vid port buffer, the divider with the logic ahead of its D pins,
-both divided clock buffers and the three video muxes. The port then drives a short wire, and a ``clkbuf_16`` at
-each mux drives the wire to the first buffer of its tree. The tree builder works only on the four mux outputs and
-``scan_clk``, because on the net from the clk_vid port buffer it would delay the divider by the whole clk_vid
-subtree to match it against the mux. On clk_net and clk_vid4 it builds one subtree for the SRAM clock pins and one
-for the registers and balances the two.
+both divided clock buffers and the three video muxes. The flow's tree builder is given only ``scan_clk``, whose net
+reaches the four muxes. The four functional trees are built by ``flow/clock_trunks.tcl`` once the tree builder has
+run, because the flow clones every clock inverter once for each of its loads before the builder starts.
 
-The mean insertion delay at ss is counted from the clock edge at the port's driver, through the port net, and
-for clk_vid2 and clk_vid4 through the divider. It is measured at ss alone, because with the slow and the fast
-corner loaded together the divided clocks' latency mixes the two. Delay cells are then added between each mux and
-its tree until the mean reaches its target, 3.5 ns on clk_net and 3.8 ns on the video clocks. A tree that is
-already slower cannot be padded down. Where one video tree is slower than 3.8 ns, its mean becomes the target of
-all three, because hold at ff across the video crossings depends on the three means being equal.
+The script collects the register clock pins on each mux output and builds the tree from the leaves up. At each
+level the loads are split in halves along the longer side of their bounding box until every group fits the load
+of its driver, and the driver is placed at the centroid of its group. The loads are estimated from the pin
+capacitances and a Steiner length with the clock wire capacitance of met3. The levels stop where one root driver
+beside the mux can reach what is left. Leaves are clock buffers, kept light for the clock-pin slew at tt. The
+levels above them are inverters, because an inverter has one stage and its delay at ss is well below a clock
+buffer's at the same load. The root driver is an inverter where the levels below it invert an odd number of
+times, and a clock buffer otherwise.
+
+.. list-table:: Tree levels
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Largest group
+     - clk_net
+     - clk_vid
+     - clk_vid2
+     - clk_vid4
+   * - leaf
+     - ``clkbuf_16``
+     - 32 loads, 0.10 pF
+     - 697
+     - 28
+     - 32
+     - 40
+   * - mid
+     - ``clkinv_8``
+     - 24 loads, 0.28 pF
+     - 63
+     - 4
+     - 2
+     - 6
+   * - trunk
+     - ``clkinv_16``
+     - 16 loads, 0.60 pF
+     - 8, then 2
+     -
+     -
+     - 1
+   * - root
+     - ``clkinv_16`` up to 0.65 pF, ``clkbuf_16`` up to 0.45 pF
+     -
+     - inverter
+     - inverter
+     - inverter
+     - buffer
+
+On clk_net the root inverter at the west pin drives a trunk of about 1.6 mm to two trunk inverters, near
+x = 0.46 and 1.63 mm in the central region, and each of them feeds four trunk inverters over up to 1.3 mm. The
+trunks have no non-default rule. A 1.6 mm trunk of met3 has about 250 ohm and 0.34 pF, so its own delay is about
+0.04 ns against 0.5 to 0.8 ns for the inverter that drives it. A wider wire would lower the resistance and add
+capacitance that the inverter must charge.
+
+Every SRAM clock pin is taken off its net before the tree is built, and gets a ``clkbuf_8`` of its own at the
+pin, so that its slew does not depend on a leaf's wire out to the macro edge. A pin buffer within 200 um of
+a leaf of its clock is fed by that leaf's mid, so it sees the arrival of the registers beside it. Every ``clk0``
+and the ``clk1`` pins of banks 6, 8 and 9 are fed so. The other seven ``clk1`` pins lie along the read strips, far
+from any clk_vid4 register. They are grouped by strip, and each group is fed by a ``clkbuf_16`` at the east end of
+the macro rows, which a second ``clkbuf_16`` beside the clk_vid4 mux drives.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The insertion delay is counted from the clock edge at the port's driver, through the port net, and for clk_vid2
+and clk_vid4 through the divider. Stage delays at ss, with parasitics estimated from placement:
+
+.. list-table:: Insertion at ss before padding (ns)
+   :header-rows: 1
+
+   * - Stage
+     - clk_net
+     - clk_vid
+     - clk_vid4
+   * - port net, port buffer
+     - 0.06
+     - 0.29
+     - 0.27
+   * - divider flop, repair buffer, clock buffer wrapper
+     -
+     -
+     - 1.04
+   * - scan clock mux
+     - 0.55
+     - 0.55
+     - 0.36 to 0.53
+   * - root driver
+     - 0.52 to 0.62
+     - 0.63
+     - 0.36
+   * - trunk inverters
+     - 1.3 to 1.6
+     -
+     - 0.56
+   * - mid and leaf
+     - 0.8 to 1.0
+     - 0.93
+     - 0.86
+   * - sum
+     - 3.2 to 3.8
+     - 2.4
+     - 3.45 to 3.6
+
+The farthest clk_net sinks thus arrive about 0.3 ns after the target mean of 3.5 ns and the nearest about
+0.3 ns before it, so the tree is balanced upward from its early side and needs little padding at the root.
+clk_vid4 reaches 3.7 ns on its own, while clk_vid needs about 1.7 ns of padding and clk_vid2 about 0.7 ns.
+
+Balancing and padding
+~~~~~~~~~~~~~~~~~~~~~
+
+The trees are balanced and padded in a session at ss alone, because with the slow and the fast corner loaded
+together the divided clocks' latency mixes the two. The flow then inserts the same cells in the same order.
+
+- Each mid driver and each strip buffer whose earliest sink lies more than 0.35 ns ahead of the clock's latest
+  sink gets delay cells at its input (``clkbuf_2``, ``clkdlybuf4s25_2`` or ``clkdlybuf4s50_2``), as long as its
+  own latest sink stays behind the clock's. Where its sinks spread too far for that, its leaves are padded
+  instead.
+- Delay cells then go between each mux and its root driver until the mean lies within 1% of its target, 3.5 ns
+  on clk_net and 3.8 ns on the video clocks. A tree that is already slower cannot be padded down. Where one video
+  tree is slower than 3.8 ns, its mean becomes the target of all three, because hold at ff across the video
+  crossings depends on the three means being equal.
+- Delay cells ahead of each mux's scan input make ``scan_clk`` trail each functional clock at the mux output by
+  the same time, so that hold between the trees holds in shift mode.
 
 ``scripts/clock_report.tcl`` reports, one corner a session, the mean, spread and skew of each clock, the port
-registers' offset from the mean and the skew between video clocks at every crossing flop pair.
+registers' offset from the mean and the skew between video clocks at every crossing flop pair. The divider flops
+drive the divided clocks and are no sinks of a tree, so it leaves them out.
 ``scripts/video_pairs.tcl`` reports the worst setup and hold slack for every ordered pair of video clocks at ss
 and ff. ``make signoff`` runs both on the routed database with the parasitics that sign-off extracted.
 
