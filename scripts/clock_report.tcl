@@ -12,6 +12,13 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_db $::env(SDIGW_ODB)
 
+# The SDC places the port budgets at the mean arrival, which it measures only on a built tree.
+set ::clock_tree_built 1
+read_sdc $root/constraints/sdigw_func.sdc
+set_propagated_clock [all_clocks]
+
+# Without a SPEF the wires are estimated after the SDC, so that clock nets take the clock layer
+# of setRC.tcl, as in the flow. Estimated first, every clock net took the signal layer's met1.
 if {[info exists ::env(SDIGW_SPEF)] && $::env(SDIGW_SPEF) ne ""} {
     if {![file readable $::env(SDIGW_SPEF)]} {
         error "SPEF $::env(SDIGW_SPEF) is missing"
@@ -23,11 +30,6 @@ if {[info exists ::env(SDIGW_SPEF)] && $::env(SDIGW_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-
-# The SDC places the port budgets at the mean arrival, which it measures only on a built tree.
-set ::clock_tree_built 1
-read_sdc $root/constraints/sdigw_func.sdc
-set_propagated_clock [all_clocks]
 
 # clk_net and the video clocks share no period. Their paths are bounded by set_max_delay, and
 # the timer's warning about the missing period would repeat on every search.
@@ -48,8 +50,30 @@ set macros [::clock_arrival::macros]
 set latency [dict create]
 set sink_of [dict create]
 set srams [dict create]
+
+# The procedure leaves out a divider flop only where the timer marks its output as a clock pin,
+# which it did for div2 and not for div4. Every register in the fan-in of a generated clock's
+# source pin is therefore left out here.
+set dividers {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
+            if {![$pin is_top_level_port]} {
+                lappend dividers [get_full_name [$pin instance]]
+            }
+        }
+    }
+}
+if {![llength $dividers]} {
+    error "no divider flop found ahead of the generated clocks"
+}
+puts "Divider flops left out: [lsort -unique $dividers]"
+
 dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
+        if {[get_full_name [$pin instance]] in $dividers} {
+            continue
+        }
         set name [get_full_name $pin]
         dict set latency $clock $name [sta::time_sta_ui [lindex [dict values $corners] 0]]
         dict set sink_of $clock [get_full_name [$pin instance]] $name
