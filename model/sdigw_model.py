@@ -1,3 +1,4 @@
+import bisect
 from dataclasses import dataclass, field
 
 import packets
@@ -12,6 +13,7 @@ LINE_CYCLES = 550
 FRAME_LINES = 1125
 LINE_STEPS = 275
 FRAME_STEPS = FRAME_LINES * LINE_STEPS
+FRAME_CYCLES = FRAME_LINES * LINE_CYCLES
 FIRST_ACTIVE_LINE = 42
 SEND_LAST = 40 * LINE_CYCLES + 419         # last raster index of a frame-start message that is not late
 CATCH_UP_SHOWN = (10, 12)                  # clk_vid4 edges from the net side's caught-up flag to rows shown
@@ -247,6 +249,7 @@ class Segment:
     after_reset: bool = True
     end_cycle: int = None
     black_until: tuple = None
+    stands: bool = False
 
     @property
     def start_index(self):
@@ -291,6 +294,9 @@ def opening_step(line, row):
     return LINE_STEPS * (40 + (line - 1) // 2) + row + 213
 
 
+NEVER = 1 << 61
+
+
 @dataclass
 class Pass:
     """One sweep of the clearing pointer, from a frame-start message to the next message or a reset. The
@@ -307,6 +313,7 @@ class Pass:
     passed_rows: set = field(default_factory=set)
     step: int = FIRST_OPENING_STEP
     caught_up: int = None
+    earliest_end: int = None
 
     def _extend(self):
         for line, row in opening_rows(self.step):
@@ -363,6 +370,8 @@ class Pass:
         while True:
             line, _row, _lo, _hi = self.clear_at(index)
             step = self.step_of[index]
+            if step >= FRAME_STEPS:
+                return NEVER
             if 0 <= line < UHD_LINES and self.segment.step_time(step) + CLEAR_CYCLES[0] * NET_PS > time:
                 break
             time += NET_PS
@@ -605,14 +614,14 @@ class Model:
         genlock = self.genlock_at(time)
         line = (genlock >> 16) & 0x7FF
         raster_cycle = genlock & 0x7FF
-        if not 1 <= line <= 41 or raster_cycle >= LINE_CYCLES:
-            raise ModelError("genlock position outside vertical blanking")
+        if not 1 <= line <= FRAME_LINES or raster_cycle >= LINE_CYCLES:
+            raise ModelError("genlock position outside the raster")
         target = (line - 1) * LINE_CYCLES + raster_cycle
         previous = self.current
         moved = True
         if previous is not None:
             elapsed = cycle - previous.sync_cycle
-            position = previous.start_index + elapsed // 4
+            position = (previous.start_index + elapsed // 4) % FRAME_CYCLES
             if elapsed % 4 == 0 and position == target:
                 moved = False
             elif elapsed % 4 != 0 and target in (position, position + 1):
@@ -647,7 +656,10 @@ class Model:
                     taken = False
                     continue
                 if not self._request_up(assert_time):
+                    # Acknowledged after the release and never taken, so no slot is cleared or written. A
+                    # message that was not late leaves the frame shown, and it plays its slots as they stand.
                     self.held_requests.add(assert_time)
+                    segment.stands = not late
                     return
                 lo = release_time + NET_RELEASE_PS[0]
                 hi = release_time + NET_RELEASE_PS[1] + 2 * FRAME_MESSAGE_PS
@@ -663,6 +675,10 @@ class Model:
             self.relock_takes.append(lo + SETTLE_CYCLES * NET_PS)
         self._end_passes(lo, hi, lo)
         self.passes.append(Pass(lo, hi, segment))
+        # The position turns invalid when the raster wraps to line 1 without a sync, after the synchronizer and
+        # the copy's update.
+        wrap = segment.step_time(FRAME_STEPS)
+        self.passes[-1].end_lo, self.passes[-1].end_hi = wrap, wrap + 8 * NET_PS
         # After a message that leaves after line 41, cycle 419 the frame plays black until the net side's pointer
         # has caught up and the reader has moved on by G steps. Before the message leaves the frame is black too.
         if late:
@@ -950,7 +966,8 @@ class Model:
                 head_lo = max(head_lo, done[-1][0] + NET_PS)
                 head_hi = max(head_hi, done[-1][1] + NET_PS)
             for one in self.passes:
-                end = one.catch_up_end()
+                # a catch-up that the wrap cuts short ends with the position
+                end = min(one.catch_up_end(), one.end_hi)
                 if head_hi < one.lo or head_lo > end:
                     continue
                 if head_lo >= one.hi:
@@ -1043,7 +1060,7 @@ class Model:
             while True:
                 line, row, lo, hi = one.clear_at(index)
                 index += 1
-                if lo >= one.end_hi or lo >= self.end_time:
+                if lo >= one.end_hi or lo >= self.end_time or one.step_of[index - 1] >= FRAME_STEPS:
                     break
                 if not 0 <= line < UHD_LINES:
                     continue
@@ -1066,6 +1083,8 @@ class Model:
         events.sort(key=lambda item: (item[0], item[1]))
         state = {}
         self.history = {slot: [] for slot in range(SLOTS)}
+        self.barriers = {slot: ([], []) for slot in range(SLOTS)}
+        self._settled = {}
         for lo, _order, kind, slot, owner, hi, detail in events:
             if kind == "forget":
                 for key in state:
@@ -1077,7 +1096,9 @@ class Model:
                     sure = detail and current["sure"] and current["written"] is False
                     self.count("row_lost", lo, hi, sure)
                 state[slot] = dict(opened=True, written=False, owner=owner, sure=detail)
+                self._add_barrier(slot, lo)
                 self.history[slot].append(("clear", lo, hi, detail, owner))
+                self._settled[slot] = max(self._settled.get(slot, 0), hi)
             else:
                 if current["owner"] == owner:
                     if detail["certain"]:
@@ -1085,15 +1106,29 @@ class Model:
                     elif current["written"] is False:
                         current["written"] = "maybe"
                 self.history[slot].append(("write", lo, hi, detail, owner))
+                self._settled[slot] = max(self._settled.get(slot, 0), hi)
 
-    def _row_content(self, one, line, row, read_lo, read_hi):
+    def _add_barrier(self, slot, lo):
+        """Marks a clear that starts after every earlier event of its slot has ended. A read after it depends on
+        nothing before it, so _row_content can start there."""
+        history = self.history[slot]
+        settled = self._settled.get(slot, 0)
+        if not history or lo >= settled:
+            self.barriers[slot][0].append(lo)
+            self.barriers[slot][1].append(len(history))
+
+    def _row_content(self, parity, line, row, read_lo, read_hi):
         """Row bytes at a read, or None when the model cannot tell. The slot is kept in bank order, because
         a row of an odd line holds its halves swapped and a stale row may come from a line of the other
         parity."""
         content = None
         settled = 0
         cleared_by = None
-        for kind, lo, hi, detail, owner in self.history[slot_of(one.segment.parity, line, row)]:
+        slot = slot_of(parity, line, row)
+        starts, indices = self.barriers[slot]
+        found = bisect.bisect_left(starts, read_lo) - 1
+        first = indices[found] if found >= 0 else 0
+        for kind, lo, hi, detail, owner in self.history[slot][first:]:
             if lo >= read_hi:
                 break
             if hi > read_lo:
@@ -1129,8 +1164,10 @@ class Model:
             if one.segment is segment and one.hi <= read_lo:
                 chosen = one
         if chosen is None:
+            if segment.stands:
+                return self._row_content(segment.parity, line, row, read_lo, read_hi)
             return None
-        return self._row_content(chosen, line, row, read_lo, read_hi)
+        return self._row_content(chosen.segment.parity, line, row, read_lo, read_hi)
 
     # RESULTS
 
@@ -1240,14 +1277,17 @@ class Model:
                         words[link][1926] = None
                         words[link][1927] = None
             line = segment.line + offset
-            if line > FRAME_LINES:
-                raise ModelError("run passes the end of the frame")
+            if line > 2 * FRAME_LINES:
+                raise ModelError("run passes the end of the frame after the wrap")
             for link, line_words in enumerate(self._line_words(segment, line)):
                 words[link] += line_words
         return [link[first:first + count] for link in words]
 
     def _line_words(self, segment, line):
-        """2200 words of each link for one raster line as the segment plays it."""
+        """2200 words of each link for one raster line as the segment plays it. Lines past the frame's end are
+        those of a frame entered by wrapping, which plays black."""
+        if line > FRAME_LINES:
+            return [framed_line(line - FRAME_LINES, None)] * 4
         if FIRST_ACTIVE_LINE <= line <= LAST_ACTIVE_LINE:
             pair = line - FIRST_ACTIVE_LINE
             even = [self._played_row(segment, 2 * pair, row) for row in range(packets.ROWS_PER_LINE)]
