@@ -72,6 +72,7 @@ class Run:
         self.media_time = FIRST_MEDIA_TIME
         self.notes = []
         self.expected = []
+        self.missing_sync = None
 
     def expect(self, address, value, rule, tag=None):
         """Fixes the value of a register read, the last one of address or the one in the reply with tag, where
@@ -310,10 +311,18 @@ CATCH_UP_MARGIN = 100 * sm.NET_PS
 
 def earliest_catch_up_end(one):
     """The end of the catch-up after a message taken at its earliest, as Pass.catch_up_end gives the latest."""
+    if one.earliest_end is None:
+        one.earliest_end = find_earliest_catch_up_end(one)
+    return one.earliest_end
+
+
+def find_earliest_catch_up_end(one):
     time = one.lo + sm.SETTLE_CYCLES * sm.NET_PS
     index = 0
     while True:
         line, _row, _lo, _hi = one.clear_at(index)
+        if one.step_of[index] >= sm.FRAME_STEPS:
+            return sm.NEVER
         due = one.segment.step_time(one.step_of[index]) + sm.CLEAR_CYCLES[0] * sm.NET_PS
         if 0 <= line < sm.UHD_LINES and due > time:
             return time
@@ -414,6 +423,8 @@ def evaluate(run):
             run.notes.append("read of 0x%04x expects %d (%s), the reference model gives %s"
                              % (address, value, rule, ", ".join(str(v) for v in replies[index][word])))
         replies[index][word] = [value]
+    if run.missing_sync:
+        check_missing_sync(run, base_model, replies)
     return base_model, replies, segments
 
 
@@ -500,7 +511,7 @@ def write_case(run):
                 if mask != 15:
                     unknown += 1
                 key = (mask,) + tuple(v if v is not None else 0 for v in values)
-                if entries and entries[-1][1:] == key:
+                if entries and tuple(entries[-1][1:]) == key:
                     entries[-1][0] += 1
                 else:
                     entries.append([1] + list(key))
@@ -861,7 +872,8 @@ GENLOCK_PROBES = [(6, 120, 130, "upper"), (7, 10, 20, "lower"), (8, 60, 70, "low
 
 def run_genlock():
     run = Run("genlock", "back-to-back GENLOCK writes and the re-lock they cause in active video with the stream "
-              "on schedule, then a net reset that may leave a frame-start request up, with a re-lock during it")
+              "on schedule, then a net reset that may leave a frame-start request up, with a re-lock during it, "
+              "a frame whose sync is missing, and a re-lock during a net reset whose message is not late")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     last = 0
@@ -874,8 +886,9 @@ def run_genlock():
     cycle = run.config(cycle, [write(0x0020, genlock_value(41, 60)), read(0x0020)], 0x0401)
 
     # The re-lock comes while no window opens, so that the first pass ends on a known set of opened rows. The
-    # rows that it opened and that never arrived are lost when the second pass clears their slots, and
-    # COUNT_ROW_LOST is read once the second pass has been round the ring.
+    # re-lock starts a new run of lost-row counting, so the rows that the first pass opened and that never
+    # arrived are not counted when the second pass clears their slots, and COUNT_ROW_LOST, read once the second
+    # pass has been round the ring, stays 0.
     sync_cycle = vid_cycle_at(timeline.step_time(quiet_step(timeline, cycle + 400)))
     run.media_time += FRAME_TICKS
     run.sync(sync_cycle, run.media_time)
@@ -909,8 +922,124 @@ def run_genlock():
     if min(item["start"] for item in tests) < caught_up + 20:
         raise sm.ModelError("edge tests before the catch-up ends at cycle %d" % caught_up)
     last = send_edge_tests(run, tests, run.media_time)
-    finish(run, quiet_cycle(fourth, last + 100), skip=(0x0238,))
+    after = missing_sync(run, quiet_cycle(fourth, last + 100), genlock_value(41, 60), 17)
+    finish(run, held_message(run, after, 20), skip=(0x0238,))
     return run
+
+
+MISSING_SYNC_LINES = 8
+MISSING_SYNC_COUNTERS = (0x0230, 7)
+MISSING_SYNC_CLEARED = (0x0230, 0x0234, 0x0238, 0x0244, 0x0248)
+MISSING_SYNC_LAST_LINES = range(sm.UHD_LINES - 4, sm.UHD_LINES)
+MISSING_SYNC_MARGIN_LINES = 20
+
+
+def missing_sync(run, cycle, genlock, seed):
+    """A frame whose sync is missing, entered by wrapping from a frame that plays. A whole frame from a load in
+    line 41 takes 33 ms, so a late re-lock puts the raster far into the frame instead, in the last line whose
+    catch-up still ends MISSING_SYNC_MARGIN_LINES before the last UHD lines are sent. Those lines fill the slots
+    that the wrapped frame reads first, so a frame played from its slots would show them. A sync then re-locks
+    to genlock and the frame after it plays the stream. Returns the first free clk_net cycle."""
+    load_line = 0
+    for line in range(sm.FIRST_ACTIVE_LINE, sm.FRAME_LINES):
+        behind = sm.LINE_STEPS * (line - 1) - sm.FIRST_OPENING_STEP
+        catch_up = 2.2 * behind * sm.NET_PS
+        margin = (1115 - MISSING_SYNC_MARGIN_LINES - line) * sm.LINE_CYCLES * sm.VID4_PS
+        if catch_up < margin:
+            load_line = line
+    cycle = run.config(cycle, [write(0x0020, genlock_value(load_line, 0)), read(0x0020)], 0x0480)
+    sync_cycle = vid_cycle_at(sm.net_time(cycle + 400))
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    last_frame = Timeline(run, sync_cycle, load_line, 0)
+    run.config(net_cycle_at(last_frame.load) + 200, [write(0x0020, genlock), read(0x0020)], 0x0481)
+    probe = sm.Model()
+    feed(probe, run)
+    caught_up = net_cycle_at(probe.passes[-1].catch_up_end())
+    last = 0
+    for line in MISSING_SYNC_LAST_LINES:
+        first = last_frame.net_cycle(arrival_step(line, 0)) - 4
+        if first < caught_up + MISSING_SYNC_MARGIN_LINES * 2000:
+            raise sm.ModelError("line %d arrives before the catch-up ends at cycle %d" % (line, caught_up))
+        last = send_line(run, last_frame, line, seed, run.media_time)
+
+    # Counters are cleared and read between the last clear of the frame and the wrap, and read again once the
+    # rows of the black frame are judged. GENLOCK went back above, so that the raster passes the genlock
+    # position of the wrapped frame without a sync.
+    wrap = net_cycle_at(last_frame.step_time(sm.FRAME_STEPS))
+    before = max(last + 200, last_frame.net_cycle(sm.read_step(sm.UHD_LINES - 1, 239) + 8))
+    clears = [write(address, 0) for address in MISSING_SYNC_CLEARED]
+    end = run.config(before, clears + [read(*MISSING_SYNC_COUNTERS)], 0x0482)
+    if end + 300 > wrap:
+        raise sm.ModelError("counters read too close to the wrap")
+    wrapped = Timeline(run, sync_cycle, load_line, 0)
+    wrapped.start_index -= sm.FRAME_CYCLES
+    run.media_time += FRAME_TICKS
+    for line in range(MISSING_SYNC_LINES):
+        last = send_line(run, wrapped, line, seed + 1, run.media_time)
+    cycle = run.config(last + 100, [read(*MISSING_SYNC_COUNTERS)], 0x0483)
+    cycle = run.config(cycle + 100, [read(0x0014)], 0x0484)
+
+    sync_cycle = vid_cycle_at(sm.net_time(max(cycle + 200, wrapped.net_cycle(
+        sm.read_step(MISSING_SYNC_LINES - 1, 239) + 8))))
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    run.missing_sync = (0x0482, 0x0483, MISSING_SYNC_LINES * packets.ROWS_PER_LINE)
+    return Timeline(run, sync_cycle, genlock >> 16, genlock & 0x7FF)
+
+
+HELD_GENLOCK = (40, 450)
+HELD_PACKETS = 5
+HELD_RESET_CYCLES = 3000
+
+
+def held_message(run, timeline, seed):
+    """The frame of timeline plays UHD lines 0 to 2 and the first HELD_PACKETS packets of line 3. A net reset
+    then follows them, and a sync during it re-locks to a genlock position in line 40 after cycle
+    419. That message is not late, and the net side acknowledges it after the release without taking it, so the
+    frame is shown and plays its slots as they stand. Its first active line reads the rows of line 3 that were
+    written and not yet read. The packets after them are not sent. Returns the first free clk_net cycle."""
+    run.config(net_cycle_at(timeline.load) + 200, [write(0x0020, genlock_value(*HELD_GENLOCK)), read(0x0020)],
+               0x0490)
+    last = 0
+    for line in range(3):
+        last = send_line(run, timeline, line, seed, run.media_time)
+    for offset, count in line_chunks()[:HELD_PACKETS]:
+        start = timeline.net_cycle(arrival_step(3, offset // 16)) - 4
+        data = line_bytes(seed, 3, offset, count)
+        frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(3, offset, len(data))], data)
+        last = run.packet(start, frame)
+    reset_at = last + 50
+    sync_cycle = vid_cycle_at(sm.net_time(reset_at + 100))
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    held = Timeline(run, sync_cycle, *HELD_GENLOCK)
+    release = net_cycle_at(held.load) + HELD_RESET_CYCLES
+    if release <= held.net_cycle(sm.read_step(0, 0)):
+        raise sm.ModelError("net reset released before the first active line")
+    run.net_reset(reset_at, release - reset_at)
+    return release + 100
+
+
+def check_missing_sync(run, model, replies):
+    """The counters around a missing sync, as the reference model gives them, must follow its rule: frames and
+    re-locks only for syncs that came, no lost rows, and every row sent for the black frame early."""
+    before_tag, after_tag, rows = run.missing_sync
+    names = ["row_late", "row_early", "row_lost", "config", "ready_violation", "frames", "relock"]
+    values = {}
+    for tag in (before_tag, after_tag):
+        index, word = reply_word(model, MISSING_SYNC_COUNTERS[0], tag)
+        values[tag] = {name: replies[index][word + offset] for offset, name in enumerate(names)}
+    before, after = values[before_tag], values[after_tag]
+    for name in ("frames", "relock", "row_lost", "row_late"):
+        if before[name] != [0] or after[name] != [0]:
+            raise sm.ModelError("%s: %s is %s before the missing sync and %s after it"
+                                % (run.name, name, before[name], after[name]))
+    if before["row_early"] != [0] or after["row_early"] != [rows]:
+        raise sm.ModelError("%s: COUNT_ROW_EARLY goes from %s to %s, not up by %d"
+                            % (run.name, before["row_early"], after["row_early"], rows))
+    run.notes.append("missing sync: COUNT_FRAMES, COUNT_RELOCK, COUNT_ROW_LOST and COUNT_ROW_LATE stay 0 from "
+                     "their clear before the wrap, and COUNT_ROW_EARLY rises by %d" % rows)
 
 
 LATE_START_PROBES = [(6, 20, 25, "lower"), (6, 120, 130, "upper"), (7, 10, 20, "lower")]
