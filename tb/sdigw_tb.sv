@@ -11,6 +11,7 @@ module sdigw_tb;
   localparam logic [19:0] BLACK_WORD = 20'h10200;
   localparam int FIRST_ACTIVE_LINE = 42;
   localparam int LAST_ACTIVE_LINE = 1121;
+  localparam int FRAME_LINES = 1125;
   localparam int ACTIVE_SAMPLES = 1920;
   localparam int PRE_ROLL = 3;          // clk_vid cycles before cycle 0, with the video reset released
 
@@ -421,13 +422,24 @@ module sdigw_tb;
   int reply_index = 0;
   int reply_word = 0;
   int reply_base = 0;
+  logic [31:0] st_held = '0;
 
-  task automatic status_step();
+  // Between words st_data keeps the last word sent. A net reset may change it, so it is taken afresh there.
+  task automatic status_step(longint cycle);
     logic [31:0] allowed [4];
     int size;
     int position;
-    if (st_valid !== 1'b1)
+    if (in_reset(net_resets, cycle) || (cycle >= 1 && in_reset(net_resets, cycle - 1))) begin
+      st_held = st_data;
       return;
+    end
+    if (st_valid !== 1'b1) begin
+      if (st_data !== st_held)
+        fail($sformatf("st_data changes to %08h between words, the last word sent was %08h", st_data, st_held));
+      st_held = st_data;
+      return;
+    end
+    st_held = st_data;
     if (reply_index >= reply_sizes.size()) begin
       fail($sformatf("status word %08h with no reply expected", st_data));
       return;
@@ -541,7 +553,7 @@ module sdigw_tb;
         fail($sformatf("segment %0d word %0d link %0d is %05h, expected %05h", segment.index,
                        cycle - compare_start, link + 1, word[link], expected.word[link]));
     position = longint'(segment.cycle) * 4 + (cycle - compare_start);
-    line = segment.line + int'(position / 2200);
+    line = (segment.line - 1 + int'(position / 2200)) % FRAME_LINES + 1;
     sample = int'(position % 2200);
     check_active(cycle, line, sample, word);
     if (segment.measure_last > 0 && sample < 1920 && line >= segment.measure_first
@@ -673,7 +685,7 @@ module sdigw_tb;
   // Outputs are sampled before the stimulus of the same falling edge is driven.
   initial forever begin
     @(negedge clk_net);
-    status_step();
+    status_step(net_edge);
     net_step(net_edge + 1);
   end
 
