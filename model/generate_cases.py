@@ -931,7 +931,9 @@ MISSING_SYNC_LINES = 8
 MISSING_SYNC_COUNTERS = (0x0230, 7)
 MISSING_SYNC_CLEARED = (0x0230, 0x0234, 0x0238, 0x0244, 0x0248)
 MISSING_SYNC_LAST_LINES = range(sm.UHD_LINES - 4, sm.UHD_LINES)
-MISSING_SYNC_MARGIN_LINES = 20
+MISSING_SYNC_MARGIN_LINES = 24
+CATCH_UP_CYCLES_PER_STEP = 2.2
+LINE_NET_CYCLES = sm.LINE_CYCLES * sm.VID4_PS // sm.NET_PS
 
 
 def missing_sync(run, cycle, genlock, seed):
@@ -939,13 +941,12 @@ def missing_sync(run, cycle, genlock, seed):
     line 41 takes 33 ms, so a late re-lock puts the raster far into the frame instead, in the last line whose
     catch-up still ends MISSING_SYNC_MARGIN_LINES before the last UHD lines are sent. Those lines fill the slots
     that the wrapped frame reads first, so a frame played from its slots would show them. A sync then re-locks
-    to genlock and the frame after it plays the stream. Returns the first free clk_net cycle."""
+    to genlock. Returns the timeline of the frame after it."""
+    arrival_line = arrival_step(MISSING_SYNC_LAST_LINES[0], 0) // sm.LINE_STEPS + 1
     load_line = 0
     for line in range(sm.FIRST_ACTIVE_LINE, sm.FRAME_LINES):
         behind = sm.LINE_STEPS * (line - 1) - sm.FIRST_OPENING_STEP
-        catch_up = 2.2 * behind * sm.NET_PS
-        margin = (1115 - MISSING_SYNC_MARGIN_LINES - line) * sm.LINE_CYCLES * sm.VID4_PS
-        if catch_up < margin:
+        if CATCH_UP_CYCLES_PER_STEP * behind < (arrival_line - MISSING_SYNC_MARGIN_LINES - line) * LINE_NET_CYCLES:
             load_line = line
     cycle = run.config(cycle, [write(0x0020, genlock_value(load_line, 0)), read(0x0020)], 0x0480)
     sync_cycle = vid_cycle_at(sm.net_time(cycle + 400))
@@ -959,7 +960,7 @@ def missing_sync(run, cycle, genlock, seed):
     last = 0
     for line in MISSING_SYNC_LAST_LINES:
         first = last_frame.net_cycle(arrival_step(line, 0)) - 4
-        if first < caught_up + MISSING_SYNC_MARGIN_LINES * 2000:
+        if first < caught_up + MISSING_SYNC_MARGIN_LINES * LINE_NET_CYCLES:
             raise sm.ModelError("line %d arrives before the catch-up ends at cycle %d" % (line, caught_up))
         last = send_line(run, last_frame, line, seed, run.media_time)
 
