@@ -1334,7 +1334,7 @@ def run_sequence():
 def run_parser_errors():
     run = Run("parser_errors", "header checks, VLAN tags, errored packets, malformed SRDs, filters with the "
               "payload type check, SRDs that end at the line end, a packet cut short by the next rx_sop beat, "
-              "and a carried row")
+              "a carried row, and a gap in rx_valid before the beat that ends an SRD")
     filters = ((0, ACTIVE), (1, STANDBY), (2, dict(OTHER, source=OTHER["source"])))
     cycle = standard_start(run, genlock_value(41, 100), filters=filters)
     timeline = first_sync(run, cycle, 41, 100)
@@ -1420,6 +1420,9 @@ def run_parser_errors():
             srds = [(line, offset + 20, len(data) - 50)]
             data = data[50:]
         frame = stream_frame(stream, sequence, run.media_time, srds, data, pad=pad, **options)
+        if slot == 20:
+            # one more gap just before the beat that ends the SRD, while the realigner's beat queue is empty
+            gaps[(len(frame) - 1) // packets.BEAT_BYTES] = 1
         run.packet(start, frame, error=error, gaps=gaps)
         last = start + 90
 
