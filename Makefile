@@ -28,7 +28,7 @@ final: $(FLOW)/final.odb
 # (comments aside), and the hash of the stage before it.
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/sdigw_flow.sdc constraints/sdigw_func.sdc \
     scripts/sram_views.py flow/synth_canonicalize.tcl
-FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/pins.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/pre_floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/fences.tcl flow/post_global_place.tcl flow/port_cells.tcl \
     flow/scan_stitch.tcl

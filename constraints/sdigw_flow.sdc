@@ -50,3 +50,16 @@ foreach from $video_clocks {
         }
     }
 }
+
+# SCAN DATA PINS UNDER THE FUNCTIONAL CLOCKS
+# A scan data pin is selected only while scan_en is 1. That is shift mode, where every register
+# runs on scan_clk and the flow times the chains under scan_clk beside these clocks. In func mode
+# scan_en is 0 (constraints/sdigw_func.sdc), so sign-off never times the pin under a functional
+# clock. Left free here, the flow timed the chain between different functional clocks through the
+# lockup latches, -3.99 ns after global routing in the repair 1 record, and every setup repair
+# spent its rounds there. The pins exist once the flops are scan flops, from the floorplan on.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+    set functional_clocks [get_clocks {clk_net clk_vid clk_vid2 clk_vid4}]
+    set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+}

@@ -1,6 +1,6 @@
 export DESIGN_NAME = sdigw
 export PLATFORM = sky130hd
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # SOURCES
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
@@ -46,6 +46,7 @@ export SYNTH_ARGS = -noabc
 export DIE_AREA = 0 0 3436.045 2150.530
 export CORE_AREA = 4.140 5.440 3431.600 2146.080
 export IO_CONSTRAINTS = flow/pins.tcl
+export PRE_FLOORPLAN_TCL = flow/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
