@@ -246,6 +246,16 @@ check-views:
 	    SDIGW_VIEWS=$(CHECKED_VIEWS) SDIGW_CHECK=$$part $(OPENROAD) scripts/check_views.tcl || status=1; \
 	done; exit $${status:-0}
 
+# UNIT SIZES
+# Cells and flops of each unit from a flat and a hierarchical synthesis of their own, as the
+# specification's planned size gives them. No check depends on it.
+UNIT_SIZES := build/unit_sizes
+
+.PHONY: unit-sizes
+unit-sizes:
+	@mkdir -p $(UNIT_SIZES)
+	python3 scripts/unit_sizes.py --out $(UNIT_SIZES) | tee $(UNIT_SIZES)/units.txt
+
 # CROSSING REPORT AND PIN ORDERS
 # Both are committed in doc/ with their generators. CROSSING_NETLIST, CROSSING_REPORT, PIN_ODB and
 # PIN_ORDERS can point elsewhere, to see the scripts fail on a changed netlist or database.
