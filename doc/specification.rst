@@ -3,8 +3,8 @@ SDIGW specification
 
 SDIGW receives one 2160p30 4:2:2 10-bit ST 2110-20 stream from a 10GbE MAC and plays it out as four 1080p30
 HD-SDI links in two-sample interleave (2SI), locked to the chip's PTP-derived video reference. It is one flat
-level, ``sdigw``, in sky130hd, with about 38,000 standard cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros. Two instances sit on the edge chip, one per 10GbE port.
+level, ``sdigw``, in sky130hd, with about 42,000 standard cells (see Planned size) and ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Two instances sit on the edge chip, one per 10GbE port.
 
 The ports and registers are tabulated in the interface description (doc/interface.rst). This document gives
 the behaviour behind them, the sizes and the margins. Standards are cited by title and section: SMPTE ST 2110-20
@@ -436,9 +436,10 @@ Tracker
 -------
 
 The tracker holds the last ``TRACKER_ENTRIES`` extended sequence numbers of the active stream as a window ending
-at the highest sequence number seen, H. ``TRACKER_ENTRIES`` is 8, chosen within the allowed 8 to 24 after the first
-synthesis and kept after the area-mapped one, which gave 40,447 cells at 8 entries (run record Synthesis 2). For
-a packet with sequence number s, let d = s - H modulo 2^32, read as a signed number.
+at the highest sequence number seen, H. ``TRACKER_ENTRIES`` is 8, the smallest of the allowed 8 to 24, because
+the block is over its first planned size already at 8 entries. ``make synth`` of the current RTL gives 41,933 cells
+at 8 entries, the ten macros included (see Planned size). For a packet with sequence number s, let d = s - H
+modulo 2^32, read as a signed number.
 
 .. list-table:: Sequence window
    :header-rows: 1
@@ -1400,6 +1401,148 @@ The functional changes after the freeze, each for a failing check or a model che
 * The play-out plays black until the frame's message has left, and after a late message until the clearing
   pointer has caught up. The write side reports ``caught_up`` through a new synchronizer to clk_vid4 (model
   checking document, Slice buffer window, Clearing after a run starts late and Missing sync).
+
+
+Planned size
+~~~~~~~~~~~~
+
+The statement of work plans about 38,000 standard cells. At ``TRACKER_ENTRIES`` = 8, the smallest allowed value,
+``make synth`` of the current RTL gives 41,933 cells, which are 41,923 standard cells and the ten macros, 10.3%
+over the plan. The design is neither padded nor cut to a planned figure, so we derive the planned size again from
+the state that each unit must hold and the logic per flop that synthesis gives it. The corrected planned size is
+about 42,000 standard cells and the ten macros.
+
+The figures come from ``make unit-sizes`` (``scripts/unit_sizes.py``, which runs ``scripts/unit_sizes.tcl``) on
+commit 3786b1d. It repeats the flow's synthesis in Yosys twice. The flat run maps the block as the flow does,
+counts every flop under its RTL name and gives each other cell to the units whose flops, macros or ports it feeds,
+shared equally where it feeds several. It gives 41,842 standard cells and the flow's 13,005 flops. The other
+81 cells are a difference of mapping that we did not trace: the flow's netlist has more cells of drive 2 and 4,
+and ABC chose other cell types in places (300 ``o211ai_1`` against 109). The second run keeps every module
+boundary, so that ``stat -liberty`` counts each unit instance by itself. It gives 43,695 standard cells, 4.4%
+more than the flat run, because ABC maps each module alone and constants and unused outputs no longer cross the
+boundaries. It also keeps 26 flops that the flat run removes. Most of that lies in the config unit (1,066 cells) and the realigner (387 cells). The table gives the
+flat figures, with the hierarchical count beside them.
+
+.. list-table:: Planned size at 8 tracker entries
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells per flop
+     - Cells
+     - Hierarchy kept
+     - Share
+     - What sets the size
+   * - config
+     - 2,936
+     - 4.1
+     - 12,142
+     - 13,208
+     - 29.0%
+     - The reply queue of 48 words of 32 bits (1,536 flops) and the 19 counters of 32 bits (608), and the register
+       reads that take a whole reply in one cycle.
+   * - slice buffer write side and banks
+     - 2,772
+     - 3.4
+     - 9,461
+     - 9,574
+     - 22.6%
+     - The write queue of four rows of 414 bits (row, mask, slot and window bounds), the 512 arrival flags and the
+       port 0 registers, and the window compares of the head and the oldest slot.
+   * - realigner
+     - 3,124
+     - 2.6
+     - 8,050
+     - 8,437
+     - 19.2%
+     - Five payload beats of 139 bits, four descriptors of 163 bits and the 320-bit open and held rows, with the
+       byte rotation and merge of a 128-bit beat each cycle.
+   * - parser
+     - 2,173
+     - 2.7
+     - 5,785
+     - 5,763
+     - 13.8%
+     - The 8-beat delay of the 128-bit beat stream (1,024 flops), the header bytes 12 to 73 and the descriptor,
+       and the field checks and the checksum.
+   * - framers (4)
+     - 470
+     - 4.7
+     - 2,219
+     - 2,188
+     - 5.3%
+     - Two 40-bit word pairs and two CRC-18 registers each, and the CRC update over two words a cycle.
+   * - play-out
+     - 475
+     - 3.9
+     - 1,850
+     - 1,863
+     - 4.4%
+     - The 320-bit read into the four links, and the raster, genlock and read-position counts.
+   * - tracker
+     - 313
+     - 4.1
+     - 1,297
+     - 1,352
+     - 3.1%
+     - Six 32-bit sequence and SSRC registers and the 8 received flags, and the judgement of d against the window.
+   * - link muxes (4)
+     - 328
+     - 1.6
+     - 535
+     - 800
+     - 1.3%
+     - Three delayed words and the output word of 20 bits each, for the 0 to 3 word phase delay.
+   * - crossings (3)
+     - 222
+     - 1.2
+     - 272
+     - 267
+     - 0.7%
+     - The held and synchronized copies of the frame-start message and the video settings, and the Gray-coded
+       read position.
+   * - ingress
+     - 141
+     - 1.0
+     - 146
+     - 150
+     - 0.3%
+     - The capture flops of the 128-bit beat.
+   * - reference capture
+     - 37
+     - 1.2
+     - 45
+     - 43
+     - 0.1%
+     - The 32-bit media time held at the sync.
+   * - clocking
+     - 14
+     - 2.3
+     - 32
+     - 41
+     - 0.1%
+     - The divider, the reset synchronizers and the scan clock muxes and buffers.
+   * - top level
+     - 0
+     -
+     - 8
+     - 9
+     - 0.0%
+     - Port buffers and one tie cell.
+   * - sum
+     - 13,005
+     - 3.2
+     - 41,842
+     - 43,695
+     - 100%
+     -
+
+The three units that hold whole words and rows, config, the write side and the realigner, take 71% of the cells.
+Every depth in the table is one that this specification derives: three replies of 16 words, four queued rows, five
+beats and four descriptors, the 8-cycle beat delay and the 512 slots. ``TRACKER_ENTRIES`` is the only size left
+free, and an entry costs about 28 cells (run record Synthesis 2), so 24 entries would add about 450. The planned
+size of about 42,000 standard cells is 10.5% above the statement of work's 38,000. The scan replacement, lockup
+latches, buffers and tap cells that the floorplan and later stages add are not counted in it.
 
 
 Unit interfaces
