@@ -202,6 +202,11 @@ An entry costs about 28 cells, and the count is already above 38,000 at the smal
 ``TRACKER_ENTRIES`` stays at 8. The last two syntheses gave 39,803 and 40,447 cells, 4.7% and 6.4% above the
 plan's 38,000, which is inside 10%, so the planned size stands.
 
+After the later branches were merged, ``make synth`` on commit 3786b1d gave 41,933 cells at 8 entries, the ten
+macros included, 10.3% above the plan. The planned size is therefore derived again unit by unit in the SDIGW
+specification (RTL freeze, Planned size), from ``make unit-sizes``, and becomes about 42,000 standard cells. The
+config unit, the slice buffer write side and the realigner hold 71% of the cells. ``TRACKER_ENTRIES`` stays at 8.
+
 Checks and what was not run
 ---------------------------
 
