@@ -1331,6 +1331,19 @@ def run_sequence():
     return run
 
 
+def srd_end_gaps(frame, data, srds, cycles=3):
+    """Idle cycles before each beat in which one of srds ends with bytes of the next SRD after it. The
+    realigner's beat queue drains in the gap, so its cursor must hold while the head beat is stale."""
+    gaps = {}
+    end = len(frame) - len(data)
+    for _line, _offset, length in srds:
+        end += length
+        if end % packets.BEAT_BYTES == 0:
+            raise sm.ModelError("SRD ends at a beat boundary, byte %d" % end)
+        gaps[end // packets.BEAT_BYTES] = cycles
+    return gaps
+
+
 def run_parser_errors():
     run = Run("parser_errors", "header checks, VLAN tags, errored packets, malformed SRDs, filters with the "
               "payload type check, SRDs that end at the line end, a packet cut short by the next rx_sop beat, "
@@ -1423,6 +1436,8 @@ def run_parser_errors():
         if slot == 20:
             # one more gap just before the beat that ends the SRD, while the realigner's beat queue is empty
             gaps[(len(frame) - 1) // packets.BEAT_BYTES] = 1
+        elif slot == 39:
+            gaps = srd_end_gaps(frame, data, srds[:2])
         run.packet(start, frame, error=error, gaps=gaps)
         last = start + 90
 
