@@ -1044,13 +1044,38 @@ def check_missing_sync(run, model, replies):
 
 
 LATE_START_PROBES = [(6, 20, 25, "lower"), (6, 120, 130, "upper"), (7, 10, 20, "lower")]
+LATE_START_FIRST_STEP = (1 << 16) - 880
+
+
+def position_bounds(run, time):
+    """Lowest and highest P at time, counted from the settings load after the last video reset. P steps every
+    second clk_vid4 cycle, and each raster load since may shorten one step."""
+    release = max(c + d["length"] for c, _o, k, d in run.video if k == "reset" and sm.vid_time(c) < time)
+    start = sm.vid_time(release) - sm.VID_PS // 2
+    loads = sum(1 for c, _o, k, _d in run.video if k == "sync" and release <= c and sm.vid_time(c) < time)
+    lowest = (time - start - sm.SETTINGS_PS[1]) // (2 * sm.VID4_PS) - 1
+    highest = (time - start - sm.SETTINGS_PS[0]) // (2 * sm.VID4_PS) + 1 + loads
+    return lowest, highest
+
+
+def cycle_at_position(run, step):
+    """clk_net cycle at which P is about step before the first sync."""
+    start = sm.vid_time(max(c + d["length"] for c, _o, k, d in run.video if k == "reset")) - sm.VID_PS // 2
+    settled = (sm.SETTINGS_PS[0] + sm.SETTINGS_PS[1]) // 2
+    return net_cycle_at(start + settled + step * 2 * sm.VID4_PS)
 
 
 def run_late_start():
     run = Run("late_start", "a net reset that leaves a frame-start request up, a re-lock during it and the release "
               "in active video, so that the run of the clearing pointer starts at line 0, row 0 while the reader "
-              "is in line 43 and plays black over the rows of lines 2 and 3 that the first frame left")
+              "is in line 43 and plays black over the rows of lines 2 and 3 that the first frame left, and P "
+              "passes 2^16 between that re-lock and its message")
     cycle = standard_start(run, genlock_value(41, 100))
+
+    # The first sync waits until P is near 2^16, about 7 ms. Both ends of the net side's p come from P, which is
+    # rebuilt from the message at the far end, so a carry lost from bit 15 shows only in a message whose base is
+    # taken before P passes 2^16 and which leaves after it.
+    cycle = max(cycle, cycle_at_position(run, LATE_START_FIRST_STEP) - 200)
     timeline = first_sync(run, cycle, 41, 100)
     last = 0
     for line in range(4):
@@ -1070,6 +1095,13 @@ def run_late_start():
     third = Timeline(run, sync_cycle, 41, 100)
     release = third.net_cycle(sm.LINE_STEPS * 42 + 40)
     run.net_reset(reset_at, release - reset_at)
+    base = position_bounds(run, third.load + sm.VID4_PS)
+    sent = position_bounds(run, sm.net_time(release))
+    if not base[1] < 1 << 16 <= sent[0]:
+        raise sm.ModelError("P from %d to %d at the frame base and from %d to %d at the release does not pass 2^16"
+                            % (base + sent))
+    run.notes.append("P is %d to %d at the frame base of the re-lock during the net reset and %d to %d at the "
+                     "release" % (base + sent))
     cycle = run.config(release, [read(0x0010, 5)], 0x0800, flags=1)
     run.config(cycle + 20, filter_commands(0, ACTIVE), 0x0801, late_by=60)
 
