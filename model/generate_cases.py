@@ -1181,6 +1181,7 @@ def run_video_reset():
 
 
 MESSAGE_MARGIN = 20
+STALE_REQUEST_OFFSET = 16   # clk_vid cycles from a video reset release to the middle of the request seen
 
 
 def run_video_phase():
@@ -1209,6 +1210,22 @@ def run_video_phase():
         sync_cycle += (-sync_cycle) % 4
         run.media_time += FRAME_TICKS
         run.sync(sync_cycle, run.media_time)
+
+    # A second video reset while the video side sees the request that the first one brought. A sync 8 cycles
+    # after its release loads the raster on the clk_vid4 edge that loads the settings at the earliest, and must
+    # be ignored. The offset puts the reset where the RTL's handshake has the synchronized request high, as the
+    # model knows the settings load only within an interval.
+    reset_at = sync_cycle + 1600
+    release = reset_at + 20
+    run.video_reset(reset_at, release - reset_at)
+    reset_at = release + STALE_REQUEST_OFFSET
+    release = reset_at + 20
+    run.video_reset(reset_at, release - reset_at)
+    run.sync(release + 8, run.media_time + 1)
+    sync_cycle = release + 300
+    sync_cycle += (-sync_cycle) % 4
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
     # lost rows across video resets depend on slot flags that the specification leaves open
     finish(run, net_cycle_at(sm.vid_time(sync_cycle + 1600)), skip=(0x0238,))
     return run

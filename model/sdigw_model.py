@@ -42,7 +42,10 @@ COMMAND_PS = (1 * NET_PS, 40 * NET_PS)     # beat with a command's last word to 
 COMMAND_CYCLES = (8, 9)                    # the same in the payload beat's cycle, for REORDER_DEPTH
 JUDGE_CYCLES = (6, 8)                      # beat that completes a packet's headers to the tracker's judgement
 EVENT_PS = (1 * NET_PS, 40 * NET_PS)       # packet events after the beat that decides them
-SETTINGS_PS = (4 * VID_PS, 120 * NET_PS)   # video reset release to settings loaded
+# The video domains leave reset on the first clk_vid4 edge, two clk_vid cycles after the release, and the request
+# then passes two synchronizer flops before the load, so a sync captured up to 11 clk_vid cycles after the
+# release loads the raster before the settings can be loaded.
+SETTINGS_PS = (12 * VID_PS, 120 * NET_PS)  # video reset release to settings loaded
 VIDEO_RESET_NET_PS = 2 * NET_PS            # video reset assertion seen by the write side
 NET_RELEASE_PS = (1 * NET_PS, 4 * NET_PS)  # net reset release to the domain running
 
