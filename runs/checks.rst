@@ -61,3 +61,12 @@ Each check that the project writes was run once on a bad input, and failed.
    * - ``scripts/check_views.tcl``
      - a view folder whose functional SDC names ``carry_data[200]``
      - STA-0363 and STA-0130, exit 2
+   * - bench directed cases for the survivors of the second draw
+     - scratch copies with mutant 102 (realigner cursor) and mutant 105 (``position_step[16]``) applied by hand,
+       and one with the configuration request synchronizer cut to one flop
+     - ``parser_errors`` 7 errors, ``late_start`` 59 errors (STATUS 0x03 where 0x07 is expected),
+       ``video_phase`` 11 errors. Each copy passes the case as it was before.
+   * - case generator, P past 2^16 in ``late_start``
+     - the first sync 620 steps earlier
+     - refuses to write ``late_start``, "P from 64641 to 64659 at the frame base and from 65181 to 65198 at the
+       release does not pass 2^16"
