@@ -1044,13 +1044,38 @@ def check_missing_sync(run, model, replies):
 
 
 LATE_START_PROBES = [(6, 20, 25, "lower"), (6, 120, 130, "upper"), (7, 10, 20, "lower")]
+LATE_START_FIRST_STEP = (1 << 16) - 880
+
+
+def position_bounds(run, time):
+    """Lowest and highest P at time, counted from the settings load after the last video reset. P steps every
+    second clk_vid4 cycle, and each raster load since may shorten one step."""
+    release = max(c + d["length"] for c, _o, k, d in run.video if k == "reset" and sm.vid_time(c) < time)
+    start = sm.vid_time(release) - sm.VID_PS // 2
+    loads = sum(1 for c, _o, k, _d in run.video if k == "sync" and release <= c and sm.vid_time(c) < time)
+    lowest = (time - start - sm.SETTINGS_PS[1]) // (2 * sm.VID4_PS) - 1
+    highest = (time - start - sm.SETTINGS_PS[0]) // (2 * sm.VID4_PS) + 1 + loads
+    return lowest, highest
+
+
+def cycle_at_position(run, step):
+    """clk_net cycle at which P is about step before the first sync."""
+    start = sm.vid_time(max(c + d["length"] for c, _o, k, d in run.video if k == "reset")) - sm.VID_PS // 2
+    settled = (sm.SETTINGS_PS[0] + sm.SETTINGS_PS[1]) // 2
+    return net_cycle_at(start + settled + step * 2 * sm.VID4_PS)
 
 
 def run_late_start():
     run = Run("late_start", "a net reset that leaves a frame-start request up, a re-lock during it and the release "
               "in active video, so that the run of the clearing pointer starts at line 0, row 0 while the reader "
-              "is in line 43 and plays black over the rows of lines 2 and 3 that the first frame left")
+              "is in line 43 and plays black over the rows of lines 2 and 3 that the first frame left, and P "
+              "passes 2^16 between that re-lock and its message")
     cycle = standard_start(run, genlock_value(41, 100))
+
+    # The first sync waits until P is near 2^16, about 7 ms. Both ends of the net side's p come from P, which is
+    # rebuilt from the message at the far end, so a carry lost from bit 15 shows only in a message whose base is
+    # taken before P passes 2^16 and which leaves after it.
+    cycle = max(cycle, cycle_at_position(run, LATE_START_FIRST_STEP) - 200)
     timeline = first_sync(run, cycle, 41, 100)
     last = 0
     for line in range(4):
@@ -1070,6 +1095,13 @@ def run_late_start():
     third = Timeline(run, sync_cycle, 41, 100)
     release = third.net_cycle(sm.LINE_STEPS * 42 + 40)
     run.net_reset(reset_at, release - reset_at)
+    base = position_bounds(run, third.load + sm.VID4_PS)
+    sent = position_bounds(run, sm.net_time(release))
+    if not base[1] < 1 << 16 <= sent[0]:
+        raise sm.ModelError("P from %d to %d at the frame base and from %d to %d at the release does not pass 2^16"
+                            % (base + sent))
+    run.notes.append("P is %d to %d at the frame base of the re-lock during the net reset and %d to %d at the "
+                     "release" % (base + sent))
     cycle = run.config(release, [read(0x0010, 5)], 0x0800, flags=1)
     run.config(cycle + 20, filter_commands(0, ACTIVE), 0x0801, late_by=60)
 
@@ -1149,6 +1181,7 @@ def run_video_reset():
 
 
 MESSAGE_MARGIN = 20
+STALE_REQUEST_OFFSET = 16   # clk_vid cycles from a video reset release to the middle of the request seen
 
 
 def run_video_phase():
@@ -1177,6 +1210,22 @@ def run_video_phase():
         sync_cycle += (-sync_cycle) % 4
         run.media_time += FRAME_TICKS
         run.sync(sync_cycle, run.media_time)
+
+    # A second video reset while the video side sees the request that the first one brought. A sync 8 cycles
+    # after its release loads the raster on the clk_vid4 edge that loads the settings at the earliest, and must
+    # be ignored. The offset puts the reset where the RTL's handshake has the synchronized request high, as the
+    # model knows the settings load only within an interval.
+    reset_at = sync_cycle + 1600
+    release = reset_at + 20
+    run.video_reset(reset_at, release - reset_at)
+    reset_at = release + STALE_REQUEST_OFFSET
+    release = reset_at + 20
+    run.video_reset(reset_at, release - reset_at)
+    run.sync(release + 8, run.media_time + 1)
+    sync_cycle = release + 300
+    sync_cycle += (-sync_cycle) % 4
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
     # lost rows across video resets depend on slot flags that the specification leaves open
     finish(run, net_cycle_at(sm.vid_time(sync_cycle + 1600)), skip=(0x0238,))
     return run
@@ -1331,6 +1380,19 @@ def run_sequence():
     return run
 
 
+def srd_end_gaps(frame, data, srds, cycles=3):
+    """Idle cycles before each beat in which one of srds ends with bytes of the next SRD after it. The
+    realigner's beat queue drains in the gap, so its cursor must hold while the head beat is stale."""
+    gaps = {}
+    end = len(frame) - len(data)
+    for _line, _offset, length in srds:
+        end += length
+        if end % packets.BEAT_BYTES == 0:
+            raise sm.ModelError("SRD ends at a beat boundary, byte %d" % end)
+        gaps[end // packets.BEAT_BYTES] = cycles
+    return gaps
+
+
 def run_parser_errors():
     run = Run("parser_errors", "header checks, VLAN tags, errored packets, malformed SRDs, filters with the "
               "payload type check, SRDs that end at the line end, a packet cut short by the next rx_sop beat, "
@@ -1423,6 +1485,8 @@ def run_parser_errors():
         if slot == 20:
             # one more gap just before the beat that ends the SRD, while the realigner's beat queue is empty
             gaps[(len(frame) - 1) // packets.BEAT_BYTES] = 1
+        elif slot == 39:
+            gaps = srd_end_gaps(frame, data, srds[:2])
         run.packet(start, frame, error=error, gaps=gaps)
         last = start + 90
 
