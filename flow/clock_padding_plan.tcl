@@ -10,6 +10,11 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(SDIGW_PADDING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDIGW_FLOW_SDC)
+
+# The false path through the scan data pins names every scan flop, and the timer spells the
+# exception out in each path tag that the latency procs read, at about 0.1 s a register. No
+# clock arrival depends on it.
+unset_path_exceptions -from $functional_clocks -through $scan_data_pins -to $functional_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
