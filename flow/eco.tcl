@@ -75,6 +75,31 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rp
     -congestion_iterations 60 -allow_congestion
 global_route -start_incremental
 
+# SCAN CLOCK PORT
+# The tree builder put the scan clock's root buffer among its four muxes, about 2.6 mm of wire
+# from the pin on the south edge, and the port drove that wire alone (3.7 ns of slew at ss on
+# the global routes). Clock buffers at the pin, at the root's height in the west channel and
+# halfway east to the root split the wire into three.
+set block [ord::get_db_block]
+set pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+foreach iterm [[$block findNet scan_clk] getITerms] {
+    if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] root_x root_y
+    }
+}
+set root_x [ord::dbu_to_microns $root_x]
+set root_y [ord::dbu_to_microns $root_y]
+set net scan_clk
+foreach name {scan_clk_port_buffer scan_clk_channel_buffer scan_clk_central_buffer} \
+    location [list [list $pin_x [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 10.0}]] \
+        [list $pin_x $root_y] [list [expr {($pin_x + $root_x) / 2}] $root_y]] {
+    set buffer [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -buffer_name $name -location $location]]
+    set net [[[$buffer findITerm X] getNet] getName]
+    puts "eco.tcl: [$buffer getName] at $location"
+}
+
 repair_design -slew_margin $::env(SDIGW_ECO_SLEW_MARGIN) -cap_margin $::env(SDIGW_ECO_CAP_MARGIN) \
     -match_cell_footprint -verbose
 repair_timing_helper
