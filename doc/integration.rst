@@ -17,7 +17,7 @@ Signal pins sit on all four edges, each group on the edge that faces its neighbo
 met3, 0.30 um wide along the edge and 1.0 um deep. North and south pins are on met2, 0.14 um wide and 1.0 um
 deep. Offsets are pin centres in um from the die's south-west corner, along the edge.
 
-.. list-table:: Pin groups (route 2, not signed off)
+.. list-table:: Pin groups (route 4)
    :header-rows: 1
 
    * - Group
@@ -28,12 +28,12 @@ deep. Offsets are pin centres in um from the die's south-west corner, along the 
    * - ``rx_data[127:0]``, with ``clk_net`` and ``rst_net_n`` between bits 64 and 63
      - west
      - 130
-     - 327.42 to 1,935.62
+     - 664.02 to 1,549.38
      - MAC
    * - ``rx_valid``, ``rx_sop``, ``rx_eop``, ``rx_empty[3:0]``, ``rx_error``, ``rx_ready``
      - west
      - 9
-     - 215.22 to 314.50
+     - 602.14 to 656.54
      - MAC
    * - ``sdi0_word[19:0]``, ``sdi1_word[19:0]``
      - east
@@ -53,17 +53,17 @@ deep. Offsets are pin centres in um from the die's south-west corner, along the 
    * - ``ref_frame_sync``, ``ref_media_time[31:0]``
      - north
      - 33
-     - 2,405.11 to 3,264.39
+     - 3,086.37 to 3,401.47
      - video reference
    * - ``st_valid``, ``st_last``, ``st_data[31:0]``
      - south
      - 34
-     - 171.81 to 1,030.63
+     - 14.03 to 119.83
      - status stream
    * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - 19
-     - 1,546.29 to 1,889.91
+     - 123.05 to 184.23
      - tester
 
 The pin orders for both neighbours are generated from the final database by ``make pin-orders``

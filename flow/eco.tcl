@@ -100,6 +100,41 @@ foreach name {scan_clk_port_buffer scan_clk_channel_buffer scan_clk_central_buff
     puts "eco.tcl: [$buffer getName] at $location"
 }
 
+# CLK_VID MEAN
+# The padding plan works on placement parasitics and its last cell can overshoot. On the global
+# routes of route 4 the clock report read 4.033 ns for clk_vid, over 3.8 ns by more than 5%. Its
+# padding cells come off here, the clock buffers first, while the mean at ss lies more than 3%
+# over the target, since the report also counts the port driver's 0.09 ns. The divided clocks
+# are left alone, because with both corners loaded their latency mixes the two. The latency
+# procs read the tag of every path, which names the scan data false path in full, so that
+# exception is taken off while they run.
+unset_path_exceptions -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+while {[set mean [mean_clock_arrival clk_vid slow]] > 1.03 * 3.8} {
+    set padding {}
+    foreach inst [$block getInsts] {
+        if {[string match clk_vid_padding_* [$inst getName]]} {
+            lappend padding [list [string match *clkbuf* [[$inst getMaster] getName]] [$inst getName] $inst]
+        }
+    }
+    if {![llength $padding]} {
+        break
+    }
+    set inst [lindex [lsort -index 1 -decreasing [lsort -index 0 -integer -decreasing $padding]] 0 2]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    puts [format "eco.tcl: clk_vid mean %.3f ns, %s taken off" $mean [$inst getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts [format "eco.tcl: clk_vid mean %.3f ns" $mean]
+set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+
 repair_design -slew_margin $::env(SDIGW_ECO_SLEW_MARGIN) -cap_margin $::env(SDIGW_ECO_CAP_MARGIN) \
     -match_cell_footprint -verbose
 repair_timing_helper
