@@ -38,7 +38,7 @@ CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
     flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl
-ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/pre_global_route.tcl constraints/sdigw_flow.sdc
+ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/pre_global_route.tcl constraints/sdigw_flow.sdc
 FINAL_INPUTS := $(STAMPS)/eco.hash
 
 # CONTENT HASHES

@@ -10,10 +10,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # reads from the database overflow and it searches for a way round them.
 source flow/pre_global_route.tcl
 
+# Extraction reorders the wires of every net in the database, and detailed routing then reads
+# some of the reordered wires of nets it never touched as diagonal (DRT-1010) and stops. Each
+# extraction therefore runs in a session of its own, on a copy of the database written here.
 proc extract {name} {
     set spef $::env(RESULTS_DIR)/$name.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    set copy $::env(RESULTS_DIR)/$name.odb
+    write_db $copy
+    exec env SDIGW_EXTRACT_DB=$copy SDIGW_EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
+    file delete $copy
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -41,9 +47,6 @@ proc report_eco {stage} {
 }
 
 # PARASITICS
-# The kit's extraction rules have one process corner, so both timing corners read the same
-# parasitics, as the final report does.
-define_process_corner -ext_model_index 0 X
 extract 5_4_eco_before
 
 # The flow's SDC is read again on the extracted parasitics, so that the port budgets count from
