@@ -166,16 +166,18 @@ in the same way, by working cases through it against the requirements.
      - Two rows of four macros facing a central region, R0 in the north and MX in the south, with their read
        data in outer strips joined by an east column, and a middle pair at the central region's east end. No
        row separates a macro's pins from the logic they serve.
-     - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Global route of the revised
-       floorplan at the platform's layer adjustment (Route 3 run record)
+     - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Route 4 run record: global
+       route without overflow at the platform's layer adjustment, and detailed routing to zero violations after
+       18 rounds
    * - F1
      - wrong
      - ``rx_ready`` clocked at 3.5 ns with 0.78 ns clock-to-Q reaches the pin at 4.28 ns, past 12.8 - 8.3 - 0.384
        = 4.116 ns.
      - None needed. The port budgets are held against the mean clock arrival, so the flop's offset from the mean
        sets the slack (about +3.3 ns), and the 0.3 ns window stands.
-     - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. Not yet run
-       on the revised floorplan
+     - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. On the
+       global routes of route 4 the west port registers lie within 0.165 ns of the clk_net mean at ss. The
+       sign-off has not yet been run on the revised floorplan
    * - F2
      - serious
      - Only clk_vid and clk_vid2 were padded. The clk_vid4 far ``clk1`` is about 3.6 ns with the divider's clock
@@ -183,8 +185,9 @@ in the same way, by working cases through it against the requirements.
        and its skew about 0.9 ns over 0.6 ns.
      - All three video trees are padded after their scan muxes to a mean of 3.8 ns with the far ``clk1`` inside
        the skew, and the insertion budget counts the clock buffer.
-     - ``scripts/clock_report.tcl`` at ss, tt and ff on the routed design, SRAM clock pins included. Not yet run
-       on the revised floorplan
+     - ``scripts/clock_report.tcl`` at ss, tt and ff, SRAM clock pins included. On the global routes of route 4
+       clk_vid2 and clk_vid4 read 3.912 and 3.890 ns at ss with skews of 0.292 and 0.422 ns, and clk_vid
+       4.033 ns, which the ECO stage pads down. Not yet run on the routed design
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.
@@ -196,8 +199,9 @@ in the same way, by working cases through it against the requirements.
      - The write side cannot be both west of the middle pair and in line with every row's write pins, and the
        westernmost macros' write pins on their west edges lie in the west channel.
      - The slice write side sits near the middle of the central region, and the west channel carries those pins.
-     - Global route congestion map of the revised floorplan (Route 3 run record). The placer centred the
-       slice write side near the middle pair's west end, 2.07 mm (x plus y) from the farthest write pin
+     - Global route congestion maps of the revised floorplan (Route 3 and Route 4 run records). The placer
+       centred the slice write side near the middle pair's west end, 2.07 mm (x plus y) from the farthest write
+       pin
 
 Design changes after RTL freeze
 -------------------------------

@@ -24,3 +24,8 @@ route-3b-place,detailed placement,1.208,0.000,0.296,,,762419
 route-3b,global route,0.908,0.000,0.310,0,,784374
 repair-1-grt,global route with repair (route 2f),-3.990,-6.361,0.051,0,,912183
 route-2-rcx,detailed route (route 2 at own extraction),-4.219,-18.043,-0.435,0,23789,
+route-4-place,detailed placement,0.209,0.000,0.296,,,780188
+route-4-grt,global route with repair,-0.102,-0.113,0.051,0,,835330
+route-4-drt,detailed route and five antenna rounds,,,,0,0,
+route-4-rcx,detailed route at own extraction (ECO start),-0.522,-3.406,-0.006,0,0,
+route-4-eco,ECO detailed route (stopped: DRT-1010 then DRT-1231),,,,,,
