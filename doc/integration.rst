@@ -5,10 +5,11 @@ SDIGW is a hard block of 3,436.045 by 2,150.530 um in sky130hd that takes one ST
 MAC on its west edge and drives four HD-SDI serializers on its east edge. The edge chip holds two instances, one
 per 10GbE port.
 
-The block is not signed off. Every figure below that was measured on a layout comes from the route 2 database
-and the parasitics that the sign-off command extracted from it, and is marked (route 2, not signed off). Its
-detailed route is unfinished (the sign-off counts 22,345 router violations and 4,716 DRC markers), and its
-timing, DRC and LVS misses are listed in the sign-off pending list. The figures will move when the block is floorplanned and routed again.
+The block is not signed off. The pin positions below come from the route 4 database, on the revised floorplan,
+whose pins do not move after the floorplan. Every other figure that was measured on a layout still comes from the
+route 2 database, on the three-row floorplan that was replaced, and the parasitics that the sign-off command
+extracted from it, and is marked (route 2, not signed off). Those figures will move when route 4 reaches a final
+database and a sign-off run.
 
 Pins
 ----
