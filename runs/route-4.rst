@@ -247,9 +247,11 @@ The second attempt gave the same figures up to the router, reached round 0 witho
 
     [ERROR DRT-1231] Pin u_slice_write.current_timestamp\[25\]$_DFFE_PN0P_/RESET_B does not have access point
 
-The router keeps the wires of the nets that the ECO did not touch, so a cell that legalization moved, or one that
-a new cell now abuts, can find every access point of a pin under those wires. The cause was not confirmed in this
-run, and the ECO stage has not yet produced a routed database. ``make final`` therefore stopped, and no GDS or
+A session that repeated the ECO up to the incremental global route found the flop unchanged, in its place, with
+no new, resized or moved cell within 3 um of it, and its reset net ``net1603`` untouched and still wired. So the
+ECO's edits did not move this pin or cover it, and the cause is not known yet. The route stage's own antenna
+rounds computed pin access five times on the same cells without this error. The ECO stage has not yet produced a
+routed database. ``make final`` therefore stopped, and no GDS or
 final netlist exists for route 4.
 
 Not run
