@@ -249,9 +249,15 @@ The second attempt gave the same figures up to the router, reached round 0 witho
 
 A session that repeated the ECO up to the incremental global route found the flop unchanged, in its place, with
 no new, resized or moved cell within 3 um of it, and its reset net ``net1603`` untouched and still wired. So the
-ECO's edits did not move this pin or cover it, and the cause is not known yet. The route stage's own antenna
-rounds computed pin access five times on the same cells without this error. The ECO stage has not yet produced a
-routed database. ``make final`` therefore stopped, and no GDS or
+ECO's edits did not move this pin or cover it. A second session read the route stage's database, ran the ECO's
+layer settings, the first global route and an empty incremental round, and then ``detailed_route``, with no
+edit at all, and stopped on the same DRT-1231 at the same pin. The error therefore comes from routing the
+routed database again in a new session, not from the ECO's edits. Whether the global routes play a part was not
+tested. With ``-no_pin_access``, so that the router takes the access points stored in the database, the same
+session stopped on the same pin. The route stage's session routed that net, so the access point it used was not
+kept. Routing the ECO's changes in the session that made the wires, at the end of the route stage, avoids a
+second session and is the next thing to try. The route stage's own antenna rounds, in the session that made the wires, computed pin
+access five times without it. The ECO stage has not yet produced a routed database. ``make final`` therefore stopped, and no GDS or
 final netlist exists for route 4.
 
 Not run

@@ -71,13 +71,13 @@ Closed:
   view (runs/route-4.rst).
 - Detailed routing of the revised floorplan to zero router violations, with antenna repair on the clean route.
 - The SDI outputs are timed against scan_clk in the flow's SDC, so hold repair sees `shift` as well.
-- The ECO stage exists as a make stage (`flow/eco.tcl`), with its extraction in a session of its own.
 
 Open:
 
 - The ECO's detailed route stops on `DRT-1231` (a pin without an access point, `u_slice_write.current_timestamp[25]`
   RESET_B, on a flop that the ECO neither moved nor touched), after an earlier stop on `DRT-1010` that came from
-  running extraction in the router's session and is fixed. The cause of `DRT-1231` is not known yet. Until the ECO routes, `make final` stops and there is no GDS, final netlist or sign-off run of route 4.
+  running extraction in the router's session and is fixed. The cause of `DRT-1231` is not known yet. The ECO is a make stage
+  (`flow/eco.tcl`), and until it routes, `make final` stops and there is no GDS, final netlist or sign-off run of route 4.
 - Sign-off on route 4: every group that needs the final database (gatesim on the final netlist, rtl, equiv,
   timing, clocks, electrical, routing, antenna, power, IR, DRC, LVS and the rest) has not run. signoff/pending
   keeps the route 2 figures.
@@ -95,7 +95,7 @@ Open:
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
   observable at the ports (runs/mutants-2.rst).
 
-Every miss stands in signoff/pending with its figure and cause.
+Every sign-off miss stands in signoff/pending with its figure and cause.
 
 The design is flat, so there is no hierarchy to time flat.
 
