@@ -76,7 +76,7 @@ Open:
 
 - The ECO's detailed route stops on `DRT-1231` (a pin without an access point, `u_slice_write.current_timestamp[25]`
   RESET_B, on a flop that the ECO neither moved nor touched), after an earlier stop on `DRT-1010` that came from
-  running extraction in the router's session and is fixed. The cause of `DRT-1231` is not known yet. The ECO is a make stage
+  running extraction in the router's session and is fixed. `DRT-1231` recurs with no ECO edit at all whenever the routed database is routed again in a new session (runs/route-4.rst). The ECO is a make stage
   (`flow/eco.tcl`), and until it routes, `make final` stops and there is no GDS, final netlist or sign-off run of route 4.
 - Sign-off on route 4: every group that needs the final database (gatesim on the final netlist, rtl, equiv,
   timing, clocks, electrical, routing, antenna, power, IR, DRC, LVS and the rest) has not run. signoff/pending
