@@ -38,7 +38,8 @@ CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
     flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl
-ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/pre_global_route.tcl constraints/sdigw_flow.sdc
+ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+    flow/pre_global_route.tcl constraints/sdigw_flow.sdc
 FINAL_INPUTS := $(STAMPS)/eco.hash
 
 # CONTENT HASHES
@@ -108,15 +109,26 @@ $(FLOW)/global_route.odb: $(STAMPS)/global_route.hash | $(FLOW)/cts.odb
 	cp $(RESULTS)/5_1_grt.odb $@
 
 # Detailed routing runs flow/detail_route.tcl in the flow's environment (see that file).
+ECO_ROUTE_NETS := $(RESULTS)/5_5_eco_route_nets.txt
+
 $(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb
 	$(ORFS) run RUN_SCRIPT=flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(ECO_ROUTE_NETS)
 	cp $(RESULTS)/5_route.odb $@
 
 # The ECO reads 5_2_route.odb and writes 5_route.odb and 5_route.sdc over the route stage's, so the
-# final stage takes its result (see flow/eco.tcl).
+# final stage takes its result. Its route starts again, up to seven times, while each stop has
+# named a net to reroute (see flow/eco_route.tcl). The nets named belong to the routed database,
+# so the list is kept until the route stage runs again.
+
 $(FLOW)/eco.odb: $(STAMPS)/eco.hash | $(FLOW)/route.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for attempt in 1 2 3 4 5 6 7; do \
+	    named=$$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l); \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
+	    [ $$attempt -lt 7 ] && [ $$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	done
 	cp $(RESULTS)/5_route.odb $@
 
 # The final stage writes 6_final.odb, .v, .def and .spef, and streams the GDS.
@@ -260,7 +272,7 @@ unit-sizes:
 # Both are committed in doc/ with their generators. CROSSING_NETLIST, CROSSING_REPORT, PIN_ODB and
 # PIN_ORDERS can point elsewhere, to see the scripts fail on a changed netlist or database.
 # HANDOFF_RUN names the run that made the database, for the report's header.
-HANDOFF_RUN ?= route 2, not signed off
+HANDOFF_RUN ?= route 4, not signed off
 CROSSING_NETLIST ?= $(NETLIST)
 CROSSING_REPORT ?= doc/crossings.rst
 PIN_ODB ?= $(RESULTS)/6_final.odb

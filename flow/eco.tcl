@@ -1,52 +1,14 @@
 # The ECO starts from the detailed route before fill, so that repair and legalization find the
-# free sites, and writes 5_route.odb and 5_route.sdc for the final stage.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
-# The incremental global route must see the layer capacities of the first, or the routes that it
-# reads from the database overflow and it searches for a way round them.
-source flow/pre_global_route.tcl
-
-# Extraction reorders the wires of every net in the database, and detailed routing then reads
-# some of the reordered wires of nets it never touched as diagonal (DRT-1010) and stops. Each
-# extraction therefore runs in a session of its own, on a copy of the database written here.
-proc extract {name} {
-    set spef $::env(RESULTS_DIR)/$name.spef
-    set copy $::env(RESULTS_DIR)/$name.odb
-    write_db $copy
-    exec env SDIGW_EXTRACT_DB=$copy SDIGW_EXTRACT_SPEF=$spef \
-        openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
-    file delete $copy
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
-proc report_eco {stage} {
-    foreach corner $::env(CORNERS) {
-        foreach check {max_slew max_capacitance max_fanout} {
-            set report $::env(REPORTS_DIR)/eco_${stage}_${corner}_$check.rpt
-            report_check_types -$check -violators -corner $corner > $report
-            set file [open $report]
-            set misses [regexp -all {VIOLATED} [read $file]]
-            close $file
-            puts "eco.tcl: $stage, $corner: $misses $check misses"
-        }
-        foreach side {max min} {
-            set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
-            puts [format "eco.tcl: %s, %s: worst %s slack %.3f ns at %s" $stage $corner $side \
-                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-        }
-    }
-    puts "eco.tcl: $stage: [sta::endpoint_violation_count max] setup and\
-        [sta::endpoint_violation_count min] hold endpoints below zero"
-    report_tns -digits 3
-}
+# free sites. This session repairs and legalizes, takes the wires off every net that it changed,
+# and writes 5_4_eco.odb. flow/eco_route.tcl routes that database in a session of its own.
+set ::env(SDIGW_ECO_DB) 5_2_route.odb
+source flow/eco_common.tcl
 
 # PARASITICS
+# The resizer gives a net that it changes new parasitics only from the source set here, and
+# reads such a net as bare wire without one. The placement estimate stands for those nets, and
+# the extraction read over it for every other.
+estimate_parasitics -placement
 extract 5_4_eco_before
 
 # The flow's SDC is read again on the extracted parasitics, so that the port budgets count from
@@ -69,14 +31,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
     dict set pins_before [$net getName] [lsort $pins]
 }
-
-# GLOBAL ROUTE
-# On a routed database global_route routes only the nets without wires, and counts the wires of the
-# others as used capacity, which sets up the router for the incremental route below. That route
-# took 30 minutes on the route 2 database for about 6,000 changed nets, and ended with congestion.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt \
-    -congestion_iterations 60 -allow_congestion
-global_route -start_incremental
 
 # SCAN CLOCK PORT
 # The tree builder put the scan clock's root buffer among its four muxes, about 2.6 mm of wire
@@ -190,33 +144,4 @@ dict for {name net} $touched {
 }
 puts "eco.tcl: [dict size $before] cells before, [llength [[ord::get_db_block] getInsts]] after,\
     [llength $locked] locked, [dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTE
-# The round limit bounds the run time where the route it starts from is not clean.
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty SDIGW_ECO_ROUTE_END_ITERATION]} {
-    lappend arguments -droute_end_iter $::env(SDIGW_ECO_ROUTE_END_ITERATION)
-}
-detailed_route {*}$arguments
-
-# ANTENNAS
-# Rerouted long nets can break the ratio again. As in the detailed route stage, the diodes and
-# their route follow only on a clean route.
-for {set round 0} {$round < 3 && [detailed_route_num_drvs] == 0 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# RESULT
-extract 5_4_eco_after
-report_eco after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
