@@ -20,6 +20,7 @@ CHAINS = 8
 LOCKUP = "__dlxtn_"
 FIRST_STAGE = r"\.(stage1(\\?\[\d+\\?\])?|chain(\\?\[0\\?\]|_0)?)\$"
 BUFFERS = r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$"
+INVERTERS = r"__(inv|clkinv)_\d+$"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 PORT_REACH = 50.0
 NEAR_PORTS = ["rx_*", "sdi*"]
@@ -353,15 +354,22 @@ def buffered_from(net):
     return None
 
 
-# The scan mux that a clock net comes from, through buffers, or None.
+# The scan mux that a clock net comes from, through buffers and an even number of inverters, or
+# None. The trees of flow/clock_trunks.tcl have levels of inverters.
 def clock_tree(net, trees):
+    inversions = 0
     for _ in range(32):
         if net is None:
             return None
         if net.getName() in trees:
-            return trees[net.getName()]
+            return trees[net.getName()] if inversions % 2 == 0 else None
         drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if not drivers or not re.search(BUFFERS, drivers[0].getMaster().getName()):
+        if not drivers:
+            return None
+        master = drivers[0].getMaster().getName()
+        if re.search(INVERTERS, master):
+            inversions += 1
+        elif not re.search(BUFFERS, master):
             return None
         net = drivers[0].findITerm("A").getNet()
     return None
