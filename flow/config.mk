@@ -104,6 +104,11 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # and writes the database that the final stage fills. Its detailed route stops at round 20, as
 # the stage's does. On a route that is not clean every round reworks the whole block, so a trial
 # run sets a lower limit on the command line.
+#
+# The ECO extracts each corner with the kit's rules for its RC corner, as the sign-off does. The
+# platform's rules read about a quarter less slew at ss than the sign-off on route 4.
+export SDIGW_ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export SDIGW_ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export SDIGW_ECO_SLEW_MARGIN = 10
 export SDIGW_ECO_CAP_MARGIN = 10
 export SDIGW_ECO_ROUTE_END_ITERATION = 20

@@ -92,6 +92,25 @@ while {[set mean [mean_clock_arrival clk_vid slow]] > 1.03 * 3.8} {
 puts [format "eco.tcl: clk_vid mean %.3f ns" $mean]
 set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
 
+# SRAM OUTPUTS
+# Read data leaves the north row's top edge and the south row's bottom edge, where the router
+# takes some nets round the pin rows. On route 4 four dout1 nets carried up to 0.105 pF against
+# the macro's 0.0276 pF, mostly coupling on the detour, and repair_design left them. Each such
+# pin gets a buffer at the pin, so that the detour hangs on the buffer.
+set file [open $::env(REPORTS_DIR)/eco_before_slow_max_capacitance.rpt]
+set report [read $file]
+close $file
+foreach {line pin} [regexp -all -inline -line {^(u_bank\d+\.u_sram/dout\d\[\d+\])\s.*VIOLATED} $report] {
+    set iterm [$block findITerm $pin]
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set name sram_out_buffer_[string map {. _ / _ [ _ ] {}} $pin]
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name $name \
+        -location $location
+    puts "eco.tcl: $pin buffered at $location"
+}
+
 repair_design -slew_margin $::env(SDIGW_ECO_SLEW_MARGIN) -cap_margin $::env(SDIGW_ECO_CAP_MARGIN) \
     -match_cell_footprint -verbose
 repair_timing_helper

@@ -8,15 +8,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # some of the reordered wires of nets it never touched as diagonal (DRT-1010) and stops. Each
 # extraction therefore runs in a session of its own, on a copy of the database written here.
 proc extract {name} {
-    set spef $::env(RESULTS_DIR)/$name.spef
     set copy $::env(RESULTS_DIR)/$name.odb
     write_db $copy
-    exec env SDIGW_EXTRACT_DB=$copy SDIGW_EXTRACT_SPEF=$spef \
-        openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
-    file delete $copy
     foreach corner $::env(CORNERS) {
+        set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+        exec env SDIGW_EXTRACT_DB=$copy SDIGW_EXTRACT_SPEF=$spef \
+            SDIGW_EXTRACT_RULES=$::env(SDIGW_ECO_RCX_[string toupper $corner]) \
+            openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
         read_spef -corner $corner $spef
     }
+    file delete $copy
 }
 
 proc report_eco {stage} {

@@ -61,6 +61,57 @@ for {set round 0} {$round < 3 && [detailed_route_num_drvs] == 0 && [check_antenn
     repair_antennas
     route $arguments $reroute_list
 }
+
+# SRAM INPUT ANTENNAS
+# The diodes cannot lift the ratio of a long met4 run into an SRAM input far enough, since the
+# macro's input counts only the 0.06 um2 of gate area that its run-time LEF gives it. Route 4
+# kept seven such nets after three rounds and 339 diodes. Each pin left gets a buffer at the
+# pin, so that the run ends on the buffer's gate and the diodes beside it, and the nets are
+# routed again.
+set report $::env(REPORTS_DIR)/eco_antennas_diodes.log
+check_antennas -report_file $report
+set file [open $report]
+set text [read $file]
+close $file
+set pins {}
+foreach block_text [lrange [split [string map [list "\n  Pin:" \x01] $text] \x01] 1 end] {
+    if {[regexp {^\s*(\S+) \(sky130_sram_[^)]*\)} $block_text -> pin] && [string match *VIOLATED* $block_text]} {
+        lappend pins $pin
+    }
+}
+if {[llength $pins]} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    foreach pin [lsort -unique $pins] {
+        set iterm [$block findITerm $pin]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__buf_2 \
+            -buffer_name sram_in_buffer_[string map {. _ / _ [ _ ] {}} $pin] -location $location
+        puts "eco_route.tcl: $pin buffered at $location"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    route $arguments $reroute_list
+    for {set round 0} {$round < 2 && [detailed_route_num_drvs] == 0 && [check_antennas]} {incr round} {
+        repair_antennas
+        route $arguments $reroute_list
+    }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL
