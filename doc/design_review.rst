@@ -56,8 +56,8 @@ names the test or run that covers it.
        second stage.
      - The reset synchronizer passes its reset pin through while ``scan_mode`` is 1.
      - ``scripts/scan_shift.py`` in ``make signoff``: a pattern shifted through all eight chains in shift mode.
-       Passed on the netlist after the tree (runs/route-1.rst) and on the routed netlist of route 2
-       (runs/route-2.rst)
+       Passed on the netlist after the tree (runs/route-1.rst), on the routed netlist of route 2
+       (runs/route-2.rst) and on the final netlist of route 4 (runs/route-4.rst)
    * - R7
      - serious
      - The clk_vid4 far sink at ss adds up to about 4.9 ns through a second mux and a divider with reset, so a
@@ -65,8 +65,9 @@ names the test or run that covers it.
      - Divider clocked from the port buffer ahead of the scan mux, plain flops with synchronous clear, a read strip
        trunk of about 2.3 mm.
      - ``scripts/clock_report.tcl`` in ``make signoff``: insertion delay, skew and crossing skew at ss, tt and ff.
-       Run after the tree with estimated parasitics (runs/route-1.rst) and on the routed route 2 with extracted
-       parasitics (runs/route-2.rst): the 3.8 ns mean is missed (4.89 to 5.08 ns at ss)
+       Run after the tree with estimated parasitics (runs/route-1.rst), on the routed route 2 (4.89 to 5.08 ns at
+       ss, missed) and on the final database of route 4 with the sign-off's parasitics: clk_vid4 3.935 ns at ss,
+       inside 5% of 3.8 ns, with its skew of 0.658 ns at ss still over 0.6 ns (runs/route-4.rst)
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -97,7 +98,7 @@ names the test or run that covers it.
      - Target 0.3 ns, measured at ss, tt and ff.
      - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff. Run after the
        tree at ss with estimated parasitics: 0.280 ns in route 1. On the routed route 2: 0.778, 0.440 and 0.287 ns
-       at ss, tt and ff, missed at ss and tt
+       at ss, tt and ff, missed at ss and tt. On the final database of route 4: 0.288, 0.175 and 0.127 ns, met
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -167,17 +168,17 @@ in the same way, by working cases through it against the requirements.
        data in outer strips joined by an east column, and a middle pair at the central region's east end. No
        row separates a macro's pins from the logic they serve.
      - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Route 4 run record: global
-       route without overflow at the platform's layer adjustment, and detailed routing to zero violations after
-       18 rounds
+       route without overflow at the platform's layer adjustment, detailed routing to zero violations after 18
+       rounds, and the sign-off's routing, DRC and LVS checks passed on the final database
    * - F1
      - wrong
      - ``rx_ready`` clocked at 3.5 ns with 0.78 ns clock-to-Q reaches the pin at 4.28 ns, past 12.8 - 8.3 - 0.384
        = 4.116 ns.
      - None needed. The port budgets are held against the mean clock arrival, so the flop's offset from the mean
        sets the slack (about +3.3 ns), and the 0.3 ns window stands.
-     - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. On the
-       global routes of route 4 the west port registers lie within 0.165 ns of the clk_net mean at ss. The
-       sign-off has not yet been run on the revised floorplan
+     - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. In the
+       sign-off of route 4 (ECO c) ``rx_ready`` has +2.799 ns of setup and +0.982 ns of hold at ss, and the west
+       port registers lie within 0.288 ns of the clk_net mean at ss, so the finding is wrong
    * - F2
      - serious
      - Only clk_vid and clk_vid2 were padded. The clk_vid4 far ``clk1`` is about 3.6 ns with the divider's clock
@@ -185,9 +186,10 @@ in the same way, by working cases through it against the requirements.
        and its skew about 0.9 ns over 0.6 ns.
      - All three video trees are padded after their scan muxes to a mean of 3.8 ns with the far ``clk1`` inside
        the skew, and the insertion budget counts the clock buffer.
-     - ``scripts/clock_report.tcl`` at ss, tt and ff, SRAM clock pins included. On the global routes of route 4
-       clk_vid2 and clk_vid4 read 3.912 and 3.890 ns at ss with skews of 0.292 and 0.422 ns, and clk_vid
-       4.033 ns, which the ECO stage pads down. Not yet run on the routed design
+     - ``scripts/clock_report.tcl`` at ss, tt and ff, SRAM clock pins included. On the routed design of route 4
+       (ECO c, sign-off parasitics) the means at ss are 3.779, 3.887 and 3.935 ns, inside 5% of 3.8 ns. The
+       clk_vid4 skew is 0.413 and 0.292 ns at tt and ff but 0.658 ns at ss, where bank 4's ``clk1`` arrives at
+       3.503 ns against play-out flops at 4.149 ns, so the skew at ss is still open
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.
@@ -225,7 +227,8 @@ in the same way as the plan, by working the failing case through the changed des
      - Both chip selects of every bank pass through ``sdigw_chip_select``, one kit cell that holds them high while
        ``scan_mode`` is 1. Start-up clearing after the reset that follows a test clears every slot before its
        window opens.
-     - ``scripts/scan_shift.py``, which fails on any selected SRAM port during the shift
+     - ``scripts/scan_shift.py``, which fails on any selected SRAM port during the shift. On the final netlist of
+       route 4 all 20 chip selects stay high at each of 2,186 shift edges
    * - C2
      - moderate
      - An advance of the sequence window by more than ``TRACKER_ENTRIES`` counted only the entries leaving the

@@ -5,11 +5,10 @@ SDIGW is a hard block of 3,436.045 by 2,150.530 um in sky130hd that takes one ST
 MAC on its west edge and drives four HD-SDI serializers on its east edge. The edge chip holds two instances, one
 per 10GbE port.
 
-The block is not signed off. The pin positions below come from the route 4 database, on the revised floorplan,
-whose pins do not move after the floorplan. Every other figure that was measured on a layout still comes from the
-route 2 database, on the three-row floorplan that was replaced, and the parasitics that the sign-off command
-extracted from it, and is marked (route 2, not signed off). Those figures will move when route 4 reaches a final
-database and a sign-off run.
+The block is not signed off. The figures below come from the final database of route 4 (ECO c) on the revised
+floorplan and the parasitics that the sign-off command extracted from it, and are marked (route 4, not signed
+off). Its sign-off run misses setup at ss on one internal cone and the slew limit at ss on 211 pins, and the clock
+skew at ss is over target (runs/route-4.rst). None of these moves a pin.
 
 Pins
 ----
@@ -91,7 +90,7 @@ clocks, the divider. The SDI output registers launch on clk_vid, so the serializ
 mean clk_vid arrival plus the register's offset from it. The serializers were planned against 3.8 ns, and
 clk_net against 3.5 ns.
 
-.. list-table:: Mean insertion delay at the registers, ns (route 2, not signed off)
+.. list-table:: Mean insertion delay at the registers, ns (route 4, not signed off)
    :header-rows: 1
 
    * - Clock
@@ -102,35 +101,34 @@ clk_net against 3.5 ns.
      - Skew at ss
    * - clk_net
      - 3.5
-     - 5.348
-     - 3.001
-     - 1.962
-     - 3.651
+     - 3.630
+     - 2.057
+     - 1.382
+     - 0.852
    * - clk_vid
      - 3.8
-     - 4.899
-     - 2.726
-     - 1.788
-     - 5.793
+     - 3.779
+     - 2.078
+     - 1.389
+     - 0.408
    * - clk_vid2
      - 3.8
-     - 4.889
-     - 2.636
-     - 1.736
-     - 0.303
+     - 3.887
+     - 2.082
+     - 1.367
+     - 0.301
    * - clk_vid4
      - 3.8
-     - 5.103
-     - 2.797
-     - 1.807
-     - 2.017
+     - 3.935
+     - 2.143
+     - 1.412
+     - 0.658
 
-The means are those of the sign-off's timing check, over the registers. The skew at ss is that of
-``scripts/clock_report.tcl`` over every sink, SRAM clock pins included, and the clk_vid figure includes the two
-divider flops at the port buffer (0.295 ns). Every mean misses its target at ss by 1.1 to 1.8 ns, and every
-skew but clk_vid2's is over the specification's 0.6 ns. The SDI output registers sit up to 0.986 ns from the
-clk_vid mean at ss (28 of 114 over the sign-off's 0.5 ns), so the serializers cannot yet be matched to this
-database. The trees will be rebuilt with the new floorplan, and these figures must then be taken again.
+The figures are those of ``scripts/clock_report.tcl`` on the sign-off's parasitics, over every sink, SRAM clock
+pins included, and count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
+clk_vid4 skews at ss are over the specification's 0.6 ns, and at tt and ff every skew is at most 0.557 ns. The
+SDI output registers sit within 0.080 ns of the clk_vid mean at ss (0.046 ns at tt, 0.028 ns at ff), so the
+serializers can be matched to the clk_vid mean of this table.
 
 Resets
 ------
@@ -213,24 +211,22 @@ The specification allows a static drop of 3% per rail, and the drops of the chip
 add. We split the 3% so that the block takes at most 0.5% (9 mV at 1.8 V) from its met5 pins and the chip grid
 at most 2.5% (45 mV) up to those pins.
 
-.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 2, not signed off)
+.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 4, not signed off)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Share
-     - Worst place
    * - ``VDD``
-     - 0.837 mV (0.0465%)
+     - 0.779 mV (0.04%)
      - 0.5%
-     - the clk_net root buffer ``clkbuf_1_1_0_clk_net_root``
    * - ``VSS``
-     - 0.756 mV (0.042%)
+     - 0.727 mV (0.04%)
      - 0.5%
-     - SRAM ``u_bank6.u_sram``
 
-The sign-off's power check gives 182 mW for the block on the workload run at tt, of which the ten SRAMs take
-87 mW (route 2, not signed off).
+The sign-off's power check gives 176.7 mW for the block on the workload run at tt (route 4, not signed off). The
+SRAMs' share rests on their typical view and the 6 mW each that the sign-off configuration states, so it is an
+estimate.
 
 Boundary timing
 ---------------
@@ -335,25 +331,25 @@ at every corner, so figures through an SRAM are estimates.
 What was checked
 ----------------
 
-Run on the route 2 database and the parasitics of its sign-off run:
+Run on the final database of route 4 (ECO c) and the parasitics of its sign-off run:
 
-* ``make views`` and ``make check-views``: every view loaded without a warning or an error. The abstract and
-  the three models have the same 307 signal pins, and the models give 599 timing arcs in a top level.
-* The handed-off netlist, ss SPEF and functional SDC, timed together in one session, give the sign-off's
-  figures at ss: setup -1.870 ns, hold -0.630 ns, ``rx_ready`` output setup 2.92 ns and ``sdi1_word[4]``
-  output hold 0.34 ns. The other corners and the shift mode were not compared.
+* ``make views`` and ``make check-views``: every view loaded without a warning or an error, the abstract with
+  the kit's LEF, the three models with the kit's Liberty, the netlist linked, and both SDCs with their clocks.
 * ``make pin-orders``: all 307 signal pins on their planned edges.
-* ``make crossing-report``: 112 crossing and asynchronous input paths, each with a scheme, the worst at
-  6.115 ns of slack against its 12.8 ns bound at ss.
-* ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed. Hold fails from ``clk_vid``
-  to ``clk_vid`` (``u_link_mux2``) by 0.630 ns at ss and 0.270 ns at ff. Every other pair is positive, the
-  least being hold at ff from clk_vid2 to clk_vid (0.016 ns) and from clk_vid to clk_vid4 (0.090 ns). The
-  pairs clk_vid2 to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
+* ``make crossing-report``: 113 crossing and asynchronous input paths in 19 groups, each with a scheme, the worst
+  at 9.365 ns of slack against its 12.8 ns bound at ss (the genlock line setting into clk_vid4).
+* ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed and positive, the least being
+  setup +2.110 ns (clk_vid to clk_vid2 at ss) and hold +0.095 ns (clk_vid2 to clk_vid at ff). The pairs clk_vid2
+  to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
+* The sign-off command on the same database: routing, DRC and LVS clean, port budgets and port register skew
+  within its bars in both modes and every corner, and ``rx_ready`` at +2.799 ns of output setup at ss.
 
 Not checked:
 
-* The GDS is copied, not loaded, by ``make check-views``. The sign-off's DRC and LVS read it, and both fail on
-  route 2.
+* The GDS is copied, not loaded, by ``make check-views``. The sign-off's DRC and LVS read it, and both pass on
+  route 4.
+* The handed-off netlist, SPEF and SDC were not timed together against the sign-off's figures on route 4. On
+  route 2 they gave the sign-off's figures at ss.
 * The timing models were not compared against a flat timing run of the block in a chip context.
 * Capture in test mode, and any chip-level path into or out of the block.
 * The signal pins lie under the abstract's met2 and met3 obstructions, as ``write_abstract_lef`` draws them.

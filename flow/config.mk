@@ -109,8 +109,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # platform's rules read about a quarter less slew at ss than the sign-off on route 4.
 export SDIGW_ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export SDIGW_ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-export SDIGW_ECO_SLEW_MARGIN = 10
-export SDIGW_ECO_CAP_MARGIN = 10
+#
+# The repair estimates the nets that it changes from placement, which reads less slew than the
+# routed net at the sign-off's RC corner. With a margin of 10%, route 4 still had 211 pins over
+# 0.75 ns at ss after the ECO's route, so the margins are 30%.
+export SDIGW_ECO_SLEW_MARGIN = 30
+export SDIGW_ECO_CAP_MARGIN = 30
 export SDIGW_ECO_ROUTE_END_ITERATION = 20
 
 # FINISH

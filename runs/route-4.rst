@@ -254,20 +254,216 @@ layer settings, the first global route and an empty incremental round, and then 
 edit at all, and stopped on the same DRT-1231 at the same pin. The error therefore comes from routing the
 routed database again in a new session, not from the ECO's edits. Whether the global routes play a part was not
 tested. With ``-no_pin_access``, so that the router takes the access points stored in the database, the same
-session stopped on the same pin. The route stage's session routed that net, so the access point it used was not
-kept. Routing the ECO's changes in the session that made the wires, at the end of the route stage, avoids a
-second session and is the next thing to try. The route stage's own antenna rounds, in the session that made the wires, computed pin
-access five times without it. The ECO stage has not yet produced a routed database. ``make final`` therefore stopped, and no GDS or
-final netlist exists for route 4.
+session stopped on the same pin.
+
+Routing the ECO
+---------------
+
+The recipe that worked takes the failing net's wires off and routes the database again in a new session. A test
+that caught the error in the same session, took the wires of ``net1603`` off and called ``detailed_route`` again
+got past the pin but counted 14,800 violations at half of round 0 and 43,623 at 80%, so the router cannot go on
+in the session where it stopped. The ECO is therefore split in two:
+
+- ``flow/eco.tcl`` extracts, repairs and legalizes, takes the wires off every changed net, and writes
+  ``5_4_eco.odb``.
+- ``flow/eco_route.tcl`` reads it in a session of its own, takes off the wires of the nets listed in
+  ``5_5_eco_route_nets.txt`` as well, and routes. On DRT-1231 it appends the pin's net to that list and stops,
+  and make starts it again, up to seven times. The list belongs to the routed database and is cleared only when
+  the route stage runs again.
+
+The first route stopped on ``net1603`` and the second, 50% into round 0, on ``net1561`` (RESET_B of
+``u_config.g_counter[10].g_lost.u_counter.value[13]``). Both are reset nets driven by ``buf_12`` gain buffers.
+The third attempt routed to zero violations in seven rounds. Every later ECO run read the list and routed at
+its first attempt.
+
+ECO runs
+--------
+
+Four ECO runs followed, each from the route stage's database. Each fixed the cause that the one before showed.
+
+- ECO a routed, but its repair had no parasitics on the nets that it changed, since the resizer estimates a
+  changed net only from a source that ``estimate_parasitics`` has set, and reads it as bare wire otherwise. Its
+  own view had shown +0.007 ns. After the route it read -1.190 ns and 565 slew misses at ss, among them
+  ``wire11552``, which it had added to drive the chip selects of banks 0 and 5 at 5.24 ns. The repair session now
+  sets the placement estimate before it reads the extraction.
+- ECO b repaired on that estimate. Its own view after the route read -0.486 ns and 55 slew misses, but it used
+  the platform's extraction rules for both corners, and the sign-off run on its database (below) counted 237
+  pins over the slew limit at ss, 4 SRAM ``dout1`` pins over their capacitance limit and 7 antenna nets.
+- ECO c extracts each corner with the kit's rules for its RC corner, the maximum at ss and the minimum at ff,
+  with the kit's cut resistances, as the sign-off does (``flow/eco_extract.tcl``). It buffers each SRAM
+  ``dout1`` pin over its capacitance limit at the pin, because those nets took a detour round the pin row
+  (``u_bank6.read_data[8]`` carried 0.105 pF, a third of it coupling, to loads 27 um away). After three diode
+  rounds it buffers each SRAM input whose antenna ratio the diodes cannot bring down, at the pin, and routes
+  again. The seven such nets were long met4 runs into ``addr1`` pins of banks 0 and 5, which count only the
+  0.06 um2 of gate area of the SRAM's run-time LEF.
+- ECO d raises the repair margins from 10% to 30%, since ECO c's changed nets still read up to 1.14 ns at ss
+  after the route.
+
+.. list-table:: ECO runs on route 4, own extraction at ss and ff after the ECO's route
+   :header-rows: 1
+
+   * - Run
+     - Setup at ss (ns)
+     - Endpoints below 0
+     - Slew misses at ss
+     - Capacitance misses at ss
+     - Antenna nets
+     - Hold at ff (ns)
+   * - before any ECO (platform rules)
+     - -0.522
+     - 10
+     - 220
+     - 5
+     - 2
+     - -0.006
+   * - ECO a (platform rules)
+     - -1.190
+     - 18
+     - 565
+     - 6
+     - 8
+     - +0.047
+   * - ECO b (platform rules)
+     - -0.486
+     - 9
+     - 55
+     - 4
+     - 7
+     - +0.045
+   * - before ECO c (sign-off rules)
+     - -0.765
+     - 20
+     - 558
+     - 5
+     - 2
+     - +0.032
+   * - ECO c (sign-off rules)
+     - -0.649
+     - 20
+     - 211
+     - 0
+     - 0
+     - +0.050
+The worst setup path is the same in every run, ``u_config.u_reply_queue.send_slot[0]`` to ``st_data[23]``. It
+forms the bank of the next word from ``slot_start[send_slot] + send_index``, takes it 600 um east to the
+16-word mux of the reply slots at x = 1,340 um, and brings the word back 1,260 um west to the ``st_data``
+registers by the status port. No ECO repair reaches it: ECO c's ``repair_timing`` read +0.001 ns after 13
+resizes, on estimates, and the route gave back the loss. The fix is in the RTL (below).
+
+ECO d was started after ECO c's sign-off run, and its figures are not in this record yet.
+
+Sign-off
+--------
+
+``make signoff`` ran the final stage and the sign-off command on the databases of ECO b and ECO c. The ECO b run
+was the first sign-off of the revised floorplan, and gave SIGNOFF FAIL with these failures that were not stale
+pending rows:
+
+- slack: setup -0.707 ns at ss on ``st_data``, 21 endpoints,
+- electrical: 236 pins over 0.75 ns at ss, worst at antenna diodes 1.06 ns, and 4 SRAM ``dout1`` pins over
+  27.56 fF (105.1 fF worst),
+- antenna: 7 nets, all into SRAM ``addr1`` pins on met4.
+
+Routing, DRC and LVS passed on it, as did gatesim on the final netlist (every run), rtl with registers matched by
+name, hold and output hold in both modes, and clocks. Eleven pending rows no longer failed and were reported as
+stale.
+
+The ECO c run, at commit ae04b34, gave::
+
+    FAIL  slack        41 of 44 items passed, 249 s
+            fail setup/func/ss_100C_1v60: -0.64875 ns (at least 0), u_config.u_reply_queue.send_slot[0]$_DFFE_PN0P_/Q
+            to u_config.u_reply_queue.st_data[23]$_DFFE_PN0P_/D; 20 of 34396 endpoints miss, by 6.457 ns in all
+    FAIL  electrical   17 of 20 items passed, 247 s
+            fail slew/func/ss_100C_1v60: 211 pins over; worst _42454_/A1 1.142 ns (at most 0.75)
+    SIGNOFF FAIL sdigw (not signed off): 20 passed; failed: gatesim, rtl, routing, antenna, drc, lvs, slack,
+    clocks, electrical
+
+Every other failure in that line is a stale pending row (``nothing fails under the pending row``). The antenna
+and capacitance checks now pass, and routing, DRC (1,639 s), LVS, gatesim, rtl, hold in both modes, clocks,
+IR drop, power, crossings, equivalence and the rest pass as on ECO b. Setup at ss misses on the reply queue
+cone alone, and the slew misses are at ss only, on nets that the ECO changed or that took diodes after its
+repair (worst ``_42454_/A1`` with ``ANTENNA_162``). The output ``rx_ready`` has +2.799 ns of setup and +0.982 ns
+of hold at ss against its port budget, which closes review finding F1 as wrong.
+
+Own checks on the final database of ECO c
+-----------------------------------------
+
+``make signoff`` ran the own checks on the same database after the sign-off command:
+
+- ``scripts/scan_shift.py``: all eight chains shift exactly their length (6 x 1,929 or 1,930 and 2 x 712 flops),
+  and the 20 SRAM chip selects stay high at every one of 2,186 scan clock edges. PASS.
+- ``scripts/reset_x.py``: no control output is X after reset, ``st_data`` is known from the second edge after
+  the net release, and the SDI words stay 0. PASS.
+- ``scripts/check_floorplan.py`` on the final database: 47 of 47. It failed eight chain checks on ECO b's
+  database first, because it followed the clock trees through buffers only and the trees of
+  ``flow/clock_trunks.tcl`` have inverter levels. It now follows inverter pairs, and it fails every clk_net
+  chain on a copy with one tree inverter bypassed.
+- ``scripts/video_pairs.tcl``: all nine pairs positive at ss and ff, worst setup +2.110 ns (clk_vid to clk_vid2
+  at ss) and worst hold +0.095 ns (clk_vid2 to clk_vid at ff). PASS.
+- ``scripts/clock_report.tcl`` on the sign-off's parasitics: FAIL at ss, PASS at tt and ff.
+
+.. list-table:: Clock report, ECO c, sign-off parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+     - Target
+   * - clk_net mean insertion
+     - 3.630
+     - not judged
+     - not judged
+     - 3.5 within 5%
+   * - clk_vid, clk_vid2, clk_vid4 mean insertion
+     - 3.779, 3.887, 3.935
+     - not judged
+     - not judged
+     - 3.8 within 5%
+   * - clk_net skew
+     - 0.852
+     - 0.557
+     - 0.401
+     - 0.6
+   * - clk_vid, clk_vid2, clk_vid4 skew
+     - 0.408, 0.301, 0.658
+     - 0.172, 0.119, 0.413
+     - 0.074, 0.051, 0.292
+     - 0.6
+   * - west port registers from the mean
+     - 0.288
+     - 0.175
+     - 0.127
+     - 0.3
+   * - video crossing skew
+     - 0.399
+     - 0.197
+     - 0.129
+     - 0.6
+
+On ECO b's database, whose trees are the same, the clk_net sinks spread from 3.341 ns (counter flops under
+``clk_net_tree_leaf0_11``) to 4.162 ns (``u_slice_write.arrived`` under ``clk_net_tree_leaf0_551``) at ss, with
+244 sinks under 3.4 ns and 172 over 4.0 ns. The trees were built and padded on the platform's wire RC, and the maximum RC corner of the sign-off
+stretches the long branches more than the short ones. The clk_vid4 spread is the SRAM clock pin of bank 4 at
+3.503 ns against play-out flops at 4.149 ns. ``clk_net_tree_strip0`` drives one SRAM pin buffer over 2.2 mm
+with eleven diodes on the net. Both belong to the tree stage: build and pad the trees on the sign-off's RC at
+ss, and give the strip nets repeaters.
+
+RTL change after this run
+-------------------------
+
+``sdigw_reply_queue`` now registers the bank of the next word, formed from the next send state, and takes the
+start of a slot that is captured in the same cycle. The register always equals ``slot_start[send_slot] +
+send_index[3:0]``, so the ports see no change. The bench passes every run, coverage and mutants pass (29 of 30,
+the same survivor), and a run with a temporary check that the register equals the sum whenever a word is sent
+passed every bench run. The same check stopped four runs at their first reply when the bypass for a slot
+captured in the same cycle was taken out. A placement of the changed RTL at four threads put this cone at
++0.638 ns against +0.425 ns, but moved the slice write side's cones to -2.058 ns, so its effect on the whole
+block is not known until the next full run at the flow's eight threads. Route 4 does not contain the change.
 
 Not run
 -------
 
-- The ECO's detailed route, antenna rounds and extraction after the repair, the final stage and its GDS.
-- The sign-off command on any database of route 4. The misses that sign-off listed on route 2 stay in the pending
-  list with their route 2 figures.
-- ``scripts/video_pairs.tcl``, the scan shift and reset X simulations and the floorplan check on the final
-  database. The clock report ran on the global routes only.
-- Gate-level simulation of the final netlist. The sign-off's gatesim passed every run on the synthesized netlist of
-  this run (11 of 11) and could not judge the final netlist, which does not exist.
-
+- A clean-checkout ``make signoff``. Route 4 was built stage by stage in one build folder, the ECO stage five
+  times as its scripts changed, each time by make from the route stage's database.
+- The clock tree fixes that belong in the tree stage (below), because any change there rebuilds from the tree on.

@@ -29,3 +29,8 @@ route-4-grt,global route with repair,-0.102,-0.113,0.051,0,,835330
 route-4-drt,detailed route and five antenna rounds,,,,0,0,
 route-4-rcx,detailed route at own extraction (ECO start),-0.522,-3.406,-0.006,0,0,
 route-4-eco,ECO detailed route (stopped: DRT-1010 then DRT-1231),,,,,,
+route-4-eco-a,ECO a at own extraction (platform rules),-1.190,-7.850,0.047,0,0,
+route-4-eco-b,ECO b at own extraction (platform rules),-0.486,,0.045,0,0,
+route-4-signoff-b,sign-off of ECO b,-0.707,-5.630,0.052,0,0,838890
+route-4-eco-c,ECO c at own extraction (sign-off rules),-0.649,-6.457,0.050,0,0,
+route-4-signoff-c,sign-off of ECO c,-0.649,-6.457,0.050,0,0,840130

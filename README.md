@@ -5,44 +5,44 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Detailed route of route 4, cells and macros](runs/route-4.png)
+![Final database of route 4, ECO c: cells and macros](runs/route-4-final.png)
 
-**The design is not signed off.** Route 4 (runs/route-4.rst) took the RTL changed after freeze from a clean build through synthesis, the revised
-floorplan, the own clock trees, global routing without overflow and repair on its parasitics, to a detailed route
-with zero router violations after 18 rounds and five antenna rounds. Its ECO stage stopped in detailed routing, so
-route 4 has no final database, GDS or sign-off run yet. The last whole sign-off run was made on route 2, on the
-three-row floorplan that was replaced, and ended with SIGNOFF FAIL. Its misses stand in signoff/pending with their
-route 2 figures until a sign-off run on route 4 judges them.
+**The design is not signed off.** Route 4 (runs/route-4.rst) is the first run of the revised floorplan to a final
+database and a whole sign-off run. Its sign-off run on the ECO c database ended with SIGNOFF FAIL on two real
+misses: setup at ss on one reply queue cone (-0.649 ns) and 211 pins over the slew limit at ss. Routing, DRC, LVS,
+antennas, hold in both modes, gate-level simulation of the final netlist, RTL against netlist, IR drop and every
+other group passed. Of the own checks, the clock report fails on skew at ss, and the scan shift, reset X, video
+pair and floorplan checks pass. The misses stand in signoff/pending.
 
 ## Targets and results
 
-Figures come from route 4, built at commits 3786b1d (to placement) and 3687ade (from the clock trees on), and
-from the bench and mutant runs of `make test` at commit e371a3f. The clock figures were taken on the global routes
-with estimated wires, not on the routed design, and none of them has been judged by the sign-off command. SRAM arcs
-come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+Figures come from route 4: synthesis to the route at commits 3786b1d and 3687ade, the ECO, the final stage and
+`make signoff` at commit ae04b34 (ECO c), and the bench and mutant runs of `make test`. SRAM arcs come from a
+typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Ingress throughput | 1000 beats per 1000 offered | 1000 | bench run `workload` |
 | Play-out throughput | 16000 pixels per 1000 active clk_vid4 cycles | 16000 | bench run `workload` |
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
-| Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | synthesis of route 4, `make unit-sizes` |
+| Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup at ss, placed, ideal clocks | 5% of each period | clk_net +0.209 ns (10 endpoints under +0.640), video clocks +2.290 to +3.658 ns | `make timing`, route 4 |
-| Setup and hold on the global routes, flow SDC | positive | setup -0.102 ns (one endpoint), hold +0.051 ns | route 4 global route |
-| Setup and hold on the detailed route, own extraction, flow SDC | positive | setup -0.522 ns (10 endpoints, TNS -3.406 ns), hold -0.006 ns at ff (one endpoint), before the ECO | route 4 ECO, first lines |
-| Slew, capacitance and fanout on the detailed route | Liberty and SDC limits | 220 slew, 5 capacitance and 4 fanout misses at ss, before the ECO (scan clock port net 3.10 ns) | route 4 ECO, first lines |
-| clk_net insertion delay at ss | 3.5 ns within 5% | 3.585 ns | `scripts/clock_report.tcl`, global routes |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 4.033, clk_vid2 3.912, clk_vid4 3.890 ns | `scripts/clock_report.tcl`, global routes |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | at most 0.599 ns (clk_net at ss) | `scripts/clock_report.tcl`, global routes |
-| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.493, 0.276 and 0.180 ns over 1,659 flop pairs | `scripts/clock_report.tcl`, global routes |
-| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.165, 0.093 and 0.069 ns | `scripts/clock_report.tcl`, global routes |
-| Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops; the shift simulation needs the final netlist and has not run on route 4 | `scripts/check_floorplan.py` in CI |
-| Global routing | no overflow at the platform's layer adjustment | none, after 17 rounds, 24.9% of the derated tracks | route 4 |
-| Detailed routing | clean | 0 router violations after 18 rounds and after each of five antenna rounds | route 4 |
-| Antennas | clean | 2 nets over the ratio after five rounds of diodes (173 before the first) | route 4 |
-| Static IR drop, DRC, LVS, sign-off timing | sign-off bars | not yet run on route 4; route 2 figures in signoff/pending | |
-| Slack per video clock pair, routed | all positive | not yet run on route 4 | `scripts/video_pairs.tcl` |
+| Setup, every mode and corner | positive | -0.649 ns at ss in `func`, 20 endpoints, all `u_config.u_reply_queue.st_data`; every other mode and corner positive | sign-off `slack`, ECO c |
+| Hold, every mode and corner | positive | +0.050 ns worst | sign-off `slack`, ECO c |
+| Slew, capacitance and fanout | Liberty and SDC limits | 211 pins over 0.75 ns at ss (worst 1.142 ns); capacitance and fanout pass; tt and ff pass | sign-off `electrical`, ECO c |
+| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.288 ns and SDI output registers 0.080 ns from their means at ss | sign-off `clocks`, ECO c |
+| clk_net insertion delay at ss | 3.5 ns within 5% | 3.630 ns | `scripts/clock_report.tcl`, sign-off parasitics |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.779, clk_vid2 3.887, clk_vid4 3.935 ns | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.852 and clk_vid4 0.658 ns at ss (missed); all others at most 0.557 ns | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.399, 0.197 and 0.129 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.288, 0.175 and 0.127 ns | `scripts/clock_report.tcl` |
+| Slack per video clock pair | all positive at ss and ff | least setup +2.110 ns, least hold +0.095 ns | `scripts/video_pairs.tcl` |
+| Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
+| Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
+| Gate-level simulation and RTL match | every run, registers by name | every run on the synthesized and final netlists; rtl pass | sign-off `gatesim`, `rtl` |
+| Routing, antennas, DRC, LVS | clean | clean | sign-off `routing`, `antenna`, `drc`, `lvs` |
+| Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
+| Power on the workload run at tt | none set | 176.7 mW, SRAMs from their typical view | sign-off `power` |
 
 ## Status
 
@@ -51,51 +51,42 @@ Closed:
 - Specification, interface description, integration notes and design review table (doc/), with the revised
   floorplan, the clock trees as built and the planned size per unit.
 - RTL of every unit at full size, one module per file, with the changes after RTL freeze (specification, Changes
-  after RTL freeze): pipelined clk_net cones, SRAM chip selects held off in shift mode, the counter rules and the
-  play-out's black frames while the clearing pointer catches up.
+  after RTL freeze).
 - Python reference model, case generator and self-checking testbench: all 11 runs pass, both throughput goals
   are met, and each Murphi counterexample is a directed case in some run.
 - Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic, in CI (runs/mutants-2.rst). The one
   survivor, a second synchronizer stage left without reset, is not observable at the ports (run record).
 - Coverage: the runs reach the sign-off's bar of 90% of lines and branches, in CI.
-- Gate-level simulation of the synthesized netlist: every bench run passes (sign-off gatesim, 11 of 11 runs on
-  the synthesized netlist of route 4).
+- Gate-level simulation of the synthesized and the final netlist, and the RTL-to-netlist register match.
 - Murphi models of the tracker and buffer windows, with the buffer model in the RTL's clearing order (`make
   model`, outside CI).
 - Constraints for `func` and `shift`, the early sign-off run and the floorplan and scan check on the placed
   database, in CI.
-- Revised floorplan: two macro rows facing a central region, read strips and an east column. Global routing ends
-  without overflow at the platform's layer adjustment (runs/route-4.rst).
-- Own clock trees from the scan muxes, padded to the insertion targets (specification, Clock trees).
-- Global routing with repair on its parasitics: no overflow, setup -0.102 ns and hold +0.051 ns in the flow's
-  view (runs/route-4.rst).
-- Detailed routing of the revised floorplan to zero router violations, with antenna repair on the clean route.
-- The SDI outputs are timed against scan_clk in the flow's SDC, so hold repair sees `shift` as well.
+- Revised floorplan: global routing without overflow at the platform's layer adjustment, detailed routing to zero
+  violations, and the sign-off's routing, antenna, DRC and LVS checks clean on the final database.
+- The ECO stage (`make eco`): repair on the sign-off's RC rules, buffers at SRAM pins for capacitance and
+  antennas, and a route session that make restarts when the router finds a pin without an access point.
+- Hold in every mode and corner, port budgets and port register skew, the clock insertion targets, video
+  crossing skew, the video pair slacks, scan shift, reset X and IR drop.
 
 Open:
 
-- The ECO's detailed route stops on `DRT-1231` (a pin without an access point, `u_slice_write.current_timestamp[25]`
-  RESET_B, on a flop that the ECO neither moved nor touched), after an earlier stop on `DRT-1010` that came from
-  running extraction in the router's session and is fixed. `DRT-1231` recurs with no ECO edit at all whenever the routed database is routed again in a new session (runs/route-4.rst). The ECO is a make stage
-  (`flow/eco.tcl`), and until it routes, `make final` stops and there is no GDS, final netlist or sign-off run of route 4.
-- Sign-off on route 4: every group that needs the final database (gatesim on the final netlist, rtl, equiv,
-  timing, clocks, electrical, routing, antenna, power, IR, DRC, LVS and the rest) has not run. signoff/pending
-  keeps the route 2 figures.
-- On the routed database, before the ECO: setup -0.522 ns on `u_config.u_reply_queue.st_data[23]` and nine other
-  endpoints, hold -0.006 ns at ff, 220 slew misses at ss, SRAM `dout1` loads up to 0.11 pF against 0.03 pF.
-- clk_vid mean insertion delay at ss: 4.033 ns on the global routes against 3.8 ns within 5%, because the padding
-  plan's last cell overshoots on placement parasitics. The ECO's own view read 3.699 ns on the routed extraction,
-  so it took no padding off. The report has not been run on the routed design.
-- Two clk_net cones sit under the placement goal of 5% of the period: `u_slice_write.partial` into `pair`
-  (+0.209 ns) and the reply queue's `send_slot` into `st_data` (+0.425 ns).
-- The tree builder places the scan clock's root buffer among its four muxes, 2.6 mm from the pin, so the port
-  drives that wire alone. The ECO inserts three buffers on it. The lasting fix belongs in the tree stage.
+- Setup at ss: -0.649 ns on 20 `st_data` endpoints of the reply queue. The RTL now registers the bank of the
+  next reply word (specification, Changes after RTL freeze), which takes the bank sum out of that cone. Route 4
+  predates the change, so its effect is known only after the next full run.
+- Slew at ss: 211 pins over 0.75 ns on the sign-off's maximum RC. ECO d, with 30% repair margins, was run to
+  remove them (runs/route-4.rst).
+- Clock skew at ss on the sign-off's maximum RC: clk_net 0.852 ns and clk_vid4 0.658 ns against 0.6 ns. The trees
+  are built and padded on the platform's wire RC. The fix belongs in the tree stage, with a repeater on the SRAM
+  strip trunks, and the scan clock's root buffer placed near its pin.
+- No clean-checkout `make signoff` has run. Route 4 was built stage by stage in one build folder by make.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
   observable at the ports (runs/mutants-2.rst).
 
-Every sign-off miss stands in signoff/pending with its figure and cause.
+Every sign-off miss stands in signoff/pending with its figure and cause. Release 1.0 has not been made, since
+the block is not signed off and no clean-checkout run exists.
 
 The design is flat, so there is no hierarchy to time flat.
 
