@@ -110,11 +110,10 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export SDIGW_ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export SDIGW_ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 #
-# The repair estimates the nets that it changes from placement, which reads less slew than the
-# routed net at the sign-off's RC corner. With a margin of 10%, route 4 still had 211 pins over
-# 0.75 ns at ss after the ECO's route, so the margins are 30%.
-export SDIGW_ECO_SLEW_MARGIN = 30
-export SDIGW_ECO_CAP_MARGIN = 30
+# Margins of 30% made the repair rebuild 746 nets and resize 1,597 cells on route 4, and the
+# route then read 1,270 slew misses at ss against 211 with 10% (runs/route-4.rst, ECO d).
+export SDIGW_ECO_SLEW_MARGIN = 10
+export SDIGW_ECO_CAP_MARGIN = 10
 export SDIGW_ECO_ROUTE_END_ITERATION = 20
 
 # FINISH

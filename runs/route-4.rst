@@ -296,7 +296,7 @@ Four ECO runs followed, each from the route stage's database. Each fixed the cau
   rounds it buffers each SRAM input whose antenna ratio the diodes cannot bring down, at the pin, and routes
   again. The seven such nets were long met4 runs into ``addr1`` pins of banks 0 and 5, which count only the
   0.06 um2 of gate area of the SRAM's run-time LEF.
-- ECO d raises the repair margins from 10% to 30%, since ECO c's changed nets still read up to 1.14 ns at ss
+- ECO d raised the repair margins from 10% to 30%, since ECO c's changed nets still read up to 1.14 ns at ss
   after the route.
 
 .. list-table:: ECO runs on route 4, own extraction at ss and ff after the ECO's route
@@ -344,13 +344,33 @@ Four ECO runs followed, each from the route stage's database. Each fixed the cau
      - 0
      - 0
      - +0.050
+   * - ECO d (sign-off rules, 30% margins)
+     - -1.690
+     - 35
+     - 1,270
+     - 8
+     - 2
+     - +0.051
 The worst setup path is the same in every run, ``u_config.u_reply_queue.send_slot[0]`` to ``st_data[23]``. It
 forms the bank of the next word from ``slot_start[send_slot] + send_index``, takes it 600 um east to the
 16-word mux of the reply slots at x = 1,340 um, and brings the word back 1,260 um west to the ``st_data``
 registers by the status port. No ECO repair reaches it: ECO c's ``repair_timing`` read +0.001 ns after 13
 resizes, on estimates, and the route gave back the loss. The fix is in the RTL (below).
 
-ECO d was started after ECO c's sign-off run, and its figures are not in this record yet.
+ECO d made things worse. With 30% margins ``repair_design`` found 2,292 slew and 26 capacitance violations
+(255 and 4 at 10%), resized 1,597 cells and put 594 buffers in 746 nets, and 5,979 nets were routed again.
+Round 0 of that route counted 36,293 violations and the first check 138 antenna nets. After the route its own
+view read::
+
+    eco.tcl: after, slow: 1270 max_slew misses
+    eco.tcl: after, slow: 8 max_capacitance misses
+    eco.tcl: after, slow: worst max slack -1.690 ns at u_config.u_reply_queue.st_data[25]$_DFFE_PN0P_/D
+    eco.tcl: after: 35 setup and 0 hold endpoints below zero
+
+The worst slews, up to 4.79 ns, are on the enable nets of the reply queue's slot registers
+(``u_config.u_reply_queue.block[2][*]/DE``), which the repair had rebuilt on placement estimates. The margins
+are back at 10%, and ECO c stays the best ECO of route 4. ECO d was not signed off, and its final stage did not
+run, so the final database in the build folder is still that of ECO c.
 
 Sign-off
 --------

@@ -74,8 +74,9 @@ Open:
 - Setup at ss: -0.649 ns on 20 `st_data` endpoints of the reply queue. The RTL now registers the bank of the
   next reply word (specification, Changes after RTL freeze), which takes the bank sum out of that cone. Route 4
   predates the change, so its effect is known only after the next full run.
-- Slew at ss: 211 pins over 0.75 ns on the sign-off's maximum RC. ECO d, with 30% repair margins, was run to
-  remove them (runs/route-4.rst).
+- Slew at ss: 211 pins over 0.75 ns on the sign-off's maximum RC, on nets that the ECO rebuilt on placement
+  estimates or that took diodes after its repair. ECO d, with 30% repair margins, made it worse (1,270 misses)
+  and was not kept (runs/route-4.rst).
 - Clock skew at ss on the sign-off's maximum RC: clk_net 0.852 ns and clk_vid4 0.658 ns against 0.6 ns. The trees
   are built and padded on the platform's wire RC. The fix belongs in the tree stage, with a repeater on the SRAM
   strip trunks, and the scan clock's root buffer placed near its pin.
