@@ -469,17 +469,21 @@ stretches the long branches more than the short ones. The clk_vid4 spread is the
 with eleven diodes on the net. Both belong to the tree stage: build and pad the trees on the sign-off's RC at
 ss, and give the strip nets repeaters.
 
-RTL change after this run
--------------------------
+RTL change tried after this run
+-------------------------------
 
-``sdigw_reply_queue`` now registers the bank of the next word, formed from the next send state, and takes the
-start of a slot that is captured in the same cycle. The register always equals ``slot_start[send_slot] +
-send_index[3:0]``, so the ports see no change. The bench passes every run, coverage and mutants pass (29 of 30,
-the same survivor), and a run with a temporary check that the register equals the sum whenever a word is sent
-passed every bench run. The same check stopped four runs at their first reply when the bypass for a slot
-captured in the same cycle was taken out. A placement of the changed RTL at four threads put this cone at
-+0.638 ns against +0.425 ns, but moved the slice write side's cones to -2.058 ns, so its effect on the whole
-block is not known until the next full run at the flow's eight threads. Route 4 does not contain the change.
+On the branch ``retime``, ``sdigw_reply_queue`` registers the bank of the next word, formed from the next send
+state, and takes the start of a slot that is captured in the same cycle. The register always equals
+``slot_start[send_slot] + send_index[3:0]``, so the ports see no change. The bench passes every run, coverage
+and mutants pass (29 of 30, the same survivor), and a run with a temporary check that the register equals the
+sum whenever a word is sent passed every bench run. The same check stopped four runs at their first reply when
+the bypass for a slot captured in the same cycle was taken out. A bounded equivalence run of the old against the
+new module in Yosys (24 cycles) was stopped after about eight minutes at 14 GB of memory and decided nothing.
+
+Placed at the flow's eight threads, the changed RTL put the reply cone at +0.638 ns against +0.425 ns, but the
+placement moved, and the slice write side's cones from ``pair_step`` into the ``clear_*`` registers fell to
+-2.058 ns (56 endpoints below zero, 367 under the 5% goal). The change is therefore not in main. It is the
+first candidate for the next full run, together with a register stage in those clear cones.
 
 Not run
 -------

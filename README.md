@@ -71,9 +71,10 @@ Closed:
 
 Open:
 
-- Setup at ss: -0.649 ns on 20 `st_data` endpoints of the reply queue. The RTL now registers the bank of the
-  next reply word (specification, Changes after RTL freeze), which takes the bank sum out of that cone. Route 4
-  predates the change, so its effect is known only after the next full run.
+- Setup at ss: -0.649 ns on 20 `st_data` endpoints of the reply queue, a cone that crosses the central region
+  twice. No ECO repair reaches it. Registering the bank of the next reply word takes the bank sum out of the
+  cone and passes the bench, but in a trial placement it moved the slice write side's clear cones to
+  -2.058 ns, so it is not yet in the RTL (runs/route-4.rst).
 - Slew at ss: 211 pins over 0.75 ns on the sign-off's maximum RC, on nets that the ECO rebuilt on placement
   estimates or that took diodes after its repair. ECO d, with 30% repair margins, made it worse (1,270 misses)
   and was not kept (runs/route-4.rst).
