@@ -351,6 +351,13 @@ Four ECO runs followed, each from the route stage's database. Each fixed the cau
      - 8
      - 2
      - +0.051
+   * - ECO e (ECO c, then a second round)
+     - -1.037
+     - 17
+     - 173
+     - 0
+     - 0
+     - +0.051
 The worst setup path is the same in every run, ``u_config.u_reply_queue.send_slot[0]`` to ``st_data[23]``. It
 forms the bank of the next word from ``slot_start[send_slot] + send_index``, takes it 600 um east to the
 16-word mux of the reply slots at x = 1,340 um, and brings the word back 1,260 um west to the ``st_data``
@@ -369,8 +376,16 @@ view read::
 
 The worst slews, up to 4.79 ns, are on the enable nets of the reply queue's slot registers
 (``u_config.u_reply_queue.block[2][*]/DE``), which the repair had rebuilt on placement estimates. The margins
-are back at 10%, and ECO c stays the best ECO of route 4. ECO d was not signed off, and its final stage did not
-run, so the final database in the build folder is still that of ECO c.
+are back at 10%. ECO d was not signed off.
+
+ECO e ran ECO c as its first round and then a second round of ``flow/eco.tcl`` on the extraction of the first
+round's route, followed by its own route. Its repair found 103 slew and 4 capacitance violations, resized 13
+cells and put in 8 buffers, and 96 nets were routed again. The slew misses at ss fell from 211 to 173 and the
+setup TNS from -6.457 to -5.550 ns, but the second round's setup repair resized cells on the reply queue cone on
+estimated parasitics, and the worst slack fell from -0.649 to -1.037 ns. A second round with the slew repair and
+hold repair alone is the next thing to try. The two rounds are kept on the branch ``eco-rounds`` of this
+repository and not in main, ECO e was not signed off, and ECO c stays the best ECO of route 4. Its final
+database is the one that the sign-off judged.
 
 Sign-off
 --------
@@ -485,9 +500,21 @@ placement moved, and the slice write side's cones from ``pair_step`` into the ``
 -2.058 ns (56 endpoints below zero, 367 under the 5% goal). The change is therefore not in main. It is the
 first candidate for the next full run, together with a register stage in those clear cones.
 
+Reproducibility
+---------------
+
+A clean clone at commit add9035, built from an empty build folder by ``make signoff``, gave the same placed
+slack as route 4 (clk_net +0.209 ns with 10 endpoints under the goal, clk_vid +2.694, clk_vid2 +2.290, clk_vid4
++3.658 ns). That run was still in detailed routing when this record was written, so nothing after the clock
+tree stage has been compared.
+
 Not run
 -------
 
-- A clean-checkout ``make signoff``. Route 4 was built stage by stage in one build folder, the ECO stage five
-  times as its scripts changed, each time by make from the route stage's database.
-- The clock tree fixes that belong in the tree stage (below), because any change there rebuilds from the tree on.
+- A whole clean-checkout ``make signoff``. The clean clone's run had reached detailed routing when this record
+  was written. Route 4 itself was built stage by stage in one build folder, and its ECO stage ran seven times
+  as its scripts changed (two stopped in routing, then ECO a to e), each time by make from the route stage's
+  database.
+- The sign-off command on ECO d and ECO e.
+- The clock tree fixes (repeaters on the SRAM strip trunks, trees built and padded on the sign-off's RC at ss,
+  the scan clock's root buffer near its pin), because any change in the tree stage rebuilds every later stage.

@@ -35,3 +35,4 @@ route-4-signoff-b,sign-off of ECO b,-0.707,-5.630,0.052,0,0,838890
 route-4-eco-c,ECO c at own extraction (sign-off rules),-0.649,-6.457,0.050,0,0,
 route-4-signoff-c,sign-off of ECO c,-0.649,-6.457,0.050,0,0,840130
 route-4-eco-d,ECO d at own extraction (30% repair margins),-1.690,-17.588,0.051,0,0,
+route-4-eco-e,ECO e at own extraction (ECO c and a second round),-1.037,-5.550,0.051,0,0,
