@@ -434,8 +434,72 @@ Own checks on the final database of ECO c
   ``flow/clock_trunks.tcl`` have inverter levels. It now follows inverter pairs, and it fails every clk_net
   chain on a copy with one tree inverter bypassed.
 - ``scripts/video_pairs.tcl``: all nine pairs positive at ss and ff, worst setup +2.110 ns (clk_vid to clk_vid2
-  at ss) and worst hold +0.095 ns (clk_vid2 to clk_vid at ff). PASS.
+  at ss) and worst hold +0.095 ns (clk_vid2 to clk_vid at ff). PASS. The table follows the list.
 - ``scripts/clock_report.tcl`` on the sign-off's parasitics: FAIL at ss, PASS at tt and ff.
+
+.. list-table:: Worst slack of each ordered pair of video clocks (ns), ECO c, sign-off parasitics
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - clk_vid
+     - clk_vid
+     - 2.436
+     - 0.634
+     - 5.829
+     - 0.144
+   * - clk_vid
+     - clk_vid2
+     - 2.110
+     - 0.896
+     - 5.036
+     - 0.308
+   * - clk_vid
+     - clk_vid4
+     - 3.214
+     - 0.676
+     - 9.248
+     - 0.200
+   * - clk_vid2
+     - clk_vid
+     - 3.382
+     - 0.702
+     - 6.199
+     - 0.095
+   * - clk_vid2
+     - clk_vid2
+     - 12.190
+     - 0.767
+     - 12.475
+     - 0.180
+   * - clk_vid2
+     - clk_vid4
+     - 8.351
+     - 15.394
+     - 10.783
+     - 14.074
+   * - clk_vid4
+     - clk_vid
+     - 3.593
+     - 3.099
+     - 6.366
+     - 1.002
+   * - clk_vid4
+     - clk_vid2
+     - 20.228
+     - 0.896
+     - 24.212
+     - 0.236
+   * - clk_vid4
+     - clk_vid4
+     - 17.533
+     - 0.539
+     - 22.465
+     - 0.106
 
 .. list-table:: Clock report, ECO c, sign-off parasitics
    :header-rows: 1

@@ -44,6 +44,22 @@ typical-only view and carry the 10% derate, so every SRAM timing figure is an es
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
 | Power on the workload run at tt | none set | 176.7 mW, SRAMs from their typical view | sign-off `power` |
 
+Worst slack in ns of each ordered pair of video clocks on the final database of ECO c, with the sign-off's
+parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
+clk_vid have one path each, through a scan chain.
+
+| Launch | Capture | Setup at ss | Hold at ss | Setup at ff | Hold at ff |
+|---|---|---|---|---|---|
+| clk_vid | clk_vid | 2.436 | 0.634 | 5.829 | 0.144 |
+| clk_vid | clk_vid2 | 2.110 | 0.896 | 5.036 | 0.308 |
+| clk_vid | clk_vid4 | 3.214 | 0.676 | 9.248 | 0.200 |
+| clk_vid2 | clk_vid | 3.382 | 0.702 | 6.199 | 0.095 |
+| clk_vid2 | clk_vid2 | 12.190 | 0.767 | 12.475 | 0.180 |
+| clk_vid2 | clk_vid4 | 8.351 | 15.394 | 10.783 | 14.074 |
+| clk_vid4 | clk_vid | 3.593 | 3.099 | 6.366 | 1.002 |
+| clk_vid4 | clk_vid2 | 20.228 | 0.896 | 24.212 | 0.236 |
+| clk_vid4 | clk_vid4 | 17.533 | 0.539 | 22.465 | 0.106 |
+
 ## Status
 
 Closed:
