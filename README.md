@@ -17,7 +17,7 @@ pair and floorplan checks pass. The misses stand in signoff/pending.
 ## Targets and results
 
 Figures come from route 4: synthesis to the route at commits 3786b1d and 3687ade, the ECO, the final stage and
-`make signoff` at commit ae04b34 (ECO c), and the bench and mutant runs of `make test`. SRAM arcs come from a
+`make signoff` at commit ae04b34 (ECO c), whose sign-off run also ran the bench, coverage and mutants. SRAM arcs come from a
 typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
