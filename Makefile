@@ -29,7 +29,7 @@ final: $(FLOW)/final.odb
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/sdigw_flow.sdc constraints/sdigw_func.sdc \
     scripts/sram_views.py flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS := $(STAMPS)/synth.hash flow/pre_floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/scan_replace.tcl \
-    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/set_layer_rc.tcl flow/layer_rc.tcl
 GLOBAL_PLACE_INPUTS := $(STAMPS)/floorplan.hash flow/fences.tcl flow/post_global_place.tcl flow/port_cells.tcl \
     flow/scan_stitch.tcl
 PLACE_INPUTS := $(STAMPS)/global_place.hash flow/tie_padding.tcl

@@ -15,7 +15,7 @@ read_sdc $::env(SDIGW_FLOW_SDC)
 # exception out in each path tag that the latency procs read, at about 0.1 s a register. No
 # clock arrival depends on it.
 unset_path_exceptions -from $functional_clocks -through $scan_data_pins -to $functional_clocks
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/set_layer_rc.tcl
 estimate_parasitics -placement
 
 set muxes {

@@ -6,7 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 # its loads in halves along the longer side until every group fits its driver's load. Leaves
 # are clock buffers kept light for the clock-pin slew at tt. The levels above them are
 # inverters, which have one stage and so a shorter delay at ss than a clock buffer at the same
-# load. The loads are estimates with the clock wire capacitance of setRC.tcl.
+# load. The loads are estimates with the clock wire capacitance of met3 (0.215 fF/um; the fit of
+# flow/layer_rc.tcl gives 0.219 at ss).
 set ::tree_levels {
     leaf  sky130_fd_sc_hd__clkbuf_16 X 32 0.10
     mid   sky130_fd_sc_hd__clkinv_8  Y 24 0.28

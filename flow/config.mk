@@ -46,6 +46,11 @@ export SYNTH_ARGS = -noabc
 export DIE_AREA = 0 0 3436.045 2150.530
 export CORE_AREA = 4.140 5.440 3431.600 2146.080
 export IO_CONSTRAINTS = flow/pins.tcl
+
+# Every stage estimates wires with the RC that the sign-off extracts at each corner, fitted per
+# layer to a routed database (flow/set_layer_rc.tcl, flow/layer_rc.tcl). The platform's values
+# gave met1 and met2 half the resistance of the kit's maximum RC rules at ss.
+export LAYER_PARASITICS_FILE = flow/set_layer_rc.tcl
 export PRE_FLOORPLAN_TCL = flow/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

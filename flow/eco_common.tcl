@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SDIGW_ECO_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/set_layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction reorders the wires of every net in the database, and detailed routing then reads

@@ -26,7 +26,13 @@ if {[info exists ::env(SDIGW_SPEF)] && $::env(SDIGW_SPEF) ne ""} {
     read_spef $::env(SDIGW_SPEF)
     set parasitics "SPEF $::env(SDIGW_SPEF)"
 } else {
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    # The flow's wire RC for this corner (flow/set_layer_rc.tcl); tt has only the platform's.
+    if {$corner eq "tt_025C_1v80"} {
+        source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    } else {
+        set ::env(SDIGW_RC_CORNER) [expr {$corner eq "ss_100C_1v60" ? "slow" : "fast"}]
+        source $root/flow/set_layer_rc.tcl
+    }
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }

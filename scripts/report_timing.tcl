@@ -7,7 +7,7 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_db $::env(SDIGW_ODB)
 read_sdc $::env(SDIGW_SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/set_layer_rc.tcl
 estimate_parasitics -placement
 
 # SUMMARY
