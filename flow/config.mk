@@ -97,6 +97,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # whose hashes do not cover this section.
 export SDIGW_GRT_SLEW_MARGIN = 20
 export SDIGW_GRT_CAP_MARGIN = 20
+export SDIGW_GRT_SETUP_MARGIN = 0.3
 
 # DETAILED ROUTE
 # A route that does not converge stops at round 20, and the sign-off run lists what is left.

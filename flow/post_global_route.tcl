@@ -30,8 +30,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# The setup margin covers the loss from the global routes to the detailed route: on route 4 the
+# worst setup slack went from -0.102 ns after this repair to -0.522 ns on the routed extraction,
+# both with the platform's RC.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup_margin $::env(SDIGW_GRT_SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
