@@ -38,7 +38,8 @@ CTS_INPUTS := $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/clock
 GLOBAL_ROUTE_INPUTS := $(STAMPS)/cts.hash flow/global_route.tcl flow/pre_global_route.tcl \
     flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl
-ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/eco_edits.tcl flow/eco_common.tcl flow/eco_route.tcl \
+    flow/eco_extract.tcl \
     flow/pre_global_route.tcl constraints/sdigw_flow.sdc
 FINAL_INPUTS := $(STAMPS)/eco.hash
 
@@ -118,16 +119,19 @@ $(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb
 	cp $(RESULTS)/5_route.odb $@
 
 # The ECO reads 5_2_route.odb and writes 5_route.odb and 5_route.sdc over the route stage's, so the
-# final stage takes its result. Its route starts again, up to seven times, while each stop has
-# named a net to reroute (see flow/eco_route.tcl). The nets named belong to the routed database,
+# final stage takes its result. It runs in two rounds (see flow/eco.tcl), the second on the
+# extraction of the first round's route. Each round's route starts again, up to seven times, while
+# each stop has named a net to reroute (see flow/eco_route.tcl). The nets named belong to the routed database,
 # so the list is kept until the route stage runs again.
 
 $(FLOW)/eco.odb: $(STAMPS)/eco.hash | $(FLOW)/route.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	for attempt in 1 2 3 4 5 6 7; do \
-	    named=$$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l); \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
-	    [ $$attempt -lt 7 ] && [ $$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	for round in 1 2; do \
+	    SDIGW_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	    for attempt in 1 2 3 4 5 6 7; do \
+	        named=$$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l); \
+	        $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$${round}_$$attempt && break; \
+	        [ $$attempt -lt 7 ] && [ $$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+	    done; \
 	done
 	cp $(RESULTS)/5_route.odb $@
 
