@@ -1144,6 +1144,45 @@ met1 to met4) before detailed routing starts. Run route-3b met this after 23 rou
 after 10 rounds, with 29.1%, 28.5%, 27.8% and 13.6% of met1 to met4 in use. The counts of each passage can be
 repeated on any placed database with ``openroad -python scripts/floorplan_cuts.py build/flow/global_place.odb``.
 
+Wire RC
+~~~~~~~
+
+Every stage estimates wires with the RC that the sign-off extracts at each corner, not with the platform's
+single typical correlation. The values are fitted per layer over every routed net of a routed database
+(``scripts/layer_rc_nets.tcl`` and ``scripts/layer_rc_fit.py``, written to ``flow/layer_rc.tcl``). Fitted on
+route 4's final database against the sign-off's SPEF, the kit's maximum RC rules at ss and minimum rules at ff
+give, per micron of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform (every corner)
+     - ss, maximum RC rules
+     - ff, minimum RC rules
+   * - met1
+     - 0.893 ohm, 0.172 fF
+     - 1.687 ohm, 0.191 fF
+     - 0.949 ohm, 0.162 fF
+   * - met2
+     - 0.893 ohm, 0.136 fF
+     - 1.686 ohm, 0.172 fF
+     - 0.949 ohm, 0.135 fF
+   * - met3
+     - 0.157 ohm, 0.215 fF
+     - 0.239 ohm, 0.219 fF
+     - 0.131 ohm, 0.181 fF
+   * - met4
+     - 0.157 ohm, 0.148 fF
+     - 0.236 ohm, 0.194 fF
+     - 0.129 ohm, 0.166 fF
+
+The fit's total capacitance is within 1.4% and its total resistance within 0.6% of the extraction at both
+corners; a single net's capacitance deviates by 15% (rms) at ss. Signal wires are estimated on the mean of
+met1 and met2, clock wires on met3, and cuts carry the kit's resistances. Since the slow corner's wires carry
+almost twice the platform's resistance, a tree balanced or a net repaired on the platform's values comes out
+slower at ss in the sign-off.
+
 
 Clock trees
 -----------

@@ -36,3 +36,8 @@ route-4-eco-c,ECO c at own extraction (sign-off rules),-0.649,-6.457,0.050,0,0,
 route-4-signoff-c,sign-off of ECO c,-0.649,-6.457,0.050,0,0,840130
 route-4-eco-d,ECO d at own extraction (30% repair margins),-1.690,-17.588,0.051,0,0,
 route-4-eco-e,ECO e at own extraction (ECO c and a second round),-1.037,-5.550,0.051,0,0,
+route-5-place,detailed placement (fitted RC; trial A the same database),-0.159,-0.254,0.298,,,
+route-5-trial-b-place,detailed placement (fitted RC and the registered reply bank),-1.976,-84.045,0.298,,,
+route-5-trial-c-place,detailed placement (trial B and a fence for the reply queue),-2.251,-30.179,0.290,,,
+route-5-trial-a-grt,repair after global routing without setup margin (trial A),-0.040,-0.065,0.052,0,,
+route-5-grt,repair after global routing with 0.3 ns setup margin,0.236,0.000,0.052,0,,
