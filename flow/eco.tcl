@@ -45,6 +45,80 @@ if {$eco_round == 1} {
     source flow/eco_edits.tcl
 }
 
+# SRAM OUTPUTS
+# Read data leaves the north row's top edge and the south row's bottom edge, where the router
+# takes some nets round the pin rows. On route 4 four dout1 nets carried up to 0.105 pF against
+# the macro's 0.0276 pF, mostly coupling on the detour, and repair_design left them. Each SRAM
+# output whose net carries more than 95% of the limit at ss gets a buffer at the pin, so that the
+# detour hangs on the buffer. The margin is there because on route 5 the sign-off read 28.18 fF on
+# u_bank5.u_sram/dout1[19], which this session's extraction had kept under the limit. A net that
+# already ends on such a buffer is left.
+set sram_limit 27.56e-15                 ;# F, the macro Liberty's max_capacitance on dout
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || ![string match dout* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set buffered 0
+        foreach load [$net getITerms] {
+            if {[string match sram_out_buffer_* [[$load getInst] getName]]} {
+                set buffered 1
+            }
+        }
+        set capacitance [[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max]
+        if {$buffered || $capacitance <= 0.95 * $sram_limit} {
+            continue
+        }
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set name sram_out_buffer_[string map {. _ / _ [ _ ] {}} $pin]
+        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name $name \
+            -location $location
+        puts [format "eco.tcl: %s (%.2f fF) buffered at %s" $pin [expr {$capacitance * 1e15}] $location]
+    }
+}
+
+# LONG NETS
+# repair_design places its buffers on a Steiner estimate of the net, and leaves a net whose slew
+# at ss is over the limit only on its routed wire. On route 5 two rounds left the same 45 pins
+# over 0.75 ns, among them every load of net4699, driven by a buf_16 that repair had put in. In
+# the second round each signal net with a load over the limit at ss gets a buffer about halfway to
+# its farthest load. Clock nets are left to the tree, since a buffer would move their arrival.
+if {$eco_round != 1} {
+    set file [open $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt]
+    set report [read $file]
+    close $file
+    set long {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*VIOLATED} $report] {
+        if {[string match ANTENNA_* $pin]} {
+            continue
+        }
+        # The report prints instance names without the escapes that the database keeps.
+        set slash [string last / $pin]
+        set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        set iterm NULL
+        if {[llength $cell] == 1} {
+            set iterm [[sta::sta_to_db_inst $cell] findITerm [string range $pin [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL"} {
+            error "eco.tcl: pin $pin of the slew report not found"
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+            dict set long [$net getName] $net
+        }
+    }
+    dict for {name net} $long {
+        add_repeater $net sky130_fd_sc_hd__buf_8
+    }
+}
+
 repair_design -slew_margin $::env(SDIGW_ECO_SLEW_MARGIN) -cap_margin $::env(SDIGW_ECO_CAP_MARGIN) \
     -match_cell_footprint -verbose
 if {$eco_round == 1} {

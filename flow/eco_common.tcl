@@ -41,3 +41,62 @@ proc report_eco {stage} {
     report_tns -digits 3
 }
 
+# REPEATERS
+# Puts one buffer of the master given about halfway from the net's driver to its farthest load,
+# and moves every load beyond half the reach to it, antenna diodes among them, so that no diode
+# keeps the driver's wire long. A point on a macro moves to the nearest macro edge, as in
+# flow/clock_trunks.tcl. insert_buffer legalizes the buffer at once, and without a placement grid
+# it crashed there (SIGFPE in dpl::Opendp::pointOffMacro); check_placement sets the grid up first.
+# A buffer built in the database instead left the estimates inconsistent (EST-0104 in
+# repair_design).
+proc add_repeater {net master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {![info exists ::placement_grid]} {
+        check_placement
+        set ::placement_grid 1
+    }
+    set name [$net getName]
+    set sta_net [sta::find_net $name]
+    if {$sta_net in {"" NULL} || [sta::sta_to_db_net $sta_net] ne $net} {
+        error "eco: net $name not found in the timer"
+    }
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    set loads [lsort -real -index 0 $loads]
+    lassign [lindex $loads end] reach far_x far_y
+    set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {$value / double($dbu)}}] west south east north
+            if {$x > $west && $x < $east && $y > $south && $y < $north} {
+                set moves [list [list [expr {$x - $west}] [expr {$west - 5}] $y] \
+                    [list [expr {$east - $x}] [expr {$east + 1}] $y] \
+                    [list [expr {$y - $south}] $x [expr {$south - 5}]] \
+                    [list [expr {$north - $y}] $x [expr {$north + 1}]]]
+                lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+            }
+        }
+    }
+    set far {}
+    foreach load $loads {
+        if {[lindex $load 0] > $reach / 2.0} {
+            lappend far [lindex $load 3]
+        }
+    }
+    set repeater [sta::sta_to_db_inst [insert_buffer -net $sta_net -load_pins $far -buffer_cell $master \
+        -buffer_name [string map {_net {}} $name]_repeater -location [list $x $y]]]
+    [[$repeater findITerm X] getNet] setSigType [$net getSigType]
+    lassign [$repeater getLocation] at_x at_y
+    puts [format "eco.tcl: %s: %s at %.2f %.2f for %d of %d loads, farthest %.0f um" $name [$repeater getName] \
+        [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] [llength $far] [llength $loads] \
+        [expr {$reach / double($dbu)}]]
+}
