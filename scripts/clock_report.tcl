@@ -124,6 +124,7 @@ proc verdict {pass text} {
 
 set insertion_target [dict create clk_net 3.5 clk_vid 3.8 clk_vid2 3.8 clk_vid4 3.8]
 set skew_limit 0.6
+set extremes {}
 puts "\n==== Insertion delay and skew (ns)"
 puts [format "%-9s %7s %7s %8s %8s %8s %7s" clock sinks SRAMs mean min max skew]
 foreach clock $clocks {
@@ -139,6 +140,11 @@ foreach clock $clocks {
     set high [tcl::mathfunc::max {*}$times]
     set skew [expr {$high - $low}]
     puts [format "%-9s %7d %7d %8.3f %8.3f %8.3f %7.3f" $clock [llength $times] $macro_pins $mean $low $high $skew]
+    set ordered [lsort -real -stride 2 -index 1 [dict get $latency $clock]]
+    lappend extremes [format "%-9s earliest %s" $clock [join [lmap {name time} [lrange $ordered 0 5] {
+        format "%s %.3f" $name $time}] ", "]]
+    lappend extremes [format "%-9s latest   %s" $clock [join [lmap {name time} [lrange $ordered end-5 end] {
+        format "%s %.3f" $name $time}] ", "]]
 
     if {$corner eq "ss_100C_1v60"} {
         set target [dict get $insertion_target $clock]
@@ -147,6 +153,8 @@ foreach clock $clocks {
     }
     verdict [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns, limit %.1f ns" $clock $skew $skew_limit]
 }
+puts "\nEarliest and latest three sinks of each clock (ns)"
+puts [join $extremes "\n"]
 if {$corner ne "ss_100C_1v60"} {
     puts "Insertion targets hold at ss_100C_1v60 and are not judged here."
 }
