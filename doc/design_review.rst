@@ -57,7 +57,7 @@ names the test or run that covers it.
      - The reset synchronizer passes its reset pin through while ``scan_mode`` is 1.
      - ``scripts/scan_shift.py`` in ``make signoff``: a pattern shifted through all eight chains in shift mode.
        Passed on the netlist after the tree (runs/route-1.rst), on the routed netlist of route 2
-       (runs/route-2.rst) and on the final netlist of route 4 (runs/route-4.rst)
+       (runs/route-2.rst) and on the final netlists of route 4 and route 5 (runs/route-4.rst, runs/route-5.rst)
    * - R7
      - serious
      - The clk_vid4 far sink at ss adds up to about 4.9 ns through a second mux and a divider with reset, so a
@@ -66,8 +66,9 @@ names the test or run that covers it.
        trunk of about 2.3 mm.
      - ``scripts/clock_report.tcl`` in ``make signoff``: insertion delay, skew and crossing skew at ss, tt and ff.
        Run after the tree with estimated parasitics (runs/route-1.rst), on the routed route 2 (4.89 to 5.08 ns at
-       ss, missed) and on the final database of route 4 with the sign-off's parasitics: clk_vid4 3.935 ns at ss,
-       inside 5% of 3.8 ns, with its skew of 0.658 ns at ss still over 0.6 ns (runs/route-4.rst)
+       ss, missed) and on the final databases of route 4 and route 5 with the sign-off's parasitics: clk_vid4
+       3.935 and 3.864 ns at ss, inside 5% of 3.8 ns, with its skew of 0.658 and 0.932 ns at ss still over
+       0.6 ns (runs/route-4.rst, runs/route-5.rst)
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -98,7 +99,8 @@ names the test or run that covers it.
      - Target 0.3 ns, measured at ss, tt and ff.
      - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff. Run after the
        tree at ss with estimated parasitics: 0.280 ns in route 1. On the routed route 2: 0.778, 0.440 and 0.287 ns
-       at ss, tt and ff, missed at ss and tt. On the final database of route 4: 0.288, 0.175 and 0.127 ns, met
+       at ss, tt and ff, missed at ss and tt. On the final database of route 4: 0.288, 0.175 and 0.127 ns, met;
+       on route 5: 0.300, 0.191 and 0.122 ns, met
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -167,9 +169,11 @@ in the same way, by working cases through it against the requirements.
      - Two rows of four macros facing a central region, R0 in the north and MX in the south, with their read
        data in outer strips joined by an east column, and a middle pair at the central region's east end. No
        row separates a macro's pins from the logic they serve.
-     - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Route 4 run record: global
-       route without overflow at the platform's layer adjustment, detailed routing to zero violations after 18
-       rounds, and the sign-off's routing, DRC and LVS checks passed on the final database
+     - ``scripts/check_floorplan.py`` in CI (rows, orientation, pairs, pin sides). Route 4 and route 5 run
+       records: global route without overflow at the platform's layer adjustment, and the sign-off's routing,
+       DRC and LVS checks passed on both final databases. Route 4's detailed route reached zero violations after
+       18 rounds; route 5's stopped at round 20 with four violations between two nets, which its ECO routed
+       again
    * - F1
      - wrong
      - ``rx_ready`` clocked at 3.5 ns with 0.78 ns clock-to-Q reaches the pin at 4.28 ns, past 12.8 - 8.3 - 0.384
@@ -178,7 +182,8 @@ in the same way, by working cases through it against the requirements.
        sets the slack (about +3.3 ns), and the 0.3 ns window stands.
      - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. In the
        sign-off of route 4 (ECO c) ``rx_ready`` has +2.799 ns of setup and +0.982 ns of hold at ss, and the west
-       port registers lie within 0.288 ns of the clk_net mean at ss, so the finding is wrong
+       port registers lie within 0.288 ns of the clk_net mean at ss (0.300 ns on route 5), so the finding is
+       wrong
    * - F2
      - serious
      - Only clk_vid and clk_vid2 were padded. The clk_vid4 far ``clk1`` is about 3.6 ns with the divider's clock
@@ -186,10 +191,11 @@ in the same way, by working cases through it against the requirements.
        and its skew about 0.9 ns over 0.6 ns.
      - All three video trees are padded after their scan muxes to a mean of 3.8 ns with the far ``clk1`` inside
        the skew, and the insertion budget counts the clock buffer.
-     - ``scripts/clock_report.tcl`` at ss, tt and ff, SRAM clock pins included. On the routed design of route 4
-       (ECO c, sign-off parasitics) the means at ss are 3.779, 3.887 and 3.935 ns, inside 5% of 3.8 ns. The
-       clk_vid4 skew is 0.413 and 0.292 ns at tt and ff but 0.658 ns at ss, where bank 4's ``clk1`` arrives at
-       3.503 ns against play-out flops at 4.149 ns, so the skew at ss is still open
+     - ``scripts/clock_report.tcl`` at ss, tt and ff, SRAM clock pins included. On the routed design of route 5
+       (sign-off parasitics) the means at ss are 3.772, 3.852 and 3.864 ns, inside 5% of 3.8 ns. The clk_vid4
+       skew is 0.583 and 0.393 ns at tt and ff but 0.932 ns at ss, from bank 1's ``clk1`` at 3.549 ns to the
+       western banks' ``clk1`` pins at the far end of the clock strips (up to 4.481 ns), so the skew at ss is
+       still open (route 4: 0.658 ns)
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.
@@ -227,8 +233,8 @@ in the same way as the plan, by working the failing case through the changed des
      - Both chip selects of every bank pass through ``sdigw_chip_select``, one kit cell that holds them high while
        ``scan_mode`` is 1. Start-up clearing after the reset that follows a test clears every slot before its
        window opens.
-     - ``scripts/scan_shift.py``, which fails on any selected SRAM port during the shift. On the final netlist of
-       route 4 all 20 chip selects stay high at each of 2,186 shift edges
+     - ``scripts/scan_shift.py``, which fails on any selected SRAM port during the shift. On the final netlists of
+       route 4 and route 5 all 20 chip selects stay high at each of 2,186 shift edges
    * - C2
      - moderate
      - An advance of the sequence window by more than ``TRACKER_ENTRIES`` counted only the entries leaving the

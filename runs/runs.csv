@@ -41,3 +41,11 @@ route-5-trial-b-place,detailed placement (fitted RC and the registered reply ban
 route-5-trial-c-place,detailed placement (trial B and a fence for the reply queue),-2.251,-30.179,0.290,,,
 route-5-trial-a-grt,repair after global routing without setup margin (trial A),-0.040,-0.065,0.052,0,,
 route-5-grt,repair after global routing with 0.3 ns setup margin,0.236,0.000,0.052,0,,
+route-5-route,detailed route (20 rounds; 4 violations left),,,,0,4,
+route-5-eco-1,ECO round 1 at own extraction (sign-off rules),0.181,0.000,0.046,0,0,
+route-5-eco-2,ECO round 2 at own extraction (sign-off rules),0.181,0.000,0.044,0,0,
+route-5-signoff,sign-off of route 5,0.181,0.000,0.044,0,0,858879
+route-5-eco-3-trial,third ECO round with halfway buffers on long nets (trial; own extraction),0.183,0.000,0.051,0,0,
+route-4-eco-trial-e,ECO with the fitted RC on route 4 (trial; own extraction),-0.767,,0.049,0,0,
+route-4-eco-trial-e2,trial E with clock strip repeaters (own extraction),-0.747,,0.049,0,0,
+route-4-eco-trial-e3,trial E and a slew and hold round (own extraction),-0.771,,0.050,0,0,

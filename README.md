@@ -5,20 +5,24 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Final database of route 4, ECO c: cells and macros](runs/route-4-final.png)
+![Final database of route 5: cells and macros](runs/route-5-final.png)
 
-**The design is not signed off.** Route 4 (runs/route-4.rst) is the first run of the revised floorplan to a final
-database and a whole sign-off run. Its sign-off run on the ECO c database ended with SIGNOFF FAIL on two real
-misses: setup at ss on one reply queue cone (-0.649 ns) and 211 pins over the slew limit at ss. Routing, DRC, LVS,
-antennas, hold in both modes, gate-level simulation of the final netlist, RTL against netlist, IR drop and every
-other group passed. Of the own checks, the clock report fails on skew at ss, and the scan shift, reset X, video
-pair and floorplan checks pass. The misses stand in signoff/pending.
+**The design is not signed off.** Route 5 (runs/route-5.rst), built by make from an empty build folder, ended its
+sign-off run with SIGNOFF FAIL on two real misses, both electrical: 45 pins over the slew
+limit at ss (7 at tt) and one SRAM output 2% over its capacitance limit. Setup and hold pass in every mode and
+corner, as do routing, DRC, LVS, antennas, gate-level simulation of the final netlist, RTL against netlist,
+clocks, IR drop and every other group. The other two failing groups are bookkeeping: `slack` failed only on the
+pending row for route 4's setup miss, which no longer fails and is now removed, and `record` compares against
+route 4's figures in runs/signoff.csv. Of the own checks, the clock report fails on skew at ss and tt, and the scan shift, reset X,
+video pair and floorplan checks pass. The misses stand in signoff/pending. The ECO changes that address the two
+electrical misses (commit b1f6751) came after route 5 and have not run in a whole flow.
 
 ## Targets and results
 
-Figures come from route 4: synthesis to the route at commits 3786b1d and 3687ade, the ECO, the final stage and
-`make signoff` at commit ae04b34 (ECO c), whose sign-off run also ran the bench, coverage and mutants. SRAM arcs come from a
-typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+Figures come from route 5, built from an empty build folder: synthesis to the detailed route by `make route` at
+commit ce03316, then the ECO, the final stage and the sign-off by `make signoff` at commit 3d260e9, whose inputs
+to the earlier stages are those of ce03316. The sign-off run also ran the bench, coverage and mutants. SRAM arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an
+estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -27,45 +31,45 @@ typical-only view and carry the 10% derate, so every SRAM timing figure is an es
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
 | Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | -0.649 ns at ss in `func`, 20 endpoints, all `u_config.u_reply_queue.st_data`; every other mode and corner positive | sign-off `slack`, ECO c |
-| Hold, every mode and corner | positive | +0.050 ns worst | sign-off `slack`, ECO c |
-| Slew, capacitance and fanout | Liberty and SDC limits | 211 pins over 0.75 ns at ss (worst 1.142 ns); capacitance and fanout pass; tt and ff pass | sign-off `electrical`, ECO c |
-| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.288 ns and SDI output registers 0.080 ns from their means at ss | sign-off `clocks`, ECO c |
-| clk_net insertion delay at ss | 3.5 ns within 5% | 3.630 ns | `scripts/clock_report.tcl`, sign-off parasitics |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.779, clk_vid2 3.887, clk_vid4 3.935 ns | `scripts/clock_report.tcl` |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.852 and clk_vid4 0.658 ns at ss (missed); all others at most 0.557 ns | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.399, 0.197 and 0.129 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
-| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.288, 0.175 and 0.127 ns | `scripts/clock_report.tcl` |
-| Slack per video clock pair | all positive at ss and ff | least setup +2.110 ns, least hold +0.095 ns | `scripts/video_pairs.tcl` |
+| Setup, every mode and corner | positive | +0.181 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[26]`) | sign-off `slack` |
+| Hold, every mode and corner | positive | +0.044 ns worst (`shift` at ff) | sign-off `slack` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 45 pins over 0.75 ns at ss (worst 1.156 ns) and 7 at tt (0.766 ns); `u_bank5.u_sram/dout1[19]` 28.18 fF at ss against 27.56 fF; fanout and ff pass | sign-off `electrical` |
+| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.300 ns and clk_vid port registers 0.081 ns from their means at ss | sign-off `clocks` |
+| clk_net insertion delay at ss | 3.5 ns within 5% | 3.622 ns | `scripts/clock_report.tcl`, sign-off parasitics |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.772, clk_vid2 3.852, clk_vid4 3.864 ns | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.974 (ss) and 0.718 (tt), clk_vid4 0.932 (ss): missed; all others at most 0.583 ns | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.415, 0.194 and 0.129 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.300, 0.191 and 0.122 ns | `scripts/clock_report.tcl` |
+| Slack per video clock pair | all positive at ss and ff | least setup +1.897 ns, least hold +0.092 ns | `scripts/video_pairs.tcl` |
 | Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
 | Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
 | Gate-level simulation and RTL match | every run, registers by name | every run on the synthesized and final netlists; rtl pass | sign-off `gatesim`, `rtl` |
 | Routing, antennas, DRC, LVS | clean | clean | sign-off `routing`, `antenna`, `drc`, `lvs` |
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
-| Power on the workload run at tt | none set | 176.7 mW, SRAMs from their typical view | sign-off `power` |
+| Power on the workload run at tt | none set | 177.4 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on the final database of ECO c, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 5's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
 | Launch | Capture | Setup at ss | Hold at ss | Setup at ff | Hold at ff |
 |---|---|---|---|---|---|
-| clk_vid | clk_vid | 2.436 | 0.634 | 5.829 | 0.144 |
-| clk_vid | clk_vid2 | 2.110 | 0.896 | 5.036 | 0.308 |
-| clk_vid | clk_vid4 | 3.214 | 0.676 | 9.248 | 0.200 |
-| clk_vid2 | clk_vid | 3.382 | 0.702 | 6.199 | 0.095 |
-| clk_vid2 | clk_vid2 | 12.190 | 0.767 | 12.475 | 0.180 |
-| clk_vid2 | clk_vid4 | 8.351 | 15.394 | 10.783 | 14.074 |
-| clk_vid4 | clk_vid | 3.593 | 3.099 | 6.366 | 1.002 |
-| clk_vid4 | clk_vid2 | 20.228 | 0.896 | 24.212 | 0.236 |
-| clk_vid4 | clk_vid4 | 17.533 | 0.539 | 22.465 | 0.106 |
+| clk_vid | clk_vid | 2.365 | 0.594 | 5.784 | 0.125 |
+| clk_vid | clk_vid2 | 1.897 | 0.894 | 5.029 | 0.308 |
+| clk_vid | clk_vid4 | 3.293 | 0.725 | 9.239 | 0.218 |
+| clk_vid2 | clk_vid | 3.422 | 0.707 | 6.232 | 0.101 |
+| clk_vid2 | clk_vid2 | 12.187 | 0.746 | 12.474 | 0.178 |
+| clk_vid2 | clk_vid4 | 8.459 | 15.433 | 10.813 | 14.078 |
+| clk_vid4 | clk_vid | 3.379 | 3.273 | 6.275 | 1.071 |
+| clk_vid4 | clk_vid2 | 20.208 | 0.866 | 24.209 | 0.224 |
+| clk_vid4 | clk_vid4 | 16.620 | 0.489 | 22.079 | 0.092 |
 
 ## Status
 
 Closed:
 
 - Specification, interface description, integration notes and design review table (doc/), with the revised
-  floorplan, the clock trees as built and the planned size per unit.
+  floorplan, the clock trees as built, the planned size per unit and the flow's wire RC.
 - RTL of every unit at full size, one module per file, with the changes after RTL freeze (specification, Changes
   after RTL freeze).
 - Python reference model, case generator and self-checking testbench: all 11 runs pass, both throughput goals
@@ -78,33 +82,38 @@ Closed:
   model`, outside CI).
 - Constraints for `func` and `shift`, the early sign-off run and the floorplan and scan check on the placed
   database, in CI.
-- Revised floorplan: global routing without overflow at the platform's layer adjustment, detailed routing to zero
-  violations, and the sign-off's routing, antenna, DRC and LVS checks clean on the final database.
-- The ECO stage (`make eco`): repair on the sign-off's RC rules, buffers at SRAM pins for capacitance and
-  antennas, and a route session that make restarts when the router finds a pin without an access point.
-- Hold in every mode and corner, port budgets and port register skew, the clock insertion targets, video
-  crossing skew, the video pair slacks, scan shift, reset X and IR drop.
+- Revised floorplan: global routing without overflow at the platform's layer adjustment, and the sign-off's
+  routing, antenna, DRC and LVS checks clean on the final database.
+- Every stage estimates wires with per-layer RC fitted to the sign-off's extraction at ss and ff
+  (`flow/layer_rc.tcl`, specification, Wire RC). With it the reply queue cone that failed route 4 by 0.649 ns is
+  positive as routed.
+- The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, buffers at SRAM pins for
+  capacitance and antennas, repeaters on clock strips, reroute of nets left with route violations, and a route
+  session that make restarts when the router finds a pin without an access point.
+- Setup and hold in every mode and corner, port budgets and port register skew, the clock insertion targets,
+  video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
 
 Open:
 
-- Setup at ss: -0.649 ns on 20 `st_data` endpoints of the reply queue, a cone that crosses the central region
-  twice. No ECO repair reaches it. Registering the bank of the next reply word takes the bank sum out of the
-  cone and passes the bench, but in a trial placement it moved the slice write side's clear cones to
-  -2.058 ns, so it is not yet in the RTL (runs/route-4.rst).
-- Slew at ss: 211 pins over 0.75 ns on the sign-off's maximum RC, on nets that the ECO rebuilt on placement
-  estimates or that took diodes after its repair. ECO d, with 30% repair margins, made it worse (1,270 misses)
-  and was not kept (runs/route-4.rst).
-- Clock skew at ss on the sign-off's maximum RC: clk_net 0.852 ns and clk_vid4 0.658 ns against 0.6 ns. The trees
-  are built and padded on the platform's wire RC. The fix belongs in the tree stage, with a repeater on the SRAM
-  strip trunks, and the scan clock's root buffer placed near its pin.
-- No clean-checkout `make signoff` has run. Route 4 was built stage by stage in one build folder by make.
+- Slew at ss and tt: 45 pins at ss over 0.75 ns (worst 1.156 ns) and 7 at tt, on seven signal nets behind strong
+  drivers that `repair_design` leaves, one clock trunk input and one SRAM address pin. Commit b1f6751 buffers such
+  nets halfway in the ECO's second round; a trial round on route 5's database left 2 pins (the clock trunk input
+  and its diode), but the change has not run in a whole flow (runs/route-5.rst).
+- Capacitance: `u_bank5.u_sram/dout1[19]` at 28.18 fF against 27.56 fF. Commit b1f6751 buffers every SRAM
+  output over 95% of the limit; not yet run in a whole flow.
+- Clock skew: clk_net 0.974 ns at ss and 0.718 ns at tt, and clk_vid4 0.932 ns at ss, against 0.6 ns. The clk_net
+  spread runs from the ingress port registers to `u_frame_crossing`; clk_vid4's from bank 1's clock pin to the
+  western banks' pins at the end of 2.2 mm clock strips. The fix belongs in the tree stage
+  (`flow/clock_trunks.tcl`): strips driven from their middle with repeaters, and the long branches balanced.
+- The `record` check compares against route 4's figures; runs/signoff.csv is renewed by the next sign-off run.
+- Release 1.0 has not been made. A clean clone at commit 3d260e9 was started with `make signoff` from an empty
+  build folder in this session; its state is in runs/route-5.rst.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
   observable at the ports (runs/mutants-2.rst).
 
-Every sign-off miss stands in signoff/pending with its figure and cause. Release 1.0 has not been made, since
-the block is not signed off and no clean-checkout run exists.
+Every sign-off miss stands in signoff/pending with its figure and cause.
 
 The design is flat, so there is no hierarchy to time flat.
 
