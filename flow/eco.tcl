@@ -11,6 +11,10 @@ source flow/eco_common.tcl
 if {$eco_round != 1} {
     remove_fillers
 }
+# The routed database must be legal here. check_placement also sets up the placement grid that
+# insert_buffer needs in order to legalize a buffer given a location (flow/eco_common.tcl). Run
+# after the first edits instead, it failed on their not yet legalized cells (DPL-0033).
+check_placement
 
 # PARASITICS
 # The resizer gives a net that it changes new parasitics only from the source set here, and

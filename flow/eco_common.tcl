@@ -46,16 +46,12 @@ proc report_eco {stage} {
 # and moves every load beyond half the reach to it, antenna diodes among them, so that no diode
 # keeps the driver's wire long. A point on a macro moves to the nearest macro edge, as in
 # flow/clock_trunks.tcl. insert_buffer legalizes the buffer at once, and without a placement grid
-# it crashed there (SIGFPE in dpl::Opendp::pointOffMacro); check_placement sets the grid up first.
+# it crashed there (SIGFPE in dpl::Opendp::pointOffMacro); flow/eco.tcl sets the grid up first.
 # A buffer built in the database instead left the estimates inconsistent (EST-0104 in
 # repair_design).
 proc add_repeater {net master} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    if {![info exists ::placement_grid]} {
-        check_placement
-        set ::placement_grid 1
-    }
     set name [$net getName]
     set sta_net [sta::find_net $name]
     if {$sta_net in {"" NULL} || [sta::sta_to_db_net $sta_net] ne $net} {
