@@ -147,7 +147,7 @@ the flow through global placement, `signoff run --early` on the placed database 
 |---|---|
 | `make test` | the test command above, as CI runs it |
 | `make bench` | the lock, design and bench checks |
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages, each saved as a database under build/flow/ and rerun when its inputs' content changes; `make eco` repairs the routed database (`flow/eco.tcl`) and routes the repair in a session of its own (`flow/eco_route.tcl`), and `make final` fills it and streams the GDS |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages, each saved as a database under build/flow/ and rerun when its inputs' content changes; `make eco` repairs the routed database (`flow/eco.tcl`, with the first round's edits in `flow/eco_edits.tcl`) and routes the repair in a session of its own (`flow/eco_route.tcl`), in two rounds, and `make final` fills it and streams the GDS |
 | `make signoff` | the flow to GDS, then `signoff run signoff/sdigw.toml` over every group, mode and corner, and the own checks below, with their output in build/checks/; with `SIGNOFF_FLAGS=--record` the sign-off command renews runs/signoff.csv |
 | `make views` | after `make signoff`: abstract LEF, Liberty per corner, netlist, GDS, SPEF per corner and both SDCs in build/views/ |
 | `make check-views` | loads each view in OpenROAD, one session a part, and fails on any warning |
