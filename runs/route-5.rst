@@ -387,6 +387,22 @@ figures; without those two settings they read +0.151 ns and +0.705 ns (doc/integ
 
 (The placement picture of the final database, drawn by ``scripts/layout_picture.py``.)
 
+Reproducibility
+---------------
+
+A clean clone of commit 3d260e9 in a new folder, with an empty build folder, ran ``make signoff`` at the flow's
+eight threads (started 03:23, its sign-off run ended at 06:23). Every stage matched route 5: placement, global
+route and ECO logs gave the same figures, the final netlist (``6_final.v``) and DEF are byte for byte those of
+route 5, and the GDS has the same size with 2,376 bytes different (GDS records a time stamp in each structure's
+header; that these are the only differences was not checked). Its sign-off run gave the same failures, items and
+figures: 45 slew pins at ss and 7 at tt (worst ``_52892_/B1`` 1.156 ns), ``u_bank5.u_sram/dout1[19]`` at 28.18 fF,
+the stale setup row and the record, with DRC (1,874 s) and LVS passing::
+
+    SIGNOFF FAIL sdigw (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable there, since the clone's folder has no locked limits beside it to compare
+with; in route 5's own run it passed. This run is the release run of release 1.0 (README).
+
 Not run
 -------
 

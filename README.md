@@ -106,14 +106,29 @@ Open:
   western banks' pins at the end of 2.2 mm clock strips. The fix belongs in the tree stage
   (`flow/clock_trunks.tcl`): strips driven from their middle with repeaters, and the long branches balanced.
 - The `record` check compares against route 4's figures; runs/signoff.csv is renewed by the next sign-off run.
-- Release 1.0 has not been made. A clean clone at commit 3d260e9 was started with `make signoff` from an empty
-  build folder in this session; its state is in runs/route-5.rst.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
   observable at the ports (runs/mutants-2.rst).
 
 Every sign-off miss stands in signoff/pending with its figure and cause.
+
+## Release 1.0
+
+Release 1.0 is commit 3d260e9. **It is not signed off.** A clean clone of that commit ran `make signoff` from an
+empty build folder (runs/route-5.rst, Reproducibility), and its sign-off run gave SIGNOFF FAIL with the same
+figures as route 5. `signoff run --release` was not run, since it is for a sign-off that passes. The misses, each
+with its best figure and cause:
+
+| Miss | Best figure | Cause |
+|---|---|---|
+| Slew | 45 pins over 0.75 ns at ss (worst 1.156 ns), 7 at tt (0.766 ns) | seven signal nets whose slew is over only on their routed wire, which `repair_design` does not see; one clock trunk input and one SRAM address pin |
+| Capacitance | `u_bank5.u_sram/dout1[19]` 28.18 fF at ss against 27.56 fF | an SRAM read data net that the ECO did not buffer, since its `report_check_types` did not list it |
+| Clock skew (own check) | clk_net 0.974 ns at ss and 0.718 ns at tt, clk_vid4 0.932 ns at ss, against 0.6 ns | the clk_vid4 strips reach the western banks' clock pins 2.2 mm from the east column; the clk_net branches run from the ingress port registers to `u_frame_crossing` |
+| Record | runs/signoff.csv holds route 4's figures | not renewed by a `--record` run |
+
+The release's views, crossing report and pin orders are those in build/views/ and doc/ made by `make views`,
+`make crossing-report` and `make pin-orders` from route 5's database, which the clean clone reproduced.
 
 The design is flat, so there is no hierarchy to time flat.
 
