@@ -401,7 +401,9 @@ the stale setup row and the record, with DRC (1,874 s) and LVS passing::
     SIGNOFF FAIL sdigw (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check was not applicable there, since the clone's folder has no locked limits beside it to compare
-with; in route 5's own run it passed. This run is the release run of release 1.0 (README).
+with; in route 5's own run it passed. Its own checks gave the same results as route 5's: scan shift, reset X,
+the floorplan check (47 of 47) and the video pairs pass, and the clock report fails on the same skews, its
+output and the video pair table identical line for line. This run is the release run of release 1.0 (README).
 
 Not run
 -------
