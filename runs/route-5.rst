@@ -403,7 +403,9 @@ the stale setup row and the record, with DRC (1,874 s) and LVS passing::
 The lock check was not applicable there, since the clone's folder has no locked limits beside it to compare
 with; in route 5's own run it passed. Its own checks gave the same results as route 5's: scan shift, reset X,
 the floorplan check (47 of 47) and the video pairs pass, and the clock report fails on the same skews, its
-output and the video pair table identical line for line. This run is the release run of release 1.0 (README).
+output and the video pair table identical line for line. ``make views`` then ran in the clone; its netlist,
+abstract, SDCs and ss model equal route 5's views apart from their header and comment lines. This run is the
+release run of release 1.0 (README).
 
 Not run
 -------

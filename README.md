@@ -127,8 +127,9 @@ with its best figure and cause:
 | Clock skew (own check) | clk_net 0.974 ns at ss and 0.718 ns at tt, clk_vid4 0.932 ns at ss, against 0.6 ns | the clk_vid4 strips reach the western banks' clock pins 2.2 mm from the east column; the clk_net branches run from the ingress port registers to `u_frame_crossing` |
 | Record | runs/signoff.csv holds route 4's figures | not renewed by a `--record` run |
 
-The release's views, crossing report and pin orders are those in build/views/ and doc/ made by `make views`,
-`make crossing-report` and `make pin-orders` from route 5's database, which the clean clone reproduced.
+`make views` ran in the clean clone after its sign-off; its netlist, abstract, SDCs and ss model equal those
+of route 5 apart from header and comment lines. The crossing report and pin orders in doc/ come from route 5's
+database (`make crossing-report`, `make pin-orders`), whose netlist and DEF the clone reproduced byte for byte.
 
 The design is flat, so there is no hierarchy to time flat.
 
