@@ -49,3 +49,4 @@ route-5-eco-3-trial,third ECO round with halfway buffers on long nets (trial; ow
 route-4-eco-trial-e,ECO with the fitted RC on route 4 (trial; own extraction),-0.767,,0.049,0,0,
 route-4-eco-trial-e2,trial E with clock strip repeaters (own extraction),-0.747,,0.049,0,0,
 route-4-eco-trial-e3,trial E and a slew and hold round (own extraction),-0.771,,0.050,0,0,
+route-6,signoff (commit fe6f6f9; the committed ECO),0.181,,0.050,0,0,859270

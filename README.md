@@ -66,6 +66,12 @@ clk_vid have one path each, through a scan chain.
 
 ## Status
 
+Latest run: route 6 (runs/route-6.rst), commit fe6f6f9 built by make from an empty build folder: SIGNOFF FAIL
+on slew alone (2 pins at ss, a clock trunk inverter input at 0.864 ns and its diode) with the record open;
+capacitance now passes. Own checks: scan shift, reset X, floorplan and video pairs pass; the clock report fails
+on clk_net skew (0.974 ns at ss, 0.717 at tt) and clk_vid4 skew (0.931 ns at ss). The figures below that name
+route 5 are not yet renewed to route 6.
+
 Closed:
 
 - Specification, interface description, integration notes and design review table (doc/), with the revised
