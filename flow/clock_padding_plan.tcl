@@ -148,9 +148,12 @@ proc balance {plan clock inst latest window} {
     return $padded
 }
 
-set window 0.35
+# The video windows stay at 0.35 ns, because a narrower one raises the clk_vid4 mean, which sets
+# the target of all three video clocks. clk_net has about 0.2 ns of room under its mean target.
+set windows {clk_net 0.30 clk_vid 0.35 clk_vid2 0.35 clk_vid4 0.35}
 set block [ord::get_db_block]
 foreach {clock mux} $muxes {
+    set window [dict get $windows $clock]
     set table [sink_table $clock]
     set latest [tcl::mathfunc::max {*}[dict values $table]]
     set before_skew [expr {$latest - [tcl::mathfunc::min {*}[dict values $table]]}]
