@@ -121,6 +121,10 @@ export SDIGW_ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx
 export SDIGW_ECO_SLEW_MARGIN = 10
 export SDIGW_ECO_CAP_MARGIN = 10
 export SDIGW_ECO_ROUTE_END_ITERATION = 20
+#
+# The first round's setup repair works on estimates for the nets that it changes. On route 7 it
+# left u_config.u_reply_queue.st_data[27] at +0.014 ns, and the routed extraction read -0.029.
+export SDIGW_ECO_SETUP_MARGIN = 0.1
 
 # FINISH
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

@@ -126,7 +126,7 @@ if {$eco_round != 1} {
 repair_design -slew_margin $::env(SDIGW_ECO_SLEW_MARGIN) -cap_margin $::env(SDIGW_ECO_CAP_MARGIN) \
     -match_cell_footprint -verbose
 if {$eco_round == 1} {
-    repair_timing_helper
+    repair_timing_helper -setup_margin $::env(SDIGW_ECO_SETUP_MARGIN)
 } else {
     repair_timing_helper -hold
 }
