@@ -95,5 +95,4 @@ proc add_repeater {net master} {
     puts [format "eco.tcl: %s: %s at %.2f %.2f for %d of %d loads, farthest %.0f um" $name [$repeater getName] \
         [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] [llength $far] [llength $loads] \
         [expr {$reach / double($dbu)}]]
-    return $repeater
 }

@@ -66,10 +66,7 @@ set_false_path -from $functional_clocks -through $scan_data_pins -to $functional
 # pin buffers along the row. repair_design leaves clock nets alone, and on route 5's global
 # routes the farthest pin buffer of clk_net_tree_strip0, about 2 mm away, read 1.53 ns of slew at
 # ss against 0.75 ns. Each strip net with a pin over the limit at ss gets one clock buffer about
-# halfway to its farthest load, which then drives the loads beyond it. The buffer is fed from the
-# strip buffer's input, beside it rather than behind it, because on route 7 a buffer in series
-# made the far SRAM clock pins 0.4 ns late and clk_vid4's skew 0.831 ns at ss. A strip buffer
-# left without loads is removed.
+# halfway to its farthest load, which then drives the loads beyond it.
 set file [open $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt]
 set report [read $file]
 close $file
@@ -83,14 +80,5 @@ foreach {line pin} [regexp -all -inline -line {^(clk_\w+_tree_pin\d+/A)\s.*VIOLA
     }
 }
 dict for {name net} $strips {
-    set strip [[$net getFirstOutput] getInst]
-    set repeater [add_repeater $net sky130_fd_sc_hd__clkbuf_16]
-    set input [[$repeater findITerm A] getNet]
-    [$repeater findITerm A] disconnect
-    [$repeater findITerm A] connect [[$strip findITerm A] getNet]
-    if {[llength [$input getITerms]] == 1} {
-        puts "eco.tcl: [$strip getName] left without loads and removed"
-        odb::dbInst_destroy $strip
-        odb::dbNet_destroy $input
-    }
+    add_repeater $net sky130_fd_sc_hd__clkbuf_16
 }
