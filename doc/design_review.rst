@@ -100,7 +100,8 @@ names the test or run that covers it.
      - ``scripts/clock_report.tcl`` in ``make signoff``: port register offsets at ss, tt and ff. Run after the
        tree at ss with estimated parasitics: 0.280 ns in route 1. On the routed route 2: 0.778, 0.440 and 0.287 ns
        at ss, tt and ff, missed at ss and tt. On the final database of route 4: 0.288, 0.175 and 0.127 ns, met;
-       on route 5: 0.300, 0.191 and 0.122 ns, met
+       on route 5: 0.300, 0.191 and 0.122 ns, met; on route 7: 0.370, 0.239 and 0.164 ns, missed at ss, with
+       ``u_config``'s branch on the early side of the clk_net spread
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -195,7 +196,9 @@ in the same way, by working cases through it against the requirements.
        (sign-off parasitics) the means at ss are 3.772, 3.852 and 3.864 ns, inside 5% of 3.8 ns. The clk_vid4
        skew is 0.583 and 0.393 ns at tt and ff but 0.932 ns at ss, from bank 1's ``clk1`` at 3.549 ns to the
        western banks' ``clk1`` pins at the far end of the clock strips (up to 4.481 ns), so the skew at ss is
-       still open (route 4: 0.658 ns)
+       still open (route 4: 0.658 ns). Route 7 keeps the clock nets above the mids on met3 and met4: clk_vid4
+       reads 0.436 ns at ss on the routed database before the ECO, and 0.831 ns after it, because the ECO's
+       strip repeater stands in series ahead of bank 2's and bank 7's ``clk1`` (runs/route-7.rst)
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.

@@ -19,10 +19,9 @@ electrical misses (commit b1f6751) came after route 5 and have not run in a whol
 
 ## Targets and results
 
-Figures come from route 5, built from an empty build folder: synthesis to the detailed route by `make route` at
-commit ce03316, then the ECO, the final stage and the sign-off by `make signoff` at commit 3d260e9, whose inputs
-to the earlier stages are those of ce03316. The sign-off run also ran the bench, coverage and mutants. SRAM arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an
-estimate.
+Figures come from route 7 (runs/route-7.rst), built by `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder at commit 6bbdb66. The sign-off run also ran the bench, coverage and mutants. SRAM arcs come from
+a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -31,46 +30,53 @@ estimate.
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
 | Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | +0.181 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[26]`) | sign-off `slack` |
-| Hold, every mode and corner | positive | +0.044 ns worst (`shift` at ff) | sign-off `slack` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 45 pins over 0.75 ns at ss (worst 1.156 ns) and 7 at tt (0.766 ns); `u_bank5.u_sram/dout1[19]` 28.18 fF at ss against 27.56 fF; fanout and ff pass | sign-off `electrical` |
-| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.300 ns and clk_vid port registers 0.081 ns from their means at ss | sign-off `clocks` |
-| clk_net insertion delay at ss | 3.5 ns within 5% | 3.622 ns | `scripts/clock_report.tcl`, sign-off parasitics |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.772, clk_vid2 3.852, clk_vid4 3.864 ns | `scripts/clock_report.tcl` |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.974 (ss) and 0.718 (tt), clk_vid4 0.932 (ss): missed; all others at most 0.583 ns | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.415, 0.194 and 0.129 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
-| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.300, 0.191 and 0.122 ns | `scripts/clock_report.tcl` |
-| Slack per video clock pair | all positive at ss and ff | least setup +1.897 ns, least hold +0.092 ns | `scripts/video_pairs.tcl` |
+| Setup, every mode and corner | positive | -0.027 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[27]`, 1 of 34,396 endpoints): missed | sign-off `slack` |
+| Hold, every mode and corner | positive | +0.052 ns worst (`shift` and `func` at ff) | sign-off `slack` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 1 pin over 0.75 ns at ss, `clk_net_tree_trunk3_1/A` at 0.761 ns: missed; capacitance and fanout pass | sign-off `electrical` |
+| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.390 ns and clk_vid port registers 0.086 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
+| clk_net insertion delay at ss | 3.5 ns within 5% | 3.567 ns | `scripts/clock_report.tcl`, sign-off parasitics |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.766, clk_vid2 3.830, clk_vid4 3.868 ns | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.991 (ss) and 0.646 (tt), clk_vid4 0.831 (ss): missed; all others at most 0.498 ns | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.422, 0.204 and 0.138 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.370 (missed), 0.239 and 0.164 ns | `scripts/clock_report.tcl` |
+| Slack per video clock pair | all positive at ss and ff | least setup +1.895 ns, least hold +0.094 ns | `scripts/video_pairs.tcl` |
 | Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
 | Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
 | Gate-level simulation and RTL match | every run, registers by name | every run on the synthesized and final netlists; rtl pass | sign-off `gatesim`, `rtl` |
 | Routing, antennas, DRC, LVS | clean | clean | sign-off `routing`, `antenna`, `drc`, `lvs` |
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
-| Power on the workload run at tt | none set | 177.4 mW, SRAMs from their typical view | sign-off `power` |
+| Power on the workload run at tt | none set | 177.5 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on route 5's final database, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 7's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
 | Launch | Capture | Setup at ss | Hold at ss | Setup at ff | Hold at ff |
 |---|---|---|---|---|---|
-| clk_vid | clk_vid | 2.365 | 0.594 | 5.784 | 0.125 |
-| clk_vid | clk_vid2 | 1.897 | 0.894 | 5.029 | 0.308 |
-| clk_vid | clk_vid4 | 3.293 | 0.725 | 9.239 | 0.218 |
-| clk_vid2 | clk_vid | 3.422 | 0.707 | 6.232 | 0.101 |
-| clk_vid2 | clk_vid2 | 12.187 | 0.746 | 12.474 | 0.178 |
-| clk_vid2 | clk_vid4 | 8.459 | 15.433 | 10.813 | 14.078 |
-| clk_vid4 | clk_vid | 3.379 | 3.273 | 6.275 | 1.071 |
-| clk_vid4 | clk_vid2 | 20.208 | 0.866 | 24.209 | 0.224 |
-| clk_vid4 | clk_vid4 | 16.620 | 0.489 | 22.079 | 0.092 |
+| clk_vid | clk_vid | 2.341 | 0.600 | 5.780 | 0.127 |
+| clk_vid | clk_vid2 | 1.895 | 0.937 | 5.023 | 0.320 |
+| clk_vid | clk_vid4 | 3.165 | 0.774 | 9.247 | 0.228 |
+| clk_vid2 | clk_vid | 3.371 | 0.687 | 6.224 | 0.094 |
+| clk_vid2 | clk_vid2 | 12.191 | 0.742 | 12.475 | 0.178 |
+| clk_vid2 | clk_vid4 | 8.442 | 15.468 | 10.807 | 14.097 |
+| clk_vid4 | clk_vid | 3.349 | 3.311 | 6.256 | 1.093 |
+| clk_vid4 | clk_vid2 | 20.252 | 0.850 | 24.211 | 0.222 |
+| clk_vid4 | clk_vid4 | 16.555 | 0.590 | 22.060 | 0.127 |
 
 ## Status
 
-Latest run: route 6 (runs/route-6.rst), commit fe6f6f9 built by make from an empty build folder: SIGNOFF FAIL
-on slew alone (2 pins at ss, a clock trunk inverter input at 0.864 ns and its diode) with the record open;
-capacitance now passes. Own checks: scan shift, reset X, floorplan and video pairs pass; the clock report fails
-on clk_net skew (0.974 ns at ss, 0.717 at tt) and clk_vid4 skew (0.931 ns at ss). The figures below that name
-route 5 are not yet renewed to route 6.
+Latest runs (runs/route-7.rst), each by `make signoff SIGNOFF_FLAGS=--record`:
+
+- Route 7, commit 6bbdb66, from an empty build folder, with clock nets held to met3 and met4: SIGNOFF FAIL on
+  setup (-0.027 ns at ss, one endpoint) and on the stale record row; slew is open on one clock trunk input at
+  0.761 ns. Detailed routing converged in 14 iterations. The figures above come from this run.
+- Route 7b, commit 180895c, the ECO stage rerun on route 7's routed database: the 0.1 ns setup margin of the
+  ECO's first round cleared the setup miss, but strip repeaters fed beside the strip buffer left 11 slew pins
+  and one capacitance pin at ss on a clk_net strip. That change is reverted (commit d8d07d0); the setup margin
+  stays.
+- The own checks on route 7 pass for scan shift, reset X, floorplan and video pairs. The clock report fails on
+  clk_net skew (0.991 ns at ss, 0.646 at tt), clk_vid4 skew (0.831 ns at ss) and the clk_net port registers
+  (0.370 ns at ss).
 
 Closed:
 
@@ -91,27 +97,25 @@ Closed:
 - Revised floorplan: global routing without overflow at the platform's layer adjustment, and the sign-off's
   routing, antenna, DRC and LVS checks clean on the final database.
 - Every stage estimates wires with per-layer RC fitted to the sign-off's extraction at ss and ff
-  (`flow/layer_rc.tcl`, specification, Wire RC). With it the reply queue cone that failed route 4 by 0.649 ns is
-  positive as routed.
+  (`flow/layer_rc.tcl`, specification, Wire RC). With it the reply queue cone that failed route 4 by 0.649 ns
+  came within 0.03 ns of zero or better on routes 5 to 7b.
 - The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, buffers at SRAM pins for
   capacitance and antennas, repeaters on clock strips, reroute of nets left with route violations, and a route
   session that make restarts when the router finds a pin without an access point.
-- Setup and hold in every mode and corner, port budgets and port register skew, the clock insertion targets,
-  video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
+- Hold in every mode and corner, the port budgets and the sign-off's port register skew, the clock insertion
+  targets, video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
 
 Open:
 
-- Slew at ss and tt: 45 pins at ss over 0.75 ns (worst 1.156 ns) and 7 at tt, on seven signal nets behind strong
-  drivers that `repair_design` leaves, one clock trunk input and one SRAM address pin. Commit b1f6751 buffers such
-  nets halfway in the ECO's second round; a trial round on route 5's database left 2 pins (the clock trunk input
-  and its diode), but the change has not run in a whole flow (runs/route-5.rst).
-- Capacitance: `u_bank5.u_sram/dout1[19]` at 28.18 fF against 27.56 fF. Commit b1f6751 buffers every SRAM
-  output over 95% of the limit; not yet run in a whole flow.
-- Clock skew: clk_net 0.974 ns at ss and 0.718 ns at tt, and clk_vid4 0.932 ns at ss, against 0.6 ns. The clk_net
-  spread runs from the ingress port registers to `u_frame_crossing`; clk_vid4's from bank 1's clock pin to the
-  western banks' pins at the end of 2.2 mm clock strips. The fix belongs in the tree stage
-  (`flow/clock_trunks.tcl`): strips driven from their middle with repeaters, and the long branches balanced.
-- The `record` check compares against route 4's figures; runs/signoff.csv is renewed by the next sign-off run.
+- Setup at ss on the reply queue cone: -0.027 ns on route 7. The ECO's setup margin of commit 4d42bf8 cleared it
+  on route 7b; no whole run has yet combined that margin with the series strip repeaters.
+- Slew at ss: `clk_net_tree_trunk3_1/A` at 0.761 ns, at the far end of the 1.6 mm root net of the clk_net tree.
+- Clock skew: clk_net 0.991 ns at ss and 0.646 ns at tt, clk_vid4 0.831 ns at ss, against 0.6 ns. The clk_net
+  spread runs from `u_config`'s event counters (3.177 ns) to `u_frame_crossing` (4.168 ns), whose branch has
+  trunk and mid drivers above their planned loads and over 0.8 ns a stage at ss. clk_vid4 met 0.436 ns before
+  the ECO; its strip repeater, in series, makes two SRAM `clk1` pins 0.4 ns late. Lighter level loads raised
+  the clk_net mean over its limit (runs/route-7.rst). The fix belongs in the tree stage (`flow/clock_trunks.tcl`).
+- clk_net port registers: 0.370 ns from the mean at ss against 0.3 ns, from the same spread.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
