@@ -41,9 +41,9 @@ mids, first route with timing            0.0     0.0    20.6    21.9
 trunks and root, flow's final guides     1.8     3.5     9.1     8.7
 =====================================  ======  ======  ======  ======
 
-The clock layers hold the mids, trunks and roots on met3 and met4. With timing loaded the router treats the
-leaf nets as clock sinks' nets and routes them on met1 and met2 whatever the clock layers say; without timing
-it puts them on met3 and met4. The repairs after the first route move a few mid and trunk segments back to
+The clock layers hold the mids, trunks and roots on met3 and met4. With timing loaded the router put the leaf
+nets on met1 and met2 in spite of the clock layers, and without timing on met3 and met4; the cause inside the
+router was not looked into. The repairs after the first route move a few mid and trunk segments back to
 met1 and met2. One net escapes the layers from the first route on: ``clk_net_tree_strip0_net`` runs 1.4 mm
 along the south macro row's edge on met1 (2.0 mm in the first route). A trial with its buffers moved 14 um
 off the edge halved that but did not remove it.
