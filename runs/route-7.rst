@@ -163,6 +163,11 @@ Sign-off: ``SIGNOFF FAIL sdigw (not signed off): 27 passed; failed: slack, elect
   had seen it: its first round ended with 34 SRAM ``din0`` hold misses (worst -0.772 ns), which its second
   round mended with 39 hold buffers.
 
+Own checks: scan shift, reset X, video pairs and the floorplan check pass. The clock report fails at ss on
+clk_net skew 1.996 ns (``u_bank8.u_sram/clk0`` at 5.173 ns, behind the weak driver) and on clk_vid4 skew 0.601
+ns; clk_vid4's SRAM pins, whose strip input has a stronger driver, came in from 4.507 ns to 4.277 ns at the
+latest, so its skew fell from 0.831 ns.
+
 The parallel feed is reverted in commit d8d07d0; the setup margin stays. Feeding a repeater beside the strip
 buffer needs a driver as strong as the strip buffer at the head of the balance chain.
 
