@@ -171,6 +171,18 @@ latest, so its skew fell from 0.831 ns.
 The parallel feed is reverted in commit d8d07d0; the setup margin stays. Feeding a repeater beside the strip
 buffer needs a driver as strong as the strip buffer at the head of the balance chain.
 
+Route 7c: the ECO with the setup margin alone (commit d8d07d0)
+--------------------------------------------------------------
+
+The ECO, the final stage and the sign-off ran again on route 7's routed database, by ``make signoff
+SIGNOFF_FLAGS=--record``, with the setup margin and the strip repeaters in series as in route 7. This is the
+flow of the current commit. The ECO's own extraction at ss after round 2 read 1 slew miss and +0.025 ns.
+
+Sign-off: ``SIGNOFF OPEN sdigw (not signed off): 28 passed; open: electrical``, the first run in which every
+failure is on the pending list. Setup +0.025 ns at ss (``st_data[20]``), hold +0.052 ns, cell area 860,104
+um2, power 177.49 mW. The one open item is the slew of ``clk_net_tree_trunk3_1/A``, 0.761 ns at ss in both
+modes. runs/signoff.csv was renewed by this run.
+
 Next
 ----
 
@@ -182,5 +194,3 @@ Next
 - Leaf nets: with timing loaded, global routing puts them on met1 and met2 (129 mm of 131 mm), while the trees
   are estimated on met3. Either estimate leaves on the layers that they take or keep them off met1.
 - ECO: strip repeaters that do not delay the far SRAM clock pins, as above.
-- A whole run of commit d8d07d0 (route 7's flow with the ECO's setup margin) was started on route 7's routed
-  database at the end of this work; its result is not recorded here.

@@ -30,7 +30,7 @@ a typical-only view and carry the 10% derate, so every SRAM timing figure is an 
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
 | Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | -0.027 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[27]`, 1 of 34,396 endpoints): missed | sign-off `slack` |
+| Setup, every mode and corner | positive | -0.027 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[27]`, 1 of 34,396 endpoints); +0.025 ns on route 7c with the ECO's setup margin | sign-off `slack` |
 | Hold, every mode and corner | positive | +0.052 ns worst (`shift` and `func` at ff) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | 1 pin over 0.75 ns at ss, `clk_net_tree_trunk3_1/A` at 0.761 ns: missed; capacitance and fanout pass | sign-off `electrical` |
 | Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.390 ns and clk_vid port registers 0.086 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
@@ -67,6 +67,10 @@ clk_vid have one path each, through a scan chain.
 
 Latest runs (runs/route-7.rst), each by `make signoff SIGNOFF_FLAGS=--record`:
 
+- Route 7c, commit d8d07d0, the flow of this commit: the ECO stage rerun on route 7's routed database with
+  the ECO's setup margin. SIGNOFF OPEN, every failure on the pending list: the one open item is the slew of
+  `clk_net_tree_trunk3_1/A`, 0.761 ns at ss. Setup +0.025 ns, hold +0.052 ns. runs/signoff.csv comes from
+  this run. The rest of the figures above come from route 7, whose ECO differs only in that margin.
 - Route 7, commit 6bbdb66, from an empty build folder, with clock nets held to met3 and met4: SIGNOFF FAIL on
   setup (-0.027 ns at ss, one endpoint) and on the stale record row; slew is open on one clock trunk input at
   0.761 ns. Detailed routing converged in 14 iterations. The figures above come from this run.
@@ -102,13 +106,11 @@ Closed:
 - The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, buffers at SRAM pins for
   capacitance and antennas, repeaters on clock strips, reroute of nets left with route violations, and a route
   session that make restarts when the router finds a pin without an access point.
-- Hold in every mode and corner, the port budgets and the sign-off's port register skew, the clock insertion
+- Setup (route 7c, +0.025 ns at ss, with the ECO's setup margin) and hold in every mode and corner, the port budgets and the sign-off's port register skew, the clock insertion
   targets, video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
 
 Open:
 
-- Setup at ss on the reply queue cone: -0.027 ns on route 7. The ECO's setup margin of commit 4d42bf8 cleared it
-  on route 7b; no whole run has yet combined that margin with the series strip repeaters.
 - Slew at ss: `clk_net_tree_trunk3_1/A` at 0.761 ns, at the far end of the 1.6 mm root net of the clk_net tree.
 - Clock skew: clk_net 0.991 ns at ss and 0.646 ns at tt, clk_vid4 0.831 ns at ss, against 0.6 ns. The clk_net
   spread runs from `u_config`'s event counters (3.177 ns) to `u_frame_crossing` (4.168 ns), whose branch has
