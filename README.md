@@ -106,8 +106,9 @@ Closed:
 - The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, buffers at SRAM pins for
   capacitance and antennas, repeaters on clock strips, reroute of nets left with route violations, and a route
   session that make restarts when the router finds a pin without an access point.
-- Setup (route 7c, +0.025 ns at ss, with the ECO's setup margin) and hold in every mode and corner, the port budgets and the sign-off's port register skew, the clock insertion
-  targets, video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
+- Setup (route 7c, +0.025 ns at ss, with the ECO's setup margin) and hold in every mode and corner, the port
+  budgets and the sign-off's port register skew, the clock insertion targets, video crossing skew, the video
+  pair slacks, scan shift, reset X and IR drop.
 
 Open:
 
