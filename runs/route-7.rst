@@ -183,6 +183,12 @@ failure is on the pending list. Setup +0.025 ns at ss (``st_data[20]``), hold +0
 um2, power 177.49 mW. The one open item is the slew of ``clk_net_tree_trunk3_1/A``, 0.761 ns at ss in both
 modes. runs/signoff.csv was renewed by this run.
 
+Own checks: scan shift, reset X, video pairs and the floorplan check (47 of 47) pass. The clock report fails at
+ss on clk_net skew 1.002 ns, clk_vid4 skew 0.628 ns and the clk_net port registers (0.373 ns), and at tt on
+clk_net skew 0.655 ns; ff passes. clk_vid4's latest pins, bank 2's and bank 7's ``clk1``, read 4.304 and
+4.274 ns against route 7's 4.507 and 4.477 ns with the same strip repeater; the cause of the difference was
+not looked into.
+
 Next
 ----
 

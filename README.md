@@ -70,7 +70,9 @@ Latest runs (runs/route-7.rst), each by `make signoff SIGNOFF_FLAGS=--record`:
 - Route 7c, commit d8d07d0, the flow of this commit: the ECO stage rerun on route 7's routed database with
   the ECO's setup margin. SIGNOFF OPEN, every failure on the pending list: the one open item is the slew of
   `clk_net_tree_trunk3_1/A`, 0.761 ns at ss. Setup +0.025 ns, hold +0.052 ns. runs/signoff.csv comes from
-  this run. The rest of the figures above come from route 7, whose ECO differs only in that margin.
+  this run. Its clock report fails on clk_net skew (1.002 ns at ss, 0.655 at tt), clk_vid4 skew (0.628 ns at
+  ss) and the clk_net port registers (0.373 ns at ss). The rest of the figures above come from route 7, whose
+  ECO differs only in that margin.
 - Route 7, commit 6bbdb66, from an empty build folder, with clock nets held to met3 and met4: SIGNOFF FAIL on
   setup (-0.027 ns at ss, one endpoint) and on the stale record row; slew is open on one clock trunk input at
   0.761 ns. Detailed routing converged in 14 iterations. The figures above come from this run.
