@@ -1,5 +1,5 @@
 # The first ECO round's own edits, sourced by flow/eco.tcl ahead of its repair: the scan clock
-# port's buffers, the clk_vid padding and repeaters on clock strip nets.
+# port's buffers, the clk_vid padding and repeaters on clock tree nets.
 
 # SCAN CLOCK PORT
 # The tree builder put the scan clock's root buffer among its four muxes, about 2.6 mm of wire
@@ -61,24 +61,26 @@ while {[set mean [mean_clock_arrival clk_vid slow]] > 1.03 * 3.8} {
 puts [format "eco.tcl: clk_vid mean %.3f ns" $mean]
 set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
 
-# CLOCK STRIPS
-# A strip buffer of flow/clock_trunks.tcl stands at the end of its macro row and drives the SRAM
-# pin buffers along the row. repair_design leaves clock nets alone, and on route 5's global
-# routes the farthest pin buffer of clk_net_tree_strip0, about 2 mm away, read 1.53 ns of slew at
-# ss against 0.75 ns. Each strip net with a pin over the limit at ss gets one clock buffer about
-# halfway to its farthest load, which then drives the loads beyond it.
+# CLOCK NETS
+# repair_design leaves clock nets alone. A strip buffer of flow/clock_trunks.tcl stands at the end
+# of its macro row and drives the SRAM pin buffers along the row, and on route 5's global routes
+# the farthest pin buffer of clk_net_tree_strip0, about 2 mm away, read 1.53 ns of slew at ss
+# against 0.75 ns. The root inverter at the clk_net mux drives a trunk inverter 1.6 mm east, and
+# on route 7 that input read 0.761 ns at ss behind 0.5 mm of met1 and met2 on the root net. Each
+# tree net with a load over the limit at ss gets one clock buffer about halfway to its farthest
+# load, which then drives the loads beyond it.
 set file [open $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt]
 set report [read $file]
 close $file
 set dbu [$block getDbUnitsPerMicron]
-set strips {}
-foreach {line pin} [regexp -all -inline -line {^(clk_\w+_tree_pin\d+/A)\s.*VIOLATED} $report] {
+set tree_nets {}
+foreach {line pin} [regexp -all -inline -line {^(clk_\w+_tree_\w+/A)\s.*VIOLATED} $report] {
     set net [[$block findITerm $pin] getNet]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match *_tree_strip* [[$driver getInst] getName]]} {
-        dict set strips [$net getName] $net
+    if {$driver ne "NULL" && [string match *_tree_* [[$driver getInst] getName]]} {
+        dict set tree_nets [$net getName] $net
     }
 }
-dict for {name net} $strips {
+dict for {name net} $tree_nets {
     add_repeater $net sky130_fd_sc_hd__clkbuf_16
 }
