@@ -101,7 +101,9 @@ names the test or run that covers it.
        tree at ss with estimated parasitics: 0.280 ns in route 1. On the routed route 2: 0.778, 0.440 and 0.287 ns
        at ss, tt and ff, missed at ss and tt. On the final database of route 4: 0.288, 0.175 and 0.127 ns, met;
        on route 5: 0.300, 0.191 and 0.122 ns, met; on route 7: 0.370, 0.239 and 0.164 ns, missed at ss, with
-       ``u_config``'s branch on the early side of the clk_net spread
+       ``u_config``'s branch on the early side of the clk_net spread; on route 8: 0.464, 0.271 and 0.187 ns,
+       missed at ss, after the ECO's root repeater made that branch 0.19 ns earlier (runs/route-8.rst). The
+       sign-off's own bar of 0.5 ns passes (0.485 ns at ss)
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -184,7 +186,7 @@ in the same way, by working cases through it against the requirements.
      - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. In the
        sign-off of route 4 (ECO c) ``rx_ready`` has +2.799 ns of setup and +0.982 ns of hold at ss, and the west
        port registers lie within 0.288 ns of the clk_net mean at ss (0.300 ns on route 5), so the finding is
-       wrong
+       wrong. In the sign-off of route 8, which passes, ``rx_ready`` has +3.169 ns of output setup at ss
    * - F2
      - serious
      - Only clk_vid and clk_vid2 were padded. The clk_vid4 far ``clk1`` is about 3.6 ns with the divider's clock
@@ -198,7 +200,8 @@ in the same way, by working cases through it against the requirements.
        western banks' ``clk1`` pins at the far end of the clock strips (up to 4.481 ns), so the skew at ss is
        still open (route 4: 0.658 ns). Route 7 keeps the clock nets above the mids on met3 and met4: clk_vid4
        reads 0.436 ns at ss on the routed database before the ECO, and 0.831 ns after it, because the ECO's
-       strip repeater stands in series ahead of bank 2's and bank 7's ``clk1`` (runs/route-7.rst)
+       strip repeater stands in series ahead of bank 2's and bank 7's ``clk1`` (runs/route-7.rst). Routes 7c and 8
+       read 0.628 ns at ss, 0.350 ns at tt and 0.237 ns at ff, still open at ss (runs/route-8.rst)
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.

@@ -5,11 +5,11 @@ SDIGW is a hard block of 3,436.045 by 2,150.530 um in sky130hd that takes one ST
 MAC on its west edge and drives four HD-SDI serializers on its east edge. The edge chip holds two instances, one
 per 10GbE port.
 
-The block is not signed off. The figures below come from the final database of route 5 on the revised floorplan
-and the parasitics that the sign-off command extracted from it, and are marked (route 5, not signed off). Its
-sign-off run misses the slew limit on 45 pins at ss and 7 at tt and the capacitance limit on one SRAM output by
-2%, and the clock skew at ss and tt is over target (runs/route-5.rst). Setup and hold pass in both modes at every
-corner. None of these moves a pin.
+The figures below come from the final database of route 8 and the parasitics that the sign-off command
+extracted from it, and are marked (route 8). Its sign-off run gives SIGNOFF PASS, but the block is not signed
+off, because the project's clock report still fails on skew: clk_net at ss and tt and clk_vid4 at ss are over
+0.6 ns, and the clk_net port registers lie 0.464 ns from their mean at ss against the project's 0.3 ns
+(runs/route-8.rst). None of these moves a pin.
 
 Pins
 ----
@@ -18,7 +18,7 @@ Signal pins sit on all four edges, each group on the edge that faces its neighbo
 met3, 0.30 um wide along the edge and 1.0 um deep. North and south pins are on met2, 0.14 um wide and 1.0 um
 deep. Offsets are pin centres in um from the die's south-west corner, along the edge.
 
-.. list-table:: Pin groups (route 5)
+.. list-table:: Pin groups (route 8)
    :header-rows: 1
 
    * - Group
@@ -91,7 +91,7 @@ clocks, the divider. The SDI output registers launch on clk_vid, so the serializ
 mean clk_vid arrival plus the register's offset from it. The serializers were planned against 3.8 ns, and
 clk_net against 3.5 ns.
 
-.. list-table:: Mean insertion delay at the registers, ns (route 5, not signed off)
+.. list-table:: Mean insertion delay at the registers, ns (route 8)
    :header-rows: 1
 
    * - Clock
@@ -102,34 +102,34 @@ clk_net against 3.5 ns.
      - Skew at ss
    * - clk_net
      - 3.5
-     - 3.622
-     - 2.091
-     - 1.389
-     - 0.974
+     - 3.474
+     - 1.959
+     - 1.312
+     - 1.195
    * - clk_vid
      - 3.8
-     - 3.772
-     - 2.077
-     - 1.386
-     - 0.390
+     - 3.766
+     - 2.073
+     - 1.384
+     - 0.406
    * - clk_vid2
      - 3.8
-     - 3.852
-     - 2.066
-     - 1.357
-     - 0.310
+     - 3.830
+     - 2.053
+     - 1.348
+     - 0.300
    * - clk_vid4
      - 3.8
-     - 3.864
-     - 2.104
-     - 1.390
-     - 0.932
+     - 3.867
+     - 2.110
+     - 1.395
+     - 0.628
 
 The figures are those of ``scripts/clock_report.tcl`` on the sign-off's parasitics, over every sink, SRAM clock
 pins included, and count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
-clk_vid4 skews at ss and the clk_net skew at tt (0.718 ns) are over the specification's 0.6 ns; every other skew
-is at most 0.583 ns. The SDI output registers sit within 0.081 ns of the clk_vid mean at ss (0.046 ns at tt,
-0.028 ns at ff), so the serializers can be matched to the clk_vid mean of this table.
+clk_vid4 skews at ss and the clk_net skew at tt (0.711 ns) are over the specification's 0.6 ns; every other skew
+is at most 0.472 ns. The SDI output registers sit within 0.086 ns of the clk_vid mean at ss (0.050 ns at tt,
+0.030 ns at ff), so the serializers can be matched to the clk_vid mean of this table.
 
 Resets
 ------
@@ -212,7 +212,7 @@ The specification allows a static drop of 3% per rail, and the drops of the chip
 add. We split the 3% so that the block takes at most 0.5% (9 mV at 1.8 V) from its met5 pins and the chip grid
 at most 2.5% (45 mV) up to those pins.
 
-.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 5, not signed off)
+.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 8)
    :header-rows: 1
 
    * - Rail
@@ -225,7 +225,7 @@ at most 2.5% (45 mV) up to those pins.
      - 0.727 mV (0.04%)
      - 0.5%
 
-The sign-off's power check gives 177.4 mW for the block on the workload run at tt (route 5, not signed off). The
+The sign-off's power check gives 177.5 mW for the block on the workload run at tt (route 8). The
 SRAMs' share rests on their typical view and the 6 mW each that the sign-off configuration states, so it is an
 estimate.
 
@@ -334,30 +334,31 @@ through an SRAM are estimates.
 What was checked
 ----------------
 
-Run on the final database of route 5 and the parasitics of its sign-off run:
+Run on the final database of route 8 and the parasitics of its sign-off run:
 
 * ``make views`` and ``make check-views``: every view loaded without a warning or an error, the abstract with
   the kit's LEF, the three models with the kit's Liberty, the netlist linked, and both SDCs with their clocks.
 * ``make pin-orders``: all 307 signal pins on their planned edges, 139 for the MAC and 82 for the serializers,
-  at the same offsets as on route 4.
+  at the same offsets as on route 5.
 * ``make crossing-report``: 113 crossing and asynchronous input paths in 19 groups, each with a scheme, the worst
-  at 8.825 ns of slack against its 12.8 ns bound at ss (a frame-start message path from clk_vid4 to clk_net).
+  at 9.415 ns of slack against its 12.8 ns bound at ss (a video settings path from clk_net to clk_vid4).
 * ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed and positive, the least being
-  setup +1.897 ns (clk_vid to clk_vid2 at ss) and hold +0.092 ns (clk_vid4 to clk_vid4 at ff). The pairs clk_vid2
+  setup +1.895 ns (clk_vid to clk_vid2 at ss) and hold +0.094 ns (clk_vid2 to clk_vid at ff). The pairs clk_vid2
   to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
-* The sign-off command on the same database: routing, DRC and LVS clean, setup and hold positive in both modes at
-  every corner, and port budgets and port register skew within its bars in both modes and every corner.
+* The sign-off command on the same database: SIGNOFF PASS, with routing, DRC and LVS clean, setup and hold
+  positive in both modes at every corner, and port budgets and port register skew within its bars in both modes
+  and every corner.
 
 Not checked:
 
 * The GDS is copied, not loaded, by ``make check-views``. The sign-off's DRC and LVS read it, and both pass on
-  route 5.
-* The handed-off netlist, SPEF and ``func`` SDC of route 5, read into OpenSTA at ss with ``set_propagated_clock
-  [all_clocks]`` and the sign-off's derates (0.95 early and 1.05 late, and 0.9 and 1.1 on the SRAM's cell
-  delays), gave the sign-off's figures: setup +0.181 ns and hold +0.416 ns. The handed-off SDC holds neither the
-  propagation nor the derates: the block's trees are built, so the reader sets its clocks propagated, and the
-  chip flow applies its own OCV. Without them the same views read +0.151 ns and +0.705 ns. tt, ff and the
-  ``shift`` SDC were not timed this way.
+  route 8.
+* The handed-off netlist, SPEF and ``func`` SDC were not timed against the sign-off's figures on route 8. On route
+  5 its views, read into OpenSTA at ss with ``set_propagated_clock [all_clocks]`` and the sign-off's derates (0.95
+  early and 1.05 late, and 0.9 and 1.1 on the SRAM's cell delays), gave the sign-off's figures: setup +0.181 ns
+  and hold +0.416 ns. The handed-off SDC holds neither the propagation nor the derates: the block's trees are
+  built, so the reader sets its clocks propagated, and the chip flow applies its own OCV. Without them the same
+  views read +0.151 ns and +0.705 ns. tt, ff and the ``shift`` SDC were not timed this way.
 * The timing models were not compared against a flat timing run of the block in a chip context.
 * Capture in test mode, and any chip-level path into or out of the block.
 * The signal pins lie under the abstract's met2 and met3 obstructions, as ``write_abstract_lef`` draws them.

@@ -53,3 +53,5 @@ route-6,signoff (commit fe6f6f9; the committed ECO),0.181,,0.050,0,0,859270
 route-7,signoff (commit 6bbdb66; clock nets on met3 and met4),-0.027,,0.052,0,0,860116
 route-7b,signoff (commit 180895c; ECO setup margin and parallel strip repeaters on route 7's route),0.013,,0.052,0,0,860583
 route-7c,signoff (commit d8d07d0; route 7's route with the ECO setup margin),0.025,,0.052,0,0,860104
+route-8-trial,signoff (commit 2e56cbb's ECO on a copy of route 7's build folder),0.025,,0.052,0,0,860216
+route-8,signoff (started at b28a1f5 in an empty build folder; commit c308497 from the ECO on),0.025,,0.052,0,0,860216

@@ -5,23 +5,20 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Final database of route 5: cells and macros](runs/route-5-final.png)
+![Final database of route 8: cells and macros](runs/route-8-final.png)
 
-**The design is not signed off.** Route 5 (runs/route-5.rst), built by make from an empty build folder, ended its
-sign-off run with SIGNOFF FAIL on two real misses, both electrical: 45 pins over the slew
-limit at ss (7 at tt) and one SRAM output 2% over its capacitance limit. Setup and hold pass in every mode and
-corner, as do routing, DRC, LVS, antennas, gate-level simulation of the final netlist, RTL against netlist,
-clocks, IR drop and every other group. The other two failing groups are bookkeeping: `slack` failed only on the
-pending row for route 4's setup miss, which no longer fails and is now removed, and `record` compares against
-route 4's figures in runs/signoff.csv. Of the own checks, the clock report fails on skew at ss and tt, and the scan shift, reset X,
-video pair and floorplan checks pass. The misses stand in signoff/pending. The ECO changes that address the two
-electrical misses (commit b1f6751) came after route 5 and have not run in a whole flow.
+**The design is not signed off.** Route 8 (runs/route-8.rst), built by `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder, gives `SIGNOFF PASS sdigw: 29 passed` from the sign-off command. Of the project's
+own checks, scan shift, reset X, video pairs and the floorplan check pass, and the clock report fails on skew:
+clk_net at ss and tt, clk_vid4 at ss, and the clk_net port registers at ss. Those misses stand in
+signoff/pending with their figures and cause.
 
 ## Targets and results
 
-Figures come from route 7 (runs/route-7.rst), built by `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder at commit 6bbdb66. The sign-off run also ran the bench, coverage and mutants. SRAM arcs come from
-a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+Figures come from route 8 (runs/route-8.rst), built by `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder, with the checkout at commit c308497 from the ECO stage on (the stages before it have the same
+inputs at b28a1f5, where the run started). The sign-off run also ran the bench, coverage and mutants. SRAM arcs
+come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,15 +27,15 @@ a typical-only view and carry the 10% derate, so every SRAM timing figure is an 
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
 | Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | -0.027 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[27]`, 1 of 34,396 endpoints); +0.025 ns on route 7c with the ECO's setup margin | sign-off `slack` |
+| Setup, every mode and corner | positive | +0.025 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[20]`) | sign-off `slack` |
 | Hold, every mode and corner | positive | +0.052 ns worst (`shift` and `func` at ff) | sign-off `slack` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 1 pin over 0.75 ns at ss, `clk_net_tree_trunk3_1/A` at 0.761 ns: missed; capacitance and fanout pass | sign-off `electrical` |
-| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.390 ns and clk_vid port registers 0.086 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
-| clk_net insertion delay at ss | 3.5 ns within 5% | 3.567 ns | `scripts/clock_report.tcl`, sign-off parasitics |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.766, clk_vid2 3.830, clk_vid4 3.868 ns | `scripts/clock_report.tcl` |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.991 (ss) and 0.646 (tt), clk_vid4 0.831 (ss): missed; all others at most 0.498 ns | `scripts/clock_report.tcl` |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass; worst slew 0.727 ns at ss (`u_bank6.u_sram/addr1[8]`), worst SRAM output 25.1 fF against 27.56 fF | sign-off `electrical` |
+| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.485 ns and clk_vid port registers 0.086 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
+| clk_net insertion delay at ss | 3.5 ns within 5% | 3.474 ns | `scripts/clock_report.tcl`, sign-off parasitics |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.766, clk_vid2 3.830, clk_vid4 3.867 ns | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 1.195 (ss) and 0.711 (tt), clk_vid4 0.628 (ss): missed; all others at most 0.472 ns | `scripts/clock_report.tcl` |
 | Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.422, 0.204 and 0.138 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
-| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.370 (missed), 0.239 and 0.164 ns | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.464 (missed), 0.271 and 0.187 ns | `scripts/clock_report.tcl` |
 | Slack per video clock pair | all positive at ss and ff | least setup +1.895 ns, least hold +0.094 ns | `scripts/video_pairs.tcl` |
 | Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
 | Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
@@ -47,7 +44,7 @@ a typical-only view and carry the 10% derate, so every SRAM timing figure is an 
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
 | Power on the workload run at tt | none set | 177.5 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on route 7's final database, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 8's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
@@ -55,34 +52,28 @@ clk_vid have one path each, through a scan chain.
 |---|---|---|---|---|---|
 | clk_vid | clk_vid | 2.341 | 0.600 | 5.780 | 0.127 |
 | clk_vid | clk_vid2 | 1.895 | 0.937 | 5.023 | 0.320 |
-| clk_vid | clk_vid4 | 3.165 | 0.774 | 9.247 | 0.228 |
-| clk_vid2 | clk_vid | 3.371 | 0.687 | 6.224 | 0.094 |
+| clk_vid | clk_vid4 | 3.165 | 0.775 | 9.247 | 0.228 |
+| clk_vid2 | clk_vid | 3.373 | 0.687 | 6.224 | 0.094 |
 | clk_vid2 | clk_vid2 | 12.191 | 0.742 | 12.475 | 0.178 |
 | clk_vid2 | clk_vid4 | 8.442 | 15.468 | 10.807 | 14.097 |
 | clk_vid4 | clk_vid | 3.349 | 3.311 | 6.256 | 1.093 |
-| clk_vid4 | clk_vid2 | 20.252 | 0.850 | 24.211 | 0.222 |
-| clk_vid4 | clk_vid4 | 16.555 | 0.590 | 22.060 | 0.127 |
+| clk_vid4 | clk_vid2 | 20.253 | 0.849 | 24.211 | 0.222 |
+| clk_vid4 | clk_vid4 | 16.768 | 0.589 | 22.169 | 0.127 |
 
 ## Status
 
-Latest runs (runs/route-7.rst), each by `make signoff SIGNOFF_FLAGS=--record`:
+Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
 
-- Route 7c, commit d8d07d0, the flow of this commit: the ECO stage rerun on route 7's routed database with
-  the ECO's setup margin. SIGNOFF OPEN, every failure on the pending list: the one open item is the slew of
-  `clk_net_tree_trunk3_1/A`, 0.761 ns at ss. Setup +0.025 ns, hold +0.052 ns. runs/signoff.csv comes from
-  this run. Its clock report fails on clk_net skew (1.002 ns at ss, 0.655 at tt), clk_vid4 skew (0.628 ns at
-  ss) and the clk_net port registers (0.373 ns at ss). The rest of the figures above come from route 7, whose
-  ECO differs only in that margin.
-- Route 7, commit 6bbdb66, from an empty build folder, with clock nets held to met3 and met4: SIGNOFF FAIL on
-  setup (-0.027 ns at ss, one endpoint) and on the stale record row; slew is open on one clock trunk input at
-  0.761 ns. Detailed routing converged in 14 iterations. The figures above come from this run.
-- Route 7b, commit 180895c, the ECO stage rerun on route 7's routed database: the 0.1 ns setup margin of the
-  ECO's first round cleared the setup miss, but strip repeaters fed beside the strip buffer left 11 slew pins
-  and one capacitance pin at ss on a clk_net strip. That change is reverted (commit d8d07d0); the setup margin
-  stays.
-- The own checks on route 7 pass for scan shift, reset X, floorplan and video pairs. The clock report fails on
-  clk_net skew (0.991 ns at ss, 0.646 at tt), clk_vid4 skew (0.831 ns at ss) and the clk_net port registers
-  (0.370 ns at ss).
+- Route 8 (runs/route-8.rst), from an empty build folder: the ECO puts a clock buffer halfway along the clk_net
+  root net, whose far trunk input was the last sign-off miss (0.761 ns of slew at ss on route 7c, 0.360 ns
+  now). SIGNOFF PASS. Setup +0.025 ns, hold +0.052 ns. runs/signoff.csv comes from this run. The repeater took
+  about half the root net off the root inverter, so the near trunk's branch came 0.19 ns earlier, and the clk_net
+  skew at ss went from 1.002 ns to 1.195 ns and the port registers from 0.373 ns to 0.464 ns.
+- Route 7c (runs/route-7.rst), the ECO stage rerun on route 7's routed database with the ECO's setup margin:
+  SIGNOFF OPEN on that one slew pin. It holds the best clock report figures so far: clk_net skew 1.002 ns at ss
+  and 0.655 ns at tt, clk_vid4 0.628 ns at ss, port registers 0.373 ns at ss.
+- Route 7, commit 6bbdb66, from an empty build folder, with clock nets held to met3 and met4: detailed routing
+  converged in 14 iterations. Route 8's stages up to detailed routing reproduced it byte for byte.
 
 Closed:
 
@@ -103,30 +94,29 @@ Closed:
 - Revised floorplan: global routing without overflow at the platform's layer adjustment, and the sign-off's
   routing, antenna, DRC and LVS checks clean on the final database.
 - Every stage estimates wires with per-layer RC fitted to the sign-off's extraction at ss and ff
-  (`flow/layer_rc.tcl`, specification, Wire RC). With it the reply queue cone that failed route 4 by 0.649 ns
-  came within 0.03 ns of zero or better on routes 5 to 7b.
+  (`flow/layer_rc.tcl`, specification, Wire RC).
 - The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, buffers at SRAM pins for
-  capacitance and antennas, repeaters on clock strips, reroute of nets left with route violations, and a route
-  session that make restarts when the router finds a pin without an access point.
-- Setup (route 7c, +0.025 ns at ss, with the ECO's setup margin) and hold in every mode and corner, the port
-  budgets and the sign-off's port register skew, the clock insertion targets, video crossing skew, the video
-  pair slacks, scan shift, reset X and IR drop.
+  capacitance and antennas, repeaters on clock tree nets with a load over the slew limit, reroute of nets left
+  with route violations, and a route session that make restarts when the router finds a pin without an access
+  point.
+- The sign-off command on route 8: SIGNOFF PASS, every group in every mode and corner.
+- The clock insertion targets, video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
 
 Open:
 
-- Slew at ss: `clk_net_tree_trunk3_1/A` at 0.761 ns, at the far end of the 1.6 mm root net of the clk_net tree.
-- Clock skew: clk_net 0.991 ns at ss and 0.646 ns at tt, clk_vid4 0.831 ns at ss, against 0.6 ns. The clk_net
-  spread runs from `u_config`'s event counters (3.177 ns) to `u_frame_crossing` (4.168 ns), whose branch has
-  trunk and mid drivers above their planned loads and over 0.8 ns a stage at ss. clk_vid4 met 0.436 ns before
-  the ECO; its strip repeater, in series, makes two SRAM `clk1` pins 0.4 ns late. Lighter level loads raised
-  the clk_net mean over its limit (runs/route-7.rst). The fix belongs in the tree stage (`flow/clock_trunks.tcl`).
-- clk_net port registers: 0.370 ns from the mean at ss against 0.3 ns, from the same spread.
+- Clock skew (own check): clk_net 1.195 ns at ss and 0.711 ns at tt, clk_vid4 0.628 ns at ss, against 0.6 ns.
+  The clk_net spread runs from `u_config`'s event counters (2.989 ns) to `u_frame_crossing` (4.183 ns), whose
+  branch has trunk and mid drivers above their planned loads and over 0.8 ns a stage at ss. clk_vid4's latest
+  pins are two SRAM `clk1` pins behind the ECO's series strip repeater. Three tree designs missed the clk_net
+  skew (routes 4, 5 and 7), and lighter level loads raised the clk_net mean over its limit (runs/route-7.rst).
+  The fix belongs in the tree stage (`flow/clock_trunks.tcl`).
+- clk_net port registers (own check): 0.464 ns from the mean at ss against 0.3 ns, from the same spread.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
   observable at the ports (runs/mutants-2.rst).
 
-Every sign-off miss stands in signoff/pending with its figure and cause.
+Every miss stands in signoff/pending with its figure and cause.
 
 ## Release 1.0
 
