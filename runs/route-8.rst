@@ -108,8 +108,28 @@ leaves, resistance-aware        70.5    59.2     0.5     0.0
 ============================  ======  ======  ======  ======
 
 Both routes end without overflow, with 6,707,276 and 6,681,318 um of wire. The root net runs straight along
-met3 from the mux to the far trunk. Only the first global route was run this way, without the repairs that
-follow it in the flow, so its effect on timing and on the routed clock arrivals is not known from this probe.
+met3 from the mux to the far trunk.
+
+The whole global-route stage then ran with the option on the first route, as a trial on a copy of route 8's
+build folder (``make route``, not committed):
+
+==================================  ==========  ==================
+Figure at ss after global routing    route 8     resistance-aware
+==================================  ==========  ==================
+Setup before repair (ns)              -1.913      -1.227
+Setup TNS before repair (ns)          -117.4      -67.9
+Setup after repair (ns)               -0.146      -0.097
+Hold after repair, ff (ns)            +0.056      +0.056
+Slew misses after repair              61          153
+Capacitance misses after repair       20          45
+Overflow after repair                 0           1
+==================================  ==========  ==================
+
+Both incremental routes after the repairs ended with congestion (GRT-0115). The one overflow left is vertical,
+on ``net11751`` in a routing cell of no vertical capacity at (807.3, 572.7) um, and detailed routing refused the
+guides (``[ERROR DRT-0352] Input route guides are congested.``), so the trial stopped there. Whether the
+incremental routes also ran resistance-aware, and where the extra slew misses lie, was not looked into. The
+routed clock arrivals with these guides are therefore not known.
 
 Not done
 --------
@@ -118,4 +138,6 @@ Not done
   carries more than its planned loads at over 0.8 ns a stage at ss. The near trunk could be padded by the
   0.19 ns that the repeater took off, which would give back route 7c's figures but not meet 0.6 ns. That was
   not tried.
-- The route was not run again, so the root net keeps its met1 and met2 segments.
+- The route was not run again, so the root net keeps its met1 and met2 segments. Global routing with
+  ``-resistance_aware`` holds the clock nets to met3 and met4 and starts the repair 0.7 ns nearer to zero, but
+  its incremental routes need the overflow above cleared before it can reach detailed routing.

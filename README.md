@@ -133,8 +133,12 @@ with its best figure and cause:
 | Record | runs/signoff.csv holds route 4's figures | not renewed by a `--record` run |
 
 `make views` ran in the clean clone after its sign-off; its netlist, abstract, SDCs and ss model equal those
-of route 5 apart from header and comment lines. The crossing report and pin orders in doc/ come from route 5's
-database (`make crossing-report`, `make pin-orders`), whose netlist and DEF the clone reproduced byte for byte.
+of route 5 apart from header and comment lines.
+
+Since release 1.0, route 8 has given SIGNOFF PASS from the sign-off command, with the clock report still
+failing on skew, so no new release is marked. The crossing report and pin orders in doc/ and the figures of the
+integration notes now come from route 8's final database (`make crossing-report`, `make pin-orders`, `make
+views` and `make check-views`, all passing).
 
 The design is flat, so there is no hierarchy to time flat.
 
