@@ -60,6 +60,10 @@ Power at tt (mW)             177.49      177.50
 The worst slew at ss is now ``u_bank6.u_sram/addr1[8]`` at 0.727 ns, 3% under the limit, and the worst setup
 endpoint is ``u_config.u_reply_queue.st_data[20]``. runs/signoff.csv comes from this run.
 
+``signoff run signoff/sdigw.toml --release``, run afterwards in the same build folder at commit 4421713 (whose
+stage inputs are those of c308497), gave ``SIGNOFF PASS sdigw: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with the record check against runs/signoff.csv passing.
+
 Own checks
 ----------
 
@@ -127,7 +131,9 @@ Overflow after repair                 0           1
 
 Both incremental routes after the repairs ended with congestion (GRT-0115). The one overflow left is vertical,
 on ``net11751`` in a routing cell of no vertical capacity at (807.3, 572.7) um, and detailed routing refused the
-guides (``[ERROR DRT-0352] Input route guides are congested.``), so the trial stopped there. Whether the
+guides (``[ERROR DRT-0352] Input route guides are congested.``), so the trial stopped there. ``net11751`` is
+the read address ``addr1[7]`` of banks 0 and 2, a signal net from a ``buf_16`` wire buffer with eleven antenna
+diodes, and its guide comes down on met4 to the south row's top edge next to bank 2's pin. Whether the
 incremental routes also ran resistance-aware, and where the extra slew misses lie, was not looked into. The
 routed clock arrivals with these guides are therefore not known.
 

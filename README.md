@@ -118,6 +118,15 @@ Open:
 
 Every miss stands in signoff/pending with its figure and cause.
 
+## Release 1.1
+
+Release 1.1 is commit 4421713, whose flow is that of route 8; later commits change only documents. **It is not
+signed off**, because the project's clock report fails on skew (Status, Open). In route 8's build folder,
+`signoff run signoff/sdigw.toml --release` gave `SIGNOFF PASS sdigw: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`, the record of runs/signoff.csv included. The hand-off views (`make views`, `make
+check-views`), the crossing report and pin orders in doc/ (`make crossing-report`, `make pin-orders`) and the
+figures of the integration notes come from route 8's final database, and every one of these commands passes.
+
 ## Release 1.0
 
 Release 1.0 is commit 3d260e9. **It is not signed off.** A clean clone of that commit ran `make signoff` from an
@@ -134,11 +143,6 @@ with its best figure and cause:
 
 `make views` ran in the clean clone after its sign-off; its netlist, abstract, SDCs and ss model equal those
 of route 5 apart from header and comment lines.
-
-Since release 1.0, route 8 has given SIGNOFF PASS from the sign-off command, with the clock report still
-failing on skew, so no new release is marked. The crossing report and pin orders in doc/ and the figures of the
-integration notes now come from route 8's final database (`make crossing-report`, `make pin-orders`, `make
-views` and `make check-views`, all passing).
 
 The design is flat, so there is no hierarchy to time flat.
 
