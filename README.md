@@ -111,6 +111,9 @@ Open:
   skew (routes 4, 5 and 7), and lighter level loads raised the clk_net mean over its limit (runs/route-7.rst).
   The fix belongs in the tree stage (`flow/clock_trunks.tcl`).
 - clk_net port registers (own check): 0.464 ns from the mean at ss against 0.3 ns, from the same spread.
+- Route 8 was built from an empty build folder by two calls of `make signoff`, with the checkout moved between
+  them from b28a1f5 to c308497, whose stage inputs up to the route stage are equal. One uninterrupted run from a
+  clean checkout of the release commit has not been made.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
