@@ -55,3 +55,4 @@ route-7b,signoff (commit 180895c; ECO setup margin and parallel strip repeaters 
 route-7c,signoff (commit d8d07d0; route 7's route with the ECO setup margin),0.025,,0.052,0,0,860104
 route-8-trial,signoff (commit 2e56cbb's ECO on a copy of route 7's build folder),0.025,,0.052,0,0,860216
 route-8,signoff (started at b28a1f5 in an empty build folder; commit c308497 from the ECO on),0.025,,0.052,0,0,860216
+route-9,signoff (commit 045e561; one make signoff from a clean clone and an empty build folder),0.025,,0.052,0,0,860216

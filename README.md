@@ -7,17 +7,19 @@ clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided
 
 ![Final database of route 8: cells and macros](runs/route-8-final.png)
 
-**The design is not signed off.** Route 8 (runs/route-8.rst), built by `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder, gives `SIGNOFF PASS sdigw: 29 passed` from the sign-off command. Of the project's
-own checks, scan shift, reset X, video pairs and the floorplan check pass, and the clock report fails on skew:
-clk_net at ss and tt, clk_vid4 at ss, and the clk_net port registers at ss. Those misses stand in
+**The design is not signed off.** Route 9 (runs/route-9.rst), one call of `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of commit 045e561 with an empty build folder, gives `SIGNOFF PASS sdigw: 29 passed` from the
+sign-off command. Of the project's own checks, scan shift, reset X, video pairs and the floorplan check pass,
+and the clock report fails on skew: clk_net at ss and tt, clk_vid4 at ss, and the clk_net port registers at
+ss. Those misses stand in
 signoff/pending with their figures and cause.
 
 ## Targets and results
 
-Figures come from route 8 (runs/route-8.rst), built by `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder, with the checkout at commit c308497 from the ECO stage on (the stages before it have the same
-inputs at b28a1f5, where the run started). The sign-off run also ran the bench, coverage and mutants. SRAM arcs
+Figures come from route 9 (runs/route-9.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of commit 045e561 with an empty build folder. Its final netlist and DEF are byte for byte those of route 8
+(runs/route-8.rst), so figures in doc/ that name route 8 hold for route 9. The sign-off run also ran the bench,
+coverage and mutants. SRAM arcs
 come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
@@ -44,7 +46,7 @@ come from a typical-only view and carry the 10% derate, so every SRAM timing fig
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
 | Power on the workload run at tt | none set | 177.5 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on route 8's final database, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 9's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
@@ -64,6 +66,9 @@ clk_vid have one path each, through a scan chain.
 
 Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
 
+- Route 9 (runs/route-9.rst), one call in a clean clone of commit 045e561 with an empty build folder, 3 h 21 min
+  at eight threads: SIGNOFF PASS, with route 8's final netlist and DEF byte for byte. Scan shift, reset X,
+  video pairs and the floorplan check pass. The clock report fails as on route 8.
 - Route 8 (runs/route-8.rst), from an empty build folder: the ECO puts a clock buffer halfway along the clk_net
   root net, whose far trunk input was the last sign-off miss (0.761 ns of slew at ss on route 7c, 0.360 ns
   now). SIGNOFF PASS. Setup +0.025 ns, hold +0.052 ns. runs/signoff.csv comes from this run. The repeater took
@@ -99,7 +104,8 @@ Closed:
   capacitance and antennas, repeaters on clock tree nets with a load over the slew limit, reroute of nets left
   with route violations, and a route session that make restarts when the router finds a pin without an access
   point.
-- The sign-off command on route 8: SIGNOFF PASS, every group in every mode and corner.
+- The sign-off command on route 9: SIGNOFF PASS, every group in every mode and corner, from one `make signoff`
+  in a clean clone with an empty build folder.
 - The clock insertion targets, video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
 
 Open:
@@ -111,9 +117,6 @@ Open:
   skew (routes 4, 5 and 7), and lighter level loads raised the clk_net mean over its limit (runs/route-7.rst).
   The fix belongs in the tree stage (`flow/clock_trunks.tcl`).
 - clk_net port registers (own check): 0.464 ns from the mean at ss against 0.3 ns, from the same spread.
-- Route 8 was built from an empty build folder by two calls of `make signoff`, with the checkout moved between
-  them from b28a1f5 to c308497, whose stage inputs up to the route stage are equal. One uninterrupted run from a
-  clean checkout of the release commit has not been made.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
@@ -129,6 +132,8 @@ signed off**, because the project's clock report fails on skew (Status, Open). I
 rebuilt, levels, faults`, the record of runs/signoff.csv included. The hand-off views (`make views`, `make
 check-views`), the crossing report and pin orders in doc/ (`make crossing-report`, `make pin-orders`) and the
 figures of the integration notes come from route 8's final database, and every one of these commands passes.
+Route 9, one `make signoff` in a clean clone of commit 045e561 (the same flow), rebuilt that final netlist and
+DEF byte for byte.
 
 ## Release 1.0
 
