@@ -56,3 +56,4 @@ route-7c,signoff (commit d8d07d0; route 7's route with the ECO setup margin),0.0
 route-8-trial,signoff (commit 2e56cbb's ECO on a copy of route 7's build folder),0.025,,0.052,0,0,860216
 route-8,signoff (started at b28a1f5 in an empty build folder; commit c308497 from the ECO on),0.025,,0.052,0,0,860216
 route-9,signoff (commit 045e561; one make signoff from a clean clone and an empty build folder),0.025,,0.052,0,0,860216
+route-10-trial,signoff (branch resistance-aware commit 3912c1b; route at six threads; not on main),-0.201,,0.056,0,0,860480

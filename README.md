@@ -69,6 +69,10 @@ Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
 - Route 9 (runs/route-9.rst), one call in a clean clone of commit 045e561 with an empty build folder, 3 h 21 min
   at eight threads: SIGNOFF PASS, with route 8's final netlist and DEF byte for byte. Scan shift, reset X,
   video pairs and the floorplan check pass. The clock report fails as on route 8.
+- Route 10 (runs/route-10.rst), a trial on branch `resistance-aware`, not on main: global routing with
+  `-resistance_aware`, and the repaired design routed again from the start. It keeps the clock nets above the
+  leaves on met3 and met4, and gives the best clk_net skew yet (0.689 ns at ss, 0.419 ns at tt) with the port
+  registers at 0.230 ns, but the reroute costs setup, and the sign-off fails at -0.201 ns on the reply queue.
 - Route 8 (runs/route-8.rst), from an empty build folder: the ECO puts a clock buffer halfway along the clk_net
   root net, whose far trunk input was the last sign-off miss (0.761 ns of slew at ss on route 7c, 0.360 ns
   now). SIGNOFF PASS. Setup +0.025 ns, hold +0.052 ns. runs/signoff.csv comes from this run. The repeater took
@@ -115,7 +119,10 @@ Open:
   branch has trunk and mid drivers above their planned loads and over 0.8 ns a stage at ss. clk_vid4's latest
   pins are two SRAM `clk1` pins behind the ECO's series strip repeater. Three tree designs missed the clk_net
   skew (routes 4, 5 and 7), and lighter level loads raised the clk_net mean over its limit (runs/route-7.rst).
-  The fix belongs in the tree stage (`flow/clock_trunks.tcl`).
+  The route 10 trial shows that the router's met1 and met2 segments on trunks and mids account for 0.28 ns of the
+  late end, and that resistance-aware global routing brings the clk_net skew to 0.689 ns at ss; its setup loss
+  after the reroute is the next thing to fix. The rest belongs in the tree stage (`flow/clock_trunks.tcl`),
+  including clk_vid4's strip repeater, which the ECO now adds in series.
 - clk_net port registers (own check): 0.464 ns from the mean at ss against 0.3 ns, from the same spread.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
