@@ -69,6 +69,14 @@ Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
 - Route 9 (runs/route-9.rst), one call in a clean clone of commit 045e561 with an empty build folder, 3 h 21 min
   at eight threads: SIGNOFF PASS, with route 8's final netlist and DEF byte for byte. Scan shift, reset X,
   video pairs and the floorplan check pass. The clock report fails as on route 8.
+- Route 11 (runs/route-11.rst), one call in a clean clone of commit 281ed05 on branch `resistance-aware`, not
+  on main: resistance-aware global routing with a route from the start between `repair_design` and the timing
+  repair. The clock report passes at every corner for the first time (clk_net skew 0.597 ns at ss, clk_vid4
+  0.437 ns, port registers 0.228 ns), and so do scan shift, reset X, video pairs and the floorplan check. The
+  sign-off fails on one setup endpoint, -0.200 ns at ss on the reply queue (`st_data[28]`).
+- Route 12 (runs/route-12.rst), a trial of clock strip repeaters in the tree stage on route 11's flow, not kept:
+  setup +0.178 ns, but clk_vid2's mean rose to 3.998 ns and clk_net's skew to 0.632 ns, and one antenna net was
+  left at a ratio of 413 against 400.
 - Route 10 (runs/route-10.rst), a trial on branch `resistance-aware`, not on main: global routing with
   `-resistance_aware`, and the repaired design routed again from the start. It keeps the clock nets above the
   leaves on met3 and met4, and gives the best clk_net skew yet (0.689 ns at ss, 0.419 ns at tt) with the port
@@ -114,16 +122,14 @@ Closed:
 
 Open:
 
-- Clock skew (own check): clk_net 1.195 ns at ss and 0.711 ns at tt, clk_vid4 0.628 ns at ss, against 0.6 ns.
-  The clk_net spread runs from `u_config`'s event counters (2.989 ns) to `u_frame_crossing` (4.183 ns), whose
-  branch has trunk and mid drivers above their planned loads and over 0.8 ns a stage at ss. clk_vid4's latest
-  pins are two SRAM `clk1` pins behind the ECO's series strip repeater. Three tree designs missed the clk_net
-  skew (routes 4, 5 and 7), and lighter level loads raised the clk_net mean over its limit (runs/route-7.rst).
-  The route 10 trial shows that the router's met1 and met2 segments on trunks and mids account for 0.28 ns of the
-  late end, and that resistance-aware global routing brings the clk_net skew to 0.689 ns at ss; its setup loss
-  after the reroute is the next thing to fix. The rest belongs in the tree stage (`flow/clock_trunks.tcl`),
-  including clk_vid4's strip repeater, which the ECO now adds in series.
-- clk_net port registers (own check): 0.464 ns from the mean at ss against 0.3 ns, from the same spread.
+- Clock skew (own check): clk_net 1.195 ns at ss and 0.711 ns at tt, clk_vid4 0.628 ns at ss, against 0.6 ns,
+  and the clk_net port registers 0.464 ns from the mean at ss against 0.3 ns, on main's flow. The clk_net spread
+  runs from `u_config`'s event counters (2.989 ns) to `u_frame_crossing` (4.183 ns), behind trunk and mid
+  drivers whose wires the router put partly on met1 and met2. Route 11's flow meets every clock figure with
+  resistance-aware global routing (runs/route-11.rst), but misses setup by 0.200 ns on the reply queue, so main
+  keeps route 9's flow. The next step is that cone's setup on route 11's flow: its repairs read about 0.4 ns
+  better on their estimates than on the route after them, and its `st_data` registers are the earliest of the
+  port registers.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
