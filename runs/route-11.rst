@@ -74,6 +74,37 @@ before their mean). The ECO's first round read +0.222 ns on its estimate after o
 pin swaps, and the extraction after its route read -0.188 ns. The same loss of 0.4 ns from the repair's
 estimate to the route is seen at every repair of this cone.
 
+A probe ran the ECO's first round again on a copy of this build folder, at four threads, and reported the path
+before the repair, after it, and on the final route. The loss sits on the long nets that the repair changed,
+which the repair estimates from the placement and which the route then made about twice as heavy:
+
+=================  ===============  ===============  ===============
+Net (driver)        routed before    repair estimate  routed after
+=================  ===============  ===============  ===============
+net804 (gain805)    0.243 pF         0.078 pF         0.118 pF
+net4631 (wire4632)  0.207 pF         0.050 pF         0.093 pF
+net4632 (wire4633)  0.069 pF         0.046 pF         0.107 pF
+=================  ===============  ===============  ===============
+
+The pins of net4632 lie 203 um apart, and the path runs west along the central region at y = 700 um and down
+the west channel, so no macro is in its way. Whether the extra capacitance is detour or coupling was not
+separated.
+
+ECO with a 0.5 ns setup margin (route 11b)
+------------------------------------------
+
+Branch ``eco-margin`` (commit 0b0e4cc) raises the ECO's first-round setup margin from 0.1 to 0.5 ns, to cover
+the 0.41 ns loss. It was run by ``make signoff`` on a copy of route 11's build folder, which reran the ECO, the
+final stage, the sign-off and the own checks at eight threads. The repair's own table ended at +0.561 ns, and the
+extraction after its route read -0.173 ns, so the larger margin only made the loss larger (0.73 ns). The second
+round ended at -0.182 ns. ``SIGNOFF FAIL sdigw (not signed off): 28 passed; failed: slack, electrical``::
+
+    fail setup/func/ss_100C_1v60: -0.18238 ns (at least 0), u_config.u_reply_queue.send_slot[0]$_DFFE_PN0P_/Q
+        to u_config.u_reply_queue.st_data[28]$_DFFE_PN0P_/D; 1 of 34396 endpoints miss, by 0.1824 ns in all
+    fail slew/func/ss_100C_1v60: 2 pins over; worst _43027_/B1 0.8716 ns (at most 0.75), _43026_/Y 0.8713 ns
+
+The margin is not kept.
+
 Not done
 --------
 

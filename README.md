@@ -73,7 +73,8 @@ Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
   on main: resistance-aware global routing with a route from the start between `repair_design` and the timing
   repair. The clock report passes at every corner for the first time (clk_net skew 0.597 ns at ss, clk_vid4
   0.437 ns, port registers 0.228 ns), and so do scan shift, reset X, video pairs and the floorplan check. The
-  sign-off fails on one setup endpoint, -0.200 ns at ss on the reply queue (`st_data[28]`).
+  sign-off fails on one setup endpoint, -0.200 ns at ss on the reply queue (`st_data[28]`). A larger ECO
+  setup margin on the same route (route 11b) ended at -0.182 ns and left two slew pins over the limit.
 - Route 12 (runs/route-12.rst), a trial of clock strip repeaters in the tree stage on route 11's flow, not kept:
   setup +0.178 ns, but clk_vid2's mean rose to 3.998 ns and clk_net's skew to 0.632 ns, and one antenna net was
   left at a ratio of 413 against 400.
@@ -127,9 +128,10 @@ Open:
   runs from `u_config`'s event counters (2.989 ns) to `u_frame_crossing` (4.183 ns), behind trunk and mid
   drivers whose wires the router put partly on met1 and met2. Route 11's flow meets every clock figure with
   resistance-aware global routing (runs/route-11.rst), but misses setup by 0.200 ns on the reply queue, so main
-  keeps route 9's flow. The next step is that cone's setup on route 11's flow: its repairs read about 0.4 ns
-  better on their estimates than on the route after them, and its `st_data` registers are the earliest of the
-  port registers.
+  keeps route 9's flow. The next step is that cone's setup on route 11's flow. Its repairs read about 0.4 ns
+  better on their estimates than on the route after them, because the long nets that they change come back
+  from the route with about twice the estimated capacitance, and its `st_data` registers are the earliest of
+  the port registers.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
