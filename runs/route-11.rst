@@ -103,10 +103,28 @@ round ended at -0.182 ns. ``SIGNOFF FAIL sdigw (not signed off): 28 passed; fail
         to u_config.u_reply_queue.st_data[28]$_DFFE_PN0P_/D; 1 of 34396 endpoints miss, by 0.1824 ns in all
     fail slew/func/ss_100C_1v60: 2 pins over; worst _43027_/B1 0.8716 ns (at most 0.75), _43026_/Y 0.8713 ns
 
-The margin is not kept.
+The margin is not kept. The clock report still passes at every corner (clk_net skew 0.598 ns at ss).
+
+ECO with a pessimistic estimate (route 11c)
+-------------------------------------------
+
+Branch ``eco-estimate`` (commit 9ec70e3) instead estimates the slow corner's signal wires in the ECO at twice the
+fitted RC, with the setup margin back at 0.1 ns, and was started the same way on another copy of route 11's
+build folder. ``repair_design`` then put in 116 buffers against 37, and the timing repair ended its table at
+-0.649 ns with seven endpoints below its margin. The extraction after the first round's route read::
+
+    eco.tcl: after, slow: 23 max_slew misses
+    eco.tcl: after, slow: worst max slack -0.372 ns at u_config.u_reply_queue.st_data[28]$_DFFE_PN0P_/D
+    eco.tcl: after: 6 setup and 0 hold endpoints below zero
+
+That is worse than route 11's first round (-0.188 ns), so the run was stopped in its second round, and the
+change is not kept. A factor on every estimated net also slows the nets that the slew repair buffers, which
+route 11's route had not made heavier.
 
 Not done
 --------
 
 - The flow is not on main, because main's flow gives SIGNOFF PASS and this one does not.
+- A clean clone of route 11's flow with the 0.5 ns margin was started beside route 11b and stopped in
+  global routing once route 11b's first ECO round had read -0.173 ns.
 - The run was made once, on this machine.

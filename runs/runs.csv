@@ -59,4 +59,5 @@ route-9,signoff (commit 045e561; one make signoff from a clean clone and an empt
 route-10-trial,signoff (branch resistance-aware commit 3912c1b; route at six threads; not on main),-0.201,,0.056,0,0,860480
 route-11,signoff (branch resistance-aware commit 281ed05; one make signoff from a clean clone and an empty build folder; not on main),-0.200,-0.200,0.055,0,0,860340
 route-11b-trial,signoff (branch eco-margin commit 0b0e4cc; ECO on from a copy of route 11; not on main),-0.182,-0.182,0.055,0,0,860590
+route-11c-trial,eco round 1 (branch eco-estimate commit 9ec70e3; ECO from a copy of route 11; stopped in round 2; not on main),-0.372,,,0,,
 route-12-trial,signoff (branch resistance-aware commit 182be8a; tree stage on at six threads; not on main),0.178,0.000,0.052,0,0,859210

@@ -74,7 +74,8 @@ Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
   repair. The clock report passes at every corner for the first time (clk_net skew 0.597 ns at ss, clk_vid4
   0.437 ns, port registers 0.228 ns), and so do scan shift, reset X, video pairs and the floorplan check. The
   sign-off fails on one setup endpoint, -0.200 ns at ss on the reply queue (`st_data[28]`). A larger ECO
-  setup margin on the same route (route 11b) ended at -0.182 ns and left two slew pins over the limit.
+  setup margin on the same route (route 11b) ended at -0.182 ns and left two slew pins over the limit, and a
+  pessimistic wire estimate in the ECO (route 11c) read -0.372 ns after its first round and was stopped.
 - Route 12 (runs/route-12.rst), a trial of clock strip repeaters in the tree stage on route 11's flow, not kept:
   setup +0.178 ns, but clk_vid2's mean rose to 3.998 ns and clk_net's skew to 0.632 ns, and one antenna net was
   left at a ratio of 413 against 400.
