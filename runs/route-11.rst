@@ -118,8 +118,8 @@ build folder. ``repair_design`` then put in 116 buffers against 37, and the timi
     eco.tcl: after: 6 setup and 0 hold endpoints below zero
 
 That is worse than route 11's first round (-0.188 ns), so the run was stopped in its second round, and the
-change is not kept. A factor on every estimated net also slows the nets that the slew repair buffers, which
-route 11's route had not made heavier.
+change is not kept. A likely reason, not checked, is that the factor also applies to every net that the slew
+repair buffers, not only to the long nets of the reply queue.
 
 Not done
 --------
