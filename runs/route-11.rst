@@ -1,5 +1,5 @@
 Route 11: reroute before the timing repair (commit 281ed05)
-==========================================================
+===========================================================
 
 What was run: ``git clone`` of commit 281ed05 (branch ``resistance-aware``, not on main) into a new folder,
 ``build`` linked to an empty folder, and one call of ``make signoff SIGNOFF_FLAGS=--record`` at eight threads.
