@@ -7,7 +7,7 @@ load_design 4_cts.odb 4_cts.sdc
 source flow/pre_global_route.tcl
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+global_route -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 set_propagated_clock [all_clocks]
