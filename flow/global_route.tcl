@@ -14,6 +14,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source flow/post_global_route.tcl
 
+# REROUTE
+# The incremental rounds of the repair route without -resistance_aware and left one overflow at
+# the south row's pin edge, which stops detailed routing at DRT-0352, so the repaired design is
+# routed again from the start.
+global_route -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt \
+    -congestion_iterations 60 -verbose -allow_congestion
+estimate_parasitics -global_routing
+report_repair rerouted
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_rerouted.log
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
