@@ -1,6 +1,6 @@
 # The flow's own step routes incrementally after repair and after power recovery, and those
 # rounds take no -allow_congestion, so they stop on any overflow that the first route leaves.
-# This step routes once, repairs design and timing with its own incremental rounds (see
+# This step routes once, repairs design and timing with its own routing rounds (see
 # flow/post_global_route.tcl), repairs antennas and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -13,16 +13,6 @@ global_route -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/conge
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source flow/post_global_route.tcl
-
-# REROUTE
-# The incremental rounds of the repair route without -resistance_aware and left one overflow at
-# the south row's pin edge, which stops detailed routing at DRT-0352, so the repaired design is
-# routed again from the start.
-global_route -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt \
-    -congestion_iterations 60 -verbose -allow_congestion
-estimate_parasitics -global_routing
-report_repair rerouted
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_rerouted.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -30,18 +30,29 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# The incremental round above routes without -resistance_aware and, after the buffers of
+# repair_design, leaves overflow at the south row's pin edge, which stops detailed routing at
+# DRT-0352. The whole design is routed again from the start before timing is repaired, so that
+# the timing repair sees the guides that detailed routing will follow.
+global_route -resistance_aware -congestion_iterations 60 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt
+estimate_parasitics -global_routing
+report_repair rerouted
+
 # The setup margin covers the loss from the global routes to the detailed route: on route 4 the
 # worst setup slack went from -0.102 ns after this repair to -0.522 ns on the routed extraction,
-# both with the platform's RC.
-estimate_parasitics -global_routing
-repair_timing_helper -setup_margin $::env(SDIGW_GRT_SETUP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
-estimate_parasitics -global_routing
-report_repair after
+# both with the platform's RC. The incremental round then routes the repaired nets again. On the
+# resistance-aware guides of the route 11 probe the repair ended at +0.149 ns and the estimate
+# after its round read -0.345 ns, so the repair runs a second time on the new guides.
+foreach round {1 2} {
+    repair_timing_helper -setup_margin $::env(SDIGW_GRT_SETUP_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing$round.rpt
+    estimate_parasitics -global_routing
+    report_repair timing$round
+}
 
 # ANTENNAS
 # A margin of 30% on the antenna ratio, so that detailed routing, whose wires differ from the
