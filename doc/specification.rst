@@ -1144,6 +1144,15 @@ met1 to met4) before detailed routing starts. Run route-3b met this after 23 rou
 after 10 rounds, with 29.1%, 28.5%, 27.8% and 13.6% of met1 to met4 in use. The counts of each passage can be
 repeated on any placed database with ``openroad -python scripts/floorplan_cuts.py build/flow/global_place.odb``.
 
+Global routing runs with ``-resistance_aware``, which keeps the clock nets above the leaves and the long signal
+nets on met3 and met4. At ss met1 and met2 carry about seven times the resistance of met3 per micron (see Wire
+RC), and the router without the option left up to 0.5 mm of the clk_net root net and 2.6 mm of its trunks
+there. The repair's incremental rounds route without the option, and after the buffers of ``repair_design``
+they left overflow at the south row's pin edge. So the design is routed again from the start after
+``repair_design``, and timing is then repaired twice on those guides, each time with an incremental round
+after it. A reroute after the timing repair instead moved the nets that the repair had sized, and cost 0.8 ns
+of setup on the reply queue (run route-10).
+
 Wire RC
 ~~~~~~~
 
