@@ -1,13 +1,13 @@
 # The flow's own step routes incrementally after repair and after power recovery, and those
 # rounds take no -allow_congestion, so they stop on any overflow that the first route leaves.
-# This step routes once, repairs design and timing with its own incremental rounds (see
+# This step routes once, repairs design and timing with its own routing rounds (see
 # flow/post_global_route.tcl), repairs antennas and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source flow/pre_global_route.tcl
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+global_route -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 set_propagated_clock [all_clocks]
