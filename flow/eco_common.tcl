@@ -15,9 +15,16 @@ proc extract {name} {
         exec env SDIGW_EXTRACT_DB=$copy SDIGW_EXTRACT_SPEF=$spef \
             SDIGW_EXTRACT_RULES=$::env(SDIGW_ECO_RCX_[string toupper $corner]) \
             openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
-        read_spef -corner $corner $spef
     }
     file delete $copy
+    read_extraction $name
+}
+
+# Reads the extraction written by extract again, for every corner.
+proc read_extraction {name} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+    }
 }
 
 proc report_eco {stage} {
