@@ -126,9 +126,8 @@ export SDIGW_ECO_ROUTE_END_ITERATION = 20
 # left u_config.u_reply_queue.st_data[27] at +0.014 ns, and the routed extraction read -0.029.
 export SDIGW_ECO_SETUP_MARGIN = 0.1
 #
-# The second round sizes cells up on the extraction until setup is above this margin. The
-# touched nets are routed again, which moved route 11's slack after repair by up to 0.4 ns where
-# buffers and new wires were involved; sizing keeps the wires, so a smaller margin stands.
+# The second round ends by sizing cells up on the extraction towards this margin. The nets of the
+# resized cells are routed again, so their slack moves a little after the round.
 export SDIGW_ECO_SIZE_MARGIN = 0.1
 
 # FINISH
