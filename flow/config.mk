@@ -126,7 +126,7 @@ export SDIGW_ECO_ROUTE_END_ITERATION = 20
 # left u_config.u_reply_queue.st_data[27] at +0.014 ns, and the routed extraction read -0.029.
 export SDIGW_ECO_SETUP_MARGIN = 0.1
 #
-# The second round ends by sizing cells up on the extraction towards this margin. The nets of the
+# The second round first sizes cells up on the extraction towards this margin. The nets of the
 # resized cells are routed again, so their slack moves a little after the round.
 export SDIGW_ECO_SIZE_MARGIN = 0.1
 

@@ -3,8 +3,8 @@
 # and writes 5_4_eco.odb. flow/eco_route.tcl routes that database in a session of its own.
 #
 # SDIGW_ECO_ROUND 2 repairs once more on the extraction of the first round's route: it reads
-# 5_route.odb, takes the fillers off, repairs slew, capacitance and hold, and then sizes cells up
-# where setup is short, without the first round's edits and without setup repair by buffers on
+# 5_route.odb, takes the fillers off, sizes cells up where setup is short, and repairs slew,
+# capacitance and hold, without the first round's edits and without setup repair by buffers on
 # estimates (which cost 0.39 ns on route 4, ECO e).
 set eco_round [expr {[info exists ::env(SDIGW_ECO_ROUND)] ? $::env(SDIGW_ECO_ROUND) : 1}]
 set ::env(SDIGW_ECO_DB) [expr {$eco_round == 1 ? "5_2_route.odb" : "5_route.odb"}]
@@ -48,6 +48,41 @@ foreach net [[ord::get_db_block] getNets] {
 set block [ord::get_db_block]
 if {$eco_round == 1} {
     source flow/eco_edits.tcl
+}
+
+# SETUP SIZING
+# Round 2 first sizes cells up on the paths below the margin and adds no buffer, so that every
+# wire keeps its routed shape. A buffer or a moved wire in the first round's setup repair is
+# judged on the placement estimate, and on route 11 the route gave the reply queue's changed long
+# nets 1.4 to 2.3 times the capacitance estimated, which left u_config.u_reply_queue.st_data[28]
+# at -0.200 ns after both rounds. The resizer gives a resized cell's nets the placement estimate
+# too: on a copy of route 11, two resizes after the hold repair read +0.084 ns on that estimate
+# and -0.105 ns on the extraction of their route. So the extraction, whose nets keep their names
+# and pins under sizing, is read again after each pass, and a pass repeats while the worst slack
+# is below the margin. On a copy of route 11 one such pass resized eight cells and read +0.077 ns
+# on the extraction.
+#
+# Resizing on a routed database stops with a segmentation fault in
+# grt::GlobalRouter::addDirtyNet unless the global router is in incremental mode. In that mode
+# repair_design builds its trees from the global routes and stopped at RSZ-0074 on a net whose
+# guides it could not follow, also after -end_incremental. The placement estimate set again after
+# the sizing lets it build them from Steiner trees as before, and the extraction is read over it.
+# The routing of this round's changes follows in flow/eco_route.tcl, in a session of its own.
+proc worst_setup {} {
+    return [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+}
+if {$eco_round != 1} {
+    global_route -start_incremental
+    set margin $::env(SDIGW_ECO_SIZE_MARGIN)
+    for {set pass 1} {$pass <= 3 && [worst_setup] < $margin} {incr pass} {
+        repair_timing -setup -sequence sizeup -setup_margin $margin -verbose
+        read_extraction 5_4_eco_before
+        puts [format "eco.tcl: sizing pass %d: worst setup slack %.3f ns" $pass [worst_setup]]
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -placement
+    read_extraction 5_4_eco_before
+    report_eco sized
 }
 
 # SRAM OUTPUTS
@@ -130,27 +165,6 @@ if {$eco_round == 1} {
     repair_timing_helper -setup_margin $::env(SDIGW_ECO_SETUP_MARGIN)
 } else {
     repair_timing_helper -hold
-}
-
-# SETUP SIZING
-# Round 2 then sizes cells up on the paths below the margin and adds no buffer, so that every
-# wire keeps its routed shape. A buffer or a moved wire in the first round's setup repair is
-# judged on the placement estimate, and on route 11 the route gave the reply queue's changed long
-# nets 1.4 to 2.3 times the capacitance estimated, which left u_config.u_reply_queue.st_data[28]
-# at -0.200 ns after both rounds. Here every net but those that this round changed keeps the
-# extraction. On a copy of route 11 the first round's route read -0.188 ns, and one sizing pass
-# resized eight cells and read +0.077 ns, the same figure with the extraction read again after
-# it; two more passes gained nothing.
-#
-# Resizing on a routed database stops with a segmentation fault in
-# grt::GlobalRouter::addDirtyNet unless the global router is in incremental mode, and in that
-# mode repair_design builds its trees from the global routes and stops at RSZ-0074 on a net
-# whose guides it cannot follow. The sizing therefore comes last. The routing of this round's
-# changes follows in flow/eco_route.tcl, in a session of its own.
-if {$eco_round != 1} {
-    global_route -start_incremental
-    repair_timing -setup -sequence sizeup -setup_margin $::env(SDIGW_ECO_SIZE_MARGIN) -verbose
-    report_eco sized
 }
 
 # LEGALIZATION
