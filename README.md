@@ -7,12 +7,13 @@ clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided
 
 ![Final database of route 8: cells and macros](runs/route-8-final.png)
 
-**The design is not signed off.** Route 9 (runs/route-9.rst), one call of `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit 045e561 with an empty build folder, gives `SIGNOFF PASS sdigw: 29 passed` from the
-sign-off command. Of the project's own checks, scan shift, reset X, video pairs and the floorplan check pass,
-and the clock report fails on skew: clk_net at ss and tt, clk_vid4 at ss, and the clk_net port registers at
-ss. Those misses stand in
-signoff/pending with their figures and cause.
+**The design is not signed off yet.** The flow at this commit (route 13, runs/route-13.rst) gave `SIGNOFF PASS
+sdigw: 30 passed` from the sign-off command in its trial 4, and scan shift, reset X, the clock report, video
+pairs and the floorplan check all pass there. Trial 4 reran the ECO, the final stage and the sign-off on the
+routed database of route 11 (runs/route-11.rst), whose stages up to the detailed route have the same inputs.
+The one `make signoff SIGNOFF_FLAGS=--record` of this flow in a clean clone with an empty build folder (route
+13) had not finished at this commit. The previous flow's clean-clone run, route 9, gives SIGNOFF PASS with the
+clock report failing on skew; the table below still gives its figures.
 
 ## Targets and results
 
@@ -64,8 +65,15 @@ clk_vid have one path each, through a scan chain.
 
 ## Status
 
-Latest runs, each by `make signoff SIGNOFF_FLAGS=--record`:
+Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
+- Route 13 (runs/route-13.rst), commit f6550b6, the flow at this commit: route 11's flow, with the ECO's second
+  round sizing cells up on the routed extraction before its other repairs, and reading the extraction again
+  after each pass. Trial 4, on route 11's routed database, gives SIGNOFF PASS (setup +0.037 ns at ss on
+  `st_data[28]`, hold +0.055 ns), and the clock report passes at every corner (clk_net skew 0.596 ns at ss,
+  clk_vid4 0.437 ns, port registers 0.229 ns), as do scan shift, reset X, video pairs and the floorplan check.
+  Sizing after the hold repair instead (trial 3) read +0.084 ns on estimates and -0.105 ns on the route. The
+  clean-clone run had not finished at this commit.
 - Route 9 (runs/route-9.rst), one call in a clean clone of commit 045e561 with an empty build folder, 3 h 21 min
   at eight threads: SIGNOFF PASS, with route 8's final netlist and DEF byte for byte. Scan shift, reset X,
   video pairs and the floorplan check pass. The clock report fails as on route 8.
@@ -114,7 +122,8 @@ Closed:
   routing, antenna, DRC and LVS checks clean on the final database.
 - Every stage estimates wires with per-layer RC fitted to the sign-off's extraction at ss and ff
   (`flow/layer_rc.tcl`, specification, Wire RC).
-- The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, buffers at SRAM pins for
+- The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, sizing for setup on the routed
+  extraction in the second, buffers at SRAM pins for
   capacitance and antennas, repeaters on clock tree nets with a load over the slew limit, reroute of nets left
   with route violations, and a route session that make restarts when the router finds a pin without an access
   point.
@@ -124,15 +133,9 @@ Closed:
 
 Open:
 
-- Clock skew (own check): clk_net 1.195 ns at ss and 0.711 ns at tt, clk_vid4 0.628 ns at ss, against 0.6 ns,
-  and the clk_net port registers 0.464 ns from the mean at ss against 0.3 ns, on main's flow. The clk_net spread
-  runs from `u_config`'s event counters (2.989 ns) to `u_frame_crossing` (4.183 ns), behind trunk and mid
-  drivers whose wires the router put partly on met1 and met2. Route 11's flow meets every clock figure with
-  resistance-aware global routing (runs/route-11.rst), but misses setup by 0.200 ns on the reply queue, so main
-  keeps route 9's flow. The next step is that cone's setup on route 11's flow. Its repairs read about 0.4 ns
-  better on their estimates than on the route after them, because the long nets that they change come back
-  from the route with about twice the estimated capacitance, and its `st_data` registers are the earliest of
-  the port registers.
+- The clean-clone `make signoff` of this flow (route 13), which is to confirm trial 4's SIGNOFF PASS and clock
+  figures from committed files alone. Until it has, the clock report's row stays in signoff/pending with route
+  9's figures, and the targets table gives route 9's.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
