@@ -68,7 +68,9 @@ names the test or run that covers it.
        Run after the tree with estimated parasitics (runs/route-1.rst), on the routed route 2 (4.89 to 5.08 ns at
        ss, missed) and on the final databases of route 4 and route 5 with the sign-off's parasitics: clk_vid4
        3.935 and 3.864 ns at ss, inside 5% of 3.8 ns, with its skew of 0.658 and 0.932 ns at ss still over
-       0.6 ns (runs/route-4.rst, runs/route-5.rst)
+       0.6 ns (runs/route-4.rst, runs/route-5.rst). On the final database of route 13 with the sign-off's
+       parasitics: clk_vid4 3.766 ns at ss, skew 0.437, 0.241 and 0.160 ns at ss, tt and ff, met
+       (runs/route-13.rst)
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -103,7 +105,8 @@ names the test or run that covers it.
        on route 5: 0.300, 0.191 and 0.122 ns, met; on route 7: 0.370, 0.239 and 0.164 ns, missed at ss, with
        ``u_config``'s branch on the early side of the clk_net spread; on route 8: 0.464, 0.271 and 0.187 ns,
        missed at ss, after the ECO's root repeater made that branch 0.19 ns earlier (runs/route-8.rst). The
-       sign-off's own bar of 0.5 ns passes (0.485 ns at ss)
+       sign-off's own bar of 0.5 ns passes (0.485 ns at ss). On route 13, with resistance-aware global routing
+       and no clock repeater from the ECO: 0.229, 0.140 and 0.096 ns, met at every corner (runs/route-13.rst)
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -186,7 +189,9 @@ in the same way, by working cases through it against the requirements.
      - Sign-off slack and clocks on the routed design, ``scripts/clock_report.tcl`` at ss, tt and ff. In the
        sign-off of route 4 (ECO c) ``rx_ready`` has +2.799 ns of setup and +0.982 ns of hold at ss, and the west
        port registers lie within 0.288 ns of the clk_net mean at ss (0.300 ns on route 5), so the finding is
-       wrong. In the sign-off of route 8, which passes, ``rx_ready`` has +3.169 ns of output setup at ss
+       wrong. In the sign-off of route 8, which passes, ``rx_ready`` has +3.169 ns of output setup at ss. In the
+       sign-off of route 13, which passes, it has +2.838 ns, with the clk_net port registers within 0.229 ns of
+       the mean at ss (runs/route-13.rst)
    * - F2
      - serious
      - Only clk_vid and clk_vid2 were padded. The clk_vid4 far ``clk1`` is about 3.6 ns with the divider's clock
@@ -201,7 +206,10 @@ in the same way, by working cases through it against the requirements.
        still open (route 4: 0.658 ns). Route 7 keeps the clock nets above the mids on met3 and met4: clk_vid4
        reads 0.436 ns at ss on the routed database before the ECO, and 0.831 ns after it, because the ECO's
        strip repeater stands in series ahead of bank 2's and bank 7's ``clk1`` (runs/route-7.rst). Routes 7c and 8
-       read 0.628 ns at ss, 0.350 ns at tt and 0.237 ns at ff, still open at ss (runs/route-8.rst)
+       read 0.628 ns at ss, 0.350 ns at tt and 0.237 ns at ff, still open at ss (runs/route-8.rst). Route 13
+       routes the clock nets resistance-aware, and its ECO puts no repeater on a clock net: the means at ss are
+       3.782, 3.790 and 3.766 ns, and clk_vid4's skew 0.437, 0.241 and 0.160 ns at ss, tt and ff, met
+       (runs/route-13.rst)
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.

@@ -3,7 +3,9 @@ Route 13: setup sizing on the routed extraction in the ECO (commit f6550b6)
 
 What was run: ``git clone`` of commit f6550b6 into a new folder, ``build`` linked to an empty folder, and one
 call of ``make signoff SIGNOFF_FLAGS=--record`` at eight threads.
-The run started at 18:26 on 2026-12-23. Trial 4 below ran beside it at six threads until 20:39.
+It ran every stage from synthesis to GDS, the sign-off command and the own checks in 4 h 23 min without a stop
+(18:26 to 22:49 on 2026-12-23). Trial 4 below ran beside it at six threads until 20:39, which slowed its global
+and detailed routing.
 
 Route 13 is route 11's flow (resistance-aware global routing with a route from the start before the timing
 repair, runs/route-11.rst) with one change in the ECO's second round, described below. Its stages up to the
@@ -66,7 +68,7 @@ says so.
 
    The sign-off command gave ``SIGNOFF PASS sdigw: 30 passed; not applicable: frozen, rebuilt, levels,
    faults``, with setup +0.036522 ns at ss (``send_slot[0]`` to ``st_data[28]``), hold +0.055 ns, cell area
-   8.6042e5 um2 and 177.38 mW at tt. Scan shift, reset X, video pairs and the floorplan check (47 of 47) pass,
+   860,415 um2 and 177.38 mW at tt. Scan shift, reset X, video pairs and the floorplan check (47 of 47) pass,
    and so does the clock report at every corner:
 
    ==========================  ==========  ==========  ==========
@@ -86,13 +88,30 @@ says so.
 Sign-off
 --------
 
-The clean-clone run had not finished when this version of the record was written (it was in detailed
-routing at 20:40). Its result is not in this record yet, and until it is, the flow's sign-off rests on trial 4,
-which is not a clean-checkout run: its stages up to the detailed route are route 11's.
+``SIGNOFF PASS sdigw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Lines of its
+report::
+
+    pass setup/func/ss_100C_1v60: 0.036522 ns (at least 0), u_config.u_reply_queue.send_slot[0]$_DFFE_PN0P_/Q
+        to u_config.u_reply_queue.st_data[28]$_DFFE_PN0P_/D
+    pass hold/func/ff_n40C_1v95: 0.05511 ns (at least 0), u_parser.line_data[3][84]$_DFF_P_/Q
+        to u_parser.line_data[4][84]$_DFF_P_/D
+    pass slew/func/ss_100C_1v60: 0 pins over; worst u_bank2.u_sram/addr0[0] 0.693 ns (at most 0.75)
+    pass port_skew/func/ss_100C_1v60/clk_net: 0.22949 ns (at most 0.5); 0 of 182 port registers over
+
+The route database is byte for byte route 11's, and the ECO's result (``5_route.odb``) is byte for byte trial
+4's, so the sign-off figures are trial 4's. Cell area is 860,415 um2, power 177.38 mW at tt, static IR drop
+0.04%. Scan shift, reset X, video pairs and the floorplan check (47 of 47) pass, and the clock report passes at
+every corner, with the figures of trial 4 above. runs/signoff.csv comes from this run.
+
+Layout of the final database (``scripts/layout_picture.py``):
+
+.. image:: route-13-final.png
 
 Not done
 --------
 
-- The clean-clone run's result (above).
 - The run was made once, on this machine.
-- Which cells the sizing passes resized in trial 4 was not listed; the log gives only their count.
+- Which cells the sizing passes resized was not listed; the log gives only their count (eight, then one).
+- The integration notes, the crossing report and the hand-off views were not renewed from this run; they give
+  route 8's figures and say so. The pin orders were run again on this run's final database and are unchanged.
+- ``signoff run --release`` was not run on this build folder.

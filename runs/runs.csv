@@ -62,4 +62,5 @@ route-11b-trial,signoff (branch eco-margin commit 0b0e4cc; ECO on from a copy of
 route-11c-trial,eco round 1 (branch eco-estimate commit 9ec70e3; ECO from a copy of route 11; stopped in round 2; not on main),-0.372,,,0,,
 route-12-trial,signoff (branch resistance-aware commit 182be8a; tree stage on at six threads; not on main),0.178,0.000,0.052,0,0,859210
 route-13-trial3,eco round 2 (commit 066d459; sizing after the hold repair; ECO round 2 on a copy of route 11 at six threads; not kept),-0.105,,0.055,0,,
-route-13-trial4,signoff (commit f6550b6; ECO on from a copy of route 11 at six threads),0.037,0.000,0.055,0,0,860420
+route-13-trial4,signoff (commit f6550b6; ECO on from a copy of route 11 at six threads),0.037,0.000,0.055,0,0,860415
+route-13,signoff (commit f6550b6; one make signoff from a clean clone and an empty build folder),0.037,0.000,0.055,0,0,860415

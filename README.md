@@ -5,23 +5,21 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Final database of route 8: cells and macros](runs/route-8-final.png)
+![Final database of route 13: cells and macros](runs/route-13-final.png)
 
-**The design is not signed off yet.** The flow at this commit (route 13, runs/route-13.rst) gave `SIGNOFF PASS
-sdigw: 30 passed` from the sign-off command in its trial 4, and scan shift, reset X, the clock report, video
-pairs and the floorplan check all pass there. Trial 4 reran the ECO, the final stage and the sign-off on the
-routed database of route 11 (runs/route-11.rst), whose stages up to the detailed route have the same inputs.
-The one `make signoff SIGNOFF_FLAGS=--record` of this flow in a clean clone with an empty build folder (route
-13) had not finished at this commit. The previous flow's clean-clone run, route 9, gives SIGNOFF PASS with the
-clock report failing on skew; the table below still gives its figures.
+**Signed off at `sdigw`.** Route 13 (runs/route-13.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit f6550b6 with an empty build folder, gives `SIGNOFF PASS sdigw: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` from the sign-off command, and every own check passes: scan shift, reset X, the clock report, video pairs and the floorplan check. signoff/pending
+has no row left. The cell count and one surviving mutant stay open (Status, Open); neither is a sign-off check.
 
 ## Targets and results
 
-Figures come from route 9 (runs/route-9.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of commit 045e561 with an empty build folder. Its final netlist and DEF are byte for byte those of route 8
-(runs/route-8.rst), so figures in doc/ that name route 8 hold for route 9. The sign-off run also ran the bench,
-coverage and mutants. SRAM arcs
-come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+Figures come from route 13 (runs/route-13.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of commit f6550b6 with an empty build folder. The sign-off run also ran the bench, coverage and mutants.
+Figures in doc/ that name route 8 (the integration notes and the hand-off views) come from route 8's final
+database and were not renewed. The crossing report (doc/crossings.rst) and the pin orders (unchanged) were run
+again on route 13's final database, and the design review rows name route 13 where they give its figures. SRAM
+arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,50 +28,51 @@ come from a typical-only view and carry the 10% derate, so every SRAM timing fig
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
 | Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | +0.025 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[20]`) | sign-off `slack` |
-| Hold, every mode and corner | positive | +0.052 ns worst (`shift` and `func` at ff) | sign-off `slack` |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass; worst slew 0.727 ns at ss (`u_bank6.u_sram/addr1[8]`), worst SRAM output 25.1 fF against 27.56 fF | sign-off `electrical` |
-| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.485 ns and clk_vid port registers 0.086 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
-| clk_net insertion delay at ss | 3.5 ns within 5% | 3.474 ns | `scripts/clock_report.tcl`, sign-off parasitics |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.766, clk_vid2 3.830, clk_vid4 3.867 ns | `scripts/clock_report.tcl` |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 1.195 (ss) and 0.711 (tt), clk_vid4 0.628 (ss): missed; all others at most 0.472 ns | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.422, 0.204 and 0.138 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
-| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.464 (missed), 0.271 and 0.187 ns | `scripts/clock_report.tcl` |
-| Slack per video clock pair | all positive at ss and ff | least setup +1.895 ns, least hold +0.094 ns | `scripts/video_pairs.tcl` |
+| Setup, every mode and corner | positive | +0.037 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[28]`) | sign-off `slack` |
+| Hold, every mode and corner | positive | +0.055 ns worst (`shift` and `func` at ff) | sign-off `slack` |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass; worst slew 0.693 ns at ss (`u_bank2.u_sram/addr0[0]`), worst SRAM output 24.78 fF against 27.56 fF | sign-off `electrical` |
+| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.229 ns and clk_vid port registers 0.104 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
+| clk_net insertion delay at ss | 3.5 ns within 5% | 3.472 ns | `scripts/clock_report.tcl`, sign-off parasitics |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.782, clk_vid2 3.790, clk_vid4 3.766 ns | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.596, clk_vid 0.400, clk_vid2 0.302, clk_vid4 0.437 ns at ss; at most 0.368 ns at tt and 0.268 ns at ff | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.440, 0.172 and 0.106 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.229, 0.140 and 0.096 ns | `scripts/clock_report.tcl` |
+| Slack per video clock pair | all positive at ss and ff | least setup +1.881 ns, least hold +0.063 ns | `scripts/video_pairs.tcl` |
 | Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
 | Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
 | Gate-level simulation and RTL match | every run, registers by name | every run on the synthesized and final netlists; rtl pass | sign-off `gatesim`, `rtl` |
 | Routing, antennas, DRC, LVS | clean | clean | sign-off `routing`, `antenna`, `drc`, `lvs` |
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
-| Power on the workload run at tt | none set | 177.5 mW, SRAMs from their typical view | sign-off `power` |
+| Power on the workload run at tt | none set | 177.4 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on route 9's final database, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 13's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
 | Launch | Capture | Setup at ss | Hold at ss | Setup at ff | Hold at ff |
 |---|---|---|---|---|---|
-| clk_vid | clk_vid | 2.341 | 0.600 | 5.780 | 0.127 |
-| clk_vid | clk_vid2 | 1.895 | 0.937 | 5.023 | 0.320 |
-| clk_vid | clk_vid4 | 3.165 | 0.775 | 9.247 | 0.228 |
-| clk_vid2 | clk_vid | 3.373 | 0.687 | 6.224 | 0.094 |
-| clk_vid2 | clk_vid2 | 12.191 | 0.742 | 12.475 | 0.178 |
-| clk_vid2 | clk_vid4 | 8.442 | 15.468 | 10.807 | 14.097 |
-| clk_vid4 | clk_vid | 3.349 | 3.311 | 6.256 | 1.093 |
-| clk_vid4 | clk_vid2 | 20.253 | 0.849 | 24.211 | 0.222 |
-| clk_vid4 | clk_vid4 | 16.768 | 0.589 | 22.169 | 0.127 |
+| clk_vid | clk_vid | 2.355 | 0.566 | 5.779 | 0.114 |
+| clk_vid | clk_vid2 | 1.881 | 1.021 | 5.004 | 0.350 |
+| clk_vid | clk_vid4 | 2.982 | 0.928 | 9.195 | 0.285 |
+| clk_vid2 | clk_vid | 3.476 | 0.615 | 6.249 | 0.063 |
+| clk_vid2 | clk_vid2 | 12.191 | 0.734 | 12.477 | 0.176 |
+| clk_vid2 | clk_vid4 | 8.412 | 15.497 | 10.792 | 14.110 |
+| clk_vid4 | clk_vid | 3.403 | 3.239 | 6.287 | 1.054 |
+| clk_vid4 | clk_vid2 | 20.298 | 0.784 | 24.233 | 0.199 |
+| clk_vid4 | clk_vid4 | 17.024 | 0.587 | 22.246 | 0.125 |
 
 ## Status
 
 Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
-- Route 13 (runs/route-13.rst), commit f6550b6, the flow at this commit: route 11's flow, with the ECO's second
-  round sizing cells up on the routed extraction before its other repairs, and reading the extraction again
-  after each pass. Trial 4, on route 11's routed database, gives SIGNOFF PASS (setup +0.037 ns at ss on
-  `st_data[28]`, hold +0.055 ns), and the clock report passes at every corner (clk_net skew 0.596 ns at ss,
-  clk_vid4 0.437 ns, port registers 0.229 ns), as do scan shift, reset X, video pairs and the floorplan check.
-  Sizing after the hold repair instead (trial 3) read +0.084 ns on estimates and -0.105 ns on the route. The
-  clean-clone run had not finished at this commit.
+- Route 13 (runs/route-13.rst), one call in a clean clone of commit f6550b6 with an empty build folder, 4 h 23
+  min at eight threads (trial 4 ran beside it for its first two hours): SIGNOFF PASS, setup +0.037 ns at ss
+  on `st_data[28]`, hold +0.055 ns. The clock report passes at every corner for the first time on a run that
+  passes the sign-off (clk_net skew 0.596 ns at ss, clk_vid4 0.437 ns, port registers 0.229 ns), and scan
+  shift, reset X, video pairs and the floorplan check pass. The flow is route 11's with the ECO's second round
+  sizing cells up on the routed extraction before its other repairs. Its route database is byte for byte route
+  11's, and its ECO result trial 4's. Sizing after the hold repair instead (trial 3) read +0.084 ns on estimates
+  and -0.105 ns on the route.
 - Route 9 (runs/route-9.rst), one call in a clean clone of commit 045e561 with an empty build folder, 3 h 21 min
   at eight threads: SIGNOFF PASS, with route 8's final netlist and DEF byte for byte. Scan shift, reset X,
   video pairs and the floorplan check pass. The clock report fails as on route 8.
@@ -127,21 +126,27 @@ Closed:
   capacitance and antennas, repeaters on clock tree nets with a load over the slew limit, reroute of nets left
   with route violations, and a route session that make restarts when the router finds a pin without an access
   point.
-- The sign-off command on route 9: SIGNOFF PASS, every group in every mode and corner, from one `make signoff`
+- The sign-off command on route 13: SIGNOFF PASS, every group in every mode and corner, from one `make signoff`
   in a clean clone with an empty build folder.
-- The clock insertion targets, video crossing skew, the video pair slacks, scan shift, reset X and IR drop.
+- The clock report on route 13 at ss, tt and ff: every insertion target, the skew within each clock with the
+  SRAM clock pins, the video crossing skew and the clk_net port registers. Also the video pair slacks, scan
+  shift, reset X and IR drop.
 
 Open:
 
-- The clean-clone `make signoff` of this flow (route 13), which is to confirm trial 4's SIGNOFF PASS and clock
-  figures from committed files alone. Until it has, the clock report's row stays in signoff/pending with route
-  9's figures, and the targets table gives route 9's.
+- The clk_net skew at ss passes by 4 ps (0.596 ns against 0.6 ns), and setup at ss by 0.037 ns on the reply
+  queue, so a change to the tree or to that cone has almost no room.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 - Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
   observable at the ports (runs/mutants-2.rst).
 
-Every miss stands in signoff/pending with its figure and cause.
+- No release is marked for route 13's flow: `signoff run --release` was not run on its build folder, and the
+  integration notes and hand-off views still give route 8's figures.
+- Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
+  `global_route -start_incremental`, untracked); the cause was not looked into.
+
+signoff/pending has no row: no sign-off check fails.
 
 ## Release 1.1
 
