@@ -371,7 +371,6 @@ module sdigw_config (
       genlock_cycle <= 11'd0;
       genlock_line <= 11'd1;
       genlock_write <= 1'b0;
-      reorder_depth_clear <= 1'b0;
     end else begin
       if (write_b[0][2]) begin
         config_port <= command_b.data[15:0];
@@ -391,9 +390,11 @@ module sdigw_config (
         genlock_line <= command_a.data[26:16];
       end
       genlock_write <= write_a[0][8] | write_b[0][8];
-      reorder_depth_clear <= write_a[0][6] | write_b[0][6];
     end
   end
+
+  // The tracker clears on the same edge as every other register write, so a later read in the packet sees 0.
+  assign reorder_depth_clear = write_a[0][6] | write_b[0][6];
 
   assign genlock_value = {genlock_line, 5'd0, genlock_cycle};
 

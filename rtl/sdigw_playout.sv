@@ -74,7 +74,6 @@ module sdigw_playout (
   logic         idle_phase;
   logic         frame_loaded;
   logic         frame_wrap;
-  logic         send_late;
   black_t       black_state;
   logic [1:0]   black_steps;
   logic         frame_shown;
@@ -95,6 +94,8 @@ module sdigw_playout (
 
   logic         active_line;
   logic         active_cycle;
+  logic         next_active;
+  logic [10:0]  next_line;
   logic         picture;
   logic [7:0]   row;
   logic [3:0]   pair_block;
@@ -190,13 +191,12 @@ module sdigw_playout (
 
   // BLACK FRAMES
   // Each raster load and each wrap to line 1 starts the frame black until its message leaves, and a message leaves
-  // only in the frame that it announces, so a frame entered without a sync stays black. A message that leaves after
-  // line 41, cycle 419 starts the net side's clearing pointer at line 0, row 0 while the reader may be in active
-  // video, and the pointer passes over rows already due to be read. The frame then stays black until the message
-  // is acknowledged, the net side's caught-up flag has been seen low and then high, and P has stepped G = 4 times
-  // more, because a row passed over is read less than G steps after the flag rises.
+  // only in the frame that it announces, so a frame entered without a sync stays black. After the message the net
+  // side's clearing pointer catches up from line 0, row 0, and row writes delay it, so it may pass over slots
+  // whose rows are already due to be read, wherever the genlock position lies. The frame therefore stays black
+  // until the message is acknowledged, the net side's caught-up flag has been seen low and then high, and P has
+  // stepped G = 4 times more, because a row passed over is read less than G steps after the flag rises.
   assign frame_wrap = running & line_end & frame_end;
-  assign send_late = (line > 11'd41) | ((line == 11'd41) & (cycle > 10'd419));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,10 +215,8 @@ module sdigw_playout (
     end else begin
       case (black_state)
         BLACK_SEND: begin
-          if (frame_sent & send_late) begin
+          if (frame_sent) begin
             black_state <= BLACK_TAKE;
-          end else if (frame_sent) begin
-            black_state <= BLACK_NONE;
           end
         end
         BLACK_TAKE: begin
@@ -283,6 +281,11 @@ module sdigw_playout (
   end
 
   // WORD TIMING
+  // A digital line begins with its EAV, so the EAV, line number and SAV after the active words of line L carry the
+  // number and V bit of line L + 1.
+  assign next_line = frame_end ? 11'd1 : line + 11'd1;
+  assign next_active = (line >= FIRST_ACTIVE_LINE - 11'd1) & (line < LAST_ACTIVE_LINE);
+
   assign timing_now.valid = running;
   assign timing_now.load = frame_loaded;
   assign timing_now.picture = active_line & active_cycle & frame_shown;
@@ -291,8 +294,8 @@ module sdigw_playout (
   assign timing_now.eav = cycle == EAV_CYCLE;
   assign timing_now.ln_crc = cycle == LN_CRC_CYCLE;
   assign timing_now.sav = cycle == LAST_CYCLE;
-  assign timing_now.vertical = ~active_line;
-  assign timing_now.line = line;
+  assign timing_now.vertical = active_cycle ? ~active_line : ~next_active;
+  assign timing_now.line = active_cycle ? line : next_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
