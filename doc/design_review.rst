@@ -267,8 +267,8 @@ in the same way as the plan, by working the failing case through the changed des
      - After a frame-start message in active video, or in a frame entered without a sync, the reader played slots
        that the clearing pointer had not yet reached, which hold rows of an earlier frame or the contents after
        power-up.
-     - The play-out plays black until the frame's message has left, and after a late message until the net
-       side's caught-up flag, crossed by a synchronizer, has risen and P has stepped G times more.
+     - The play-out plays black until the frame's message has left, and after it until the net side's caught-up
+       flag, crossed by a synchronizer, has risen and P has stepped G times more.
      - Bench run ``late_start`` and the reserved-code assertion in every run; Murphi buffer window model
        (``buffer_missing_sync``)
    * - C5

@@ -137,7 +137,8 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer on
 its own clock, so the domain leaves reset on the second edge of that clock after the pin rises, and the clock
 must be running then. ``rst_vid_n`` also clears two clk_net flops (``video_alive``), so the write side accepts
-no rows during a video reset.
+no rows during a video reset, and it must be held low for the least width that the SDIGW interface document
+gives (Ports).
 
 .. list-table:: Resets
    :header-rows: 1
@@ -184,8 +185,8 @@ four clock muxes pass ``scan_clk`` to every tree, and the divider is held.
 ``scan_in[n]`` feeds the first flop of chain n and ``scan_out[n]`` is driven by its last flop. The chip's test
 controller drives ``scan_clk``, ``scan_mode``, ``scan_en`` and the chains. The functional clocks may keep
 running, because in shift mode they reach only the two divider flops, which ``scan_mode`` holds at 0. The
-divider flops are not scan flops, and the SRAMs are not in the chains. The SRAMs can be written while shifting,
-so their contents after a test are undefined.
+divider flops are not scan flops, and the SRAMs are not in the chains. ``scan_mode`` holds both chip selects of
+every bank high, so a test neither writes nor reads the slice buffer.
 
 Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not constrained or signed off. A pattern set that uses it
 must be timed by the chip team against ``scan_clk`` first.

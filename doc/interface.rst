@@ -81,7 +81,7 @@ Ports
      - 1
      - async
      - east
-     - video reset, active low
+     - video reset, active low, held low for at least four clk_net cycles (51.2 ns)
    * - ``sdi0_word`` to ``sdi3_word``
      - out
      - 20 each
@@ -217,7 +217,7 @@ that is not listed return 0.
      - ``GENLOCK``
      - RW, video setting
      - 0x00010000
-     - 10:0 genlock cycle (0 to 549), 26:16 genlock line (1 to 1125)
+     - 10:0 genlock cycle (0 to 549), 26:16 genlock line (1 to 41). Other values are not allowed
    * - 0x0100 + 0x20 n
      - ``FILTER_CONTROL[n]``
      - RW
@@ -242,7 +242,7 @@ that is not listed return 0.
      - ``COUNT_PACKETS``
      - counter
      - 0
-     - packets received, every class
+     - packets that reach the parser, every class, a packet cut short by an ``rx_sop`` beat included
    * - 0x0204
      - ``COUNT_ERRORED``
      - counter
@@ -333,7 +333,8 @@ Where requests meet
      - never: row writes and clears keep the window guard, at least 2 steps from the read, and the clearing pointer
        passes over a slot whose row is past its upper edge
    * - Two row writes to one slot, from a late packet or a repeated SRD inside the window
-     - both are written in queue order, and the later write wins in the bytes of its mask
+     - from two packets, the later packet wins in the bytes of its mask. From one packet (a repeated SRD) either
+       copy may win
    * - A row in the write queue when a frame-start message is taken
      - the row belongs to the frame that ends and is dropped as late
    * - Counter increment and read in one cycle
@@ -355,14 +356,17 @@ Where requests meet
      - in command order: a read after the write returns the new value, a read before it the old one
    * - A second read command in one packet
      - left out, and the truncated flag is set in the status word
+   * - A write to ``CONFIG_PORT`` or a filter register, and a packet in flight
+     - the new value applies to packets that start after the reply's status word has left. A packet in flight
+       meanwhile may be classified by either value
    * - A write to ``CONTROL`` and the active filter in force
      - the new filter comes into force at the next frame-start message, or at the one after if the write
        falls in the cycle in which a message is taken. ``STATUS`` bits 5:4 show the filter in force,
        ``CONTROL`` the written value
    * - ``ref_frame_sync`` while the frame-start message before it is in flight, or a net reset holds it
      - the new message waits and leaves with the latest values and the re-lock flag of either, and the frame plays
-       black until it leaves. Leaving after line 41, cycle 419, it keeps the frame black until the net side's
-       clearing pointer has caught up. One still waiting at the wrap to line 1 waits for the next sync
+       black until it leaves and the net side's clearing pointer has caught up. One still waiting at the wrap to
+       line 1 waits for the next sync
    * - A write to ``GENLOCK`` while a transfer to the video side is in flight
      - the new value is sent after the acknowledge, and the video side ends with the newest value
    * - A net reset while a video settings transfer is in flight

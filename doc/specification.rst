@@ -6,7 +6,7 @@ HD-SDI links in two-sample interleave (2SI), locked to the chip's PTP-derived vi
 level, ``sdigw``, in sky130hd, with about 42,000 standard cells (see Planned size) and ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Two instances sit on the edge chip, one per 10GbE port.
 
-The ports and registers are tabulated in the interface description (doc/interface.rst). This document gives
+The ports and registers are tabulated in the SDIGW interface document. This document gives
 the behaviour behind them, the sizes and the margins. Standards are cited by title and section: SMPTE ST 2110-20
 (Uncompressed Active Video), SMPTE ST 2110-21 (Traffic Shaping and Delivery Timing), SMPTE ST 292-1
 (1.5 Gb/s Signal/Data Serial Interface), SMPTE ST 274 (1920 x 1080 Image Sample Structure) and SMPTE ST 425-5
@@ -367,8 +367,9 @@ Operation 0x01 writes the data word to the address. Operation 0x02 reads ``count
 one) from the address upwards in steps of 4. Address bits 1:0 are ignored. Other operations are ignored and set
 the malformed flag. Commands execute in order as their words arrive, so a later write to the same register wins,
 and a read after a write in one packet returns the new value, while a read before a write returns the old one.
-A packet that ends with ``rx_error`` has still executed the commands that arrived before its end. A trailing
-partial command is ignored and sets the malformed flag, and a packet whose word 0 is wrong executes no command.
+A packet that ends with ``rx_error`` has still executed its commands, those of its ``rx_eop`` beat included. A
+trailing partial command is ignored and sets the malformed flag, a packet whose word 0 is wrong executes no
+command, and a packet without word 0 replies with tag 0.
 Words past the UDP length (Ethernet padding) are not read.
 
 A beat carries up to two commands, and both execute in its cycle. A packet holds at most one read, whose words
@@ -388,9 +389,9 @@ The reply is the read data in order, then one status word with ``st_last`` 1:
    * - 23:19
      - 0
    * - 18
-     - errored: the packet ended with ``rx_error``
+     - errored: the packet ended with ``rx_error`` or was cut short by an ``rx_sop`` beat
    * - 17
-     - malformed: bad magic, unknown operation or trailing bytes
+     - malformed: bad magic, unknown operation, trailing bytes, or a payload that ends before its UDP length
    * - 16
      - truncated: more than 16 read words were asked for, or a second read, and the words past 16 or of the
        second read are left out
@@ -404,11 +405,10 @@ reply is reserved when a packet is classified as configuration and freed when it
 ``rx_ready`` is 1 only while the queue holds no reply and none is reserved.
 
 The reservation is seen late. A packet's ``rx_sop`` beat reaches the parser one cycle after the pins, the parser
-classifies a configuration packet 6 cycles later, the reservation reaches ``rx_ready`` in 2 more cycles, and the
-MAC may still start a packet 2 cycles after ``rx_ready`` falls. A start at the pins is thus allowed on the queue
-state of 4 cycles before it, and the packet is reserved 7 cycles after it, so every packet that starts within a
-span of 11 cycles can be reserved after the queue was last seen empty. Three packets of the shortest length (4
-beats) fit in that span and a fourth does not, so three replies never overflow. A word count with 17 words
+classifies a configuration packet 6 cycles later, and the reservation reaches ``rx_ready`` in 2 more cycles, so
+``rx_ready`` is 0 from the ninth cycle after the start and the last start that it allows is 10 cycles after it.
+Three packets of the shortest length (4 beats) start within those 10 cycles and a fourth does not, so three
+replies never overflow. A word count with 17 words
 reserved per packet and ``rx_ready`` held to at least 34 free words covers two such packets, not three.
 
 Counters are 32 bits, saturate at their largest value, and are cleared by a write of any value. When an
@@ -685,7 +685,9 @@ to 31 of even lines by up to 239 steps.
 At each frame-start message the pointer moves to the first step of the frame, 275 * 39 + 213, at its second slot
 (line 0, row 0), because the first would be line -1. Slots of line -1 and of lines past 2159 are passed over
 without a write and without taking the port. After a message the pointer catches up on the slots already due, one
-a cycle. With the genlock line in 1 to 41 at most 512 slots are due, so a catch-up never passes one slot twice.
+a cycle. It clears a slot only in a cycle that no row write takes and waits otherwise, but it passes over a slot in
+any cycle, one that a row write takes included. With the genlock line in 1 to 41 at most 512 slots are due, so a
+catch-up never passes one slot twice.
 
 A slot whose row is already past its upper edge (p > T - G) when the pointer reaches it is passed over in the same
 way. The row can no longer be written, and its read is at most G steps ahead or already done, so a clear could
@@ -700,9 +702,10 @@ and 278,000 cycles (3.6 ms) at line 500, step 40. Rows in their window wait at t
 meanwhile, so the rows behind them are refused and counted as early.
 
 The slots that the pointer passes over still hold rows of an earlier pass or the contents after power-up or a
-scan test, so the play-out must not show them. A message counts as late when it leaves with the raster after line 41, cycle 419 of
-its frame, which is also what a genlock position after line 41, cycle 418 gives every frame. After a late message
-the play-out plays black until all of these have happened:
+scan test, so the play-out must not show them. Row writes during the catch-up delay the pointer by a cycle each, so
+it can reach rows of lines 0 and 1 after their upper edge whatever the genlock position, and a bound on the
+message's time alone cannot prevent it. After every frame-start message the play-out therefore plays black until
+all of these have happened:
 
 * it has seen the acknowledge of the message,
 * it has seen the net side's caught-up flag low and then high,
@@ -714,14 +717,18 @@ synchronizer. The flag is low for at least the 14 cycles in which the position s
 it. Once the pointer has caught up it passes over no more rows in this frame. A row passed over had T - G < p, and
 the play-out's P is never behind p, so that row is read less than G steps after P at the moment the play-out sees
 the flag, or earlier. Rows that the pointer cleared during the catch-up and that are read while the play-out is
-still black count as played black.
+still black count as played black. The 480 entries ahead of row 0 of line 1 take 57 steps at one a cycle, so with
+the sync by line 41, cycle 418 and no row written during the catch-up the pointer is in time and no active word
+plays black. Each row written during the catch-up moves that bound one clk_net cycle (0.12 step) earlier. A
+message that is acknowledged but not taken (see Read position) leaves the flag low, so its frame plays black to its
+end.
 
 A frame also plays black from its raster load until its message has left. A message leaves only in the frame that
 it announces. One that still waits when the raster wraps to line 1 waits for the next sync, and a frame that the
 raster enters by wrapping, without a sync, plays black to its end, because the net side's position is invalid
 there and no slot of it is cleared. While the play-out plays black it issues no reads, and the framers send the
-blanking values Y 0x040 and C 0x200 in the active words, which is black. A net reset alone does not make the
-play-out black, so the rest of a frame in which the net side was reset plays its slots as they stand.
+blanking values Y 0x040 and C 0x200 in the active words, which is black. A net reset after the frame's message
+was taken does not make the play-out black, so the rest of that frame plays its slots as they stand.
 
 Row writes take the port first. A row whose slot is due but not yet cleared waits at the head of the write queue
 while the pointer clears, so the clear then has the cycle. A row is early when its slot is not due, and a row that
@@ -762,31 +769,30 @@ Of the 8 pixels read from line 2k, p0 p1 p4 p5 go to link 1 (``sdi0_word``) and 
 (``sdi1_word``). Line 2k+1 feeds link 3 (``sdi2_word``) and link 4 (``sdi3_word``) the same way. A pgroup
 (Cb, Y0, Cr, Y1) becomes the two words (Y0, Cb) and (Y1, Cr), with Y in bits 19:10 and C in bits 9:0.
 
-The raster ends a line at a cycle of 549 or more and a frame at a line of 1125 or more, so a genlock position out
-of range wraps at the next line end. Reads are issued only while the raster runs, in cycles 0 to 479 of lines 42
-to 1121, and never while the frame plays black (see Slot clearing). With the frame parity f, row j of line 2k is
-read at slot ``(256 * f + 480 * k + j) mod 512`` and row j of line 2k+1 at that slot plus 240. In even cycles
-banks 0 to 4 take the line 2k address and banks 5 to 9 the line 2k+1 address, and in odd cycles the other way
-round. The frame parity toggles at every raster load, locked or not, because each sync starts the next frame of
-the ring. A frame that the raster enters by wrapping, with no sync, keeps the parity, and the write side accepts
-nothing then, so that frame plays black.
+The raster ends a line at a cycle of 549 or more and a frame at a line of 1125 or more. Reads are issued only while
+the raster runs, in cycles 0 to 479 of lines 42 to 1121, and never while the frame plays black (see Slot clearing).
+With the frame parity f, row j of line 2k is read at slot ``(256 * f + 480 * k + j) mod 512`` and row j of line
+2k+1 at that slot plus 240. In even cycles banks 0 to 4 take the line 2k address and banks 5 to 9 the line 2k+1
+address, and in odd cycles the other way round. The frame parity toggles at every raster load, locked or not,
+because each sync starts the next frame of the ring. A frame that the raster enters by wrapping, with no sync,
+keeps the parity, and the write side accepts nothing then, so that frame plays black.
 
 P stays at 0 after a video reset until the settings are loaded. The net side follows the Gray count while
 ``video_alive`` is 0, and the settings reach the video side only after ``video_alive`` has risen, so both sides
-start from the same count. P then steps every second cycle until the first sync, as the slice buffer section
-states.
+start from the same count when ``rst_vid_n`` is held low for its least width (SDIGW interface document, Ports).
+P then steps every second cycle until the first sync, as the slice buffer section states.
 
 Genlock
 ~~~~~~~
 
 ``ref_frame_sync`` is a one-cycle pulse on clk_vid. At each sync the raster is loaded with the genlock position
-from ``GENLOCK`` (line 1 to 1125 and cycle 0 to 549). If the raster was already at that position the play-out
-stays locked. Otherwise it jumps, counts a re-lock and sends a new frame-start message. ``ref_media_time`` at the
-sync is the RTP timestamp of the frame that the raster is in after the load. The genlock line must lie in
-vertical blanking (1 to 41), so that the sync's timestamp and frame parity are in force before the first active
-read of the frame. A genlock position after line 41, cycle 418 makes every frame-start message late, so each
-frame plays black until the clearing pointer has caught up (see Slot clearing). A bench can start play-out at
-line 41 to reach active video within one line.
+from ``GENLOCK`` (line 1 to 41 and cycle 0 to 549). If the raster was already at that position the play-out stays
+locked. Otherwise it jumps, counts a re-lock and sends a new frame-start message. ``ref_media_time`` at the sync is
+the RTP timestamp of the frame that the raster is in after the load. The genlock line lies in vertical blanking so
+that the sync's timestamp and frame parity are in force before the first active read of the frame. With a genlock
+position after line 41, cycle 418, or an earlier one with rows written during the catch-up, the first rows of each
+frame play black until the clearing pointer has caught up (see Slot clearing). A bench can start play-out at line
+41 to reach active video within one line.
 
 The sync and ``ref_media_time`` are captured at the pins on clk_vid. The captured sync is moved into
 ``sync_held`` on the next clk_vid edge midway between two clk_vid4 edges, and the play-out loads the raster on
@@ -857,8 +863,9 @@ ST 292-1 line of 2200 words: active words 0 to 1919, EAV at 1920 to 1923, line n
   ``crc = (crc >> 1) xor (0x23000 if (crc xor b) & 1)``. CR0 = {not c[8], c[8:0]}, CR1 = {not c[17], c[17:9]}.
 * Blanking: Y 0x040, C 0x200, also over the active words of vertical blanking lines.
 
-The SAV at words 2196 to 2199 of line L carries the V bit of line L, as the rule above gives, although the
-active words of line L + 1 follow it.
+A digital line begins with its EAV (ST 292-1), so the EAV, line number and SAV that follow the active words of
+raster line L carry the number and V bit of line L + 1, and line 1 after line 1125. The CRC of line L covers its
+active words and those EAV and line number words.
 
 Each framer has two clk_vid2 stages. The first selects words 0 and 1 of the play-out's cycle at the clk_vid2 edge
 where ``first_half`` is 1 and words 2 and 3 at the next, or puts the timing reference, line number or blanking
@@ -917,11 +924,11 @@ Each handshake has its request and acknowledge through two-flop synchronizers (`
 side loads the held registers only on the rising edge of its synchronized request, so the data has been stable for
 two clocks of the receiver.
 
-The video settings carry the genlock line (``GENLOCK`` bits 26:16) and cycle (bits 9:0). The net side sends when
-the handshake is idle (request and synchronized acknowledge both 0) and either its pending flag is set or it sees
-``video_alive`` 1 with the synchronized loaded flag 0. The flag synchronizer resets to 1, so a net reset alone
-sends nothing, and the holding register has no reset, so a request cut short by a net reset still carries the
-value that was being sent.
+The video settings carry the genlock line (``GENLOCK`` bits 26:16) and cycle (bits 9:0, which hold every allowed
+cycle). The net side sends when the handshake is idle (request and synchronized acknowledge both 0) and either its
+pending flag is set or it sees ``video_alive`` 1 with the synchronized loaded flag 0. The flag synchronizer resets
+to 1, so a net reset alone sends nothing, and the holding register has no reset, so a request cut short by a net
+reset still carries the value that was being sent.
 
 The frame-start message carries the frame base, the timestamp, the frame parity, the re-lock flag and
 ``frame_position``, the value of P when the message was sent. A message that finds the previous one still in
@@ -1446,8 +1453,8 @@ The functional changes after the freeze, each for a failing check or a model che
 * A frame-start message with the re-lock flag sets every arrival flag, so a re-lock starts a run of lost-row
   counting, and no slot is cleared in the cycle of a message (model checking document, Slice buffer window, Lost
   rows at a re-lock).
-* The play-out plays black until the frame's message has left, and after a late message until the clearing
-  pointer has caught up. The write side reports ``caught_up`` through a new synchronizer to clk_vid4 (model
+* The play-out plays black until the frame's message has left, and after it until the clearing pointer has
+  caught up. The write side reports ``caught_up`` through a new synchronizer to clk_vid4 (model
   checking document, Slice buffer window, Clearing after a run starts late and Missing sync).
 
 
@@ -1709,5 +1716,6 @@ The frame-start message carries ``frame_relock``, 1 when the sync that sent it m
 ``COUNT_FRAMES`` counts ``frame_valid`` and ``COUNT_RELOCK`` counts it with ``frame_relock``. Outputs:
 ``config_port``, ``control_active_filter``, the filter registers in the parser's layout, ``genlock_value[26:0]``
 (bits 26:0 of ``GENLOCK``) with ``genlock_write`` (a pulse on each write to ``GENLOCK``, in the cycle the new value
-appears), ``reorder_depth_clear`` (a pulse on each write to ``REORDER_DEPTH``), ``ready_allow``, ``st_data``,
-``st_valid``, ``st_last``.
+appears), ``reorder_depth_clear`` (a pulse in the command stage of each write to ``REORDER_DEPTH``, so that the
+tracker clears it on the same edge as every other register write), ``ready_allow``, ``st_data``, ``st_valid``,
+``st_last``.
