@@ -78,7 +78,8 @@
       "+test=standby",
       "+test=sequence",
       "+test=parser_errors",
-      "+test=late_start"
+      "+test=late_start",
+      "+test=catch_up_rows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,6 +66,7 @@ class Run:
         self.measure_lines = None
         self.edge_tests = []
         self.known_lines = None
+        self.framing_lines = None
         self.workload = False
         self.sequence = ACTIVE_SEQUENCE_START
         self.numbers = None
@@ -301,50 +302,27 @@ def check_spacing(run):
             config_ends.append((cycle, cycle + len(beats)))
 
 
-# RULES AHEAD OF THE MODEL
-# A frame-start message taken in active video starts the clearing pointer far behind the reader, and the reader
-# plays black instead of the slots that it reaches while the pointer catches up. Rows read within the margin of
-# either end of the catch-up may be black or not, and a row passed over and read after it is left open.
+# CATCH-UP MARGIN
+# After a frame-start message the reader plays black instead of the slots that it reaches while the clearing
+# pointer catches up. Rows read within a margin of either end of the catch-up may be black or what the model
+# plays, which leaves room for the latency from the caught-up flag to the play-out.
 
 CATCH_UP_MARGIN = 100 * sm.NET_PS
 
 
-def earliest_catch_up_end(one):
-    """The end of the catch-up after a message taken at its earliest, as Pass.catch_up_end gives the latest."""
-    if one.earliest_end is None:
-        one.earliest_end = find_earliest_catch_up_end(one)
-    return one.earliest_end
-
-
-def find_earliest_catch_up_end(one):
-    time = one.lo + sm.SETTLE_CYCLES * sm.NET_PS
-    index = 0
-    while True:
-        line, _row, _lo, _hi = one.clear_at(index)
-        if one.step_of[index] >= sm.FRAME_STEPS:
-            return sm.NEVER
-        due = one.segment.step_time(one.step_of[index]) + sm.CLEAR_CYCLES[0] * sm.NET_PS
-        if 0 <= line < sm.UHD_LINES and due > time:
-            return time
-        time += sm.NET_PS
-        index += 1
-
-
 def catch_up_fate(model, segment, line, row):
-    """'black' for a row read while the pointer surely catches up, 'open' near either end of the catch-up or for
-    a row passed over and read after it, else None."""
+    """'black' for a row read while the pointer surely catches up, 'open' near either end of the catch-up, else
+    None."""
     read_lo, read_hi = segment.read_times(line, row)
     first_read = segment.read_times(0, 0)[0]
     for one in model.passes:
         if one.segment is not segment or one.catch_up_end() <= first_read:
             continue
-        end_lo = earliest_catch_up_end(one)
+        end_lo = one.catch_up_end(earliest=True)
         end_hi = one.catch_up_end()
         if read_lo >= one.hi + CATCH_UP_MARGIN and read_hi <= end_lo - CATCH_UP_MARGIN:
             return "black"
         if read_hi > one.lo and read_lo < end_hi + CATCH_UP_MARGIN:
-            return "open"
-        if (line, row) in one.passed_rows and read_lo >= one.lo:
             return "open"
     return None
 
@@ -361,10 +339,13 @@ def play_black_while_catching_up(model):
             return played_row(segment, line, row)
         rows[fate].add((segment.index, line, row))
         if fate == "black":
-            if played_row(segment, line, row) != packets.BLACK_ROW:
+            if played_row(segment, line, row) != [packets.BLACK_ROW]:
                 rows["differ"].add((segment.index, line, row))
-            return packets.BLACK_ROW
-        return None
+            return [packets.BLACK_ROW]
+        choices = played_row(segment, line, row, shown=True)
+        if choices is not None and packets.BLACK_ROW not in choices:
+            choices.append(packets.BLACK_ROW)
+        return choices
 
     model._played_row = played
     return rows
@@ -408,7 +389,7 @@ def evaluate(run):
             for link in range(4):
                 for index, value in enumerate(other[link]):
                     if words[link][index] != value:
-                        words[link][index] = None
+                        words[link][index] = merge_words(words[link][index], value)
         after_reset = not any(s.end_cycle == segment.sync_cycle for s in base_model.segments
                               if s.sync_cycle < segment.sync_cycle)
         segments.append(dict(segment=segment, words=words, after_reset=after_reset))
@@ -426,6 +407,27 @@ def evaluate(run):
     if run.missing_sync:
         check_missing_sync(run, base_model, replies)
     return base_model, replies, segments
+
+
+BLACK_WORD = (packets.BLACK_Y << 10) | packets.BLACK_C
+
+
+def merge_words(first, second):
+    """A word that allows what either of two words allows, as an exact word, OrBlack or None."""
+    if first is None or second is None:
+        return None
+    values = set()
+    for word in (first, second):
+        if isinstance(word, sm.OrBlack):
+            values |= {word.value, BLACK_WORD}
+        else:
+            values.add(word)
+    shown = values - {BLACK_WORD}
+    if len(values) == 1:
+        return values.pop()
+    if len(shown) == 1:
+        return sm.OrBlack(shown.pop())
+    return None
 
 
 def reply_word(model, address, tag=None):
@@ -461,6 +463,17 @@ def check_known(segment, words, lines):
             if any(words[link][index] is None for link in range(4)):
                 raise sm.ModelError("segment %d line %d word %d is not known" % (segment.index, line,
                                                                                   position % 2200))
+
+
+def check_framing(segment, words, lines):
+    """The EAV, line number, CRC and SAV words after the active words of each given raster line must be known on
+    every link. A line below the load line is the one after the wrap."""
+    for line in lines:
+        start = (line - segment.line) % sm.FRAME_LINES * 2200 - segment.cycle * 4
+        for index in list(range(start + 1920, start + 1928)) + list(range(start + 2196, start + 2200)):
+            if not 0 <= index < len(words[0]) or any(words[link][index] is None for link in range(4)):
+                raise sm.ModelError("segment %d line %d word %d is not checked" % (segment.index, line,
+                                                                                   index - start))
 
 
 def write_case(run):
@@ -499,6 +512,7 @@ def write_case(run):
                 out.write("W %08x %08x %08x %08x\n" % tuple(allowed))
 
     unknown = 0
+    either = 0
     with open(os.path.join(folder, "sdi.txt"), "w") as out:
         out.write(header)
         for item in segments:
@@ -507,9 +521,14 @@ def write_case(run):
             entries = []
             for index in range(len(words[0])):
                 values = tuple(words[link][index] for link in range(4))
+                # bits 3:0 mark the links checked, and bits 7:4 those on which black is allowed too
                 mask = sum(1 << link for link in range(4) if values[link] is not None)
-                if mask != 15:
+                mask |= sum(0x10 << link for link in range(4) if isinstance(values[link], sm.OrBlack))
+                if mask & 15 != 15:
                     unknown += 1
+                if mask >> 4:
+                    either += 1
+                values = tuple(v.value if isinstance(v, sm.OrBlack) else v for v in values)
                 key = (mask,) + tuple(v if v is not None else 0 for v in values)
                 if entries and tuple(entries[-1][1:]) == key:
                     entries[-1][0] += 1
@@ -517,6 +536,8 @@ def write_case(run):
                     entries.append([1] + list(key))
             if run.known_lines and run.known_lines[0] == segment.index:
                 check_known(segment, words, run.known_lines[1:])
+            if run.framing_lines and run.framing_lines[0] == segment.index:
+                check_framing(segment, words, run.framing_lines[1:])
             # only a segment that starts after a reset needs a timing reference to measure the latency from
             trs = first_trs(words[0]) if item["after_reset"] else 0
             measure = run.measure_lines if run.workload and segment.index == 0 else (0, 0)
@@ -528,9 +549,9 @@ def write_case(run):
                 out.write("%x %x %05x %05x %05x %05x\n" % (count, mask, *values))
         out.write("E 0\n")
 
-    summary = "%s: %d packets, %d replies, %d segments, %d unknown word slots, %d ambiguous rows" % (
-        run.name, sum(1 for item in run.net if item[2] == "packet"), len(replies), len(segments), unknown,
-        len(model.ambiguous))
+    summary = ("%s: %d packets, %d replies, %d segments, %d unknown word slots, %d that may be black, %d ambiguous "
+               "rows" % (run.name, sum(1 for item in run.net if item[2] == "packet"), len(replies), len(segments),
+                         unknown, either, len(model.ambiguous)))
     print(summary)
     for line in model.ambiguous[:10]:
         print("  ambiguous: " + line)
@@ -568,6 +589,7 @@ def run_workload():
     for line in range(lines):
         last = send_line(run, timeline, line, 1, run.media_time, packet_bytes=1200 if line % 2 == 0 else 1250)
     run.measure_lines = (42, 42 + lines // 2 - 1)
+    run.framing_lines = (0, 41, 42, 43, 44)
     finish(run, max(last + 100, timeline.net_cycle(sm.read_step(lines - 1, 239) + 8)))
     return run
 
@@ -873,7 +895,7 @@ GENLOCK_PROBES = [(6, 120, 130, "upper"), (7, 10, 20, "lower"), (8, 60, 70, "low
 def run_genlock():
     run = Run("genlock", "back-to-back GENLOCK writes and the re-lock they cause in active video with the stream "
               "on schedule, then a net reset that may leave a frame-start request up, with a re-lock during it, "
-              "a frame whose sync is missing, and a re-lock during a net reset whose message is not late")
+              "a frame whose sync is missing, and a re-lock during a net reset whose message is not taken")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     last = 0
@@ -923,6 +945,8 @@ def run_genlock():
         raise sm.ModelError("edge tests before the catch-up ends at cycle %d" % caught_up)
     last = send_edge_tests(run, tests, run.media_time)
     after = missing_sync(run, quiet_cycle(fourth, last + 100), genlock_value(41, 60), 17)
+    # frame end and wrap of the frame whose sync is missing
+    run.framing_lines = (4, 1121, 1125)
     finish(run, held_message(run, after, 20), skip=(0x0238,))
     return run
 
@@ -996,10 +1020,10 @@ HELD_RESET_CYCLES = 3000
 
 def held_message(run, timeline, seed):
     """The frame of timeline plays UHD lines 0 to 2 and the first HELD_PACKETS packets of line 3. A net reset
-    then follows them, and a sync during it re-locks to a genlock position in line 40 after cycle
-    419. That message is not late, and the net side acknowledges it after the release without taking it, so the
-    frame is shown and plays its slots as they stand. Its first active line reads the rows of line 3 that were
-    written and not yet read. The packets after them are not sent. Returns the first free clk_net cycle."""
+    then follows them, and a sync during it re-locks to a genlock position in line 40. The net side acknowledges
+    that message after the release without taking it, so the caught-up flag stays low and the frame plays black
+    to its end, where its slots would show the rows of line 3 that were written and not yet read. The packets
+    after them are not sent. Returns the first free clk_net cycle."""
     run.config(net_cycle_at(timeline.load) + 200, [write(0x0020, genlock_value(*HELD_GENLOCK)), read(0x0020)],
                0x0490)
     last = 0
@@ -1114,6 +1138,56 @@ def run_late_start():
         raise sm.ModelError("edge tests before the catch-up ends at cycle %d" % caught_up)
     last = send_edge_tests(run, tests, run.media_time)
     finish(run, quiet_cycle(third, last + 100), skip=(0x0238,))
+    return run
+
+
+CATCH_UP_GENLOCKS = ((41, 400), (41, 418))
+CATCH_UP_LINES = 4
+
+
+def send_lines_at_once(run, timeline, seed):
+    """Packets of the first CATCH_UP_LINES UHD lines back to back from the raster load. Returns the first free
+    clk_net cycle."""
+    cycle = net_cycle_at(timeline.load)
+    for line in range(CATCH_UP_LINES):
+        for offset, count in line_chunks():
+            data = line_bytes(seed, line, offset, count)
+            frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(line, offset, len(data))], data)
+            cycle = run.packet(cycle, frame)
+    return cycle
+
+
+def run_catch_up_rows():
+    run = Run("catch_up_rows", "packets of UHD lines 0 to 3 back to back from the raster load at genlock "
+              "positions in line 41, cycles 400 and 418, whose row writes hold the clearing pointer back until it "
+              "passes over rows of line 1 that are due to be read in line 42")
+    cycle = standard_start(run, genlock_value(*CATCH_UP_GENLOCKS[0]))
+    timeline = first_sync(run, cycle, *CATCH_UP_GENLOCKS[0])
+    last = send_lines_at_once(run, timeline, 22)
+    run.config(last + 100, [write(0x0020, genlock_value(*CATCH_UP_GENLOCKS[1])), read(0x0020)], 0x0900)
+
+    # Rows 0 to 89 of line 5 come on schedule, and rows 64 to 89 fill the slots of rows 0 to 25 of line 1, as
+    # the frame after a video reset has the same parity. The video reset after lines 42 and 43 have been played
+    # loads the second position before the pointer clears those slots again, so a slot passed over in the second
+    # frame shows a row of line 5. The second frame's rows have another seed.
+    for offset, count in line_chunks()[:3]:
+        start = timeline.net_cycle(arrival_step(5, offset // packets.ROW_PIXELS)) - 4
+        data = line_bytes(22, 5, offset, count)
+        last = run.packet(start, stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(5, offset, len(data))],
+                                              data))
+    played = timeline.net_cycle(sm.read_step(CATCH_UP_LINES - 1, 239) + 8)
+    reset_at = vid_cycle_at(sm.net_time(max(last + 20, played)))
+    if timeline.step_at(net_cycle_at(sm.vid_time(reset_at))) > sm.opening_step(7, 96) - 10:
+        raise sm.ModelError("video reset after the pointer clears the slots of line 5 again")
+    run.video_reset(reset_at, VID_RELEASE)
+    sync_cycle = vid_cycle_at(sm.vid_time(reset_at + VID_RELEASE) + 400 * sm.NET_PS)
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    second = Timeline(run, sync_cycle, *CATCH_UP_GENLOCKS[1])
+    last = send_lines_at_once(run, second, 23)
+    # the model follows a full write queue only as a set of outcomes, which leaves the row counts open
+    finish(run, quiet_cycle(second, max(last + 100, second.net_cycle(sm.read_step(CATCH_UP_LINES - 1, 239) + 8))),
+           skip=(0x0230, 0x0234, 0x0238))
     return run
 
 
@@ -1353,7 +1427,7 @@ def run_sequence():
         cycle = run.packet(cycle, frame)
 
     # REORDER_DEPTH written in the packet just before a reordered packet (d = -2), then in the packet just after
-    # another. The clear comes 1 to 3 cycles before the first judgement and 6 to 8 cycles after the second.
+    # another. The clear comes 2 to 4 cycles before the first judgement and 5 to 7 cycles after the second.
     first += 20
     cycle = timeline.net_cycle(sm.LINE_STEPS * 44 + 130)
     for before in (True, False):
@@ -1375,6 +1449,20 @@ def run_sequence():
         frame = stream_frame(ACTIVE, number & 0xFFFFFFFF, run.media_time, [(8, 16, 0)], b"", ssrc=ssrc)
         cycle = run.packet(cycle, frame)
     cycle = run.config(cycle + 100, [read(0x0018)], 0x0720) + 100
+
+    # REORDER_DEPTH read later in the packet that clears it, in the same beat as the write and one beat on. A
+    # reordered packet (d = -2) sets it to 2 before each. A new SSRC restarts the window at 100, so that the
+    # numbers left unreceived above are not counted as lost.
+    cycle = run.config(cycle, [write(0x0018, 0)], 0x0730) + 100
+    ssrc = 0x5EC0DE01
+    first = 100
+    for tag, commands in ((0x0731, [write(0x0018, 0), read(0x0018)]),
+                          (0x0733, [write(0x0018, 0), write(0x0164, 0), read(0x0018)])):
+        for number in (first, first + 3, first + 1, first + 2):
+            cycle = run.packet(cycle, stream_frame(ACTIVE, number, run.media_time, [(8, 16, 0)], b"", ssrc=ssrc))
+        cycle = run.config(cycle + 100, [read(0x0018)], tag) + 100
+        cycle = run.config(cycle, commands, tag + 1) + 100
+        first += 4
     finish(run, quiet_cycle(timeline, max(cycle, timeline.net_cycle(sm.read_step(8, 60)))))
     run.expect(0x0228, SEQUENCE_LOST, "numbers passed over by an advance are lost")
     return run
@@ -1507,6 +1595,7 @@ RUNS = {
     "sequence": run_sequence,
     "parser_errors": run_parser_errors,
     "late_start": run_late_start,
+    "catch_up_rows": run_catch_up_rows,
 }
 
 

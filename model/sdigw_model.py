@@ -15,7 +15,6 @@ LINE_STEPS = 275
 FRAME_STEPS = FRAME_LINES * LINE_STEPS
 FRAME_CYCLES = FRAME_LINES * LINE_CYCLES
 FIRST_ACTIVE_LINE = 42
-SEND_LAST = 40 * LINE_CYCLES + 419         # last raster index of a frame-start message that is not late
 CATCH_UP_SHOWN = (10, 12)                  # clk_vid4 edges from the net side's caught-up flag to rows shown
 LAST_ACTIVE_LINE = 1121
 GUARD = 4
@@ -38,8 +37,9 @@ CLEAR_WAIT_CYCLES = 2                      # a head row waiting for its slot to 
 CLEAR_CYCLES = (3, 12)                     # P reaching an opening step to the slot's clear in the SRAM
 WRITE_PS = 3 * NET_PS                      # window decision to the SRAM write
 QUEUE_ROWS = 4
+ROW_CHOICES = 4                            # contents of a slot that the model follows at a read
 COMMAND_PS = (1 * NET_PS, 40 * NET_PS)     # beat with a command's last word to its execution
-COMMAND_CYCLES = (8, 9)                    # the same in the payload beat's cycle, for REORDER_DEPTH
+COMMAND_CYCLES = (7, 8)                    # the same in the payload beat's cycle, for REORDER_DEPTH
 JUDGE_CYCLES = (6, 8)                      # beat that completes a packet's headers to the tracker's judgement
 EVENT_PS = (1 * NET_PS, 40 * NET_PS)       # packet events after the beat that decides them
 # The video domains leave reset on the first clk_vid4 edge, two clk_vid cycles after the release, and the request
@@ -122,11 +122,13 @@ def framed_line(line, active):
         active = [(packets.BLACK_Y, packets.BLACK_C)] * 1920
     y_words = [y for y, _c in active]
     c_words = [c for _y, c in active]
-    ln0, ln1 = line_number_words(line)
-    eav = [0x3FF, 0, 0, trs_xyz(line, True), ln0, ln1]
+    # A digital line begins with its EAV, so the words from the EAV to the SAV carry the next line's number and V.
+    following = line % FRAME_LINES + 1
+    ln0, ln1 = line_number_words(following)
+    eav = [0x3FF, 0, 0, trs_xyz(following, True), ln0, ln1]
     y_crc = crc_words(crc18_words(y_words + eav))
     c_crc = crc_words(crc18_words(c_words + eav))
-    sav = [0x3FF, 0, 0, trs_xyz(line, False)]
+    sav = [0x3FF, 0, 0, trs_xyz(following, False)]
     words = [(y << 10) | c for y, c in active]
     words += [(w << 10) | w for w in eav]
     words += [(y_crc[0] << 10) | c_crc[0], (y_crc[1] << 10) | c_crc[1]]
@@ -144,15 +146,49 @@ def row_pixels(row):
     return pixels
 
 
+BLACK_PIXEL = (packets.BLACK_Y, packets.BLACK_C)
+
+
+@dataclass(frozen=True)
+class OrBlack:
+    """A pixel or link word that is either value or black."""
+    value: object
+
+
+def exact(words):
+    return all(isinstance(word, int) for word in words)
+
+
+def choice_pixels(rows):
+    """16 pixels of a row that may be any of rows. A pixel that only some of them leave black is OrBlack, and
+    one that differs otherwise is None."""
+    if rows is None:
+        return [None] * 16
+    if len(rows) == 1:
+        return row_pixels(rows[0])
+    choices = [row_pixels(row) for row in rows]
+    pixels = []
+    for index in range(16):
+        values = {choice[index] for choice in choices}
+        shown = values - {BLACK_PIXEL}
+        if len(values) == 1:
+            pixels.append(values.pop())
+        elif len(shown) == 1:
+            pixels.append(OrBlack(shown.pop()))
+        else:
+            pixels.append(None)
+    return pixels
+
+
 def split_2si(even_rows, odd_rows):
     """Active words of the four links for one sub-image line, from 240 rows of each UHD line.
 
-    A row of None gives None for its words (unknown content).
+    Each row is a list of the rows that it may be, or None for unknown content.
     """
     links = [[], [], [], []]
     for rows, first_link in ((even_rows, 0), (odd_rows, 2)):
         for row in rows:
-            pixels = row_pixels(row) if row is not None else [None] * 16
+            pixels = choice_pixels(row)
             for half in range(2):
                 base = 8 * half
                 for index in (0, 1, 4, 5):
@@ -252,7 +288,6 @@ class Segment:
     after_reset: bool = True
     end_cycle: int = None
     black_until: tuple = None
-    stands: bool = False
 
     @property
     def start_index(self):
@@ -313,10 +348,13 @@ class Pass:
     by_row: dict = field(default_factory=dict)
     step_of: list = field(default_factory=list)
     passed: dict = field(default_factory=dict)
-    passed_rows: set = field(default_factory=set)
+    passed_rows: dict = field(default_factory=dict)
     step: int = FIRST_OPENING_STEP
     caught_up: int = None
     earliest_end: int = None
+    rows: list = field(default_factory=list)
+    writes: list = None
+    writes_taken: int = 0
 
     def _extend(self):
         for line, row in opening_rows(self.step):
@@ -333,19 +371,42 @@ class Pass:
             due = self.segment.step_time(self.step)
             lo = max(prev_lo + NET_PS, due + CLEAR_CYCLES[0] * NET_PS)
             hi = max(prev_hi + NET_PS, due + CLEAR_CYCLES[1] * NET_PS)
+            hi = self._held_back(hi, prev_hi + NET_PS >= due + CLEAR_CYCLES[1] * NET_PS)
             # A row already past its upper edge is passed over, and its slot keeps contents and flag. The
             # pointer compares p as the net side holds it, which lags P by the synchronizer and the copy.
             upper = upper_edge(line, row)
             if self.segment.position_at(lo - CLEAR_CYCLES[1] * NET_PS) > upper:
                 self.passed[len(self.clears)] = "pass"
-                self.passed_rows.add((line, row))
+                self.passed_rows[(line, row)] = "pass"
             elif self.segment.position_at(hi) > upper:
                 self.passed[len(self.clears)] = "maybe"
-                self.passed_rows.add((line, row))
+                self.passed_rows[(line, row)] = "maybe"
             self.clears.append((line, row, lo, hi))
             self.step_of.append(self.step)
-            self.by_row[(line, row)] = (lo, hi)
+            # a clear that happens at all has p at most T - G, so it lands before the read
+            self.by_row[(line, row)] = (lo, max(lo, min(hi, self.segment.step_time(upper + GUARD - 1))))
         self.step += 1
+
+    def _write_times(self):
+        """Earliest head times of the rows that the pass may write, in order. A row queued before the message
+        belongs to the frame that ends."""
+        if self.writes is None:
+            head = (PINS_TO_SAMPLE + SAMPLE_TO_HEAD) * NET_PS
+            self.writes = sorted(item["pins"] + head for item in self.rows if item["pins"] + head >= self.lo)
+        return self.writes
+
+    def _held_back(self, hi, behind):
+        """Latest clear at hi or later. Row writes take the port first, so while the pointer is behind each row
+        that may be written by then holds it back a cycle. A pointer that waits for P leaves them its idle
+        cycles."""
+        writes = self._write_times()
+        if not behind:
+            self.writes_taken = max(self.writes_taken, bisect.bisect_right(writes, hi))
+            return hi
+        while self.writes_taken < bisect.bisect_right(writes, hi):
+            self.writes_taken += 1
+            hi += NET_PS
+        return hi
 
     def clear_at(self, index):
         while len(self.clears) <= index:
@@ -359,26 +420,34 @@ class Pass:
         return self.by_row[(line, row)]
 
     def catch_up_end(self, earliest=False):
-        """Latest end of the catch-up after the message, while rows wait at the head of the write queue. The
-        pointer takes one cycle a slot, those it passes over included, until it meets one that is not due.
-        The earliest end starts from the earliest message and settling."""
+        """Latest end of the catch-up after the message. The pointer takes one cycle a slot, those it passes
+        over included, until it meets one that is not due, and gives a cycle to every row that may be written
+        meanwhile. The earliest end starts from the earliest message and settling, with no row written."""
         if earliest:
-            return self._catch_up_from(self.lo + SETTLE_CYCLES * NET_PS)
+            if self.earliest_end is None:
+                self.earliest_end = self._catch_up_from(self.lo + SETTLE_CYCLES * NET_PS, [])
+            return self.earliest_end
         if self.caught_up is None:
-            self.caught_up = self._catch_up_from(self.hi + (SETTLE_CYCLES + 2) * NET_PS)
+            self.caught_up = self._catch_up_from(self.hi + (SETTLE_CYCLES + 2) * NET_PS, self._write_times())
         return self.caught_up
 
-    def _catch_up_from(self, time):
+    def _catch_up_from(self, time, writes):
         index = 0
+        taken = 0
         while True:
             line, _row, _lo, _hi = self.clear_at(index)
             step = self.step_of[index]
             if step >= FRAME_STEPS:
                 return NEVER
-            if 0 <= line < UHD_LINES and self.segment.step_time(step) + CLEAR_CYCLES[0] * NET_PS > time:
+            in_frame = 0 <= line < UHD_LINES
+            if in_frame and self.segment.step_time(step) + CLEAR_CYCLES[0] * NET_PS > time:
                 break
+            # a slot passed over outside the frame takes no port, so a row write does not hold it back
+            if in_frame and taken < bisect.bisect_right(writes, time):
+                taken += 1
+            else:
+                index += 1
             time += NET_PS
-            index += 1
         return time
 
     def covers(self, lo, hi):
@@ -651,25 +720,19 @@ class Model:
         # during the reset is therefore lost, unless it waits behind a request that the reset left up, and is
         # then sent and taken after the release. One that the reset may cut short is taken or not.
         taken = True
-        # an unhindered message leaves in the cycle after the raster's first cycle
-        late = segment.start_index + 1 > SEND_LAST
         for assert_time, release_time in self.net_resets:
             if assert_time <= hi and lo - 6 * VID_PS < release_time + NET_RELEASE_PS[1]:
                 if lo < assert_time:
                     taken = False
                     continue
                 if not self._request_up(assert_time):
-                    # Acknowledged after the release and never taken, so no slot is cleared or written. A
-                    # message that was not late leaves the frame shown, and it plays its slots as they stand.
+                    # Acknowledged after the release and never taken, so no slot is cleared or written. The
+                    # caught-up flag stays low, and the frame plays black to its end.
                     self.held_requests.add(assert_time)
-                    segment.stands = not late
                     return
                 lo = release_time + NET_RELEASE_PS[0]
                 hi = release_time + NET_RELEASE_PS[1] + 2 * FRAME_MESSAGE_PS
                 self.passes = [one for one in self.passes if one.lo != lo]
-                late = segment.index_at(lo) > SEND_LAST
-                if late != (segment.index_at(hi) > SEND_LAST):
-                    raise ModelError("frame-start message at %d ps may or may not leave late" % lo)
         self.count("frames", lo, hi, taken)
         if relock:
             self.count("relock", lo, hi, taken)
@@ -677,17 +740,11 @@ class Model:
             # after every clear of the pass that it ends and before the first clear of its own.
             self.relock_takes.append(lo + SETTLE_CYCLES * NET_PS)
         self._end_passes(lo, hi, lo)
-        self.passes.append(Pass(lo, hi, segment))
+        self.passes.append(Pass(lo, hi, segment, rows=self.rows))
         # The position turns invalid when the raster wraps to line 1 without a sync, after the synchronizer and
         # the copy's update.
         wrap = segment.step_time(FRAME_STEPS)
         self.passes[-1].end_lo, self.passes[-1].end_hi = wrap, wrap + 8 * NET_PS
-        # After a message that leaves after line 41, cycle 419 the frame plays black until the net side's pointer
-        # has caught up and the reader has moved on by G steps. Before the message leaves the frame is black too.
-        if late:
-            one = self.passes[-1]
-            segment.black_until = (one.catch_up_end(earliest=True) + NET_PS + CATCH_UP_SHOWN[0] * VID4_PS,
-                                   one.catch_up_end() + NET_PS + CATCH_UP_SHOWN[1] * VID4_PS)
         control = self.register_value(0x0010, lo - COMMAND_PS[1], hi)
         self.filter_changes.append((lo, hi, control & 3))
 
@@ -898,7 +955,8 @@ class Model:
             address = command & 0xFFFC
             order = (len(self.replies), index)
             if operation == 0x01 and address == 0x0018:
-                # the clear of REORDER_DEPTH is placed against the tracker's judging cycle
+                # The clear of REORDER_DEPTH is placed exactly against the tracker's judging cycle. It takes effect on
+                # the edge of every other write from the command stage, so a later read in the packet sees it.
                 self._write(address, value, arrival + COMMAND_CYCLES[0] * NET_PS,
                             arrival + COMMAND_CYCLES[1] * NET_PS + slack, order)
             elif operation == 0x01:
@@ -960,13 +1018,15 @@ class Model:
 
     def _decide_rows(self):
         done = []
+        entered = None
         for item in sorted(self.rows, key=lambda item: (item["pins"], item["order"])):
             arrive = item["pins"] + (PINS_TO_SAMPLE + SAMPLE_TO_HEAD) * NET_PS
             head_lo, head_hi = arrive, arrive + item["slack"]
-            if len(done) >= QUEUE_ROWS and done[-QUEUE_ROWS][1] + NET_PS > arrive:
-                raise ModelError("row L%d j%d may find the write queue full" % (item["line"], item["row"]))
+            # a row that may find the queue full may be refused as early, and is followed both ways
+            refused = len(done) >= QUEUE_ROWS and done[-QUEUE_ROWS][1] + NET_PS > arrive
+            if entered is not None:
+                head_lo = max(head_lo, entered + NET_PS)
             if done:
-                head_lo = max(head_lo, done[-1][0] + NET_PS)
                 head_hi = max(head_hi, done[-1][1] + NET_PS)
             for one in self.passes:
                 # a catch-up that the wrap cuts short ends with the position
@@ -976,16 +1036,28 @@ class Model:
                 if head_lo >= one.hi:
                     head_lo = max(head_lo, one.lo + SETTLE_CYCLES * NET_PS)
                 head_hi = max(head_hi, end + NET_PS)
-            wait = self._decide(item, head_lo, head_hi, arrive)
+            wait = self._decide(item, head_lo, head_hi, arrive, refused)
             done.append((head_lo, head_hi + wait))
+            if not refused:
+                entered = head_lo
 
-    def _decide(self, item, head_lo, head_hi, arrive):
+    def _decide(self, item, head_lo, head_hi, arrive, refused=False):
         line, row = item["line"], item["row"]
         outcomes, found, samples = self.outcomes(line, row, head_lo, head_hi, arrive)
         if outcomes is None:
             return 0
         if item["maybe"]:
             outcomes.add("vanished")
+        if refused:
+            outcomes.add("early")
+        # A row whose slot the pointer has passed over is dropped as late.
+        if found is not None:
+            found.clear_time(line, row)
+            fate = found.passed_rows.get((line, row))
+            if fate is not None:
+                outcomes.add("late")
+            if fate == "pass":
+                outcomes.discard("accept")
         # What the write side does with a row of another frame is not specified, so no case may send one.
         for one in self.passes:
             if one.covers(head_lo, head_hi) != "no" and one.segment.media_time not in (None, item["timestamp"]):
@@ -1007,11 +1079,10 @@ class Model:
                 mask[item["start"] + index] = True
                 data[item["start"] + index] = value
             clear_lo, clear_hi = found.clear_time(line, row)
-            if (line, row) in found.passed_rows:
-                raise ModelError("row L%d j%d is accepted into a slot that the pointer may pass over" % (line, row))
             wait = CLEAR_WAIT_CYCLES * NET_PS if clear_hi > head_lo else 0
             lo = max(head_lo, clear_lo) + NET_PS
-            hi = head_hi + wait + WRITE_PS
+            # a row is written only with p at most T - G, so the write lands before the read
+            hi = max(lo, min(head_hi + wait + WRITE_PS, found.segment.step_time(read_step(line, row) - 1)))
             self.row_writes.append(dict(line=line, row=row, pass_=found, lo=lo, hi=hi,
                                         data=bytes(data), mask=mask, certain=certain))
             return wait
@@ -1070,7 +1141,12 @@ class Model:
                 fate = one.passed.get(index - 1)
                 if fate == "pass":
                     continue
-                certain = hi < one.end_lo and hi < self.end_time and fate is None
+                lo, hi = one.by_row[(line, row)]
+                # A slot that the pointer may pass over is black to its own row either way, as a row passed over
+                # is played black.
+                certain = hi < one.end_lo and hi < self.end_time
+                if certain and fate == "maybe":
+                    certain = "passed"
                 events.append((lo, 1, "clear", slot_of(one.segment.parity, line, row), (line, row, id(one)),
                                hi, certain))
         for write in self.row_writes:
@@ -1096,9 +1172,9 @@ class Model:
             current = state.setdefault(slot, dict(opened=False, written=False, owner=None, sure=True))
             if kind == "clear":
                 if current["opened"] and current["written"] is not True:
-                    sure = detail and current["sure"] and current["written"] is False
+                    sure = detail is True and current["sure"] and current["written"] is False
                     self.count("row_lost", lo, hi, sure)
-                state[slot] = dict(opened=True, written=False, owner=owner, sure=detail)
+                state[slot] = dict(opened=True, written=False, owner=owner, sure=detail is True)
                 self._add_barrier(slot, lo)
                 self.history[slot].append(("clear", lo, hi, detail, owner))
                 self._settled[slot] = max(self._settled.get(slot, 0), hi)
@@ -1120,10 +1196,11 @@ class Model:
             self.barriers[slot][0].append(lo)
             self.barriers[slot][1].append(len(history))
 
-    def _row_content(self, parity, line, row, read_lo, read_hi):
-        """Row bytes at a read, or None when the model cannot tell. The slot is kept in bank order, because
-        a row of an odd line holds its halves swapped and a stale row may come from a line of the other
-        parity."""
+    def _row_content(self, parity, line, row, read_lo, read_hi, reader=None):
+        """The row bytes that a read may find, one entry for each, or None when the model cannot tell. The slot
+        is kept in bank order, because a row of an odd line holds its halves swapped and a stale row may come
+        from a line of the other parity. reader is the row and pass of the read, which a slot that the pointer
+        may pass over shows as black."""
         content = None
         settled = 0
         cleared_by = None
@@ -1143,41 +1220,77 @@ class Model:
             if kind == "clear" or owner != cleared_by:
                 cleared_by = owner if kind == "clear" else None
             if kind == "clear":
-                content = bytearray(packets.BLACK_ROW) if detail and in_order else None
+                black = detail is True or (detail == "passed" and owner == reader)
+                content = [bytearray(packets.BLACK_ROW)] if black and in_order else None
             elif content is not None:
-                if not detail["certain"] or not in_order:
+                if not in_order:
                     content = None
                     continue
-                for index in range(packets.ROW_BYTES):
-                    if detail["mask"][index]:
-                        content[bank_byte(detail["line"], index)] = detail["data"][index]
+                written = []
+                for before in content:
+                    after = bytearray(before)
+                    for index in range(packets.ROW_BYTES):
+                        if detail["mask"][index]:
+                            after[bank_byte(detail["line"], index)] = detail["data"][index]
+                    written.append(after)
+                # a write that may not happen leaves each content as it was, too
+                content = written if detail["certain"] else content + written
+                if len(content) > ROW_CHOICES:
+                    content = None
         if content is None:
             return None
-        return bytes(content[bank_byte(line, index)] for index in range(packets.ROW_BYTES))
+        rows = []
+        for choice in content:
+            played = bytes(choice[bank_byte(line, index)] for index in range(packets.ROW_BYTES))
+            if played not in rows:
+                rows.append(played)
+        return rows
 
-    def _played_row(self, segment, line, row):
+    def _played_row(self, segment, line, row, shown=False):
+        """The rows that a read may play, as _row_content gives them. shown leaves out the black of the catch-up
+        but not that of a row passed over."""
         read_lo, read_hi = segment.read_times(line, row)
-        if segment.black_until is not None:
-            if read_hi + VID4_PS <= segment.black_until[0]:
-                return bytes(packets.BLACK_ROW)
-            if read_lo < segment.black_until[1] + VID4_PS:
-                return None
+        black_lo, black_hi = (0, 0) if shown else segment.black_until
+        if read_hi + VID4_PS <= black_lo:
+            return [packets.BLACK_ROW]
         chosen = None
         for one in self.passes:
             if one.segment is segment and one.hi <= read_lo:
                 chosen = one
         if chosen is None:
-            if segment.stands:
-                return self._row_content(segment.parity, line, row, read_lo, read_hi)
             return None
-        return self._row_content(chosen.segment.parity, line, row, read_lo, read_hi)
+        # the play-out is still black when it reads a row that the pointer passed over
+        if chosen.passed_rows.get((line, row)) == "pass":
+            return [packets.BLACK_ROW]
+        rows = self._row_content(segment.parity, line, row, read_lo, read_hi, (line, row, id(chosen)))
+        if rows is not None and read_lo < black_hi + VID4_PS and packets.BLACK_ROW not in rows:
+            rows.append(packets.BLACK_ROW)
+        return rows
 
     # RESULTS
 
     def finish(self, end_cycle_net):
         self.end_time = net_time(end_cycle_net)
         self._decide_rows()
+        self._black_frames()
         self._slot_histories()
+
+    def _black_frames(self):
+        """After every message the frame plays black until the net side's pointer has caught up and the reader
+        has moved on by G steps, and before the message leaves it is black too. A frame whose message is not
+        taken, and one whose pass ends before it has caught up, leave the flag low and play black to the end."""
+        for segment in self.segments:
+            segment.black_until = (NEVER, NEVER)
+        for one in self.passes:
+            earliest = one.catch_up_end(earliest=True)
+            latest = one.catch_up_end()
+            black_lo = earliest + NET_PS + CATCH_UP_SHOWN[0] * VID4_PS
+            black_hi = latest + NET_PS + CATCH_UP_SHOWN[1] * VID4_PS
+            if one.end_hi <= earliest:
+                black_lo = NEVER
+            if one.end_lo < latest:
+                black_hi = NEVER
+            one.segment.black_until = (black_lo, black_hi)
 
     def read_values(self, address, lo, hi, order=None):
         if address == 0x0000:
@@ -1270,7 +1383,7 @@ class Model:
             if offset == 1 and 0 < first < 1926:
                 start = [(0, 0)] * 4 if segment.after_reset else self._crc_before(segment)
                 for link in range(4):
-                    if start[link] is not None and None not in words[link][first:1926]:
+                    if start[link] is not None and exact(words[link][first:1926]):
                         part = words[link][first:1926]
                         y_crc = crc_words(crc18_words([w >> 10 for w in part], start[link][0]))
                         c_crc = crc_words(crc18_words([w & 0x3FF for w in part], start[link][1]))
@@ -1314,7 +1427,7 @@ class Model:
         result = []
         for words in self._line_words(previous, line_start // LINE_CYCLES + 1):
             part = words[first:end]
-            if None in part:
+            if not exact(part):
                 result.append(None)
             else:
                 result.append((crc18_words([w >> 10 for w in part]), crc18_words([w & 0x3FF for w in part])))
@@ -1322,14 +1435,16 @@ class Model:
 
 
 def framed_link_line(line, active):
-    """A link line whose active words may hold None. Its CRC words are then None too."""
-    if all(word is not None for word in active):
+    """A link line whose active words may be None or OrBlack. Its CRC words are then None."""
+    if all(type(word) is tuple for word in active):
         return framed_line(line, active)
-    known = [word if word is not None else (packets.BLACK_Y, packets.BLACK_C) for word in active]
+    known = [word if type(word) is tuple else BLACK_PIXEL for word in active]
     words = framed_line(line, known)
     for index, word in enumerate(active):
         if word is None:
             words[index] = None
+        elif isinstance(word, OrBlack):
+            words[index] = OrBlack((word.value[0] << 10) | word.value[1])
     words[1926] = None
     words[1927] = None
     return words

@@ -114,7 +114,7 @@ reason = "Read step count, a 4-bit Gray code that steps by one at most every two
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_slice_write.caught_up"]
-reason = "Level flag of the clearing pointer, a clk_net register into clk_vid4. The play-out waits for it to be seen low and then high after a late frame-start message, and it stays low for at least 14 clk_net cycles, so a two-flop synchronizer cannot miss it."
+reason = "Level flag of the clearing pointer, a clk_net register into clk_vid4. The play-out waits for it to be seen low and then high after every frame-start message, and it stays low for at least 14 clk_net cycles, so a two-flop synchronizer cannot miss it."
 
 [[crossing]]
 scheme = "synchroniser"

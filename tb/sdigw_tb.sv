@@ -153,7 +153,7 @@ module sdigw_tb;
 
   typedef struct {
     int count;
-    logic [3:0] mask;
+    logic [7:0] mask;            // bits 3:0 check a link, bits 7:4 allow black on it too
     logic [19:0] word [4];
   } entry_t;
 
@@ -287,7 +287,7 @@ module sdigw_tb;
       end else begin
         if ($sscanf(text, "%h %h %h %h %h %h", count, mask, word[0], word[1], word[2], word[3]) != 6)
           fail({"unread line in sdi.txt: ", text});
-        entries.push_back('{count, mask[3:0], word});
+        entries.push_back('{count, mask[7:0], word});
       end
     end
     $fclose(fd);
@@ -549,9 +549,11 @@ module sdigw_tb;
     end
     expected = entries[segment.first_entry + entry];
     for (int link = 0; link < 4; link++)
-      if (expected.mask[link] && word[link] !== expected.word[link])
-        fail($sformatf("segment %0d word %0d link %0d is %05h, expected %05h", segment.index,
-                       cycle - compare_start, link + 1, word[link], expected.word[link]));
+      if (expected.mask[link] && word[link] !== expected.word[link]
+          && !(expected.mask[4 + link] && word[link] === BLACK_WORD))
+        fail($sformatf("segment %0d word %0d link %0d is %05h, expected %05h%s", segment.index,
+                       cycle - compare_start, link + 1, word[link], expected.word[link],
+                       expected.mask[4 + link] ? " or black" : ""));
     position = longint'(segment.cycle) * 4 + (cycle - compare_start);
     line = (segment.line - 1 + int'(position / 2200)) % FRAME_LINES + 1;
     sample = int'(position % 2200);
