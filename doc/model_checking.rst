@@ -85,9 +85,6 @@ The models keep the structure of the design at the smallest size at which reques
    * - genlock position
      - line 1 to 41
      - step 13 of the 20 blanking steps
-   * - last position of a message that is not late
-     - line 41, cycle 419
-     - step 13
 
 The guard is not scaled, because it is made of latencies and not of rows. The model takes the specification's
 budget for them: the net copy is at most one step behind P, and a write lands before P has moved on by one more
@@ -98,7 +95,7 @@ every order of arrivals.
 Results
 -------
 
-.. list-table:: Checks (two threads)
+.. list-table:: Checks (four threads)
    :header-rows: 1
 
    * - Check
@@ -109,141 +106,154 @@ Results
    * - ``tracker_window``
      - as checked
      - 2,196,610
-     - 18
+     - 10
      - pass
    * - ``tracker_window_24_entries``
      - as checked, 3 entries
      - 798,850
-     - 6
+     - 4
      - pass
    * - ``tracker_restart_waiting``
      - numbers below a restart wait
-     - 1,284
+     - 112
      - 0
      - lost count differs from the window
    * - ``tracker_skip_uncounted``
      - numbers passed over are not counted
-     - 1,292
+     - 178
      - 0
      - lost count differs from the window
    * - ``tracker_switch_pulse``
      - ``filter_switch`` pulse
-     - 1,347
+     - 198
      - 0
      - verdict differs from the window
    * - ``tracker_index_modulo``
      - entry s mod 3
-     - 321
+     - 965
      - 0
      - verdict differs from the window
    * - ``tracker_pipeline``
      - as checked, 4 cycles apart
      - 86,977
-     - 1
+     - 0
      - pass
    * - ``tracker_pipeline_spacing_2``
      - 2 cycles apart
      - 205,761
-     - 6
+     - 4
      - pass
    * - ``tracker_pipeline_spacing_1``
      - 1 cycle apart
-     - 363
+     - 264
      - 0
      - packet reads the window before an earlier packet has written it back
    * - ``tracker_pipeline_clear_wins``
      - a clear beats the verdict
-     - 107
+     - 231
      - 0
      - REORDER_DEPTH differs from the largest distance since its clear
    * - ``buffer_net_reset``
      - as checked, net resets, a sync during one is lost
-     - 33,657,142
-     - 347
+     - 25,935,183
+     - 211
      - pass
    * - ``buffer_net_reset_merged``
      - as checked, net resets, syncs merged, no row writes, no re-locks, 240 events deep
-     - 35,113,734
-     - 238
+     - 18,169,839
+     - 88
      - pass
    * - ``buffer_video_reset``
      - as checked, video resets and re-locks
-     - 32,072,356
-     - 271
+     - 26,523,743
+     - 182
      - pass
    * - ``buffer_guard_2``
      - G = 2
-     - 38,450,249
-     - 372
+     - 28,829,924
+     - 204
      - pass
    * - ``buffer_guard_1``
      - G = 1
-     - 2,766,403
-     - 24
+     - 2,337,789
+     - 13
      - port 0 write meets a port 1 read of the same slot
    * - ``buffer_copy_net_reset``
      - copy never rebuilt, net reset
-     - 582
-     - 0
+     - 1,809
+     - 1
      - net position is not within one step of the read position
    * - ``buffer_copy_video_reset``
      - copy never rebuilt, video reset
-     - 1,332
+     - 1,304
      - 0
      - net position is not within one step of the read position
    * - ``buffer_take_before_copy``
      - message taken before the copy has its steps
-     - 39
+     - 109
      - 0
      - net position is not within one step of the read position
    * - ``buffer_stale_request``
      - a request up at the end of a net reset is used
-     - 546
+     - 278
      - 0
      - net position is not within one step of the read position
    * - ``buffer_missing_sync``
      - a frame entered without a sync is played from its slots
-     - 9,625,672
-     - 100
+     - 10,236,751
+     - 80
      - row read before it was cleared or written in this pass
    * - ``buffer_late_start``
-     - no black after a late message
-     - 19,914
+     - no black after any message
+     - 24,177
      - 0
+     - row read before it was cleared or written in this pass
+   * - ``buffer_late_only``
+     - black only after a message after step 13, row writes during the catch-up
+     - 344,017
+     - 2
      - row read before it was cleared or written in this pass
    * - ``buffer_catch_up_no_guard``
      - black ends when the caught-up flag is seen
-     - 477,876
-     - 4
+     - 231,903
+     - 1
      - row read before it was cleared or written in this pass
    * - ``buffer_relock_run``
      - runs start only at resets
-     - 13,603
+     - 45,071
      - 1
      - row counted as lost but not played as black
    * - ``buffer_clear_past_edge``
      - clearing without an upper edge
-     - 2,898,151
-     - 21
+     - 1,324,242
+     - 8
      - row counted as lost but not played as black
    * - ``buffer_genlock_late``
-     - genlock at step 14, so every message is late
-     - 28,395,375
-     - 293
+     - as checked, genlock at step 14, no re-locks
+     - 37,015,145
+     - 211
      - pass
    * - ``buffer_genlock_late_in_time``
-     - genlock at step 14, taken as in time
-     - 383,207
-     - 2
+     - black only after a message after step 13, genlock at step 14, no row writes held against the pointer
+     - 650,160
+     - 3
      - row read before it was cleared or written in this pass
+   * - ``buffer_row_traffic``
+     - as checked, row writes may hold the pointer back in every step of a catch-up, no resets or re-locks
+     - 21,456,442
+     - 110
+     - pass
+   * - ``buffer_genlock_last``
+     - as ``buffer_row_traffic``, genlock at step 19
+     - 9,994,834
+     - 43
+     - pass
 
-The figures are from ``MODEL_THREADS=2 MODEL_TIME_LIMIT=900 model/murphi/run.sh`` on a machine shared with other
-jobs, the whole run taking about half an hour with the verifiers built. The passing checks of the buffer model now
-hold 28 to 39 million states, about twice as many as before the play-out's rules were added, and four of them take
-270 to 370 s at two threads. They have not been run at the script's four threads since, so whether each stays
-within its 300 s limit there is not measured. A check that fails stops at its first
-counterexample, which the breadth-first search makes a shortest one. The state counts of the failing checks and of
-the bounded check vary a little from run to run with the thread schedule.
+The figures are from one run of ``model/murphi/run.sh`` at its defaults (four threads, a limit of 300 s a check) on
+a 15-core machine that ran a layout job at eight threads at the same time. Every check ended within its limit, the
+longest in 211 s. A check that fails stops at its first counterexample, which the breadth-first search makes a
+shortest one. The state counts of the failing checks and of the bounded check vary a little from run to run with
+the thread schedule.
 
 
 Tracker sequence window
@@ -336,8 +346,8 @@ Slice buffer window
 
 The video side steps P, moves the raster through the frame, reads both lines of a pair at each read step, and
 sends a frame-start message at each ``ref_frame_sync``. It plays a frame black, with no reads, until the frame's
-message has left, and after a late message until it has seen the acknowledge, the net side's caught-up flag low
-and then high, and G more steps. The net side samples the Gray count through two flops and may see either value of
+message has left, and after it until it has seen the acknowledge, the net side's caught-up flag low and then
+high, and G more steps. The net side samples the Gray count through two flops and may see either value of
 a changing bit, or any mix of bits when a video reset sets P to 0. It keeps its copy and its position, takes
 messages, clears slots in the order in which their windows open, raises the caught-up flag when its pointer meets a
 slot that is not yet due, and writes rows. A ghost record of each slot tells which row of which frame it holds and
@@ -360,7 +370,7 @@ time a play-out waiting for the message has seen its acknowledge and the caught-
 reaches the play-out within a step. A message that waited for the handshake is sent on the next clk_vid4 edge.
 After a video reset the settings take a full round trip before the first sync. Syncs come at most once per step and
 never while a handshake with a running net side is under way. The pointer clears every slot that is due before the
-next step.
+next step, unless a row written during the catch-up holds it back (at most ``DELAY_STEPS`` steps a catch-up).
 
 What the model leaves out:
 
@@ -369,9 +379,9 @@ What the model leaves out:
   stay within five minutes. That check also stops 240 events from power-up (200 before the play-out's rules added
   moves of their own), which is about two frames of the scaled raster, enough for a reset, its release and the
   recovery frame,
-* the clearing rate, as the pointer catches up within a step in the model. The rate is derived below. A late
-  message therefore keeps the frame black for about G steps in the model, where the design takes about 2.2
-  cycles for each step that the pointer starts behind,
+* the clearing rate, as the pointer catches up within a step in the model unless row writes hold it back. The
+  rate is derived below. A message therefore keeps the frame black for a few steps in the model, where the design
+  takes about 2.2 cycles for each step that the pointer starts behind,
 * the slots of line -1 and of lines past the last, which the RTL passes over in a cycle each without the port,
 * a net reset in mid-frame with no message after it. The play-out then shows the slots as they stand, as the
   specification allows, so the check of shown rows is off from a net reset until the net side takes a message,
@@ -469,11 +479,12 @@ The RTL passes over a row with p > T - G without clearing or opening it (``CLEAR
 with the reader nor counts the row as lost. With the play-out's rules below in the model, clearing such rows instead
 first shows as a row counted as lost that was not played as black (``buffer_clear_past_edge``).
 
-A slot passed over still holds a row of an earlier pass, so the play-out must not show it. A message counts as
-late when it leaves after line 41, cycle 419 (step 13 in the model). After a late message the play-out plays black
-until it has seen the acknowledge, then the net side's caught-up flag low and then high, and then G more steps of
-P (``LATE_RULE``). Playing on (``buffer_late_start``) reads the slot of a row passed over, and leaving out the G
-steps (``buffer_catch_up_no_guard``) reads one that the pointer passed over just ahead of the reader.
+A slot passed over still holds a row of an earlier pass, so the play-out must not show it. After every frame-start
+message the play-out plays black until it has seen the acknowledge, then the net side's caught-up flag low and then
+high, and then G more steps of P (``CATCH_UP_RULE``). Playing on after a message (``buffer_late_start``) reads the
+slot of a row passed over, and leaving out the G steps (``buffer_catch_up_no_guard``) reads one that the pointer
+passed over just ahead of the reader. A message that is acknowledged but not taken leaves the flag low, so its
+frame plays black to its end.
 
 Test: reset the net side across a ``ref_frame_sync`` so that the request stays up, with a re-lock sync during the
 reset, and release it in line 500. The port collision assertion must not fire. Every active word from the raster
@@ -483,26 +494,47 @@ is black, and rows are accepted in the window, and played, from the first follow
 Genlock position
 ~~~~~~~~~~~~~~~~
 
-From a sync to ``position_valid`` there are the send (two clk_vid4 cycles after the load), the handshake and 14
-cycles, together less than 4 steps. After that the pointer must clear every due row before its upper edge. In the
-model a message that is not late may leave at step 13 of 20 at the latest. Taken as in time at step 14
-(``buffer_genlock_late_in_time``), row 0 of line 1 passes its upper edge before the position is valid and is read
-uncleared at step 20. With the RTL's rule a message at step 14 is late and the frame plays black until the pointer
-has caught up (``buffer_genlock_late`` passes).
+A bound on the time of the message alone does not keep the play-out off slots that the pointer passes over. Row
+writes take the port first, so each row written during the catch-up costs the pointer a cycle. With the genlock at
+line 41, cycle 400 and the rows of lines 0 to 3 sent at full rate right after the load, a play-out that is black
+only after a message that leaves after line 41, cycle 419 lets the pointer reach rows 0 to 11 of line 1 after their
+upper edge and shows their old contents. The rule above has no such bound. It waits for the pointer itself, so it
+holds whatever the row traffic and wherever the genlock position lies in line 1 to 41.
 
-In the design, a new run must reach row 0 of line 1 by its upper edge at step 11,271. In the RTL's order 480 entries
-come before it: the 32 slots of line -1, which the pointer passes over in a cycle each, rows 0 to 31 of line 0, and
-rows 32 to 239 of lines 0 and 1. At one entry a cycle that is 57 steps, so the position must be valid by step 11,213
-and the sync must come by step 11,209 (line 41, cycle 418). The play-out takes a later message as late. Every row
-written during the catch-up takes a cycle from the pointer, and with rows written in half of the cycles the sync
-would have to come by line 41, cycle 304. The model does not see this rate, and the bench's genlock positions at
-line 41, cycle 400 pass with the stream on schedule, so the cycle budget of the bound stays open. Rows of line 0
-are also dropped as early unless the position is valid before they arrive, which for the centred arrival offset
-(a = -1262, up to 20 steps early) means a sync by step 11,089 (line 41, cycle 178), in every frame.
+In the model a row written during the catch-up lets the next step come with the pointer anywhere behind, which
+costs the pointer more than the design's one cycle a row. With the late-only rule (``buffer_late_only``) a message
+sent at step 13 is taken at 14 and the position is valid at 16. The pointer clears rows 0 to 2 of line 0 and row 2
+of line 1, row 0 of line 0 is written, and the step to 17 comes with the pointer at row 0 of line 1, whose upper
+edge is 16. The row is passed over and read uncleared at step 20. ``buffer_genlock_late_in_time`` keeps the
+late-only rule's shortest trace, with no row writes held against the pointer. Taken as in time at step 14, row 0 of
+line 1 passes its upper edge before the position is valid. The corrected rule passes with the genlock at steps 13
+(every check that does not set it), 14 and 19, the last step of blanking. Positions before step 13 are not checked.
 
-Test: after a video reset, genlock at line 41, cycle 400 with the stream at full rate. Every row of the first frame
-plays from a cleared or written slot. At line 41, cycle 548 the message is late and the frame plays black until the
-pointer has caught up.
+What these checks leave out:
+
+* more than one step per catch-up held back by row writes in the checks with resets or re-locks
+  (``DELAY_STEPS`` is 1). Two such steps took 40 million states and 269 s with re-locks but no resets.
+  ``buffer_row_traffic`` and ``buffer_genlock_last`` hold the pointer back in every step of the catch-up in which
+  a row is written, with no resets or re-locks,
+* re-locks in ``buffer_genlock_late``, with which it took 501 s,
+* the length of the catch-up, which is a few steps in the scaled ring, so the model does not show when the black
+  ends in the design.
+
+The rule costs black active words when the catch-up ends late. The pointer meets its first slot that is not yet due
+(row 32 of line 2) after 543 entries, which take 64.6 steps at one a cycle. The position is valid about 3.1 steps
+after the load, and the play-out shows the frame 5 to 6 steps after the flag rises, which covers the flag's
+synchronizer and the G steps. With no row written during the catch-up, the first active word plays when the sync
+comes by line 41, cycle 402. The genlock at line 41, cycle 400 leaves room for 9 rows written during the catch-up,
+and each further row keeps the start of lines 0 and 1 black for one more clk_net cycle. Rows of line 0 are also
+dropped as early unless the position is valid before they arrive, which for the centred arrival offset (a = -1262,
+up to 20 steps early) means a sync by step 11,089 (line 41, cycle 178), in every frame. That sync leaves room for
+about 940 rows written during the catch-up. These figures are worked out from the RTL's clearing order and the
+latencies in the specification. Neither the model nor a bench case measures them.
+
+Test: after a video reset, genlock at line 41, cycle 400 with the rows of lines 0 to 3 sent at full rate right after
+the load. Every active word is black or a row cleared or written in this pass, and the black ends G steps after the
+play-out has seen the flag high. With the genlock at line 41, cycle 178 and the stream on schedule no active word
+plays black.
 
 Guard
 ~~~~~
@@ -548,10 +580,11 @@ Decisions for the specification
      - states it, and the RTL follows
    * - The pointer passes over rows with p > T - G
      - states it
-   * - After a message that leaves after line 41, cycle 419 the frame plays black until the pointer has caught up
-       and G steps more
+   * - After every frame-start message the frame plays black until the pointer has caught up and G steps more,
+       whatever the row traffic and wherever the genlock lies in line 1 to 41
      - states it, and the RTL follows
-   * - The sync comes by line 41, cycle 418, and by cycle 178 for arrivals before the message
-     - states the first as the late bound, the genlock range is still line 1 to 41, and the cycle budget is open
+   * - No active word plays black with the sync by line 41, cycle 402 and no row written during the catch-up, and
+       the sync comes by cycle 178 for arrivals before the message
+     - states both
    * - G = 4, of which 2 steps are margin
      - states it

@@ -717,9 +717,10 @@ synchronizer. The flag is low for at least the 14 cycles in which the position s
 it. Once the pointer has caught up it passes over no more rows in this frame. A row passed over had T - G < p, and
 the play-out's P is never behind p, so that row is read less than G steps after P at the moment the play-out sees
 the flag, or earlier. Rows that the pointer cleared during the catch-up and that are read while the play-out is
-still black count as played black. The 480 entries ahead of row 0 of line 1 take 57 steps at one a cycle, so with
-the sync by line 41, cycle 418 and no row written during the catch-up the pointer is in time and no active word
-plays black. Each row written during the catch-up moves that bound one clk_net cycle (0.12 step) earlier. A
+still black count as played black. The pointer meets the first slot that is not yet due after 543 entries,
+about 65 steps at one a cycle, and the play-out sees the flag and waits G steps, about 6 steps more. With the
+sync by line 41, cycle 402 and no row written during the catch-up no active word therefore plays black, and each
+row written during the catch-up moves that bound one clk_net cycle (0.12 step) earlier. A
 message that is acknowledged but not taken (see Read position) leaves the flag low, so its frame plays black to its
 end.
 
@@ -790,7 +791,7 @@ from ``GENLOCK`` (line 1 to 41 and cycle 0 to 549). If the raster was already at
 locked. Otherwise it jumps, counts a re-lock and sends a new frame-start message. ``ref_media_time`` at the sync is
 the RTP timestamp of the frame that the raster is in after the load. The genlock line lies in vertical blanking so
 that the sync's timestamp and frame parity are in force before the first active read of the frame. With a genlock
-position after line 41, cycle 418, or an earlier one with rows written during the catch-up, the first rows of each
+position after line 41, cycle 402, or an earlier one with rows written during the catch-up, the first rows of each
 frame play black until the clearing pointer has caught up (see Slot clearing). A bench can start play-out at line
 41 to reach active video within one line.
 

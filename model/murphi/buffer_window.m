@@ -11,7 +11,7 @@ const
   FRAME_STEPS: LINE_STEPS * (BLANK_BEFORE + PAIRS + BLANK_AFTER);   -- 309,375
   GUARD: 4;                    -- G
   GENLOCK: LINE_STEPS * BLANK_BEFORE - 7;                           -- frame position loaded at a sync
-  SEND_LAST: LINE_STEPS * BLANK_BEFORE - 7;                         -- last position of a message that is not late
+  SEND_LAST: LINE_STEPS * BLANK_BEFORE - 7;                         -- last position of a message that is not late, rule 0
   CATCH_UP_STEPS: GUARD;       -- steps of black after the play-out sees the pointer caught up
   SETTLE_STEPS: 2;             -- steps from frame_valid to position_valid at most, 14 cycles
   COPY_SIZE: 64;               -- stands for 2^20
@@ -20,13 +20,14 @@ const
   RELOCKS: 1;                  -- syncs away from the genlock position
   MERGES: 1;                   -- a sync that finds the handshake busy waits, else it is lost
   ROW_WRITES: 1;               -- rows arrive, else every row plays black
+  DELAY_STEPS: 1;              -- steps of a catch-up in which row writes may hold the pointer back
 
   -- rule choices, 1 checked here
   ALIGN_RULE: 1;               -- net copy: 0 sum of Gray differences only, 1 rebuilt from frame_position at each message
   TAKE_RULE: 1;                -- 1: a message is taken after the copy has counted every step before its send
   STALE_RULE: 1;               -- request already high when the net side leaves reset: 0 taken, 1 acknowledged and ignored
   BLACK_RULE: 1;               -- a frame whose message has not left: 0 played from the slots, 1 black
-  LATE_RULE: 1;                -- after a late message: 0 played from the slots, 1 black until the pointer has caught up
+  CATCH_UP_RULE: 1;            -- after a message: 0 black only past SEND_LAST, 1 black until the pointer has caught up
   RUN_RULE: 1;                 -- lost-row runs start: 0 at resets, 1 also at a message with the re-lock flag
   CLEAR_RULE: 1;               -- rows past p <= T - G: 0 cleared as the pointer reaches them, 1 passed over
 
@@ -116,6 +117,8 @@ var
   net_age: age_t;
   pointer: pointer_t;          -- next row of the frame to clear, counted in opening order
   caught_up: boolean;          -- the pointer has caught up since the last message
+  port_taken: boolean;         -- a row write took the port in this step of the catch-up
+  delays: 0..DELAY_STEPS;      -- steps of this catch-up that row writes held the pointer back
   opened: array [slot_t] of boolean;
   arrived: array [slot_t] of boolean;
   operation: operation_record_t;
@@ -387,7 +390,7 @@ begin
     request := true;
     message.relock := relock | pending_relock;
     pending_relock := false;
-    if LATE_RULE = 1 & position > SEND_LAST then
+    if CATCH_UP_RULE = 1 | position > SEND_LAST then
       black := BLACK_TAKE;
       caught_up_seen := net_flag();
     else
@@ -450,6 +453,8 @@ begin
   if net = NET_RUNNING & alive & valid & !caught_up
     & (pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position) then
     caught_up := true;
+    port_taken := false;
+    delays := 0;
   endif;
 end;
 
@@ -477,7 +482,8 @@ begin
     & !(settling & settle_steps = SETTLE_STEPS)
     & !can_send_waiting()
     & !can_see_flag() & !can_move_catch_up()
-    & (net = NET_RESET | !alive | !valid | pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position);
+    & (net = NET_RESET | !alive | !valid | pointer = FRAME_ROWS | window_low(row_at(pointer)) > net_position
+       | port_taken);
 end;
 
 function can_sample(): boolean;
@@ -540,6 +546,8 @@ begin
   undefine black_steps;
   undefine caught_up_seen;
   caught_up := false;
+  port_taken := false;
+  delays := 0;
   undefine message;
   undefine message_steps;
   synced := false;
@@ -603,6 +611,8 @@ begin
   undefine black_steps;
   undefine caught_up_seen;
   caught_up := false;
+  port_taken := false;
+  delays := 0;
   undefine message;
   undefine message_steps;
   synced := false;
@@ -625,6 +635,10 @@ begin
   synced := false;
   if ALIGN_RULE = 0 & net = NET_RUNNING then
     copy_lag := (copy_lag + 1) % COPY_SIZE;
+  endif;
+  if port_taken then
+    port_taken := false;
+    delays := delays + 1;
   endif;
   if operation.kind != NO_OPERATION then
     operation.slack := 0;
@@ -748,6 +762,8 @@ begin
   net := NET_RESET;
   alive := false;
   caught_up := false;
+  port_taken := false;
+  delays := 0;
   acknowledge := false;
   seen_low := false;
   sync_first := 0;
@@ -867,6 +883,8 @@ begin
     settling := true;
     settle_steps := 0;
     caught_up := false;
+    port_taken := false;
+    delays := 0;
     -- a run of the reader's frame is checked from here, late or not
     if age = 0 & video = VIDEO_RUNNING then
       frame_checked := true;
@@ -949,6 +967,11 @@ ruleset row: row_t do
     check_position();
     s := slot_of(net_parity, row);
     arrived[s] := true;
+
+    -- Row writes take the port first, so in the catch-up the next step may come with the pointer anywhere behind.
+    if valid & !caught_up & delays < DELAY_STEPS then
+      port_taken := true;
+    endif;
     operation.kind := ROW_WRITE;
     operation.slot := s;
     operation.row := row;

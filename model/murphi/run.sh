@@ -30,12 +30,15 @@ checks=(
   "buffer_take_before_copy|buffer_window|TAKE_RULE=0 NET_RESETS=0||net position is not within one step of the read position"
   "buffer_stale_request|buffer_window|STALE_RULE=0 VIDEO_RESETS=0 MERGES=0||net position is not within one step of the read position"
   "buffer_missing_sync|buffer_window|BLACK_RULE=0 VIDEO_RESETS=0 MERGES=0||row read before it was cleared or written in this pass"
-  "buffer_late_start|buffer_window|LATE_RULE=0 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
+  "buffer_late_start|buffer_window|CATCH_UP_RULE=0 SEND_LAST=FRAME_STEPS-1 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
+  "buffer_late_only|buffer_window|CATCH_UP_RULE=0 VIDEO_RESETS=0 NET_RESETS=0||row read before it was cleared or written in this pass"
   "buffer_catch_up_no_guard|buffer_window|CATCH_UP_STEPS=0 VIDEO_RESETS=0||row read before it was cleared or written in this pass"
   "buffer_relock_run|buffer_window|RUN_RULE=0 NET_RESETS=0||row counted as lost but not played as black"
   "buffer_clear_past_edge|buffer_window|CLEAR_RULE=0 VIDEO_RESETS=0||row counted as lost but not played as black"
-  "buffer_genlock_late|buffer_window|GENLOCK=14 NET_RESETS=0||pass"
-  "buffer_genlock_late_in_time|buffer_window|GENLOCK=14 SEND_LAST=14 NET_RESETS=0||row read before it was cleared or written in this pass"
+  "buffer_genlock_late|buffer_window|GENLOCK=14 NET_RESETS=0 RELOCKS=0||pass"
+  "buffer_genlock_late_in_time|buffer_window|CATCH_UP_RULE=0 DELAY_STEPS=0 GENLOCK=14 SEND_LAST=14 NET_RESETS=0||row read before it was cleared or written in this pass"
+  "buffer_row_traffic|buffer_window|DELAY_STEPS=FRAME_ROWS RELOCKS=0 VIDEO_RESETS=0 NET_RESETS=0||pass"
+  "buffer_genlock_last|buffer_window|GENLOCK=19 DELAY_STEPS=FRAME_ROWS RELOCKS=0 VIDEO_RESETS=0 NET_RESETS=0||pass"
 )
 
 # TOOLS
