@@ -279,3 +279,67 @@ in the same way as the plan, by working the failing case through the changed des
        position, copy of P and window decision). The window decision reaches the SRAM write one cycle later and
        the guard stays at 4 steps.
      - Synthesis 2 run record (clk_net +0.803 ns at placement); all bench runs
+   * - C6
+     - serious
+     - With GENLOCK at line 41, cycle 400 and the rows of UHD lines 0 to 3 sent back to back from the raster load,
+       row writes delayed the clearing pointer, which passed over rows 0 to 11 of line 1. The message was not late,
+       so line 42 showed those slots' old contents on ``sdi2_word`` and ``sdi3_word`` (192 words).
+     - Every frame-start message keeps the frame black until the caught-up flag has been seen low and then high
+       and P has stepped G times more.
+     - Bench run ``catch_up_rows`` (GENLOCK at line 41, cycles 400 and 418); Murphi buffer window model
+       (``buffer_late_only`` fails with the former rule, ``buffer_row_traffic`` and ``buffer_genlock_last`` pass)
+   * - C7
+     - serious
+     - The EAV, line number and SAV after the active words of line L carried line L and its V bit, so the EAV
+       after line 41 gave V = 1 and line 41, and a receiver read every line number one low.
+     - They carry line L + 1 (1 after 1125) and its V bit, as ST 292-1 and ST 274 define a digital line. The CRC
+       range is unchanged.
+     - Bench runs ``workload`` (lines 41 to 44) and ``genlock`` (lines 1121 and 1125)
+   * - C8
+     - moderate
+     - A write to ``REORDER_DEPTH`` followed by a read of it in the same packet returned the old value, because
+       the clear passed through an extra register and landed a cycle after every other register write.
+     - The clear is driven from the command stage.
+     - Bench run ``sequence`` (the read in the same beat and one beat later)
+
+The corrections C6 to C8 were reviewed in the same way, by working concrete cases through the changed design and
+the documents. These findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - V1
+     - moderate
+     - The arrival window of the specification is wider than the design accepts. GENLOCK at line 41, cycle 178,
+       with UHD lines 0 to 5 sent in 1200-byte packets at arrival offset a = -1282 drops 27 rows of each line
+       pair as early, and a = -1242 drops 2 rows as late, although both lie in the stated window. The derivation
+       leaves out the span of a packet, whose last rows arrive about 5.9 steps ahead of their own schedule, and
+       the 1.7 steps from the pins to the window decision.
+     - Open. The window is to be derived for each packet with both terms. Between a = -1277 and -1243 no row was
+       dropped.
+     - None yet; the probe ran outside the bench
+   * - V2
+     - minor
+     - Slot clearing said that a net reset after the message was taken does not make the play-out black. A net
+       reset during the catch-up clears the flag and the position, so that frame stays black to its end.
+     - The specification and the interface state both outcomes.
+     - Bench run ``net_reset`` (a net reset during a long catch-up)
+   * - V3
+     - minor
+     - The interface's case of a ``REORDER_DEPTH`` write and a reordered packet in one cycle cannot occur at the
+       ports: the clear comes at least one cycle before the judgement of a packet that follows the configuration
+       packet at once.
+     - The interface states the outcome for both orders.
+     - Bench run ``sequence`` (both orders, back to back)
+   * - V4
+     - minor
+     - A genlock position after line 41, cycle 402 blacks the first rows of every frame even with no row traffic
+       (rows 0 to 58 of lines 0 and 1 at cycle 500), which the interface's ``GENLOCK`` row did not say.
+     - The interface's ``GENLOCK`` row names the bound.
+     - Specification, Slot clearing (derived bound); not measured by a bench run

@@ -217,7 +217,8 @@ that is not listed return 0.
      - ``GENLOCK``
      - RW, video setting
      - 0x00010000
-     - 10:0 genlock cycle (0 to 549), 26:16 genlock line (1 to 41). Other values are not allowed
+     - 10:0 genlock cycle (0 to 549), 26:16 genlock line (1 to 41). Other values are not allowed. After line 41,
+       cycle 402 the first rows of each frame play black (specification, Slot clearing)
    * - 0x0100 + 0x20 n
      - ``FILTER_CONTROL[n]``
      - RW
@@ -348,8 +349,10 @@ Where requests meet
        queue never fall in one cycle)
    * - Counter at 0xFFFFFFFF and an increment
      - the counter stays at 0xFFFFFFFF
-   * - A write to ``REORDER_DEPTH`` and a reordered packet in one cycle
-     - the register is cleared and then holds that packet's -d
+   * - A write to ``REORDER_DEPTH`` and a reordered packet
+     - the register clears on the edge after the write's command stage and holds the largest -d of the packets
+       judged from that cycle on. A packet that starts right after the configuration packet's last beat is judged
+       after the clear, so it leaves its -d
    * - Two writes to one register, in one packet or in one beat
      - commands run in order, the later write wins
    * - A read and a write of one register in one packet
@@ -379,7 +382,10 @@ Where requests meet
      - the two are merged into one message with the latest values and a re-lock flag that is the OR of
        both, so ``COUNT_FRAMES`` and ``COUNT_RELOCK`` count it once
    * - A frame-start request still high when a net reset ends
-     - acknowledged but not taken. Rows are accepted from the next message
+     - acknowledged but not taken, and that frame plays black to its end. Rows are accepted from the next message
+   * - A net reset while the frame still plays black after its message
+     - the frame plays black to its end. A net reset after the black has ended leaves the rest of the frame
+       playing its slots as they stand
    * - A reply against the queue limit
      - cannot overflow: ``rx_ready`` follows the reservation rule, so every reply word is sent
    * - A packet started against ``rx_ready`` while a reply is reserved

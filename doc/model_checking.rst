@@ -337,8 +337,13 @@ specification says. If the clear wins, the trace (a restart at 3, then 1, d = -2
 the second ``desc_valid``) leaves 0. The specification should name that cycle as the judging cycle, two cycles
 after ``desc_valid``.
 
-Test: send a reordered packet with d = -2 and write ``REORDER_DEPTH`` in each cycle from ``desc_valid`` to three
-cycles after it, one run for each cycle. The register reads back 2 in every run.
+At the ports the clear comes at least one cycle before the judgement of a packet that follows the configuration
+packet at once, and after the judgement of one that comes before it, so the judging cycle itself cannot be reached
+there.
+
+Test: a configuration packet whose last beat writes ``REORDER_DEPTH``, followed at once by a packet reordered with
+d = -1, and a packet reordered with d = -2 followed at once by such a configuration packet. The register reads back
+1 in the first case and 0 in the second.
 
 
 Slice buffer window

@@ -728,8 +728,9 @@ A frame also plays black from its raster load until its message has left. A mess
 it announces. One that still waits when the raster wraps to line 1 waits for the next sync, and a frame that the
 raster enters by wrapping, without a sync, plays black to its end, because the net side's position is invalid
 there and no slot of it is cleared. While the play-out plays black it issues no reads, and the framers send the
-blanking values Y 0x040 and C 0x200 in the active words, which is black. A net reset after the frame's message
-was taken does not make the play-out black, so the rest of that frame plays its slots as they stand.
+blanking values Y 0x040 and C 0x200 in the active words, which is black. A net reset clears the caught-up flag and
+the position, so one that comes while the frame still plays black after its message keeps it black to its end.
+One after the black has ended leaves the rest of the frame playing its slots as they stand.
 
 Row writes take the port first. A row whose slot is due but not yet cleared waits at the head of the write queue
 while the pointer clears, so the clear then has the cycle. A row is early when its slot is not due, and a row that
@@ -1456,7 +1457,14 @@ The functional changes after the freeze, each for a failing check or a model che
   rows at a re-lock).
 * The play-out plays black until the frame's message has left, and after it until the clearing pointer has
   caught up. The write side reports ``caught_up`` through a new synchronizer to clk_vid4 (model
-  checking document, Slice buffer window, Clearing after a run starts late and Missing sync).
+  checking document, Slice buffer window, Clearing after a run starts late and Missing sync). At first this held
+  only after a message that left after line 41, cycle 419. Row writes during the catch-up delay the pointer, so
+  after an earlier message it still passed over rows of lines 0 and 1 that were then shown. It now holds after
+  every message (Slot clearing).
+* The clear of ``REORDER_DEPTH`` is driven from the configuration command stage. Through an extra register it
+  landed a cycle after every other register write, so a read later in the clearing packet returned the old value.
+* The EAV, line number and SAV after the active words of line L carry line L + 1 and its V bit (Framer). Before,
+  they carried line L, so a receiver read every line number one low and took line 42 as blanking.
 
 
 Planned size

@@ -320,6 +320,12 @@ def catch_up_fate(model, segment, line, row):
             continue
         end_lo = one.catch_up_end(earliest=True)
         end_hi = one.catch_up_end()
+        # A pass that ends before its pointer can have caught up, at a net reset for instance, leaves the flag
+        # low, so the frame plays black to its end. One that may end before then leaves the rest open.
+        if one.end_hi + CATCH_UP_MARGIN <= end_lo:
+            end_lo = end_hi = sm.NEVER
+        elif one.end_lo < end_hi + CATCH_UP_MARGIN:
+            end_hi = sm.NEVER
         if read_lo >= one.hi + CATCH_UP_MARGIN and read_hi <= end_lo - CATCH_UP_MARGIN:
             return "black"
         if read_hi > one.lo and read_lo < end_hi + CATCH_UP_MARGIN:
@@ -841,10 +847,17 @@ NET_RESET_NUMBERS = [1000, 1003, 1001, 1002] + list(range(1004, 1041)) + list(ra
 # Rows judged at an edge once the copy of P has been rebuilt after the reset
 NET_RESET_PROBES = [(8, 60, 70, "lower"), (6, 100, 110, "upper"), (9, 10, 20, "lower")]
 
+# Re-lock late in line 41, so that the catch-up is long, and a short net reset while the frame still plays black
+CATCH_UP_RESET_GENLOCK = (41, 500)
+CATCH_UP_RESET_AFTER = 150                 # clk_net cycles from the raster load
+CATCH_UP_RESET_CYCLES = 30
+CATCH_UP_RESET_LINES = 16
+
 
 def run_net_reset():
     run = Run("net_reset", "net reset alone in mid-traffic with play-out going on, an access in the first cycle "
-              "after it ends, the window restart after it, and rows at the window edges from a rebuilt copy")
+              "after it ends, the window restart after it, rows at the window edges from a rebuilt copy, and a short "
+              "net reset during the catch-up after a re-lock to line 41, cycle 500, which keeps that frame black")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     for line in range(4):
@@ -884,8 +897,31 @@ def run_net_reset():
     for line in range(6):
         send_line(run, second, line, 4, run.media_time)
     last = send_edge_tests(run, edge_tests(run, second, NET_RESET_PROBES), run.media_time)
-    finish(run, quiet_cycle(second, last + 100))
-    run.expect(0x0228, NET_RESET_LOST, "numbers passed over by an advance are lost")
+
+    # Counters are read before the second net reset clears them. Lines 10 to 13 then fill the ring just before
+    # the re-lock, so that the slots that lines 0 and 1 of the third frame read hold rows of lines 12 and 13.
+    cycle = counter_reads(run, quiet_cycle(second, last + 100), 0x0E00)
+    run.config(cycle, [write(0x0020, genlock_value(*CATCH_UP_RESET_GENLOCK)), read(0x0020)], 0x0302)
+    for line in range(10, 14):
+        last = send_line(run, second, line, 4, run.media_time)
+
+    # A net reset during the catch-up clears the caught-up flag and the position, and no message follows in this
+    # frame, so the frame plays black to its end instead of the rows that its slots hold.
+    sync_cycle = vid_cycle_at(sm.net_time(last + 100))
+    run.media_time += FRAME_TICKS
+    run.sync(sync_cycle, run.media_time)
+    third = Timeline(run, sync_cycle, *CATCH_UP_RESET_GENLOCK)
+    reset_at = net_cycle_at(third.load) + CATCH_UP_RESET_AFTER
+    run.net_reset(reset_at, CATCH_UP_RESET_CYCLES)
+    probe = sm.Model()
+    feed(probe, run)
+    caught_up = probe.passes[-1].catch_up_end(earliest=True)
+    if sm.net_time(reset_at + CATCH_UP_RESET_CYCLES) + CATCH_UP_MARGIN > caught_up:
+        raise sm.ModelError("net reset ends too close to the end of the catch-up at %d ps" % caught_up)
+    run.notes.append("net reset at cycle %d, %d cycles before the earliest end of the catch-up"
+                     % (reset_at, net_cycle_at(caught_up) - reset_at))
+    finish(run, third.net_cycle(sm.read_step(CATCH_UP_RESET_LINES - 1, 239) + 8))
+    run.expect(0x0228, NET_RESET_LOST, "numbers passed over by an advance are lost", tag=0x0E00)
     return run
 
 
@@ -1378,8 +1414,8 @@ SEQUENCE_LOST = 9 + 3 + 2 + 17
 def run_sequence():
     run = Run("sequence", "duplicate, late, lost, reordered and far packets, the wrap at 2^32, an SSRC change "
               "that restarts the window at 0, back-to-back packets judged on the one before, REORDER_DEPTH "
-              "cleared just before and just after a reordered packet, and distances that separate the window "
-              "compare")
+              "cleared just before and just after a reordered packet of 5 beats and of 4 beats, and distances "
+              "that separate the window compare")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     base = 0xFFFFFFF8
@@ -1427,7 +1463,7 @@ def run_sequence():
         cycle = run.packet(cycle, frame)
 
     # REORDER_DEPTH written in the packet just before a reordered packet (d = -2), then in the packet just after
-    # another. The clear comes 2 to 4 cycles before the first judgement and 5 to 7 cycles after the second.
+    # another. The clear comes 0 to 3 cycles before the first judgement and 6 to 9 cycles after the second.
     first += 20
     cycle = timeline.net_cycle(sm.LINE_STEPS * 44 + 130)
     for before in (True, False):
@@ -1463,6 +1499,21 @@ def run_sequence():
         cycle = run.config(cycle + 100, [read(0x0018)], tag) + 100
         cycle = run.config(cycle, commands, tag + 1) + 100
         first += 4
+
+    # REORDER_DEPTH cleared in the last beat of a configuration packet with a 4-beat reordered packet back to
+    # back, after it (d = -1, read back 1) and before it (d = -2, read back 0). The clear takes effect on the
+    # edge after its command stage, 0 to 3 cycles before the judgement of the packet behind and 5 to 8 cycles
+    # after that of the packet ahead.
+    for tag, number, reordered in ((0x0740, first + 1, first), (0x0742, first + 4, first + 2)):
+        clear = packets.ethernet_ipv4_udp(packets.config_payload(tag, [write(0x0018, 0)]), CONTROLLER, BLOCK,
+                                          40000, 0x2110)
+        cycle = run.packet(cycle, stream_frame(ACTIVE, number, run.media_time, [(8, 16, 0)], b"", ssrc=ssrc)) + 20
+        if tag == 0x0740:
+            cycle = run.packet(cycle, clear)
+        cycle = run.packet(cycle, stream_frame(ACTIVE, reordered, run.media_time, [(8, 16, 0)], b"", ssrc=ssrc))
+        if tag == 0x0742:
+            cycle = run.packet(cycle, clear)
+        cycle = run.config(cycle + 100, [read(0x0018)], tag + 1) + 100
     finish(run, quiet_cycle(timeline, max(cycle, timeline.net_cycle(sm.read_step(8, 60)))))
     run.expect(0x0228, SEQUENCE_LOST, "numbers passed over by an advance are lost")
     return run

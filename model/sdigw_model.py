@@ -39,7 +39,7 @@ WRITE_PS = 3 * NET_PS                      # window decision to the SRAM write
 QUEUE_ROWS = 4
 ROW_CHOICES = 4                            # contents of a slot that the model follows at a read
 COMMAND_PS = (1 * NET_PS, 40 * NET_PS)     # beat with a command's last word to its execution
-COMMAND_CYCLES = (7, 8)                    # the same in the payload beat's cycle, for REORDER_DEPTH
+COMMAND_CYCLES = (9, 10)                   # the same to the edge that clears REORDER_DEPTH
 JUDGE_CYCLES = (6, 8)                      # beat that completes a packet's headers to the tracker's judgement
 EVENT_PS = (1 * NET_PS, 40 * NET_PS)       # packet events after the beat that decides them
 # The video domains leave reset on the first clk_vid4 edge, two clk_vid cycles after the release, and the request
