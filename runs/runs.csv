@@ -64,3 +64,4 @@ route-12-trial,signoff (branch resistance-aware commit 182be8a; tree stage on at
 route-13-trial3,eco round 2 (commit 066d459; sizing after the hold repair; ECO round 2 on a copy of route 11 at six threads; not kept),-0.105,,0.055,0,,
 route-13-trial4,signoff (commit f6550b6; ECO on from a copy of route 11 at six threads),0.037,0.000,0.055,0,0,860415
 route-13,signoff (commit f6550b6; one make signoff from a clean clone and an empty build folder),0.037,0.000,0.055,0,0,860415
+route-14,antenna rounds of detailed routing (commit 81ed8c0; the corrected RTL; stopped at the landing; figures at global route),0.340,0.000,0.051,0,0,

@@ -7,15 +7,21 @@ clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided
 
 ![Final database of route 13: cells and macros](runs/route-13-final.png)
 
-**Signed off at `sdigw`.** Route 13 (runs/route-13.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of commit f6550b6 with an empty build folder, gives `SIGNOFF PASS sdigw: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record` from the sign-off command, and every own check passes: scan shift, reset X, the clock report, video pairs and the floorplan check. signoff/pending
-has no row left. The cell count and one surviving mutant stay open (Status, Open); neither is a sign-off check.
+**The current RTL is not signed off.** Commit 81ed8c0 corrects three RTL faults found at the ports: every
+frame-start message now keeps the play-out black until the clearing pointer has caught up, the EAV, line number
+and SAV after line L carry line L + 1, and a write to `REORDER_DEPTH` clears it in time for a later read of the
+same packet (design review C6 to C8). Route 13 gave SIGNOFF PASS at commit f6550b6, before these corrections, so
+its figures below describe the design before them. Route 14 (runs/route-14.rst), the corrected RTL through the
+flow in a clean clone of 81ed8c0, had reached the antenna rounds of detailed routing when these records landed,
+so the sign-off command and the own checks have not run on it. The bench, coverage and mutants pass on the
+current RTL (`make function` at commit be647ab), and `.ci/run` passed at commit a63ce84.
 
 ## Targets and results
 
 Figures come from route 13 (runs/route-13.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of commit f6550b6 with an empty build folder. The sign-off run also ran the bench, coverage and mutants.
+clone of commit f6550b6 with an empty build folder, before the RTL corrections. The sign-off run also ran the
+bench, coverage and mutants. The three bench figures are the same on the current RTL (`make function` at commit
+be647ab).
 Figures in doc/ that name route 8 (the integration notes and the hand-off views) come from route 8's final
 database and were not renewed. The crossing report (doc/crossings.rst) and the pin orders (unchanged) were run
 again on route 13's final database, and the design review rows name route 13 where they give its figures. SRAM
@@ -65,6 +71,10 @@ clk_vid have one path each, through a scan chain.
 
 Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
+- Route 14 (runs/route-14.rst), `make final` in a clean clone of commit 81ed8c0, the corrected RTL, at eight
+  threads: 42,013 cells after synthesis, global route without overflow at +0.340 ns setup and +0.051 ns hold at
+  ss and ff, detailed route clean after 14 iterations; it was in its antenna rounds at the landing. Not signed
+  off. The global-route stage took 2 h 10 min on this machine, most of it in `repair_design`.
 - Route 13 (runs/route-13.rst), one call in a clean clone of commit f6550b6 with an empty build folder, 4 h 23
   min at eight threads (trial 4 ran beside it for its first two hours): SIGNOFF PASS, setup +0.037 ns at ss
   on `st_data[28]`, hold +0.055 ns. The clock report passes at every corner for the first time on a run that
@@ -107,14 +117,17 @@ Closed:
   floorplan, the clock trees as built, the planned size per unit and the flow's wire RC.
 - RTL of every unit at full size, one module per file, with the changes after RTL freeze (specification, Changes
   after RTL freeze).
-- Python reference model, case generator and self-checking testbench: all 11 runs pass, both throughput goals
-  are met, and each Murphi counterexample is a directed case in some run.
-- Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic, in CI (runs/mutants-2.rst). The one
+- Python reference model, case generator and self-checking testbench: all 12 runs pass on the current RTL, both
+  throughput goals are met, and each Murphi counterexample is a directed case in some run. Each RTL correction
+  has a check that fails on the RTL before it (design review C6 to C8).
+- Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic on the current RTL, in CI
+  (runs/mutants-2.rst). The one
   survivor, a second synchronizer stage left without reset, is not observable at the ports (run record).
 - Coverage: the runs reach the sign-off's bar of 90% of lines and branches, in CI.
 - Gate-level simulation of the synthesized and the final netlist, and the RTL-to-netlist register match.
-- Murphi models of the tracker and buffer windows, with the buffer model in the RTL's clearing order (`make
-  model`, outside CI).
+- Murphi models of the tracker and buffer windows, with the buffer model in the RTL's clearing order and row
+  writes that hold the pointer back during a catch-up: 29 checks, each with its expected result (`make model`,
+  outside CI; model checking document, Results).
 - Constraints for `func` and `shift`, the early sign-off run and the floorplan and scan check on the placed
   database, in CI.
 - Revised floorplan: global routing without overflow at the platform's layer adjustment, and the sign-off's
@@ -126,14 +139,23 @@ Closed:
   capacitance and antennas, repeaters on clock tree nets with a load over the slew limit, reroute of nets left
   with route violations, and a route session that make restarts when the router finds a pin without an access
   point.
-- The sign-off command on route 13: SIGNOFF PASS, every group in every mode and corner, from one `make signoff`
-  in a clean clone with an empty build folder.
-- The clock report on route 13 at ss, tt and ff: every insertion target, the skew within each clock with the
+- The sign-off command on route 13 (commit f6550b6, before the RTL corrections): SIGNOFF PASS, every group in
+  every mode and corner, from one `make signoff` in a clean clone with an empty build folder.
+- The clock report on route 13 (before the RTL corrections) at ss, tt and ff: every insertion target, the skew within each clock with the
   SRAM clock pins, the video crossing skew and the clk_net port registers. Also the video pair slacks, scan
   shift, reset X and IR drop.
 
 Open:
 
+- The corrected RTL is not signed off. Route 14 stopped in detailed routing (antenna rounds) with its global route
+  at +0.340 ns setup and its first detailed route clean. The ECO, the sign-off command and the own checks are still
+  to run on it, and the release, hand-off views and integration figures are still to be renewed from it.
+- The specification's arrival window is wider than the design accepts for 1200-byte packets: rows are dropped at
+  arrival offsets within 5 steps of either end (design review V1). Between a = -1277 and -1243 no row was
+  dropped. The window is still to be derived for each packet.
+- The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
+  end without a sync within the bench's time. The model predicts those frames, but they lie outside the
+  specified range.
 - The clk_net skew at ss passes by 4 ps (0.596 ns against 0.6 ns), and setup at ss by 0.037 ns on the reply
   queue, so a change to the tree or to that cone has almost no room.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
@@ -146,7 +168,7 @@ Open:
 - Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
   `global_route -start_incremental`, untracked); the cause was not looked into.
 
-signoff/pending has no row: no sign-off check fails.
+signoff/pending has no row: route 13 had no miss, and route 14 has not reached the sign-off command.
 
 ## Release 1.1
 
