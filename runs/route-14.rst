@@ -7,7 +7,7 @@ threads from 21:57 on 2026-12-24. The commits after 81ed8c0 up to be647ab change
 documents and one crossing reason in signoff/sdigw.toml, so no flow stage's inputs differ from theirs. The plan was
 to follow with ``make signoff SIGNOFF_FLAGS=--record`` in the same folder once the tests had landed.
 
-The run had not reached the ECO when the session's time for landing came (about 03:00), so this record gives
+The run had not reached the ECO when the session's time for landing came (about 03:30), so this record gives
 the stages that finished. The sign-off command and the own checks did not run, and nothing here is signed off.
 
 The flow is route 13's (runs/route-13.rst). Only the RTL differs: ``sdigw_config`` drives the ``REORDER_DEPTH``
@@ -28,7 +28,8 @@ global route            2 h 10 min   no overflow; worst setup +0.340 ns and hold
                                      routes at ss and ff after the second timing round
 detailed route          1 h 20 min   0 violations after 14 iterations
 antenna rounds          from 02:10   round 1: 166 nets, 352 diodes, detailed route again to 0;
-                                     round 2: 31 nets, 98 diodes, running at the landing
+                                     round 2: 31 nets, 98 diodes; rounds 3 and 4: the same 6 nets
+                                     each time, 37 diodes each; round 4 running at the landing
 =====================  ===========  ==============================================================
 
 The global-route stage was the slow one. Its ``repair_design`` on the global routes took about 1 h 45 min of
@@ -43,6 +44,9 @@ and 13. Lines of the stage log::
     post_global_route.tcl: timing2, slow: 14 max_capacitance misses
     worst slack max 0.340
     worst slack min 0.051
+
+Rounds 3 and 4 of the antenna repair found the same 6 nets (7 pins) and put in 37 diodes each time, so the last
+round may leave them, as the loop stops after five rounds. Which nets they are was not read before the landing.
 
 Not done
 --------

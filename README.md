@@ -73,7 +73,7 @@ Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
 - Route 14 (runs/route-14.rst), `make final` in a clean clone of commit 81ed8c0, the corrected RTL, at eight
   threads: 42,013 cells after synthesis, global route without overflow at +0.340 ns setup and +0.051 ns hold at
-  ss and ff, detailed route clean after 14 iterations; it was in its antenna rounds at the landing. Not signed
+  ss and ff, detailed route clean after 14 iterations; it was in its fourth antenna round at the landing. Not signed
   off. The global-route stage took 2 h 10 min on this machine, most of it in `repair_design`.
 - Route 13 (runs/route-13.rst), one call in a clean clone of commit f6550b6 with an empty build folder, 4 h 23
   min at eight threads (trial 4 ran beside it for its first two hours): SIGNOFF PASS, setup +0.037 ns at ss
