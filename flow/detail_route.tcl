@@ -17,8 +17,19 @@ detailed_route {*}$arguments
 
 # ANTENNAS
 # Up to five rounds of diodes, each followed by a detailed route of what changed. They start
-# only on a clean route, since every round repeats the detailed route of the whole block.
-for {set round 0} {$round < 5 && [detailed_route_num_drvs] == 0 && [check_antennas]} {incr round} {
+# only on a clean route, since every round repeats the detailed route of the whole block. A
+# round starts only while the count of nets in violation falls: in route 14, rounds 3 and 4
+# found the same 6 nets and put in 37 diodes each, about 22 minutes a round for nothing. The
+# SRAM inputs among the nets left get their buffers in the ECO (see flow/eco_route.tcl), and
+# any other net left is listed by the sign-off run.
+set previous -1
+for {set round 0} {$round < 5 && [detailed_route_num_drvs] == 0} {incr round} {
+    set count [check_antennas]
+    if {$count == 0 || ($previous >= 0 && $count >= $previous)} {
+        break
+    }
+    puts "detail_route.tcl: antenna round [expr {$round + 1}], $count nets in violation"
+    set previous $count
     repair_antennas
     detailed_route {*}$arguments
 }
