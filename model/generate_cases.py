@@ -65,6 +65,7 @@ class Run:
         self.video_end = 0
         self.measure_lines = None
         self.edge_tests = []
+        self.window_rows = []
         self.known_lines = None
         self.framing_lines = None
         self.workload = False
@@ -221,6 +222,41 @@ def line_chunks(packet_bytes=1200):
         chunks.append((offset, count))
         offset += count
     return chunks
+
+
+# A packet of the gapped schedule starts at the pins at arrival_step of its first pixel, and each of its rows is
+# judged on p as it stood PINS_TO_SAMPLE cycles after the beat with the row's last byte. These give the arrival
+# window of the specification for a line sent in packets of one size.
+NET_STEP = sm.NET_PS / (2 * sm.VID4_PS)
+PAYLOAD_START = 62
+
+
+def row_pieces(packet_bytes):
+    """(first pixel of the packet, row, beat of the packet that holds the row's last byte) over one UHD line."""
+    pieces = []
+    for offset, count in line_chunks(packet_bytes):
+        pixel = offset
+        consumed = 0
+        while pixel < offset + count:
+            row = pixel // packets.ROW_PIXELS
+            end = min((row + 1) * packets.ROW_PIXELS, offset + count)
+            consumed += (end - pixel) * 5 // 2
+            pieces.append((offset, row, (PAYLOAD_START + consumed - 1) // packets.BEAT_BYTES))
+            pixel = end
+    return pieces
+
+
+def offset_bounds(line, row, first_pixel, beat):
+    """The row is written when the arrival offset a lies in [low, high)."""
+    sample = arrival_step(line, first_pixel / packets.ROW_PIXELS, 0) + (beat + sm.PINS_TO_SAMPLE) * NET_STEP
+    return sm.lower_edge(line, row) - sample, sm.upper_edge(line, row) + 1 - sample
+
+
+def arrival_window(packet_bytes):
+    """Early and late edge of the arrival offset for lines sent in packets of packet_bytes."""
+    bounds = [offset_bounds(line, row, first, beat) for line in (0, 1)
+              for first, row, beat in row_pieces(packet_bytes)]
+    return max(low for low, _high in bounds), min(high for _low, high in bounds)
 
 
 def send_line(run, timeline, line, seed, timestamp, stream=ACTIVE, packet_bytes=1200):
@@ -699,7 +735,8 @@ LATENCY_ROWS = range(90, 140)
 
 def run_window_edges():
     run = Run("window_edges", "rows judged on the first step inside and the first step outside each buffer "
-              "window edge")
+              "window edge, and gapped lines of 1200-byte packets just inside and just outside each edge of the "
+              "arrival window")
     genlock_line, genlock_cycle = 40, 0
     cycle = standard_start(run, genlock_value(genlock_line, genlock_cycle))
     timeline = first_sync(run, cycle, genlock_line, genlock_cycle)
@@ -746,8 +783,74 @@ def run_window_edges():
         else:
             last = max(last, send_edge_tests(run, [detail], run.media_time))
 
-    finish(run, quiet_cycle(timeline, last + 100))
+    last = send_window_groups(run, timeline, last)
+    last_line = WINDOW_FIRST_LINE + len(WINDOW_PROBES) * WINDOW_GROUP_LINES - 1
+    finish(run, quiet_cycle(timeline, max(last + 100, timeline.net_cycle(sm.read_step(last_line, 239) + 8))))
     return run
+
+
+# Groups of line pairs on the gapped schedule, each just outside or just inside one edge of the arrival window.
+# They follow in rising order of a, so that no group meets the one before, and each ends with a read and clear of
+# COUNT_ROW_LATE and COUNT_ROW_EARLY.
+WINDOW_PROBES = (("early", -0.5), ("early", 0.5), ("late", -0.5), ("late", 0.5))
+WINDOW_FIRST_LINE = 10
+WINDOW_GROUP_LINES = 6
+WINDOW_PACKET_BYTES = 1200
+WINDOW_MARGIN = 3000 / (2 * sm.VID4_PS)     # least distance of a row's sample from an edge, in steps
+WINDOW_TAG = 0x0E00
+
+
+def window_fate(timeline, line, row, pins_cycle):
+    """Fate of a row whose last byte is captured at pins_cycle, by the arrival window alone."""
+    sample = timeline.step_at(pins_cycle + sm.PINS_TO_SAMPLE)
+    lower = sm.lower_edge(line, row)
+    upper = sm.upper_edge(line, row) + 1
+    if min(abs(sample - lower), abs(sample - upper)) < WINDOW_MARGIN:
+        raise sm.ModelError("L%d j%d is sampled %.3f steps from an edge" % (
+            line, row, min(abs(sample - lower), abs(sample - upper))))
+    if sample < lower:
+        return "early"
+    return "late" if sample >= upper else "accept"
+
+
+def send_window_groups(run, timeline, cycle):
+    """Returns the last clk_net cycle used."""
+    edges = dict(zip(("early", "late"), arrival_window(WINDOW_PACKET_BYTES)))
+    pieces = row_pieces(WINDOW_PACKET_BYTES)
+    first_start = timeline.net_cycle(arrival_step(WINDOW_FIRST_LINE, 0, edges["early"] + WINDOW_PROBES[0][1]))
+    if first_start - 120 < cycle + 60:
+        raise sm.ModelError("arrival window groups meet the edge tests")
+    run.config(first_start - 120, [write(0x0230, 0), write(0x0234, 0)], WINDOW_TAG)
+
+    for index, (edge, shift) in enumerate(WINDOW_PROBES):
+        offset = edges[edge] + shift
+        inside = (shift > 0) == (edge == "early")
+        dropped = dict(early=0, late=0)
+        first_line = WINDOW_FIRST_LINE + index * WINDOW_GROUP_LINES
+        for line in range(first_line, first_line + WINDOW_GROUP_LINES):
+            for first_pixel, count in line_chunks(WINDOW_PACKET_BYTES):
+                start = timeline.net_cycle(arrival_step(line, first_pixel / packets.ROW_PIXELS, offset))
+                data = line_bytes(3, line, first_pixel, count)
+                frame = stream_frame(ACTIVE, run.next_sequence(), run.media_time, [(line, first_pixel, len(data))],
+                                     data)
+                cycle = run.packet(start, frame)
+                for _first, row, beat in (piece for piece in pieces if piece[0] == first_pixel):
+                    fate = window_fate(timeline, line, row, start + beat)
+                    run.window_rows.append(dict(line=line, row=row, pins=sm.net_time(start + beat), fate=fate))
+                    if fate != "accept":
+                        dropped[fate] += 1
+
+        if not inside and (dropped[edge] == 0 or dropped["early" if edge == "late" else "late"]):
+            raise sm.ModelError("a = %.3f outside the %s edge drops %s" % (offset, edge, dropped))
+        tag = WINDOW_TAG + 1 + index
+        run.config(cycle + 60, [read(0x0230, 2), write(0x0230, 0), write(0x0234, 0)], tag)
+        if inside:
+            run.expect(0x0230, 0, "no row dropped inside the arrival window", tag)
+            run.expect(0x0234, 0, "no row dropped inside the arrival window", tag)
+        run.notes.append("L%d to L%d at a = %.3f, %.2f steps %s the %s edge %.3f: %d early, %d late" % (
+            first_line, first_line + WINDOW_GROUP_LINES - 1, offset, abs(shift), "inside" if inside else "outside",
+            edge, edges[edge], dropped["early"], dropped["late"]))
+    return cycle + 60
 
 
 def check_edges(run, model):
@@ -761,6 +864,14 @@ def check_edges(run, model):
         if found[0]["samples"] != (item["step"], item["step"]):
             raise sm.ModelError("edge row L%d j%d judged on p %s, not %d" % (
                 item["line"], item["row"], found[0]["samples"], item["step"]))
+    decisions = {}
+    for item in model.decisions:
+        decisions.setdefault((item["line"], item["row"], item["pins"]), []).append(item)
+    for item in run.window_rows:
+        found = decisions.get((item["line"], item["row"], item["pins"]), [])
+        if len(found) != 1 or found[0]["outcomes"] != {item["fate"]}:
+            raise sm.ModelError("arrival window row L%d j%d: the window gives %s, the model %s" % (
+                item["line"], item["row"], item["fate"], [d["outcomes"] for d in found]))
 
 
 def run_reply_burst():
