@@ -750,14 +750,69 @@ Arrival window
 ~~~~~~~~~~~~~~
 
 A ST 2110-21 gapped sender spreads the 240 rows of a UHD line over its active time, 120 steps of the 137.5-step
-UHD line period, so row j of line L arrives near ``A(L, j) = a + 137.5 * (90 + L) + 0.5 * j`` steps after line 1
-of the play-out frame, where a is the offset that the genlock sets. The window needs
-``A <= T - G`` and ``A >= T - D + 1 + G`` for every row. The first binds on odd lines at row 0 and gives
-a <= -1237.5 - G. The second binds on even lines at row 239 and gives a >= G - 1286.5. With G = 4 the arrival
-offset a may lie between -1282.5 and -1241.5 steps, a window of 41 steps (4.4 us). The genlock offset that
-centres it puts a at -1262 steps, so packets may arrive up to 20 steps (2.2 us) early or late against the
-schedule. A sender spread linearly over the whole frame drifts by 1.33 ms a frame and is not supported.
+UHD line period, so row j of line L is due at ``A(L, j) = a + 137.5 * (90 + L) + 0.5 * j`` steps after line 1
+of the play-out frame, where a is the offset that the genlock sets. Times here are counted in steps, so P is their
+whole part, and one clk_net cycle is c = 12.8 / 107.744 = 0.1188 step.
 
+The sender puts each line in packets of n rows, one SRD each, from a row edge. We take a packet to arrive when the
+pins capture its ``rx_sop`` beat, and the packet whose first row is j0 arrives at A(L, j0). Its row r, row
+j = j0 + r of the line, is not judged at A(L, j), for two reasons:
+
+* Span. The row's last byte is captured ``b_r = (h + 40 * r + 39) / 16`` cycles after the ``rx_sop`` beat
+  (integer division), where h is the first payload byte, 62 untagged and 66 with an 802.1Q tag. A packet brings a
+  row every 2.5 cycles (0.30 step) where the schedule allows 0.5 step, so its later rows arrive ahead of their own
+  A. The last row of a 30-row packet is 5.9 steps ahead.
+* Latency. The row is judged on P as it stood just before edge e + 10, where e captured its last byte (see Window
+  and guard). For the first row of a packet that is b_0 + 10 = 16 cycles (1.90 steps) after the packet arrives.
+
+Row r is therefore judged on ``p = floor(A(L, j) + lag(r))`` with ``lag(r) = c * (b_r + 10) - 0.5 * r``, the
+latency less the span, and it is written when ``T - D + 1 + G <= p <= T - G``. Since
+``T - A(L, j) = 0.5 * j - 1100 - 137.5 * (L mod 2) - a``, each row allows
+
+* ``a >= 0.5 * j - 1099 - 137.5 * (L mod 2) - D + G - lag(r)`` (early edge),
+* ``a < 0.5 * j - 1099 - 137.5 * (L mod 2) - G - lag(r)`` (late edge),
+
+and the window is the range that every row of a line pair allows. Within a packet both bounds rise with r, because
+b_r grows by 2 or 3 a row. The late edge is therefore set by row 0 of odd lines, the first row of the line's first
+packet, at a < -1236.5 - G - 16c = -1242.40 steps for every n. The early edge is set by the last row of a packet,
+near row 239 of even lines (D = 307) or at or below row 31 of odd lines (D = 67). To find it, we take the early
+bound at the last row of every packet and at row 31 of odd lines, and keep the largest. The first derivation of this
+window judged every row on A itself, and so left out the span, the latency and the whole part taken by p.
+
+A packet that does not hold whole rows arrives at A of its first pixel x, ``A(L, x / 16)`` without rounding. A row
+split between two packets is written once from each, and each part is judged at its own last byte. With one SRD a
+packet, the realigner holds back only rows at the end of the SRD, by at most 4 cycles (see Window and guard). That
+moves them away from the early edge and leaves the first row of a line, which sets the late edge, where it is.
+
+.. list-table:: Arrival window with G = 4, untagged
+   :header-rows: 1
+
+   * - Packet
+     - Early edge set by
+     - Window for a (steps)
+     - Width (steps)
+     - Centre (steps)
+   * - one row, 40 bytes
+     - row 239 of even lines
+     - -1284.40 to -1242.40
+     - 42.00
+     - -1263.40
+   * - 30 rows, 1200 bytes
+     - row 239 of even lines, r = 29
+     - -1278.45 to -1242.40
+     - 36.05
+     - -1260.43
+   * - 1250 bytes
+     - row 31 of odd lines, at the end of the first packet
+     - -1279.31 to -1242.40
+     - 36.91
+     - -1260.86
+
+The testbench sends single-row packets and lines of 1200-byte packets. The workload sends even lines in 1200-byte
+packets and odd lines in 1250-byte packets, and its window is that of 1200-byte packets, because the early bound of
+the odd lines lies lower (-1279.31). For 1200-byte packets the window is 3.88 us wide, and the genlock offset that
+centres it puts a at -1260.4 steps, so packets may arrive up to 18.0 steps (1.94 us) early or late against the
+schedule. A sender spread linearly over the whole frame drifts by 1.33 ms a frame and is not supported.
 
 Play-out
 --------
