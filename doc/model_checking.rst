@@ -531,10 +531,10 @@ after the load, and the play-out shows the frame 5 to 6 steps after the flag ris
 synchronizer and the G steps. With no row written during the catch-up, the first active word plays when the sync
 comes by line 41, cycle 402. The genlock at line 41, cycle 400 leaves room for 9 rows written during the catch-up,
 and each further row keeps the start of lines 0 and 1 black for one more clk_net cycle. Rows of line 0 are also
-dropped as early unless the position is valid before they arrive, which for the centred arrival offset (a = -1262,
-up to 20 steps early) means a sync by step 11,089 (line 41, cycle 178), in every frame. That sync leaves room for
-about 940 rows written during the catch-up. These figures are worked out from the RTL's clearing order and the
-latencies in the specification. Neither the model nor a bench case measures them.
+dropped as early unless the position is valid before they arrive, which for 1200-byte packets at the centred arrival
+offset (a = -1260.4, up to 18.0 steps early) means a sync by step 11,093 (line 41, cycle 186), in every frame. That
+sync leaves room for about 910 rows written during the catch-up. These figures are worked out from the RTL's clearing
+order and the latencies in the specification. Neither the model nor a bench case measures them.
 
 Test: after a video reset, genlock at line 41, cycle 400 with the rows of lines 0 to 3 sent at full rate right after
 the load. Every active word is black or a row cleared or written in this pass, and the black ends G steps after the
@@ -589,7 +589,7 @@ Decisions for the specification
        whatever the row traffic and wherever the genlock lies in line 1 to 41
      - states it, and the RTL follows
    * - No active word plays black with the sync by line 41, cycle 402 and no row written during the catch-up, and
-       the sync comes by cycle 178 for arrivals before the message
+       the sync comes by cycle 186 for arrivals before the message
      - states both
    * - G = 4, of which 2 steps are margin
      - states it
