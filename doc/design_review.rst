@@ -321,9 +321,18 @@ the documents. These findings followed.
        pair as early, and a = -1242 drops 2 rows as late, although both lie in the stated window. The derivation
        leaves out the span of a packet, whose last rows arrive about 5.9 steps ahead of their own schedule, and
        the 1.7 steps from the pins to the window decision.
-     - Open. The window is to be derived for each packet with both terms. Between a = -1277 and -1243 no row was
-       dropped.
-     - None yet; the probe ran outside the bench
+     - The specification's Arrival window judges row r of a packet on ``floor(A + lag(r))``, where lag(r) is the
+       time from the packet's ``rx_sop`` beat to the sample of p (16 cycles, 1.90 steps, for the first row, 10
+       of them from the row's last byte) less the span 0.5r - c(b_r - b_0). The 1.7 steps of the finding reach
+       the decision cycle, but p is taken 10 cycles after the pins. The late edge is -1242.40 for every packet
+       size, and the early edge is the largest bound over the last rows of the packets and row 31 of odd lines.
+       For 1200-byte packets a lies between -1278.45 and -1242.40 (36.05 steps), centred at -1260.4 with 18.0
+       steps either way.
+     - Bench run ``window_edges``: three line pairs of 1200-byte packets at each of a = -1278.95 and -1241.90,
+       half a step outside the edges (row 239 of each even line early and row 0 of each odd line late, 3 each,
+       as the model predicts), and at -1277.95 and -1242.90, half a step inside (no row dropped, every pixel
+       played). With the inside groups at the former edges (a = -1282.0 and -1242.0) the run fails, with 21
+       rows early and 3 late.
    * - V2
      - minor
      - Slot clearing said that a net reset after the message was taken does not make the play-out black. A net
