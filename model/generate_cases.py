@@ -224,9 +224,9 @@ def line_chunks(packet_bytes=1200):
     return chunks
 
 
-# A packet of the gapped schedule starts at the pins at arrival_step of its first pixel, and each of its rows is
-# judged on p as it stood PINS_TO_SAMPLE cycles after the beat with the row's last byte. These give the arrival
-# window of the specification for a line sent in packets of one size.
+# The specification's arrival window takes a packet to start at the pins at arrival_step of its first pixel, and
+# judges each of its rows on p as it stood PINS_TO_SAMPLE cycles after the beat with the row's last byte. send_line
+# starts its packets 4 cycles earlier.
 NET_STEP = sm.NET_PS / (2 * sm.VID4_PS)
 PAYLOAD_START = 62
 
