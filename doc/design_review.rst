@@ -112,7 +112,8 @@ names the test or run that covers it.
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
        2n+1 row 0 needs the pair's read to start after 18.8 us, line 2n+3 row 31 needs it before 16.5 us.
      - The crossed count steps every two clk_vid4 cycles over the whole raster, blanking included, and both window
-       edges are measured in these steps. The arrival window is then 41 steps wide at a guard of 4.
+       edges are measured in these steps. The arrival window is then 36 steps wide for 1200-byte packets at a
+       guard of 4 (specification, Arrival window).
      - Murphi buffer-window model, bench runs ``workload`` and ``window_edges``
    * - S2
      - serious

@@ -776,8 +776,7 @@ and the window is the range that every row of a line pair allows. Within a packe
 b_r grows by 2 or 3 a row. The late edge is therefore set by row 0 of odd lines, the first row of the line's first
 packet, at a < -1236.5 - G - 16c = -1242.40 steps for every n. The early edge is set by the last row of a packet,
 near row 239 of even lines (D = 307) or at or below row 31 of odd lines (D = 67). To find it, we take the early
-bound at the last row of every packet and at row 31 of odd lines, and keep the largest. The first derivation of this
-window judged every row on A itself, and so left out the span, the latency and the whole part taken by p.
+bound at the last row of every packet and at row 31 of odd lines, and keep the largest.
 
 A packet that does not hold whole rows arrives at A of its first pixel x, ``A(L, x / 16)`` without rounding. A row
 split between two packets is written once from each, and each part is judged at its own last byte. With one SRD a
