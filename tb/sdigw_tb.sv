@@ -18,7 +18,12 @@ module sdigw_tb;
   real net_period;
   logic clk_net = 1'b0;
   logic clk_vid = 1'b0;
-  logic scan_clk = 1'b0;
+  logic scan_clk;
+  logic scan_free = 1'b0;
+  logic scan_pulse = 1'b0;
+  logic scan_mode = 1'b0;
+  bit scan_window = 1'b0;
+  longint scan_net_end = -1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", net_period))
@@ -28,7 +33,8 @@ module sdigw_tb;
   end
 
   initial forever #(VID_PERIOD / 2.0) clk_vid = ~clk_vid;
-  initial forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  initial forever #(SCAN_PERIOD / 2.0) scan_free = ~scan_free;
+  assign scan_clk = scan_window ? scan_pulse : scan_free;
 
   // DUT
   logic         rst_net_n = 1'b0;
@@ -78,7 +84,7 @@ module sdigw_tb;
     .st_valid       (st_valid),
     .st_last        (st_last),
     .scan_clk       (scan_clk),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
@@ -161,6 +167,7 @@ module sdigw_tb;
   beat_t beat_list[$];
   reset_t net_resets[$];
   reset_t vid_resets[$];
+  reset_t scan_tests[$];
   sync_t syncs[$];
   segment_t segments[$];
   entry_t entries[$];
@@ -225,6 +232,10 @@ module sdigw_tb;
       end else if (text[0] == "R") begin
         void'($sscanf(text, "R %d %d", cycle, length));
         vid_resets.push_back('{cycle, longint'(length)});
+      end else if (text[0] == "T") begin
+        void'($sscanf(text, "T %d %d", cycle, length));
+        vid_resets.push_back('{cycle, longint'(length)});
+        scan_tests.push_back('{cycle, longint'(length)});
       end else if (text[0] == "E") begin
         void'($sscanf(text, "E %d", vid_end));
       end else begin
@@ -328,7 +339,8 @@ module sdigw_tb;
     bit start;
 
     // resets
-    rst_net_n = !in_reset(net_resets, next);
+    if (!scan_window)
+      rst_net_n = !in_reset(net_resets, next);
     foreach (net_resets[i])
       if (next == net_resets[i].cycle + net_resets[i].length) begin
         ready_deadline = next + 5;
@@ -429,7 +441,8 @@ module sdigw_tb;
     logic [31:0] allowed [4];
     int size;
     int position;
-    if (in_reset(net_resets, cycle) || (cycle >= 1 && in_reset(net_resets, cycle - 1))) begin
+    if (in_reset(net_resets, cycle) || (cycle >= 1 && in_reset(net_resets, cycle - 1)) || scan_window
+        || cycle <= scan_net_end) begin
       st_held = st_data;
       return;
     end
@@ -467,11 +480,62 @@ module sdigw_tb;
     end
   endtask
 
+  // SCAN TEST
+  // Capture with scan_en at 0, every root on scan_clk and each reset pin acting directly. A video reset is
+  // pulsed while the video side sees the settings request, then a net reset one edge later, so the settings
+  // must be sent again once both sides run. The mode changes while scan_clk and clk_vid are low, so no video
+  // clock gains an edge there.
+  localparam int SCAN_REQUEST_EDGES = 5;  // scan_clk edges from a video reset to the request seen
+  localparam int SCAN_SETTLE_EDGES = 30;
+
+  task automatic scan_edges(int count);
+    repeat (count) begin
+      #(SCAN_PERIOD / 2.0) scan_pulse = 1'b1;
+      #(SCAN_PERIOD / 2.0) scan_pulse = 1'b0;
+    end
+  endtask
+
+  task automatic reset_pulse(bit video);
+    if (video)
+      rst_vid_n = 1'b0;
+    else
+      rst_net_n = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+    rst_vid_n = 1'b1;
+    rst_net_n = 1'b1;
+  endtask
+
+  task automatic scan_test(reset_t window);
+    #1 scan_mode = 1'b1;
+    reset_pulse(1'b1);
+    scan_edges(SCAN_REQUEST_EDGES);
+    reset_pulse(1'b1);
+    scan_edges(1);
+    reset_pulse(1'b0);
+    scan_edges(SCAN_SETTLE_EDGES);
+    while (vid_edge + 1 < window.cycle + window.length + 2)
+      @(negedge clk_vid);
+    if (vid_edge + 1 != window.cycle + window.length + 2)
+      fail($sformatf("scan test at cycle %0d overruns its %0d cycles", window.cycle, window.length));
+    scan_mode = 1'b0;
+    #1 scan_window = 1'b0;
+    scan_net_end = net_edge + 1;
+  endtask
+
   // VIDEO SIDE: REFERENCE AND RESETS
   int sync_index = 0;
 
   task automatic video_step(longint next);
-    rst_vid_n = !in_reset(vid_resets, next);
+    foreach (scan_tests[i])
+      if (next == scan_tests[i].cycle) begin
+        reset_t window = scan_tests[i];
+        scan_window = 1'b1;
+        fork
+          scan_test(window);
+        join_none
+      end
+    if (!scan_window)
+      rst_vid_n = !in_reset(vid_resets, next);
     ref_frame_sync = 1'b0;
     while (sync_index < syncs.size() && syncs[sync_index].cycle < next)
       sync_index++;
