@@ -191,7 +191,9 @@ asynchronously and released through a two-flop synchronizer, on clk_net and on c
 divider starts on the clk_vid edge after ``vid_release_n`` rises, and that edge is the first clk_vid4 edge. One
 flop on each video clock (clk_vid, clk_vid2 and clk_vid4), cleared by ``vid_release_n``, takes the release on that
 same edge, so every video domain leaves reset on the first clk_vid4 edge. While ``scan_mode`` is 1 each reset
-synchronizer wrapper passes its reset pin straight through.
+synchronizer wrapper passes its reset pin straight through. With ``scan_en`` at 0 the logic then runs on
+``scan_clk`` as in the functional mode, so a reset pulsed between two ``scan_clk`` edges clears its domains,
+which run again from the next edge.
 
 ``video_alive`` is a pair of clk_net flops cleared asynchronously by ``rst_vid_n`` and released through both,
 two clk_net edges after ``rst_vid_n`` rises.
