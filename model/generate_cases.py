@@ -100,9 +100,17 @@ class Run:
     def video_reset(self, cycle, length):
         self.video.append((cycle, len(self.video), "reset", dict(length=length)))
 
+    def scan_test(self, cycle, length):
+        """Capture from the falling clk_vid edge before edge cycle, with a video reset, a video reset while the
+        video side sees the settings request and a net reset. The bench returns to the functional mode at the
+        falling edge before edge cycle + length + 2, so the divider starts on that edge as after a video reset
+        released at cycle + length."""
+        self.video.append((cycle, len(self.video), "scan", dict(length=length)))
+
     def divider_start(self, cycle):
         """First clk_vid4 edge after the last video reset released by clk_vid edge cycle."""
-        releases = [c + d["length"] for c, _o, kind, d in self.video if kind == "reset" and c + d["length"] <= cycle]
+        releases = [c + d["length"] for c, _o, kind, d in self.video
+                    if kind in ("reset", "scan") and c + d["length"] <= cycle]
         return max(releases) + 2
 
     def next_sequence(self):
@@ -272,6 +280,15 @@ def send_line(run, timeline, line, seed, timestamp, stream=ACTIVE, packet_bytes=
 
 # EVALUATION
 
+SCAN_NET_RESET_PS = 281000   # falling clk_vid edge that starts a scan test to its net reset pulse
+
+
+def scan_net_reset(cycle):
+    """clk_net cycles of the net reset inside a scan test, widened to whole cycles."""
+    start = sm.vid_time(cycle) - sm.VID_PS // 2 + SCAN_NET_RESET_PS
+    return net_cycle_at(start) - 1, net_cycle_at(start + 20000) + 1
+
+
 def feed(model, run):
     """Feeds the run's events to the model in time order. Video events are fed 200 clk_net cycles early,
     so that rows decided soon after a sync see its frame-start message."""
@@ -285,6 +302,9 @@ def feed(model, run):
     resets = sorted((c, c + d["length"]) for c, _o, k, d in run.net if k == "reset")
     for assert_cycle, release_cycle in resets:
         model.expect_net_reset(assert_cycle, release_cycle)
+    for cycle, _order, kind, _details in run.video:
+        if kind == "scan":
+            model.expect_net_reset(*scan_net_reset(cycle))
     for _time, _rank, _order, side, kind, cycle, details in events:
         if side == "net" and kind == "reset":
             model.net_reset(cycle, cycle + details["length"])
@@ -300,6 +320,9 @@ def feed(model, run):
             model.packet(start, details["beats"], late_by=late_by, violate=bool(flags & 2))
         elif kind == "reset":
             model.video_reset(cycle, cycle + details["length"])
+        elif kind == "scan":
+            model.video_reset(cycle, cycle + details["length"])
+            model.net_reset(*scan_net_reset(cycle))
         else:
             syncs.append((cycle, model.sync(cycle, details["media_time"])))
     return syncs
@@ -420,7 +443,7 @@ def evaluate(run):
             words.append(sorted(allowed))
         replies.append(words)
     segments = []
-    video_resets = sorted(c for c, _o, k, _d in run.video if k == "reset")
+    video_resets = sorted(c for c, _o, k, _d in run.video if k in ("reset", "scan"))
     for segment in base_model.segments:
         end = min([s.sync_cycle for s in base_model.segments if s.sync_cycle > segment.sync_cycle]
                   + [c for c in video_resets if c > segment.sync_cycle] + [run.video_end])
@@ -541,6 +564,8 @@ def write_case(run):
         for cycle, _order, kind, details in sorted(run.video, key=lambda item: item[:2]):
             if kind == "reset":
                 out.write("R %d %d\n" % (cycle, details["length"]))
+            elif kind == "scan":
+                out.write("T %d %d\n" % (cycle, details["length"]))
             else:
                 out.write("S %d %08x\n" % (cycle, details["media_time"]))
         out.write("E %d\n" % run.video_end)
@@ -1344,7 +1369,8 @@ VIDEO_RESET_PROBES = [(6, 100, 110, "lower"), (4, 150, 160, "upper")]
 def run_video_reset():
     run = Run("video_reset", "video reset alone in mid-traffic, a sync in the first cycle after it ends, play-out "
               "again at a genlock position late in line 41 with the stream at full rate, and rows at the window "
-              "edges from the copy of P rebuilt after the reset")
+              "edges from the copy of P rebuilt after the reset, then a scan test that pulses both resets and a sync "
+              "that must lock the raster at the reset value of GENLOCK")
     cycle = standard_start(run, genlock_value(41, 100))
     timeline = first_sync(run, cycle, 41, 100)
     for line in range(4):
@@ -1397,11 +1423,22 @@ def run_video_reset():
                 run.packet(start, frame)
     last = send_edge_tests(run, edge_tests(run, second, VIDEO_RESET_PROBES), run.media_time)
     run.known_lines = (1, sm.FIRST_ACTIVE_LINE, sm.FIRST_ACTIVE_LINE + 2)
-    finish(run, quiet_cycle(second, last + 100), skip=(0x0238,))
+    cycle = counter_reads(run, quiet_cycle(second, last + 100), 0x0F00, skip=(0x0238,))
+
+    # Scan test with the settings request seen on the video side when the second video reset falls. Its net
+    # reset returns GENLOCK to line 1, cycle 0, which the net side must send once both sides run, so the sync
+    # after the test locks the raster there and not at line 41, cycle 400.
+    scan_at = vid_cycle_at(sm.net_time(cycle + 200))
+    run.scan_test(scan_at, SCAN_TEST_CYCLES)
+    run.media_time += FRAME_TICKS
+    scan_sync = scan_at + SCAN_TEST_CYCLES + 400
+    run.sync(scan_sync, run.media_time)
+    finish(run, net_cycle_at(sm.vid_time(scan_sync + 3 * sm.LINE_CYCLES * 4)), tag=0x0F10, skip=(0x0238,))
     return run
 
 
 MESSAGE_MARGIN = 20
+SCAN_TEST_CYCLES = 150      # clk_vid cycles of a scan test, from its first video reset to the model's release
 STALE_REQUEST_OFFSET = 16   # clk_vid cycles from a video reset release to the middle of the request seen
 
 
