@@ -72,10 +72,15 @@ stuck at 0. The cases meant for 102 and 105 missed them for the reasons below.
   passes 2^16 inside the long frame of the missing sync, where no message is sent.
 * 13. The video domains leave reset on the first clk_vid4 edge after the release, and that edge still clocks
   the second stage, which has no reset in the mutant, from the cleared first stage. The stale 1 is gone before
-  the take logic leaves reset, so no input in the functional mode shows the mutant. With ``scan_mode`` at 1 the
-  reset synchronizers pass the reset straight through and the stale value can reach the loaded flag, so the
-  mutant is not equivalent over all inputs. The specification defines no port behaviour in that mode
-  beyond shifting, and the bench holds ``scan_mode`` at 0.
+  the take logic leaves reset, so no input in the functional mode shows the mutant. With ``scan_mode`` at 1 and
+  ``scan_en`` at 0 the resets act at their pins, and the stale value reaches the loaded flag. The video reset
+  run now ends with such a scan test. A video reset falls while the video side sees the settings request, one
+  ``scan_clk`` edge follows, and then a net reset returns ``GENLOCK`` to line 1, cycle 0. The mutant loads line
+  41, cycle 400 on that edge and its loaded flag never falls again, so the net side sends nothing and the sync
+  after the test locks the raster at line 41, cycle 400. The design sends the reset value once both sides run,
+  as the specification requires. A scratch copy with the mutant gave 2,402 errors, the first being "segment 2
+  starts -1577 clk_vid cycles after its sync". The mutation check of the same draw now gives 30 of 30 over all
+  modules and 20 of 20 in control logic, with mutant 13 caught by video_reset.
 
 .. list-table::
    :header-rows: 1
