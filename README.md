@@ -120,9 +120,12 @@ Closed:
 - Python reference model, case generator and self-checking testbench: all 12 runs pass on the current RTL, both
   throughput goals are met, and each Murphi counterexample is a directed case in some run. Each RTL correction
   has a check that fails on the RTL before it (design review C6 to C8).
-- Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic on the current RTL, in CI
-  (runs/mutants-2.rst). The one
-  survivor, a second synchronizer stage left without reset, is not observable at the ports (run record).
+- The arrival window, derived per row from the packet's span and the latency to the window decision
+  (specification, Arrival window; design review V1): 1200-byte packets may arrive between -1278.45 and -1242.40
+  steps. Bench run `window_edges` sends them half a step inside and outside each edge.
+- Mutants: 30 of 30 caught over all modules and 20 of 20 in control logic on the current RTL, in CI
+  (runs/mutants-2.rst). The last survivor, the settings request synchronizer's second stage without reset, is
+  caught by a scan capture phase of the `video_reset` run.
 - Coverage: the runs reach the sign-off's bar of 90% of lines and branches, in CI.
 - Gate-level simulation of the synthesized and the final netlist, and the RTL-to-netlist register match.
 - Murphi models of the tracker and buffer windows, with the buffer model in the RTL's clearing order and row
@@ -150,9 +153,6 @@ Open:
 - The corrected RTL is not signed off. Route 14 stopped in detailed routing (antenna rounds) with its global route
   at +0.340 ns setup and its first detailed route clean. The ECO, the sign-off command and the own checks are still
   to run on it, and the release, hand-off views and integration figures are still to be renewed from it.
-- The specification's arrival window is wider than the design accepts for 1200-byte packets: rows are dropped at
-  arrival offsets within 5 steps of either end (design review V1). Between a = -1277 and -1243 no row was
-  dropped. The window is still to be derived for each packet.
 - The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
   end without a sync within the bench's time. The model predicts those frames, but they lie outside the
   specified range.
@@ -160,8 +160,6 @@ Open:
   queue, so a change to the tree or to that cone has almost no room.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
-- Mutant 13 (second synchronizer stage of the settings request without reset) survives, because it is not
-  observable at the ports (runs/mutants-2.rst).
 
 - No release is marked for route 13's flow: `signoff run --release` was not run on its build folder, and the
   integration notes and hand-off views still give route 8's figures.
