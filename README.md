@@ -5,16 +5,20 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Final database of route 13: cells and macros](runs/route-13-final.png)
+![Final database of route 15: cells and macros](runs/route-15-final.png)
 
 **The current RTL is not signed off.** Commit 81ed8c0 corrects three RTL faults found at the ports: every
 frame-start message now keeps the play-out black until the clearing pointer has caught up, the EAV, line number
 and SAV after line L carry line L + 1, and a write to `REORDER_DEPTH` clears it in time for a later read of the
-same packet (design review C6 to C8). Route 13 gave SIGNOFF PASS at commit f6550b6, before these corrections, so
-its figures below describe the design before them. Route 14 (runs/route-14.rst), the corrected RTL through the
-flow in a clean clone of 81ed8c0, had reached the antenna rounds of detailed routing when these records landed,
-so the sign-off command and the own checks have not run on it. The bench, coverage and mutants pass on the
-current RTL (`make function` at commit be647ab), and `.ci/run` passed at commit a63ce84.
+same packet (design review C6 to C8). Route 15 (runs/route-15.rst) took the corrected RTL through the flow and the
+sign-off command at commit 2efba4f. The sign-off gives SIGNOFF FAIL on one check: five pins of one clk_vid4
+tree net are over the 0.75 ns slew limit at ss (0.877 ns at worst), on a repeater that the ECO put on the tree's
+root net with loads on both sides of it. Every other check of the sign-off passes. Of the own checks, scan shift, reset X, video pairs and the
+floorplan check pass, and the clock report fails on skew at ss (clk_net 0.847 ns and clk_vid4 1.362 ns against
+0.6 ns) and on clk_vid4 at tt (0.758 ns). The cause and the change
+to the ECO's repeater rule that follows from it are in the run record. Route 13 gave SIGNOFF PASS at commit
+f6550b6, before the corrections, and the table below still gives its figures. The bench, coverage and mutants
+pass on the current RTL (`make function` at commit ea925e8).
 
 ## Targets and results
 
@@ -71,10 +75,14 @@ clk_vid have one path each, through a scan chain.
 
 Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
-- Route 14 (runs/route-14.rst), `make final` in a clean clone of commit 81ed8c0, the corrected RTL, at eight
-  threads: 42,013 cells after synthesis, global route without overflow at +0.340 ns setup and +0.051 ns hold at
-  ss and ff, detailed route clean after 14 iterations; it was in its fourth antenna round at the landing. Not signed
-  off. The global-route stage took 2 h 10 min on this machine, most of it in `repair_design`.
+- Route 15 (runs/route-15.rst), the corrected RTL: route 14's stages up to the global route, then the detailed
+  route, ECO and final stage of commit 8c52e65 at eight threads, and the sign-off command and own checks at commit
+  2efba4f (same flow inputs). SIGNOFF FAIL on `electrical` alone: five pins of the ECO's repeater net on the
+  clk_vid4 root over the slew limit at ss, 0.877 ns against 0.75 ns. Setup +0.416 ns at ss, hold +0.049 ns at ff. The clock report fails on skew
+  (clk_net 0.847 ns and clk_vid4 1.362 ns at ss); scan shift, reset X, video pairs and the floorplan check pass.
+- Route 14 (runs/route-14.rst), `make final` in a clean clone of commit 81ed8c0, the corrected RTL: global route
+  without overflow at +0.340 ns setup and +0.051 ns hold, detailed route clean. It was stopped in its fourth
+  antenna round, which met the same 6 nets as the third, so the antenna loop now stops when a round gains nothing.
 - Route 13 (runs/route-13.rst), one call in a clean clone of commit f6550b6 with an empty build folder, 4 h 23
   min at eight threads (trial 4 ran beside it for its first two hours): SIGNOFF PASS, setup +0.037 ns at ss
   on `st_data[28]`, hold +0.055 ns. The clock report passes at every corner for the first time on a run that
@@ -150,14 +158,13 @@ Closed:
 
 Open:
 
-- The corrected RTL is not signed off. Route 14 stopped in detailed routing (antenna rounds) with its global route
-  at +0.340 ns setup and its first detailed route clean. The ECO, the sign-off command and the own checks are still
-  to run on it, and the release, hand-off views and integration figures are still to be renewed from it.
+- The corrected RTL is not signed off. Route 15 misses the slew limit at ss on one clk_vid4 tree net, which an ECO
+  run with the corrected repeater rule (a load moves to a repeater only when it is nearer to it than to the
+  driver) is to clear, and the clock report's skew at ss (clk_net 0.847 ns, clk_vid4 1.362 ns) and tt (clk_vid4
+  0.758 ns). The clk_net skew was not traced. The release, hand-off views and integration figures are to be renewed from a passing run.
 - The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
   end without a sync within the bench's time. The model predicts those frames, but they lie outside the
   specified range.
-- The clk_net skew at ss passes by 4 ps (0.596 ns against 0.6 ns), and setup at ss by 0.037 ns on the reply
-  queue, so a change to the tree or to that cone has almost no room.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 
@@ -166,7 +173,8 @@ Open:
 - Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
   `global_route -start_incremental`, untracked); the cause was not looked into.
 
-signoff/pending has no row: route 13 had no miss, and route 14 has not reached the sign-off command.
+signoff/pending has no row: route 15's miss is the design's, not the tool's, so it stays a plain failure until a
+run clears it.
 
 ## Release 1.1
 
