@@ -5,11 +5,13 @@ SDIGW is a hard block of 3,436.045 by 2,150.530 um in sky130hd that takes one ST
 MAC on its west edge and drives four HD-SDI serializers on its east edge. The edge chip holds two instances, one
 per 10GbE port.
 
-The figures below come from the final database of route 8 and the parasitics that the sign-off command
-extracted from it, and are marked (route 8). Its sign-off run gives SIGNOFF PASS, but the block is not signed
-off, because the project's clock report still fails on skew: clk_net at ss and tt and clk_vid4 at ss are over
-0.6 ns, and the clk_net port registers lie 0.464 ns from their mean at ss against the project's 0.3 ns
-(runs/route-8.rst). None of these moves a pin.
+The figures below come from the final database of route 15 and the parasitics that the sign-off command
+extracted from it, and are marked (route 15). The block is not signed off. Route 15's sign-off run gives SIGNOFF
+FAIL on the electrical check alone, with five pins of the clk_vid4 tree over the 0.75 ns slew limit at ss in
+both modes (the worst, ``clk_vid4_tree_mid1_4/A``, at 0.877 ns). Its other 28 checks pass, DRC and LVS among
+them. The project's own checks (scan shift, reset X, clock report, video pairs and floorplan) had not
+finished on route 15 when these notes were renewed, so the insertion delays below are still route 8's. None of
+this moves a pin.
 
 Pins
 ----
@@ -18,7 +20,7 @@ Signal pins sit on all four edges, each group on the edge that faces its neighbo
 met3, 0.30 um wide along the edge and 1.0 um deep. North and south pins are on met2, 0.14 um wide and 1.0 um
 deep. Offsets are pin centres in um from the die's south-west corner, along the edge.
 
-.. list-table:: Pin groups (route 8)
+.. list-table:: Pin groups (route 15)
    :header-rows: 1
 
    * - Group
@@ -125,8 +127,9 @@ clk_net against 3.5 ns.
      - 1.395
      - 0.628
 
-The figures are those of ``scripts/clock_report.tcl`` on the sign-off's parasitics, over every sink, SRAM clock
-pins included, and count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
+This table and the paragraph below it were not renewed from route 15. The figures are those of
+``scripts/clock_report.tcl`` on route 8's sign-off parasitics, over every sink, SRAM clock pins included, and
+count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
 clk_vid4 skews at ss and the clk_net skew at tt (0.711 ns) are over the specification's 0.6 ns; every other skew
 is at most 0.472 ns. The SDI output registers sit within 0.086 ns of the clk_vid mean at ss (0.050 ns at tt,
 0.030 ns at ff), so the serializers can be matched to the clk_vid mean of this table.
@@ -213,7 +216,7 @@ The specification allows a static drop of 3% per rail, and the drops of the chip
 add. We split the 3% so that the block takes at most 0.5% (9 mV at 1.8 V) from its met5 pins and the chip grid
 at most 2.5% (45 mV) up to those pins.
 
-.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 8)
+.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 15)
    :header-rows: 1
 
    * - Rail
@@ -226,7 +229,7 @@ at most 2.5% (45 mV) up to those pins.
      - 0.727 mV (0.04%)
      - 0.5%
 
-The sign-off's power check gives 177.5 mW for the block on the workload run at tt (route 8). The
+The sign-off's power check gives 177.5 mW for the block on the workload run at tt (route 15). The
 SRAMs' share rests on their typical view and the 6 mW each that the sign-off configuration states, so it is an
 estimate.
 
@@ -327,39 +330,101 @@ with a helper of the sign-off installation. The handed-off SDC instead names tha
 pin's own arrival at each corner. A tool without ``-reference_pin`` adds the corner's mean arrival to every
 delay of that clock.
 
-The handed-off SDC leaves the clocks ideal, as the block's own ``constraints/sdigw_func.sdc`` does: a reader that
-times the netlist with the SPEF sets them propagated, since the trees are built. The timing models carry no OCV
-derate and no input driver, and their SRAM arcs come from the SRAM's typical view at every corner, so figures
-through an SRAM are estimates.
+The handed-off SDC leaves the clocks ideal, as the block's own ``constraints/sdigw_func.sdc`` does. A reader that
+times the netlist with the SPEF must set them propagated, because the trees are built. The SDC carries the
+block's OCV derates (0.95 early and 1.05 late, and 0.9 and 1.1 on the SRAM's cell delays), which a chip flow may
+replace with its own. The timing models carry no OCV derate and no input driver, and their SRAM arcs come from
+the SRAM's typical view at every corner, so figures through an SRAM are estimates.
 
 What was checked
 ----------------
 
-Run on the final database of route 8 and the parasitics of its sign-off run:
+Run on the final database of route 15 and the parasitics of its sign-off run:
 
 * ``make views`` and ``make check-views``: every view loaded without a warning or an error, the abstract with
-  the kit's LEF, the three models with the kit's Liberty, the netlist linked, and both SDCs with their clocks.
-* ``make pin-orders``: all 307 signal pins on their planned edges, 139 for the MAC and 82 for the serializers,
-  at the same offsets as on route 5.
+  the kit's LEF and its 307 signal pins matched by the three models, the netlist linked, and both SDCs with
+  their clocks.
+* ``make pin-orders``: all 307 signal pins on their planned edges, 139 for the MAC and 82 for the serializers.
+  The offsets are those of routes 5, 8 and 13, so neither pin order changed.
 * ``make crossing-report``: 113 crossing and asynchronous input paths in 19 groups, each with a scheme, the worst
-  at 9.415 ns of slack against its 12.8 ns bound at ss (a video settings path from clk_net to clk_vid4).
-* ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed and positive, the least being
-  setup +1.895 ns (clk_vid to clk_vid2 at ss) and hold +0.094 ns (clk_vid2 to clk_vid at ff). The pairs clk_vid2
-  to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
-* The sign-off command on the same database: SIGNOFF PASS, with routing, DRC and LVS clean, setup and hold
-  positive in both modes at every corner, and port budgets and port register skew within its bars in both modes
-  and every corner.
+  at 8.716 ns of slack against its 12.8 ns bound at ss (a frame-start message path from clk_vid4 to clk_net).
+  On route 8 the worst was 9.415 ns, on a video settings path from clk_net to clk_vid4.
+* ``make video-pairs`` had not finished on route 15, so no video clock pair was read for these notes.
+* The handed-off netlist, SPEF and SDC of each mode, read into OpenSTA at each corner with the SRAM's typical
+  Liberty, against the sign-off's own timing of the same database. With ``set_propagated_clock [all_clocks]``
+  the views give the sign-off's worst slacks, as the table shows. The two setup figures that differ in func
+  mode, at tt and ff, are both on ``rx_valid``, whose budget counts from the reference pin. That pin arrives
+  0.005 ns after the clk_net mean at tt and 0.001 ns before it at ff. With the clocks left ideal, as handed off,
+  the figures are those of the last two columns. Without the derates as well, func mode at ss reads setup
+  +1.081 ns and hold +0.450 ns.
+* The sign-off command on the same database: SIGNOFF FAIL, with the electrical check failing on slew at ss in
+  both modes (five pins of the clk_vid4 tree over 0.75 ns). Routing, DRC and LVS are clean, setup and hold are
+  positive in both modes at every corner, and port budgets and port register skew are within its bars.
+
+.. list-table:: Worst slack of the handed-off views, ns (route 15)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Sign-off setup
+     - Sign-off hold
+     - Views setup
+     - Views hold
+     - Ideal clocks setup
+     - Ideal clocks hold
+   * - func
+     - ss
+     - +0.416
+     - +0.244
+     - +0.416
+     - +0.244
+     - +0.665
+     - +0.703
+   * - func
+     - tt
+     - +2.906
+     - +0.103
+     - +2.900
+     - +0.103
+     - +3.113
+     - +0.309
+   * - func
+     - ff
+     - +3.341
+     - +0.056
+     - +3.342
+     - +0.056
+     - +3.493
+     - +0.164
+   * - shift
+     - ss
+     - +11.176
+     - +0.244
+     - +11.176
+     - +0.244
+     - +10.944
+     - +0.703
+   * - shift
+     - tt
+     - +14.621
+     - +0.103
+     - +14.621
+     - +0.103
+     - +14.476
+     - +0.309
+   * - shift
+     - ff
+     - +15.962
+     - +0.049
+     - +15.962
+     - +0.049
+     - +15.879
+     - +0.164
 
 Not checked:
 
 * The GDS is copied, not loaded, by ``make check-views``. The sign-off's DRC and LVS read it, and both pass on
-  route 8.
-* The handed-off netlist, SPEF and ``func`` SDC were not timed against the sign-off's figures on route 8. On route
-  5 its views, read into OpenSTA at ss with ``set_propagated_clock [all_clocks]`` and the sign-off's derates (0.95
-  early and 1.05 late, and 0.9 and 1.1 on the SRAM's cell delays), gave the sign-off's figures: setup +0.181 ns
-  and hold +0.416 ns. The handed-off SDC holds neither the propagation nor the derates: the block's trees are
-  built, so the reader sets its clocks propagated, and the chip flow applies its own OCV. Without them the same
-  views read +0.151 ns and +0.705 ns. tt, ff and the ``shift`` SDC were not timed this way.
+  route 15.
 * The timing models were not compared against a flat timing run of the block in a chip context.
 * Capture in test mode, and any chip-level path into or out of the block.
 * The signal pins lie under the abstract's met2 and met3 obstructions, as ``write_abstract_lef`` draws them.
