@@ -9,9 +9,9 @@ The figures below come from the final database of route 15 and the parasitics th
 extracted from it, and are marked (route 15). The block is not signed off. Route 15's sign-off run gives SIGNOFF
 FAIL on the electrical check alone, with five pins of the clk_vid4 tree over the 0.75 ns slew limit at ss in
 both modes (the worst, ``clk_vid4_tree_mid1_4/A``, at 0.877 ns). Its other 28 checks pass, DRC and LVS among
-them. The project's own checks (scan shift, reset X, clock report, video pairs and floorplan) had not
-finished on route 15 when these notes were renewed, so the insertion delays below are still route 8's. None of
-this moves a pin.
+them. Of the project's own checks, scan shift, reset X, video pairs and the floorplan check (47 of 47) pass.
+The clock report fails on skew at ss and tt, where clk_net (0.847 ns) and clk_vid4 (1.362 ns) at ss and
+clk_vid4 (0.758 ns) at tt are over 0.6 ns, and passes at ff. None of this moves a pin.
 
 Pins
 ----
@@ -93,7 +93,7 @@ clocks, the divider. The SDI output registers launch on clk_vid, so the serializ
 mean clk_vid arrival plus the register's offset from it. The serializers were planned against 3.8 ns, and
 clk_net against 3.5 ns.
 
-.. list-table:: Mean insertion delay at the registers, ns (route 8)
+.. list-table:: Mean insertion delay at the registers, ns (route 15)
    :header-rows: 1
 
    * - Clock
@@ -104,35 +104,37 @@ clk_net against 3.5 ns.
      - Skew at ss
    * - clk_net
      - 3.5
-     - 3.474
-     - 1.959
-     - 1.312
-     - 1.195
+     - 3.558
+     - 2.000
+     - 1.335
+     - 0.847
    * - clk_vid
      - 3.8
-     - 3.766
-     - 2.073
-     - 1.384
-     - 0.406
+     - 3.758
+     - 2.066
+     - 1.380
+     - 0.432
    * - clk_vid2
      - 3.8
-     - 3.830
-     - 2.053
-     - 1.348
-     - 0.300
+     - 3.868
+     - 2.072
+     - 1.355
+     - 0.326
    * - clk_vid4
      - 3.8
-     - 3.867
-     - 2.110
-     - 1.395
-     - 0.628
+     - 3.701
+     - 1.997
+     - 1.313
+     - 1.362
 
-This table and the paragraph below it were not renewed from route 15. The figures are those of
-``scripts/clock_report.tcl`` on route 8's sign-off parasitics, over every sink, SRAM clock pins included, and
-count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
-clk_vid4 skews at ss and the clk_net skew at tt (0.711 ns) are over the specification's 0.6 ns; every other skew
-is at most 0.472 ns. The SDI output registers sit within 0.086 ns of the clk_vid mean at ss (0.050 ns at tt,
-0.030 ns at ff), so the serializers can be matched to the clk_vid mean of this table.
+The figures are those of ``scripts/clock_report.tcl`` on the sign-off's parasitics, over every sink, SRAM clock
+pins included, and count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
+clk_vid4 skews at ss and the clk_vid4 skew at tt (0.758 ns) are over the specification's 0.6 ns, so the clock
+report fails at ss and tt. Every other skew is at most 0.522 ns (clk_net at tt). The worst clk_vid4 sinks are
+the clock pins of two SRAMs (``u_bank6`` at 4.548 ns and ``u_bank8`` at 4.461 ns at ss), on the tree whose slew
+the sign-off fails. The SDI output registers sit within 0.100 ns of the clk_vid mean at ss (0.058 ns at tt,
+0.037 ns at ff), read from the same arrivals in a session of their own, so the serializers can be matched to
+the clk_vid mean of this table.
 
 Resets
 ------
@@ -169,7 +171,7 @@ Scan and test modes
 Two modes are timed. In the functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are 1, the
 four clock muxes pass ``scan_clk`` to every tree, and the divider is held.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (route 15)
    :header-rows: 1
 
    * - Chains
@@ -177,11 +179,11 @@ four clock muxes pass ``scan_clk`` to every tree, and the divider is held.
      - Clock trees
      - Lockup latches
    * - 0 to 5
-     - 1,918 or 1,919
+     - 1,929 or 1,930
      - clk_net
      - none
    * - 6 and 7
-     - 706 and 707
+     - 712 each
      - clk_vid, clk_vid2, clk_vid4
      - one each
 
@@ -349,7 +351,11 @@ Run on the final database of route 15 and the parasitics of its sign-off run:
 * ``make crossing-report``: 113 crossing and asynchronous input paths in 19 groups, each with a scheme, the worst
   at 8.716 ns of slack against its 12.8 ns bound at ss (a frame-start message path from clk_vid4 to clk_net).
   On route 8 the worst was 9.415 ns, on a video settings path from clk_net to clk_vid4.
-* ``make video-pairs`` had not finished on route 15, so no video clock pair was read for these notes.
+* ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed and positive, the least being
+  setup +1.926 ns (clk_vid to clk_vid2 at ss) and hold +0.056 ns (clk_vid4 to clk_vid2 at ff). The pairs
+  clk_vid2 to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
+* The project's own checks on the final netlist and database: scan shift (all 8 chains), reset X and the
+  floorplan check (47 of 47) pass, and the clock report fails on skew at ss and tt, as the Clocks section gives.
 * The handed-off netlist, SPEF and SDC of each mode, read into OpenSTA at each corner with the SRAM's typical
   Liberty, against the sign-off's own timing of the same database. With ``set_propagated_clock [all_clocks]``
   the views give the sign-off's worst slacks, as the table shows. The two setup figures that differ in func
