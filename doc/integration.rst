@@ -361,8 +361,8 @@ Run on the final database of route 15 and the parasitics of its sign-off run:
   the views give the sign-off's worst slacks, as the table shows. The two setup figures that differ in func
   mode, at tt and ff, are both on ``rx_valid``, whose budget counts from the reference pin. That pin arrives
   0.005 ns after the clk_net mean at tt and 0.001 ns before it at ff. With the clocks left ideal, as handed off,
-  the figures are those of the last two columns. Without the derates as well, func mode at ss reads setup
-  +1.081 ns and hold +0.450 ns.
+  the figures are those of the last two columns. With the clocks propagated and no derate, func mode at ss
+  reads setup +1.081 ns and hold +0.450 ns.
 * The sign-off command on the same database: SIGNOFF FAIL, with the electrical check failing on slew at ss in
   both modes (five pins of the clk_vid4 tree over 0.75 ns). Routing, DRC and LVS are clean, setup and hold are
   positive in both modes at every corner, and port budgets and port register skew are within its bars.
