@@ -26,9 +26,9 @@ Figures come from route 13 (runs/route-13.rst), one call of `make signoff SIGNOF
 clone of commit f6550b6 with an empty build folder, before the RTL corrections. The sign-off run also ran the
 bench, coverage and mutants. The three bench figures are the same on the current RTL (`make function` at commit
 be647ab).
-Figures in doc/ that name route 8 (the integration notes and the hand-off views) come from route 8's final
-database and were not renewed. The crossing report (doc/crossings.rst) and the pin orders (unchanged) were run
-again on route 13's final database, and the design review rows name route 13 where they give its figures. SRAM
+The integration notes, the crossing report (doc/crossings.rst) and the pin orders (unchanged) come from route
+15's final database and say that it is not signed off (`make views`, `make check-views`, `make crossing-report`,
+`make pin-orders`), and the design review rows name route 13 where they give its figures. SRAM
 arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
@@ -161,15 +161,15 @@ Open:
 - The corrected RTL is not signed off. Route 15 misses the slew limit at ss on one clk_vid4 tree net, which an ECO
   run with the corrected repeater rule (a load moves to a repeater only when it is nearer to it than to the
   driver) is to clear, and the clock report's skew at ss (clk_net 0.847 ns, clk_vid4 1.362 ns) and tt (clk_vid4
-  0.758 ns). The clk_net skew was not traced. The release, hand-off views and integration figures are to be renewed from a passing run.
+  0.758 ns). The clk_net skew was not traced. The release and the integration figures are to be renewed from a
+  passing run.
 - The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
   end without a sync within the bench's time. The model predicts those frames, but they lie outside the
   specified range.
 - The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
   derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
 
-- No release is marked for route 13's flow: `signoff run --release` was not run on its build folder, and the
-  integration notes and hand-off views still give route 8's figures.
+- No release is marked for route 13's flow: `signoff run --release` was not run on its build folder.
 - Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
   `global_route -start_incremental`, untracked); the cause was not looked into.
 
