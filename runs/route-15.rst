@@ -5,13 +5,14 @@ What was run: ``git clone`` of commit 8c52e65 into a new folder, with ``build`` 
 folder (runs/route-14.rst), and one call of ``make signoff SIGNOFF_FLAGS=--record`` at eight threads from 03:32
 on 2026-12-25. Route 14 had written its stages up to the global route from a clean clone of 81ed8c0. Between
 81ed8c0 and 8c52e65 only ``flow/detail_route.tcl`` among the flow's inputs changed, so the content hashes of the
-synthesis to global-route stages matched and the run started at the detailed route. A run from an empty folder
-at eight threads gives the same databases up to the global route, as routes 7, 8 and 9 showed.
+synthesis to global-route stages matched and the run started at the detailed route. Runs at a fixed thread count
+have repeated byte for byte (routes 8 and 9), so a run of 8c52e65 from an empty folder is expected to give the
+same databases. That was not run.
 
 When the flow reached the sign-off command, the call was stopped and the same target was called in a clone of
 2efba4f, with ``build`` linked to the same folder. Its flow inputs are those of 8c52e65 (the later commits change
 the bench cases, the testbench, the model and documents), so every stage was up to date and only the sign-off
-command and the own checks ran there. The sign-off thus judged the bench of 2efba4f, with the scan capture phase
+command was to run there, with the own checks after it (see below for where they ran). The sign-off thus judged the bench of 2efba4f, with the scan capture phase
 and the arrival window groups.
 
 Cause and fix
