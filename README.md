@@ -13,10 +13,10 @@ and SAV after line L carry line L + 1, and a write to `REORDER_DEPTH` clears it 
 same packet (design review C6 to C8). Route 15 (runs/route-15.rst) took the corrected RTL through the flow and the
 sign-off command at commit 2efba4f. The sign-off gives SIGNOFF FAIL on one check: five pins of one clk_vid4
 tree net are over the 0.75 ns slew limit at ss (0.877 ns at worst), on a repeater that the ECO put on the tree's
-root net with loads on both sides of it. Every other check of the sign-off passes. Of the own checks, scan shift, reset X, video pairs and the
-floorplan check pass, and the clock report fails on skew at ss (clk_net 0.847 ns and clk_vid4 1.362 ns against
-0.6 ns) and on clk_vid4 at tt (0.758 ns). The cause and the change
-to the ECO's repeater rule that follows from it are in the run record. Route 13 gave SIGNOFF PASS at commit
+root net with loads on both sides of it. Every other check of the sign-off passes. Of the own checks, scan
+shift, reset X, video pairs and the floorplan check pass, and the clock report fails on skew at ss (clk_net
+0.847 ns and clk_vid4 1.362 ns against 0.6 ns) and on clk_vid4 at tt (0.758 ns). The cause and the change to the
+ECO's repeater rule that follows from it are in the run record. Route 13 gave SIGNOFF PASS at commit
 f6550b6, before the corrections, and the table below still gives its figures. The bench, coverage and mutants
 pass on the current RTL (`make function` at commit ea925e8).
 
@@ -24,8 +24,8 @@ pass on the current RTL (`make function` at commit ea925e8).
 
 Figures come from route 13 (runs/route-13.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of commit f6550b6 with an empty build folder, before the RTL corrections. The sign-off run also ran the
-bench, coverage and mutants. The three bench figures are the same on the current RTL (`make function` at commit
-be647ab).
+bench, coverage and mutants. The three bench figures are the same on the current RTL (route 15's sign-off at
+commit 2efba4f).
 The integration notes, the crossing report (doc/crossings.rst) and the pin orders (unchanged) come from route
 15's final database and say that it is not signed off (`make views`, `make check-views`, `make crossing-report`,
 `make pin-orders`), and the design review rows name route 13 where they give its figures. SRAM
