@@ -50,8 +50,10 @@ proc report_eco {stage} {
 
 # REPEATERS
 # Puts one buffer of the master given about halfway from the net's driver to its farthest load,
-# and moves every load beyond half the reach to it, antenna diodes among them, so that no diode
-# keeps the driver's wire long. A point on a macro moves to the nearest macro edge, as in
+# and moves to it every load beyond half the reach that lies nearer to the buffer than to the
+# driver, antenna diodes among them, so that no diode keeps the driver's wire long. On route 15 a
+# load on the driver's far side went to the buffer 1,553 um away, 121 um farther than the driver,
+# and read 0.877 ns of slew at ss. A point on a macro moves to the nearest macro edge, as in
 # flow/clock_trunks.tcl. insert_buffer legalizes the buffer at once, and without a placement grid
 # it crashed there (SIGFPE in dpl::Opendp::pointOffMacro); flow/eco.tcl sets the grid up first.
 # A buffer built in the database instead left the estimates inconsistent (EST-0104 in
@@ -91,9 +93,15 @@ proc add_repeater {net master} {
     }
     set far {}
     foreach load $loads {
-        if {[lindex $load 0] > $reach / 2.0} {
-            lappend far [lindex $load 3]
+        lassign $load distance load_x load_y pin
+        set to_repeater [expr {abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $y)}]
+        if {$distance > $reach / 2.0 && $to_repeater * $dbu < $distance} {
+            lappend far $pin
         }
+    }
+    if {![llength $far]} {
+        puts "eco.tcl: $name: no load nearer to a repeater than to its driver, left as it is"
+        return
     }
     set repeater [sta::sta_to_db_inst [insert_buffer -net $sta_net -load_pins $far -buffer_cell $master \
         -buffer_name [string map {_net {}} $name]_repeater -location [list $x $y]]]
