@@ -111,3 +111,60 @@ proc add_repeater {net master} {
         [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] [llength $far] [llength $loads] \
         [expr {$reach / double($dbu)}]]
 }
+
+# SPLIT DRIVERS
+# Puts a second cell of the driver's master beside it, fed from the driver's input net, and moves
+# to it the loads on the far side of the driver along the longer side of the loads' box, on the
+# side of the farthest load. Both halves keep the driver's stage count and polarity, so their
+# arrivals stay in line, where a repeater in series would add a stage to the loads that it takes.
+# A net whose loads all lie on one side of its driver is left, and the proc returns 0.
+proc split_driver {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set split [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set far_side [expr {[lindex [lsort -real -index 2 $loads] end $axis] >= $split}]
+    set moved {}
+    set kept 0
+    foreach load $loads {
+        if {([lindex $load $axis] >= $split) == $far_side} {
+            lappend moved [lindex $load 3]
+        } else {
+            incr kept
+        }
+    }
+    if {!$kept} {
+        return 0
+    }
+
+    set clone_name [$driver getName]_split
+    make_instance $clone_name [[$driver getMaster] getName]
+    make_net ${clone_name}_net
+    connect_pin [[$input getNet] getName] $clone_name/A
+    connect_pin ${clone_name}_net $clone_name/[[[$net getFirstOutput] getMTerm] getName]
+    foreach iterm $moved {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        disconnect_pin $name $pin
+        connect_pin ${clone_name}_net $pin
+    }
+    set clone [$block findInst $clone_name]
+    $clone setLocation $driver_x $driver_y
+    $clone setPlacementStatus PLACED
+    [$block findNet ${clone_name}_net] setSigType CLOCK
+    puts [format "eco.tcl: %s: %s takes %d of %d loads" $name $clone_name [llength $moved] [llength $loads]]
+    return 1
+}

@@ -62,25 +62,55 @@ puts [format "eco.tcl: clk_vid mean %.3f ns" $mean]
 set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
 
 # CLOCK NETS
-# repair_design leaves clock nets alone. A strip buffer of flow/clock_trunks.tcl stands at the end
-# of its macro row and drives the SRAM pin buffers along the row, and on route 5's global routes
-# the farthest pin buffer of clk_net_tree_strip0, about 2 mm away, read 1.53 ns of slew at ss
-# against 0.75 ns. The root inverter at the clk_net mux drives a trunk inverter 1.6 mm east, and
-# on route 7 that input read 0.761 ns at ss behind 0.5 mm of met1 and met2 on the root net. Each
-# tree net with a load over the limit at ss gets one clock buffer about halfway to its farthest
-# load, which then drives the loads beyond it.
-set file [open $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt]
-set report [read $file]
-close $file
-set dbu [$block getDbUnitsPerMicron]
+# repair_design leaves clock nets alone, so the tree nets are mended here by the slews of the
+# extraction at ss. A strip buffer of flow/clock_trunks.tcl stands at the end of its macro row and
+# drives the SRAM pin buffers along the row, and on route 5's global routes the farthest pin
+# buffer of clk_net_tree_strip0, about 2 mm away, read 1.53 ns of slew at ss against 0.75 ns. On
+# route 15 the late third of the clk_net sinks hung from clk_net_tree_trunk2_7, whose loads read
+# 0.73 ns, and the latest of them from two mid inverters whose loads read 0.66 and 0.71 ns. That
+# put clk_net's skew at 0.85 ns against 0.6 ns.
+#
+# Each tree net whose loads read more than 0.65 ns of slew at ss is mended by its driver:
+# - a mid inverter is sized up to clkinv_16
+# - a driver of the largest size with loads on both sides gets a second driver beside it
+#   (split_driver), so that every sink keeps its stage count
+# - a driver of the largest size with every load on one side gets a repeater halfway to the
+#   farthest load (add_repeater) where a load is over the limit
+set tree_slew_limit 0.65                ;# ns at ss
+set slew_limit 0.75                     ;# ns, the SDC's max transition
 set tree_nets {}
-foreach {line pin} [regexp -all -inline -line {^(clk_\w+_tree_\w+/A)\s.*VIOLATED} $report] {
-    set net [[$block findITerm $pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match *_tree_* [[$driver getInst] getName]]} {
-        dict set tree_nets [$net getName] $net
+foreach inst [$block getInsts] {
+    if {![string match *_tree_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [sta::find_net [$net getName]] -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    if {$worst > $tree_slew_limit} {
+        dict set tree_nets [$net getName] [list $net $worst]
     }
 }
-dict for {name net} $tree_nets {
-    add_repeater $net sky130_fd_sc_hd__clkbuf_16
+dict for {name entry} $tree_nets {
+    lassign $entry net worst
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    puts [format "eco.tcl: %s: %.3f ns of slew at ss, driven by %s" $name $worst $master]
+    if {$master eq "sky130_fd_sc_hd__clkinv_8"} {
+        replace_cell [$driver getName] sky130_fd_sc_hd__clkinv_16
+        puts "eco.tcl: [$driver getName] sized up to clkinv_16"
+    } elseif {![split_driver $net] && $worst > $slew_limit} {
+        add_repeater $net sky130_fd_sc_hd__clkbuf_16
+    }
 }
