@@ -114,8 +114,8 @@ proc add_repeater {net master} {
 
 # SPLIT DRIVERS
 # Puts a second cell of the driver's master beside it, fed from the driver's input net, and moves
-# to it the loads on the far side of the driver along the longer side of the loads' box, on the
-# side of the farthest load. Both halves keep the driver's stage count and polarity, so their
+# to it the loads on one side of the driver along the longer side of the loads' box, the side of
+# the farthest load, antenna diodes among them. Both halves keep the driver's stage count and polarity, so their
 # arrivals stay in line, where a repeater in series would add a stage to the loads that it takes.
 # A net whose loads all lie on one side of its driver is left, and the proc returns 0.
 proc split_driver {net} {
@@ -125,11 +125,10 @@ proc split_driver {net} {
     set input [$driver findITerm A]
     lassign [$driver getLocation] driver_x driver_y
     set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
-        }
+    foreach pin [get_pins -of_objects [sta::find_net $name] -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
     }
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
@@ -153,9 +152,11 @@ proc split_driver {net} {
 
     set clone_name [$driver getName]_split
     make_instance $clone_name [[$driver getMaster] getName]
-    make_net ${clone_name}_net
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
     connect_pin [[$input getNet] getName] $clone_name/A
-    connect_pin ${clone_name}_net $clone_name/[[[$net getFirstOutput] getMTerm] getName]
+    set output [[[$net getFirstOutput] getMTerm] getName]
+    connect_pin ${clone_name}_net $clone_name/$output
     foreach iterm $moved {
         set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         disconnect_pin $name $pin
@@ -164,7 +165,10 @@ proc split_driver {net} {
     set clone [$block findInst $clone_name]
     $clone setLocation $driver_x $driver_y
     $clone setPlacementStatus PLACED
-    [$block findNet ${clone_name}_net] setSigType CLOCK
-    puts [format "eco.tcl: %s: %s takes %d of %d loads" $name $clone_name [llength $moved] [llength $loads]]
+    if {[llength [$clone_net getITerms]] != [llength $moved] + 1} {
+        error "eco.tcl: $clone_name: [llength [$clone_net getITerms]] pins on [$clone_net getName]"
+    }
+    puts [format "eco.tcl: %s: %s drives %s, %d of %d loads" $name $clone_name [$clone_net getName] \
+        [llength $moved] [llength $loads]]
     return 1
 }
