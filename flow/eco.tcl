@@ -50,6 +50,50 @@ if {$eco_round == 1} {
     source flow/eco_edits.tcl
 }
 
+# PORT REGISTER CLOCKS
+# Round 2 reads the clock arrivals of the first round's route. On route 16 the first round's tree
+# edits left the reply queue's st_* registers, on the earliest clk_net branch, 0.317 ns before the
+# clk_net mean at ss, where the port budgets allow 0.3 ns. A port register more than 0.28 ns
+# early has the balance cell ahead of its mid inverter swapped for clkbuf_1, whose delay is
+# larger, so the branch moves later. On a copy of that route the swap left every port register
+# within 0.27 ns of the mean.
+# The latency procs read the tag of every path, which names the scan data false path in full, so
+# that exception is taken off while they run, as in flow/eco_edits.tcl.
+if {$eco_round != 1} {
+    set port_early 0.28e-9                  ;# s at ss
+    set port_instances {}
+    foreach pin [get_fanout -from [get_ports -filter "direction == input" rx_*] -flat -endpoints_only \
+            -trace_arcs enabled] {
+        dict set port_instances [get_full_name [$pin instance]] 1
+    }
+    foreach pin [get_fanin -to [get_ports {rx_ready st_*}] -flat -startpoints_only -trace_arcs enabled] {
+        dict set port_instances [get_full_name [$pin instance]] 1
+    }
+    unset_path_exceptions -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+    lassign [::clock_arrival::measure clk_net] clock latencies means
+    set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+    set mean [dict get $means slow]
+    set balance_cells {}
+    dict for {pin corners} $latencies {
+        set offset [expr {[dict get $corners slow] - $mean}]
+        if {![dict exists $port_instances [get_full_name [$pin instance]]] || $offset > -$port_early} {
+            continue
+        }
+        set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        set mid [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        set cell [[[[$mid findITerm A] getNet] getFirstOutput] getInst]
+        puts [format "eco.tcl: %s %.3f ns from the clk_net mean, under %s" [get_full_name $pin] \
+            [expr {$offset * 1e9}] [$mid getName]]
+        if {[string match *_balance_* [$cell getName]]} {
+            dict set balance_cells [$cell getName] 1
+        }
+    }
+    foreach name [dict keys $balance_cells] {
+        replace_cell $name sky130_fd_sc_hd__clkbuf_1
+        puts "eco.tcl: $name swapped for clkbuf_1"
+    }
+}
+
 # SETUP SIZING
 # Round 2 first sizes cells up on the paths below the margin and adds no buffer, so that every
 # wire keeps its routed shape. A buffer or a moved wire in the first round's setup repair is
