@@ -172,14 +172,21 @@ foreach inst [$block getInsts] {
 # repair_design places its buffers on a Steiner estimate of the net, and leaves a net whose slew
 # at ss is over the limit only on its routed wire. On route 5 two rounds left the same 45 pins
 # over 0.75 ns, among them every load of net4699, driven by a buf_16 that repair had put in. In
-# the second round each signal net with a load over the limit at ss gets a buffer about halfway to
-# its farthest load. Clock nets are left to the tree, since a buffer would move their arrival.
-if {$eco_round != 1} {
-    set file [open $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt]
-    set report [read $file]
+# the second round each signal net with a load over 0.72 ns at ss gets a buffer about halfway to
+# its farthest load. The bar lies below the limit because the round's own route moves the slew of
+# nets that it does not touch: on route 16 the net of _43095_/Y read 0.744 ns before the round
+# and 0.755 ns after its route.
+#
+# Clock nets keep their trees, since a buffer would move their arrival. A clock net over the limit
+# has its driver sized up where a stronger cell of its kind exists. On route 16 the first round's
+# split drivers left the clk_vid4 scan clock mux driving four tree drivers at 0.807 ns. The mux
+# stands FIRM at its pin, and is set PLACED so that the legalization below can fit the wider cell.
+proc slew_report_nets {report} {
+    set file [open $report]
+    set text [read $file]
     close $file
-    set long {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*VIOLATED} $report] {
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*VIOLATED} $text] {
         if {[string match ANTENNA_* $pin]} {
             continue
         }
@@ -191,15 +198,46 @@ if {$eco_round != 1} {
             set iterm [[sta::sta_to_db_inst $cell] findITerm [string range $pin [expr {$slash + 1}] end]]
         }
         if {$iterm eq "NULL"} {
-            error "eco.tcl: pin $pin of the slew report not found"
+            error "eco.tcl: pin $pin of $report not found"
         }
         set net [$iterm getNet]
-        if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
-            dict set long [$net getName] $net
+        if {[$net getFirstOutput] ne "NULL"} {
+            dict set nets [$net getName] $net
         }
     }
-    dict for {name net} $long {
-        add_repeater $net sky130_fd_sc_hd__buf_8
+    return $nets
+}
+
+if {$eco_round != 1} {
+    set near_limit 0.72                     ;# ns at ss
+    set near_report $::env(REPORTS_DIR)/eco_near_slow_max_slew.rpt
+    set_max_transition $near_limit [current_design]
+    report_check_types -max_slew -violators -corner slow > $near_report
+    set_max_transition 0.750 [current_design]
+    dict for {name net} [slew_report_nets $near_report] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            add_repeater $net sky130_fd_sc_hd__buf_8
+        }
+    }
+
+    set stronger {
+        sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4
+        sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    }
+    dict for {name net} [slew_report_nets $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![dict exists $stronger $master]} {
+            puts "eco.tcl: clock net $name over the limit, driven by $master, left as it is"
+            continue
+        }
+        replace_cell [$driver getName] [dict get $stronger $master]
+        $driver setPlacementStatus PLACED
+        puts "eco.tcl: clock net $name over the limit, [$driver getName] sized up to [dict get $stronger $master]"
     }
 }
 
