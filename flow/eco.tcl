@@ -50,6 +50,50 @@ if {$eco_round == 1} {
     source flow/eco_edits.tcl
 }
 
+# PORT REGISTER CLOCKS
+# Round 2 reads the clock arrivals of the first round's route. On route 16 the first round's tree
+# edits left the reply queue's st_* registers, on the earliest clk_net branch, 0.317 ns before the
+# clk_net mean at ss, where the port budgets allow 0.3 ns. A port register more than 0.28 ns
+# early has the balance cell ahead of its mid inverter swapped for clkbuf_1, whose delay is
+# larger, so the branch moves later. On a copy of that route the swap left every port register
+# within 0.27 ns of the mean.
+# The latency procs read the tag of every path, which names the scan data false path in full, so
+# that exception is taken off while they run, as in flow/eco_edits.tcl.
+if {$eco_round != 1} {
+    set port_early 0.28e-9                  ;# s at ss
+    set port_instances {}
+    foreach pin [get_fanout -from [get_ports -filter "direction == input" rx_*] -flat -endpoints_only \
+            -trace_arcs enabled] {
+        dict set port_instances [get_full_name [$pin instance]] 1
+    }
+    foreach pin [get_fanin -to [get_ports {rx_ready st_*}] -flat -startpoints_only -trace_arcs enabled] {
+        dict set port_instances [get_full_name [$pin instance]] 1
+    }
+    unset_path_exceptions -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+    lassign [::clock_arrival::measure clk_net] clock latencies means
+    set_false_path -from $functional_clocks -through $scan_data_pins -to $functional_clocks
+    set mean [dict get $means slow]
+    set balance_cells {}
+    dict for {pin corners} $latencies {
+        set offset [expr {[dict get $corners slow] - $mean}]
+        if {![dict exists $port_instances [get_full_name [$pin instance]]] || $offset > -$port_early} {
+            continue
+        }
+        set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        set mid [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        set cell [[[[$mid findITerm A] getNet] getFirstOutput] getInst]
+        puts [format "eco.tcl: %s %.3f ns from the clk_net mean, under %s" [get_full_name $pin] \
+            [expr {$offset * 1e9}] [$mid getName]]
+        if {[string match *_balance_* [$cell getName]]} {
+            dict set balance_cells [$cell getName] 1
+        }
+    }
+    foreach name [dict keys $balance_cells] {
+        replace_cell $name sky130_fd_sc_hd__clkbuf_1
+        puts "eco.tcl: $name swapped for clkbuf_1"
+    }
+}
+
 # SETUP SIZING
 # Round 2 first sizes cells up on the paths below the margin and adds no buffer, so that every
 # wire keeps its routed shape. A buffer or a moved wire in the first round's setup repair is
@@ -128,14 +172,21 @@ foreach inst [$block getInsts] {
 # repair_design places its buffers on a Steiner estimate of the net, and leaves a net whose slew
 # at ss is over the limit only on its routed wire. On route 5 two rounds left the same 45 pins
 # over 0.75 ns, among them every load of net4699, driven by a buf_16 that repair had put in. In
-# the second round each signal net with a load over the limit at ss gets a buffer about halfway to
-# its farthest load. Clock nets are left to the tree, since a buffer would move their arrival.
-if {$eco_round != 1} {
-    set file [open $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt]
-    set report [read $file]
+# the second round each signal net with a load over 0.72 ns at ss gets a buffer about halfway to
+# its farthest load. The bar lies below the limit because the round's own route moves the slew of
+# nets that it does not touch: on route 16 the net of _43095_/Y read 0.744 ns before the round
+# and 0.755 ns after its route.
+#
+# Clock nets keep their trees, since a buffer would move their arrival. A clock net over the limit
+# has its driver sized up where a stronger cell of its kind exists. On route 16 the first round's
+# split drivers left the clk_vid4 scan clock mux driving four tree drivers at 0.807 ns. The mux
+# stands FIRM at its pin, and is set PLACED so that the legalization below can fit the wider cell.
+proc slew_report_nets {report} {
+    set file [open $report]
+    set text [read $file]
     close $file
-    set long {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*VIOLATED} $report] {
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*VIOLATED} $text] {
         if {[string match ANTENNA_* $pin]} {
             continue
         }
@@ -147,15 +198,46 @@ if {$eco_round != 1} {
             set iterm [[sta::sta_to_db_inst $cell] findITerm [string range $pin [expr {$slash + 1}] end]]
         }
         if {$iterm eq "NULL"} {
-            error "eco.tcl: pin $pin of the slew report not found"
+            error "eco.tcl: pin $pin of $report not found"
         }
         set net [$iterm getNet]
-        if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
-            dict set long [$net getName] $net
+        if {[$net getFirstOutput] ne "NULL"} {
+            dict set nets [$net getName] $net
         }
     }
-    dict for {name net} $long {
-        add_repeater $net sky130_fd_sc_hd__buf_8
+    return $nets
+}
+
+if {$eco_round != 1} {
+    set near_limit 0.72                     ;# ns at ss
+    set near_report $::env(REPORTS_DIR)/eco_near_slow_max_slew.rpt
+    set_max_transition $near_limit [current_design]
+    report_check_types -max_slew -violators -corner slow > $near_report
+    set_max_transition 0.750 [current_design]
+    dict for {name net} [slew_report_nets $near_report] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            add_repeater $net sky130_fd_sc_hd__buf_8
+        }
+    }
+
+    set stronger {
+        sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4
+        sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    }
+    dict for {name net} [slew_report_nets $::env(REPORTS_DIR)/eco_before_slow_max_slew.rpt] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![dict exists $stronger $master]} {
+            puts "eco.tcl: clock net $name over the limit, driven by $master, left as it is"
+            continue
+        }
+        replace_cell [$driver getName] [dict get $stronger $master]
+        $driver setPlacementStatus PLACED
+        puts "eco.tcl: clock net $name over the limit, [$driver getName] sized up to [dict get $stronger $master]"
     }
 }
 

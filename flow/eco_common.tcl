@@ -50,8 +50,10 @@ proc report_eco {stage} {
 
 # REPEATERS
 # Puts one buffer of the master given about halfway from the net's driver to its farthest load,
-# and moves every load beyond half the reach to it, antenna diodes among them, so that no diode
-# keeps the driver's wire long. A point on a macro moves to the nearest macro edge, as in
+# and moves to it every load beyond half the reach that lies nearer to the buffer than to the
+# driver, antenna diodes among them, so that no diode keeps the driver's wire long. On route 15 a
+# load on the driver's far side went to the buffer 1,553 um away, 121 um farther than the driver,
+# and read 0.877 ns of slew at ss. A point on a macro moves to the nearest macro edge, as in
 # flow/clock_trunks.tcl. insert_buffer legalizes the buffer at once, and without a placement grid
 # it crashed there (SIGFPE in dpl::Opendp::pointOffMacro); flow/eco.tcl sets the grid up first.
 # A buffer built in the database instead left the estimates inconsistent (EST-0104 in
@@ -91,9 +93,15 @@ proc add_repeater {net master} {
     }
     set far {}
     foreach load $loads {
-        if {[lindex $load 0] > $reach / 2.0} {
-            lappend far [lindex $load 3]
+        lassign $load distance load_x load_y pin
+        set to_repeater [expr {abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $y)}]
+        if {$distance > $reach / 2.0 && $to_repeater * $dbu < $distance} {
+            lappend far $pin
         }
+    }
+    if {![llength $far]} {
+        puts "eco.tcl: $name: no load nearer to a repeater than to its driver, left as it is"
+        return
     }
     set repeater [sta::sta_to_db_inst [insert_buffer -net $sta_net -load_pins $far -buffer_cell $master \
         -buffer_name [string map {_net {}} $name]_repeater -location [list $x $y]]]
@@ -102,4 +110,65 @@ proc add_repeater {net master} {
     puts [format "eco.tcl: %s: %s at %.2f %.2f for %d of %d loads, farthest %.0f um" $name [$repeater getName] \
         [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] [llength $far] [llength $loads] \
         [expr {$reach / double($dbu)}]]
+}
+
+# SPLIT DRIVERS
+# Puts a second cell of the driver's master beside it, fed from the driver's input net, and moves
+# to it the loads on one side of the driver along the longer side of the loads' box, the side of
+# the farthest load, antenna diodes among them. Both halves keep the driver's stage count and polarity, so their
+# arrivals stay in line, where a repeater in series would add a stage to the loads that it takes.
+# A net whose loads all lie on one side of its driver is left, and the proc returns 0.
+proc split_driver {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects [sta::find_net $name] -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set split [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set far_side [expr {[lindex [lsort -real -index 2 $loads] end $axis] >= $split}]
+    set moved {}
+    set kept 0
+    foreach load $loads {
+        if {([lindex $load $axis] >= $split) == $far_side} {
+            lappend moved [lindex $load 3]
+        } else {
+            incr kept
+        }
+    }
+    if {!$kept} {
+        return 0
+    }
+
+    set clone_name [$driver getName]_split
+    make_instance $clone_name [[$driver getMaster] getName]
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
+    connect_pin [[$input getNet] getName] $clone_name/A
+    set output [[[$net getFirstOutput] getMTerm] getName]
+    connect_pin ${clone_name}_net $clone_name/$output
+    foreach iterm $moved {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        disconnect_pin $name $pin
+        connect_pin ${clone_name}_net $pin
+    }
+    set clone [$block findInst $clone_name]
+    $clone setLocation $driver_x $driver_y
+    $clone setPlacementStatus PLACED
+    if {[llength [$clone_net getITerms]] != [llength $moved] + 1} {
+        error "eco.tcl: $clone_name: [llength [$clone_net getITerms]] pins on [$clone_net getName]"
+    }
+    puts [format "eco.tcl: %s: %s drives %s, %d of %d loads" $name $clone_name [$clone_net getName] \
+        [llength $moved] [llength $loads]]
+    return 1
 }
