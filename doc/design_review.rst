@@ -70,7 +70,9 @@ names the test or run that covers it.
        3.935 and 3.864 ns at ss, inside 5% of 3.8 ns, with its skew of 0.658 and 0.932 ns at ss still over
        0.6 ns (runs/route-4.rst, runs/route-5.rst). On the final database of route 13 with the sign-off's
        parasitics: clk_vid4 3.766 ns at ss, skew 0.437, 0.241 and 0.160 ns at ss, tt and ff, met
-       (runs/route-13.rst)
+       (runs/route-13.rst). On route 16, the corrected RTL, the skew is met (0.272, 0.188 and 0.114 ns), but the
+       mean at ss is 3.538 ns, under 3.8 ns within 5%, after the ECO sized up the clk_vid4 scan clock mux; trial
+       16c without that change read 3.911 ns (runs/route-16.rst)
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -106,7 +108,9 @@ names the test or run that covers it.
        ``u_config``'s branch on the early side of the clk_net spread; on route 8: 0.464, 0.271 and 0.187 ns,
        missed at ss, after the ECO's root repeater made that branch 0.19 ns earlier (runs/route-8.rst). The
        sign-off's own bar of 0.5 ns passes (0.485 ns at ss). On route 13, with resistance-aware global routing
-       and no clock repeater from the ECO: 0.229, 0.140 and 0.096 ns, met at every corner (runs/route-13.rst)
+       and no clock repeater from the ECO: 0.229, 0.140 and 0.096 ns, met at every corner (runs/route-13.rst). On
+       route 16, the corrected RTL, with the ECO's swap of the earliest branch's balance cell: 0.252, 0.151 and
+       0.101 ns, met (runs/route-16.rst)
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -210,7 +214,9 @@ in the same way, by working cases through it against the requirements.
        read 0.628 ns at ss, 0.350 ns at tt and 0.237 ns at ff, still open at ss (runs/route-8.rst). Route 13
        routes the clock nets resistance-aware, and its ECO puts no repeater on a clock net: the means at ss are
        3.782, 3.790 and 3.766 ns, and clk_vid4's skew 0.437, 0.241 and 0.160 ns at ss, tt and ff, met
-       (runs/route-13.rst)
+       (runs/route-13.rst). On route 16, the corrected RTL, the ECO splits tree drivers with loads on both
+       sides instead of adding a repeater: clk_vid4's skew is 0.272 ns at ss, but its mean is 3.538 ns against
+       3.756 and 3.864 ns for clk_vid and clk_vid2, open again (runs/route-16.rst)
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.

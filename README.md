@@ -5,76 +5,82 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Final database of route 15: cells and macros](runs/route-15-final.png)
+![Final database of route 16: cells and macros](runs/route-16-final.png)
 
-**The current RTL is not signed off.** Commit 81ed8c0 corrects three RTL faults found at the ports: every
+**The current design is not signed off.** Commit 81ed8c0 corrects three RTL faults found at the ports: every
 frame-start message now keeps the play-out black until the clearing pointer has caught up, the EAV, line number
 and SAV after line L carry line L + 1, and a write to `REORDER_DEPTH` clears it in time for a later read of the
-same packet (design review C6 to C8). Route 15 (runs/route-15.rst) took the corrected RTL through the flow and the
-sign-off command at commit 2efba4f. The sign-off gives SIGNOFF FAIL on one check: five pins of one clk_vid4
-tree net are over the 0.75 ns slew limit at ss (0.877 ns at worst), on a repeater that the ECO put on the tree's
-root net with loads on both sides of it. Every other check of the sign-off passes. Of the own checks, scan
-shift, reset X, video pairs and the floorplan check pass, and the clock report fails on skew at ss (clk_net
-0.847 ns and clk_vid4 1.362 ns against 0.6 ns) and on clk_vid4 at tt (0.758 ns). The cause and the change to the
-ECO's repeater rule that follows from it are in the run record. Route 13 gave SIGNOFF PASS at commit
-f6550b6, before the corrections, and the table below still gives its figures. The bench, coverage and mutants
-pass on the current RTL (`make function` at commit ea925e8).
+same packet (design review C6 to C8). Route 16 (runs/route-16.rst) took route 15's routed database of the
+corrected RTL through a new ECO (commit 0755844) and gives SIGNOFF PASS, with every check of the sign-off
+command passing. Of the own checks, scan shift, reset X, video pairs and the floorplan check pass, and the clock
+report passes at tt and ff but fails two figures at ss: the clk_vid4 mean is 3.538 ns, under the 3.61 ns that 3.8
+ns within 5% allows, and the skew of the one scan-chain flop pair from clk_vid2 to clk_vid4 is 0.729 ns against
+0.6 ns. Both follow from the `mux2_4` that the ECO put in for the clk_vid4 scan clock mux to meet its slew limit.
+Trial 16c, without that change, met every clock figure and missed the slew limit on that mux's net.
 
 ## Targets and results
 
-Figures come from route 13 (runs/route-13.rst), one call of `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of commit f6550b6 with an empty build folder, before the RTL corrections. The sign-off run also ran the
-bench, coverage and mutants. The three bench figures are the same on the current RTL (route 15's sign-off at
-commit 2efba4f).
-The integration notes, the crossing report (doc/crossings.rst) and the pin orders (unchanged) come from route
-15's final database and say that it is not signed off (`make views`, `make check-views`, `make crossing-report`,
-`make pin-orders`), and the design review rows name route 13 where they give its figures. SRAM
-arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+Figures come from route 16 (runs/route-16.rst): route 15's stages up to the detailed route, then the ECO of
+commit 0755844, whose first round ran as trial 16b at b11b305 (the same first round) and whose second round,
+final stage, sign-off command (`--record`) and own checks ran in one folder at eight threads. The sign-off ran
+the bench, coverage and mutants of the current RTL. The integration notes, the crossing report
+(doc/crossings.rst) and the pin orders still come from route 15's final database and say that it is not signed
+off. SRAM arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Ingress throughput | 1000 beats per 1000 offered | 1000 | bench run `workload` |
 | Play-out throughput | 16000 pixels per 1000 active clk_vid4 cycles | 16000 | bench run `workload` |
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
-| Standard cells | about 38,000 | 41,923 after synthesis, 10.3% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
+| Standard cells | about 38,000 | 42,003 after synthesis (39,398 without buffers and ties), 10.5% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | +0.037 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[28]`) | sign-off `slack` |
-| Hold, every mode and corner | positive | +0.055 ns worst (`shift` and `func` at ff) | sign-off `slack` |
-| Slew, capacitance and fanout | Liberty and SDC limits | pass; worst slew 0.693 ns at ss (`u_bank2.u_sram/addr0[0]`), worst SRAM output 24.78 fF against 27.56 fF | sign-off `electrical` |
-| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.229 ns and clk_vid port registers 0.104 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
-| clk_net insertion delay at ss | 3.5 ns within 5% | 3.472 ns | `scripts/clock_report.tcl`, sign-off parasitics |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.782, clk_vid2 3.790, clk_vid4 3.766 ns | `scripts/clock_report.tcl` |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.596, clk_vid 0.400, clk_vid2 0.302, clk_vid4 0.437 ns at ss; at most 0.368 ns at tt and 0.268 ns at ff | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.440, 0.172 and 0.106 ns over 1,659 flop pairs | `scripts/clock_report.tcl` |
-| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.229, 0.140 and 0.096 ns | `scripts/clock_report.tcl` |
-| Slack per video clock pair | all positive at ss and ff | least setup +1.881 ns, least hold +0.063 ns | `scripts/video_pairs.tcl` |
+| Setup, every mode and corner | positive | +0.498 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[24]`) | sign-off `slack` |
+| Hold, every mode and corner | positive | +0.060 ns worst (`func` and `shift` at ff) | sign-off `slack` |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass; worst slew 0.701 ns at ss (`u_bank2.u_sram/addr0[4]`) | sign-off `electrical` |
+| Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.252 ns and clk_vid port registers 0.118 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
+| clk_net insertion delay at ss | 3.5 ns within 5% | 3.574 ns | `scripts/clock_report.tcl`, sign-off parasitics |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.756, clk_vid2 3.864 ns; **clk_vid4 3.538 ns, missed** | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.492, clk_vid 0.432, clk_vid2 0.321, clk_vid4 0.272 ns at ss; at most 0.292 ns at tt and 0.190 ns at ff | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | **0.729 ns at ss, missed** on the one scan-chain pair from clk_vid2 to clk_vid4 (functional pairs at most 0.460 ns); 0.337 and 0.188 ns at tt and ff over 1,659 flop pairs | `scripts/clock_report.tcl` |
+| clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.252, 0.151 and 0.101 ns | `scripts/clock_report.tcl` |
+| Slack per video clock pair | all positive at ss and ff | least setup +1.929 ns, least hold +0.083 ns | `scripts/video_pairs.tcl` |
 | Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
 | Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
 | Gate-level simulation and RTL match | every run, registers by name | every run on the synthesized and final netlists; rtl pass | sign-off `gatesim`, `rtl` |
 | Routing, antennas, DRC, LVS | clean | clean | sign-off `routing`, `antenna`, `drc`, `lvs` |
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
-| Power on the workload run at tt | none set | 177.4 mW, SRAMs from their typical view | sign-off `power` |
+| Power on the workload run at tt | none set | 177.5 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on route 13's final database, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 16's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
 | Launch | Capture | Setup at ss | Hold at ss | Setup at ff | Hold at ff |
 |---|---|---|---|---|---|
-| clk_vid | clk_vid | 2.355 | 0.566 | 5.779 | 0.114 |
-| clk_vid | clk_vid2 | 1.881 | 1.021 | 5.004 | 0.350 |
-| clk_vid | clk_vid4 | 2.982 | 0.928 | 9.195 | 0.285 |
-| clk_vid2 | clk_vid | 3.476 | 0.615 | 6.249 | 0.063 |
-| clk_vid2 | clk_vid2 | 12.191 | 0.734 | 12.477 | 0.176 |
-| clk_vid2 | clk_vid4 | 8.412 | 15.497 | 10.792 | 14.110 |
-| clk_vid4 | clk_vid | 3.403 | 3.239 | 6.287 | 1.054 |
-| clk_vid4 | clk_vid2 | 20.298 | 0.784 | 24.233 | 0.199 |
-| clk_vid4 | clk_vid4 | 17.024 | 0.587 | 22.246 | 0.125 |
+| clk_vid | clk_vid | 2.096 | 0.540 | 5.688 | 0.109 |
+| clk_vid | clk_vid2 | 1.929 | 1.757 | 5.097 | 0.538 |
+| clk_vid | clk_vid4 | 2.936 | 1.462 | 9.032 | 0.443 |
+| clk_vid2 | clk_vid | 3.395 | 0.672 | 6.227 | 0.083 |
+| clk_vid2 | clk_vid2 | 12.182 | 0.762 | 12.475 | 0.182 |
+| clk_vid2 | clk_vid4 | 8.175 | 15.678 | 10.689 | 14.175 |
+| clk_vid4 | clk_vid | 3.664 | 2.990 | 6.396 | 0.957 |
+| clk_vid4 | clk_vid2 | 20.730 | 0.529 | 24.436 | 0.087 |
+| clk_vid4 | clk_vid4 | 17.177 | 0.731 | 22.266 | 0.181 |
 
 ## Status
 
 Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
+- Route 16 (runs/route-16.rst), the corrected RTL: route 15's routed database and a new ECO (commit 0755844).
+  Its first round splits a tree driver whose loads lie on both sides of it into two, sizes up slow mid
+  inverters and moves a load to a repeater only when it lies nearer to it than to the driver. Its second round
+  delays the earliest clk_net branch, reads long nets against 0.72 ns and sizes up a clock driver over the slew
+  limit. SIGNOFF PASS, setup +0.498 ns at ss, hold +0.060 ns at ff. Scan shift, reset X, video pairs and the
+  floorplan check pass. The clock report passes at tt and ff and fails at ss on the clk_vid4 mean (3.538 ns)
+  and the scan-chain crossing from clk_vid2 to clk_vid4 (0.729 ns), both from the larger clk_vid4 scan clock
+  mux. Trial 16c, with the mux as it was, met every clock figure (clk_net skew 0.492 ns, clk_vid4 0.276 ns,
+  port registers 0.252 ns) and failed the sign-off on that mux's net (0.807 ns of slew). Trial 16e, a clock
+  buffer beside the mux, read a clk_vid4 mean of 3.438 ns on its own extraction and was not kept.
 - Route 15 (runs/route-15.rst), the corrected RTL: route 14's stages up to the global route, then the detailed
   route, ECO and final stage of commit 8c52e65 at eight threads, and the sign-off command and own checks at commit
   2efba4f (same flow inputs). SIGNOFF FAIL on `electrical` alone: five pins of the ECO's repeater net on the
@@ -146,35 +152,37 @@ Closed:
 - Every stage estimates wires with per-layer RC fitted to the sign-off's extraction at ss and ff
   (`flow/layer_rc.tcl`, specification, Wire RC).
 - The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, sizing for setup on the routed
-  extraction in the second, buffers at SRAM pins for
-  capacitance and antennas, repeaters on clock tree nets with a load over the slew limit, reroute of nets left
-  with route violations, and a route session that make restarts when the router finds a pin without an access
-  point.
-- The sign-off command on route 13 (commit f6550b6, before the RTL corrections): SIGNOFF PASS, every group in
-  every mode and corner, from one `make signoff` in a clean clone with an empty build folder.
-- The clock report on route 13 (before the RTL corrections) at ss, tt and ff: every insertion target, the skew within each clock with the
-  SRAM clock pins, the video crossing skew and the clk_net port registers. Also the video pair slacks, scan
-  shift, reset X and IR drop.
+  extraction in the second, buffers at SRAM pins for capacitance and antennas, clock tree nets mended by
+  split drivers, sized mids and repeaters, reroute of nets left with route violations, and a route session
+  that make restarts when the router finds a pin without an access point.
+- The sign-off command on the corrected RTL: SIGNOFF PASS on route 16, every group in every mode and corner.
+  Route 13 passed before the corrections, from one `make signoff` in a clean clone with an empty build folder.
+- On route 16: the video pair slacks, scan shift, reset X, the floorplan check and IR drop, and the clock
+  report at tt and ff. On route 13 (before the RTL corrections) the clock report passed at every corner.
 
 Open:
 
-- The corrected RTL is not signed off. Route 15 misses the slew limit at ss on one clk_vid4 tree net, which an ECO
-  run with the corrected repeater rule (a load moves to a repeater only when it is nearer to it than to the
-  driver) is to clear, and the clock report's skew at ss (clk_net 0.847 ns, clk_vid4 1.362 ns) and tt (clk_vid4
-  0.758 ns). The clk_net skew was not traced. The release and the integration figures are to be renewed from a
-  passing run.
+- The corrected RTL is not signed off, because the clock report fails at ss on route 16: the clk_vid4 mean is
+  3.538 ns (3.8 ns within 5% needs 3.61) and the scan-chain flop pair from clk_vid2 to clk_vid4 has 0.729 ns
+  of skew (0.6 ns allowed). Both come from the `mux2_4` that the ECO's second round put in for the clk_vid4
+  scan clock mux, whose net read 0.807 ns of slew after the first round's split drivers. The next trial is a
+  clock buffer at the mux with delay cells ahead of it until the clk_vid4 mean is back at the first round's
+  (3.911 ns). Route 16 ran both ECO rounds in two folders (runs/route-16.rst, Reproducibility); one call of
+  `make signoff` is still to be run. The release, the hand-off views, the integration figures, the crossing
+  report and the pin orders are to be renewed from a run that passes every check.
 - The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
   end without a sync within the bench's time. The model predicts those frames, but they lie outside the
   specified range.
-- The cell count is 10.3% over the statement of work's 38,000. The specification gives a corrected planned size
-  derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed value of 8.
-
-- No release is marked for route 13's flow: `signoff run --release` was not run on its build folder.
+- The cell count is 10.5% over the statement of work's 38,000 (42,003 after synthesis). The specification gives
+  a corrected planned size derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed
+  value of 8.
+- No release is marked for the flows of routes 13 and 16: `signoff run --release` was not run on their build
+  folders.
 - Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
   `global_route -start_incremental`, untracked); the cause was not looked into.
 
-signoff/pending has no row: route 15's miss is the design's, not the tool's, so it stays a plain failure until a
-run clears it.
+signoff/pending has no row: the sign-off command passes, and the clock report's misses on route 16 are the
+design's, so they stay plain failures until a run clears them.
 
 ## Release 1.1
 
