@@ -179,7 +179,7 @@ Trial 16e
 ``eco-clock-split`` only). Its round read 0 slew misses on its own extraction, but the clock report at ss on that
 extraction gave a clk_vid4 mean of 3.438 ns, a clk_vid4 skew of 0.504 ns and a video crossing skew of 0.833
 ns. The lightly loaded mux and the buffer together are faster than the ``mux2_4``, not slower as expected.
-Its sign-off was stopped at the landing. Not kept.
+Its sign-off was stopped ten minutes in, since its clock figures were worse than route 16's. Not kept.
 
 Not done
 --------
