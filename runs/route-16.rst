@@ -16,7 +16,7 @@ ss, driver by driver:
 
 - clk_vid4: on the route stage's database the flops arrived within 0.22 ns of each other, and the root net read
   0.785 ns at its two southern loads. The ECO's repeater took three loads to the south and
-  ``clk_vid4_tree_mid1_4`` in the north, a stage later and 1,553 um away. The branches behind it came 0.5 to 0.9
+  ``clk_vid4_tree_mid1_4`` in the north, a stage later and 1,553 um away. The branches behind it came 0.7 to 1.1
   ns after those left on the root.
 - clk_net: the latest third of the sinks hang from ``clk_net_tree_trunk2_7``, a ``clkinv_16`` whose loads read
   0.727 ns, and the latest 108 of them from two ``clkinv_8`` mids under it whose loads read 0.66 and 0.71 ns.
@@ -48,8 +48,8 @@ Each trial is named by its commit on branch ``eco-clock-split``. All ran at eigh
 ========  =========  ===============================================================================
 Trial     Commit     What ran
 ========  =========  ===============================================================================
-16a       76af6b6    The repeater rule alone. ``make signoff NUM_CORES=7``, stopped after the ECO's
-                     first round, once 16b's first round read better.
+16a       76af6b6    The repeater rule alone. ``make signoff NUM_CORES=7``, stopped at the start of
+                     the ECO's second round, once 16b's first round read better.
 16b       b11b305    The first round's tree rules. ``make signoff``, stopped in the sign-off command,
                      because its second round is the same as 16c's without the port register swap.
 16c       d84c3e3    The port register swap in the second round, run as round 2 alone on 16b's
@@ -61,9 +61,9 @@ Trial     Commit     What ran
                      16b's first-round route, then ``make signoff``. Not kept, and not on main.
 ========  =========  ===============================================================================
 
-The clock report at ss on the ECO's own extraction of each first round's route (``scripts/clock_report.tcl``
-with ``SDIGW_SPEF`` set to ``5_5_eco_after_slow.spef``). On route 15 this extraction gave the same figures as the
-sign-off's, to the picosecond.
+The clock report at ss on the ECO's own extraction of each trial's first-round route (``scripts/clock_report.tcl``
+with ``SDIGW_SPEF`` set to ``5_5_eco_after_slow.spef``), beside route 15's final figures. On route 15's ECO result
+this extraction gave the same figures as the sign-off's, to the picosecond.
 
 ==========================  ==========  ==========  ==========
 Figure at ss                 route 15    16a          16b
@@ -86,8 +86,9 @@ whose loads all lie east of it::
     eco.tcl: clk_vid4_tree_root_net: clk_vid4_tree_root_split drives clk_vid4_tree_root_split_net, 4 of 7 loads
 
 The skews are met, but the earliest branch of clk_net, which holds the reply queue's ``st_*`` registers, now
-lies 0.317 ns before the mean. That is the second round's port register swap: on a copy of 16b's first-round
-route, ``clk_net_tree_mid1_0_balance_011471`` as ``clkbuf_1`` left every port register within 0.267 ns.
+lies 0.317 ns before the mean. That led to the second round's port register swap: on a copy of 16b's
+first-round route, ``clk_net_tree_mid1_0_balance_011471`` as ``clkbuf_1`` left every port register within
+0.267 ns.
 
 16c then failed the sign-off on ``electrical`` alone, with seven pins over the limit at ss::
 
@@ -185,8 +186,8 @@ Not done
 --------
 
 - A fix that keeps the clk_vid4 mean and the crossing skew of 16c with the mux's slew under the limit. A buffer
-  with delay cells ahead of it, until the mean is back at that of the first round's route, is the next trial;
-  the padding loop of ``flow/eco_edits.tcl`` does this for clk_vid already.
+  with delay cells ahead of it, added until the mean is back at that of the first round's route, is the next
+  trial. The clk_vid mean loop of ``flow/eco_edits.tcl`` already measures a mean inside the ECO.
 - ``signoff run --release``, and the hand-off views, integration notes, crossing report and pin orders, which
   still come from route 15's final database.
 - A ``make signoff`` of 0755844 from route 15's route database, with both ECO rounds in one call.
