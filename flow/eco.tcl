@@ -178,9 +178,20 @@ foreach inst [$block getInsts] {
 # and 0.755 ns after its route.
 #
 # Clock nets keep their trees, since a buffer would move their arrival. A clock net over the limit
-# has its driver sized up where a stronger cell of its kind exists. On route 16 the first round's
-# split drivers left the clk_vid4 scan clock mux driving four tree drivers at 0.807 ns. The mux
-# stands FIRM at its pin, and is set PLACED so that the legalization below can fit the wider cell.
+# has its driver sized up where a stronger cell of its kind exists, and is set PLACED so that the
+# legalization below can fit the wider cell.
+#
+# A scan clock mux over the limit gets a clkbuf_16 beside it for its loads instead, with a
+# clkdlybuf4s15_2 between the mux and the buffer. On route 16 the first round's split drivers left
+# the clk_vid4 mux driving four tree drivers at 0.807 ns. A mux2_4 there moved the clk_vid4 mean at
+# ss from 3.911 to 3.538 ns, below the 3.61 ns that the insertion target allows, and a clkbuf_16
+# alone to 3.438 ns. On that route with the buffer in place, the delay cells tried read these
+# clk_vid4 means and video crossing skews at ss (ns):
+#
+#   clkbuf_1 3.697 0.574, clkbuf_2 3.646 0.625, clkdlybuf4s15_1 3.847 0.424,
+#   clkdlybuf4s15_2 3.818 0.453, clkdlybuf4s18_1 3.867 0.404, clkdlybuf4s25_1 3.994 0.383
+#
+# clkdlybuf4s15_2 leaves the widest margin to the nearer of the three limits.
 proc slew_report_nets {report} {
     set file [open $report]
     set text [read $file]
@@ -221,7 +232,6 @@ if {$eco_round != 1} {
     }
 
     set stronger {
-        sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4
         sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
         sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     }
@@ -231,6 +241,20 @@ if {$eco_round != 1} {
         }
         set driver [[$net getFirstOutput] getInst]
         set master [[$driver getMaster] getName]
+        if {[string match sky130_fd_sc_hd__mux2_* $master]} {
+            lassign [$driver getLocation] x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -buffer_name ${name}_buffer -location $location]]
+            set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins [$buffer getName]/A] \
+                -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_2 -buffer_name ${name}_delay -location $location]]
+            foreach iterm [list [$delay findITerm A] [$delay findITerm X] [$buffer findITerm X]] {
+                [$iterm getNet] setSigType CLOCK
+            }
+            puts "eco.tcl: clock net $name over the limit, [$driver getName] followed by [$delay getName]\
+                and [$buffer getName]"
+            continue
+        }
         if {![dict exists $stronger $master]} {
             puts "eco.tcl: clock net $name over the limit, driven by $master, left as it is"
             continue
