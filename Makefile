@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: synth floorplan global-place place cts global-route route final timing check-floorplan early \
-    model bench function test signoff scan-shift reset-x clock-report video-pairs final-floorplan eco
+    model bench function test signoff scan-shift reset-x clock-report video-pairs final-floorplan eco eco-fix
 
 synth: $(FLOW)/synth.odb
 floorplan: $(FLOW)/floorplan.odb
@@ -21,6 +21,7 @@ cts: $(FLOW)/cts.odb
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
+eco-fix: $(FLOW)/eco_fix.odb
 final: $(FLOW)/final.odb
 
 # STAGE INPUTS
@@ -41,7 +42,9 @@ ROUTE_INPUTS := $(STAMPS)/global_route.hash flow/detail_route.tcl
 ECO_INPUTS := $(STAMPS)/route.hash flow/eco.tcl flow/eco_edits.tcl flow/eco_common.tcl flow/eco_route.tcl \
     flow/eco_extract.tcl \
     flow/pre_global_route.tcl constraints/sdigw_flow.sdc
-FINAL_INPUTS := $(STAMPS)/eco.hash
+ECO_FIX_INPUTS := $(STAMPS)/eco.hash flow/eco_fix.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+    flow/pre_global_route.tcl constraints/sdigw_flow.sdc
+FINAL_INPUTS := $(STAMPS)/eco_fix.hash
 
 # CONTENT HASHES
 # A hash file is rewritten only when the hash of its inputs changes, so a stage reruns on a
@@ -76,7 +79,10 @@ $(STAMPS)/route.hash: $(STAMPS)/global_route.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call content_hash,$(ECO_INPUTS),FINISH)
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/eco_fix.hash: $(STAMPS)/eco.hash FORCE
+	$(call content_hash,$(ECO_FIX_INPUTS),FINISH)
+
+$(STAMPS)/final.hash: $(STAMPS)/eco_fix.hash FORCE
 	$(call content_hash,$(FINAL_INPUTS),REPORTS)
 
 .PHONY: FORCE
@@ -124,19 +130,31 @@ $(FLOW)/route.odb: $(STAMPS)/route.hash | $(FLOW)/global_route.odb
 # each stop has named a net to reroute (see flow/eco_route.tcl). The nets named belong to the routed database,
 # so the list is kept until the route stage runs again.
 
+define eco_route
+for attempt in 1 2 3 4 5 6 7; do \
+    named=$$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l); \
+    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$${round}_$$attempt && break; \
+    [ $$attempt -lt 7 ] && [ $$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
+done
+endef
+
 $(FLOW)/eco.odb: $(STAMPS)/eco.hash | $(FLOW)/route.odb
 	for round in 1 2; do \
 	    SDIGW_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
-	    for attempt in 1 2 3 4 5 6 7; do \
-	        named=$$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l); \
-	        $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$${round}_$$attempt && break; \
-	        [ $$attempt -lt 7 ] && [ $$(cat $(ECO_ROUTE_NETS) 2>/dev/null | wc -l) -gt $$named ] || exit 1; \
-	    done; \
+	    $(eco_route); \
 	done
 	cp $(RESULTS)/5_route.odb $@
 
+# The fix stage mends the slew misses that the ECO's last route left (see flow/eco_fix.tcl). It
+# starts from the ECO's result on every run, and routes only when it has changed a net.
+$(FLOW)/eco_fix.odb: $(STAMPS)/eco_fix.hash | $(FLOW)/eco.odb
+	cp $(FLOW)/eco.odb $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix
+	if [ -s $(RESULTS)/5_6_eco_fix_nets.txt ]; then round=fix; $(eco_route); fi
+	cp $(RESULTS)/5_route.odb $@
+
 # The final stage writes 6_final.odb, .v, .def and .spef, and streams the GDS.
-$(FLOW)/final.odb: $(STAMPS)/final.hash | $(FLOW)/eco.odb
+$(FLOW)/final.odb: $(STAMPS)/final.hash | $(FLOW)/eco_fix.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.odb $@
 
