@@ -71,8 +71,9 @@ names the test or run that covers it.
        0.6 ns (runs/route-4.rst, runs/route-5.rst). On the final database of route 13 with the sign-off's
        parasitics: clk_vid4 3.766 ns at ss, skew 0.437, 0.241 and 0.160 ns at ss, tt and ff, met
        (runs/route-13.rst). On route 16, the corrected RTL, the skew is met (0.272, 0.188 and 0.114 ns), but the
-       mean at ss is 3.538 ns, under 3.8 ns within 5%, after the ECO sized up the clk_vid4 scan clock mux; trial
-       16c without that change read 3.911 ns (runs/route-16.rst)
+       mean at ss is 3.538 ns, under 3.8 ns within 5%, after the ECO sized up the clk_vid4 scan clock mux
+       (runs/route-16.rst). On route 17 the ECO puts a ``clkdlybuf4s15_2`` and a ``clkbuf_16`` after that mux
+       instead: mean 3.756 ns at ss, skew 0.512, 0.290 and 0.165 ns at ss, tt and ff, met (runs/route-17.rst)
    * - R8
      - serious
      - The divider phase follows the clk_vid cycle on which the video reset is released, so the first EAV can leave
@@ -110,7 +111,7 @@ names the test or run that covers it.
        sign-off's own bar of 0.5 ns passes (0.485 ns at ss). On route 13, with resistance-aware global routing
        and no clock repeater from the ECO: 0.229, 0.140 and 0.096 ns, met at every corner (runs/route-13.rst). On
        route 16, the corrected RTL, with the ECO's swap of the earliest branch's balance cell: 0.252, 0.151 and
-       0.101 ns, met (runs/route-16.rst)
+       0.101 ns, met (runs/route-16.rst), and the same on route 17 (runs/route-17.rst)
    * - S1
      - serious
      - A row count that stands still in blanking gives no genlock offset at which every row can be written: line
@@ -216,7 +217,10 @@ in the same way, by working cases through it against the requirements.
        3.782, 3.790 and 3.766 ns, and clk_vid4's skew 0.437, 0.241 and 0.160 ns at ss, tt and ff, met
        (runs/route-13.rst). On route 16, the corrected RTL, the ECO splits tree drivers with loads on both
        sides instead of adding a repeater: clk_vid4's skew is 0.272 ns at ss, but its mean is 3.538 ns against
-       3.756 and 3.864 ns for clk_vid and clk_vid2, open again (runs/route-16.rst)
+       3.756 and 3.864 ns for clk_vid and clk_vid2 (runs/route-16.rst). On route 17 a delay cell and a buffer
+       after the clk_vid4 scan clock mux bring the means to 3.758, 3.864 and 3.756 ns and the crossing skew to
+       0.515 ns at ss, with clk_vid4's skew at 0.512, 0.290 and 0.165 ns at ss, tt and ff, met
+       (runs/route-17.rst)
    * - F3
      - minor
      - The synthesis figures compared cell counts at different tracker sizes.

@@ -67,3 +67,4 @@ route-13,signoff (commit f6550b6; one make signoff from a clean clone and an emp
 route-14,antenna rounds of detailed routing (commit 81ed8c0; the corrected RTL; stopped at the landing; figures at global route),0.340,0.000,0.051,0,0,
 route-15,signoff (commit 2efba4f; route 14 to global route then the flow of 8c52e65; SIGNOFF FAIL on 5 clock slew pins at ss; clock report fails on skew),0.416,0.000,0.049,0,0,862656
 route-16,signoff (commit 0755844; route 15 to detailed route then the ECO of 0755844 with its first round from trial 16b; SIGNOFF PASS; clock report fails on the clk_vid4 mean and the video crossing skew),0.498,0.000,0.060,0,0,862276
+route-17,signoff (commit 06695b9; route 15 to detailed route then the ECO and ECO fix stage of 06695b9; SIGNOFF PASS; every own check passes),0.501,0.000,0.060,0,0,862313

@@ -5,27 +5,22 @@ HD-SDI links in two-sample interleave, locked to the chip's PTP-derived video re
 block, `sdigw`, with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros as a 512-row slice buffer, on four functional
 clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided from it) and scan_clk.
 
-![Final database of route 16: cells and macros](runs/route-16-final.png)
+![Final database of route 17: cells and macros](runs/route-17-final.png)
 
-**The current design is not signed off.** Commit 81ed8c0 corrects three RTL faults found at the ports: every
-frame-start message now keeps the play-out black until the clearing pointer has caught up, the EAV, line number
-and SAV after line L carry line L + 1, and a write to `REORDER_DEPTH` clears it in time for a later read of the
-same packet (design review C6 to C8). Route 16 (runs/route-16.rst) took route 15's routed database of the
-corrected RTL through a new ECO (commit 0755844) and gives SIGNOFF PASS, with every check of the sign-off
-command passing. Of the own checks, scan shift, reset X, video pairs and the floorplan check pass, and the clock
-report passes at tt and ff but fails two figures at ss: the clk_vid4 mean is 3.538 ns, under the 3.61 ns that 3.8
-ns within 5% allows, and the skew of the one scan-chain flop pair from clk_vid2 to clk_vid4 is 0.729 ns against
-0.6 ns. Both follow from the `mux2_4` that the ECO put in for the clk_vid4 scan clock mux to meet its slew limit.
-Trial 16c, without that change, met every clock figure and missed the slew limit on that mux's net.
+**The design is signed off on route 17** (runs/route-17.rst): `make signoff SIGNOFF_FLAGS=--record` at commit
+06695b9 gives SIGNOFF PASS, and every own check passes, the clock report at ss, tt and ff included. Commit
+81ed8c0 corrected three RTL faults found at the ports: every frame-start message now keeps the play-out black
+until the clearing pointer has caught up, the EAV, line number and SAV after line L carry line L + 1, and a
+write to `REORDER_DEPTH` clears it in time for a later read of the same packet (design review C6 to C8). Route 17
+takes route 15's routed database of that RTL through the ECO and the new ECO fix stage.
 
 ## Targets and results
 
-Figures come from route 16 (runs/route-16.rst): route 15's stages up to the detailed route, then the ECO of
-commit 0755844, whose first round ran as trial 16b at b11b305 (the same first round) and whose second round,
-final stage, sign-off command (`--record`) and own checks ran in one folder at eight threads. The sign-off ran
-the bench, coverage and mutants of the current RTL. The integration notes, the crossing report
-(doc/crossings.rst) and the pin orders still come from route 15's final database and say that it is not signed
-off. SRAM arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+Figures come from route 17 (runs/route-17.rst): route 15's stages up to the detailed route, then the ECO, the ECO
+fix stage, the final stage, the sign-off command (`--record`) and the own checks of commit 06695b9, in one folder
+at eight threads. The sign-off ran the bench, coverage and mutants of the current RTL. The integration notes, the crossing report
+(doc/crossings.rst) and the pin orders still come from route 15's final database and say so. SRAM
+arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,16 +29,16 @@ off. SRAM arcs come from a typical-only view and carry the 10% derate, so every 
 | Play-out latency | at most 8 clk_vid4 cycles | 5 clk_vid4 cycles from read issue to pins (23 clk_vid cycles from sync) | bench run `workload` |
 | Standard cells | about 38,000 | 42,003 after synthesis (39,398 without buffers and ties), 10.5% over; corrected plan about 42,000 (specification, Planned size) | sign-off `size`, `make unit-sizes` |
 | Die and starting utilization | at most 7.4 mm2, 46% at 1.6:1 | 7.389 mm2, 46.2%, core aspect 1.601 | `scripts/check_floorplan.py` |
-| Setup, every mode and corner | positive | +0.498 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[24]`) | sign-off `slack` |
+| Setup, every mode and corner | positive | +0.501 ns worst (`func` at ss, `u_config.u_reply_queue.st_data[24]`) | sign-off `slack` |
 | Hold, every mode and corner | positive | +0.060 ns worst (`func` and `shift` at ff) | sign-off `slack` |
 | Slew, capacitance and fanout | Liberty and SDC limits | pass; worst slew 0.701 ns at ss (`u_bank2.u_sram/addr0[4]`) | sign-off `electrical` |
 | Port budgets and port register skew | sign-off bars | pass; clk_net port registers 0.252 ns and clk_vid port registers 0.118 ns from their means at ss, against 0.5 ns | sign-off `clocks` |
 | clk_net insertion delay at ss | 3.5 ns within 5% | 3.574 ns | `scripts/clock_report.tcl`, sign-off parasitics |
-| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.756, clk_vid2 3.864 ns; **clk_vid4 3.538 ns, missed** | `scripts/clock_report.tcl` |
-| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.492, clk_vid 0.432, clk_vid2 0.321, clk_vid4 0.272 ns at ss; at most 0.292 ns at tt and 0.190 ns at ff | `scripts/clock_report.tcl` |
-| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | **0.729 ns at ss, missed** on the one scan-chain pair from clk_vid2 to clk_vid4 (functional pairs at most 0.460 ns); 0.337 and 0.188 ns at tt and ff over 1,659 flop pairs | `scripts/clock_report.tcl` |
+| Video clocks' insertion delay at ss | 3.8 ns within 5% | clk_vid 3.758, clk_vid2 3.864 and clk_vid4 3.756 ns | `scripts/clock_report.tcl` |
+| Skew within each clock, SRAM clock pins included | 0.6 ns at ss, tt, ff | clk_net 0.492, clk_vid 0.432, clk_vid2 0.321, clk_vid4 0.512 ns at ss; at most 0.292 ns at tt and 0.190 ns at ff | `scripts/clock_report.tcl` |
+| Skew between video clocks at crossing flops | 0.6 ns at ss, tt, ff | 0.515 ns at ss on the one scan-chain pair from clk_vid2 to clk_vid4 (functional pairs at most 0.246 ns), 0.218 ns at tt and 0.109 ns at ff, over 1,659 flop pairs | `scripts/clock_report.tcl` |
 | clk_net port registers from the mean | 0.3 ns at ss, tt, ff | 0.252, 0.151 and 0.101 ns | `scripts/clock_report.tcl` |
-| Slack per video clock pair | all positive at ss and ff | least setup +1.929 ns, least hold +0.083 ns | `scripts/video_pairs.tcl` |
+| Slack per video clock pair | all positive at ss and ff | least setup +1.927 ns, least hold +0.082 ns | `scripts/video_pairs.tcl` |
 | Scan chains | 8, balanced, shift through all | 6 x 1,929 or 1,930 and 2 x 712 flops, each shifts exactly its length; SRAM selects held off | `scripts/scan_shift.py` |
 | Reset X | no control output unknown after reset | pass | `scripts/reset_x.py` |
 | Gate-level simulation and RTL match | every run, registers by name | every run on the synthesized and final netlists; rtl pass | sign-off `gatesim`, `rtl` |
@@ -51,26 +46,33 @@ off. SRAM arcs come from a typical-only view and carry the 10% derate, so every 
 | Static IR drop | 0.5% of the 3% budget in the block | 0.04% (ideal supplies at every met5 pin) | sign-off `ir` |
 | Power on the workload run at tt | none set | 177.5 mW, SRAMs from their typical view | sign-off `power` |
 
-Worst slack in ns of each ordered pair of video clocks on route 16's final database, with the sign-off's
+Worst slack in ns of each ordered pair of video clocks on route 17's final database, with the sign-off's
 parasitics (`scripts/video_pairs.tcl`, `make video-pairs`). The pairs clk_vid2 to clk_vid4 and clk_vid4 to
 clk_vid have one path each, through a scan chain.
 
 | Launch | Capture | Setup at ss | Hold at ss | Setup at ff | Hold at ff |
 |---|---|---|---|---|---|
 | clk_vid | clk_vid | 2.096 | 0.540 | 5.688 | 0.109 |
-| clk_vid | clk_vid2 | 1.929 | 1.757 | 5.097 | 0.538 |
-| clk_vid | clk_vid4 | 2.936 | 1.462 | 9.032 | 0.443 |
-| clk_vid2 | clk_vid | 3.395 | 0.672 | 6.227 | 0.083 |
+| clk_vid | clk_vid2 | 1.927 | 1.759 | 5.097 | 0.539 |
+| clk_vid | clk_vid4 | 3.138 | 1.237 | 9.106 | 0.360 |
+| clk_vid2 | clk_vid | 3.397 | 0.669 | 6.227 | 0.082 |
 | clk_vid2 | clk_vid2 | 12.182 | 0.762 | 12.475 | 0.182 |
-| clk_vid2 | clk_vid4 | 8.175 | 15.678 | 10.689 | 14.175 |
-| clk_vid4 | clk_vid | 3.664 | 2.990 | 6.396 | 0.957 |
-| clk_vid4 | clk_vid2 | 20.730 | 0.529 | 24.436 | 0.087 |
-| clk_vid4 | clk_vid4 | 17.177 | 0.731 | 22.266 | 0.181 |
+| clk_vid2 | clk_vid4 | 8.378 | 15.453 | 10.764 | 14.092 |
+| clk_vid4 | clk_vid | 3.441 | 3.191 | 6.314 | 1.031 |
+| clk_vid4 | clk_vid2 | 20.502 | 0.734 | 24.353 | 0.162 |
+| clk_vid4 | clk_vid4 | 16.942 | 0.731 | 22.221 | 0.181 |
 
 ## Status
 
 Latest runs, each by `make signoff SIGNOFF_FLAGS=--record` unless a trial:
 
+- Route 17 (runs/route-17.rst), the corrected RTL: route 15's routed database, the ECO and the new ECO fix
+  stage (commit 06695b9). The ECO's second round now gives the clk_vid4 scan clock mux a `clkbuf_16` for its
+  loads with a `clkdlybuf4s15_2` ahead of it, in place of the larger mux of route 16, and the fix stage gives
+  each signal net still over the slew limit after the ECO's last route a buffer beside its driver. SIGNOFF
+  PASS, setup +0.501 ns at ss, hold +0.060 ns at ff, worst slew 0.701 ns. Every own check passes, the clock
+  report at every corner included (clk_vid4 mean 3.756 ns, crossing skew 0.515 ns at ss). Trial 17a, without
+  the fix stage, failed the sign-off on two pins of one net at 0.752 ns.
 - Route 16 (runs/route-16.rst), the corrected RTL: route 15's routed database and a new ECO (commit 0755844).
   Its first round splits a tree driver whose loads lie on both sides of it into two, sizes up slow mid
   inverters and moves a load to a repeater only when it lies nearer to it than to the driver. Its second round
@@ -153,36 +155,28 @@ Closed:
   (`flow/layer_rc.tcl`, specification, Wire RC).
 - The ECO stage (`make eco`): two rounds of repair on the sign-off's RC rules, sizing for setup on the routed
   extraction in the second, buffers at SRAM pins for capacitance and antennas, clock tree nets mended by
-  split drivers, sized mids and repeaters, reroute of nets left with route violations, and a route session
-  that make restarts when the router finds a pin without an access point.
-- The sign-off command on the corrected RTL: SIGNOFF PASS on route 16, every group in every mode and corner.
-  Route 13 passed before the corrections, from one `make signoff` in a clean clone with an empty build folder.
-- On route 16: the video pair slacks, scan shift, reset X, the floorplan check and IR drop, and the clock
-  report at tt and ff. On route 13 (before the RTL corrections) the clock report passed at every corner.
+  split drivers, sized mids and repeaters, a delay cell and buffer at a scan clock mux over the slew limit,
+  reroute of nets left with route violations, and a route session that make restarts when the router finds a
+  pin without an access point. The ECO fix stage (`make eco-fix`) then buffers, at its driver, every signal
+  net that the last route left over the slew limit.
+- Sign-off of the corrected RTL on route 17: SIGNOFF PASS, every group in every mode and corner, and every own
+  check: the clock report at ss, tt and ff, the video pair slacks, scan shift, reset X and the floorplan check.
 
 Open:
 
-- The corrected RTL is not signed off, because the clock report fails at ss on route 16: the clk_vid4 mean is
-  3.538 ns (3.8 ns within 5% needs 3.61) and the scan-chain flop pair from clk_vid2 to clk_vid4 has 0.729 ns
-  of skew (0.6 ns allowed). Both come from the `mux2_4` that the ECO's second round put in for the clk_vid4
-  scan clock mux, whose net read 0.807 ns of slew after the first round's split drivers. The next trial is a
-  clock buffer at the mux with delay cells ahead of it until the clk_vid4 mean is back at the first round's
-  (3.911 ns). Route 16 ran both ECO rounds in two folders (runs/route-16.rst, Reproducibility); one call of
-  `make signoff` is still to be run. The release, the hand-off views, the integration figures, the crossing
-  report and the pin orders are to be renewed from a run that passes every check.
+- The release of route 17's flow is not marked yet: `signoff run --release` has not run on its build folder, and
+  the hand-off views, the integration figures, the crossing report and the pin orders are still to be renewed
+  from its final database.
 - The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
   end without a sync within the bench's time. The model predicts those frames, but they lie outside the
   specified range.
 - The cell count is 10.5% over the statement of work's 38,000 (42,003 after synthesis). The specification gives
   a corrected planned size derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed
   value of 8.
-- No release is marked for the flows of routes 13 and 16: `signoff run --release` was not run on their build
-  folders.
 - Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
   `global_route -start_incremental`, untracked); the cause was not looked into.
 
-signoff/pending has no row: the sign-off command passes, and the clock report's misses on route 16 are the
-design's, so they stay plain failures until a run clears them.
+signoff/pending has no row, since the sign-off command passes on route 17.
 
 ## Release 1.1
 
@@ -244,7 +238,7 @@ the flow through global placement, `signoff run --early` on the placed database 
 |---|---|
 | `make test` | the test command above, as CI runs it |
 | `make bench` | the lock, design and bench checks |
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages, each saved as a database under build/flow/ and rerun when its inputs' content changes; `make eco` repairs the routed database (`flow/eco.tcl`, with the first round's edits in `flow/eco_edits.tcl`) and routes the repair in a session of its own (`flow/eco_route.tcl`), in two rounds, and `make final` fills it and streams the GDS |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco-fix`, `make final` | flow stages, each saved as a database under build/flow/ and rerun when its inputs' content changes; `make eco` repairs the routed database (`flow/eco.tcl`, with the first round's edits in `flow/eco_edits.tcl`) and routes the repair in a session of its own (`flow/eco_route.tcl`), in two rounds, `make eco-fix` buffers the signal nets that are still over the slew limit (`flow/eco_fix.tcl`) and routes them the same way, and `make final` fills the result and streams the GDS |
 | `make signoff` | the flow to GDS, then `signoff run signoff/sdigw.toml` over every group, mode and corner, and the own checks below, with their output in build/checks/; with `SIGNOFF_FLAGS=--record` the sign-off command renews runs/signoff.csv |
 | `make views` | after `make signoff`: abstract LEF, Liberty per corner, netlist, GDS, SPEF per corner and both SDCs in build/views/ |
 | `make check-views` | loads each view in OpenROAD, one session a part, and fails on any warning |
