@@ -148,5 +148,7 @@ Layout of the final database (``scripts/layout_picture.py``):
 Not done
 --------
 
+- No call from an empty build folder. The stages up to the global route come from route 14 and the detailed
+  route from route 15, and their content hashes match those of commit 06695b9.
 - Commit 55f8f29 of trial 16e did not land, so the route 16 record names a commit that this repository does not
   hold. 16e's change is described there and in the table above.
