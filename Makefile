@@ -294,7 +294,7 @@ unit-sizes:
 # Both are committed in doc/ with their generators. CROSSING_NETLIST, CROSSING_REPORT, PIN_ODB and
 # PIN_ORDERS can point elsewhere, to see the scripts fail on a changed netlist or database.
 # HANDOFF_RUN names the run that made the database, for the report's header.
-HANDOFF_RUN ?= route 15, SIGNOFF FAIL on slew
+HANDOFF_RUN ?= route 17, SIGNOFF PASS
 CROSSING_NETLIST ?= $(NETLIST)
 CROSSING_REPORT ?= doc/crossings.rst
 PIN_ODB ?= $(RESULTS)/6_final.odb
