@@ -5,13 +5,10 @@ SDIGW is a hard block of 3,436.045 by 2,150.530 um in sky130hd that takes one ST
 MAC on its west edge and drives four HD-SDI serializers on its east edge. The edge chip holds two instances, one
 per 10GbE port.
 
-The figures below come from the final database of route 15 and the parasitics that the sign-off command
-extracted from it, and are marked (route 15). The block is not signed off. Route 15's sign-off run gives SIGNOFF
-FAIL on the electrical check alone, with five pins of the clk_vid4 tree over the 0.75 ns slew limit at ss in
-both modes (the worst, ``clk_vid4_tree_mid1_4/A``, at 0.877 ns). Its other 28 checks pass, DRC and LVS among
-them. Of the project's own checks, scan shift, reset X, video pairs and the floorplan check (47 of 47) pass.
-The clock report fails on skew at ss and tt, where clk_net (0.847 ns) and clk_vid4 (1.362 ns) at ss and
-clk_vid4 (0.758 ns) at tt are over 0.6 ns, and passes at ff. None of this moves a pin.
+The figures below come from the final database of route 17 and the parasitics that the sign-off command
+extracted from it, and are marked (route 17). The block is signed off. Route 17's sign-off run gives SIGNOFF
+PASS, with all 29 checks that apply passing, DRC and LVS among them. The project's own checks pass as well:
+scan shift, reset X, the clock report at ss, tt and ff, video pairs and the floorplan check (47 of 47).
 
 Pins
 ----
@@ -20,7 +17,7 @@ Signal pins sit on all four edges, each group on the edge that faces its neighbo
 met3, 0.30 um wide along the edge and 1.0 um deep. North and south pins are on met2, 0.14 um wide and 1.0 um
 deep. Offsets are pin centres in um from the die's south-west corner, along the edge.
 
-.. list-table:: Pin groups (route 15)
+.. list-table:: Pin groups (route 17)
    :header-rows: 1
 
    * - Group
@@ -93,7 +90,7 @@ clocks, the divider. The SDI output registers launch on clk_vid, so the serializ
 mean clk_vid arrival plus the register's offset from it. The serializers were planned against 3.8 ns, and
 clk_net against 3.5 ns.
 
-.. list-table:: Mean insertion delay at the registers, ns (route 15)
+.. list-table:: Mean insertion delay at the registers, ns (route 17)
    :header-rows: 1
 
    * - Clock
@@ -104,10 +101,10 @@ clk_net against 3.5 ns.
      - Skew at ss
    * - clk_net
      - 3.5
-     - 3.558
-     - 2.000
-     - 1.335
-     - 0.847
+     - 3.574
+     - 2.003
+     - 1.337
+     - 0.492
    * - clk_vid
      - 3.8
      - 3.758
@@ -116,25 +113,24 @@ clk_net against 3.5 ns.
      - 0.432
    * - clk_vid2
      - 3.8
-     - 3.868
-     - 2.072
-     - 1.355
-     - 0.326
+     - 3.864
+     - 2.071
+     - 1.354
+     - 0.321
    * - clk_vid4
      - 3.8
-     - 3.701
-     - 1.997
-     - 1.313
-     - 1.362
+     - 3.756
+     - 2.023
+     - 1.331
+     - 0.512
 
 The figures are those of ``scripts/clock_report.tcl`` on the sign-off's parasitics, over every sink, SRAM clock
-pins included, and count from the clock port. Every mean is within 5% of its target at ss. The clk_net and
-clk_vid4 skews at ss and the clk_vid4 skew at tt (0.758 ns) are over the specification's 0.6 ns, so the clock
-report fails at ss and tt. Every other skew is at most 0.522 ns (clk_net at tt). The worst clk_vid4 sinks are
-the clock pins of two SRAMs (``u_bank6`` at 4.548 ns and ``u_bank8`` at 4.461 ns at ss), on the tree whose slew
-the sign-off fails. The SDI output registers sit within 0.100 ns of the clk_vid mean at ss (0.058 ns at tt,
-0.037 ns at ff), read from the same arrivals in a session of their own, so the serializers can be matched to
-the clk_vid mean of this table.
+pins included, and count from the clock port. Every mean is within 5% of its target at ss, and every skew is
+within the specification's 0.6 ns at all three corners, so the clock report passes. The largest skew is that of
+clk_vid4 at ss, whose latest sinks are SRAM clock pins (``u_bank0`` at 4.139 ns). At tt and ff no skew is
+over 0.292 ns. The SDI output registers sit within 0.100 ns of the clk_vid mean at ss (0.058 ns at tt, 0.037 ns
+at ff), read from the same arrivals in a session of their own, so the serializers can be matched to the clk_vid
+mean of this table.
 
 Resets
 ------
@@ -171,7 +167,7 @@ Scan and test modes
 Two modes are timed. In the functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are 1, the
 four clock muxes pass ``scan_clk`` to every tree, and the divider is held.
 
-.. list-table:: Scan chains (route 15)
+.. list-table:: Scan chains (route 17)
    :header-rows: 1
 
    * - Chains
@@ -218,7 +214,7 @@ The specification allows a static drop of 3% per rail, and the drops of the chip
 add. We split the 3% so that the block takes at most 0.5% (9 mV at 1.8 V) from its met5 pins and the chip grid
 at most 2.5% (45 mV) up to those pins.
 
-.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 15)
+.. list-table:: Static drop with ideal supplies at the met5 pins, each SRAM at 6 mW (route 17)
    :header-rows: 1
 
    * - Rail
@@ -231,7 +227,7 @@ at most 2.5% (45 mV) up to those pins.
      - 0.727 mV (0.04%)
      - 0.5%
 
-The sign-off's power check gives 177.5 mW for the block on the workload run at tt (route 15). The
+The sign-off's power check gives 177.5 mW for the block on the workload run at tt (route 17). The
 SRAMs' share rests on their typical view and the 6 mW each that the sign-off configuration states, so it is an
 estimate.
 
