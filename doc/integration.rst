@@ -337,33 +337,35 @@ the SRAM's typical view at every corner, so figures through an SRAM are estimate
 What was checked
 ----------------
 
-Run on the final database of route 15 and the parasitics of its sign-off run:
+Run on the final database of route 17 and the parasitics of its sign-off run:
 
 * ``make views`` and ``make check-views``: every view loaded without a warning or an error, the abstract with
   the kit's LEF and its 307 signal pins matched by the three models, the netlist linked, and both SDCs with
-  their clocks.
+  their clocks. The GDS in the views is the one that the sign-off's DRC and LVS read.
 * ``make pin-orders``: all 307 signal pins on their planned edges, 139 for the MAC and 82 for the serializers.
-  The offsets are those of routes 5, 8 and 13, so neither pin order changed.
+  Both pin orders were written again unchanged.
 * ``make crossing-report``: 113 crossing and asynchronous input paths in 19 groups, each with a scheme, the worst
-  at 8.716 ns of slack against its 12.8 ns bound at ss (a frame-start message path from clk_vid4 to clk_net).
-  On route 8 the worst was 9.415 ns, on a video settings path from clk_net to clk_vid4.
+  at 8.275 ns of slack against its 12.8 ns bound at ss (the acknowledge of the frame-start handshake, from
+  clk_net to clk_vid4).
 * ``make video-pairs`` (ss and ff): all nine ordered pairs of video clocks timed and positive, the least being
-  setup +1.926 ns (clk_vid to clk_vid2 at ss) and hold +0.056 ns (clk_vid4 to clk_vid2 at ff). The pairs
+  setup +1.927 ns (clk_vid to clk_vid2 at ss) and hold +0.082 ns (clk_vid2 to clk_vid at ff). The pairs
   clk_vid2 to clk_vid4 and clk_vid4 to clk_vid have one path each, through the scan chain.
-* The project's own checks on the final netlist and database: scan shift (all 8 chains), reset X and the
-  floorplan check (47 of 47) pass, and the clock report fails on skew at ss and tt, as the Clocks section gives.
-* The handed-off netlist, SPEF and SDC of each mode, read into OpenSTA at each corner with the SRAM's typical
-  Liberty, against the sign-off's own timing of the same database. With ``set_propagated_clock [all_clocks]``
-  the views give the sign-off's worst slacks, as the table shows. The two setup figures that differ in func
-  mode, at tt and ff, are both on ``rx_valid``, whose budget counts from the reference pin. That pin arrives
-  0.005 ns after the clk_net mean at tt and 0.001 ns before it at ff. With the clocks left ideal, as handed off,
-  the figures are those of the last two columns. With the clocks propagated and no derate, func mode at ss
-  reads setup +1.081 ns and hold +0.450 ns.
-* The sign-off command on the same database: SIGNOFF FAIL, with the electrical check failing on slew at ss in
-  both modes (five pins of the clk_vid4 tree over 0.75 ns). Routing, DRC and LVS are clean, setup and hold are
-  positive in both modes at every corner, and port budgets and port register skew are within its bars.
+* The project's own checks on the final netlist and database: scan shift (all 8 chains), reset X, the clock
+  report at all three corners, as the Clocks section gives, and the floorplan check (47 of 47) pass.
+* The handed-off netlist, SPEF and SDC of each mode, read into OpenSTA (``sta``) with the kit's cell Liberty of
+  the corner and the SRAM's typical Liberty, one corner and mode a session, and their worst setup and hold slack
+  compared with the sign-off's own timing of the same database. With ``set_propagated_clock [all_clocks]`` the
+  views give the sign-off's worst slacks, as the table shows. The two setup figures that differ in func mode, at
+  tt and ff, are both on ``rx_valid``, whose budget counts from the reference pin. That pin arrives 0.005 ns
+  after the clk_net mean at both corners, so the views read up to 0.005 ns less there. With the clocks left
+  ideal, as handed off, the figures are those of the last two columns. With the clocks propagated and no derate,
+  func mode at ss reads setup +1.156 ns and hold +0.596 ns.
+* The sign-off command on the same database: SIGNOFF PASS, every one of its 29 checks that apply passing.
+  Routing, DRC and LVS are clean, no pin is over the slew, capacitance or fanout limits, setup and hold are
+  positive in both modes at every corner, and port budgets and port register skew are within its bars. It was
+  run without ``--release``, so it marks no release.
 
-.. list-table:: Worst slack of the handed-off views, ns (route 15)
+.. list-table:: Worst slack of the handed-off views, ns (route 17)
    :header-rows: 1
 
    * - Mode
@@ -376,57 +378,59 @@ Run on the final database of route 15 and the parasitics of its sign-off run:
      - Ideal clocks hold
    * - func
      - ss
-     - +0.416
-     - +0.244
-     - +0.416
-     - +0.244
-     - +0.665
+     - +0.501
+     - +0.382
+     - +0.501
+     - +0.382
+     - +0.672
      - +0.703
    * - func
      - tt
-     - +2.906
-     - +0.103
-     - +2.900
-     - +0.103
+     - +2.907
+     - +0.139
+     - +2.903
+     - +0.139
      - +3.113
      - +0.309
    * - func
      - ff
-     - +3.341
-     - +0.056
      - +3.342
-     - +0.056
+     - +0.060
+     - +3.337
+     - +0.060
      - +3.493
      - +0.164
    * - shift
      - ss
-     - +11.176
-     - +0.244
-     - +11.176
-     - +0.244
-     - +10.944
+     - +10.706
+     - +0.382
+     - +10.706
+     - +0.382
+     - +10.943
      - +0.703
    * - shift
      - tt
-     - +14.621
-     - +0.103
-     - +14.621
-     - +0.103
-     - +14.476
+     - +14.358
+     - +0.139
+     - +14.358
+     - +0.139
+     - +14.470
      - +0.309
    * - shift
      - ff
-     - +15.962
-     - +0.049
-     - +15.962
-     - +0.049
-     - +15.879
+     - +15.794
+     - +0.060
+     - +15.794
+     - +0.060
+     - +15.873
      - +0.164
 
 Not checked:
 
 * The GDS is copied, not loaded, by ``make check-views``. The sign-off's DRC and LVS read it, and both pass on
-  route 15.
+  route 17.
+* Metal density, which the sign-off's DRC does not check, and the inside of the SRAMs, which its DRC and LVS
+  take as the kit's black boxes.
 * The timing models were not compared against a flat timing run of the block in a chip context.
 * Capture in test mode, and any chip-level path into or out of the block.
 * The signal pins lie under the abstract's met2 and met3 obstructions, as ``write_abstract_lef`` draws them.
