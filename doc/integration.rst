@@ -362,8 +362,8 @@ Run on the final database of route 17 and the parasitics of its sign-off run:
   func mode at ss reads setup +1.156 ns and hold +0.596 ns.
 * The sign-off command on the same database: SIGNOFF PASS, every one of its 29 checks that apply passing.
   Routing, DRC and LVS are clean, no pin is over the slew, capacitance or fanout limits, setup and hold are
-  positive in both modes at every corner, and port budgets and port register skew are within its bars. It was
-  run without ``--release``, so it marks no release.
+  positive in both modes at every corner, and port budgets and port register skew are within its bars. The same
+  command with ``--release`` on this build folder also passes.
 
 .. list-table:: Worst slack of the handed-off views, ns (route 17)
    :header-rows: 1

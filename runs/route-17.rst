@@ -141,6 +141,11 @@ functional crossings read at most 0.246 ns.
 Other figures: 42,003 cells after synthesis (39,398 without buffers and ties), cell area 862,313 um2, power 177.5
 mW at tt, static IR drop 0.043%, 0 DRC violations. ``--record`` wrote runs/signoff.csv.
 
+``signoff run signoff/sdigw.toml --release`` in the same build folder at commit 5fb0963 gave ``SIGNOFF PASS sdigw:
+30 passed; not applicable: frozen, rebuilt, levels, faults`` (19:27 to 20:21). The hand-off views, the
+integration notes, the crossing report and the pin orders were renewed from this database, and the pin orders
+did not change.
+
 Layout of the final database (``scripts/layout_picture.py``):
 
 .. image:: route-17-final.png

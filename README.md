@@ -18,8 +18,8 @@ takes route 15's routed database of that RTL through the ECO and the new ECO fix
 
 Figures come from route 17 (runs/route-17.rst): route 15's stages up to the detailed route, then the ECO, the ECO
 fix stage, the final stage, the sign-off command (`--record`) and the own checks of commit 06695b9, in one folder
-at eight threads. The sign-off ran the bench, coverage and mutants of the current RTL. The integration notes, the crossing report
-(doc/crossings.rst) and the pin orders still come from route 15's final database and say so. SRAM
+at eight threads. The sign-off ran the bench, coverage and mutants of the current RTL. The integration notes, the hand-off views, the crossing report
+(doc/crossings.rst) and the pin orders come from route 17's final database. SRAM
 arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
@@ -164,19 +164,30 @@ Closed:
 
 Open:
 
-- The release of route 17's flow is not marked yet: `signoff run --release` has not run on its build folder, and
-  the hand-off views, the integration figures, the crossing report and the pin orders are still to be renewed
-  from its final database.
 - The `genlock` bench run loads GENLOCK lines past 41, which the interface no longer allows, to reach the frame
   end without a sync within the bench's time. The model predicts those frames, but they lie outside the
   specified range.
 - The cell count is 10.5% over the statement of work's 38,000 (42,003 after synthesis). The specification gives
   a corrected planned size derived unit by unit (Planned size), with `TRACKER_ENTRIES` at its smallest allowed
   value of 8.
+- The hold repair put a `dlygate4sd3_1` between the two stages of bit 2 of the position synchronizer
+  (`u_position_crossing.u_sync`), so that bit has about 1.3 ns less settling time at ss than the other three
+  (setup slack +9.685 ns against +10.834 to +11.012 ns on route 17, read in OpenSTA with the sign-off's
+  parasitics). No MTBF figure is specified, and the flow does not keep the hold repair off synchronizer nets.
 - Each ECO routing session writes a stray congestion report into the checkout (files named `\004` and
   `global_route -start_incremental`, untracked); the cause was not looked into.
 
 signoff/pending has no row, since the sign-off command passes on route 17.
+
+## Release 1.2
+
+Release 1.2 is commit 5fb0963, whose flow is that of route 17 (commit 06695b9). Later commits change only
+documents, the generated crossing report and the Makefile's default run name for it. **It is signed off.** In
+route 17's build folder, `signoff run signoff/sdigw.toml --release` gave `SIGNOFF PASS sdigw: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, the record of runs/signoff.csv included, and every own check of
+`make signoff` passes. The hand-off views (`make views`, `make check-views`), the crossing report and pin orders
+in doc/ (`make crossing-report`, `make pin-orders`) and the figures of the integration notes come from route 17's
+final database, and every one of these commands passes.
 
 ## Release 1.1
 
