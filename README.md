@@ -12,15 +12,15 @@ clocks (clk_net 78.125 MHz, clk_vid 74.25 MHz, and clk_vid2 and clk_vid4 divided
 81ed8c0 corrected three RTL faults found at the ports: every frame-start message now keeps the play-out black
 until the clearing pointer has caught up, the EAV, line number and SAV after line L carry line L + 1, and a
 write to `REORDER_DEPTH` clears it in time for a later read of the same packet (design review C6 to C8). Route 17
-takes route 15's routed database of that RTL through the ECO and the new ECO fix stage.
+takes route 15's routed database of that RTL through the ECO and the new ECO fix stage. Release 1.2 marks it.
 
 ## Targets and results
 
 Figures come from route 17 (runs/route-17.rst): route 15's stages up to the detailed route, then the ECO, the ECO
 fix stage, the final stage, the sign-off command (`--record`) and the own checks of commit 06695b9, in one folder
-at eight threads. The sign-off ran the bench, coverage and mutants of the current RTL. The integration notes, the hand-off views, the crossing report
-(doc/crossings.rst) and the pin orders come from route 17's final database. SRAM
-arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
+at eight threads. The sign-off ran the bench, coverage and mutants of the current RTL. The integration notes, the
+hand-off views, the crossing report (doc/crossings.rst) and the pin orders come from route 17's final database.
+SRAM arcs come from a typical-only view and carry the 10% derate, so every SRAM timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
