@@ -75,6 +75,7 @@ class Run:
         self.notes = []
         self.expected = []
         self.missing_sync = None
+        self.count_ranges = ()   # counters whose reads may be checked against a range of outcomes
 
     def expect(self, address, value, rule, tag=None):
         """Fixes the value of a register read, the last one of address or the one in the reply with tag, where
@@ -438,8 +439,13 @@ def evaluate(run):
             for _m, _s, variant_replies in results:
                 allowed |= variant_replies[index][word]
             if len(allowed) > 4:
-                raise sm.ModelError("%s: reply %d word %d has %d possible values" %
-                                    (run.name, index, word, len(allowed)))
+                item = base_model.replies[index][word]
+                if (item[0] != "read" or item[1] not in run.count_ranges
+                        or max(allowed) - min(allowed) + 1 != len(allowed)):
+                    raise sm.ModelError("%s: reply %d word %d has %d possible values" %
+                                        (run.name, index, word, len(allowed)))
+                words.append(CountRange(min(allowed), max(allowed)))
+                continue
             words.append(sorted(allowed))
         replies.append(words)
     segments = []
@@ -472,6 +478,13 @@ def evaluate(run):
     if run.missing_sync:
         check_missing_sync(run, base_model, replies)
     return base_model, replies, segments
+
+
+class CountRange(tuple):
+    """Lowest and highest outcome of a counter read, for a count that the model knows only within a range."""
+
+    def __new__(cls, low, high):
+        return super().__new__(cls, (low, high))
 
 
 BLACK_WORD = (packets.BLACK_Y << 10) | packets.BLACK_C
@@ -575,6 +588,9 @@ def write_case(run):
         for words in replies:
             out.write("Y %d\n" % len(words))
             for allowed in words:
+                if isinstance(allowed, CountRange):
+                    out.write("R %08x %08x\n" % allowed)
+                    continue
                 allowed = (allowed * 4)[:4]
                 out.write("W %08x %08x %08x %08x\n" % tuple(allowed))
 
@@ -624,7 +640,9 @@ def write_case(run):
         print("  ambiguous: " + line)
     for words in replies:
         for allowed in words:
-            if len(allowed) > 1:
+            if isinstance(allowed, CountRange):
+                print("  reply word allows %d to %d" % allowed)
+            elif len(allowed) > 1:
                 print("  reply word allows %s" % ", ".join("%08x" % v for v in allowed))
     for note in run.notes:
         print("  " + note)
@@ -1309,7 +1327,11 @@ def run_late_start():
     if min(item["start"] for item in tests) < caught_up + 20:
         raise sm.ModelError("edge tests before the catch-up ends at cycle %d" % caught_up)
     last = send_edge_tests(run, tests, run.media_time)
-    finish(run, quiet_cycle(third, last + 100), skip=(0x0238,))
+
+    # The slots whose rows reach their upper edge while the pointer catches up may be cleared or passed over,
+    # and the model cannot tell which, so COUNT_ROW_LOST is checked against the range of outcomes it gives.
+    run.count_ranges = (0x0238,)
+    finish(run, quiet_cycle(third, last + 100))
     return run
 
 

@@ -173,6 +173,7 @@ module sdigw_tb;
   entry_t entries[$];
   int reply_sizes[$];
   logic [31:0] reply_words[$][4];
+  bit reply_ranges[$];         // the word lies in allowed[0] to allowed[1]
   longint net_end;
   longint vid_end;
 
@@ -264,6 +265,13 @@ module sdigw_tb;
       end else if (text[0] == "W") begin
         void'($sscanf(text, "W %h %h %h %h", allowed[0], allowed[1], allowed[2], allowed[3]));
         reply_words.push_back(allowed);
+        reply_ranges.push_back(1'b0);
+      end else if (text[0] == "R") begin
+        void'($sscanf(text, "R %h %h", allowed[0], allowed[1]));
+        allowed[2] = allowed[1];
+        allowed[3] = allowed[1];
+        reply_words.push_back(allowed);
+        reply_ranges.push_back(1'b1);
       end else begin
         fail({"unread line in reply.txt: ", text});
       end
@@ -469,9 +477,15 @@ module sdigw_tb;
       return;
     end
     allowed = reply_words[reply_base + position];
-    if (st_data !== allowed[0] && st_data !== allowed[1] && st_data !== allowed[2] && st_data !== allowed[3])
+    if (reply_ranges[reply_base + position]) begin
+      if ($isunknown(st_data) || st_data < allowed[0] || st_data > allowed[1])
+        fail($sformatf("reply %0d word %0d is %08h, expected %08h to %08h", reply_index, position, st_data,
+                       allowed[0], allowed[1]));
+    end else if (st_data !== allowed[0] && st_data !== allowed[1] && st_data !== allowed[2]
+                 && st_data !== allowed[3]) begin
       fail($sformatf("reply %0d word %0d is %08h, expected %08h (or %08h %08h %08h)", reply_index, position,
                      st_data, allowed[0], allowed[1], allowed[2], allowed[3]));
+    end
     reply_word++;
     if (st_last === 1'b1) begin
       reply_base += size;
