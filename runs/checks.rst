@@ -66,6 +66,12 @@ Each check that the project writes was run once on a bad input, and failed.
        and one with the configuration request synchronizer cut to one flop
      - ``parser_errors`` 7 errors, ``late_start`` 59 errors (STATUS 0x03 where 0x07 is expected),
        ``video_phase`` 11 errors. Each copy passes the case as it was before.
+   * - bench run ``late_start``, ``COUNT_ROW_LOST`` against the range of outcomes that the model gives
+     - a scratch copy of the RTL in which the clearing pointer keeps its upper edge at step 274 where it
+       should wrap to step 0 at row 4 of a line pair, so that rows 4 to 239 reach their upper edge 274 steps
+       late and the pointer clears slots that it must pass over
+     - "reply 5 word 14 is 00000595, expected 00000477 to 0000049e", one error; the RTL as it stands reads
+       0x489 and passes
    * - case generator, P past 2^16 in ``late_start``
      - the first sync 620 steps earlier
      - refuses to write ``late_start``, "P from 64641 to 64659 at the frame base and from 65181 to 65198 at the

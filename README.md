@@ -134,8 +134,11 @@ Closed:
 - RTL of every unit at full size, one module per file, with the changes after RTL freeze (specification, Changes
   after RTL freeze).
 - Python reference model, case generator and self-checking testbench: all 12 runs pass on the current RTL, both
-  throughput goals are met, and each Murphi counterexample is a directed case in some run. Each RTL correction
-  has a check that fails on the RTL before it (design review C6 to C8).
+  throughput goals are met, and each Murphi counterexample is a directed case in some run. Each RTL correction has
+  a check that fails on the RTL before it (design review C6 to C8). A counter that the model knows only within a
+  range is checked against that range. The `late_start` run reads `COUNT_ROW_LOST` this way after its catch-up in
+  active video, because the model cannot tell whether the pointer clears or passes over the slots whose rows reach
+  their upper edge meanwhile. The other runs with a catch-up in active video do not check it across the catch-up.
 - The arrival window, derived per row from the packet's span and the latency to the window decision
   (specification, Arrival window; design review V1): 1200-byte packets may arrive between -1278.45 and -1242.40
   steps. Bench run `window_edges` sends them half a step inside and outside each edge.
@@ -181,13 +184,14 @@ signoff/pending has no row, since the sign-off command passes on route 17.
 
 ## Release 1.2
 
-Release 1.2 is commit 5fb0963, whose flow is that of route 17 (commit 06695b9). Later commits change only
-documents, the generated crossing report and the Makefile's default run name for it. **It is signed off.** In
-route 17's build folder, `signoff run signoff/sdigw.toml --release` gave `SIGNOFF PASS sdigw: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`, the record of runs/signoff.csv included, and every own check of
-`make signoff` passes. The hand-off views (`make views`, `make check-views`), the crossing report and pin orders
-in doc/ (`make crossing-report`, `make pin-orders`) and the figures of the integration notes come from route 17's
-final database, and every one of these commands passes.
+Release 1.2 is commit 5fb0963, whose flow is that of route 17 (commit 06695b9). Later commits change documents, the
+generated crossing report, the Makefile's default run name for it, and the bench, whose `late_start` run now also
+checks `COUNT_ROW_LOST`. The RTL and the flow are those of the release, and `make function` passes with the new
+check. **It is signed off.** In route 17's build folder, `signoff run signoff/sdigw.toml --release` gave `SIGNOFF
+PASS sdigw: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the record of runs/signoff.csv included,
+and every own check of `make signoff` passes. The hand-off views (`make views`, `make check-views`), the crossing
+report and pin orders in doc/ (`make crossing-report`, `make pin-orders`) and the figures of the integration notes
+come from route 17's final database, and every one of these commands passes.
 
 ## Release 1.1
 
